@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases came from a later reading
+of the plan and the requirements. Each row below is a case that failed on the
+plan as first written, with the fix that the specification now carries and the
+test or run that covers it. Runs are those of the top-level testbench
+(``+test=NAME``) and of the protocol models (``make model``).
+
+First review
+------------
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+DR-1  serious  A request looked up in S0 before an older           S2 compares the operation's sector with the   pipeline model; ``test=sector``
+               operation's eviction entered the table takes the    sector being evicted in S4, and a match       (request to the victim line in the
+               bypassed set, no longer finds the victim line and   blocks the operation behind the victim entry. next issue slot)
+               misses while a board still holds it modified.       Victim entries enter the table in S3.
+DR-2  serious  An eviction of a two-line sector matched only one   The victim entry matches on the sector        protocol model; ``test=sector``
+               line, so a request to the other line missed while   address, flushes both lines to the union of   (sector with both lines held, then a
+               its owner still held it dirty.                      their presence vectors and counts every       request to each)
+                                                                   answer.
+DR-3  serious  A home's probe waited behind the requesting board's Only requests wait on a match. Probes are     protocol model (deadlock);
+               own request for the line, which waited for the      looked up at once.                            ``test=protocol`` (home probes the
+               home: deadlock.                                                                                   requesting board)
+DR-4  serious  Two boards whose tables filled with requests to     Requests and probes travel as separate        protocol model; ``test=full``
+               each other's lines blocked each other's probes in   virtual channels with their own queues and    (full table with probes arriving)
+               the shared request queue.                           credits. At least 4 entries are kept for
+                                                                   probes and 4 for home-side work.
+DR-5  serious  A request chained behind an entry completing in the The S0 match is masked with the entry that    pipeline model; ``test=sector``
+               same cycle, which never signalled again.            completes in that cycle.                      (completion in the S0 cycle)
+DR-6  serious  S0 with arbitration, a 48-way match, a free search  Arbitration, the grant and free entries are   placed timing of the S0 paths at the
+               and the write enable needed about 1,000 ps, 75 to   registered in stage P. S0 keeps the match,    slow corner (``runs/``)
+               90 ps over the period.                              tail select and write.
+DR-7  serious  A single trunk from the southeast corner and a      Trunks split at the entry, clock gates drive  trial clock tree; insertion and skew
+               five-level tree reached about 390 ps of insertion   the leaves, clock cells are SLVT, and the     script on every layout
+               with derate, against 350 ps.                        budget is written stage by stage.
+DR-8  serious  After a core reset alone, late responses completed  The crossbar ends reset with the core, the    ``test=resets`` (each reset alone,
+               a new transaction on a reused tag, and a crossbar   slice grants its credits once after           late responses after a core reset)
+               still holding credits could overflow a queue.       initialization, and responses from units that
+                                                                   are not owed are dropped and logged.
+DR-9  serious  BIST started with transactions open overwrote       The march starts only when the table and the  ``test=bist`` (BIST started with
+               payload rows in use and granted credits again.      output queues are empty. Queued entries stay  traffic in flight)
+                                                                   and keep their credits.
+DR-10 serious  A double-bit error in a directory way was answered  The way is never rewritten or chosen until a  ``test=errors``
+               by rewriting it, losing a dirty owner.              core reset, and a miss in its set probes
+                                                                   every other board.
+DR-11 moderate A ninth miss in a set of eight busy ways waited a   The forward leaves at once and the install    ``test=sector`` (fully busy set)
+               remote round trip, beyond 8 cycles.                 waits in the entry, replaying only the write.
+DR-12 moderate With 3 entries free two home-side operations both   A remote request claims its own and its       pipeline model; ``test=full``
+               passed the free check, and the second had no entry  victim entry in P and releases the second in  (nearly full table with evictions)
+               for its victim.                                     S3 if unused.
+DR-13 moderate S2 had 17 to 39 ps of slack, which the allowed      The way macros are clocked about 40 ps ahead  clock-tree timing of the S2 paths
+               80 ps of skew could take.                           of the channel flops.
+DR-14 moderate Two requests arriving together on an idle slice in  Messages enter the output queues in S3, and   ``test=workload``
+               the wrong phase put the second forward out in cycle an idle pipeline issues in either phase.      (``miss_latency_max``)
+               9.
+===== ======== =================================================== ============================================= =====================================
+
+Second review
+-------------
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+R2-1  serious  A memory-controller probe for a line whose          A memory-controller probe that matches a      protocol model; ``test=protocol``
+               directory eviction is in flight missed and reported victim entry, in S0 or in the S2 victim
+               no remote copy, so a socket read stale memory while compare, waits for it and returns its
+               the flushed board's modified data was on its way.   merged dirty flag. It does not wait for the
+                                                                   memory write.
+R2-2  serious  A local write's probe cleared the presence bit of a A remote request only adds presence bits. An  protocol model; ``test=protocol``
+               board whose read was already looked up and          invalidating memory-controller probe keeps
+               forwarded, so a later write sent it no probe.       the bits of boards with a request for the
+                                                                   line pending.
+R2-3  serious  Memory-controller probes on two boards filled both  Memory-controller probes are home-side work   protocol model (deadlock);
+               probe classes waiting on each other, and the shared and use that class. Probes to other boards     ``test=full``
+               probe channel of the forward output closed the same have a third forward channel with its own
+               loop.                                               queue and credit bit (``xb_fwd_credit[2]``).
+R2-4  serious  A replayed request either blocked on its own        A replay matches only victim entries and      pipeline model; ``test=protocol``
+               waiters (deadlock) or missed an eviction of its     blocks again behind a matching one, keeping   (replay meets an eviction)
+               line that started while it waited.                  its place in its chain.
+===== ======== =================================================== ============================================= =====================================
+
+R2-3 changes the plan's port list: ``xb_fwd_credit`` is three bits wide. The
+change was reviewed against the same cases (the remote-home probe path now
+depends only on the local sockets, and no class or channel waits on itself).
+
+One point stays open. After a core reset alone, a late response from a unit
+that a new transaction on the same tag also expects is still counted. A tag
+epoch would catch it but would need state that a core reset does not clear,
+so the integration rule is to quiesce the links before releasing the reset.
+The testbench shows that a response to a free entry or from a unit that is not
+owed is dropped and logged.

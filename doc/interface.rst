@@ -1,0 +1,481 @@
+Interface of dir_slice
+======================
+
+``dir_slice`` is one of the four coherence slices of the node controller. It
+owns the lines whose address bits [7:6] equal its slice number. For lines whose
+home is this board it keeps a sparse directory of the other boards that cache
+them. For lines homed elsewhere it keeps the tags of the remote data cache
+(RDC), whose clean data lives in board DRAM. Everything that a testbench can see
+at the ports and registers is specified here. The organization follows
+"HORUS: Large Scale SMP Using AMD Opteron Processors" (sections Directory,
+Remote Data Cache and Pipelined Protocol Engines).
+
+Ports
+-----
+
+All crossbar and scan ports are sampled and driven on the rising edge of
+``core_clk``. The AXI4-Lite port and ``irq`` are on ``ctrl_clk``, which is
+``core_clk`` gated every other cycle. Port outputs are driven from registers.
+
+======================== ===== ====== ==============================================
+Port                     Dir   Width  Function
+======================== ===== ====== ==============================================
+``core_clk``             in    1      core clock, 1.111 ns
+``core_rst_n``           in    1      core reset, active low, asynchronous assert
+``ctrl_rst_n``           in    1      control reset, active low, asynchronous assert
+``ctrl_phase``           in    1      control clock enable, toggled every core cycle
+``xb_lreq_valid``        in    1      local request input, message valid
+``xb_lreq_data``         in    96     local request input, message
+``xb_lreq_credit``       out   2      credit return: bit 0 request, bit 1 probe
+``xb_rreq_valid``        in    1      remote request input, message valid
+``xb_rreq_data``         in    96     remote request input, message
+``xb_rreq_credit``       out   2      credit return: bit 0 request, bit 1 probe
+``xb_prsp_valid``        in    1      response input, message valid
+``xb_prsp_data``         in    96     response input, message
+``xb_prsp_credit``       out   1      credit return
+``xb_fwd_valid``         out   1      forward output, message valid
+``xb_fwd_data``          out   96     forward output, message
+``xb_fwd_credit``        in    3      credit grant: bit 0 request, bit 1 socket
+                                      probe, bit 2 board probe
+``xb_rsp_valid``         out   1      response output, message valid
+``xb_rsp_data``          out   96     response output, message
+``xb_rsp_credit``        in    1      credit grant
+``axi_awvalid``          in    1      AXI4-Lite write address
+``axi_awready``          out   1
+``axi_awaddr``           in    16
+``axi_wvalid``           in    1      AXI4-Lite write data
+``axi_wready``           out   1
+``axi_wdata``            in    32
+``axi_wstrb``            in    4
+``axi_bvalid``           out   1      AXI4-Lite write response
+``axi_bready``           in    1
+``axi_bresp``            out   2
+``axi_arvalid``          in    1      AXI4-Lite read address
+``axi_arready``          out   1
+``axi_araddr``           in    16
+``axi_rvalid``           out   1      AXI4-Lite read data
+``axi_rready``           in    1
+``axi_rdata``            out   32
+``axi_rresp``            out   2
+``irq``                  out   1      interrupt, level, on ``ctrl_clk``
+``tap_tck``              in    1      IEEE 1149.1 test clock, 20 ns
+``tap_tms``              in    1
+``tap_tdi``              in    1
+``tap_tdo``              out   1      driven on the falling edge of ``tap_tck``
+``tap_trst_n``           in    1      TAP reset, active low
+``scan_in``              in    16     scan chain inputs
+``scan_out``             out   16     scan chain outputs
+``scan_en``              in    1      scan shift enable
+``test_mode``            in    1      scan test mode
+======================== ===== ====== ==============================================
+
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and
+``scan_out`` has no meaning.
+
+The forward output carries three virtual channels: requests, probes to the
+local sockets and probes to other boards. Probes to other boards have their own
+channel so that a probe from a remote home, which depends only on the local
+sockets, never waits behind probes that wait for other boards (review case R2-3
+in the design review table).
+
+Units and messages
+------------------
+
+Every message is 96 bits. Units are numbered as follows, and a destination is a
+mask with one bit per unit.
+
+====== ================================================
+Unit   Meaning
+====== ================================================
+0 to 7 node controller of board 0 to 7
+8      local socket 0
+9      local socket 1
+10     local memory controller
+====== ================================================
+
+========= ============ ===================================================
+Bits      Field        Meaning
+========= ============ ===================================================
+[95:92]   ``cmd``      command, table below
+[91:88]   ``src``      sending unit
+[87:80]   ``tid``      transaction ID of the sender; in a response to the
+                       slice, the slice's tag
+[79:69]   ``dst``      destination mask (outputs only; zero on inputs)
+[68:17]   ``addr``     physical address [51:0]; bits [5:0] are ignored
+[16]      ``dirty``    the responder held the line modified
+[15]      ``shared``   the line is granted shared
+[14]      ``excl``     the line is granted exclusive
+[13]      ``hit``      the request was served from the remote data cache
+[12:11]   ``vc``       output channel: 0 request, 1 socket probe,
+                       2 board probe, 3 response (outputs only)
+[10:0]    reserved     zero
+========= ============ ===================================================
+
+===== ============== ========= ================================================
+Code  Name           Class     Use
+===== ============== ========= ================================================
+0     ``RD_SH``      request   read shared
+1     ``RD_EX``      request   read exclusive, or upgrade from shared
+2     ``WB``         request   write back a modified line
+3     ``MEM_RD``     request   slice to memory controller: read
+4     ``MEM_RDX``    request   slice to memory controller: read and invalidate
+                               the local sockets
+5     ``MEM_WR``     request   slice to memory controller: write back
+8     ``PRB_SH``     probe     downgrade to shared, return modified data
+9     ``PRB_INV``    probe     invalidate, return modified data
+10    ``PRB_FLUSH``  probe     directory eviction: invalidate, return modified
+                               data
+12    ``RSP_ACK``    response  probe response, ``dirty`` set when data returned
+13    ``RSP_DATA``   response  data response to a read
+14    ``RSP_DONE``   response  write-back complete
+===== ============== ========= ================================================
+
+Bit 3 of ``cmd`` selects the virtual channel of a request input: 0 is the
+request channel, 1 the probe channel. Data moves on the crossbar's data path,
+which is outside this block.
+
+Addresses
+~~~~~~~~~
+
+A line is 64 bytes. Bit 8 selects the line within a sector, bits [16:9] are the
+set and bits [51:17] the tag. The home board of a line is the 3-bit field
+``addr[HOME_SHIFT+2:HOME_SHIFT]``, where ``HOME_SHIFT`` is a configuration
+field (``CONFIG``). A line whose home equals ``BOARD_ID`` is a home line and is
+tracked in the directory. Any other line is a remote line and is tracked in the
+RDC tags.
+
+Accepted messages
+~~~~~~~~~~~~~~~~~
+
+================= ============= ================ ==============================
+Input and channel Commands      Sender           Line
+================= ============= ================ ==============================
+lreq request      0, 1, 2       socket (8, 9)    remote
+lreq probe        8, 9          memory (10)      home
+rreq request      0, 1, 2       board (0 to 7)   home
+rreq probe        8, 9, 10      home board       remote
+prsp              12, 13, 14    any              (tag names the transaction)
+================= ============= ================ ==============================
+
+A message that breaks this table (wrong command, sender or kind of line, or a
+reserved code) is dropped. Its credit is returned, error class ``PROTO`` is
+logged, and no other output follows from it.
+
+Credits
+-------
+
+Each input queue returns one credit pulse, on its bit of ``*_credit``, for each
+entry that leaves it. Entries leave an input queue when their operation issues
+into the pipeline, or when they are dropped. A sender may send on a channel
+only while it holds a credit for it. The queue depths are fixed:
+
+============================= =======
+Queue                         Entries
+============================= =======
+lreq request, lreq probe      4 each
+rreq request, rreq probe      4 each
+prsp                          8
+============================= =======
+
+After a core reset, once the arrays are initialized, the slice grants each
+input channel its full depth once, one pulse per cycle on each credit bit. The
+crossbar end of each link is reset with ``core_rst_n`` and holds no credit
+until then.
+
+The output channels work the same way in the other direction. The slice starts
+with no output credit after a core reset, counts each pulse on
+``xb_fwd_credit`` and ``xb_rsp_credit``, and spends one for each message that
+it sends on that channel. Up to 15 credits per channel are counted. A message
+is sent on the forward output when its channel has a credit. The request
+channel, the socket probe channel and the board probe channel each have their
+own queue, and the forward port is shared among them in round-robin order.
+
+A message received with no credit held for it is dropped and logged as
+``PROTO``.
+
+Transactions
+------------
+
+Every accepted request and probe allocates a pending entry. The entry's index
+is the slice's tag, carried in the ``tid`` field of every message that the
+slice sends for the transaction and expected in the ``tid`` of every response
+to it. The entry records which units still owe a response. The final response
+to the sender carries the sender's own ``tid``, its ``src`` as the destination,
+and the ``dirty`` flag merged (ORed) from every response that was collected.
+
+Requests to the same sector (address bits [51:9]) are served one at a time in
+arrival order. A later request to a sector waits, without any output, until
+the transaction ahead of it has completed. Probes never wait on requests.
+
+Directory (home lines)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A directory sector holds a state (I, S, O or M) and an 8-bit presence vector
+``P`` of boards. In M and O one of the boards in ``P`` may hold the line
+modified, and the slice does not record which. The requester is board ``b``.
+
+=================== ============ =========================================== ============= =============================
+Request             State        Messages sent at lookup                     New state     Final response
+=================== ============ =========================================== ============= =============================
+``RD_SH`` from b    I, S, miss   ``MEM_RD`` to memory                        S, P + b      ``RSP_DATA`` shared
+``RD_SH`` from b    O, M         ``PRB_SH`` to P - b (``MEM_RD`` if empty)   O, P + b      ``RSP_DATA`` shared
+``RD_EX`` from b    I, miss      ``MEM_RDX`` to memory                       M, {b}        ``RSP_DATA`` exclusive
+``RD_EX`` from b    S, O, M      ``PRB_INV`` to P - b (if any), ``MEM_RDX``  M, {b}        ``RSP_DATA`` exclusive
+``WB`` from b       O, M, b in P ``MEM_WR`` to memory                        S, P - b      ``RSP_DONE``
+                                                                             (I if empty)
+``WB`` from b       other        ``MEM_WR`` to memory                        unchanged     ``RSP_DONE``
+=================== ============ =========================================== ============= =============================
+
+A remote request only ever adds its own board to ``P`` (review case R2-2).
+
+The final response is sent when every unit named at lookup has responded.
+
+A memory-controller probe is answered at once when no remote copy can exist,
+and otherwise after the boards that may hold one have answered:
+
+=================== ============ =========================================== ============= ==========================
+Probe from memory   State        Messages sent at lookup                     New state     Final response
+=================== ============ =========================================== ============= ==========================
+``PRB_SH``          miss, I, S   none                                        unchanged     ``RSP_ACK`` at once
+``PRB_SH``          O, M         ``PRB_SH`` to P                             S, P          ``RSP_ACK``
+``PRB_INV``         miss, I      none                                        unchanged     ``RSP_ACK`` at once
+``PRB_INV``         S, O, M      ``PRB_INV`` to P                            K (I if K     ``RSP_ACK``
+                                                                             empty, else S)
+=================== ============ =========================================== ============= ==========================
+
+``K`` is the set of boards that have a request for the same line pending in the
+slice when the probe is looked up. Those boards keep their presence bit, since
+their data is still on the way to them (review case R2-2).
+
+A directory miss for a read allocates a way of the set: an invalid way first,
+else the pseudo-LRU choice among the ways that are neither busy nor unusable.
+A way is busy while a pending transaction holds it. Evicting a way with a valid
+sector sends one ``PRB_FLUSH`` per valid sector to that sector's ``P``, in one
+message to the union of both, and the eviction stays pending until every board
+named has answered. A request or memory-controller probe to a sector that is
+being evicted waits for the eviction to complete. A memory-controller probe
+that waited for an eviction returns ``dirty`` if any flush response was dirty
+(review case R2-1).
+
+When every way of the set is busy or unusable, the read still sends its
+messages at once and the entry keeps the new way's contents. It writes them to
+the array later, in the first array slot after some other transaction
+completes and a way is free (review case DR-11).
+
+Remote data cache tags (remote lines)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An RDC sector holds I, S or E. The requester is local socket ``s`` and the
+line's home board is ``h``.
+
+================ ======== ============================================ ========= ==============================
+Request          State    Messages sent at lookup                      New state Final response
+================ ======== ============================================ ========= ==============================
+``RD_SH`` from s S, E     none                                         unchanged ``RSP_DATA`` hit, shared, at once
+``RD_SH`` from s I, miss  ``RD_SH`` to h                               S         ``RSP_DATA`` as h grants
+``RD_EX`` from s E        none                                         unchanged ``RSP_DATA`` hit, excl, at once
+``RD_EX`` from s S, I,    ``RD_EX`` to h                               E         ``RSP_DATA`` as h grants
+                 miss
+``WB`` from s    any      ``WB`` to h                                  I         ``RSP_DONE``
+================ ======== ============================================ ========= ==============================
+
+An RDC miss allocates a way as the directory does. RDC data is clean, so a
+victim is overwritten with no message.
+
+A probe from home ``h`` is always sent on to both local sockets as the same
+command, and answered with ``RSP_ACK`` to ``h`` once both have answered:
+
+============== ============ ===========================
+Probe from h   RDC state    New state
+============== ============ ===========================
+``PRB_SH``     E            S
+``PRB_SH``     other        unchanged
+``PRB_INV``,   any          I
+``PRB_FLUSH``
+============== ============ ===========================
+
+Responses
+~~~~~~~~~
+
+The response input absorbs one message per cycle. Its ``tid`` names the pending
+entry and its ``src`` the responder. A response to a free entry, or from a unit
+that the entry does not expect, is dropped, counted and logged as ``RESP``.
+Otherwise the responder is crossed off, its ``dirty`` bit merged, and the
+``shared`` and ``excl`` bits of a data response kept for the final response.
+
+Ordering
+~~~~~~~~
+
+* Requests to one sector are looked up and completed in the order in which they
+  left their input queues. Requests on different inputs reach the pipeline in
+  the arbiter's order (probes first, then replays, then requests, round robin
+  between the two request queues), which is the order that a testbench must
+  allow for when two arrive in one cycle.
+* Probes are looked up in arrival order on each input, never wait on a request,
+  and see every lookup that issued before them.
+* Final responses of different transactions leave in completion order, which is
+  free with respect to arrival order.
+* Responses on the response input for different entries may arrive in any
+  order.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+* One request or probe is looked up every two cycles when requests are queued.
+* One response is absorbed every cycle.
+* A request that waits on no pending entry sends its forward or probe at most
+  8 cycles after its valid on the input port, also when two arrive together on
+  an idle slice.
+
+Pending entries
+~~~~~~~~~~~~~~~
+
+The table has ``PENDING_ENTRIES`` entries. At least 4 are kept for probes from
+remote homes and at least 4 for home-side work (remote requests, their
+evictions and memory-controller probes). Local requests use the rest. An input
+queue's head waits while its class has no free entry, or while an output queue
+that its operation may use has no space.
+
+Registers
+---------
+
+The register block is an AXI4-Lite slave on ``ctrl_clk`` with 32-bit data.
+Reads of an unmapped address return zero, writes to one are ignored, and every
+response is OKAY. One transaction is served at a time.
+
+======= ============== ====== =================================================
+Offset  Name           Access Contents
+======= ============== ====== =================================================
+0x000   ``VERSION``    RO     0x0001_0000
+0x004   ``CONFIG``     RW     [2:0] ``BOARD_ID``, [13:8] ``HOME_SHIFT``
+                              (reset 40)
+0x008   ``STATUS``     RO     [0] initialized, [1] BIST running, [15:8] pending
+                              entries in use
+0x00C   ``IRQ_STATUS`` RW1C   one bit per error class, table below
+0x010   ``IRQ_ENABLE`` RW     same bits
+0x014   ``ERR_INJECT`` RW     [0] arm, [2:1] array (0 directory, 1 RDC tags,
+                              2 replacement), [5:3] way, [12:6] check-bit mask
+0x018   ``ERR_ADDR``   RO     set [7:0] and way [10:8] of the first error
+0x01C   ``ERR_INFO``   RO     [3:0] class of the first error, [31] valid
+0x020   ``ERR_COUNT``  RO     [15:0] corrected errors, [31:16] other errors
+0x024   ``ERR_CLEAR``  WO     writing 1 to bit 0 clears ``ERR_*`` and
+                              ``ERR_COUNT``
+0x080   ``COUNT_CTRL`` WO     writing 1 to bit 0 clears every counter
+0x0C0   ``COUNT0`` to  RO     event counters, 32 bits, stop at the maximum
+to      ``COUNT15``
+0x0FC
+======= ============== ====== =================================================
+
+``CONFIG`` is held in core-domain registers, so a control reset alone keeps it.
+It may be written only while the slice is idle.
+
+``ERR_INJECT`` with arm set flips the masked check bits of the chosen way in the
+next write of the chosen array, then clears arm. For the replacement array the
+way field is ignored and bits [11:6] of the mask are used. One masked bit gives
+a corrected error on the next read of that set, two give an uncorrectable one.
+
+=== =========== ===========================================================
+Bit Class       Event
+=== =========== ===========================================================
+0   ``DIR_CE``  corrected error in a directory way
+1   ``DIR_UE``  uncorrectable error in a directory way
+2   ``TAG_CE``  corrected error in an RDC tag way
+3   ``TAG_UE``  uncorrectable error in an RDC tag way
+4   ``REP_CE``  corrected error in a replacement word
+5   ``REP_UE``  uncorrectable error in a replacement word
+6   ``RESP``    unexpected response dropped
+7   ``PROTO``   message dropped for breaking the accepted-message table
+=== =========== ===========================================================
+
+The class code in ``ERR_INFO`` is the bit number. ``irq`` is high while any bit
+of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both.
+
+===== ==========================================
+Count Event
+===== ==========================================
+0     lookups
+1     directory hits
+2     directory misses
+3     RDC hits
+4     RDC misses
+5     evictions
+6     probes sent
+7     forwards sent
+8     responses sent
+9     responses received
+10    replays
+11    requests that waited on a pending entry
+12    corrected errors
+13    uncorrectable errors
+14    responses dropped
+15    cycles with every pending entry of a class in use
+===== ==========================================
+
+Errors
+------
+
+A corrected error is counted, logged and written back corrected. An
+uncorrectable error in a directory way makes that way unusable until the next
+core reset: it is never rewritten or chosen for a new line, and a read or a
+memory-controller probe that misses in the other ways of the set is treated as
+cached on every other board, so it probes them all. An uncorrectable error in
+an RDC tag way reads as invalid. An uncorrectable error in a replacement word
+resets that set's pseudo-LRU bits.
+
+Resets and initialization
+-------------------------
+
+=============== ===============================================================
+Reset           Effect
+=============== ===============================================================
+``core_rst_n``  empties every queue and the pending table, drops every
+                transaction, clears the output credit counts and ``CONFIG``,
+                and zeroes all three arrays (256 cycles) before the input
+                credits are granted. Counters, error logs and interrupt state
+                are kept.
+``ctrl_rst_n``  resets the AXI4-Lite interface, counters, error logs,
+                ``IRQ_*`` and ``ERR_INJECT``. Transactions go on.
+``tap_trst_n``  resets the TAP to Test-Logic-Reset. A running BIST stops and
+                the arrays are zeroed again.
+=============== ===============================================================
+
+Each reset is asserted asynchronously and released through two flip-flops of
+its own clock. While ``core_rst_n`` is low, or the arrays are being initialized,
+no credit is granted. While either ``core_rst_n`` or ``ctrl_rst_n`` is in effect,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low.
+
+A core reset alone loses directory state. It is a recovery action: the system
+stops traffic to the slice and flushes the boards' copies of its lines first.
+A response that arrives afterwards for a dropped transaction is dropped as
+``RESP`` when its entry is free or its responder is not expected. A late
+response from a unit that a new transaction on the same tag also expects can
+still be counted, so the links must be quiet when the core reset is released.
+
+TAP and memory BIST
+-------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0b0101. Test-Logic-Reset selects ``IDCODE``.
+
+==== ================= ====== ==================================================
+IR   Instruction       Length Data register
+==== ================= ====== ==================================================
+0x1  ``IDCODE``        32     0x0D15_0001 (manufacturer field zero)
+0x2  ``BIST_CTRL``     1      Update-DR with 1 starts a BIST run
+0x3  ``BIST_STATUS``   110    [0] done, [1] pass, [13:2] fail per macro,
+                              [109:14] first failing address, 8 bits per macro
+0xF  ``BYPASS``        1      bypass; every unlisted code too
+==== ================= ====== ==================================================
+
+The macro order in ``BIST_STATUS`` is directory 0 to 3, RDC tags 0 to 3,
+replacement, then payload 0 to 2. ``done`` and ``pass`` are zero while a run is
+going on and after a TAP reset.
+
+When a run starts the pipeline stops issuing. The march starts once the pending
+table and the output queues are empty, so queued input messages stay where they
+are and their credits are not returned until they issue after the run. The
+march is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with a
+solid and a checkerboard background, on all twelve macros at once, at
+``core_clk``. The run ends by zeroing the arrays, which discards directory
+state, so BIST is run at boot or with the boards' caches flushed. A run takes
+about 5,400 core cycles.

@@ -1,0 +1,228 @@
+Specification of dir_slice
+==========================
+
+``dir_slice`` is one quarter of the node controller's coherence engine. It
+keeps a sparse directory of this board's lines that other boards cache and the
+tags of the remote data cache (RDC) in board DRAM. Requests and probe responses
+arrive from the receive crossbar, every open transaction is tracked in a
+pending table, and probes, forwards and responses leave for the transmit
+crossbar. The ports, messages, registers and reset behaviour are specified in
+the interface document (``interface.rst``). This document gives the
+organization that the RTL implements, the clocking and the floorplan. The
+organization of both arrays follows "HORUS: Large Scale SMP Using AMD Opteron
+Processors" (sections Directory, Remote Data Cache and Pipelined Protocol
+Engines).
+
+The design is one hardened level, implemented flat in ASAP7 at a core clock of
+900 MHz (1.111 ns).
+
+Units
+-----
+
+============================== ================================================
+Unit (module)                  Function
+============================== ================================================
+input queues (``ds_in_port``)  five request-side queues and the response queue,
+                               credit return
+issue (``ds_issue``)           stage P: arbitration, entry and output-space
+                               reservation
+pending table (``ds_pending``) ``PENDING_ENTRIES`` entries, sector match and
+                               allocation in one cycle, wait chains, owed
+                               responders, completion
+lookup pipeline                S1 to S4: array access, bypass, ECC, compare,
+(``ds_lookup``)                busy-way mask, state update, pseudo-LRU, victim,
+                               messages
+response path (``ds_resp``)    one response per cycle, by tag
+completion (``ds_complete``)   final responses from the payload macros
+output queues (``ds_out_port``) forward (three channels) and response output,
+                               credit counts
+register block (``ds_regs``)   AXI4-Lite, configuration, counters, error log,
+                               interrupt
+test (``ds_tap``, ``ds_bist``) IEEE 1149.1 TAP, March C- memory BIST
+============================== ================================================
+
+Arrays
+------
+
+Each 256x128 macro holds two ways of one set per word. A way is a (64,57)
+SEC-DED codeword: 57 data bits and 7 check bits in bits [63:57].
+
+=========== ================================================================
+Array way   Data bits [56:0]
+=========== ================================================================
+directory   [34:0] tag (address [51:17]), [36:35] state of line 0,
+            [44:37] presence of line 0, [46:45] state of line 1,
+            [54:47] presence of line 1, [56:55] spare (zero)
+RDC tag     [34:0] tag, [36:35] state of line 0, [38:37] state of line 1,
+            [56:39] spare (zero)
+=========== ================================================================
+
+Directory states are 0 I, 1 S, 2 O and 3 M. RDC states are 0 I, 1 S and 2 E.
+Line 0 of a sector has address bit 8 clear.
+
+The replacement word holds the directory's 7-bit tree pseudo-LRU in [6:0], the
+RDC's in [13:7], and 6 check bits of a (20,14) SEC-DED code in [19:14]. Bits
+[31:20] are zero.
+
+The three 64x64 payload register files hold, for each pending entry, the
+message that opened it (96 bits) in words 0 and 1 and the response fields in
+word 2. They are written once at allocation and read at completion.
+
+Pseudo-LRU
+~~~~~~~~~~
+
+The tree has bit 0 at the root, bits 1 and 2 below it and bits 3 to 6 at the
+leaves. A bit of 0 points to its lower half. An access to way ``w`` sets each
+bit on the path to ``w`` to point away from it. The victim is found by walking
+from the root along the pointed halves, except that a half with no allowed way
+is never taken. Allowed ways are those that are neither busy nor unusable.
+
+Pipeline
+--------
+
+An operation can issue every second core cycle. Each array is read in S1/S2 and
+written in S4, three cycles later, so reads and writes fall on alternate edges
+and the single port never conflicts. When no operation is in S1 to S4, the
+next one can issue in either phase.
+
+===== ===== ==================================================================
+Stage Cycle Work
+===== ===== ==================================================================
+P     -1    arbitrate among queue heads and ready replays (probes first, then
+            replays, then requests, round robin between the two request
+            queues); reserve output-queue space and pending entries; register
+            the grant and the free entries of the winner's class
+S0    0     sector match against every pending entry, masked by the entry
+            completing in this cycle; write the new entry (blocked behind the
+            tail of its sector if it matched); write the payload
+S1    1     drive the set index to the four macros of the selected array and to
+            the replacement macro
+S2    2     macro data, write-back bypass, ECC syndrome and correction per way,
+            tag compare, busy-way mask, victim compare
+S3    3     state update, pseudo-LRU update and victim choice, ECC encode,
+            messages into the output queues, victim entry into the table
+S4    4     write the set and the replacement word back
+===== ===== ==================================================================
+
+The only bypass is this. When the operation in S2 reads the set that the
+operation in S4 is writing, in the same array, S2 takes the S4 write data in
+place of the macro output, and the replacement word likewise.
+
+The victim compare in S2 checks the operation's sector against the sector that
+the operation in S4 is evicting. On a match the operation is squashed and its
+entry is blocked behind that victim entry, because it issued before the victim
+entry existed (review case DR-1).
+
+Pending table
+-------------
+
+Each entry holds: valid, class (local, home, probe), kind (request, probe,
+victim, memory probe), the sector address (bits [51:9]) and line bit, the array
+and the set and way that it holds busy (with a flag that says a way is held),
+the owed-responder mask (11 bits), the merged ``dirty``, ``shared`` and
+``excl`` flags, the blocked flag and the index of the entry it waits on, the
+tail flag of its sector, a ready-to-replay flag and an install-pending flag.
+
+Matching
+~~~~~~~~
+
+Requests match on the sector address. This is stricter than a line match, and
+serializes requests to the two lines of one sector, which share one way.
+
+* A new request in S0 compares its sector with every valid request and victim
+  entry. If one matches, the request is written blocked, waiting on the
+  matching entry whose tail flag is set, and that entry's tail flag moves to
+  the new entry.
+* A replay (an entry woken from a wait) matches only victim entries. It blocks
+  again behind a matching victim entry and keeps its place in its own chain
+  (review case R2-4).
+* A memory-controller probe matches only victim entries, and waits on a
+  matching one. Other probes never wait.
+* The entry that completes in the same cycle is masked out of the match, so
+  no wakeup is lost (review case DR-5).
+
+A victim entry enters the table in S3. In that cycle the S0 comparators are
+free (S0 is only used in the other phase while the pipeline is busy), so the
+victim's sector is compared against every entry. The victim takes the tail
+flag only if no entry of its sector holds one. An existing chain of that
+sector then stays as it is, and its head blocks behind the victim when it
+replays or reaches S2.
+
+Every completing entry wakes every entry that waits on it. By construction at
+most one of them is a request of the same chain, and the others are memory
+probes.
+
+Entry classes and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At least 4 entries are kept for probes from remote homes and at least 4 for
+home-side work (remote requests, their victims and memory-controller probes).
+Local requests take the rest. A remote request claims two entries in P, its
+own and one for a possible victim, and releases the second in S3 if it evicts
+nothing (review case DR-12).
+
+In P an operation also reserves one place in each output queue that it may
+use: local requests the forward request channel and the response queue,
+remote requests the forward request and board probe channels, memory probes
+the board probe channel and the response queue, remote-home probes the socket
+probe channel. The reservation turns into a queued message or is released in
+S3. Final responses at completion need no reservation, since the completion
+scheduler waits for a free place.
+
+Busy ways and installs
+~~~~~~~~~~~~~~~~~~~~~~
+
+An entry that reaches S3 with a way of the array records the set and way and
+holds them busy until it completes. In S2 the busy-way mask for the set is the
+OR of every entry that holds a way of the same array and set. It matters only
+when a new way is needed. A miss in a set whose every way is busy or unusable
+still sends its messages at once and sets install-pending. Such an entry is
+made ready to replay each time any entry completes, and its replay repeats
+only the array write (review case DR-11).
+
+Responses and completion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The response path reads the entry named by ``tid``, checks that it is valid
+and that ``src`` is owed, clears that bit and merges the flags. When the owed
+mask becomes zero the entry is marked complete. Entries whose lookup sent no
+message that needs an answer are complete from S3.
+
+The completion scheduler takes one complete entry per cycle when the response
+queue has a free place, reads its payload, sends the final response (victim
+entries send none), frees the entry, and wakes its waiters. A victim's merged
+``dirty`` flag is passed to a waiting memory probe, which returns it (review
+case R2-1).
+
+Clocking and resets
+-------------------
+
+============ =================================== ===============================
+Clock        Source                              Period
+============ =================================== ===============================
+``core_clk`` port, south edge at the southeast   1.111 ns (10 ns in shift)
+             corner
+``ctrl_clk`` clock gate on ``core_clk``, enabled 2.222 ns (10 ns in shift)
+             by ``ctrl_phase`` registered
+``tck``      port ``tap_tck``                    20 ns, asynchronous
+============ =================================== ===============================
+
+The control clock is a branch of the core tree, so paths between the core and
+control domains are ordinary synchronous paths. The gate's test enable is
+``scan_en``, so in shift the control domain receives every core pulse. In SDC
+the control clock is a generated clock on the gate output with edges 1, 2 and
+5 of ``core_clk`` (divide by 1 in shift).
+
+Datapath flops use synchronous reset, because ASAP7 scan flops have no
+asynchronous reset. The three resets are asserted asynchronously and released
+through a two-stage synchronizer in their own domain.
+
+========== ========== ========= =========================================
+Mode       test_mode  scan_en   Clocks
+========== ========== ========= =========================================
+func       0          0         core 1.111 ns, control 2.222 ns, TCK 20 ns
+shift      1          1         core and control 10 ns, TCK 20 ns
+capture    1          0         core 1.111 ns, control 2.222 ns
+bist       0          0         as func, with the BIST engine driving the
+                                macros
+========== ========== ========= =========================================
