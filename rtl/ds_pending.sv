@@ -1,0 +1,571 @@
+module ds_pending
+  import ds_pkg::*;
+#(
+  parameter int ENTRIES = 48
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  // free entries and class room for stage P
+  output logic               first_free_valid,
+  output logic [5:0]         first_free,
+  output logic               second_free_valid,
+  output logic [5:0]         second_free,
+  output logic               local_room,
+  output logic               home_room,
+  output logic               home_room_two,
+  output logic               probe_room,
+  output logic               class_full,
+
+  // claims made in stage P
+  input  logic               claim_valid,
+  input  logic [5:0]         claim_entry,
+  input  logic [1:0]         claim_class,
+  input  logic               victim_claim_valid,
+  input  logic [5:0]         victim_claim_entry,
+  input  logic               victim_release,
+  input  logic [5:0]         victim_release_entry,
+
+  // replay candidate
+  output logic               replay_valid,
+  output logic [5:0]         replay_entry,
+  output logic [1:0]         replay_op,
+  output logic               replay_install,
+  output logic [3:0]         replay_cmd,
+  output logic [3:0]         replay_src,
+  output logic [51:6]        replay_addr,
+  input  logic               replay_take,
+
+  // stage S0
+  input  logic               s0_valid,
+  input  logic               s0_replay,
+  input  logic [1:0]         s0_op,
+  input  logic [5:0]         s0_entry,
+  input  logic [3:0]         s0_cmd,
+  input  logic [3:0]         s0_src,
+  input  logic [51:6]        s0_addr,
+  output logic               s0_blocked,
+  output logic [7:0]         s0_pending_boards,
+
+  // stage S1
+  input  logic               s1_directory,
+  input  logic [7:0]         s1_set,
+  output logic [7:0]         s1_busy,
+
+  // stage S4, the outcome of the lookup registered after S3
+  input  logic               s4_update,
+  input  logic [5:0]         s4_entry,
+  input  logic               s4_squash,
+  input  logic [5:0]         s4_squash_victim,
+  input  logic               s4_install_replay,
+  input  logic [10:0]        s4_owed,
+  input  logic               s4_shared,
+  input  logic               s4_excl,
+  input  logic               s4_hit,
+  input  logic               s4_hold,
+  input  logic [2:0]         s4_way,
+  input  logic               s4_install,
+  input  logic               s4_victim_insert,
+  input  logic [5:0]         s4_victim_entry,
+  input  logic [51:6]        s4_victim_addr,
+  input  logic [10:0]        s4_victim_owed,
+
+  // responses
+  input  logic               response_valid,
+  input  logic [5:0]         response_entry,
+  input  logic [3:0]         response_src,
+  input  logic               response_dirty,
+  input  logic               response_shared,
+  input  logic               response_excl,
+  input  logic               response_data,
+  output logic               response_accepted,
+
+  // completion
+  output logic [ENTRIES-1:0] complete,
+  output logic [ENTRIES-1:0] entry_victim,
+  output logic [ENTRIES-1:0] entry_dirty,
+  output logic [ENTRIES-1:0] entry_shared,
+  output logic [ENTRIES-1:0] entry_excl,
+  output logic [ENTRIES-1:0] entry_hit,
+  input  logic               free_valid,
+  input  logic [5:0]         free_entry,
+
+  output logic [7:0]         used,
+  output logic               empty
+);
+
+  // entry state
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] claimed;
+  logic [ENTRIES-1:0] victim;
+  logic [ENTRIES-1:0] blocked;
+  logic [ENTRIES-1:0] tail;
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] install;
+  logic [ENTRIES-1:0] looked_up;
+  logic [ENTRIES-1:0] in_flight;
+  logic [ENTRIES-1:0] way_held;
+  logic [ENTRIES-1:0] dirty;
+  logic [ENTRIES-1:0] shared;
+  logic [ENTRIES-1:0] excl;
+  logic [ENTRIES-1:0] hit;
+  logic [1:0]         op [ENTRIES];
+  logic [51:6]        addr [ENTRIES];
+  logic [3:0]         cmd [ENTRIES];
+  logic [3:0]         src [ENTRIES];
+  logic [2:0]         way [ENTRIES];
+  logic [10:0]        owed [ENTRIES];
+  logic [5:0]         wait_on [ENTRIES];
+
+  logic [6:0] used_local;
+  logic [6:0] used_home;
+  logic [6:0] used_probe;
+
+  // sector match in S0
+  logic [ENTRIES-1:0] same_sector;
+  logic [ENTRIES-1:0] victim_same_sector;
+  logic [ENTRIES-1:0] completing;
+  logic [ENTRIES-1:0] select;
+  logic               new_request;
+  logic               victim_match_only;
+  logic [5:0]         wait_index;
+  logic               victim_tail_taken;
+
+  assign new_request = s0_valid & ~s0_replay & ~s0_op[1];
+  assign victim_match_only = s0_valid & (s0_replay ? (s0_op != OP_REMOTE_PROBE) : (s0_op == OP_MEMORY_PROBE));
+
+  // the victim entering in S4 has comparators of its own
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      same_sector[e] = valid[e] & (addr[e][51:9] == s0_addr[51:9]);
+      victim_same_sector[e] = valid[e] & (addr[e][51:9] == s4_victim_addr[51:9]);
+      completing[e] = free_valid & (free_entry == 6'(e));
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (new_request) begin
+        select[e] = same_sector[e] & ~completing[e] & tail[e] & (victim[e] | ~op[e][1]);
+      end else begin
+        select[e] = victim_match_only & same_sector[e] & ~completing[e] & victim[e];
+      end
+    end
+  end
+
+  // at most one entry of a sector holds the tail, so the select is one-hot
+  always_comb begin
+    wait_index = 6'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      wait_index = wait_index | (select[e] ? 6'(e) : 6'd0);
+    end
+  end
+
+  assign s0_blocked = |select;
+  // a request written in S0 in the same cycle takes the tail first, and S2 later puts it behind the victim
+  assign victim_tail_taken = |(victim_same_sector & tail & ~completing) | (new_request & (s0_addr[51:9] == s4_victim_addr[51:9]));
+
+  // boards with a request pending for the line of a memory probe
+  always_comb begin
+    s0_pending_boards = 8'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (same_sector[e] & ~completing[e] & ~victim[e] & (op[e] == OP_REMOTE_REQUEST) & (addr[e][8] == s0_addr[8])) begin
+        s0_pending_boards[src[e][2:0]] = 1'b1;
+      end
+    end
+  end
+
+  // busy ways of the set in S1
+  always_comb begin
+    s1_busy = 8'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (way_held[e] & (((op[e] == OP_REMOTE_REQUEST) | (op[e] == OP_MEMORY_PROBE)) == s1_directory) & (addr[e][16:9] == s1_set)) begin
+        s1_busy[way[e]] = 1'b1;
+      end
+    end
+  end
+
+  // responses
+  logic [ENTRIES-1:0] response_hit;
+  logic [10:0]        response_unit;
+
+  assign response_unit = (response_src < 4'd11) ? (11'd1 << response_src) : 11'd0;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      response_hit[e] = response_valid & (response_entry == 6'(e)) & valid[e] & ((owed[e] & response_unit) != 11'd0);
+    end
+  end
+
+  assign response_accepted = |response_hit;
+
+  // completion
+  logic freed_victim_dirty;
+  logic [1:0] freed_class;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      complete[e] = valid[e] & looked_up[e] & ~install[e] & ~in_flight[e] & ~blocked[e] & (owed[e] == 11'd0);
+    end
+  end
+
+  assign entry_victim = victim;
+  assign entry_dirty = dirty;
+  assign entry_shared = shared;
+  assign entry_excl = excl;
+  assign entry_hit = hit;
+  // the freed entry's class, from its one-hot select
+  logic [ENTRIES-1:0] freed_local;
+  logic [ENTRIES-1:0] freed_probe;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      freed_local[e] = completing[e] & ~victim[e] & (op[e] == OP_LOCAL_REQUEST);
+      freed_probe[e] = completing[e] & ~victim[e] & (op[e] == OP_REMOTE_PROBE);
+    end
+    if (|freed_local) begin
+      freed_class = CLASS_LOCAL;
+    end else if (|freed_probe) begin
+      freed_class = CLASS_PROBE;
+    end else begin
+      freed_class = CLASS_HOME;
+    end
+  end
+
+  assign freed_victim_dirty = |(completing & victim & dirty);
+
+  // entry updates, later statements take precedence
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rst) begin
+        valid[e] <= 1'b0;
+        claimed[e] <= 1'b0;
+        victim[e] <= 1'b0;
+        blocked[e] <= 1'b0;
+        tail[e] <= 1'b0;
+        ready[e] <= 1'b0;
+        install[e] <= 1'b0;
+        looked_up[e] <= 1'b0;
+        in_flight[e] <= 1'b0;
+        way_held[e] <= 1'b0;
+        dirty[e] <= 1'b0;
+        shared[e] <= 1'b0;
+        excl[e] <= 1'b0;
+        hit[e] <= 1'b0;
+        op[e] <= 2'd0;
+        addr[e] <= '0;
+        cmd[e] <= 4'd0;
+        src[e] <= 4'd0;
+        way[e] <= 3'd0;
+        owed[e] <= 11'd0;
+        wait_on[e] <= 6'd0;
+      end else begin
+        // claims
+        if (claim_valid & (claim_entry == 6'(e))) begin
+          claimed[e] <= 1'b1;
+        end
+        if (victim_claim_valid & (victim_claim_entry == 6'(e))) begin
+          claimed[e] <= 1'b1;
+        end
+        if (victim_release & (victim_release_entry == 6'(e))) begin
+          claimed[e] <= 1'b0;
+        end
+
+        // replay leaves for the pipeline
+        if (replay_take & (replay_entry == 6'(e))) begin
+          ready[e] <= 1'b0;
+          in_flight[e] <= 1'b1;
+        end
+
+        // S0 write
+        if (s0_valid & (s0_entry == 6'(e))) begin
+          if (~s0_replay) begin
+            valid[e] <= 1'b1;
+            claimed[e] <= 1'b0;
+            victim[e] <= 1'b0;
+            op[e] <= s0_op;
+            addr[e] <= s0_addr;
+            cmd[e] <= s0_cmd;
+            src[e] <= s0_src;
+            tail[e] <= new_request;
+            ready[e] <= 1'b0;
+            install[e] <= 1'b0;
+            looked_up[e] <= 1'b0;
+            way_held[e] <= 1'b0;
+            owed[e] <= 11'd0;
+            dirty[e] <= 1'b0;
+            shared[e] <= 1'b0;
+            excl[e] <= 1'b0;
+            hit[e] <= 1'b0;
+          end
+          blocked[e] <= s0_blocked;
+          wait_on[e] <= wait_index;
+          in_flight[e] <= ~s0_blocked;
+        end
+        if (new_request & select[e]) begin
+          tail[e] <= 1'b0;
+        end
+
+        // wakeup by a completing entry
+        if (free_valid & blocked[e] & (wait_on[e] == free_entry)) begin
+          blocked[e] <= 1'b0;
+          ready[e] <= 1'b1;
+          if (op[e] == OP_MEMORY_PROBE) begin
+            dirty[e] <= dirty[e] | freed_victim_dirty;
+          end
+        end
+        if (free_valid & install[e]) begin
+          ready[e] <= 1'b1;
+        end
+
+        // lookup outcome
+        if (s4_update & (s4_entry == 6'(e))) begin
+          in_flight[e] <= 1'b0;
+          if (s4_squash) begin
+            if (free_valid & (free_entry == s4_squash_victim)) begin
+              ready[e] <= 1'b1;
+            end else begin
+              blocked[e] <= 1'b1;
+              wait_on[e] <= s4_squash_victim;
+            end
+          end else begin
+            looked_up[e] <= 1'b1;
+            way_held[e] <= s4_hold;
+            way[e] <= s4_way;
+            install[e] <= s4_install;
+            if (~s4_install) begin
+              ready[e] <= 1'b0;
+            end
+            if (~s4_install_replay) begin
+              owed[e] <= s4_owed;
+              shared[e] <= s4_shared;
+              excl[e] <= s4_excl;
+              hit[e] <= s4_hit;
+            end
+          end
+        end
+
+        // victim entry
+        if (s4_victim_insert & (s4_victim_entry == 6'(e))) begin
+          valid[e] <= 1'b1;
+          claimed[e] <= 1'b0;
+          victim[e] <= 1'b1;
+          op[e] <= OP_REMOTE_REQUEST;
+          addr[e] <= s4_victim_addr;
+          cmd[e] <= CMD_PRB_FLUSH;
+          src[e] <= 4'd0;
+          tail[e] <= ~victim_tail_taken;
+          blocked[e] <= 1'b0;
+          ready[e] <= 1'b0;
+          install[e] <= 1'b0;
+          looked_up[e] <= 1'b1;
+          in_flight[e] <= 1'b0;
+          way_held[e] <= 1'b0;
+          owed[e] <= s4_victim_owed;
+          dirty[e] <= 1'b0;
+          shared[e] <= 1'b0;
+          excl[e] <= 1'b0;
+          hit[e] <= 1'b0;
+        end
+
+        // response crosses off its source
+        if (response_hit[e]) begin
+          owed[e] <= owed[e] & ~response_unit;
+          dirty[e] <= dirty[e] | response_dirty;
+          if (response_data) begin
+            shared[e] <= shared[e] | response_shared;
+            excl[e] <= excl[e] | response_excl;
+          end
+        end
+
+        // free
+        if (free_valid & (free_entry == 6'(e))) begin
+          valid[e] <= 1'b0;
+          victim[e] <= 1'b0;
+          tail[e] <= 1'b0;
+          blocked[e] <= 1'b0;
+          ready[e] <= 1'b0;
+          install[e] <= 1'b0;
+          looked_up[e] <= 1'b0;
+          in_flight[e] <= 1'b0;
+          way_held[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // class counts include claimed entries. Claims from stage P are counted a cycle late, and the room
+  // flags add them back in the meantime.
+  logic [6:0] local_change;
+  logic [6:0] home_change;
+  logic [6:0] probe_change;
+  logic       claim_local;
+  logic       claim_probe;
+  logic [1:0] claim_home;
+
+  // frees are counted a cycle late as well, which only holds back room for that cycle
+  logic freed_local_count;
+  logic freed_probe_count;
+  logic freed_home_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      freed_local_count <= 1'b0;
+      freed_probe_count <= 1'b0;
+      freed_home_count <= 1'b0;
+    end else begin
+      freed_local_count <= free_valid & (freed_class == CLASS_LOCAL);
+      freed_probe_count <= free_valid & (freed_class == CLASS_PROBE);
+      freed_home_count <= free_valid & (freed_class == CLASS_HOME);
+    end
+  end
+
+  always_comb begin
+    local_change = {6'd0, claim_local} - {6'd0, freed_local_count};
+    home_change = {5'd0, claim_home} - {6'd0, freed_home_count} - {6'd0, victim_release};
+    probe_change = {6'd0, claim_probe} - {6'd0, freed_probe_count};
+  end
+
+  // room per class, registered for stage P
+  logic [7:0] free_total;
+  logic [7:0] probe_short;
+  logic [7:0] home_short;
+  logic [6:0] home_counted;
+  logic [6:0] probe_counted;
+
+  assign used = {1'b0, used_local} + {1'b0, used_home} + {1'b0, used_probe};
+  assign home_counted = used_home + {5'd0, claim_home};
+  assign probe_counted = used_probe + {6'd0, claim_probe};
+  assign free_total = 8'(ENTRIES) - used - {7'd0, claim_local} - {6'd0, claim_home} - {7'd0, claim_probe};
+  assign probe_short = (probe_counted < 7'(PROBE_RESERVE)) ? 8'(PROBE_RESERVE) - {1'b0, probe_counted} : 8'd0;
+  assign home_short = (home_counted < 7'(HOME_RESERVE)) ? 8'(HOME_RESERVE) - {1'b0, home_counted} : 8'd0;
+  assign empty = ~|valid & ~|claimed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      claim_local <= 1'b0;
+      claim_probe <= 1'b0;
+      claim_home <= 2'd0;
+      used_local <= 7'd0;
+      used_home <= 7'd0;
+      used_probe <= 7'd0;
+      local_room <= 1'b0;
+      home_room <= 1'b0;
+      home_room_two <= 1'b0;
+      probe_room <= 1'b0;
+      class_full <= 1'b0;
+    end else begin
+      claim_local <= claim_valid & (claim_class == CLASS_LOCAL);
+      claim_probe <= claim_valid & (claim_class == CLASS_PROBE);
+      claim_home <= {1'b0, claim_valid & (claim_class == CLASS_HOME)} + {1'b0, victim_claim_valid};
+      used_local <= used_local + local_change;
+      used_home <= used_home + home_change;
+      used_probe <= used_probe + probe_change;
+      local_room <= free_total > probe_short + home_short;
+      home_room <= free_total > probe_short;
+      home_room_two <= free_total > probe_short + 8'd1;
+      probe_room <= free_total > home_short;
+      class_full <= ~(free_total > probe_short + home_short) | ~(free_total > probe_short) | ~(free_total > home_short);
+    end
+  end
+
+  // first two free entries, registered for stage P
+  logic [ENTRIES-1:0] free_vector;
+  logic               first_found;
+  logic               second_found;
+  logic [5:0]         first_index;
+  logic [5:0]         second_index;
+
+  assign free_vector = ~valid & ~claimed;
+
+  always_comb begin
+    first_found = 1'b0;
+    second_found = 1'b0;
+    first_index = 6'd0;
+    second_index = 6'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (free_vector[e]) begin
+        second_found = first_found;
+        second_index = first_index;
+        first_found = 1'b1;
+        first_index = 6'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_free_valid <= 1'b0;
+      first_free <= 6'd0;
+      second_free_valid <= 1'b0;
+      second_free <= 6'd0;
+    end else begin
+      first_free_valid <= first_found;
+      first_free <= first_index;
+      second_free_valid <= second_found;
+      second_free <= second_index;
+    end
+  end
+
+  // replay candidate, held until stage P takes it
+  logic [ENTRIES-1:0] eligible;
+  logic               eligible_found;
+  logic [5:0]         eligible_index;
+  logic [1:0]         eligible_op;
+  logic               eligible_install;
+  logic [3:0]         eligible_cmd;
+  logic [3:0]         eligible_src;
+  logic [51:6]        eligible_addr;
+
+  assign eligible = valid & ready & ~in_flight & ~blocked;
+
+  always_comb begin
+    eligible_found = 1'b0;
+    eligible_index = 6'd0;
+    eligible_op = 2'd0;
+    eligible_install = 1'b0;
+    eligible_cmd = 4'd0;
+    eligible_src = 4'd0;
+    eligible_addr = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (eligible[e]) begin
+        eligible_found = 1'b1;
+        eligible_index = 6'(e);
+        eligible_op = op[e];
+        eligible_install = install[e];
+        eligible_cmd = cmd[e];
+        eligible_src = src[e];
+        eligible_addr = addr[e];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_valid <= 1'b0;
+      replay_entry <= 6'd0;
+      replay_op <= 2'd0;
+      replay_install <= 1'b0;
+      replay_cmd <= 4'd0;
+      replay_src <= 4'd0;
+      replay_addr <= '0;
+    end else if (replay_take) begin
+      replay_valid <= 1'b0;
+    end else if (~replay_valid & eligible_found) begin
+      replay_valid <= 1'b1;
+      replay_entry <= eligible_index;
+      replay_op <= eligible_op;
+      replay_install <= eligible_install;
+      replay_cmd <= eligible_cmd;
+      replay_src <= eligible_src;
+      replay_addr <= eligible_addr;
+    end
+  end
+
+  // a sector never has two tails
+  property single_tail;
+    @(posedge clk) disable iff (rst) (new_request |-> ((select & (select - 1'b1)) == '0));
+  endproperty
+  assert property (single_tail);
+
+endmodule
