@@ -140,7 +140,7 @@ Addresses
 A line is 64 bytes. Bit 8 selects the line within a sector, bits [16:9] are the
 set and bits [51:17] the tag. The home board of a line is the 3-bit field
 ``addr[HOME_SHIFT+2:HOME_SHIFT]``, where ``HOME_SHIFT`` is a configuration
-field (``CONFIG``). A line whose home equals ``BOARD_ID`` is a home line and is
+field (``CONFIG``). Bits of the field above address bit 51 read as zero. A line whose home equals ``BOARD_ID`` is a home line and is
 tracked in the directory. Any other line is a remote line and is tracked in the
 RDC tags.
 
@@ -191,7 +191,8 @@ channel, the socket probe channel and the board probe channel each have their
 own queue, and the forward port is shared among them in round-robin order.
 
 A message received with no credit held for it is dropped and logged as
-``PROTO``.
+``PROTO``, and no credit is returned for it. A credit pulse follows the cycle
+in which its entry leaves the queue. Every output queue holds 4 messages.
 
 Transactions
 ------------
@@ -244,7 +245,8 @@ Probe from memory   State        Messages sent at lookup                     New
 =================== ============ =========================================== ============= ==========================
 
 ``K`` is the set of boards that have a request for the same line pending in the
-slice when the probe is looked up. Those boards keep their presence bit, since
+slice when the probe is looked up, not counting an entry that completes in
+that cycle. Those boards keep their presence bit, since
 their data is still on the way to them (review case R2-2).
 
 A directory miss for a read allocates a way of the set: an invalid way first,
@@ -260,7 +262,18 @@ that waited for an eviction returns ``dirty`` if any flush response was dirty
 When every way of the set is busy or unusable, the read still sends its
 messages at once and the entry keeps the new way's contents. It writes them to
 the array later, in the first array slot after some other transaction
-completes and a way is free (review case DR-11).
+completes and a way is free (review case DR-11). Its final response is sent
+only after that write. When every way of the set is unusable, no write is
+attempted. A way whose sectors have empty presence vectors is overwritten with
+no flush.
+
+A ``PRB_FLUSH`` carries the evicted sector's address with bit 8 clear and
+bits [7:6] of the request that caused the eviction.
+
+The final response of a directory request carries ``shared`` or ``excl`` as
+the table gives. That of an RDC miss carries the grant of the home's
+``RSP_DATA``, and that of an RDC hit has ``hit`` set with the grant that the
+RDC state gives.
 
 Remote data cache tags (remote lines)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,8 +311,9 @@ Responses
 ~~~~~~~~~
 
 The response input absorbs one message per cycle. Its ``tid`` names the pending
-entry and its ``src`` the responder. A response to a free entry, or from a unit
-that the entry does not expect, is dropped, counted and logged as ``RESP``.
+entry and its ``src`` the responder. A response to a free entry or to a tag of
+``PENDING_ENTRIES`` or more, or from a unit that the entry does not expect, is
+dropped, counted and logged as ``RESP``.
 Otherwise the responder is crossed off, its ``dirty`` bit merged, and the
 ``shared`` and ``excl`` bits of a data response kept for the final response.
 
@@ -411,6 +425,10 @@ Count Event
 15    cycles with every pending entry of a class in use
 ===== ==========================================
 
+Lookups include install writes, which count neither as hits nor as misses. A
+hit needs the line's own state to be valid. Count 11 includes operations that
+are stopped in S2 behind an eviction.
+
 Errors
 ------
 
@@ -418,8 +436,11 @@ A corrected error is counted, logged and written back corrected. An
 uncorrectable error in a directory way makes that way unusable until the next
 core reset: it is never rewritten or chosen for a new line, and a read or a
 memory-controller probe that misses in the other ways of the set is treated as
-cached on every other board, so it probes them all. An uncorrectable error in
-an RDC tag way reads as invalid. An uncorrectable error in a replacement word
+cached on every other board, so it probes them all. Every other board means
+every board but this one and the requester. Such a read ends in state O with
+all those boards and the requester present, and it may take only an invalid
+way of the set, else it waits for an install as a busy set does. An uncorrectable error in
+an RDC tag way reads as invalid and is written back as zero. An uncorrectable error in a replacement word
 resets that set's pseudo-LRU bits.
 
 Resets and initialization

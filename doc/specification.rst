@@ -83,7 +83,8 @@ Pipeline
 An operation can issue every second core cycle. Each array is read in S1/S2 and
 written in S4, three cycles later, so reads and writes fall on alternate edges
 and the single port never conflicts. When no operation is in S1 to S4, the
-next one can issue in either phase.
+next one can issue in either phase. Two operations therefore issue 2 cycles
+apart, or 4 or more, never 1 or 3.
 
 ===== ===== ==================================================================
 Stage Cycle Work
@@ -108,8 +109,10 @@ The only bypass is this. When the operation in S2 reads the set that the
 operation in S4 is writing, in the same array, S2 takes the S4 write data in
 place of the macro output, and the replacement word likewise.
 
-The victim compare in S2 checks the operation's sector against the sector that
-the operation in S4 is evicting. On a match the operation is squashed and its
+Victim entries and the other table updates of S3 are written one cycle later,
+in S4, to shorten the S3 paths. The victim compare in S2 therefore checks the
+operation's sector against the sectors being evicted by the operations in S4
+and two cycles beyond it. On a match the operation is squashed and its
 entry is blocked behind that victim entry, because it issued before the victim
 entry existed (review case DR-1).
 
@@ -161,13 +164,13 @@ Local requests take the rest. A remote request claims two entries in P, its
 own and one for a possible victim, and releases the second in S3 if it evicts
 nothing (review case DR-12).
 
-In P an operation also reserves one place in each output queue that it may
-use: local requests the forward request channel and the response queue,
-remote requests the forward request and board probe channels, memory probes
-the board probe channel and the response queue, remote-home probes the socket
-probe channel. The reservation turns into a queued message or is released in
-S3. Final responses at completion need no reservation, since the completion
-scheduler waits for a free place.
+In P an operation also reserves one place in each forward channel that it
+may use: local requests the request channel, remote requests the request and
+board probe channels, memory probes the board probe channel, remote-home
+probes the socket probe channel. The reservation turns into a queued message
+or is released in S3. Every final response, including those sent at once,
+goes through the completion scheduler, which waits for a free place in the
+response queue, so the response queue needs no reservation.
 
 Busy ways and installs
 ~~~~~~~~~~~~~~~~~~~~~~
