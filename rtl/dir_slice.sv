@@ -1,5 +1,5 @@
 module dir_slice #(
-  parameter int PENDING_ENTRIES = 48
+  parameter int PENDING_ENTRIES = 32
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,7 +1,7 @@
 module ds_core
   import ds_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 48
+  parameter int PENDING_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst,
