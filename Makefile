@@ -1,0 +1,110 @@
+# physical design: synthesis through placement, and its checks
+
+FLOW_BUILD ?= build/flow
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+DESIGN_TOP ?= dir_slice
+PENDING_ENTRIES ?=
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC = constraints/func.sdc
+CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+SYNTH_RTL = $(addprefix $(FLOW_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
+FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow/read_stage.tcl $(CONSTRAINTS)
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place timing check-floorplan check-floorplan-negative flow-ci equiv FORCE
+
+synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+floorplan: $(FLOW_BUILD)/scan/scan.def
+place: $(FLOW_BUILD)/detail_place/detail_place.def
+timing: $(FLOW_BUILD)/timing/timing.rpt
+
+# a stage reruns only when the content of its inputs changes, because its stamp holds their sums and
+# is rewritten only when they differ
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha1sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+$(FLOW_BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(RTL_FILES) $(PENDING_ENTRIES))
+# synthesis reads a copy of the RTL, which the equivalence check reads too
+$(FLOW_BUILD)/synth/$(DESIGN_TOP).v: $(FLOW_BUILD)/stamps/synth
+	@rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
+	@cp $(RTL_FILES) $(@D)/rtl/
+	$(call synthesize,$(@D))
+
+$(FLOW_BUILD)/stamps/floorplan: FORCE | $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+	$(call stamp,$| $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_cells.tcl)
+$(FLOW_BUILD)/floorplan/floorplan.def: $(FLOW_BUILD)/stamps/floorplan
+	@mkdir -p $(@D)
+	$(call layout,flow/floorplan.tcl,$(FLOW_BUILD)/synth/$(DESIGN_TOP).v,$(@D))
+
+$(FLOW_BUILD)/stamps/scan: FORCE | $(FLOW_BUILD)/floorplan/floorplan.def
+	$(call stamp,$| $(FLOW_COMMON) flow/scan_swap.tcl flow/scan_cells.tcl)
+$(FLOW_BUILD)/scan/scan.def: $(FLOW_BUILD)/stamps/scan
+	@mkdir -p $(@D)
+	$(call layout,flow/scan_swap.tcl,$(FLOW_BUILD)/floorplan/floorplan.def,$(@D))
+
+$(FLOW_BUILD)/stamps/global_place: FORCE | $(FLOW_BUILD)/scan/scan.def
+	$(call stamp,$| $(FLOW_COMMON) flow/global_place.tcl)
+$(FLOW_BUILD)/global_place/global_place.def: $(FLOW_BUILD)/stamps/global_place
+	@mkdir -p $(@D)
+	$(call layout,flow/global_place.tcl,$(FLOW_BUILD)/scan/scan.def,$(@D))
+$(FLOW_BUILD)/global_place/global_place.v: $(FLOW_BUILD)/global_place/global_place.def ;
+
+$(FLOW_BUILD)/stamps/detail_place: FORCE | $(FLOW_BUILD)/global_place/global_place.def
+	$(call stamp,$| $(FLOW_COMMON) flow/detail_place.tcl flow/report.tcl)
+$(FLOW_BUILD)/detail_place/detail_place.def: $(FLOW_BUILD)/stamps/detail_place
+	@mkdir -p $(@D)
+	$(call layout,flow/detail_place.tcl,$(FLOW_BUILD)/global_place/global_place.def,$(@D))
+
+$(FLOW_BUILD)/stamps/timing: FORCE | $(FLOW_BUILD)/detail_place/detail_place.def
+	$(call stamp,$| $(FLOW_COMMON) flow/timing.tcl flow/report.tcl)
+$(FLOW_BUILD)/timing/timing.rpt: $(FLOW_BUILD)/stamps/timing
+	@mkdir -p $(@D)
+	$(call layout,flow/timing.tcl,$(FLOW_BUILD)/detail_place/detail_place.def,$(@D))
+	@grep -E "^(worst slack|tns)" $(@D)/run.log
+
+# continuous integration: synthesis through global placement, its checks and the equivalence proof
+$(FLOW_BUILD)/stamps/ci_checks: FORCE | $(FLOW_BUILD)/global_place/global_place.def
+	$(call stamp,$| $(FLOW_COMMON) flow/ci_checks.tcl)
+# the constraints of every mode are checked; macros and the grid once, with the first
+MODES = func shift capture bist
+$(FLOW_BUILD)/ci_checks/passed: $(FLOW_BUILD)/stamps/ci_checks
+	@for mode in $(MODES); do \
+		mkdir -p $(@D)/$$mode; \
+		$(call layout,flow/ci_checks.tcl,$(FLOW_BUILD)/global_place/global_place.def,$(@D)/$$mode,constraints/$$mode.sdc); \
+		tail -1 $(@D)/$$mode/run.log; \
+	done
+	@touch $@
+
+EQUIV_NETLIST ?= $(FLOW_BUILD)/global_place/global_place.v
+$(FLOW_BUILD)/stamps/equiv: FORCE | $(EQUIV_NETLIST)
+	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_RTL) tools/equivalence.sh,$(SYNTH_RTL))
+$(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/stamps/equiv
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call equivalence,$(EQUIV_NETLIST),$(@D))
+	@touch $@
+
+equiv: $(FLOW_BUILD)/equiv/passed
+flow-ci: $(FLOW_BUILD)/ci_checks/passed $(FLOW_BUILD)/equiv/passed
+
+# floorplan and scan targets, and a wrong settings file that the check must refuse
+check_floorplan = PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(1) FLOORPLAN_DEF=$(2) SETTINGS=$(3) \
+	openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
+
+CHECK_PLACED_DEF ?= $(FLOW_BUILD)/global_place/global_place.def
+
+check-floorplan: $(CHECK_PLACED_DEF)
+	$(call check_floorplan,$(CHECK_PLACED_DEF),$(FLOW_BUILD)/scan/scan.def,flow/settings.tcl)
+
+check-floorplan-negative: $(FLOW_BUILD)/scan/scan.def
+	@if $(call check_floorplan,$(FLOW_BUILD)/scan/scan.def,$(FLOW_BUILD)/scan/scan.def,tests/cases/floorplan_wrong_settings.tcl) \
+		> $(FLOW_BUILD)/scan/negative.log 2>&1; \
+	then echo "check_floorplan passed a wrong settings file"; exit 1; \
+	else echo "check_floorplan refused the wrong settings: $$(grep -c '^FAIL' $(FLOW_BUILD)/scan/negative.log) failures"; fi
+
+FORCE:

@@ -1,0 +1,175 @@
+source $env(FLOW_SCRIPTS)/settings.tcl
+source $env(FLOW_SCRIPTS)/libs.tcl
+source $env(FLOW_SCRIPTS)/scan_cells.tcl
+
+read_verilog $env(NETLIST)
+link_design $env(DESIGN_TOP)
+read_sdc $env(SDC)
+source $env(FLOW_SCRIPTS)/rc.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# area of the scan-inserted netlist
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+    } else {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+}
+set candidates [scan_candidates $block]
+foreach inst $candidates {
+    set twin [$db findMaster [scan_twin [[$inst getMaster] getName]]]
+    set cell_area [expr {$cell_area + [master_area $twin] - [master_area [$inst getMaster]]}]
+}
+set ties [expr {([llength $candidates] + $scan_ties_per_cell - 1) / $scan_ties_per_cell}]
+set cell_area [expr {$cell_area + $ties * [master_area [$db findMaster $scan_tie_master]]}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+foreach lib [$db getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set tap_area [master_area [$db findMaster $tap_master]]
+
+# way macros in facing pairs along the south edge, the replacement macro in the middle of the row,
+# payload macros in the north band; pins of every macro are on its west edge
+proc place_macros {} {
+    global block dbu way_channel payload_gap payload_raise macro_halo core
+    lassign $core core_lx core_ly core_ux core_uy
+
+    set ways {}
+    set payloads {}
+    set replacement {}
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        set master [[$inst getMaster] getName]
+        switch -glob -- $master {
+            fakeram_256x128   { lappend ways $inst }
+            fakeram7_256x32   { set replacement $inst }
+            fakeregfile_64x64 { lappend payloads $inst }
+        }
+    }
+    foreach inst [concat $ways $payloads [list $replacement]] {
+        $inst setPlacementStatus UNPLACED
+    }
+    set directory [lsearch -all -inline -glob -index 0 [lmap inst $ways {list [$inst getName] $inst}] *dir*]
+    set tags [lsearch -all -inline -glob -index 0 [lmap inst $ways {list [$inst getName] $inst}] *tag*]
+    set pairs {}
+    foreach {a b} [concat $directory $tags] { lappend pairs [list [lindex $a 1] [lindex $b 1]] }
+
+    set way_width [expr {double([[[lindex $ways 0] getMaster] getWidth]) / $dbu}]
+    set way_height [expr {double([[[lindex $ways 0] getMaster] getHeight]) / $dbu}]
+    set pair_width [expr {2 * $way_width + $way_channel}]
+    set replacement_width [expr {double([[$replacement getMaster] getWidth]) / $dbu}]
+
+    # five items in the row (two pairs, the replacement macro, two pairs) and six equal gaps
+    set free [expr {($core_ux - $core_lx) - 4 * $pair_width - $replacement_width}]
+    set gap [expr {$free / 6.0}]
+    if {$gap < $macro_halo} {
+        error "the macro row needs [format %.1f [expr {$core_ux - $core_lx - $free + 12 * $macro_halo}]] um, the core is [format %.1f [expr {$core_ux - $core_lx}]] um wide"
+    }
+    set x [expr {$core_lx + $gap}]
+    set items [list [lindex $pairs 0] [lindex $pairs 1] $replacement [lindex $pairs 2] [lindex $pairs 3]]
+    foreach item $items {
+        if {[llength $item] == 2} {
+            lassign $item west east
+            place_macro -macro_name [$west getName] -location [list $x $core_ly] -orientation MY
+            place_macro -macro_name [$east getName] -location [list [expr {$x + $way_width + $way_channel}] $core_ly] -orientation R0
+            set x [expr {$x + $pair_width + $gap}]
+        } else {
+            place_macro -macro_name [$item getName] -location [list $x $core_ly] -orientation R0
+            set x [expr {$x + $replacement_width + $gap}]
+        }
+    }
+
+    # payload macros side by side at the east end of the north band, pins facing the pending table
+    set payload_width [expr {double([[[lindex $payloads 0] getMaster] getWidth]) / $dbu}]
+    set y [expr {$core_ly + $way_height + $payload_raise}]
+    set x [expr {$core_ux - $gap - [llength $payloads] * ($payload_width + $payload_gap)}]
+    foreach inst $payloads {
+        place_macro -macro_name [$inst getName] -location [list [expr {$x + $payload_gap}] $y] -orientation R0
+        set x [expr {$x + $payload_width + $payload_gap}]
+    }
+    return $gap
+}
+
+# size the core so that cells, taps and macros fill exactly the target share, twice as wide as tall
+set tap_count 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set total [expr {$cell_area + $macro_area + $tap_count * $tap_area}]
+    set height [expr {sqrt($total / $core_utilization / $core_aspect)}]
+    set rows [expr {int(round($height / $row_height))}]
+    set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
+    initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site_name
+    source $platform/openRoad/make_tracks.tcl
+    set core_rect [$block getCoreArea]
+    set core [lmap value [list [$core_rect xMin] [$core_rect yMin] [$core_rect xMax] [$core_rect yMax]] {expr {double($value) / $dbu}}]
+    set row_gap [place_macros]
+    tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+        -halo_width_x $macro_halo -halo_width_y $macro_halo
+    set new_count [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] TAPCELL*]]
+    if {$new_count == $tap_count} break
+    set tap_count $new_count
+    foreach inst [$block getInsts] {
+        if {[string match TAPCELL* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+lassign $core core_lx core_ly core_ux core_uy
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts [format "floorplan: core %.3f x %.3f um, %d rows, %d taps, utilization %.2f%%" \
+    [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $rows $tap_count \
+    [expr {100.0 * ($cell_area + $macro_area + $tap_count * $tap_area) / $core_area}]]
+
+# keep-outs around every macro
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {int($macro_halo * $dbu)}]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+
+# pins
+foreach {edge patterns} $pin_edges {
+    if {$edge eq "bottom"} continue
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_name $port] }
+    }
+    if {$edge eq "left"} {
+        # register access in the northwest next to the register block, test access below it
+        set north [lsearch -all -inline -regexp $names {^(axi_|irq|ctrl_rst_n)}]
+        set south [lsearch -all -inline -regexp -not $names {^(axi_|irq|ctrl_rst_n)}]
+        set die_top [expr {$core_uy + $core_margin}]
+        set middle [expr {$die_top / 2.0}]
+        set_io_pin_constraint -pin_names $north -region left:$middle-$die_top
+        set_io_pin_constraint -pin_names $south -region left:0-$middle
+    } else {
+        set_io_pin_constraint -pin_names $names -region $edge:*
+    }
+}
+# the clock enters on the south edge in the gap east of the macro row
+set clock_x [expr {$core_ux - $row_gap / 2.0}]
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+source $env(FLOW_SCRIPTS)/pdn.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+write_def $env(STAGE_OUT)/floorplan.def
+write_db $env(STAGE_OUT)/floorplan.odb

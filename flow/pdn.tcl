@@ -1,0 +1,27 @@
+source $env(FLOW_SCRIPTS)/supplies.tcl
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 and M6 straps, and the M8 and M9 mesh under the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# the default via arrays between M6 and M8 and between M8 and M9 break the kit's cut spacing
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# straps over the macros
+define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
