@@ -12,6 +12,7 @@ SYNTH_RTL = $(addprefix $(FLOW_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow/read_stage.tcl $(CONSTRAINTS)
 
 include tools/tools.mk
+include mk/dft.mk
 
 .PHONY: synth floorplan place timing check-floorplan check-floorplan-negative flow-ci equiv FORCE
 
@@ -55,11 +56,11 @@ $(FLOW_BUILD)/global_place/global_place.def: $(FLOW_BUILD)/stamps/global_place
 	$(call layout,flow/global_place.tcl,$(FLOW_BUILD)/scan/scan.def,$(@D))
 $(FLOW_BUILD)/global_place/global_place.v: $(FLOW_BUILD)/global_place/global_place.def ;
 
-$(FLOW_BUILD)/stamps/detail_place: FORCE | $(FLOW_BUILD)/global_place/global_place.def
+$(FLOW_BUILD)/stamps/detail_place: FORCE | $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 	$(call stamp,$| $(FLOW_COMMON) flow/detail_place.tcl flow/report.tcl)
 $(FLOW_BUILD)/detail_place/detail_place.def: $(FLOW_BUILD)/stamps/detail_place
 	@mkdir -p $(@D)
-	$(call layout,flow/detail_place.tcl,$(FLOW_BUILD)/global_place/global_place.def,$(@D))
+	$(call layout,flow/detail_place.tcl,$(FLOW_BUILD)/scan_stitch/scan_stitch.def,$(@D))
 
 $(FLOW_BUILD)/stamps/timing: FORCE | $(FLOW_BUILD)/detail_place/detail_place.def
 	$(call stamp,$| $(FLOW_COMMON) flow/timing.tcl flow/report.tcl)
@@ -69,19 +70,19 @@ $(FLOW_BUILD)/timing/timing.rpt: $(FLOW_BUILD)/stamps/timing
 	@grep -E "^(worst slack|tns)" $(@D)/run.log
 
 # continuous integration: synthesis through global placement, its checks and the equivalence proof
-$(FLOW_BUILD)/stamps/ci_checks: FORCE | $(FLOW_BUILD)/global_place/global_place.def
+$(FLOW_BUILD)/stamps/ci_checks: FORCE | $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 	$(call stamp,$| $(FLOW_COMMON) flow/ci_checks.tcl)
 # the constraints of every mode are checked; macros and the grid once, with the first
 MODES = func shift capture bist
 $(FLOW_BUILD)/ci_checks/passed: $(FLOW_BUILD)/stamps/ci_checks
 	@for mode in $(MODES); do \
 		mkdir -p $(@D)/$$mode; \
-		$(call layout,flow/ci_checks.tcl,$(FLOW_BUILD)/global_place/global_place.def,$(@D)/$$mode,constraints/$$mode.sdc); \
+		$(call layout,flow/ci_checks.tcl,$(FLOW_BUILD)/scan_stitch/scan_stitch.def,$(@D)/$$mode,constraints/$$mode.sdc); \
 		tail -1 $(@D)/$$mode/run.log; \
 	done
 	@touch $@
 
-EQUIV_NETLIST ?= $(FLOW_BUILD)/global_place/global_place.v
+EQUIV_NETLIST ?= $(FLOW_BUILD)/scan_stitch/scan_stitch.v
 $(FLOW_BUILD)/stamps/equiv: FORCE | $(EQUIV_NETLIST)
 	$(call stamp,$(EQUIV_NETLIST) $(SYNTH_RTL) tools/equivalence.sh,$(SYNTH_RTL))
 $(FLOW_BUILD)/equiv/passed: $(FLOW_BUILD)/stamps/equiv
@@ -96,7 +97,7 @@ flow-ci: $(FLOW_BUILD)/ci_checks/passed $(FLOW_BUILD)/equiv/passed
 check_floorplan = PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(1) FLOORPLAN_DEF=$(2) SETTINGS=$(3) \
 	openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 
-CHECK_PLACED_DEF ?= $(FLOW_BUILD)/global_place/global_place.def
+CHECK_PLACED_DEF ?= $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 
 check-floorplan: $(CHECK_PLACED_DEF)
 	$(call check_floorplan,$(CHECK_PLACED_DEF),$(FLOW_BUILD)/scan/scan.def,flow/settings.tcl)

@@ -1,0 +1,238 @@
+Test of dir_slice
+=================
+
+``dir_slice`` is tested in production through full scan and a memory BIST.
+Every register of the core and control clock domains, apart from the reset
+synchronizers, is a mux-D scan flop on one of 16 chains, which are stitched by placement after global placement. The
+twelve macros are tested by the BIST engine at ``core_clk``, which is started
+and read through the IEEE 1149.1 TAP. The TAP's own registers are the access to
+test and are not scanned. Three simulations of the stitched netlist check the
+result, each with a negative run that must fail.
+
+Scan chains
+-----------
+
+Synthesis maps every register to ``DFFHQN``, and the scan step after the
+floorplan swaps each one whose clock does not trace back to ``tap_tck`` for its
+``SDFH`` twin in the same Vt and drive, with the shift input tied low. The stitch stage
+(``flow/scan_stitch.tcl``) runs on the global-placed DEF. It finds the clock
+domain of each scan flop by tracing its clock net back through clock gates and
+repeaters, to either the ``core_clk`` port or the output of the control clock
+gate (the ``ICG`` inside ``u_ctrl_clock_gate``). Flops that reach ``tap_tck``
+are left off the chains. The reset synchronizers keep flops with an asynchronous
+reset, for which ASAP7 has no scan twin, so they are not scanned either.
+
+============================================== ========
+Registers                                      Count
+============================================== ========
+scan flops on ``core_clk``                     10,376
+scan flops on ``ctrl_clk``                     90
+``DFFHQN`` on ``tap_tck`` (not swapped)        118
+flops with asynchronous reset (not scanned)    21
+============================================== ========
+
+Ordering
+~~~~~~~~
+
+The flops are sorted by their y position and cut into 16 horizontal strips of equal flop
+count, one strip a chain. Within a strip the chain runs through an even number
+of bands, east along one band and west along the next, so both ends lie at the
+west edge next to the scan ports. The band count is chosen for each strip to
+minimize the estimated wire, ``bands * width + flops * height / (3 * bands)``.
+Control flops come first in a strip and core flops after them, so a chain
+changes domain at most once.
+
+The first stage of a synchronizer (``stage`` in ``ds_sync``, ``stage_n`` in
+``ds_reset_sync``) is kept directly ahead of its second stage on the chain. Its output then feeds only the
+second stage, and no chain ends on a first stage. In this design the pair is
+``u_bist.u_tap_sync``, which brings the TAP's start request into ``core_clk``.
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+Wherever a chain passes from one clock domain to the other, a ``DLLx1`` latch
+is inserted between the two flops. It is clocked by the launching flop's clock
+net and is transparent while that clock is low, so the shifted bit is held
+until the launching edge has passed at the receiving flop, whichever of the
+two clocks arrives later. The latch does not add a shift cycle. In shift the
+control clock gate is opened by ``scan_en``, so both domains see every
+``core_clk`` pulse.
+
+Polarity
+~~~~~~~~
+
+``SDFH`` has only an inverting output, so every flop inverts the shifted bit
+and the latches do not. A chain with an odd number of flops delivers the
+complement of its input stream at ``scan_out``. For every cell the chain
+description records whether the bit at its input is the complement of the bit
+applied at ``scan_in``. A flop whose input is marked inverted holds the
+complement of the applied bit, and its ``QN`` shows the applied bit.
+
+Scan enable and scan outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing-driven global placement leaves repeaters on ``scan_en``. The stage
+removes them and builds a tree from the port to every scan flop and every clock
+gate's test enable. The pins are split across the longer side of their box
+into groups, each driven by one buffer placed on the pin nearest the group's
+centre, and the buffers are grouped the same way until the port drives at most
+12.
+
+=========== ======================== =============
+Level       Cell                     Fanout
+=========== ======================== =============
+leaves      ``BUFx4f_ASAP7_75t_R``   at most 24
+second      ``BUFx8_ASAP7_75t_R``    at most 12
+third       ``BUFx12f_ASAP7_75t_R``  at most 12
+=========== ======================== =============
+
+Synthesis drives ``scan_out`` from a constant, because the RTL ties it low. The
+stage removes those drivers and connects each port to the output of its
+chain's last flop. The tie cells that held the shift inputs low are removed
+once nothing uses them.
+
+Chain description
+~~~~~~~~~~~~~~~~~
+
+The stage writes ``chains.json`` beside the stitched DEF and netlist. It is
+handed off with the scan-inserted netlist.
+
+=================== ==========================================================
+Field               Contents
+=================== ==========================================================
+``shift_clock``     ``core_clk``
+``scan_enable``,    the mode ports, both 1 in shift
+``test_mode``
+``chains``          one entry a chain, in port order
+``scan_in``,        the chain's ports
+``scan_out``
+``length``          flops on the chain, which is its shift depth
+``lockups``         lockup latches on the chain
+``inverting``       1 when ``scan_out`` carries the complement of ``scan_in``
+``cells``           the cells from ``scan_in`` to ``scan_out``, each with
+                    ``name``, ``kind`` (``flop`` or ``lockup``), ``domain``,
+                    ``inverting`` and ``input_inverted``
+=================== ==========================================================
+
+Memory BIST
+-----------
+
+The BIST engine applies March C- with a solid and a checkerboard background to
+all twelve macros at once. It is run through the TAP as follows:
+
+1. Reset the TAP with ``tap_trst_n`` and five cycles with ``tms`` high.
+2. Load IR 0x2 (``BIST_CTRL``) and shift a 1 through Update-DR, which starts
+   the run.
+3. Load IR 0x3 (``BIST_STATUS``) and read bit 0 (``done``) in repeated
+   Capture-DR scans until it is set.
+4. Read all 110 bits. ``pass`` (bit 1) must be set and the fail bits [13:2]
+   clear. A failing macro's first failing address is in bits
+   ``[14 + 8 * macro +: 8]``, in the order of the interface document.
+
+Only the first two bits are shifted while polling, so one poll takes seven
+``tck`` periods (126 core cycles). The run time is counted in core cycles from
+the Update-DR that starts the run to the Capture-DR that first reads ``done``.
+It includes the two-stage synchronizers in both directions and the final
+zeroing of the arrays.
+
+Checks
+------
+
+The checks are make targets in ``mk/dft.mk``. They simulate the netlist that the
+stitch stage writes (``DFT_NETLIST`` selects another, such as a routed one) in
+the simulator named in ``tools/``, with four-state logic starting from X and
+cells without timing. The cells are the PDK's typical RVT models, copied for
+the LVT and SLVT names, with the project's clock gate model in place of the
+kit's ``ICGx1``. The ``fakeram`` models are the kit's, except that a write
+stores the data instead of ORing it with the old word, and the register files
+use the project's model. These copies are made in ``build/dft/models``.
+
+================================ ==============================================
+Target                           Pass condition
+================================ ==============================================
+``check-scan-shift``             With ``test_mode`` and ``scan_en`` high and a
+                                 10 ns shift clock, every chain's ``scan_out``
+                                 matches its ``scan_in`` stream delayed by the
+                                 chain length and inverted per ``inverting``.
+                                 The stream is a single one at the chain's own
+                                 position among 32 bits, then 0011 repeated for
+                                 64 bits, so a wrong length, a swapped port or
+                                 a stuck link all show. Before the run, every
+                                 scan flop of the netlist must be on a chain
+                                 and the recorded polarities must agree with
+                                 the cell order.
+``check-bist-netlist``           IDCODE reads 0x0D150001, the run sets
+                                 ``done`` and ``pass`` with no fail bit within
+                                 40,000 core cycles, and the count is printed
+                                 as ``FIGURE bist_cycles``.
+``check-xprop``                  From the tenth cycle of reset onward, no
+                                 credit, valid, ready, ``irq`` or ``tap_tdo``
+                                 output is unknown, and no data output is
+                                 unknown while its valid is high. The run
+                                 includes array initialization, an AXI4-Lite
+                                 write and two reads, and a TAP reset and
+                                 IDCODE selection.
+================================ ==============================================
+
+Each check has a negative target, which passes only when the check fails for
+the planted fault.
+
+=================================== ===========================================
+Target                              Planted fault and expected failure
+=================================== ===========================================
+``check-scan-shift-negative``       The shift input of the middle flop of chain
+                                    5 is tied low in a copy of the netlist.
+                                    Chain 5 alone must report wrong bits.
+``check-bist-netlist-negative``     A ``fakeram_256x128`` model of the project
+                                    (``tests/dft/stuck_ram_256x128.sv``) keeps
+                                    bit 77 of address 0x5A at one in
+                                    ``u_tag1``. The run must fail with only
+                                    ``u_tag1`` flagged, at address 0x5A.
+``check-xprop-negative``            ``ctrl_rst_n`` is never asserted. The
+                                    control outputs must be reported unknown.
+=================================== ===========================================
+
+Results
+-------
+
+All figures come from one run of ``make scan-stitch`` and then
+``make dft-checks`` on the global placement of the current RTL (global-placed
+DEF sha256 54ec0a00f3efd382...). The macro models are behavioural, so the BIST
+result shows the engine, the wrappers and their wiring, not the memory cells.
+
+========================================= =====================================
+Figure                                    Result
+========================================= =====================================
+chains                                    16
+chain lengths                             655 (chains 0 and 1), 654 (2 to 15)
+longest over shortest                     1.0015, limit 1.02
+inverting chains                          0 and 1
+lockup latches                            4 (chains 3 to 6, control to
+                                          core)
+shift wire between flops                  17,590 um in all, 1,537 um in the
+                                          longest chain (Manhattan distance
+                                          between placed cell centres)
+``scan_en`` tree                          521 buffers in 3 levels, 11,444 pins
+repeaters removed from ``scan_en``        606
+scan shift, 16 chains, 751 cycles         pass, 96 bits compared per chain
+scan shift with chain 5 broken            fails, 63 wrong bits on chain 5 only
+BIST                                      pass on 12 macros in 5,522 core
+                                          cycles (limit 40,000)
+BIST with a stuck bit in ``u_tag1``       fails, ``u_tag1`` at 0x5A only
+control outputs after reset               none unknown in 901 checked cycles
+control outputs without ``ctrl_rst_n``    fails, the three AXI4-Lite ready
+                                          outputs, ``axi_bvalid`` and
+                                          ``axi_rvalid`` unknown
+========================================= =====================================
+
+Detailed placement and repair of the stitched DEF (the flow's detailed
+placement script, run on it outside the flow) legalized the new cells with a
+largest move of 12.5 um, and gave a worst setup slack of 4.8 ps at the
+placement estimate. The scan shift, BIST and reset checks also passed on the
+netlist that this run wrote.
+
+The simulations have no delays, so they show the order and polarity of every
+link but not the hold margin that the lockup latches give. Scan shift and
+capture timing after the clock tree, including hold through the lockup
+latches, is left to the sign-off timing in the shift and capture modes. The
+checks have not yet been run on a routed netlist.

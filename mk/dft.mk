@@ -1,0 +1,107 @@
+DFT_BUILD ?= build/dft
+SCAN_STAGE = $(FLOW_BUILD)/scan_stitch
+DFT_NETLIST ?= $(SCAN_STAGE)/scan_stitch.v
+DFT_CHAINS ?= $(SCAN_STAGE)/chains.json
+BROKEN_CHAIN = 5
+STUCK_MACRO = u_tag1
+
+include tools/sim.mk
+
+.PHONY: scan-stitch check-scan-shift check-scan-shift-negative check-bist-netlist check-bist-netlist-negative \
+	check-xprop check-xprop-negative dft-checks
+
+scan-stitch: $(SCAN_STAGE)/scan_stitch.def
+
+$(FLOW_BUILD)/stamps/scan_stitch: FORCE | $(FLOW_BUILD)/global_place/global_place.def
+	$(call stamp,$| $(FLOW_COMMON) flow/scan_stitch.tcl)
+$(SCAN_STAGE)/scan_stitch.def: $(FLOW_BUILD)/stamps/scan_stitch
+	@mkdir -p $(@D)
+	$(call layout,flow/scan_stitch.tcl,$(FLOW_BUILD)/global_place/global_place.def,$(@D))
+	@grep "^scan stitch" $(@D)/run.log
+$(SCAN_STAGE)/scan_stitch.v $(SCAN_STAGE)/chains.json: $(SCAN_STAGE)/scan_stitch.def ;
+
+# Simulation models. The kit's typical RVT models serve all three Vt, the
+# project's clock gate model replaces the kit's, and the fakerams get a plain
+# write in place of the OR of new and old data.
+MODEL_DIR = $(DFT_BUILD)/models
+KIT_CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
+	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+CELL_MODELS = $(MODEL_DIR)/cells.v tb/models/ICGx1_ASAP7_75t_R.v
+RAM_MODELS = $(MODEL_DIR)/fakeram_256x128.v $(MODEL_DIR)/fakeram7_256x32.v
+MACRO_MODELS = $(RAM_MODELS) rtl/models/fakeregfile_64x64.v
+
+$(MODEL_DIR)/cells.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	cat $^ | awk '/^module ICGx1_ASAP7_75t_R /{skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' > $@.rvt
+	{ cat $@.rvt; for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $@.rvt; done; } > $@
+	rm $@.rvt
+
+$(MODEL_DIR)/%.v: $(PLATFORM_DIR)/verilog/%.v
+	@mkdir -p $(@D)
+	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+# $(call file_list,LIST,SOURCES)
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' +incdir+tests/dft +incdir+$(dir $(1)) $(2) > $(1)
+
+# $(call show_failure,LOG)
+show_failure = { grep -v '^warning' $(1) | tail -30; exit 1; }
+
+# scan shift through every chain
+$(DFT_BUILD)/scan/chains.svh: $(DFT_CHAINS) $(DFT_NETLIST) tests/dft/scan_chains.tcl
+	@mkdir -p $(@D)
+	tclsh tests/dft/scan_chains.tcl parameters $(DFT_CHAINS) $(DFT_NETLIST) $@
+
+check-scan-shift: $(DFT_BUILD)/scan/chains.svh $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/scan/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/scan_shift_tb.sv)
+	@$(call simulate,$(DFT_BUILD)/scan/files.f,scan_shift_tb,$(DFT_BUILD)/scan/shift.log) \
+		|| $(call show_failure,$(DFT_BUILD)/scan/shift.log)
+	@grep -E '^(chain [0-9]|SCAN SHIFT)' $(DFT_BUILD)/scan/shift.log
+
+check-scan-shift-negative: $(DFT_BUILD)/scan/chains.svh $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
+	@mkdir -p $(DFT_BUILD)/scan_broken
+	tclsh tests/dft/scan_chains.tcl break $(DFT_CHAINS) $(DFT_NETLIST) $(DFT_BUILD)/scan_broken/broken.v $(BROKEN_CHAIN)
+	@cp $(DFT_BUILD)/scan/chains.svh $(DFT_BUILD)/scan_broken/
+	@$(call file_list,$(DFT_BUILD)/scan_broken/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_BUILD)/scan_broken/broken.v tests/dft/scan_shift_tb.sv)
+	@if $(call simulate,$(DFT_BUILD)/scan_broken/files.f,scan_shift_tb,$(DFT_BUILD)/scan_broken/shift.log); then \
+		echo "the scan shift check passed a broken chain"; exit 1; fi
+	@grep -q "SCAN SHIFT FAIL" $(DFT_BUILD)/scan_broken/shift.log
+	@test "$$(grep -E '^chain [0-9]+:.* [1-9][0-9]* wrong' $(DFT_BUILD)/scan_broken/shift.log | cut -d: -f1)" = "chain $(BROKEN_CHAIN)" \
+		|| { echo "the broken link did not fail chain $(BROKEN_CHAIN) alone"; exit 1; }
+	@echo "the scan shift check refused a broken link: $$(grep -E '^chain $(BROKEN_CHAIN): [0-9]+ cells' $(DFT_BUILD)/scan_broken/shift.log)"
+
+# memory test started and read through the TAP
+check-bist-netlist: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/bist/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/bist_netlist_tb.sv)
+	@$(call simulate,$(DFT_BUILD)/bist/files.f,bist_netlist_tb,$(DFT_BUILD)/bist/bist.log) \
+		|| $(call show_failure,$(DFT_BUILD)/bist/bist.log)
+	@grep -E '^(FIGURE|BIST)' $(DFT_BUILD)/bist/bist.log
+
+check-bist-netlist-negative: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/bist_stuck/files.f,$(CELL_MODELS) tests/dft/stuck_ram_256x128.sv \
+		$(filter-out %/fakeram_256x128.v,$(MACRO_MODELS)) $(DFT_NETLIST) tests/dft/bist_netlist_tb.sv)
+	@if $(call simulate,$(DFT_BUILD)/bist_stuck/files.f,bist_netlist_tb,$(DFT_BUILD)/bist_stuck/bist.log,+stuck_macro=$(STUCK_MACRO)); then \
+		echo "memory test passed a macro with a stuck bit"; exit 1; fi
+	@grep -q "^macro $(STUCK_MACRO) failed, first at address 0x5a" $(DFT_BUILD)/bist_stuck/bist.log \
+		|| { echo "memory test did not name $(STUCK_MACRO) at 0x5a"; exit 1; }
+	@test "$$(grep -c '^macro .* failed' $(DFT_BUILD)/bist_stuck/bist.log)" = 1 \
+		|| { echo "memory test flagged macros other than $(STUCK_MACRO)"; exit 1; }
+	@echo "memory test refused a stuck bit: $$(grep '^macro $(STUCK_MACRO)' $(DFT_BUILD)/bist_stuck/bist.log)"
+
+# no control output unknown after reset
+check-xprop: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/xprop/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/xprop_tb.sv)
+	@$(call simulate,$(DFT_BUILD)/xprop/files.f,xprop_tb,$(DFT_BUILD)/xprop/xprop.log) \
+		|| $(call show_failure,$(DFT_BUILD)/xprop/xprop.log)
+	@grep '^XPROP' $(DFT_BUILD)/xprop/xprop.log
+
+check-xprop-negative: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/xprop_negative/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/xprop_tb.sv)
+	@if $(call simulate,$(DFT_BUILD)/xprop_negative/files.f,xprop_tb,$(DFT_BUILD)/xprop_negative/xprop.log,+skip_ctrl_reset); then \
+		echo "the reset check passed a design whose control reset was never asserted"; exit 1; fi
+	@grep -q "is unknown" $(DFT_BUILD)/xprop_negative/xprop.log
+	@echo "the reset check refused a missing control reset: $$(grep -o 'XPROP FAIL.*' $(DFT_BUILD)/xprop_negative/xprop.log)"
+	@grep "unknown in" $(DFT_BUILD)/xprop_negative/xprop.log
+
+dft-checks: check-scan-shift check-scan-shift-negative check-bist-netlist check-bist-netlist-negative check-xprop check-xprop-negative
