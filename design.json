@@ -68,9 +68,18 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sector",
+      "+test=protocol",
+      "+test=full",
+      "+test=errors",
+      "+test=resets",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -249,8 +249,9 @@ slice when the probe is looked up, not counting an entry that completes in
 that cycle. Those boards keep their presence bit, since
 their data is still on the way to them (review case R2-2).
 
-A directory miss for a read allocates a way of the set: an invalid way first,
-else the pseudo-LRU choice among the ways that are neither busy nor unusable.
+A directory miss for a read allocates a way of the set: an invalid way that is
+not busy first, else the pseudo-LRU choice among the ways that are neither busy
+nor unusable.
 A way is busy while a pending transaction holds it. Evicting a way with a valid
 sector sends one ``PRB_FLUSH`` per valid sector to that sector's ``P``, in one
 message to the union of both, and the eviction stays pending until every board
@@ -426,8 +427,11 @@ Count Event
 ===== ==========================================
 
 Lookups include install writes, which count neither as hits nor as misses. A
-hit needs the line's own state to be valid. Count 11 includes operations that
-are stopped in S2 behind an eviction.
+hit needs the line's own state to be valid. Count 11 counts every operation
+that waits on a pending entry, memory-controller probes included, and those
+stopped in S2 behind an eviction. An uncorrectable error is counted on every
+read that finds it, so a directory way that is never rewritten counts again
+at each lookup of its set.
 
 Errors
 ------

@@ -1,0 +1,2526 @@
+`timescale 1ns / 1ps
+
+module dir_slice_tb;
+  import ds_ref_pkg::*;
+
+  // ports
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ctrl_rst_n = 1'b0;
+  logic ctrl_phase = 1'b0;
+  logic xb_lreq_valid = 1'b0;
+  logic [95:0] xb_lreq_data = '0;
+  logic [1:0] xb_lreq_credit;
+  logic xb_rreq_valid = 1'b0;
+  logic [95:0] xb_rreq_data = '0;
+  logic [1:0] xb_rreq_credit;
+  logic xb_prsp_valid = 1'b0;
+  logic [95:0] xb_prsp_data = '0;
+  logic xb_prsp_credit;
+  logic xb_fwd_valid;
+  logic [95:0] xb_fwd_data;
+  logic [2:0] xb_fwd_credit = '0;
+  logic xb_rsp_valid;
+  logic [95:0] xb_rsp_data;
+  logic xb_rsp_credit = 1'b0;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [15:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = 4'hF;
+  logic axi_bvalid;
+  logic axi_bready = 1'b0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [15:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic irq;
+  logic tap_tck = 1'b0;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
+  logic tap_tdo;
+  logic tap_trst_n = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+
+  dir_slice dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ctrl_rst_n(ctrl_rst_n),
+    .ctrl_phase(ctrl_phase),
+    .xb_lreq_valid(xb_lreq_valid),
+    .xb_lreq_data(xb_lreq_data),
+    .xb_lreq_credit(xb_lreq_credit),
+    .xb_rreq_valid(xb_rreq_valid),
+    .xb_rreq_data(xb_rreq_data),
+    .xb_rreq_credit(xb_rreq_credit),
+    .xb_prsp_valid(xb_prsp_valid),
+    .xb_prsp_data(xb_prsp_data),
+    .xb_prsp_credit(xb_prsp_credit),
+    .xb_fwd_valid(xb_fwd_valid),
+    .xb_fwd_data(xb_fwd_data),
+    .xb_fwd_credit(xb_fwd_credit),
+    .xb_rsp_valid(xb_rsp_valid),
+    .xb_rsp_data(xb_rsp_data),
+    .xb_rsp_credit(xb_rsp_credit),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .irq(irq),
+    .tap_tck(tap_tck),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_trst_n(tap_trst_n),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // register map
+  localparam logic [15:0] R_VERSION = 16'h000;
+  localparam logic [15:0] R_CONFIG = 16'h004;
+  localparam logic [15:0] R_STATUS = 16'h008;
+  localparam logic [15:0] R_IRQ_STATUS = 16'h00C;
+  localparam logic [15:0] R_IRQ_ENABLE = 16'h010;
+  localparam logic [15:0] R_ERR_INJECT = 16'h014;
+  localparam logic [15:0] R_ERR_ADDR = 16'h018;
+  localparam logic [15:0] R_ERR_INFO = 16'h01C;
+  localparam logic [15:0] R_ERR_COUNT = 16'h020;
+  localparam logic [15:0] R_ERR_CLEAR = 16'h024;
+  localparam logic [15:0] R_COUNT_CTRL = 16'h080;
+  localparam logic [15:0] R_COUNT0 = 16'h0C0;
+
+  ds_model model = new();
+
+  // clocks
+
+  real period_ns = 1.111;
+  string test_name = "workload";
+  int seed = 1;
+  longint cyc = 0;
+  event tick_done;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%h", model.trace_sector));
+  end
+
+  initial begin
+    #(0.25);
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #(3.3);
+    forever #(10.0) tap_tck = ~tap_tck;
+  end
+
+  always @(posedge core_clk) cyc <= cyc + 1;
+
+  always @(negedge core_clk) ctrl_phase <= ~ctrl_phase;
+
+  // random numbers, the same in every simulator
+  logic [31:0] rng_state = 32'h1234_5678;
+
+  function automatic int unsigned rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  // watchdog
+  longint watchdog_cycles = 400000;
+
+  always @(posedge core_clk) begin
+    if (cyc > watchdog_cycles) begin
+      $display("ERROR watchdog: run %s still going after %0d cycles", test_name, cyc);
+      model.report_open();
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (ds_ref_pkg::errors > 200) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // crossbar ends
+  bit quiet_busy;
+  int quiet_timeout;
+  string quiet_what;
+  longint quiet_start;
+  int quiet_calm;
+
+  class send_item;
+    msg_t m;
+    int chan;
+    longint not_before;
+    bit bad;
+    int hold;
+    bit no_credit;
+    bit sent;
+    longint t_sent;
+    txn_c txn;
+  endclass
+
+  // queue operations go through methods to avoid a Verilator fault with queues reached through an array
+  class send_queue;
+    send_item q[$];
+
+    function void add(send_item s);
+      q.push_back(s);
+    endfunction
+
+    function void add_front(send_item s);
+      q.push_front(s);
+    endfunction
+
+    function send_item take();
+      send_item s = q[0];
+      q.delete(0);
+      return s;
+    endfunction
+
+    function void clear();
+      q.delete();
+    endfunction
+
+    function void release_holds();
+      foreach (q[i]) q[i].hold = 0;
+    endfunction
+  endclass
+
+
+  send_queue sendq[5];
+  send_queue issued[5];
+  resp_item pool[$];
+  int depth[5] = '{4, 4, 4, 4, 8};
+  int in_credit[5];
+  longint in_sent[5];
+  longint in_returned[5];
+  bit init_seen[5];
+  int out_credit[4];
+  int out_pending[4];
+  int out_target[4] = '{15, 15, 15, 15};
+  bit hold_all;
+  int resp_delay_min = 2;
+  int resp_delay_max = 2;
+  int dirty_percent = 0;
+  int grant_excl_percent = 0;
+  int force_dirty;
+  int resp_seq;
+  longint core_release_cycle = -1000000;
+  longint core_assert_cycle = -1000000;
+  bit core_in_reset = 1;
+  bit links_ready;
+  bit init_seen_any;
+  bit traffic_bogus = 1;
+  bit checks_on;
+  longint prsp_busy_cycles;
+  longint busy_at[$];
+  longint issue_times[$];
+  bit record_issues;
+  bit record_deliveries;
+  int tid_next[16];
+  longint first_credit[5];
+  int err_ce;
+  int err_other;
+  int prsp_proto;
+
+  function automatic msg_t mk(logic [3:0] cmd, int src, logic [51:0] addr);
+    msg_t m = '0;
+    m.cmd = cmd;
+    m.src = 4'(src);
+    m.tid = 8'(tid_next[src]);
+    tid_next[src] = (tid_next[src] + 1) % 256;
+    m.addr = addr;
+    return m;
+  endfunction
+
+  function automatic send_item push(msg_t m, int chan, longint not_before = 0, int hold = 0);
+    send_item s = new();
+    s.m = m;
+    s.chan = chan;
+    s.not_before = not_before;
+    s.hold = hold;
+    sendq[chan].add(s);
+    return s;
+  endfunction
+
+  function automatic send_item push_bad(msg_t m, int chan);
+    send_item s = push(m, chan);
+    s.bad = 1;
+    return s;
+  endfunction
+
+  // addresses: the home field sits at HOME_SHIFT, the index fills the other tag bits
+  function automatic logic [51:0] line_addr(logic [2:0] home, int set, int index, bit line);
+    logic [51:0] upper;
+    logic [51:0] a;
+    int hs = model.home_shift;
+    upper = 52'(index) << 17;
+    a = (upper & ((52'(1) << hs) - 1)) | ((upper >> hs) << (hs + 3)) | (52'(home) << hs);
+    a[16:9] = 8'(set);
+    a[8] = line;
+    a[7:6] = model.slice_bits;
+    a[5:0] = 6'(rnd());
+    return a;
+  endfunction
+
+  function automatic logic [2:0] remote_home(int salt);
+    logic [2:0] h = 3'((model.board_id + 1 + (salt % 7)) % 8);
+    return h;
+  endfunction
+
+  // one board other than this one
+  function automatic int other_board(int salt);
+    return int'((model.board_id + 1 + (salt % 7)) % 8);
+  endfunction
+
+  // responder: every unit in the destination answers
+  function automatic void respond(msg_t o, txn_c x);
+    for (int u = 0; u < 11; u++) begin
+      if (!o.dst[u]) continue;
+      begin
+        resp_item r = new();
+        r.txn = x;
+        r.m = '0;
+        r.m.src = 4'(u);
+        r.m.tid = o.tid;
+        r.m.addr = o.addr;
+        case (o.cmd)
+          MEM_RD: begin
+            r.m.cmd = RSP_DATA;
+            r.m.shared = 1;
+          end
+          MEM_RDX: begin
+            r.m.cmd = RSP_DATA;
+            r.m.excl = 1;
+          end
+          RD_SH: begin
+            r.m.cmd = RSP_DATA;
+            if (rnd_range(0, 99) < grant_excl_percent) r.m.excl = 1;
+            else r.m.shared = 1;
+            r.m.dirty = rnd_range(0, 99) < dirty_percent;
+          end
+          RD_EX: begin
+            r.m.cmd = RSP_DATA;
+            r.m.excl = 1;
+            r.m.dirty = rnd_range(0, 99) < dirty_percent;
+          end
+          MEM_WR, WB: r.m.cmd = RSP_DONE;
+          default: begin
+            r.m.cmd = RSP_ACK;
+            r.m.dirty = rnd_range(0, 99) < dirty_percent;
+            if (force_dirty > 0) r.m.dirty = 1;
+          end
+        endcase
+        r.t_ready = cyc + rnd_range(resp_delay_min, resp_delay_max);
+        r.seq = resp_seq++;
+        pool.push_back(r);
+      end
+    end
+  endfunction
+
+  function automatic bit is_held(resp_item r);
+    if (r.bogus) return 0;
+    if (hold_all) return 1;
+    if (r.txn != null && r.txn.hold > 0) return 1;
+    return 0;
+  endfunction
+
+  function automatic void release_txn(txn_c x, longint at);
+    foreach (pool[i])
+      if (pool[i].txn == x) pool[i].t_ready = at;
+    x.hold = 0;
+  endfunction
+
+  // output checks
+  function automatic void check_output(msg_t o, bit is_rsp);
+    if (o.rsvd != 0) fail($sformatf("reserved bits set: %s", msg_text(o)));
+    if (o.src != {1'b0, model.board_id})
+      fail($sformatf("source is not this board (%0d): %s", model.board_id, msg_text(o)));
+    if (o.dst == 0) fail($sformatf("empty destination: %s", msg_text(o)));
+    if (is_rsp) begin
+      if (!(o.cmd inside {RSP_ACK, RSP_DATA, RSP_DONE}))
+        fail($sformatf("non-response on the response output: %s", msg_text(o)));
+    end else begin
+      if (!(o.cmd inside {RD_SH, RD_EX, WB, MEM_RD, MEM_RDX, MEM_WR, PRB_SH, PRB_INV, PRB_FLUSH}))
+        fail($sformatf("bad command on the forward output: %s", msg_text(o)));
+      if (o.vc == 2'd3) fail($sformatf("response channel on the forward output: %s", msg_text(o)));
+      if (o.cmd < 8 && ones(o.dst) != 1) fail($sformatf("request to several units: %s", msg_text(o)));
+      if (o.cmd >= 8 && o.dst[10:8] != 0 && o.dst[7:0] != 0)
+        fail($sformatf("one probe to sockets and boards: %s", msg_text(o)));
+    end
+  endfunction
+
+  // the crossbar, once a core cycle at the falling edge
+
+  always @(negedge core_clk) begin
+    xbar_tick();
+    ->tick_done;
+  end
+
+  task automatic xbar_tick();
+    msg_t o;
+    txn_c x;
+    ds_ref_pkg::now = cyc;
+
+    // resets
+    if (!core_rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        core_assert_cycle = cyc;
+      end
+      links_ready = 0;
+      init_seen_any = 0;
+      for (int c = 0; c < 5; c++) begin
+        in_credit[c] = 0;
+        init_seen[c] = 0;
+        in_sent[c] = 0;
+        in_returned[c] = 0;
+        sendq[c].clear();
+        issued[c].clear();
+      end
+      for (int c = 0; c < 4; c++) begin
+        out_credit[c] = 0;
+        out_pending[c] = 0;
+      end
+    end else if (core_in_reset) begin
+      core_in_reset = 0;
+      core_release_cycle = cyc;
+    end
+
+    // outputs seen at this edge
+    if (checks_on && (cyc - core_assert_cycle > 3 || core_rst_n)) begin
+      if ($isunknown(xb_fwd_valid) || $isunknown(xb_rsp_valid) || $isunknown(xb_lreq_credit) ||
+          $isunknown(xb_rreq_credit) || $isunknown(xb_prsp_credit))
+        fail("unknown value on a crossbar control output");
+    end
+    if (checks_on && (!core_rst_n && cyc - core_assert_cycle > 3)) begin
+      if (xb_fwd_valid === 1'b1 || xb_rsp_valid === 1'b1) fail("message sent during core reset");
+      if (xb_lreq_credit !== 2'b00 || xb_rreq_credit !== 2'b00 || xb_prsp_credit !== 1'b0)
+        fail("credit granted during core reset");
+    end
+    if (core_rst_n && checks_on) begin
+      if (xb_fwd_valid === 1'b1) begin
+        o = xb_fwd_data;
+        check_output(o, 0);
+        if (o.vc < 3) begin
+          if (out_credit[o.vc] <= 0) fail($sformatf("forward sent without a credit: %s", msg_text(o)));
+          else out_credit[o.vc]--;
+        end
+        if (o.cmd >= 8) model.c_probes++;
+        else model.c_forwards++;
+        x = model.on_forward(o);
+        respond(o, x);
+      end
+      if (xb_rsp_valid === 1'b1) begin
+        o = xb_rsp_data;
+        check_output(o, 1);
+        if (out_credit[3] <= 0) fail($sformatf("response sent without a credit: %s", msg_text(o)));
+        else out_credit[3]--;
+        model.c_responses++;
+        model.on_response(o);
+      end
+    end
+
+    // credits returned by the slice
+    if (core_rst_n) begin
+      for (int c = 0; c < 5; c++) begin
+        bit pulse;
+        case (c)
+          CH_LREQ: pulse = xb_lreq_credit[0];
+          CH_LPRB: pulse = xb_lreq_credit[1];
+          CH_RREQ: pulse = xb_rreq_credit[0];
+          CH_RPRB: pulse = xb_rreq_credit[1];
+          default: pulse = xb_prsp_credit;
+        endcase
+        if (pulse === 1'b1) begin
+          if (checks_on && cyc - core_release_cycle < 256)
+            fail($sformatf("credit on channel %0d while the arrays initialize", c));
+          if (in_returned[c] == 0) first_credit[c] = cyc;
+          if (in_returned[c] >= depth[c] && issued[c].q.size() > 0) begin
+            send_item s = issued[c].take();
+            if (s.txn != null) s.txn.t_issue = cyc;
+          end
+          if (record_issues && (c == CH_LREQ || c == CH_RREQ)) issue_times.push_back(cyc);
+          in_returned[c]++;
+          in_credit[c]++;
+          if (checks_on && in_returned[c] > depth[c] + in_sent[c])
+            fail($sformatf("channel %0d credit granted twice: %0d returned, %0d sent, depth %0d", c,
+                           in_returned[c], in_sent[c], depth[c]));
+          if (in_returned[c] == depth[c]) init_seen[c] = 1;
+        end
+      end
+      if (in_returned[0] + in_returned[1] + in_returned[2] + in_returned[3] + in_returned[4] > 0) init_seen_any = 1;
+      if (!links_ready && init_seen[0] && init_seen[1] && init_seen[2] && init_seen[3] && init_seen[4])
+        links_ready = 1;
+    end
+
+    // output credits sampled at this edge become usable at the next
+    for (int c = 0; c < 4; c++) begin
+      out_credit[c] += out_pending[c];
+      out_pending[c] = 0;
+    end
+
+    model.retire();
+    if (quiet_busy) quiet_step();
+
+    // drive the next edge
+    ds_ref_pkg::now = cyc + 1;
+    xb_fwd_credit <= '0;
+    xb_rsp_credit <= 1'b0;
+    xb_lreq_valid <= 1'b0;
+    xb_rreq_valid <= 1'b0;
+    xb_prsp_valid <= 1'b0;
+    if (core_rst_n && init_seen_any) begin
+      logic [2:0] fc = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (out_credit[c] + out_pending[c] < out_target[c] && out_credit[c] < 15) begin
+          out_pending[c] = 1;
+          if (c < 3) fc[c] = 1'b1;
+          else xb_rsp_credit <= 1'b1;
+        end
+      end
+      xb_fwd_credit <= fc;
+      drive_port(0);
+      drive_port(1);
+      drive_responses();
+    end
+    ds_ref_pkg::now = cyc;
+  endtask
+
+  function automatic bit ready_to_send(int c);
+    send_item s;
+    if (sendq[c].q.size() == 0) return 0;
+    s = sendq[c].q[0];
+    if (s.not_before > cyc + 1) return 0;
+    return in_credit[c] > 0 || s.no_credit;
+  endfunction
+
+  function automatic int pick_chan(int port);
+    int prb;
+    int req;
+    prb = port ? CH_RPRB : CH_LPRB;
+    req = port ? CH_RREQ : CH_LREQ;
+    if (ready_to_send(prb)) return prb;
+    if (ready_to_send(req)) return req;
+    return -1;
+  endfunction
+
+  task automatic drive_port(int port);
+    int c;
+    send_item s;
+    c = pick_chan(port);
+    if (c < 0) return;
+    s = sendq[c].take();
+    s.sent = 1;
+    s.t_sent = cyc + 1;
+    if (!s.no_credit) begin
+      in_credit[c]--;
+      in_sent[c]++;
+      issued[c].add(s);
+    end
+    if (!s.bad) begin
+      s.txn = model.add_input(s.m, c, cyc + 1);
+      s.txn.hold = s.hold;
+    end
+    if (port == 0) begin
+      xb_lreq_valid <= 1'b1;
+      xb_lreq_data <= s.m;
+    end else begin
+      xb_rreq_valid <= 1'b1;
+      xb_rreq_data <= s.m;
+    end
+  endtask
+
+  task automatic drive_responses();
+    int best = -1;
+    resp_item r;
+    foreach (pool[i]) begin
+      if (pool[i].t_ready > cyc + 1 || is_held(pool[i])) continue;
+      if (best < 0 || pool[i].t_ready < pool[best].t_ready ||
+          (pool[i].t_ready == pool[best].t_ready && pool[i].seq < pool[best].seq))
+        best = i;
+    end
+    if (best < 0) return;
+    prsp_busy_cycles++;
+    if (in_credit[CH_PRSP] <= 0) begin
+      return;
+    end
+    r = pool[best];
+    pool.delete(best);
+    in_credit[CH_PRSP]--;
+    in_sent[CH_PRSP]++;
+    if (record_deliveries) busy_at.push_back(prsp_busy_cycles);
+    xb_prsp_valid <= 1'b1;
+    xb_prsp_data <= r.m;
+    if (r.txn != null || r.bogus) model.on_delivery(r);
+    if (r.bogus && r.txn != null && r.txn.hold > 0) r.txn.hold--;
+  endtask
+
+  // AXI4-Lite master on the control clock, whose edge parity is learnt from the outputs
+  class axi_op;
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    bit done;
+    logic [1:0] resp;
+  endclass
+
+  axi_op axi_q[$];
+  axi_op axi_cur;
+  int ctrl_parity = -1;
+  logic [38:0] axi_prev_out;
+  bit awready_prev;
+  bit wready_prev;
+  bit arready_prev;
+  bit bvalid_prev;
+  bit rvalid_prev;
+  logic [31:0] rdata_prev;
+  logic [1:0] rresp_prev;
+  logic [1:0] bresp_prev;
+  longint ctrl_assert_cycle = -1000000;
+  longint ctrl_release_cycle = -1000000;
+  bit ctrl_in_reset = 1;
+
+  always @(negedge core_clk) axi_tick();
+
+  task automatic axi_tick();
+    logic [38:0] outs;
+    bit ctrl_edge;
+    if (!ctrl_rst_n) begin
+      if (!ctrl_in_reset) ctrl_assert_cycle = cyc;
+      ctrl_in_reset = 1;
+    end else if (ctrl_in_reset) begin
+      ctrl_in_reset = 0;
+      ctrl_release_cycle = cyc;
+    end
+
+    // ready stays low in either reset
+    if (checks_on) begin
+      bit in_rst = (!ctrl_rst_n && cyc - ctrl_assert_cycle > 4) || (!core_rst_n && cyc - core_assert_cycle > 4);
+      if (in_rst && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
+        fail("AXI ready high during reset");
+    end
+
+    outs = {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, axi_rdata, axi_bresp[0], irq};
+    ctrl_edge = 0;
+    if (ctrl_rst_n && core_rst_n && outs !== axi_prev_out && !$isunknown(outs) && !$isunknown(axi_prev_out)) begin
+      if (ctrl_parity < 0) ctrl_parity = int'(cyc % 2);
+      else if (int'(cyc % 2) != ctrl_parity && checks_on)
+        fail("AXI output changed between control clock edges");
+    end
+    axi_prev_out = outs;
+    if (ctrl_parity >= 0) ctrl_edge = int'(cyc % 2) == ctrl_parity;
+
+    if (checks_on && ctrl_rst_n && cyc - ctrl_release_cycle > 4 &&
+        ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, irq})))
+      fail("unknown value on an AXI output or irq");
+
+    if (!ctrl_rst_n) begin
+      awready_prev = 0;
+      wready_prev = 0;
+      arready_prev = 0;
+      bvalid_prev = 0;
+      rvalid_prev = 0;
+      return;
+    end
+
+    // until the parity is known, hold the first access up until an output moves
+    if (ctrl_parity < 0) begin
+      if (axi_cur == null && axi_q.size() > 0) begin
+        axi_cur = axi_q.pop_front();
+        start_op();
+      end
+      return;
+    end
+    if (!ctrl_edge) return;
+
+    // handshakes that happened at this control edge
+    if (axi_cur != null) begin
+      if (axi_cur.write) begin
+        if (axi_awvalid && awready_prev) begin
+          axi_awvalid <= 1'b0;
+        end
+        if (axi_wvalid && wready_prev) begin
+          axi_wvalid <= 1'b0;
+        end
+        if (axi_bready && bvalid_prev) begin
+          axi_cur.resp = bresp_prev;
+          finish_op();
+        end
+      end else begin
+        if (axi_arvalid && arready_prev) axi_arvalid <= 1'b0;
+        if (axi_rready && rvalid_prev) begin
+          axi_cur.data = rdata_prev;
+          axi_cur.resp = rresp_prev;
+          finish_op();
+        end
+      end
+    end
+    if (axi_cur == null && axi_q.size() > 0) begin
+      axi_cur = axi_q.pop_front();
+      start_op();
+    end
+    awready_prev = axi_awready;
+    wready_prev = axi_wready;
+    arready_prev = axi_arready;
+    bvalid_prev = axi_bvalid;
+    rvalid_prev = axi_rvalid;
+    rdata_prev = axi_rdata;
+    rresp_prev = axi_rresp;
+    bresp_prev = axi_bresp;
+  endtask
+
+  task automatic start_op();
+    if (axi_cur.write) begin
+      axi_awvalid <= 1'b1;
+      axi_awaddr <= axi_cur.addr;
+      axi_wvalid <= 1'b1;
+      axi_wdata <= axi_cur.data;
+      axi_wstrb <= 4'hF;
+      axi_bready <= 1'b1;
+    end else begin
+      axi_arvalid <= 1'b1;
+      axi_araddr <= axi_cur.addr;
+      axi_rready <= 1'b1;
+    end
+  endtask
+
+  task automatic finish_op();
+    if (axi_cur.resp != 2'b00 && checks_on)
+      fail($sformatf("AXI response %0d at address %03h", axi_cur.resp, axi_cur.addr));
+    axi_cur.done = 1;
+    axi_cur = null;
+    axi_bready <= 1'b0;
+    axi_rready <= 1'b0;
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_arvalid <= 1'b0;
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data);
+    axi_op op = new();
+    longint start = cyc;
+    op.write = 1;
+    op.addr = addr;
+    op.data = data;
+    axi_q.push_back(op);
+    while (!op.done) begin
+      @(tick_done);
+      if (cyc - start > 2000) begin
+        fail($sformatf("AXI write to %03h never completed", addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+    axi_op op = new();
+    longint start = cyc;
+    op.write = 0;
+    op.addr = addr;
+    axi_q.push_back(op);
+    while (!op.done) begin
+      @(tick_done);
+      if (cyc - start > 2000) begin
+        fail($sformatf("AXI read of %03h never completed", addr));
+        data = '0;
+        return;
+      end
+    end
+    data = op.data;
+  endtask
+
+  task automatic reg_expect(logic [15:0] addr, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] d;
+    reg_read(addr, d);
+    if ((d & mask) !== (value & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, addr, d, value, mask));
+  endtask
+
+  // TAP
+  task automatic tap_step(bit tms, bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tap_tck);
+    tdo = tap_tdo;
+  endtask
+
+  task automatic tap_reset_tms();
+    bit d;
+    repeat (6) tap_step(1, 0, d);
+    tap_step(0, 0, d);
+  endtask
+
+  // from run-test/idle, back to run-test/idle
+  task automatic tap_ir(logic [3:0] code, output logic [3:0] captured);
+    bit d;
+    tap_step(1, 0, d);
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    tap_step(0, 0, d);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], d);
+      captured[i] = d;
+    end
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+  endtask
+
+  longint tap_update_cycle;
+
+  task automatic tap_dr(int length, logic [127:0] data_in, output logic [127:0] data_out);
+    bit d;
+    data_out = '0;
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    tap_step(0, 0, d);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], d);
+      data_out[i] = d;
+    end
+    tap_step(1, 0, d);
+    tap_update_cycle = cyc;
+    tap_step(0, 0, d);
+  endtask
+
+  // waiting
+  task automatic wait_cycles(int n);
+    repeat (n) @(tick_done);
+  endtask
+
+  function automatic bit bench_idle();
+    for (int c = 0; c < 5; c++) if (sendq[c].q.size() > 0) return 0;
+    if (pool.size() > 0) return 0;
+    if (model.open_count() > 0) return 0;
+    return 1;
+  endfunction
+
+  // runs once a cycle from the crossbar process while a wait_quiet is pending
+  function automatic void quiet_step();
+    if (bench_idle()) quiet_calm++;
+    else quiet_calm = 0;
+    if (quiet_calm >= 12) begin
+      model.check_quiet();
+      for (int c = 0; c < 5; c++)
+        if (in_credit[c] != depth[c])
+          fail($sformatf("channel %0d: bench holds %0d credits when quiet, depth %0d", c, in_credit[c], depth[c]));
+      quiet_busy = 0;
+    end else if (cyc - quiet_start > quiet_timeout) begin
+      fail($sformatf("%s did not finish within %0d cycles", quiet_what, quiet_timeout));
+      model.report_open();
+      for (int c = 0; c < 5; c++)
+        if (sendq[c].q.size() > 0)
+          $display("  channel %0d holds %0d unsent messages, %0d credits", c, sendq[c].q.size(), in_credit[c]);
+      if (pool.size() > 0) $display("  %0d responses not delivered", pool.size());
+      hold_all = 0;
+      for (int c = 0; c < 5; c++) sendq[c].clear();
+      pool.delete();
+      model.drop_all();
+      quiet_busy = 0;
+    end
+  endfunction
+
+  task automatic wait_quiet(int timeout = 4000, string what = "traffic");
+    quiet_timeout = timeout;
+    quiet_what = what;
+    quiet_start = cyc;
+    quiet_calm = 0;
+    quiet_busy = 1;
+    while (quiet_busy) @(tick_done);
+  endtask
+
+  task automatic wait_txn_exec(send_item s, int timeout, string what);
+    longint start = cyc;
+    while (s.txn == null || !s.txn.executed) begin
+      @(tick_done);
+      if (cyc - start > timeout) begin
+        fail($sformatf("%s: no output within %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_final(send_item s, int timeout, string what);
+    longint start = cyc;
+    while (s.txn == null || !s.txn.final_seen) begin
+      @(tick_done);
+      if (cyc - start > timeout) begin
+        fail($sformatf("%s: no final response within %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // resets and configuration
+  logic [31:0] config_value;
+
+  task automatic set_config(logic [2:0] board, int shift);
+    model.board_id = board;
+    model.home_shift = shift;
+    config_value = {18'd0, 6'(shift), 5'd0, board};
+    reg_write(R_CONFIG, config_value);
+    reg_expect(R_CONFIG, 32'hFFFF_FFFF, config_value, "CONFIG read back");
+  endtask
+
+  task automatic wait_links(int timeout = 2000);
+    longint start = cyc;
+    while (!links_ready) begin
+      @(tick_done);
+      if (cyc - start > timeout) begin
+        fail("input credits were not granted after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    checks_on = 0;
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    #(0.37);
+    checks_on = 1;
+    repeat (4) @(posedge core_clk);
+    #(0.41);
+    ctrl_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    tap_trst_n = 1'b1;
+    wait_links();
+    reg_expect(R_STATUS, 32'h0000_0001, 32'h1, "STATUS initialized after power-on");
+  endtask
+
+  task automatic core_reset(int hold_cycles = 6);
+    @(tick_done);
+    #(0.13);
+    core_rst_n = 1'b0;
+    repeat (hold_cycles) @(posedge core_clk);
+    #(0.29);
+    core_rst_n = 1'b1;
+    hold_all = 0;
+    pool.delete();
+    model.reset_core();
+    wait_links();
+  endtask
+
+  task automatic start_run(logic [2:0] board, int shift);
+    power_on();
+    set_config(board, shift);
+    reg_write(R_COUNT_CTRL, 32'h1);
+    model.clear_counts();
+  endtask
+
+  task automatic fresh(logic [2:0] board, int shift);
+    core_reset();
+    set_config(board, shift);
+  endtask
+
+  // counters against the model
+  task automatic check_counters(string what);
+    logic [31:0] c[16];
+    logic [31:0] ec;
+    int waits_min;
+    int waits_max;
+    for (int i = 0; i < 16; i++) reg_read(R_COUNT0 + 16'(4 * i), c[i]);
+    reg_read(R_ERR_COUNT, ec);
+    if (c[6] != 32'(model.c_probes)) fail($sformatf("%s: COUNT6 probes sent %0d, model %0d", what, c[6], model.c_probes));
+    if (c[7] != 32'(model.c_forwards)) fail($sformatf("%s: COUNT7 forwards sent %0d, model %0d", what, c[7], model.c_forwards));
+    if (c[8] != 32'(model.c_responses)) fail($sformatf("%s: COUNT8 responses sent %0d, model %0d", what, c[8], model.c_responses));
+    if (c[9] < 32'(model.c_received) || c[9] > 32'(model.c_prsp_all))
+      fail($sformatf("%s: COUNT9 responses received %0d, model %0d to %0d", what, c[9], model.c_received, model.c_prsp_all));
+    if (c[12] != 32'(model.c_ce)) fail($sformatf("%s: COUNT12 corrected errors %0d, model %0d", what, c[12], model.c_ce));
+    if (c[13] < 32'(model.c_ue) || c[13] > 32'(model.c_ue + model.c_ue_extra)) fail($sformatf("%s: COUNT13 uncorrectable errors %0d, model %0d", what, c[13], model.c_ue));
+    if (c[14] < 32'(model.c_dropped) || c[14] > 32'(model.c_dropped + prsp_proto)) fail($sformatf("%s: COUNT14 responses dropped %0d, model %0d", what, c[14], model.c_dropped));
+    if (c[0] < 32'(model.c_lookups) || c[0] > 32'(model.c_lookups + c[10] + 64))
+      fail($sformatf("%s: COUNT0 lookups %0d, model %0d plus %0d replays", what, c[0], model.c_lookups, c[10]));
+    if (c[3] < 32'(model.c_rdc_hits))
+      fail($sformatf("%s: COUNT3 RDC hits %0d, model served %0d hits", what, c[3], model.c_rdc_hits));
+    if (c[5] < 32'(model.c_flushes))
+      fail($sformatf("%s: COUNT5 evictions %0d, model %0d flushes", what, c[5], model.c_flushes));
+    waits_min = int'(model.c_waited_min);
+    waits_max = int'(model.c_waited_max);
+    if (int'(c[11]) < waits_min || int'(c[11]) > waits_max)
+      fail($sformatf("%s: COUNT11 waits %0d, model %0d to %0d", what, c[11], waits_min, waits_max));
+    if (int'(c[10]) < waits_min)
+      fail($sformatf("%s: COUNT10 replays %0d, below %0d waits", what, c[10], waits_min));
+    if (ec[15:0] != 16'(err_ce) || ec[31:16] != 16'(err_other))
+      fail($sformatf("%s: ERR_COUNT %08h, model %0d corrected and %0d other", what, ec, err_ce, err_other));
+    $display("counters at %s: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", what,
+             c[0], c[1], c[2], c[3], c[4], c[5], c[6], c[7], c[8], c[9], c[10], c[11], c[12], c[13], c[14], c[15]);
+  endtask
+
+  // helpers for the runs
+
+  function automatic logic [51:0] sector_line(logic [42:0] sector, bit line);
+    return {sector, line, model.slice_bits, 6'h00};
+  endfunction
+
+  task automatic step(msg_t m, int chan, string what = "step");
+    void'(push(m, chan));
+    wait_quiet(3000, what);
+  endtask
+
+  task automatic step_board(logic [3:0] cmd, int board, logic [51:0] a);
+    step(mk(cmd, board, a), CH_RREQ, "board request");
+  endtask
+
+  task automatic step_socket(logic [3:0] cmd, int socket, logic [51:0] a);
+    step(mk(cmd, socket, a), CH_LREQ, "socket request");
+  endtask
+
+  task automatic step_memory(logic [3:0] cmd, logic [51:0] a);
+    step(mk(cmd, UNIT_MEMORY, a), CH_LPRB, "memory probe");
+  endtask
+
+  task automatic step_home(logic [3:0] cmd, logic [51:0] a);
+    step(mk(cmd, model.home_of(a), a), CH_RPRB, "home probe");
+  endtask
+
+  // sectors filled one at a time, so the replacement history repeats after a reset
+  task automatic fill_dir_set(int set, int base, int count, bit two_lines);
+    for (int i = 0; i < count; i++) begin
+      step_board(RD_EX, other_board(i), line_addr(model.board_id, set, base + i, 0));
+      if (two_lines) step_board(RD_EX, other_board(i + 3), line_addr(model.board_id, set, base + i, 1));
+    end
+  endtask
+
+  task automatic wait_flush(longint flushes_prior, int timeout, string what);
+    longint start = cyc;
+    while (model.c_flushes == flushes_prior) begin
+      @(tick_done);
+      if (cyc - start > timeout) begin
+        fail($sformatf("%s: no eviction within %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_errors(int ce, int other, string what);
+    logic [31:0] d;
+    reg_read(R_ERR_COUNT, d);
+    if (d[15:0] != 16'(ce) || d[31:16] != 16'(other))
+      fail($sformatf("%s: ERR_COUNT %08h, expected %0d corrected and %0d other", what, d, ce, other));
+  endtask
+
+  task automatic expect_log(int cls, logic [10:0] where, bit check_where, string what);
+    logic [31:0] d;
+    reg_read(R_ERR_INFO, d);
+    if (d[31] !== 1'b1 || d[3:0] !== 4'(cls))
+      fail($sformatf("%s: ERR_INFO %08h, expected class %0d valid", what, d, cls));
+    if (check_where) begin
+      reg_read(R_ERR_ADDR, d);
+      if (d[10:0] !== where)
+        fail($sformatf("%s: ERR_ADDR %08h, expected way %0d set %0d", what, d, where[10:8], where[7:0]));
+    end
+  endtask
+
+  task automatic clear_errors();
+    reg_write(R_ERR_CLEAR, 32'h1);
+    reg_write(R_IRQ_STATUS, 32'hFF);
+    err_ce = 0;
+    err_other = 0;
+    reg_expect(R_ERR_INFO, 32'hFFFF_FFFF, 32'h0, "ERR_INFO after ERR_CLEAR");
+    reg_expect(R_ERR_COUNT, 32'hFFFF_FFFF, 32'h0, "ERR_COUNT after ERR_CLEAR");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h0, "IRQ_STATUS after clearing");
+  endtask
+
+  task automatic check_irq(bit value, string what);
+    wait_cycles(6);
+    if (irq !== value) fail($sformatf("%s: irq is %b, expected %b", what, irq, value));
+  endtask
+
+  // workload and figures
+
+  task automatic run_workload();
+    int d = 0;
+    int r = 0;
+    int k = 0;
+    int kreq;
+    int kresp;
+    int mp = 0;
+    int hp = 0;
+    int sm = 0;
+    longint phase_start;
+    start_run(3'd2, 40);
+    resp_delay_min = 2;
+    resp_delay_max = 2;
+    dirty_percent = 20;
+
+    // lone requests, then pairs on an idle slice
+    model.latency_track = 1;
+    for (int i = 0; i < 12; i++) begin
+      step(mk(i % 3 == 2 ? RD_EX : RD_SH, 8 + i % 2, line_addr(remote_home(i), 200 + i, 1, 0)), CH_LREQ, "lone socket request");
+      step(mk(i % 2 ? RD_EX : RD_SH, other_board(i), line_addr(model.board_id, 200 + i, 1, 0)), CH_RREQ, "lone board request");
+    end
+    for (int gap = 0; gap < 6; gap++) begin
+      wait_cycles(gap);
+      void'(push(mk(RD_SH, 9, line_addr(remote_home(gap), 230 + gap, 2, 0)), CH_LREQ));
+      void'(push(mk(RD_EX, other_board(gap + 3), line_addr(model.board_id, 230 + gap, 2, 0)), CH_RREQ));
+      wait_quiet(3000, "request pair");
+    end
+    model.latency_track = 0;
+
+    // back-to-back lookups, directory and RDC mixed. An entry's credit returns when it issues.
+    issue_times.delete();
+    record_issues = 1;
+    while (k < 1200) begin
+      @(tick_done);
+      if (sendq[CH_RREQ].q.size() < 3) begin
+        void'(push(mk(RD_SH, other_board(d / 140), line_addr(model.board_id, d % 140, 10, 0)), CH_RREQ));
+        d++;
+        k++;
+      end
+      if (sendq[CH_LREQ].q.size() < 3) begin
+        void'(push(mk(r % 5 == 4 ? RD_EX : RD_SH, 8 + r % 2,
+                      line_addr(remote_home(r % 64), 140 + r % 64, 11, (r / 64) % 2)), CH_LREQ));
+        r++;
+        k++;
+      end
+    end
+    wait_quiet(10000, "workload lookups");
+    record_issues = 0;
+    if (issue_times.size() < 1100) begin
+      fail("workload: fewer lookups than sent");
+      kreq = 99999;
+    end else begin
+      kreq = int'(issue_times[1100] - issue_times[100]);
+    end
+
+    // responses: hold them until the table fills, then release at one per cycle
+    resp_delay_min = 1;
+    resp_delay_max = 1;
+    busy_at.delete();
+    record_deliveries = 1;
+    hold_all = 1;
+    phase_start = cyc;
+    while (mp < 140 || hp < 320 || sm < 220) begin
+      @(tick_done);
+      if (hold_all && cyc - phase_start > 120) hold_all = 0;
+      if (sendq[CH_LPRB].q.size() < 2 && mp < 140) begin
+        void'(push(mk(PRB_INV, UNIT_MEMORY, line_addr(model.board_id, mp, 10, 0)), CH_LPRB));
+        mp++;
+      end
+      if (sendq[CH_RPRB].q.size() < 2 && hp < 320) begin
+        logic [51:0] a = line_addr(remote_home(hp % 64), 140 + hp % 64, 11, (hp / 64) % 2);
+        void'(push(mk(hp % 3 == 0 ? PRB_SH : PRB_INV, model.home_of(a), a), CH_RPRB));
+        hp++;
+      end
+      if (sendq[CH_LREQ].q.size() < 2 && sm < 220) begin
+        void'(push(mk(RD_EX, 8 + sm % 2, line_addr(remote_home(sm), sm, 12, 0)), CH_LREQ));
+        sm++;
+      end
+    end
+    wait_quiet(10000, "workload responses");
+    record_deliveries = 0;
+    if (busy_at.size() < 1001) begin
+      fail($sformatf("workload: only %0d responses delivered", busy_at.size()));
+      kresp = 99999;
+    end else begin
+      kresp = int'(busy_at[1000] - busy_at[0]);
+    end
+
+    $display("FIGURE cycles_per_kreq %0d", kreq);
+    $display("FIGURE cycles_per_kresp %0d", kresp);
+    $display("FIGURE miss_latency_max %0d", model.max_miss_latency);
+    if (kreq > 2000) fail($sformatf("lookup rate: %0d cycles for 1000 lookups, limit 2000", kreq));
+    if (kresp > 1000) fail($sformatf("response rate: %0d cycles for 1000 responses, limit 1000", kresp));
+    if (model.max_miss_latency > 8) fail($sformatf("miss latency %0d cycles, limit 8", model.max_miss_latency));
+    check_counters("workload");
+  endtask
+
+  // same line, same set and the pipeline hazards
+  task automatic run_sector();
+    logic [51:0] a;
+    logic [51:0] b;
+    logic [42:0] victim;
+    send_item s[$];
+    send_item s1;
+    send_item s2;
+    longint flushes_prior;
+    longint t;
+    start_run(3'd5, 36);
+    resp_delay_min = 3;
+    resp_delay_max = 12;
+    dirty_percent = 30;
+    grant_excl_percent = 30;
+
+    // back-to-back requests to one line and to its sector
+    a = line_addr(model.board_id, 7, 40, 0);
+    b = line_addr(model.board_id, 7, 40, 1);
+    void'(push(mk(RD_SH, other_board(0), a), CH_RREQ));
+    void'(push(mk(RD_EX, other_board(1), a), CH_RREQ));
+    void'(push(mk(RD_SH, other_board(2), a), CH_RREQ));
+    void'(push(mk(WB, other_board(1), a), CH_RREQ));
+    void'(push(mk(RD_SH, other_board(3), b), CH_RREQ));
+    void'(push(mk(RD_EX, other_board(4), a), CH_RREQ));
+    void'(push(mk(RD_EX, other_board(5), b), CH_RREQ));
+    void'(push(mk(RD_SH, other_board(0), a), CH_RREQ));
+    wait_quiet(4000, "same-line board requests");
+    a = line_addr(remote_home(1), 7, 41, 0);
+    b = {a[51:9], 1'b1, a[7:0]};
+    void'(push(mk(RD_SH, 8, a), CH_LREQ));
+    void'(push(mk(RD_EX, 9, a), CH_LREQ));
+    void'(push(mk(RD_SH, 8, a), CH_LREQ));
+    void'(push(mk(RD_SH, 9, b), CH_LREQ));
+    void'(push(mk(WB, 9, a), CH_LREQ));
+    void'(push(mk(RD_EX, 8, a), CH_LREQ));
+    void'(push(mk(RD_EX, 8, a), CH_LREQ));
+    void'(push(mk(RD_SH, 9, a), CH_LREQ));
+    wait_quiet(4000, "same-line socket requests");
+
+    // one set, more sectors than ways
+    for (int i = 0; i < 12; i++)
+      void'(push(mk(RD_SH, other_board(i), line_addr(model.board_id, 9, 60 + i, i % 2)), CH_RREQ));
+    wait_quiet(4000, "same-set board requests");
+    for (int i = 0; i < 12; i++)
+      void'(push(mk(i % 2 ? RD_EX : RD_SH, other_board(i + 2), line_addr(model.board_id, 9, 60 + (i * 5) % 12, 0)), CH_RREQ));
+    for (int i = 0; i < 8; i++)
+      void'(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 9, 80 + i, 0)), CH_LREQ));
+    wait_quiet(4000, "same-set mixed requests");
+
+    // DR-14: two requests together on an idle slice, in both pipeline phases
+    for (int gap = 0; gap < 6; gap++) begin
+      wait_cycles(gap);
+      s1 = push(mk(RD_SH, 8, line_addr(remote_home(gap), 100 + gap, 3, 0)), CH_LREQ);
+      s2 = push(mk(RD_SH, other_board(gap), line_addr(model.board_id, 100 + gap, 3, 0)), CH_RREQ);
+      wait_quiet(3000, "DR-14 pair");
+      if (s1.txn == null || s2.txn == null || s1.txn.t_first_out - s1.txn.t_in > 8 || s2.txn.t_first_out - s2.txn.t_in > 8)
+        fail($sformatf("DR-14: forwards of a pair after %0d and %0d cycles, limit 8",
+                       s1.txn == null ? -1 : s1.txn.t_first_out - s1.txn.t_in,
+                       s2.txn == null ? -1 : s2.txn.t_first_out - s2.txn.t_in));
+    end
+
+    // DR-5: a completion swept across the lookup of a request to its line
+    for (int d = -3; d <= 9; d++) begin
+      a = line_addr(model.board_id, 110 + d + 3, 70, 0);
+      s1 = push(mk(RD_SH, other_board(d + 3), a), CH_RREQ, 0, 1);
+      wait_txn_exec(s1, 200, "DR-5 first request");
+      wait_cycles(4);
+      t = cyc + 2;
+      s2 = push(mk(d % 2 ? RD_EX : RD_SH, other_board(d + 4), a), CH_RREQ);
+      if (s1.txn != null) release_txn(s1.txn, t + d);
+      wait_quiet(2000, $sformatf("DR-5 request with the completion %0d cycles after it", d));
+    end
+
+    // DR-1: learn the victim of a full set with a second request close behind the miss, then repeat
+    // the same history with that request aimed at the victim
+    for (int gap = 1; gap <= 10; gap++) begin
+      logic [51:0] target;
+      for (int pass = 0; pass < 2; pass++) begin
+        fresh(3'd5, 36);
+        resp_delay_min = 3;
+        resp_delay_max = 3;
+        fill_dir_set(30, 100, 8, 0);
+        resp_delay_min = 20;
+        resp_delay_max = 20;
+        target = pass == 0 ? line_addr(model.board_id, 30, 107, 0) : sector_line(victim, 0);
+        flushes_prior = model.c_flushes;
+        void'(push(mk(RD_SH, other_board(2), line_addr(model.board_id, 30, 200, 0)), CH_RREQ));
+        void'(push(mk(gap % 2 ? RD_SH : RD_EX, other_board(4), target), CH_RREQ, cyc + 2 + gap));
+        wait_quiet(3000, "DR-1 request to the victim");
+        if (model.c_flushes == flushes_prior) fail("DR-1: a miss in a full set evicted nothing");
+        else if (pass == 0) victim = model.flush_log[flushes_prior];
+        else if (model.flush_log[flushes_prior] != victim)
+          $display("note: DR-1 gap %0d: the request kept its sector %011h from eviction, %011h went instead", gap,
+                   victim, model.flush_log[flushes_prior]);
+      end
+    end
+
+    // DR-2: evict a sector whose two lines sit on different boards, then ask for each line
+    fresh(3'd5, 36);
+    resp_delay_min = 3;
+    resp_delay_max = 6;
+    fill_dir_set(31, 120, 8, 1);
+    resp_delay_min = 25;
+    resp_delay_max = 25;
+    flushes_prior = model.c_flushes;
+    void'(push(mk(RD_SH, other_board(5), line_addr(model.board_id, 31, 220, 0)), CH_RREQ));
+    wait_flush(flushes_prior, 300, "DR-2");
+    victim = model.last_flush_sector;
+    void'(push(mk(RD_SH, other_board(6), sector_line(victim, 0)), CH_RREQ));
+    void'(push(mk(RD_EX, other_board(6), sector_line(victim, 1)), CH_RREQ));
+    wait_quiet(3000, "DR-2 requests to both lines of the victim");
+
+    // DR-11: every way of an RDC set busy, then a ninth miss
+    resp_delay_min = 3;
+    resp_delay_max = 6;
+    s.delete();
+    for (int i = 0; i < 8; i++) s.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 32, 130 + i, 0)), CH_LREQ, 0, 1));
+    foreach (s[i]) wait_txn_exec(s[i], 300, "DR-11 filling request");
+    wait_cycles(10);
+    a = line_addr(remote_home(3), 32, 140, 0);
+    s1 = push(mk(RD_SH, 9, a), CH_LREQ);
+    wait_txn_exec(s1, 100, "DR-11 ninth miss");
+    if (s1.txn != null && s1.txn.t_first_out - s1.txn.t_in > 8)
+      fail($sformatf("DR-11: miss in a busy set forwarded after %0d cycles, limit 8", s1.txn.t_first_out - s1.txn.t_in));
+    foreach (s[i]) if (s[i].txn != null) release_txn(s[i].txn, cyc + 1 + 3 * i);
+    wait_quiet(3000, "DR-11 release");
+    step_socket(RD_SH, 8, a);
+    for (int i = 0; i < 8; i++) step_socket(RD_SH, 9, line_addr(remote_home(i), 32, 130 + i, 0));
+    check_counters("sector");
+  endtask
+
+  // table rows and protocol corner cases
+  task automatic run_protocol();
+    logic [51:0] h0;
+    logic [51:0] h1;
+    logic [51:0] a;
+    logic [51:0] r0;
+    logic [51:0] r1;
+    send_item s1;
+    send_item s2;
+    longint flushes_prior;
+    logic [42:0] victim;
+    int b[8];
+    int r24_met;
+    start_run(3'd1, 44);
+    resp_delay_min = 2;
+    resp_delay_max = 9;
+    dirty_percent = 40;
+    grant_excl_percent = 40;
+    for (int i = 0; i < 7; i++) b[i] = other_board(i);
+
+    // directory rows
+    h0 = line_addr(model.board_id, 40, 1, 0);
+    h1 = line_addr(model.board_id, 40, 1, 1);
+    step_board(RD_SH, b[0], h0);
+    step_board(RD_SH, b[1], h0);
+    step_board(RD_SH, b[2], h1);
+    step_board(RD_EX, b[0], h0);
+    step_board(RD_SH, b[3], h0);
+    step_board(RD_SH, b[4], h0);
+    step_board(RD_EX, b[3], h0);
+    step_board(RD_SH, b[3], h0);
+    step_board(WB, b[3], h0);
+    step_board(RD_EX, b[1], h0);
+    step_board(WB, b[2], h0);
+    step_board(WB, b[1], h0);
+    step_board(RD_EX, b[0], h1);
+    a = line_addr(model.board_id, 41, 2, 0);
+    step_board(RD_SH, b[4], a);
+    step_board(RD_EX, b[4], a);
+    step_board(WB, b[5], a);
+    step_board(RD_SH, b[5], a);
+    step_board(WB, b[5], a);
+    step_board(WB, b[4], a);
+    step_board(WB, b[6], line_addr(model.board_id, 41, 3, 0));
+    a = line_addr(model.board_id, 41, 4, 0);
+    step_board(RD_SH, b[0], a);
+    step_board(WB, b[0], a);
+
+    // memory-controller probes
+    step_memory(PRB_SH, line_addr(model.board_id, 42, 5, 0));
+    step_memory(PRB_SH, h0);
+    step_memory(PRB_SH, a);
+    step_memory(PRB_SH, h1);
+    a = line_addr(model.board_id, 42, 6, 0);
+    step_board(RD_EX, b[2], a);
+    step_board(RD_SH, b[3], a);
+    step_memory(PRB_SH, a);
+    step_memory(PRB_INV, line_addr(model.board_id, 42, 7, 0));
+    step_memory(PRB_INV, h0);
+    step_memory(PRB_INV, a);
+    step_board(RD_EX, b[5], a);
+    a = line_addr(model.board_id, 42, 8, 0);
+    step_board(RD_EX, b[2], a);
+    step_board(RD_SH, b[3], a);
+    step_memory(PRB_INV, a);
+    step_board(RD_SH, b[4], a);
+    a = line_addr(model.board_id, 42, 9, 0);
+    step_board(RD_EX, b[6], a);
+    step_memory(PRB_INV, a);
+    step_board(RD_EX, b[1], a);
+
+    // RDC rows
+    r0 = line_addr(remote_home(2), 43, 10, 0);
+    r1 = {r0[51:9], 1'b1, r0[7:0]};
+    step_socket(RD_SH, 8, r0);
+    step_socket(RD_SH, 9, r0);
+    step_socket(RD_EX, 8, r0);
+    step_socket(RD_EX, 9, r0);
+    step_socket(RD_SH, 8, r0);
+    step_socket(RD_SH, 9, r1);
+    step_home(PRB_SH, r0);
+    step_socket(RD_SH, 9, r0);
+    step_socket(RD_EX, 8, r0);
+    step_home(PRB_SH, r1);
+    step_socket(RD_SH, 8, r1);
+    step_home(PRB_SH, line_addr(remote_home(3), 43, 11, 0));
+    step_home(PRB_INV, r0);
+    step_socket(RD_SH, 9, r0);
+    step_home(PRB_FLUSH, r1);
+    step_socket(RD_EX, 9, r1);
+    step_socket(WB, 9, r1);
+    step_socket(RD_SH, 8, r1);
+    step_socket(WB, 8, line_addr(remote_home(4), 43, 12, 0));
+    step_socket(WB, 8, r0);
+    step_socket(RD_EX, 9, r0);
+
+    // DR-3: the home probes the board whose fetch it is serving
+    a = line_addr(remote_home(5), 44, 13, 0);
+    s1 = push(mk(RD_EX, 8, a), CH_LREQ, 0, 1);
+    wait_txn_exec(s1, 200, "DR-3 remote fetch");
+    s2 = push(mk(PRB_INV, model.home_of(a), a), CH_RPRB);
+    wait_final(s2, 300, "DR-3 home probe while the fetch is pending");
+    if (s1.txn != null) release_txn(s1.txn, cyc + 2);
+    wait_quiet(2000, "DR-3");
+    step_socket(RD_SH, 9, a);
+
+    // a memory-controller probe that meets a directory eviction
+    fresh(3'd1, 44);
+    resp_delay_min = 2;
+    resp_delay_max = 4;
+    fill_dir_set(45, 30, 8, 0);
+    resp_delay_min = 30;
+    resp_delay_max = 30;
+    force_dirty = 1;
+    flushes_prior = model.c_flushes;
+    void'(push(mk(RD_SH, b[5], line_addr(model.board_id, 45, 60, 0)), CH_RREQ));
+    wait_flush(flushes_prior, 300, "probe meets eviction");
+    victim = model.last_flush_sector;
+    s1 = push(mk(PRB_SH, UNIT_MEMORY, sector_line(victim, 0)), CH_LPRB);
+    wait_quiet(3000, "memory probe behind an eviction");
+    if (s1.txn != null && s1.txn.wait_evict == null)
+      fail("memory probe to a sector under eviction did not wait for it");
+    force_dirty = 0;
+
+    // a local write's probe that meets a pending remote read
+    resp_delay_min = 2;
+    resp_delay_max = 6;
+    a = line_addr(model.board_id, 46, 61, 0);
+    s1 = push(mk(RD_SH, b[2], a), CH_RREQ, 0, 1);
+    wait_txn_exec(s1, 200, "pending remote read");
+    s2 = push(mk(PRB_INV, UNIT_MEMORY, a), CH_LPRB);
+    wait_final(s2, 300, "local write probe");
+    if (s1.txn != null) release_txn(s1.txn, cyc + 2);
+    wait_quiet(2000, "pending remote read");
+    step_memory(PRB_INV, a);
+    step_memory(PRB_INV, a);
+
+    // requests that wait behind an eviction and are replayed after it
+    fresh(3'd1, 44);
+    resp_delay_min = 2;
+    resp_delay_max = 4;
+    fill_dir_set(47, 70, 8, 1);
+    resp_delay_min = 20;
+    resp_delay_max = 24;
+    flushes_prior = model.c_flushes;
+    void'(push(mk(RD_EX, b[4], line_addr(model.board_id, 47, 90, 0)), CH_RREQ));
+    wait_flush(flushes_prior, 300, "replay meets eviction");
+    victim = model.last_flush_sector;
+    void'(push(mk(RD_SH, b[5], sector_line(victim, 0)), CH_RREQ));
+    void'(push(mk(RD_EX, b[6], sector_line(victim, 0)), CH_RREQ));
+    void'(push(mk(RD_SH, b[0], sector_line(victim, 1)), CH_RREQ));
+    wait_quiet(3000, "requests behind an eviction");
+
+    // R2-4: a request waiting behind another meets an eviction of its line before its replay. The history is
+    // repeated until the eviction picks the waiting request's sector, for several arrival times of the miss.
+    r24_met = 0;
+    for (int d = -6; d <= 6; d++) begin
+      int target = 70;
+      bit met = 0;
+      for (int pass = 0; pass < 6 && !met; pass++) begin
+        send_item blocked;
+        fresh(3'd1, 44);
+        resp_delay_min = 2;
+        resp_delay_max = 2;
+        fill_dir_set(48, 70, 8, 0);
+        s1 = push(mk(RD_SH, b[1], line_addr(model.board_id, 48, target, 0)), CH_RREQ, 0, 1);
+        wait_txn_exec(s1, 200, "R2-4 first request");
+        blocked = push(mk(RD_EX, b[2], line_addr(model.board_id, 48, target, 0)), CH_RREQ);
+        wait_cycles(8);
+        for (int i = 0; i < 8; i++) begin
+          if (70 + i == target) continue;
+          s2 = push(mk(RD_SH, b[3 + i % 3], line_addr(model.board_id, 48, 70 + i, 0)), CH_RREQ);
+          wait_final(s2, 300, "R2-4 touch");
+        end
+        resp_delay_min = 20;
+        resp_delay_max = 20;
+        flushes_prior = model.c_flushes;
+        if (s1.txn != null) release_txn(s1.txn, cyc + 4);
+        void'(push(mk(RD_SH, b[6], line_addr(model.board_id, 48, 95, 0)), CH_RREQ, cyc + 4 + d));
+        wait_quiet(3000, "R2-4 replay meets eviction");
+        if (model.c_flushes == flushes_prior) begin
+          fail("R2-4: a miss in a full set evicted nothing");
+          break;
+        end
+        victim = model.flush_log[flushes_prior];
+        if (victim == line_addr(model.board_id, 48, target, 0) >> 9) met = 1;
+        else target = int'((victim >> 8) & 43'hFFF);
+      end
+      r24_met += met;
+    end
+    $display("R2-4: the waiting request's line was evicted before its replay for %0d of 13 arrival times", r24_met);
+    if (r24_met == 0) fail("R2-4: no arrival time of the miss evicted the line of a waiting request");
+
+    // a new home field and board number
+    set_config(3'd6, 22);
+    resp_delay_min = 2;
+    resp_delay_max = 9;
+    for (int i = 0; i < 6; i++) begin
+      step_board(i % 2 ? RD_EX : RD_SH, other_board(i), line_addr(model.board_id, 50 + i, 5, 0));
+      step_socket(i % 2 ? RD_EX : RD_SH, 8 + i % 2, line_addr(remote_home(i), 50 + i, 6, 0));
+    end
+    check_counters("protocol");
+  endtask
+
+  // full table and credits
+  task automatic fill_class(int chan, int first_index, output int sent, input bit hold);
+    longint quiet_since = cyc;
+    longint last_returned = in_returned[chan];
+    int n = 0;
+    while (cyc - quiet_since < 60 && n < 200) begin
+      @(tick_done);
+      if (in_returned[chan] != last_returned) begin
+        last_returned = in_returned[chan];
+        quiet_since = cyc;
+      end
+      if (sendq[chan].q.size() < 2) begin
+        logic [51:0] a;
+        case (chan)
+          CH_LREQ: begin
+            a = line_addr(remote_home(n), (first_index + n) % 256, 150, 0);
+            void'(push(mk(RD_SH, 8 + n % 2, a), chan, 0, hold));
+          end
+          CH_RREQ: begin
+            a = line_addr(model.board_id, (first_index + n) % 256, 151, 0);
+            void'(push(mk(RD_SH, other_board(n), a), chan, 0, hold));
+          end
+          default: begin
+            a = line_addr(remote_home(n), (first_index + n) % 256, 152, 0);
+            void'(push(mk(PRB_SH, model.home_of(a), a), chan, 0, hold));
+          end
+        endcase
+        n++;
+      end
+    end
+    sent = n;
+  endtask
+
+  function automatic void release_all();
+    foreach (model.txns[i]) if (model.txns[i].hold > 0) release_txn(model.txns[i], cyc + 1 + i % 5);
+    for (int c = 0; c < 5; c++) sendq[c].release_holds();
+  endfunction
+
+  task automatic run_full();
+    int sent_local;
+    int sent_home;
+    int sent_probe;
+    logic [31:0] st;
+    logic [31:0] c15;
+    send_item s1;
+    send_item probes[$];
+    logic [51:0] a;
+    int used;
+    start_run(3'd6, 38);
+    reg_write(R_IRQ_ENABLE, 32'hFF);
+    resp_delay_min = 2;
+    resp_delay_max = 8;
+    dirty_percent = 20;
+
+    // lines shared by boards for the memory probes below
+    for (int i = 0; i < 6; i++) begin
+      step_board(RD_SH, other_board(i), line_addr(model.board_id, 60 + i, 9, 0));
+      step_board(RD_SH, other_board(i + 1), line_addr(model.board_id, 60 + i, 9, 0));
+    end
+
+    // fill the local and home classes, with more requests waiting in the queues
+    fill_class(CH_LREQ, 0, sent_local, 1);
+    fill_class(CH_RREQ, 0, sent_home, 1);
+    reg_read(R_STATUS, st);
+    $display("pending entries in use with local and home classes full: %0d (%0d local, %0d home sent)",
+             st[15:8], sent_local, sent_home);
+
+    // DR-4: probes from a remote home are still served
+    for (int i = 0; i < 6; i++) begin
+      a = line_addr(remote_home(i), 70 + i, 20, 0);
+      probes.push_back(push(mk(i % 2 ? PRB_INV : PRB_SH, model.home_of(a), a), CH_RPRB));
+    end
+    foreach (probes[i]) wait_final(probes[i], 400, "DR-4 probe with the table full");
+
+    // then fill the probe class too, and read the table size
+    fill_class(CH_RPRB, 80, sent_probe, 1);
+    reg_read(R_STATUS, st);
+    used = st[15:8];
+    $display("pending entries in use with every class full: %0d", used);
+    if (used < 31 || used > 64) fail($sformatf("full pending table shows %0d entries in use, expected 32 to 64", used));
+    reg_read(R_COUNT0 + 16'd60, c15);
+    if (c15 == 0) fail("COUNT15 did not count cycles with a class full");
+    release_all();
+    wait_quiet(6000, "full table drain");
+    reg_expect(R_STATUS, 32'h0000_FF00, 32'h0, "STATUS entries in use when idle");
+
+    // request channel out of credits: probes on the other channels still flow
+    out_target[0] = 0;
+    for (int i = 0; i < 40; i++)
+      void'(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 90 + i, 21, 0)), CH_LREQ));
+    wait_cycles(200);
+    probes.delete();
+    for (int i = 0; i < 4; i++) begin
+      a = line_addr(remote_home(i), 140 + i, 22, 0);
+      probes.push_back(push(mk(PRB_INV, model.home_of(a), a), CH_RPRB));
+      probes.push_back(push(mk(PRB_INV, UNIT_MEMORY, line_addr(model.board_id, 60 + i, 9, 0)), CH_LPRB));
+    end
+    foreach (probes[i]) wait_final(probes[i], 400, "probe while the request channel has no credit");
+
+    // a message beyond the credits held is dropped
+    if (in_credit[CH_LREQ] != 0) fail("local request queue did not fill with the request channel blocked");
+    s1 = new();
+    s1.m = mk(RD_SH, 8, line_addr(remote_home(7), 200, 23, 0));
+    s1.chan = CH_LREQ;
+    s1.bad = 1;
+    s1.no_credit = 1;
+    sendq[CH_LREQ].add_front(s1);
+    err_other++;
+    wait_cycles(20);
+
+    // one credit at a time, then plenty
+    out_target[0] = 1;
+    wait_cycles(300);
+    out_target[0] = 15;
+    wait_quiet(6000, "request channel drain");
+    expect_errors(0, err_other, "no-credit message");
+    reg_expect(R_IRQ_STATUS, 32'h80, 32'h80, "PROTO logged for a message without credit");
+
+    // response channel out of credits
+    out_target[3] = 0;
+    for (int i = 0; i < 30; i++) void'(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 90 + i, 21, 0)), CH_LREQ));
+    for (int i = 0; i < 6; i++) void'(push(mk(RD_SH, other_board(i), line_addr(model.board_id, 100 + i, 24, 0)), CH_RREQ));
+    wait_cycles(300);
+    out_target[3] = 2;
+    wait_cycles(100);
+    out_target[3] = 15;
+    wait_quiet(6000, "response channel drain");
+
+    // completion order with no response credit, one at a time and plenty
+    for (int credits = 0; credits <= 15; credits += (credits == 0 ? 1 : 14)) begin
+      int order[10] = '{4, 1, 9, 5, 0, 7, 3, 8, 2, 6};
+      send_item misses[$];
+      for (int i = 0; i < 10; i++)
+        misses.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 150 + i, 25 + credits, 0)), CH_LREQ, 0, 1));
+      foreach (misses[i]) wait_txn_exec(misses[i], 300, "completion order miss");
+      wait_cycles(10);
+      out_target[3] = credits;
+      for (int i = 0; i < 20; i++) void'(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 90 + i, 21, 0)), CH_LREQ));
+      wait_cycles(80);
+      for (int k = 0; k < 10; k++) if (misses[order[k]].txn != null) release_txn(misses[order[k]].txn, cyc + 2 + k);
+      wait_cycles(60);
+      out_target[3] = 15;
+      wait_quiet(2000, "completion order");
+    end
+
+    // DR-12: a nearly full table with evictions
+    resp_delay_min = 2;
+    resp_delay_max = 4;
+    for (int s = 0; s < 3; s++) fill_dir_set(110 + s, 40, 8, 0);
+    fill_class(CH_LREQ, 120, sent_local, 1);
+    s1 = push(mk(RD_SH, other_board(1), line_addr(model.board_id, 130, 41, 0)), CH_RREQ, 0, 1);
+    wait_txn_exec(s1, 200, "DR-12 held request");
+    resp_delay_min = 10;
+    resp_delay_max = 30;
+    for (int i = 0; i < 9; i++)
+      void'(push(mk(i % 2 ? RD_EX : RD_SH, other_board(i), line_addr(model.board_id, 110 + i % 3, 50 + i, 0)), CH_RREQ));
+    wait_cycles(600);
+    release_all();
+    wait_quiet(6000, "DR-12");
+    check_counters("full");
+  endtask
+
+  // errors, logs and interrupts
+  task automatic inject(int array_index, int way, logic [6:0] mask);
+    reg_write(R_ERR_INJECT, {19'd0, mask, 3'(way), 2'(array_index), 1'b1});
+  endtask
+
+  task automatic send_bad(msg_t m, int chan);
+    logic [31:0] d;
+    void'(push_bad(m, chan));
+    err_other++;
+    wait_quiet(500, "dropped message");
+    reg_read(R_ERR_COUNT, d);
+    if (d[31:16] != 16'(err_other)) fail($sformatf("not counted as PROTO: %s on channel %0d", msg_text(m), chan));
+  endtask
+
+  function automatic void send_bogus(msg_t m, txn_c x = null);
+    resp_item r = new();
+    r.m = m;
+    r.bogus = 1;
+    r.txn = x;
+    r.t_ready = cyc + 1;
+    r.seq = resp_seq++;
+    pool.push_back(r);
+  endfunction
+
+  // a miss in a set with an unusable way and no invalid way waits until a probe frees one
+  task automatic read_waits_for_way(msg_t m);
+    send_item s;
+    send_item p;
+    logic [42:0] free_sector = '0;
+    bit found = 0;
+    s = push(m, CH_RREQ);
+    wait_txn_exec(s, 200, "read in a set with an unusable way");
+    wait_cycles(150);
+    if (s.txn != null && s.txn.final_seen)
+      fail("read in a full set with an unusable way answered before a way was free");
+    foreach (model.dir_res[k])
+      if (!found && k[7:0] == m.addr[16:9] && k != m.addr[51:9] && !model.sector_busy(k, 1, null)) begin
+        free_sector = k;
+        found = 1;
+      end
+    p = push(mk(PRB_INV, UNIT_MEMORY, sector_line(free_sector, model.dir_st0[free_sector] == D_I)), CH_LPRB);
+    wait_quiet(2000, "read in a set with an unusable way");
+    if (s.txn != null && p.txn != null && s.txn.t_final < p.txn.t_exec)
+      fail("read in a full set with an unusable way answered before the probe freed a way");
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] d;
+    int ue_extra = 0;
+    logic [51:0] a;
+    msg_t m;
+    send_item s1;
+    start_run(3'd4, 42);
+    resp_delay_min = 2;
+    resp_delay_max = 6;
+    dirty_percent = 25;
+
+    // registers
+    reg_expect(R_VERSION, 32'hFFFF_FFFF, 32'h0001_0000, "VERSION");
+    for (int i = 0; i < 7; i++) begin
+      logic [15:0] unmapped[7] = '{16'h028, 16'h07C, 16'h084, 16'h0BC, 16'h100, 16'h800, 16'hFFFC};
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    end
+    reg_write(R_CONFIG, 32'hFFFF_FFFF);
+    reg_expect(R_CONFIG, 32'hFFFF_FFFF, 32'h0000_3F07, "CONFIG fields");
+    set_config(3'd4, 42);
+    reg_write(R_IRQ_ENABLE, 32'hFFFF_FFA5);
+    reg_expect(R_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_00A5, "IRQ_ENABLE");
+    reg_write(R_ERR_INJECT, 32'hFFFF_FFFE);
+    reg_expect(R_ERR_INJECT, 32'hFFFF_FFFF, 32'h0000_1FFE, "ERR_INJECT unarmed");
+    reg_write(R_ERR_INJECT, 32'h0);
+    reg_expect(R_STATUS, 32'h0000_FF03, 32'h1, "STATUS idle");
+    reg_write(R_IRQ_ENABLE, 32'hFF);
+    clear_errors();
+    check_irq(0, "no error yet");
+
+    // messages that break the accepted-message table
+    send_bad(mk(RD_SH, 3, line_addr(remote_home(0), 1, 1, 0)), CH_LREQ);
+    send_bad(mk(RD_SH, 8, line_addr(model.board_id, 1, 2, 0)), CH_LREQ);
+    send_bad(mk(MEM_WR, 9, line_addr(remote_home(1), 1, 3, 0)), CH_LREQ);
+    send_bad(mk(4'd6, 8, line_addr(remote_home(1), 1, 3, 0)), CH_LREQ);
+    send_bad(mk(PRB_FLUSH, UNIT_MEMORY, line_addr(model.board_id, 1, 4, 0)), CH_LPRB);
+    send_bad(mk(PRB_SH, 9, line_addr(model.board_id, 1, 4, 0)), CH_LPRB);
+    send_bad(mk(PRB_INV, UNIT_MEMORY, line_addr(remote_home(2), 1, 5, 0)), CH_LPRB);
+    send_bad(mk(4'd15, UNIT_MEMORY, line_addr(model.board_id, 1, 4, 0)), CH_LPRB);
+    send_bad(mk(RD_EX, 8, line_addr(model.board_id, 1, 6, 0)), CH_RREQ);
+    send_bad(mk(RD_SH, other_board(1), line_addr(remote_home(3), 1, 7, 0)), CH_RREQ);
+    send_bad(mk(MEM_RD, other_board(2), line_addr(model.board_id, 1, 8, 0)), CH_RREQ);
+    a = line_addr(remote_home(4), 1, 9, 0);
+    send_bad(mk(PRB_INV, other_board(4 + 1), a), CH_RPRB);
+    send_bad(mk(PRB_SH, other_board(2), line_addr(model.board_id, 1, 10, 0)), CH_RPRB);
+    send_bad(mk(RSP_ACK, model.home_of(a), a), CH_RPRB);
+    send_bad(mk(4'd11, model.home_of(a), a), CH_RPRB);
+    // the same messages back to back
+    clear_errors();
+    void'(push_bad(mk(RD_SH, 3, line_addr(remote_home(0), 1, 1, 0)), CH_LREQ));
+    void'(push_bad(mk(RD_SH, 8, line_addr(model.board_id, 1, 2, 0)), CH_LREQ));
+    void'(push_bad(mk(MEM_WR, 9, line_addr(remote_home(1), 1, 3, 0)), CH_LREQ));
+    void'(push_bad(mk(4'd6, 8, line_addr(remote_home(1), 1, 3, 0)), CH_LREQ));
+    void'(push_bad(mk(PRB_FLUSH, UNIT_MEMORY, line_addr(model.board_id, 1, 4, 0)), CH_LPRB));
+    void'(push_bad(mk(PRB_SH, 9, line_addr(model.board_id, 1, 4, 0)), CH_LPRB));
+    void'(push_bad(mk(PRB_INV, UNIT_MEMORY, line_addr(remote_home(2), 1, 5, 0)), CH_LPRB));
+    void'(push_bad(mk(4'd15, UNIT_MEMORY, line_addr(model.board_id, 1, 4, 0)), CH_LPRB));
+    void'(push_bad(mk(RD_EX, 8, line_addr(model.board_id, 1, 6, 0)), CH_RREQ));
+    void'(push_bad(mk(RD_SH, other_board(1), line_addr(remote_home(3), 1, 7, 0)), CH_RREQ));
+    void'(push_bad(mk(MEM_RD, other_board(2), line_addr(model.board_id, 1, 8, 0)), CH_RREQ));
+    void'(push_bad(mk(PRB_INV, other_board(4 + 1), a), CH_RPRB));
+    void'(push_bad(mk(PRB_SH, other_board(2), line_addr(model.board_id, 1, 10, 0)), CH_RPRB));
+    void'(push_bad(mk(RSP_ACK, model.home_of(a), a), CH_RPRB));
+    void'(push_bad(mk(4'd11, model.home_of(a), a), CH_RPRB));
+    err_other += 15;
+    wait_quiet(2000, "dropped messages");
+    expect_errors(0, err_other, "fifteen drops back to back");
+
+    // two drops in one cycle, on both request inputs and the response input
+    clear_errors();
+    void'(push_bad(mk(RD_SH, 3, line_addr(remote_home(0), 1, 1, 0)), CH_LREQ));
+    void'(push_bad(mk(RD_EX, 8, line_addr(model.board_id, 1, 6, 0)), CH_RREQ));
+    m = mk(4'd7, other_board(3), a);
+    send_bogus(m);
+    err_other += 3;
+    prsp_proto += 1;
+    wait_quiet(2000, "dropped messages");
+    expect_errors(0, err_other, "three drops in one cycle");
+    m = mk(RD_SH, other_board(3), a);
+    send_bogus(m);
+    m = mk(4'd7, other_board(3), a);
+    send_bogus(m);
+    err_other += 2;
+    prsp_proto += 2;
+    wait_quiet(2000, "dropped responses");
+    wait_quiet(2000, "dropped responses");
+    expect_errors(0, err_other, "PROTO drops");
+    expect_log(E_PROTO, 0, 0, "PROTO drop");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h80, "IRQ_STATUS after PROTO drops");
+    check_irq(1, "PROTO with every class enabled");
+    reg_write(R_IRQ_ENABLE, 32'h7F);
+    check_irq(0, "PROTO not enabled");
+    reg_write(R_IRQ_ENABLE, 32'hFF);
+    check_irq(1, "PROTO enabled again");
+    reg_write(R_IRQ_STATUS, 32'h80);
+    check_irq(0, "PROTO cleared");
+    clear_errors();
+
+    // unexpected responses: free entry, unexpected unit, second response
+    m = '0;
+    m.cmd = RSP_ACK;
+    m.src = 4'(other_board(1));
+    m.tid = 8'd5;
+    send_bogus(m);
+    model.c_dropped++;
+    err_other++;
+    wait_quiet(1000, "response to a free entry");
+    a = line_addr(model.board_id, 2, 11, 0);
+    s1 = push(mk(RD_SH, other_board(2), a), CH_RREQ, 0, 1);
+    wait_txn_exec(s1, 200, "request for the unexpected response");
+    m = '0;
+    m.cmd = RSP_DATA;
+    m.src = 4'(other_board(3));
+    m.tid = 8'(s1.txn.tag);
+    s1.txn.hold++;
+    send_bogus(m, s1.txn);
+    model.c_dropped++;
+    err_other++;
+    wait_cycles(10);
+    release_txn(s1.txn, cyc + 2);
+    wait_quiet(1000, "unexpected responder");
+    m.src = 4'(UNIT_MEMORY);
+    send_bogus(m);
+    model.c_dropped++;
+    err_other++;
+    wait_quiet(1000, "second response");
+    m.tid = 8'd200;
+    send_bogus(m);
+    model.c_dropped++;
+    err_other++;
+    wait_quiet(1000, "response to a tag beyond the table");
+    expect_errors(0, err_other, "RESP drops");
+    expect_log(E_RESP, 0, 0, "RESP drop");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h40, "IRQ_STATUS after RESP drops");
+    clear_errors();
+
+    // directory, corrected
+    a = line_addr(model.board_id, 60, 12, 0);
+    step_board(RD_SH, other_board(0), a);
+    inject(0, 2, 7'h01);
+    step_board(RD_SH, other_board(1), a);
+    reg_expect(R_ERR_INJECT, 32'h1, 32'h0, "ERR_INJECT disarmed after its write");
+    step_board(RD_SH, other_board(2), a);
+    err_ce++;
+    model.c_ce++;
+    step_board(RD_EX, other_board(3), a);
+    expect_errors(err_ce, err_other, "directory corrected error");
+    expect_log(E_DIR_CE, {3'd2, 8'd60}, 1, "directory corrected error");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h01, "IRQ_STATUS DIR_CE");
+    check_irq(1, "DIR_CE");
+    clear_errors();
+
+    // directory, uncorrectable: the way is lost and never used again
+    fill_dir_set(61, 20, 8, 0);
+    inject(0, 5, 7'h11);
+    step_board(RD_SH, other_board(4), line_addr(model.board_id, 61, 20, 0));
+    model.dir_cap[61] = 7;
+    foreach (model.dir_res[k]) if (k[7:0] == 8'd61) model.dir_maybe[k] = 1;
+    model.dir_absent_owed[61] = 1;
+    err_other++;
+    model.c_ue++;
+    for (int i = 1; i < 8; i++) step_memory(PRB_SH, line_addr(model.board_id, 61, 20 + i, 0));
+    step_memory(PRB_SH, line_addr(model.board_id, 61, 20, 0));
+    // a way left bad is found again on later reads of its set, which the log may count again
+    reg_read(R_ERR_COUNT, d);
+    if (d[15:0] != 16'(err_ce) || d[31:16] < 16'(err_other) || d[31:16] > 16'(err_other + 8))
+      fail($sformatf("directory uncorrectable error: ERR_COUNT %08h, expected %0d corrected and %0d to %0d other",
+                     d, err_ce, err_other, err_other + 8));
+    ue_extra += int'(d[31:16]) - err_other;
+    expect_log(E_DIR_UE, {3'd5, 8'd61}, 1, "directory uncorrectable error");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h02, "IRQ_STATUS DIR_UE");
+    read_waits_for_way(mk(RD_SH, other_board(5), line_addr(model.board_id, 61, 40, 0)));
+    read_waits_for_way(mk(RD_EX, other_board(6), sector_line(model.last_absent_sector, 0)));
+    step_memory(PRB_INV, line_addr(model.board_id, 61, 41, 0));
+    reg_read(R_ERR_COUNT, d);
+    ue_extra += int'(d[31:16]) - err_other;
+    fresh(3'd4, 42);
+    clear_errors();
+
+    // RDC tags, corrected
+    a = line_addr(remote_home(1), 62, 13, 0);
+    step_socket(RD_SH, 8, a);
+    inject(1, 1, 7'h40);
+    step_socket(RD_EX, 8, a);
+    step_socket(RD_SH, 9, a);
+    err_ce++;
+    model.c_ce++;
+    step_socket(RD_EX, 9, a);
+    expect_errors(err_ce, err_other, "tag corrected error");
+    expect_log(E_TAG_CE, {3'd1, 8'd62}, 1, "tag corrected error");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h04, "IRQ_STATUS TAG_CE");
+    clear_errors();
+
+    // RDC tags, uncorrectable: the way reads as invalid
+    for (int i = 0; i < 8; i++) step_socket(RD_SH, 8 + i % 2, line_addr(remote_home(i), 63, 30 + i, 0));
+    inject(1, 6, 7'h03);
+    step_socket(RD_EX, 8, line_addr(remote_home(0), 63, 30, 0));
+    foreach (model.rdc_res[k]) if (k[7:0] == 8'd63) model.rdc_maybe[k] = 1;
+    model.rdc_absent_owed[63] = 1;
+    model.rdc_occ[63]--;
+    err_other++;
+    model.c_ue++;
+    for (int i = 0; i < 8; i++) step_socket(RD_SH, 9, line_addr(remote_home(i), 63, 30 + i, 0));
+    expect_errors(err_ce, err_other, "tag uncorrectable error");
+    expect_log(E_TAG_UE, {3'd6, 8'd63}, 1, "tag uncorrectable error");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h08, "IRQ_STATUS TAG_UE");
+    clear_errors();
+
+    // replacement words
+    a = line_addr(model.board_id, 64, 14, 0);
+    step_board(RD_SH, other_board(0), a);
+    inject(2, 0, 7'h04);
+    step_board(RD_SH, other_board(1), a);
+    step_board(RD_SH, other_board(2), a);
+    err_ce++;
+    model.c_ce++;
+    expect_errors(err_ce, err_other, "replacement corrected error");
+    expect_log(E_REP_CE, {3'd0, 8'd64}, 0, "replacement corrected error");
+    reg_read(R_ERR_ADDR, d);
+    if (d[7:0] != 8'd64) fail($sformatf("replacement corrected error: ERR_ADDR %08h, expected set 64", d));
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h10, "IRQ_STATUS REP_CE");
+    clear_errors();
+    inject(2, 0, 7'h24);
+    step_board(RD_SH, other_board(3), a);
+    step_board(RD_SH, other_board(4), a);
+    err_other++;
+    model.c_ue++;
+    expect_errors(err_ce, err_other, "replacement uncorrectable error");
+    expect_log(E_REP_UE, {3'd0, 8'd64}, 0, "replacement uncorrectable error");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h20, "IRQ_STATUS REP_UE");
+    fill_dir_set(64, 70, 9, 0);
+    step_board(RD_SH, other_board(5), a);
+    clear_errors();
+
+    // the first error stays in the log
+    a = line_addr(model.board_id, 65, 15, 0);
+    step_board(RD_SH, other_board(0), a);
+    inject(0, 3, 7'h02);
+    step_board(RD_SH, other_board(1), a);
+    step_board(RD_SH, other_board(2), a);
+    err_ce++;
+    model.c_ce++;
+    m = '0;
+    m.cmd = RSP_ACK;
+    m.src = 4'(other_board(1));
+    m.tid = 8'd9;
+    send_bogus(m);
+    model.c_dropped++;
+    err_other++;
+    wait_quiet(1000, "second error");
+    expect_errors(err_ce, err_other, "two errors");
+    expect_log(E_DIR_CE, {3'd3, 8'd65}, 1, "first of two errors");
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h41, "IRQ_STATUS two errors");
+    model.c_ue_extra = ue_extra;
+    check_counters("errors");
+  endtask
+
+  // random traffic against the model
+  logic [51:0] home_pool[$];
+  logic [51:0] remote_pool[$];
+  bit traffic_run;
+  bit traffic_regs;
+  bit traffic_active;
+
+  class probe_hold;
+    send_item probe;
+    txn_c held[$];
+  endclass
+
+  probe_hold probe_holds[$];
+
+  function automatic void build_pools(int home_sets, int home_sectors, int remote_sets, int remote_sectors);
+    int sets[$];
+    home_pool.delete();
+    remote_pool.delete();
+    for (int s = 0; s < home_sets + remote_sets; s++) begin
+      int v;
+      do v = rnd_range(0, 255); while (v inside {sets});
+      sets.push_back(v);
+    end
+    for (int s = 0; s < home_sets; s++)
+      for (int i = 0; i < home_sectors; i++)
+        for (int l = 0; l < 2; l++) home_pool.push_back(line_addr(model.board_id, sets[s], 300 + i, l));
+    for (int s = 0; s < remote_sets; s++)
+      for (int i = 0; i < remote_sectors; i++) begin
+        logic [2:0] h = remote_home(rnd_range(0, 6));
+        for (int l = 0; l < 2; l++) remote_pool.push_back(line_addr(h, sets[home_sets + s], 400 + i, l));
+      end
+  endfunction
+
+  function automatic bit unexec_on(logic [42:0] sector, int kind);
+    foreach (model.txns[i])
+      if (!model.txns[i].executed && model.txns[i].kind == kind && model.txns[i].sector == sector) return 1;
+    for (int c = 0; c < 4; c++)
+      foreach (sendq[c].q[i])
+        if (sendq[c].q[i].m.addr[51:9] == sector && chan_kind(c) == kind) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit unexec_in_set(logic [7:0] set, int kind);
+    foreach (model.txns[i])
+      if (!model.txns[i].executed && model.txns[i].kind == kind && model.txns[i].set == set) return 1;
+    for (int c = 0; c < 4; c++)
+      foreach (sendq[c].q[i])
+        if (sendq[c].q[i].m.addr[16:9] == set && chan_kind(c) == kind) return 1;
+    return 0;
+  endfunction
+
+  function automatic int chan_kind(int c);
+    case (c)
+      CH_LREQ: return K_SOCKET;
+      CH_LPRB: return K_MEMPRB;
+      CH_RREQ: return K_BOARD;
+      CH_RPRB: return K_HOMEPRB;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] pick_request();
+    int r = rnd_range(0, 99);
+    if (r < 45) return RD_SH;
+    if (r < 80) return RD_EX;
+    return WB;
+  endfunction
+
+  function automatic bit random_op();
+    int kind = rnd_range(0, 99);
+    logic [51:0] a;
+    if (kind < 38) begin
+      a = remote_pool[rnd_range(0, remote_pool.size() - 1)];
+      if (sendq[CH_LREQ].q.size() >= 3 || unexec_on(a[51:9], K_HOMEPRB)) return 0;
+      void'(push(mk(pick_request(), 8 + rnd_range(0, 1), a), CH_LREQ));
+      return 1;
+    end
+    if (kind < 74) begin
+      a = home_pool[rnd_range(0, home_pool.size() - 1)];
+      if (sendq[CH_RREQ].q.size() >= 3 || unexec_in_set(a[16:9], K_MEMPRB)) return 0;
+      void'(push(mk(pick_request(), other_board(rnd_range(0, 6)), a), CH_RREQ));
+      return 1;
+    end
+    if (kind < 86) begin
+      probe_hold ph;
+      a = home_pool[rnd_range(0, home_pool.size() - 1)];
+      if (sendq[CH_LPRB].q.size() >= 2 || unexec_in_set(a[16:9], K_BOARD)) return 0;
+      foreach (model.txns[i]) begin
+        txn_c t = model.txns[i];
+        if (t.kind == K_BOARD && t.executed && t.sector == a[51:9] && !t.final_seen && t.complete()) return 0;
+      end
+      ph = new();
+      foreach (model.txns[i]) begin
+        txn_c t = model.txns[i];
+        if (t.kind == K_BOARD && t.executed && t.sector == a[51:9] && !t.complete()) begin
+          t.hold++;
+          ph.held.push_back(t);
+        end
+      end
+      ph.probe = push(mk(rnd_range(0, 1) ? PRB_SH : PRB_INV, UNIT_MEMORY, a), CH_LPRB);
+      probe_holds.push_back(ph);
+      return 1;
+    end
+    if (kind < 97) begin
+      logic [3:0] cmd;
+      a = remote_pool[rnd_range(0, remote_pool.size() - 1)];
+      if (sendq[CH_RPRB].q.size() >= 2 || unexec_on(a[51:9], K_SOCKET)) return 0;
+      cmd = kind % 3 == 0 ? PRB_SH : (kind % 3 == 1 ? PRB_INV : PRB_FLUSH);
+      void'(push(mk(cmd, model.home_of(a), a), CH_RPRB));
+      return 1;
+    end
+    if (!traffic_bogus) return 0;
+    foreach (model.txns[i]) begin
+      txn_c t = model.txns[i];
+      if (t.kind == K_EVICT || !t.executed || t.tag < 0 || t.owed == 0 || !t.messages_done()) continue;
+      for (int u = 0; u < 8; u++) begin
+        if (t.sent_to[u]) continue;
+        begin
+          msg_t m = '0;
+          m.cmd = RSP_ACK;
+          m.src = 4'(u);
+          m.tid = 8'(t.tag);
+          t.hold++;
+          send_bogus(m, t);
+          model.c_dropped++;
+          err_other++;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic release_probe_holds();
+    probe_hold keep[$];
+    foreach (probe_holds[i]) begin
+      probe_hold ph = probe_holds[i];
+      if (ph.probe.txn != null && ph.probe.txn.executed) begin
+        foreach (ph.held[j]) if (ph.held[j].hold > 0) ph.held[j].hold--;
+      end else begin
+        keep.push_back(ph);
+      end
+    end
+    probe_holds = keep;
+  endtask
+
+  task automatic random_traffic(int ops);
+    int done = 0;
+    longint next_change = cyc + 150;
+    longint next_reg = cyc + 500;
+    logic [31:0] st;
+    traffic_active = 1;
+    while (done < ops && traffic_run) begin
+      @(tick_done);
+      release_probe_holds();
+      if (cyc >= next_change) begin
+        next_change = cyc + 150;
+        for (int c = 0; c < 4; c++) begin
+          int r = rnd_range(0, 99);
+          out_target[c] = r < 8 ? 0 : (r < 35 ? rnd_range(1, 3) : 15);
+        end
+      end
+      if (traffic_regs && cyc >= next_reg) begin
+        next_reg = cyc + 500;
+        reg_read(R_STATUS, st);
+        if (st[0] !== 1'b1 || st[1] !== 1'b0 || st[15:8] > 64)
+          fail($sformatf("STATUS %08h during traffic", st));
+      end
+      if (rnd_range(0, 99) < 70)
+        if (random_op()) done++;
+    end
+    for (int c = 0; c < 4; c++) out_target[c] = 15;
+    while (probe_holds.size() > 0) begin
+      @(tick_done);
+      release_probe_holds();
+    end
+    traffic_active = 0;
+  endtask
+
+  task automatic run_random();
+    logic [2:0] board = 3'(seed * 5 + 1);
+    int shift = 17 + (seed * 11) % 30;
+    start_run(board, shift);
+    reg_write(R_IRQ_ENABLE, 32'h40);
+    resp_delay_min = 1;
+    resp_delay_max = 24;
+    dirty_percent = 30;
+    grant_excl_percent = 25;
+    build_pools(3, 11, 4, 6);
+    traffic_run = 1;
+    traffic_regs = 1;
+    random_traffic(5000);
+    wait_quiet(10000, "random traffic");
+    check_counters("random");
+    reg_expect(R_STATUS, 32'h0000_FF03, 32'h1, "STATUS after random traffic");
+    reg_expect(R_IRQ_STATUS, 32'hFF, err_other > 0 ? 32'h40 : 32'h0, "IRQ_STATUS after random traffic");
+    if (err_other > 0) check_irq(1, "RESP enabled");
+    expect_errors(0, err_other, "random traffic");
+  endtask
+
+  // each reset alone in mid-traffic
+
+  task automatic run_resets();
+    logic [31:0] d;
+    logic [127:0] out;
+    logic [3:0] cap;
+    resp_item late[$];
+    send_item s1;
+    axi_op op;
+    bit tdo;
+    start_run(3'd3, 33);
+    traffic_bogus = 0;
+    resp_delay_min = 1;
+    resp_delay_max = 16;
+    dirty_percent = 30;
+    build_pools(3, 10, 4, 6);
+    traffic_run = 1;
+    traffic_regs = 0;
+    fork
+      random_traffic(100000);
+    join_none
+    wait_cycles(800);
+
+    // control reset: the pipeline goes on
+    #(0.21);
+    ctrl_rst_n = 1'b0;
+    wait_cycles(6);
+    op = new();
+    op.addr = R_CONFIG;
+    axi_q.push_back(op);
+    wait_cycles(10);
+    #(0.33);
+    ctrl_rst_n = 1'b1;
+    err_ce = 0;
+    err_other = 0;
+    while (!op.done) @(tick_done);
+    if (op.data !== config_value) fail($sformatf("CONFIG %08h after a control reset, expected %08h", op.data, config_value));
+    reg_expect(R_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after control reset");
+    reg_expect(R_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after control reset");
+    reg_expect(R_ERR_INFO, 32'hFFFF_FFFF, 32'h0, "ERR_INFO after control reset");
+    reg_expect(R_ERR_INJECT, 32'hFFFF_FFFF, 32'h0, "ERR_INJECT after control reset");
+    reg_read(R_COUNT0, d);
+    if (d > 32'(model.c_lookups)) fail($sformatf("COUNT0 %0d after a control reset exceeds %0d lookups", d, model.c_lookups));
+    if (irq !== 1'b0) fail("irq high after control reset");
+    wait_cycles(600);
+
+    // TAP reset: access right after it, traffic untouched
+    @(negedge tap_tck);
+    #(3.1);
+    tap_trst_n = 1'b0;
+    #(27.0);
+    tap_trst_n = 1'b1;
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    tap_dr(32, '0, out);
+    if (out[31:0] !== 32'h0D15_0001) fail($sformatf("IDCODE %08h right after a TAP reset", out[31:0]));
+    tap_ir(4'h1, cap);
+    if (cap !== 4'b0101) fail($sformatf("IR capture %b after a TAP reset", cap));
+    wait_cycles(400);
+
+    // core reset: late responses are dropped
+    traffic_run = 0;
+    while (traffic_active) @(tick_done);
+    foreach (pool[i]) if (!pool[i].bogus && pool[i].m.src != UNIT_MEMORY && late.size() < 6) late.push_back(pool[i]);
+    #(0.17);
+    core_rst_n = 1'b0;
+    wait_cycles(5);
+    op = new();
+    op.addr = R_STATUS;
+    axi_q.push_back(op);
+    wait_cycles(10);
+    #(0.23);
+    core_rst_n = 1'b1;
+    hold_all = 0;
+    pool.delete();
+    model.reset_core();
+    for (int c = 0; c < 5; c++) first_credit[c] = -1;
+    s1 = push(mk(RD_SH, 1, line_addr(3'd0, 77, 5, 0)), CH_RREQ);
+    while (!op.done) @(tick_done);
+    wait_links();
+    if (s1.t_sent != first_credit[CH_RREQ] + 1)
+      fail($sformatf("first request after core reset sent at %0d, first credit at %0d", s1.t_sent, first_credit[CH_RREQ]));
+    reg_expect(R_CONFIG, 32'hFFFF_FFFF, 32'h0000_2800, "CONFIG after core reset");
+    wait_quiet(2000, "first request after core reset");
+    foreach (late[i]) begin
+      resp_item r = new();
+      r.m = late[i].m;
+      r.bogus = 1;
+      r.t_ready = cyc + 1 + i;
+      r.seq = resp_seq++;
+      pool.push_back(r);
+      model.c_dropped++;
+      err_other++;
+    end
+    if (late.size() == 0) $display("note: no response was in flight at the core reset");
+    wait_quiet(2000, "late responses");
+    expect_errors(0, err_other, "late responses after core reset");
+    if (late.size() > 0) begin
+      expect_log(E_RESP, 0, 0, "late response");
+      reg_expect(R_IRQ_STATUS, 32'h40, 32'h40, "IRQ_STATUS after late responses");
+    end
+
+    // traffic again, then the counters from a clear
+    set_config(3'd3, 33);
+    build_pools(3, 10, 4, 6);
+    traffic_run = 1;
+    random_traffic(400);
+    wait_quiet(6000, "traffic after resets");
+    reg_write(R_COUNT_CTRL, 32'h1);
+    model.clear_counts();
+    random_traffic(300);
+    wait_quiet(6000, "traffic after counter clear");
+    check_counters("resets");
+  endtask
+
+  // TAP and memory BIST
+  task automatic bist_start();
+    logic [3:0] cap;
+    logic [127:0] out;
+    tap_ir(4'h2, cap);
+    tap_dr(1, 128'h1, out);
+  endtask
+
+  task automatic bist_wait_done(longint start, output longint done_cycle, input int timeout);
+    logic [31:0] st;
+    bit seen_running = 0;
+    do begin
+      reg_read(R_STATUS, st);
+      if (st[1]) seen_running = 1;
+      if (cyc - start > timeout) begin
+        fail($sformatf("BIST still running after %0d cycles", timeout));
+        break;
+      end
+    end while (st[1] || !seen_running);
+    done_cycle = cyc;
+  endtask
+
+  task automatic bist_status(bit done, bit pass, string what);
+    logic [3:0] cap;
+    logic [127:0] out;
+    tap_ir(4'h3, cap);
+    tap_dr(110, '0, out);
+    if (out[0] !== done || out[1] !== pass || (pass && out[13:2] !== 12'h0))
+      fail($sformatf("%s: BIST_STATUS done %b pass %b fail %03h", what, out[0], out[1], out[13:2]));
+  endtask
+
+  task automatic run_bist();
+    logic [3:0] cap;
+    logic [127:0] out;
+    longint done_cycle;
+    longint start;
+    logic [31:0] st;
+    send_item held[$];
+    send_item queued[$];
+    longint ret_l;
+    longint ret_r;
+    longint ret_p;
+    bit tdo;
+    start_run(3'd1, 40);
+    resp_delay_min = 2;
+    resp_delay_max = 8;
+
+    // IDCODE, IR capture, BYPASS
+    tap_step(0, 0, tdo);
+    tap_dr(32, '0, out);
+    if (out[31:0] !== 32'h0D15_0001) fail($sformatf("IDCODE after reset %08h", out[31:0]));
+    tap_ir(4'h1, cap);
+    if (cap !== 4'b0101) fail($sformatf("IR capture %b", cap));
+    tap_dr(32, '0, out);
+    if (out[31:0] !== 32'h0D15_0001) fail($sformatf("IDCODE %08h", out[31:0]));
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] code[4] = '{4'hF, 4'h0, 4'h7, 4'hC};
+      tap_ir(code[i], cap);
+      tap_dr(12, 128'hA5C, out);
+      if (out[11:0] !== 12'h4B8) fail($sformatf("BYPASS with IR %h shifted out %03h", code[i], out[11:0]));
+    end
+    tap_reset_tms();
+    tap_dr(32, '0, out);
+    if (out[31:0] !== 32'h0D15_0001) fail($sformatf("IDCODE after Test-Logic-Reset %08h", out[31:0]));
+    bist_status(0, 0, "flushes_prior any run");
+
+    // a run from the TAP
+    for (int i = 0; i < 8; i++) step_board(RD_SH, other_board(i), line_addr(model.board_id, i, 3, 0));
+    bist_start();
+    start = tap_update_cycle;
+    bist_wait_done(start, done_cycle, 40000);
+    model.clear_arrays();
+    $display("FIGURE bist_cycles %0d", done_cycle - start);
+    if (done_cycle - start > 40000) fail("BIST over 40,000 cycles");
+    bist_status(1, 1, "after a run");
+    for (int i = 0; i < 8; i++) step_board(RD_EX, other_board(i + 1), line_addr(model.board_id, i, 3, 0));
+
+    // DR-9: a run started with traffic in flight
+    for (int i = 0; i < 3; i++) begin
+      held.push_back(push(mk(RD_SH, other_board(i), line_addr(model.board_id, 20 + i, 4, 0)), CH_RREQ, 0, 1));
+      held.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 20 + i, 5, 0)), CH_LREQ, 0, 1));
+    end
+    foreach (held[i]) wait_txn_exec(held[i], 300, "request in flight at BIST start");
+    bist_start();
+    start = tap_update_cycle;
+    do reg_read(R_STATUS, st); while (!st[1] && cyc - start < 2000);
+    if (!st[1]) fail("STATUS does not show BIST running");
+    for (int i = 0; i < 3; i++) begin
+      queued.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 30 + i, 6, 0)), CH_LREQ));
+      queued.push_back(push(mk(RD_EX, other_board(i), line_addr(model.board_id, 30 + i, 7, 0)), CH_RREQ));
+    end
+    queued.push_back(push(mk(PRB_INV, model.home_of(line_addr(remote_home(4), 34, 8, 0)), line_addr(remote_home(4), 34, 8, 0)), CH_RPRB));
+    wait_cycles(20);
+    ret_l = in_returned[CH_LREQ];
+    ret_r = in_returned[CH_RREQ];
+    ret_p = in_returned[CH_RPRB];
+    wait_cycles(100);
+    foreach (held[i]) if (held[i].txn != null) release_txn(held[i].txn, cyc + 1 + i);
+    foreach (held[i]) wait_final(held[i], 400, "request in flight at BIST start");
+    model.clear_arrays();
+    do begin
+      reg_read(R_STATUS, st);
+      if (st[1]) begin
+        if (in_returned[CH_LREQ] != ret_l || in_returned[CH_RREQ] != ret_r || in_returned[CH_RPRB] != ret_p)
+          fail("credit returned for a queued message while BIST runs");
+        foreach (queued[i]) if (queued[i].txn != null && queued[i].txn.executed)
+          fail("queued message issued while BIST runs");
+      end
+    end while (st[1] && cyc - start < 40000);
+    wait_quiet(3000, "queued messages after BIST");
+    bist_status(1, 1, "run with traffic in flight");
+
+    // TAP reset during a run
+    bist_start();
+    start = tap_update_cycle;
+    wait_cycles(1500);
+    reg_read(R_STATUS, st);
+    if (!st[1]) fail("BIST not running 1500 cycles after its start");
+    #(1.3);
+    tap_trst_n = 1'b0;
+    #(31.0);
+    tap_trst_n = 1'b1;
+    tap_step(1, 0, tdo);
+    tap_step(1, 0, tdo);
+    tap_step(0, 0, tdo);
+    start = cyc;
+    do reg_read(R_STATUS, st); while (st[1] && cyc - start < 3000);
+    if (st[1]) fail("BIST still running after a TAP reset");
+    model.clear_arrays();
+    bist_status(0, 0, "after a TAP reset during a run");
+    for (int i = 0; i < 6; i++) step_socket(i % 2 ? RD_EX : RD_SH, 8 + i % 2, line_addr(remote_home(i), 40 + i, 9, 0));
+    bist_start();
+    start = tap_update_cycle;
+    bist_wait_done(start, done_cycle, 40000);
+    model.clear_arrays();
+    bist_status(1, 1, "run after a TAP reset");
+    for (int i = 0; i < 4; i++) step_board(RD_SH, other_board(i), line_addr(model.board_id, 40 + i, 9, 0));
+    check_counters("bist");
+  endtask
+
+  task automatic end_run();
+    wait_cycles(20);
+    if (model.order_violations > 1)
+      fail($sformatf("%0d final responses in all left ahead of a transaction that completed earlier",
+                     model.order_violations));
+    if (model.open_count() != 0) begin
+      fail("transactions still open at the end of the run");
+      model.report_open();
+    end
+    if (ds_ref_pkg::errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", ds_ref_pkg::errors);
+    $finish;
+  endtask
+
+  initial begin
+    for (int c = 0; c < 5; c++) begin
+      sendq[c] = new();
+      issued[c] = new();
+    end
+    checks_on = 0;
+    for (int i = 0; i < 16; i++) tid_next[i] = i * 16;
+    #(0.01);
+    rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (rng_state == 0) rng_state = 1;
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    if (!(test_name inside {"workload", "sector", "protocol", "full", "errors", "resets", "bist", "random"})) begin
+      fail($sformatf("no run named %s", test_name));
+      end_run();
+    end
+  end
+
+  // one process per run keeps each one's code apart
+  initial begin
+    #(0.02);
+    if (test_name == "workload") begin
+      run_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "sector") begin
+      run_sector();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "protocol") begin
+      run_protocol();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "full") begin
+      run_full();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "errors") begin
+      run_errors();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "resets") begin
+      run_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "bist") begin
+      run_bist();
+      end_run();
+    end
+  end
+
+  initial begin
+    #(0.02);
+    if (test_name == "random") begin
+      run_random();
+      end_run();
+    end
+  end
+
+endmodule
