@@ -74,13 +74,47 @@ R2-2  serious  A local write's probe cleared the presence bit of a A remote requ
                board whose read was already looked up and          invalidating memory-controller probe keeps
                forwarded, so a later write sent it no probe.       the bits of boards with a request for the
                                                                    line pending.
-R2-3  serious  Memory-controller probes on two boards filled both  Memory-controller probes are home-side work   protocol model (deadlock);
-               probe classes waiting on each other, and the shared and use that class. Probes to other boards     ``test=full``
-               probe channel of the forward output closed the same have a third forward channel with its own
-               loop.                                               queue and credit bit (``xb_fwd_credit[2]``).
+R2-3  serious  Memory-controller probes on two boards filled both  Memory-controller probes have a class of      protocol model (deadlock);
+               probe classes waiting on each other, and the shared their own (sharing the home-side class also   ``test=full``
+               probe channel of the forward output closed the same deadlocks, case M-3). Probes to other boards
+               loop.                                               have a third forward channel with its own
+                                                                   queue and credit bit (``xb_fwd_credit[2]``).
 R2-4  serious  A replayed request either blocked on its own        A replay matches only victim entries and      pipeline model; ``test=protocol``
                waiters (deadlock) or missed an eviction of its     blocks again behind a matching one, keeping   (replay meets an eviction)
                line that started while it waited.                  its place in its chain.
+===== ======== =================================================== ============================================= =====================================
+
+Protocol model
+--------------
+
+The message model (``model/protocol.m``) failed on the interface rules as
+first written in the seven ways below. Each fix is in the interface document,
+and each counterexample is kept as a directed case in ``tests/cases/``.
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+M-1   serious  A probe overtook the data response of the           Every ``RSP_DATA`` is acknowledged with       ``probe_passes_data_response``
+               transaction before it on another channel, so the    ``RSP_DONE``, and the transaction stays
+               socket answered clean and then installed stale      pending until then.
+               data.
+M-2   serious  A probe looked up while a request of its sector had Probes wait on a looked-up request of their    ``memory_probe_passes_read``,
+               already been supplied, or owed board responses, or  sector unless it still waits for data from    ``memory_probe_passes_write_back``
+               had a write back in flight.                         the probe's own sender.
+M-3   serious  Remote requests filled the home class, so a         Memory-controller probes have their own       ``memory_probe_class_full``
+               memory-controller probe found no entry and the      class of entries.
+               memory data those requests waited for stayed
+               behind it.
+M-4   serious  ``RD_SH`` in O or M to clean boards got no data.    ``RD_SH`` in O and M also sends ``MEM_RD``.   ``read_shared_without_data``
+M-5   serious  A memory-controller probe that met a pending        The probe keeps the state that such requests  ``memory_probe_meets_pending_read_exclusive``
+               ``RD_EX`` set the line to S while that board was    wrote, and ``PRB_INV`` keeps exactly their
+               to receive it exclusive.                            boards.
+M-6   serious  A line waiting to install was in no way, so a       A missing memory-controller probe takes the   ``install_pending_invisible``
+               memory-controller probe missed and was answered at  contents of a waiting install of its sector.
+               once while a board held the line.
+M-7   serious  Dirty data returned by a flush had no way back to   An eviction that collects dirty data sends    ``eviction_flush_data_lost``
+               memory unless a memory-controller probe waited.     ``MEM_WR`` unless a memory-controller probe
+                                                                   waits on it.
 ===== ======== =================================================== ============================================= =====================================
 
 R2-3 changes the plan's port list: ``xb_fwd_credit`` is three bits wide. The

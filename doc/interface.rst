@@ -108,7 +108,9 @@ Bits      Field        Meaning
 [13]      ``hit``      the request was served from the remote data cache
 [12:11]   ``vc``       output channel: 0 request, 1 socket probe,
                        2 board probe, 3 response (outputs only)
-[10:0]    reserved     zero
+[10:8]    reserved     zero
+[7:0]     ``rtag``     in ``RSP_DATA``, the sender's own tag, to which the
+                       receiver returns ``RSP_DONE``; zero otherwise
 ========= ============ ===================================================
 
 ===== ============== ========= ================================================
@@ -206,7 +208,36 @@ and the ``dirty`` flag merged (ORed) from every response that was collected.
 
 Requests to the same sector (address bits [51:9]) are served one at a time in
 arrival order. A later request to a sector waits, without any output, until
-the transaction ahead of it has completed. Probes never wait on requests.
+the transaction ahead of it has completed.
+
+A probe waits for the transaction of a request of its sector that has been
+looked up and is still pending, unless that request still waits for data
+from the probe's own sender: at the home the memory controller's
+``RSP_DATA``, at a remote slice the home's ``RSP_DATA``. The memory
+controller and the home serve a request only after their own probe has been
+answered, so waiting on such a request would deadlock (review case DR-3). A
+probe that waits on nothing is looked up at once.
+
+Completion acknowledgement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A data response can overtake a later probe of the same line, because the two
+travel on different channels. Every ``RSP_DATA`` is therefore acknowledged.
+The slice sends ``RSP_DATA`` with its own tag in ``rtag``, and the receiver
+returns ``RSP_DONE`` with that tag in ``tid`` once the data is installed. The
+transaction stays pending until then, so a probe of its sector waits.
+
+* At a remote slice, an ``RSP_DATA`` to a socket (RDC hit or miss) waits for
+  the socket's ``RSP_DONE``. For an RDC miss the slice then sends
+  ``RSP_DONE`` to the home, with the home's ``rtag`` of its ``RSP_DATA`` in
+  ``tid``, and completes.
+* At the home, the ``RSP_DATA`` to board ``b`` waits for ``b``'s ``RSP_DONE``.
+  When the transaction sent ``MEM_RD`` or ``MEM_RDX``, the slice then sends
+  ``RSP_DONE`` to the memory controller with its tag in ``tid``, since the
+  memory controller holds the line until then, and completes.
+
+These ``RSP_DONE`` messages leave on the response output. ``WB`` and probes
+are not acknowledged.
 
 Directory (home lines)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +250,7 @@ modified, and the slice does not record which. The requester is board ``b``.
 Request             State        Messages sent at lookup                     New state     Final response
 =================== ============ =========================================== ============= =============================
 ``RD_SH`` from b    I, S, miss   ``MEM_RD`` to memory                        S, P + b      ``RSP_DATA`` shared
-``RD_SH`` from b    O, M         ``PRB_SH`` to P - b (``MEM_RD`` if empty)   O, P + b      ``RSP_DATA`` shared
+``RD_SH`` from b    O, M         ``PRB_SH`` to P - b (if any), ``MEM_RD``    O, P + b      ``RSP_DATA`` shared
 ``RD_EX`` from b    I, miss      ``MEM_RDX`` to memory                       M, {b}        ``RSP_DATA`` exclusive
 ``RD_EX`` from b    S, O, M      ``PRB_INV`` to P - b (if any), ``MEM_RDX``  M, {b}        ``RSP_DATA`` exclusive
 ``WB`` from b       O, M, b in P ``MEM_WR`` to memory                        S, P - b      ``RSP_DONE``
@@ -229,7 +260,8 @@ Request             State        Messages sent at lookup                     New
 
 A remote request only ever adds its own board to ``P`` (review case R2-2).
 
-The final response is sent when every unit named at lookup has responded.
+The final response is sent when every unit named at lookup has responded. A
+dirty ``RSP_ACK`` supplies the data in place of the memory controller's.
 
 A memory-controller probe is answered at once when no remote copy can exist,
 and otherwise after the boards that may hold one have answered:
@@ -238,16 +270,27 @@ and otherwise after the boards that may hold one have answered:
 Probe from memory   State        Messages sent at lookup                     New state     Final response
 =================== ============ =========================================== ============= ==========================
 ``PRB_SH``          miss, I, S   none                                        unchanged     ``RSP_ACK`` at once
-``PRB_SH``          O, M         ``PRB_SH`` to P                             S, P          ``RSP_ACK``
+``PRB_SH``          O, M         ``PRB_SH`` to P                             S, P (kept    ``RSP_ACK``
+                                                                             if K)
 ``PRB_INV``         miss, I      none                                        unchanged     ``RSP_ACK`` at once
-``PRB_INV``         S, O, M      ``PRB_INV`` to P                            K (I if K     ``RSP_ACK``
-                                                                             empty, else S)
+``PRB_INV``         S, O, M      ``PRB_INV`` to P                            I, empty P    ``RSP_ACK``
+                                                                             (state kept
+                                                                             and P = K if
+                                                                             K)
 =================== ============ =========================================== ============= ==========================
 
-``K`` is the set of boards that have a request for the same line pending in the
-slice when the probe is looked up, not counting an entry that completes in
-that cycle. Those boards keep their presence bit, since
-their data is still on the way to them (review case R2-2).
+``K`` is the set of boards whose request for the same line is pending and
+still waits for the memory controller's data when the probe is looked up, not
+counting an entry that completes in that cycle. The probe waits on any other
+pending request of its sector. When ``K`` is not empty the probe keeps the
+state that those requests' lookups wrote, and ``PRB_INV`` keeps exactly their
+boards in ``P``. Those boards have no copy yet and answer clean, and their data
+is still on the way to them (review case R2-2).
+
+A memory-controller probe that misses in the array while a read of its sector
+waits to install (below) takes that entry's new contents as the array's: it
+probes their ``P`` and writes its new state into the entry, which the install
+then writes.
 
 A directory miss for a read allocates a way of the set: an invalid way that is
 not busy first, else the pseudo-LRU choice among the ways that are neither busy
@@ -258,7 +301,11 @@ message to the union of both, and the eviction stays pending until every board
 named has answered. A request or memory-controller probe to a sector that is
 being evicted waits for the eviction to complete. A memory-controller probe
 that waited for an eviction returns ``dirty`` if any flush response was dirty
-(review case R2-1).
+(review case R2-1). An eviction whose flush returned dirty data, and on which
+no memory-controller probe waits when its last flush response arrives, sends
+``MEM_WR`` to the memory controller (request channel, the eviction's tag in
+``tid``) and completes on its ``RSP_DONE``. A memory-controller probe that
+arrives in that time waits on the eviction and returns ``dirty``.
 
 When every way of the set is busy or unusable, the read still sends its
 messages at once and the entry keeps the new way's contents. It writes them to
@@ -326,10 +373,13 @@ Ordering
   the arbiter's order (probes first, then replays, then requests, round robin
   between the two request queues), which is the order that a testbench must
   allow for when two arrive in one cycle.
-* Probes are looked up in arrival order on each input, never wait on a request,
-  and see every lookup that issued before them.
+* Probes are looked up in arrival order on each input, wait on requests only as
+  the transaction rules say, and see every lookup that issued before them.
 * Final responses of different transactions leave in completion order, which is
-  free with respect to arrival order.
+  free with respect to arrival order. A transaction completes in the cycle in
+  which the last response that it waits for arrives (a completion
+  acknowledgement does not count), or at its lookup when it waits for none.
+  The order of two that complete in one cycle is free.
 * Responses on the response input for different entries may arrive in any
   order.
 
@@ -346,8 +396,10 @@ Pending entries
 ~~~~~~~~~~~~~~~
 
 The table has ``PENDING_ENTRIES`` entries. At least 4 are kept for probes from
-remote homes and at least 4 for home-side work (remote requests, their
-evictions and memory-controller probes). Local requests use the rest. An input
+remote homes, at least 4 for memory-controller probes and at least 4 for
+home-side requests (remote requests and their evictions). Local requests use
+the rest. Memory-controller probes have a class of their own because remote
+requests wait for the memory controller, which waits for its probe. An input
 queue's head waits while its class has no free entry, or while an output queue
 that its operation may use has no space.
 
