@@ -13,6 +13,7 @@ FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow
 
 include tools/tools.mk
 include mk/dft.mk
+include model/model.mk
 
 .PHONY: synth floorplan place timing check-floorplan check-floorplan-negative flow-ci equiv FORCE
 
@@ -69,6 +70,62 @@ $(FLOW_BUILD)/timing/timing.rpt: $(FLOW_BUILD)/stamps/timing
 	$(call layout,flow/timing.tcl,$(FLOW_BUILD)/detail_place/detail_place.def,$(@D))
 	@grep -E "^(worst slack|tns)" $(@D)/run.log
 
+# clock tree, routing, fill and the final layout
+.PHONY: cts route final gds picture check-clock check-clock-negative
+
+FINAL = $(FLOW_BUILD)/final/$(DESIGN_TOP)
+cts: $(FLOW_BUILD)/cts/cts.def
+route: $(FLOW_BUILD)/route/route.def
+final: $(FINAL).def
+gds: $(FINAL).gds
+picture: $(FLOW_BUILD)/final/layout.png
+
+$(FLOW_BUILD)/stamps/cts: FORCE | $(FLOW_BUILD)/detail_place/detail_place.def
+	$(call stamp,$| $(FLOW_COMMON) flow/cts.tcl flow/clock.tcl flow/report.tcl)
+$(FLOW_BUILD)/cts/cts.def: $(FLOW_BUILD)/stamps/cts
+	@mkdir -p $(@D)
+	$(call layout,flow/cts.tcl,$(FLOW_BUILD)/detail_place/detail_place.def,$(@D))
+	@grep -E "^(cts:|clock trunks|worst slack|tns)" $(@D)/run.log
+
+$(FLOW_BUILD)/stamps/route: FORCE | $(FLOW_BUILD)/cts/cts.def
+	$(call stamp,$| $(FLOW_COMMON) flow/route.tcl flow/clock.tcl flow/report.tcl)
+$(FLOW_BUILD)/route/route.def: $(FLOW_BUILD)/stamps/route
+	@mkdir -p $(@D)
+	$(call layout,flow/route.tcl,$(FLOW_BUILD)/cts/cts.def,$(@D))
+$(FLOW_BUILD)/route/route.v: $(FLOW_BUILD)/route/route.def ;
+
+$(FLOW_BUILD)/stamps/final: FORCE | $(FLOW_BUILD)/route/route.def
+	$(call stamp,$| $(FLOW_COMMON) flow/final.tcl flow/clock.tcl flow/report.tcl)
+$(FINAL).def: $(FLOW_BUILD)/stamps/final
+	@mkdir -p $(@D)
+	$(call layout,flow/final.tcl,$(FLOW_BUILD)/route/route.def,$(@D))
+	@grep -E "^(final:|worst slack|tns)" $(@D)/run.log
+$(FINAL).v: $(FINAL).def ;
+
+# the kit's cells and macros are merged into the routed layout; a macro without a layout stays a black box
+$(FINAL).gds: $(FINAL).def scripts/merge_gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ klayout -zz -r scripts/merge_gds.py > $(@D)/gds.log 2>&1 \
+		|| { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -3 $(@D)/gds.log
+
+$(FLOW_BUILD)/final/layout.png: $(FINAL).def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ \
+		openroad -exit -no_splash scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	cp $@ doc/layout.png
+
+# insertion and skew of the core tree, and a skew limit that the check must refuse
+CHECK_CLOCK_DEF ?= $(FINAL).def
+check_clock = CLOCK_DEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(2) openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl
+
+check-clock: $(CHECK_CLOCK_DEF)
+	@$(call check_clock,$<) > $(FLOW_BUILD)/clock_check.log 2>&1 || { grep -E "^(clock|PASS|FAIL|     )" $(FLOW_BUILD)/clock_check.log; exit 1; }
+	@grep -E "^(clock|PASS|FAIL|     )" $(FLOW_BUILD)/clock_check.log
+
+check-clock-negative: $(CHECK_CLOCK_DEF)
+	@if $(call check_clock,$<,SKEW_LIMIT=10) > $(FLOW_BUILD)/clock_negative.log 2>&1; \
+	then echo "the clock check passed a skew limit of 10 ps"; exit 1; \
+	else echo "the clock check refused a skew limit of 10 ps: $$(grep '^FAIL' $(FLOW_BUILD)/clock_negative.log)"; fi
+
 # continuous integration: synthesis through global placement, its checks and the equivalence proof
 $(FLOW_BUILD)/stamps/ci_checks: FORCE | $(FLOW_BUILD)/scan_stitch/scan_stitch.def
 	$(call stamp,$| $(FLOW_COMMON) flow/ci_checks.tcl)
@@ -109,3 +166,8 @@ check-floorplan-negative: $(FLOW_BUILD)/scan/scan.def
 	else echo "check_floorplan refused the wrong settings: $$(grep -c '^FAIL' $(FLOW_BUILD)/scan/negative.log) failures"; fi
 
 FORCE:
+
+# continuous integration, as .ci/run calls it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

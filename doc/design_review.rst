@@ -88,7 +88,7 @@ Protocol model
 --------------
 
 The message model (``model/protocol.m``) failed on the interface rules as
-first written in the seven ways below. Each fix is in the interface document,
+first written in the eight ways below. Each fix is in the interface document,
 and each counterexample is kept as a directed case in ``tests/cases/``.
 
 ===== ======== =================================================== ============================================= =====================================
@@ -115,6 +115,9 @@ M-6   serious  A line waiting to install was in no way, so a       A missing mem
 M-7   serious  Dirty data returned by a flush had no way back to   An eviction that collects dirty data sends    ``eviction_flush_data_lost``
                memory unless a memory-controller probe waited.     ``MEM_WR`` unless a memory-controller probe
                                                                    waits on it.
+M-8   serious  A ``WB`` from a board no longer held as owner sent  Such a ``WB`` writes nothing, and its         ``write_back_after_probe``
+               ``MEM_WR`` and overwrote a newer value in memory.   response waits for memory-controller probes
+                                                                   still owed by that board.
 ===== ======== =================================================== ============================================= =====================================
 
 R2-3 changes the plan's port list: ``xb_fwd_credit`` is three bits wide. The

@@ -216,7 +216,10 @@ from the probe's own sender: at the home the memory controller's
 ``RSP_DATA``, at a remote slice the home's ``RSP_DATA``. The memory
 controller and the home serve a request only after their own probe has been
 answered, so waiting on such a request would deadlock (review case DR-3). A
-probe that waits on nothing is looked up at once.
+probe that passes such a request takes any dirty data that the request has
+already collected from boards (its response has ``dirty`` set), and the
+request then completes with the memory controller's data. A probe that waits
+on nothing is looked up at once.
 
 Completion acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -255,10 +258,16 @@ Request             State        Messages sent at lookup                     New
 ``RD_EX`` from b    S, O, M      ``PRB_INV`` to P - b (if any), ``MEM_RDX``  M, {b}        ``RSP_DATA`` exclusive
 ``WB`` from b       O, M, b in P ``MEM_WR`` to memory                        S, P - b      ``RSP_DONE``
                                                                              (I if empty)
-``WB`` from b       other        ``MEM_WR`` to memory                        unchanged     ``RSP_DONE``
+``WB`` from b       other        none                                        unchanged     ``RSP_DONE``
 =================== ============ =========================================== ============= =============================
 
 A remote request only ever adds its own board to ``P`` (review case R2-2).
+
+A ``WB`` from a board that the directory does not hold as a possible owner
+carries data that a probe has already taken or that memory already holds, so
+it writes nothing, since a late ``MEM_WR`` could overwrite a newer value. Its
+``RSP_DONE`` waits until every memory-controller probe of the sector that is
+still owed a response by that board has received it.
 
 The final response is sent when every unit named at lookup has responded. A
 dirty ``RSP_ACK`` supplies the data in place of the memory controller's.
@@ -498,6 +507,23 @@ all those boards and the requester present, and it may take only an invalid
 way of the set, else it waits for an install as a busy set does. An uncorrectable error in
 an RDC tag way reads as invalid and is written back as zero. An uncorrectable error in a replacement word
 resets that set's pseudo-LRU bits.
+
+Units around the slice
+----------------------
+
+The protocol holds only if the other units behave as follows, as the
+protocol model assumes.
+
+* A socket that has sent ``WB`` answers probes from its victim buffer, with
+  ``dirty`` set, until its ``RSP_DONE`` arrives.
+* A socket takes the line modified when the ``RSP_DATA`` of its ``RD_EX`` has
+  ``dirty`` set, and otherwise exclusive.
+* The memory controller takes ``MEM_WR`` at any time, and serves ``MEM_RD`` and
+  ``MEM_RDX`` only when no local transaction holds the line. It probes the
+  slice once per local transaction and holds the line until the slice's
+  ``RSP_DONE``.
+* The two sockets of one board keep coherence between themselves through the
+  board's own protocol, since an RDC hit probes neither of them.
 
 Resets and initialization
 -------------------------

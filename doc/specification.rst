@@ -175,6 +175,12 @@ response queue, so the response queue needs no reservation.
 Busy ways and installs
 ~~~~~~~~~~~~~~~~~~~~~~
 
+A request written blocked in S0 leaves the pipeline there and releases the
+entry that it claimed for a victim, and its replay claims one again in P. An
+entry that waits to install keeps its claim and may evict when it installs.
+The wakeup at completion uses the waiters as they were before the S0 write of
+the same cycle, which is why the completion mask is needed.
+
 An entry that reaches S3 with a way of the array records the set and way and
 holds them busy until it completes. In S2 the busy-way mask for the set is the
 OR of every entry that holds a way of the same array and set. It matters only
