@@ -23,6 +23,7 @@ set channel_tolerance 2.0
 set top_signal_layer M7
 set target_chains 16
 set target_balance 0.02
+set target_slvt_share 0.25
 set pin_targets {
     xb_*        top
     axi_*       left
@@ -234,6 +235,39 @@ if {[llength $stitched] == 0} {
     check {[llength $stitched] == $target_chains} scan_chains "[llength $stitched] of $target_chains chains stitched, lengths $lengths"
     check {$shortest > 0 && ($longest - $shortest) <= $target_balance * $shortest} scan_balance \
         "longest $longest, shortest $shortest flops"
+}
+
+# threshold mix
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+check {$cells > 0 && $slvt <= $target_slvt_share * $cells} vt_share \
+    [format "%d SLVT of %d standard cells (%.1f%%)" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
+
+# signal wires above the top signal layer, once routed
+set file [open $placed_def]
+set in_nets 0
+set routed 0
+set high {}
+while {[gets $file line] >= 0} {
+    if {[string match "NETS *" $line]} { set in_nets 1; continue }
+    if {[string match "END NETS*" $line]} break
+    if {!$in_nets} continue
+    if {[regexp {ROUTED|NEW} $line]} { set routed 1 }
+    foreach layer [regexp -all -inline {\mM[0-9]+\M} $line] {
+        if {[layer_number $layer] > [layer_number $top_signal_layer]} { lappend high $layer }
+    }
+}
+close $file
+if {$routed} {
+    check {[llength $high] == 0} signal_layers "[llength $high] signal wire segments above $top_signal_layer"
+} else {
+    report N/A signal_layers "not judged: the design has no signal wires yet"
 }
 
 puts "check_floorplan: $failures failures"
