@@ -19,27 +19,29 @@ The design is one hardened level, implemented flat in ASAP7 at a core clock of
 Units
 -----
 
-============================== ================================================
-Unit (module)                  Function
-============================== ================================================
-input queues (``ds_in_port``)  five request-side queues and the response queue,
-                               credit return
-issue (``ds_issue``)           stage P: arbitration, entry and output-space
-                               reservation
-pending table (``ds_pending``) ``PENDING_ENTRIES`` entries, sector match and
-                               allocation in one cycle, wait chains, owed
-                               responders, completion
-lookup pipeline                S1 to S4: array access, bypass, ECC, compare,
-(``ds_lookup``)                busy-way mask, state update, pseudo-LRU, victim,
-                               messages
-response path (``ds_resp``)    one response per cycle, by tag
-completion (``ds_complete``)   final responses from the payload macros
+=============================== ================================================
+Unit (module)                   Function
+=============================== ================================================
+input queues (``ds_in_port``)   five request-side queues and the response queue,
+                                credit return
+issue (``ds_issue``)            stage P: arbitration, entry and output-space
+                                reservation
+pending table (``ds_pending``)  ``PENDING_ENTRIES`` entries, sector match and
+                                allocation in one cycle, wait chains, owed
+                                responders, completion
+lookup pipeline                 S1 to S4: array access, bypass, ECC, compare,
+(``ds_lookup``)                 busy-way mask, state update, pseudo-LRU, victim,
+                                messages
+response path (``ds_resp``)     one response per cycle, by tag
+completion (``ds_complete``)    completion order, final responses from the
+                                payload macros, acknowledgements, memory
+                                writes of dirty victims
 output queues (``ds_out_port``) forward (three channels) and response output,
-                               credit counts
-register block (``ds_regs``)   AXI4-Lite, configuration, counters, error log,
-                               interrupt
-test (``ds_tap``, ``ds_bist``) IEEE 1149.1 TAP, March C- memory BIST
-============================== ================================================
+                                credit counts
+register block (``ds_regs``)    AXI4-Lite, configuration, counters, error log,
+                                interrupt
+test (``ds_tap``, ``ds_bist``)  IEEE 1149.1 TAP, March C- memory BIST
+=============================== ================================================
 
 Arrays
 ------
@@ -119,12 +121,37 @@ entry existed (review case DR-1).
 Pending table
 -------------
 
-Each entry holds: valid, class (local, home, probe), kind (request, probe,
-victim, memory probe), the sector address (bits [51:9]) and line bit, the array
-and the set and way that it holds busy (with a flag that says a way is held),
-the owed-responder mask (11 bits), the merged ``dirty``, ``shared`` and
-``excl`` flags, the blocked flag and the index of the entry it waits on, the
-tail flag of its sector, a ready-to-replay flag and an install-pending flag.
+Each entry holds the fields below.
+
+=================== ===========================================================
+Field               Contents
+=================== ===========================================================
+valid, kind         request (local or remote), remote-home probe, memory probe
+                    or victim; the class follows from the kind
+address             sector address (bits [51:9]) and line bit, command, sender
+way                 the set and way that the entry holds busy, with a held flag
+owed                owed-responder mask (11 bits)
+flags               merged ``dirty``, ``shared`` and ``excl``, RDC hit
+wait                blocked flag and the index of the entry it waits on, the
+                    request tail flag and the probe tail flag of its sector,
+                    ready-to-replay, install-pending
+memory wait         a home read that still waits for the memory controller's
+                    data
+probe blocks        a looked-up request that no longer waits for data from
+                    upstream, on which a probe of its sector waits
+probe waiter        a memory probe waits on this victim
+answered            the final response has left and the entry waits for its
+                    acknowledgement (``owed`` then names the receiver)
+home tag            ``rtag`` of the home's ``RSP_DATA``, for the acknowledgement
+                    that a remote slice passes on
+wide, narrowed      the waiting install holds every board, and a memory probe
+                    has since cut its presence down to the requester
+=================== ===========================================================
+
+The memory-wait and probe-blocks flags are written with the lookup outcome in
+S4 and updated when the upstream response arrives (the memory controller's at
+the home, the home's at a remote slice). They are registers, so the probe
+match in S0 is a sector compare and one flag per entry.
 
 Matching
 ~~~~~~~~
@@ -139,10 +166,23 @@ serializes requests to the two lines of one sector, which share one way.
 * A replay (an entry woken from a wait) matches only victim entries. It blocks
   again behind a matching victim entry and keeps its place in its own chain
   (review case R2-4).
-* A memory-controller probe matches only victim entries, and waits on a
-  matching one. Other probes never wait.
+* A probe waits on the looked-up request of its sector whose probe-blocks flag
+  is set, that is a request that no longer waits for data from the probe's
+  sender. A memory-controller probe also waits on a matching victim entry.
+  Replayed probes match in the same way.
+* A new probe also waits on an earlier probe of its sector that has not been
+  looked up yet, found by the probe tail flag. Probes woken in the same cycle
+  would otherwise replay in entry order rather than in arrival order.
 * The entry that completes in the same cycle is masked out of the match, so
   no wakeup is lost (review case DR-5).
+
+A request looked up in one of the two issue slots before a probe reaches the
+table too late for the probe's S0 match. Its outcome (sector, line, entry,
+probe-blocks and memory-wait flags, install state) is therefore kept for S4
+and two cycles beyond, as for victims. In S2 a probe compares its sector with
+these two records. A record that blocks probes squashes the probe, which is
+then blocked behind that entry, and a record that waits for memory data adds
+its board to the probe's pending-board set ``K``.
 
 A victim entry enters the table in S3. In that cycle the S0 comparators are
 free (S0 is only used in the other phase while the pipeline is busy), so the
@@ -151,17 +191,20 @@ flag only if no entry of its sector holds one. An existing chain of that
 sector then stays as it is, and its head blocks behind the victim when it
 replays or reaches S2.
 
-Every completing entry wakes every entry that waits on it. By construction at
-most one of them is a request of the same chain, and the others are memory
-probes.
+Every entry that is freed wakes every entry that waits on it. By construction
+at most one of them is a request of the same chain, and the others are probes.
+An entry in its acknowledgement phase is still pending, so its waiters wake
+only after the acknowledgement.
 
 Entry classes and reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At least 4 entries are kept for probes from remote homes and at least 4 for
-home-side work (remote requests, their victims and memory-controller probes).
-Local requests take the rest. A remote request claims two entries in P, its
-own and one for a possible victim, and releases the second in S3 if it evicts
+There are four classes. At least 4 entries are kept for probes from remote
+homes, at least 4 for memory-controller probes and at least 4 for home-side
+requests (remote requests and their victims). Local requests take the rest.
+Each class count includes the entries claimed in P, and the room of each class
+is registered for stage P. A remote request claims two entries in P, its own
+and one for a possible victim, and releases the second in S3 if it evicts
 nothing (review case DR-12).
 
 In P an operation also reserves one place in each forward channel that it
@@ -189,19 +232,67 @@ still sends its messages at once and sets install-pending. Such an entry is
 made ready to replay each time any entry completes, and its replay repeats
 only the array write (review case DR-11).
 
+A memory-controller probe that misses in the array looks for an
+install-pending read of its line that still waits for memory data. It takes
+that read's new contents as the array's (S with the requester, M with the
+requester, or O with every other board when the read found an unusable way).
+A waiting install of the line that already has its data blocks the probe
+instead. When the probe is ``PRB_INV`` and the install holds every board, the
+probe sets the entry's narrowed flag, and the install then writes the
+requester alone.
+
 Responses and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The response path reads the entry named by ``tid``, checks that it is valid
-and that ``src`` is owed, clears that bit and merges the flags. When the owed
-mask becomes zero the entry is marked complete. Entries whose lookup sent no
-message that needs an answer are complete from S3.
+and that ``src`` is owed, clears that bit and merges the flags. A data
+response also records its ``rtag``. An entry is complete when it has been
+looked up, has no install pending and owes nothing. Entries whose lookup sent
+no message that needs an answer are complete from S4.
 
-The completion scheduler takes one complete entry per cycle when the response
-queue has a free place, reads its payload, sends the final response (victim
-entries send none), frees the entry, and wakes its waiters. A victim's merged
-``dirty`` flag is passed to a waiting memory probe, which returns it (review
-case R2-1).
+The completion scheduler keeps final responses in completion order. Every
+cycle it finds the entries that became complete in the previous cycle (at most
+two, one from S4 and one from the response path) and pushes their tags into a
+completion FIFO of ``PENDING_ENTRIES`` places, the lower index first. A victim
+is pushed with a write-back flag, which is set when its merged ``dirty`` flag
+is set and no memory probe waits on it.
+
+Each cycle the scheduler takes one action:
+
+=============================== ===============================================
+Action                          Effect
+=============================== ===============================================
+release an acknowledged entry   an answered entry that owes nothing is freed.
+                                A read that went upstream first sends
+                                ``RSP_DONE``, to the memory controller with the
+                                slice's tag at the home, to the home with the
+                                recorded home tag at a remote slice
+send the head of the FIFO       the payload is read and the final response
+                                sent. ``RSP_DATA`` carries the entry index in
+                                ``rtag``, and a read then waits in the
+                                acknowledgement phase for its requester's
+                                ``RSP_DONE``. Other entries are freed
+finish a victim                 a clean victim, or one with a probe waiting,
+                                is freed. A write-back victim sends
+                                ``MEM_WR`` and waits for the memory
+                                controller's ``RSP_DONE``
+=============================== ===============================================
+
+Releases go first. An action that sends a response waits for a free place in
+the response queue. ``MEM_WR`` enters the request queue of the forward output
+in a cycle in which S3 pushes nothing, and it reserves its place only when two
+are free, since stage P may reserve the other in the same cycle. A freed
+victim's merged ``dirty`` flag is passed to a waiting memory probe, which
+returns it (review case R2-1).
+
+Errors
+~~~~~~
+
+The error unit counts every error of a cycle (up to nine per array read, one
+dropped response and three dropped messages) and passes the counts to
+``ERR_COUNT`` and event counts 12 and 13. The first error of the cycle, in
+the order ways, replacement word, ``RESP``, ``PROTO``, goes to the error log,
+and every class seen sets its ``IRQ_STATUS`` bit.
 
 Clocking and resets
 -------------------

@@ -76,8 +76,10 @@ module dir_slice #(
   logic [3:0]          err_class;
   logic [7:0]          err_set;
   logic [2:0]          err_way;
-  logic                err_corrected;
-  logic                err_other;
+  logic [7:0]          err_classes;
+  logic [3:0]          err_corrected;
+  logic [3:0]          err_uncorrectable;
+  logic [3:0]          err_other;
   logic                init_done;
   logic [7:0]          pending_used;
   logic                bist_hold;
@@ -200,7 +202,9 @@ module dir_slice #(
     .err_class      (err_class),
     .err_set        (err_set),
     .err_way        (err_way),
+    .err_classes    (err_classes),
     .err_corrected  (err_corrected),
+    .err_uncorrectable (err_uncorrectable),
     .err_other      (err_other),
     .init_done      (init_done),
     .pending_used   (pending_used),
@@ -263,7 +267,9 @@ module dir_slice #(
     .err_class         (err_class),
     .err_set           (err_set),
     .err_way           (err_way),
+    .err_classes       (err_classes),
     .err_corrected     (err_corrected),
+    .err_uncorrectable (err_uncorrectable),
     .err_other         (err_other),
     .init_done         (init_done),
     .pending_used      (pending_used),

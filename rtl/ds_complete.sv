@@ -6,6 +6,7 @@ module ds_complete
   input  logic               clk,
   input  logic               rst,
   input  logic [2:0]         board_id,
+  input  logic [5:0]         home_shift,
 
   input  logic [ENTRIES-1:0] complete,
   input  logic [ENTRIES-1:0] entry_victim,
@@ -13,13 +14,32 @@ module ds_complete
   input  logic [ENTRIES-1:0] entry_shared,
   input  logic [ENTRIES-1:0] entry_excl,
   input  logic [ENTRIES-1:0] entry_hit,
+  input  logic [ENTRIES-1:0] entry_probe_waiter,
+  input  logic [ENTRIES-1:0] entry_acknowledged,
+  input  logic [ENTRIES-1:0] entry_acknowledge,
+  input  logic [ENTRIES-1:0] entry_onward,
+  input  logic [ENTRIES-1:0] entry_home_side,
+  input  logic [51:6]        entry_addr [ENTRIES],
+  input  logic [3:0]         entry_src [ENTRIES],
+  input  logic [7:0]         entry_home_tag [ENTRIES],
   output logic               free_valid,
   output logic [5:0]         free_entry,
+
+  // an entry that now waits for an acknowledgement
+  output logic               answer_valid,
+  output logic [5:0]         answer_entry,
+  output logic [10:0]        answer_owed,
 
   // payload read
   output logic               pay_ren,
   output logic [5:0]         pay_raddr,
   input  logic [2:0][63:0]   pay_rdata,
+
+  // memory write of a dirty victim
+  input  logic               request_space,
+  output logic               request_reserve,
+  output logic               request_push,
+  output logic [95:0]        request_data,
 
   // final response
   input  logic               response_space,
@@ -30,60 +50,203 @@ module ds_complete
   output logic               busy
 );
 
-  logic [ENTRIES-1:0] candidates;
-  logic               found;
-  logic [5:0]         index;
-  logic               silent;
-  logic               go;
-  logic               pick_silent;
-  logic               build_valid;
-  logic [3:0]         flags;
+  localparam int POINTER_BITS = $clog2(ENTRIES);
 
-  // the entry freed in this cycle is still valid in the table
-  logic [ENTRIES-1:0] freeing;
-  logic [ENTRIES-1:0] picked;
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input logic [1:0] step);
+    logic [POINTER_BITS:0] sum;
+    sum = {1'b0, pointer} + {{(POINTER_BITS - 1){1'b0}}, step};
+    advance = (sum >= (POINTER_BITS + 1)'(ENTRIES)) ? POINTER_BITS'(sum - (POINTER_BITS + 1)'(ENTRIES)) : sum[POINTER_BITS-1:0];
+  endfunction
+
+  // entries that became complete in the last cycle, at most two
+  logic [ENTRIES-1:0] complete_seen;
+  logic [ENTRIES-1:0] rising;
+  logic               rising_any;
+  logic [5:0]         rising_low;
+  logic [5:0]         rising_high;
+  logic               rising_two;
+
+  assign rising = complete & ~complete_seen;
+  assign rising_any = |rising;
 
   always_comb begin
-    candidates = complete & ~freeing;
-    found = 1'b0;
-    index = 6'd0;
-    silent = 1'b0;
-    picked = '0;
+    rising_low = 6'd0;
+    rising_high = 6'd0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (candidates[e]) begin
-        found = 1'b1;
-        index = 6'(e);
-        silent = entry_victim[e];
-        picked = '0;
-        picked[e] = 1'b1;
+      if (rising[e]) begin
+        rising_low = 6'(e);
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rising[e]) begin
+        rising_high = 6'(e);
+      end
+    end
+    rising_two = rising_any & (rising_low != rising_high);
+  end
+
+  // completed tags in completion order
+  logic [6:0]              order [ENTRIES];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [6:0]              queued;
+  logic                    head_valid;
+  logic [5:0]              head;
+  logic                    head_write_back;
+  logic                    pop;
+  logic                    low_write_back;
+  logic                    high_write_back;
+
+  assign head_valid = (queued != 7'd0);
+  assign {head_write_back, head} = order[read_pointer];
+
+  // a dirty victim with no memory probe waiting on it writes memory
+  assign low_write_back = entry_victim[rising_low[POINTER_BITS-1:0]] & entry_dirty[rising_low[POINTER_BITS-1:0]]
+                        & ~entry_probe_waiter[rising_low[POINTER_BITS-1:0]];
+  assign high_write_back = entry_victim[rising_high[POINTER_BITS-1:0]] & entry_dirty[rising_high[POINTER_BITS-1:0]]
+                         & ~entry_probe_waiter[rising_high[POINTER_BITS-1:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete_seen <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queued <= 7'd0;
+    end else begin
+      complete_seen <= complete;
+      if (rising_any) begin
+        write_pointer <= advance(write_pointer, rising_two ? 2'd2 : 2'd1);
+      end
+      if (pop) begin
+        read_pointer <= advance(read_pointer, 2'd1);
+      end
+      queued <= queued + {5'd0, rising_any, 1'b0} - {6'd0, rising_any & ~rising_two} - {6'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rising_any) begin
+      order[write_pointer] <= {low_write_back, rising_low};
+    end
+    if (rising_two) begin
+      order[advance(write_pointer, 2'd1)] <= {high_write_back, rising_high};
+    end
+  end
+
+  // an acknowledged entry is released first, else the head leaves when its queue has a place
+  logic [ENTRIES-1:0] release_candidates;
+  logic               release_found;
+  logic [5:0]         release_index;
+  logic               release_onward;
+  logic               release_go;
+  logic               silent;
+  logic               head_acknowledge;
+  logic               head_go;
+  logic               onward;
+  logic               onward_home_side;
+  logic [7:0]         onward_tag;
+  logic               onward_push;
+  logic [95:0]        onward_data;
+  message_t           onward_message;
+  logic [5:0]         build_entry;
+  logic [5:0]         chosen;
+  logic               respond;
+  logic               build_valid;
+  logic [3:0]         flags;
+  logic [ENTRIES-1:0] picked;
+  logic [51:6]        write_addr;
+
+  always_comb begin
+    release_candidates = entry_acknowledged & ~picked;
+    release_found = 1'b0;
+    release_index = 6'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (release_candidates[e]) begin
+        release_found = 1'b1;
+        release_index = 6'(e);
       end
     end
   end
 
-  // victim entries finish without a response
-  assign go = found & (silent | response_space);
-  assign response_reserve = go & ~silent;
+  assign silent = entry_victim[head[POINTER_BITS-1:0]];
+  assign head_acknowledge = entry_acknowledge[head[POINTER_BITS-1:0]];
+  assign release_onward = entry_onward[release_index[POINTER_BITS-1:0]];
+  assign release_go = release_found & (~release_onward | response_space);
+  assign head_go = ~release_go & head_valid & (silent ? (~head_write_back | request_space) : response_space);
+  assign pop = head_go;
+  assign chosen = release_go ? release_index : head;
+  assign response_reserve = (head_go & ~silent) | (release_go & release_onward);
+  assign request_reserve = head_go & head_write_back;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_valid <= 1'b0;
       free_entry <= 6'd0;
-      freeing <= '0;
-      pick_silent <= 1'b0;
+      answer_valid <= 1'b0;
+      answer_entry <= 6'd0;
+      answer_owed <= 11'd0;
+      request_push <= 1'b0;
+      write_addr <= '0;
+      picked <= '0;
+      respond <= 1'b0;
+      onward <= 1'b0;
+      onward_home_side <= 1'b0;
+      onward_tag <= 8'd0;
+      onward_push <= 1'b0;
+      onward_data <= 96'd0;
+      build_entry <= 6'd0;
       pay_ren <= 1'b0;
       pay_raddr <= 6'd0;
       build_valid <= 1'b0;
       flags <= 4'd0;
     end else begin
-      free_valid <= go;
-      free_entry <= index;
-      freeing <= go ? picked : '0;
-      pick_silent <= silent;
-      pay_ren <= go & ~silent;
-      pay_raddr <= index;
-      build_valid <= free_valid & ~pick_silent;
-      flags <= {|(freeing & entry_dirty), |(freeing & entry_shared), |(freeing & entry_excl), |(freeing & entry_hit)};
+      free_valid <= release_go | (head_go & ~head_write_back & ~head_acknowledge);
+      free_entry <= chosen;
+      answer_valid <= head_go & (head_write_back | head_acknowledge);
+      answer_entry <= head;
+      answer_owed <= head_write_back ? MASK_MEMORY : 11'(11'd1 << entry_src[head[POINTER_BITS-1:0]]);
+      request_push <= head_go & head_write_back;
+      write_addr <= entry_addr[chosen[POINTER_BITS-1:0]];
+      onward <= release_go & release_onward;
+      onward_home_side <= entry_home_side[release_index[POINTER_BITS-1:0]];
+      onward_tag <= entry_home_side[release_index[POINTER_BITS-1:0]] ? {2'd0, release_index}
+                                                                     : entry_home_tag[release_index[POINTER_BITS-1:0]];
+      onward_push <= onward;
+      onward_data <= onward_message;
+      build_entry <= pay_raddr;
+      picked <= (release_go | head_go) ? (ENTRIES'(1) << chosen) : '0;
+      respond <= head_go & ~silent;
+      pay_ren <= head_go & ~silent;
+      pay_raddr <= head;
+      build_valid <= respond;
+      flags <= {|(picked & entry_dirty), |(picked & entry_shared), |(picked & entry_excl), |(picked & entry_hit)};
     end
+  end
+
+  // the acknowledgement passed on: to memory at the home, to the line's home at a remote slice
+  logic [2:0] home_board;
+
+  assign home_board = 3'({write_addr, 6'd0} >> home_shift);
+
+  always_comb begin
+    onward_message = '0;
+    onward_message.cmd = CMD_RSP_DONE;
+    onward_message.src = {1'b0, board_id};
+    onward_message.tid = onward_tag;
+    onward_message.dst = onward_home_side ? MASK_MEMORY : 11'(11'd1 << home_board);
+    onward_message.addr = {write_addr, 6'd0};
+    onward_message.vc = 2'(VC_RESPONSE);
+  end
+
+  always_comb begin
+    message_t write;
+    write = '0;
+    write.cmd = CMD_MEM_WR;
+    write.src = {1'b0, board_id};
+    write.tid = {2'd0, answer_entry};
+    write.dst = MASK_MEMORY;
+    write.addr = {write_addr, 6'd0};
+    request_data = write;
   end
 
   // payload words: request in 0 and 1, response command and destination in 2
@@ -104,14 +267,22 @@ module ds_complete
     response.excl = flags[1];
     response.hit = flags[0];
     response.vc = 2'(VC_RESPONSE);
+    if (response.cmd == CMD_RSP_DATA) begin
+      response.rtag = {2'd0, build_entry};
+    end
   end
 
-  assign response_push = build_valid;
-  assign response_data = response;
-  assign busy = free_valid | build_valid;
+  assign response_push = build_valid | onward_push;
+  assign response_data = onward_push ? onward_data : response;
+  assign busy = free_valid | build_valid | head_valid | request_push | onward | onward_push;
 
   logic unused_payload;
   assign unused_payload = ^{pay_rdata[1][63:32], pay_rdata[2][63:15], request.cmd, request.src, request.dst, request.dirty,
-                            request.shared, request.excl, request.hit, request.vc, request.reserved};
+                            request.shared, request.excl, request.hit, request.vc, request.reserved, request.rtag};
+
+  property completion_order_fits;
+    @(posedge clk) disable iff (rst) (queued <= 7'(ENTRIES));
+  endproperty
+  assert property (completion_order_fits);
 
 endmodule

@@ -42,8 +42,10 @@ module ds_core
   output logic [3:0]   err_class,
   output logic [7:0]   err_set,
   output logic [2:0]   err_way,
-  output logic         err_corrected,
-  output logic         err_other,
+  output logic [7:0]   err_classes,
+  output logic [3:0]   err_corrected,
+  output logic [3:0]   err_uncorrectable,
+  output logic [3:0]   err_other,
 
   // status
   output logic         init_done,
@@ -172,6 +174,7 @@ module ds_core
   logic             home_room;
   logic             home_room_two;
   logic             probe_room;
+  logic             memory_room;
   logic             class_full;
   logic             claim_valid;
   logic [5:0]       claim_entry;
@@ -222,6 +225,7 @@ module ds_core
     .home_room(home_room),
     .home_room_two(home_room_two),
     .probe_room(probe_room),
+    .memory_room(memory_room),
     .claim_valid(claim_valid),
     .claim_entry(claim_entry),
     .claim_class(claim_class),
@@ -250,11 +254,22 @@ module ds_core
   // pending table
   logic                       s0_blocked;
   logic [7:0]                 s0_pending_boards;
+  logic                       s0_install_hit;
+  logic                       s0_install_excl;
+  logic                       s0_install_wide;
+  logic [5:0]                 s0_install_entry;
+  logic                       s0_narrowed;
   logic                       s1_directory;
   logic [7:0]                 s1_set;
   logic [7:0]                 s1_busy;
   logic                       s4_update;
   logic [5:0]                 s4_entry;
+  logic                       s4_memory_probe;
+  logic                       s4_memory_wait;
+  logic                       s4_probe_blocks;
+  logic                       s4_wide;
+  logic                       s4_narrow;
+  logic [5:0]                 s4_narrow_entry;
   logic                       s4_squash;
   logic [5:0]                 s4_squash_victim;
   logic                       s4_install_replay;
@@ -278,6 +293,7 @@ module ds_core
   logic                       response_shared;
   logic                       response_excl;
   logic                       response_data;
+  logic [7:0]                 response_rtag;
   logic                       response_accepted;
   logic [PENDING_ENTRIES-1:0] complete;
   logic [PENDING_ENTRIES-1:0] entry_victim;
@@ -285,6 +301,17 @@ module ds_core
   logic [PENDING_ENTRIES-1:0] entry_shared;
   logic [PENDING_ENTRIES-1:0] entry_excl;
   logic [PENDING_ENTRIES-1:0] entry_hit;
+  logic [PENDING_ENTRIES-1:0] entry_probe_waiter;
+  logic [PENDING_ENTRIES-1:0] entry_acknowledged;
+  logic [PENDING_ENTRIES-1:0] entry_acknowledge;
+  logic [PENDING_ENTRIES-1:0] entry_onward;
+  logic [PENDING_ENTRIES-1:0] entry_home_side;
+  logic [51:6]                entry_addr [PENDING_ENTRIES];
+  logic [3:0]                 entry_src [PENDING_ENTRIES];
+  logic [7:0]                 entry_home_tag [PENDING_ENTRIES];
+  logic                       answer_valid;
+  logic [5:0]                 answer_entry;
+  logic [10:0]                answer_owed;
   logic                       free_valid;
   logic [5:0]                 free_entry;
   logic [7:0]                 used;
@@ -303,6 +330,7 @@ module ds_core
     .home_room(home_room),
     .home_room_two(home_room_two),
     .probe_room(probe_room),
+    .memory_room(memory_room),
     .class_full(class_full),
     .claim_valid(claim_valid),
     .claim_entry(claim_entry),
@@ -328,11 +356,22 @@ module ds_core
     .s0_addr(s0_addr[51:6]),
     .s0_blocked(s0_blocked),
     .s0_pending_boards(s0_pending_boards),
+    .s0_install_hit(s0_install_hit),
+    .s0_install_excl(s0_install_excl),
+    .s0_install_wide(s0_install_wide),
+    .s0_install_entry(s0_install_entry),
+    .s0_narrowed(s0_narrowed),
     .s1_directory(s1_directory),
     .s1_set(s1_set),
     .s1_busy(s1_busy),
     .s4_update(s4_update),
     .s4_entry(s4_entry),
+    .s4_memory_probe(s4_memory_probe),
+    .s4_memory_wait(s4_memory_wait),
+    .s4_probe_blocks(s4_probe_blocks),
+    .s4_wide(s4_wide),
+    .s4_narrow(s4_narrow),
+    .s4_narrow_entry(s4_narrow_entry),
     .s4_squash(s4_squash),
     .s4_squash_victim(s4_squash_victim),
     .s4_install_replay(s4_install_replay),
@@ -354,6 +393,7 @@ module ds_core
     .response_shared(response_shared),
     .response_excl(response_excl),
     .response_data(response_data),
+    .response_rtag(response_rtag),
     .response_accepted(response_accepted),
     .complete(complete),
     .entry_victim(entry_victim),
@@ -361,8 +401,19 @@ module ds_core
     .entry_shared(entry_shared),
     .entry_excl(entry_excl),
     .entry_hit(entry_hit),
+    .entry_probe_waiter(entry_probe_waiter),
+    .entry_acknowledged(entry_acknowledged),
+    .entry_acknowledge(entry_acknowledge),
+    .entry_onward(entry_onward),
+    .entry_home_side(entry_home_side),
+    .entry_addr(entry_addr),
+    .entry_src(entry_src),
+    .entry_home_tag(entry_home_tag),
     .free_valid(free_valid),
     .free_entry(free_entry),
+    .answer_valid(answer_valid),
+    .answer_entry(answer_entry),
+    .answer_owed(answer_owed),
     .used(used),
     .empty(table_empty)
   );
@@ -401,12 +452,23 @@ module ds_core
     .s0_addr(s0_addr),
     .s0_blocked(s0_blocked),
     .s0_pending_boards(s0_pending_boards),
+    .s0_install_hit(s0_install_hit),
+    .s0_install_excl(s0_install_excl),
+    .s0_install_wide(s0_install_wide),
+    .s0_install_entry(s0_install_entry),
+    .s0_narrowed(s0_narrowed),
     .s1_directory(s1_directory),
     .s1_set(s1_set),
     .s1_busy(s1_busy),
     .s2_valid(s2_valid),
     .s4_update(s4_update),
     .s4_entry(s4_entry),
+    .s4_memory_probe(s4_memory_probe),
+    .s4_memory_wait(s4_memory_wait),
+    .s4_probe_blocks(s4_probe_blocks),
+    .s4_wide(s4_wide),
+    .s4_narrow(s4_narrow),
+    .s4_narrow_entry(s4_narrow_entry),
     .s4_squash(s4_squash),
     .s4_squash_victim(s4_squash_victim),
     .s4_install_replay(s4_install_replay),
@@ -472,6 +534,7 @@ module ds_core
     .response_shared(response_shared),
     .response_excl(response_excl),
     .response_data(response_data),
+    .response_rtag(response_rtag),
     .response_accepted(response_accepted),
     .taken(response_taken),
     .dropped(response_dropped)
@@ -483,7 +546,11 @@ module ds_core
   logic        final_reserve;
   logic        final_push;
   logic [95:0] final_data;
+  logic        write_reserve;
+  logic        write_push;
+  logic [95:0] write_data;
   logic        complete_busy;
+  logic [3:0]  space_two;
 
   ds_complete #(
     .ENTRIES(PENDING_ENTRIES)
@@ -491,17 +558,34 @@ module ds_core
     .clk(clk),
     .rst(rst),
     .board_id(cfg_board_id),
+    .home_shift(cfg_home_shift),
     .complete(complete),
     .entry_victim(entry_victim),
     .entry_dirty(entry_dirty),
     .entry_shared(entry_shared),
     .entry_excl(entry_excl),
     .entry_hit(entry_hit),
+    .entry_probe_waiter(entry_probe_waiter),
+    .entry_acknowledged(entry_acknowledged),
+    .entry_acknowledge(entry_acknowledge),
+    .entry_onward(entry_onward),
+    .entry_home_side(entry_home_side),
+    .entry_addr(entry_addr),
+    .entry_src(entry_src),
+    .entry_home_tag(entry_home_tag),
     .free_valid(free_valid),
     .free_entry(free_entry),
+    .answer_valid(answer_valid),
+    .answer_entry(answer_entry),
+    .answer_owed(answer_owed),
     .pay_ren(pay_ren[0]),
     .pay_raddr(pay_raddr),
     .pay_rdata(pay_rdata),
+    // the op in S2 would push from S3 in the cycle of the write
+    .request_space(space_two[VC_REQUEST] & ~s2_valid),
+    .request_reserve(write_reserve),
+    .request_push(write_push),
+    .request_data(write_data),
     .response_space(space[VC_RESPONSE]),
     .response_reserve(final_reserve),
     .response_push(final_push),
@@ -520,8 +604,8 @@ module ds_core
   logic             probe_sent;
   logic             response_sent;
 
-  assign out_push = {final_push, lookup_push[2:0]};
-  assign out_push_data = {final_data, lookup_push_data[2:0]};
+  assign out_push = {final_push, lookup_push[2:1], lookup_push[0] | write_push};
+  assign out_push_data = {final_data, lookup_push_data[2:1], write_push ? write_data : lookup_push_data[0]};
 
   ds_out_port #(
     .DEPTH(4)
@@ -532,8 +616,10 @@ module ds_core
     .push(out_push),
     .push_data(out_push_data),
     .reserve({final_reserve, issue_reserve[2:0]}),
+    .extra_reserve({3'd0, write_reserve}),
     .release_place({1'b0, lookup_release[2:0]}),
     .space(space),
+    .space_two(space_two),
     .empty(out_empty),
     .fwd_credit(fwd_credit),
     .rsp_credit(rsp_credit),
@@ -547,9 +633,6 @@ module ds_core
   );
 
   // errors
-  logic corrected_event;
-  logic uncorrectable_event;
-
   ds_errors u_errors (
     .clk(clk),
     .rst(rst),
@@ -566,10 +649,10 @@ module ds_core
     .err_class(err_class),
     .err_set(err_set),
     .err_way(err_way),
+    .err_classes(err_classes),
     .err_corrected(err_corrected),
-    .err_other(err_other),
-    .corrected_event(corrected_event),
-    .uncorrectable_event(uncorrectable_event)
+    .err_uncorrectable(err_uncorrectable),
+    .err_other(err_other)
   );
 
   // events, status
@@ -582,8 +665,8 @@ module ds_core
     events[EVENT_RESPONSE_SENT] = response_sent;
     events[EVENT_RESPONSE_TAKEN] = response_taken;
     events[EVENT_REPLAY] = replay_issued;
-    events[EVENT_CORRECTED] = corrected_event;
-    events[EVENT_UNCORRECTABLE] = uncorrectable_event;
+    events[EVENT_CORRECTED] = |err_corrected;
+    events[EVENT_UNCORRECTABLE] = |err_uncorrectable;
     events[EVENT_RESPONSE_DROP] = response_dropped;
     events[EVENT_CLASS_FULL] = class_full;
   end
@@ -605,6 +688,6 @@ module ds_core
   logic unused_signals;
   assign unused_signals = ^{s0_tid, local_empty, remote_empty, response_empty, response_head_valid[1], response_head_data[1],
                             response_credit[1], response_proto[1], lookup_push[3], lookup_may_push[3], lookup_push_data[3], lookup_release[3],
-                            issue_reserve[3]};
+                            issue_reserve[3], space_two[3:1]};
 
 endmodule

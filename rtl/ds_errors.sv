@@ -14,42 +14,41 @@ module ds_errors
   input  logic       response_dropped,
   input  logic [2:0] proto_errors,
 
+  // the first error of the cycle, for the log
   output logic       err_valid,
   output logic [3:0] err_class,
   output logic [7:0] err_set,
   output logic [2:0] err_way,
-  output logic       err_corrected,
-  output logic       err_other,
-  output logic       corrected_event,
-  output logic       uncorrectable_event
+
+  // every class and every error of the cycle
+  output logic [7:0] err_classes,
+  output logic [3:0] err_corrected,
+  output logic [3:0] err_uncorrectable,
+  output logic [3:0] err_other
 );
 
-  // array errors of one op wait here and leave one per cycle, and a newer op replaces what is left
-  logic [17:0] pending;
-  logic        pending_directory;
-  logic [7:0]  pending_set;
-  logic [2:0]  response_count;
-  logic [2:0]  proto_count;
-  logic [17:0] chosen;
+  logic [17:0] array_bits;
   logic        array_report;
   logic [4:0]  chosen_bit;
   logic [3:0]  report_class;
   logic [2:0]  report_way;
-  logic        report_response;
-  logic        report_proto;
-  logic [2:0]  proto_arrivals;
+  logic [3:0]  class_code;
+  logic [7:0]  classes;
+  logic [3:0]  corrected_sum;
+  logic [3:0]  uncorrectable_sum;
+  logic [3:0]  other_sum;
+
+  assign array_bits = array_valid ? {repl_uncorrectable, repl_corrected, way_uncorrectable, way_corrected} : 18'd0;
 
   always_comb begin
-    chosen = 18'd0;
     chosen_bit = 5'd0;
     array_report = 1'b0;
     for (int b = 17; b >= 0; b--) begin
-      if (pending[b]) begin
+      if (array_bits[b]) begin
         chosen_bit = 5'(b);
         array_report = 1'b1;
       end
     end
-    chosen[chosen_bit] = array_report;
     report_way = chosen_bit[2:0];
     if (chosen_bit == 5'd16) begin
       report_class = ERR_REP_CE;
@@ -58,53 +57,61 @@ module ds_errors
       report_class = ERR_REP_UE;
       report_way = 3'd0;
     end else if (chosen_bit[3]) begin
-      report_class = pending_directory ? ERR_DIR_UE : ERR_TAG_UE;
+      report_class = array_directory ? ERR_DIR_UE : ERR_TAG_UE;
     end else begin
-      report_class = pending_directory ? ERR_DIR_CE : ERR_TAG_CE;
+      report_class = array_directory ? ERR_DIR_CE : ERR_TAG_CE;
     end
-    report_response = ~array_report & (response_count != 3'd0);
-    report_proto = ~array_report & ~report_response & (proto_count != 3'd0);
-    proto_arrivals = {2'd0, proto_errors[0]} + {2'd0, proto_errors[1]} + {2'd0, proto_errors[2]};
+
+    if (array_report) begin
+      class_code = report_class;
+    end else if (response_dropped) begin
+      class_code = ERR_RESP;
+    end else begin
+      class_code = ERR_PROTO;
+    end
   end
 
-  function automatic logic [2:0] saturate(input logic [3:0] value);
-    saturate = (value > 4'd7) ? 3'd7 : value[2:0];
-  endfunction
+  // counts
+  always_comb begin
+    corrected_sum = {3'd0, array_bits[16]};
+    uncorrectable_sum = {3'd0, array_bits[17]};
+    for (int w = 0; w < 8; w++) begin
+      corrected_sum = corrected_sum + {3'd0, array_bits[w]};
+      uncorrectable_sum = uncorrectable_sum + {3'd0, array_bits[8 + w]};
+    end
+    other_sum = uncorrectable_sum + {3'd0, response_dropped} + {3'd0, proto_errors[0]} + {3'd0, proto_errors[1]}
+              + {3'd0, proto_errors[2]};
+
+    classes = 8'd0;
+    classes[ERR_DIR_CE[2:0]] = array_directory & (|array_bits[7:0]);
+    classes[ERR_DIR_UE[2:0]] = array_directory & (|array_bits[15:8]);
+    classes[ERR_TAG_CE[2:0]] = ~array_directory & (|array_bits[7:0]);
+    classes[ERR_TAG_UE[2:0]] = ~array_directory & (|array_bits[15:8]);
+    classes[ERR_REP_CE[2:0]] = array_bits[16];
+    classes[ERR_REP_UE[2:0]] = array_bits[17];
+    classes[ERR_RESP[2:0]] = response_dropped;
+    classes[ERR_PROTO[2:0]] = |proto_errors;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending <= 18'd0;
-      pending_directory <= 1'b0;
-      pending_set <= 8'd0;
-      response_count <= 3'd0;
-      proto_count <= 3'd0;
       err_valid <= 1'b0;
       err_class <= 4'd0;
       err_set <= 8'd0;
       err_way <= 3'd0;
-      err_corrected <= 1'b0;
-      err_other <= 1'b0;
-      corrected_event <= 1'b0;
-      uncorrectable_event <= 1'b0;
+      err_classes <= 8'd0;
+      err_corrected <= 4'd0;
+      err_uncorrectable <= 4'd0;
+      err_other <= 4'd0;
     end else begin
-      if (array_valid) begin
-        pending <= {repl_uncorrectable, repl_corrected, way_uncorrectable, way_corrected};
-        pending_directory <= array_directory;
-        pending_set <= array_set;
-      end else begin
-        pending <= pending & ~chosen;
-      end
-      response_count <= saturate({1'b0, response_count} + {3'd0, response_dropped} - {3'd0, report_response});
-      proto_count <= saturate({1'b0, proto_count} + {1'b0, proto_arrivals} - {3'd0, report_proto});
-
-      err_valid <= array_report | report_response | report_proto;
-      err_class <= array_report ? report_class : (report_response ? ERR_RESP : ERR_PROTO);
-      err_set <= array_report ? pending_set : 8'd0;
+      err_valid <= |classes;
+      err_class <= class_code;
+      err_set <= array_report ? array_set : 8'd0;
       err_way <= array_report ? report_way : 3'd0;
-      err_corrected <= array_report & ~report_class[0];
-      err_other <= (array_report & report_class[0]) | report_response | report_proto;
-      corrected_event <= array_report & ~report_class[0];
-      uncorrectable_event <= array_report & report_class[0];
+      err_classes <= classes;
+      err_corrected <= corrected_sum;
+      err_uncorrectable <= uncorrectable_sum;
+      err_other <= other_sum;
     end
   end
 

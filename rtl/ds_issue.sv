@@ -30,6 +30,7 @@ module ds_issue
   input  logic             home_room,
   input  logic             home_room_two,
   input  logic             probe_room,
+  input  logic             memory_room,
   output logic             claim_valid,
   output logic [5:0]       claim_entry,
   output logic [1:0]       claim_class,
@@ -96,7 +97,7 @@ module ds_issue
 
   // each head needs its entries and a place in every output queue it may use
   always_comb begin
-    queue_ready[SOURCE_MEMORY_PROBE] = head_valid[SOURCE_MEMORY_PROBE] & home_room & first_free_valid;
+    queue_ready[SOURCE_MEMORY_PROBE] = head_valid[SOURCE_MEMORY_PROBE] & memory_room & first_free_valid;
     queue_ready[SOURCE_REMOTE_PROBE] = head_valid[SOURCE_REMOTE_PROBE] & probe_room & first_free_valid;
     queue_ready[SOURCE_LOCAL_REQUEST] = head_valid[SOURCE_LOCAL_REQUEST] & local_room & first_free_valid;
     queue_ready[SOURCE_REMOTE_REQUEST] = head_valid[SOURCE_REMOTE_REQUEST] & home_room_two & second_free_valid;
@@ -166,6 +167,8 @@ module ds_issue
       claim_class = CLASS_LOCAL;
     end else if (op == OP_REMOTE_PROBE) begin
       claim_class = CLASS_PROBE;
+    end else if (op == OP_MEMORY_PROBE) begin
+      claim_class = CLASS_MEMORY;
     end else begin
       claim_class = CLASS_HOME;
     end

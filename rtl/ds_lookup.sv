@@ -21,6 +21,11 @@ module ds_lookup
   input  logic [51:0]       s0_addr,
   input  logic              s0_blocked,
   input  logic [7:0]        s0_pending_boards,
+  input  logic              s0_install_hit,
+  input  logic              s0_install_excl,
+  input  logic              s0_install_wide,
+  input  logic [5:0]        s0_install_entry,
+  input  logic              s0_narrowed,
 
   // busy ways from the pending table
   output logic              s1_directory,
@@ -31,6 +36,12 @@ module ds_lookup
   // outcome into the pending table, a cycle after S3
   output logic              s4_update,
   output logic [5:0]        s4_entry,
+  output logic              s4_memory_probe,
+  output logic              s4_memory_wait,
+  output logic              s4_probe_blocks,
+  output logic              s4_wide,
+  output logic              s4_narrow,
+  output logic [5:0]        s4_narrow_entry,
   output logic              s4_squash,
   output logic [5:0]        s4_squash_victim,
   output logic              s4_install_replay,
@@ -97,6 +108,11 @@ module ds_lookup
     logic [3:0]  src;
     logic [51:0] addr;
     logic [7:0]  pending_boards;
+    logic        install_hit;
+    logic        install_excl;
+    logic        install_wide;
+    logic [5:0]  install_entry;
+    logic        narrowed;
     logic [2:0]  home_board;
   } stage_t;
 
@@ -115,11 +131,14 @@ module ds_lookup
   logic [5:0]  s3_victim_entry;
   logic [51:6]  s3_victim_addr;
   logic [10:0]  s3_victim_owed;
+  logic  s3_wide;
+  logic  s3_narrow;
 
   stage_t s0;
   stage_t s1;
   stage_t s2;
   stage_t s3;
+  stage_t s2_forward;
   logic   s1_valid;
   logic   s3_valid;
   logic   s2_directory;
@@ -136,6 +155,11 @@ module ds_lookup
   assign s0.src = s0_src;
   assign s0.addr = s0_addr;
   assign s0.pending_boards = s0_pending_boards;
+  assign s0.install_hit = s0_install_hit;
+  assign s0.install_excl = s0_install_excl;
+  assign s0.install_wide = s0_install_wide;
+  assign s0.install_entry = s0_install_entry;
+  assign s0.narrowed = s0_narrowed;
   assign s0.home_board = 3'(s0_addr >> home_shift);
 
   function automatic logic is_directory(input logic [1:0] op);
@@ -215,7 +239,7 @@ module ds_lookup
       s3_valid <= s2_valid;
       s1 <= s0;
       s2 <= s1;
-      s3 <= s2;
+      s3 <= s2_forward;
       s2_busy <= s1_busy;
       s3_squash <= s3_squash_next;
       s3_squash_victim <= s3_squash_victim_next;
@@ -238,6 +262,7 @@ module ds_lookup
     if (rst) begin
       s4_update <= 1'b0;
       s4_entry <= 6'd0;
+      s4_memory_probe <= 1'b0;
       s4_squash <= 1'b0;
       s4_squash_victim <= 6'd0;
       s4_install_replay <= 1'b0;
@@ -252,9 +277,13 @@ module ds_lookup
       s4_victim_entry <= 6'd0;
       s4_victim_addr <= '0;
       s4_victim_owed <= 11'd0;
+      s4_wide <= 1'b0;
+      s4_narrow <= 1'b0;
+      s4_narrow_entry <= 6'd0;
     end else begin
       s4_update <= s3_update;
       s4_entry <= s3_entry;
+      s4_memory_probe <= (s3.op == OP_MEMORY_PROBE);
       s4_squash <= s3_squash;
       s4_squash_victim <= s3_squash_victim;
       s4_install_replay <= s3_install_replay;
@@ -269,6 +298,9 @@ module ds_lookup
       s4_victim_entry <= s3_victim_entry;
       s4_victim_addr <= s3_victim_addr;
       s4_victim_owed <= s3_victim_owed;
+      s4_wide <= s3_wide;
+      s4_narrow <= s3_write & s3_narrow;
+      s4_narrow_entry <= s3.install_entry;
     end
   end
 
@@ -331,6 +363,118 @@ module ds_lookup
     .error_uncorrectable(repl_error_uncorrectable)
   );
 
+  // requests looked up in the two slots before a probe, which the table shows too late for its S0 match
+  logic        s3_record;
+  logic        s3_read;
+  logic        s3_memory_wait;
+  logic        s3_upstream_wait;
+  logic        s4_record;
+  logic        s4_record_blocks;
+  logic        s5_record_blocks;
+  logic        s6_record_blocks;
+  logic [2:0]  s4_record_install;
+  logic [2:0]  s5_record_install;
+  logic [2:0]  s6_record_install;
+  logic [51:8] s4_record_line;
+  logic [5:0]  s4_record_entry;
+  logic        s4_record_memory_wait;
+  logic [2:0]  s4_record_board;
+  logic        s5_record;
+  logic [51:8] s5_record_line;
+  logic [5:0]  s5_record_entry;
+  logic        s5_record_memory_wait;
+  logic [2:0]  s5_record_board;
+  logic        s6_record;
+  logic [51:8] s6_record_line;
+  logic [5:0]  s6_record_entry;
+  logic        s6_record_memory_wait;
+  logic [2:0]  s6_record_board;
+  logic        record_near;
+  logic        record_far;
+  logic [7:0]  record_boards;
+
+  assign s3_record = s3_write & ~s3.install & ((s3.op == OP_LOCAL_REQUEST) | (s3.op == OP_REMOTE_REQUEST));
+  assign s3_read = (s3.cmd != CMD_WB);
+  assign s3_memory_wait = s3_directory & s3_read & s3_owed[10];
+  assign s3_upstream_wait = s3_read & (s3_directory ? s3_owed[10] : (s3_owed[7:0] != 8'd0));
+  assign s4_memory_wait = s4_record & s4_record_memory_wait;
+  assign s4_probe_blocks = s4_record & s4_record_blocks;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_record <= 1'b0;
+      s4_record_line <= '0;
+      s4_record_entry <= 6'd0;
+      s4_record_memory_wait <= 1'b0;
+      s4_record_board <= 3'd0;
+      s4_record_blocks <= 1'b0;
+      s5_record_blocks <= 1'b0;
+      s6_record_blocks <= 1'b0;
+      s4_record_install <= 3'd0;
+      s5_record_install <= 3'd0;
+      s6_record_install <= 3'd0;
+      s5_record <= 1'b0;
+      s5_record_line <= '0;
+      s5_record_entry <= 6'd0;
+      s5_record_memory_wait <= 1'b0;
+      s5_record_board <= 3'd0;
+      s6_record <= 1'b0;
+      s6_record_line <= '0;
+      s6_record_entry <= 6'd0;
+      s6_record_memory_wait <= 1'b0;
+      s6_record_board <= 3'd0;
+    end else begin
+      s4_record <= s3_record;
+      s4_record_line <= s3.addr[51:8];
+      s4_record_entry <= s3.entry;
+      s4_record_memory_wait <= s3_memory_wait;
+      s4_record_board <= s3.src[2:0];
+      s4_record_blocks <= ~s3_upstream_wait;
+      s5_record_blocks <= s4_record_blocks;
+      s6_record_blocks <= s5_record_blocks;
+      s4_record_install <= {s3_install & s3_memory_wait, s3.cmd == CMD_RD_EX, s3_wide};
+      s5_record_install <= s4_record_install;
+      s6_record_install <= s5_record_install;
+      s5_record <= s4_record;
+      s5_record_line <= s4_record_line;
+      s5_record_entry <= s4_record_entry;
+      s5_record_memory_wait <= s4_record_memory_wait;
+      s5_record_board <= s4_record_board;
+      s6_record <= s5_record;
+      s6_record_line <= s5_record_line;
+      s6_record_entry <= s5_record_entry;
+      s6_record_memory_wait <= s5_record_memory_wait;
+      s6_record_board <= s5_record_board;
+    end
+  end
+
+  assign record_near = s4_record & (s4_record_line[51:9] == s2.addr[51:9]);
+  assign record_far = s6_record & (s6_record_line[51:9] == s2.addr[51:9]);
+
+  always_comb begin
+    record_boards = 8'd0;
+    if (record_near & s4_record_memory_wait & (s4_record_line[8] == s2.addr[8])) begin
+      record_boards[s4_record_board] = 1'b1;
+    end
+    if (record_far & s6_record_memory_wait & (s6_record_line[8] == s2.addr[8])) begin
+      record_boards[s6_record_board] = 1'b1;
+    end
+    s2_forward = s2;
+    s2_forward.pending_boards = s2.pending_boards | record_boards;
+    if (record_near & s4_record_install[2] & (s4_record_line[8] == s2.addr[8])) begin
+      s2_forward.install_hit = 1'b1;
+      s2_forward.install_excl = s4_record_install[1];
+      s2_forward.install_wide = s4_record_install[0];
+      s2_forward.install_entry = s4_record_entry;
+    end
+    if (record_far & s6_record_install[2] & (s6_record_line[8] == s2.addr[8])) begin
+      s2_forward.install_hit = 1'b1;
+      s2_forward.install_excl = s6_record_install[1];
+      s2_forward.install_wide = s6_record_install[0];
+      s2_forward.install_entry = s6_record_entry;
+    end
+  end
+
   // an op that issued before its sector's victim entry existed waits behind it. The victim two ops
   // back counts too, because it enters the table in the cycle in which the op is in S0.
   logic victim_match_near;
@@ -338,8 +482,23 @@ module ds_lookup
 
   assign victim_match_near = s4_victim_insert & (s4_victim_sector == s2.addr[51:9]);
   assign victim_match_far = s6_victim_valid & (s6_victim_sector == s2.addr[51:9]);
-  assign s3_squash_next = s2_valid & s2_directory & ~s2.install & (victim_match_near | victim_match_far);
-  assign s3_squash_victim_next = victim_match_near ? s4_victim_entry : s6_victim_entry;
+  // a probe also waits on a request looked up just before it that no longer waits for the probe sender's data
+  logic probe_match_near;
+  logic probe_match_far;
+  logic directory_victim;
+
+  assign probe_match_near = s2.op[1] & record_near & s4_record_blocks;
+  assign probe_match_far = s2.op[1] & record_far & s6_record_blocks;
+  assign directory_victim = s2_directory & (victim_match_near | victim_match_far);
+  assign s3_squash_next = s2_valid & ~s2.install & (directory_victim | probe_match_near | probe_match_far);
+
+  always_comb begin
+    if (directory_victim) begin
+      s3_squash_victim_next = victim_match_near ? s4_victim_entry : s6_victim_entry;
+    end else begin
+      s3_squash_victim_next = probe_match_near ? s4_record_entry : s6_record_entry;
+    end
+  end
 
   logic [7:0][63:0] s3_codeword;
   logic [7:0]       s3_tag_match;
@@ -407,6 +566,10 @@ module ds_lookup
     .victim_entry(s3.victim_entry),
     .home_board(s3.home_board),
     .pending_boards(s3.pending_boards),
+    .install_hit(s3.install_hit),
+    .install_excl(s3.install_excl),
+    .install_wide(s3.install_wide),
+    .narrowed(s3.narrowed),
     .board_id(board_id),
     .way_data(s3_way_data),
     .tag_match(s3_tag_match),
@@ -429,6 +592,8 @@ module ds_lookup
     .victim_insert(victim_insert),
     .victim_addr(s3_victim_addr),
     .victim_owed(s3_victim_owed),
+    .wide(s3_wide),
+    .narrow(s3_narrow),
     .target_valid(target_valid),
     .target_way(target_way),
     .target_data(target_data),

@@ -11,8 +11,10 @@ module ds_out_port
   input  logic [3:0]       push,
   input  logic [3:0][95:0] push_data,
   input  logic [3:0]       reserve,
+  input  logic [3:0]       extra_reserve,
   input  logic [3:0]       release_place,
   output logic [3:0]       space,
+  output logic [3:0]       space_two,
   output logic             empty,
 
   input  logic [2:0]       fwd_credit,
@@ -69,6 +71,8 @@ module ds_out_port
     assign sent[c] = chosen[c] & (~fifo_empty[c] | push[c]);
     // a reservation is dropped a cycle after its message arrives, so for that cycle the place counts twice
     assign space[c] = ({1'b0, fifo_count[c]} + {1'b0, reserved[c]}) < 5'(DEPTH);
+    // a second reserver takes a place only when two are left, so both can reserve in one cycle
+    assign space_two[c] = ({1'b0, fifo_count[c]} + {1'b0, reserved[c]}) < 5'(DEPTH - 1);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -77,7 +81,7 @@ module ds_out_port
         credits[c] <= 4'd0;
       end else begin
         pushed[c] <= push[c];
-        reserved[c] <= reserved[c] + {3'd0, reserve[c]} - {3'd0, release_place[c]} - {3'd0, pushed[c]};
+        reserved[c] <= reserved[c] + {3'd0, reserve[c]} + {3'd0, extra_reserve[c]} - {3'd0, release_place[c]} - {3'd0, pushed[c]};
         if (credit_in[c] & ~sent[c] & (credits[c] != 4'd15)) begin
           credits[c] <= credits[c] + 4'd1;
         end else if (~credit_in[c] & sent[c]) begin

@@ -15,6 +15,7 @@ module ds_pending
   output logic               home_room,
   output logic               home_room_two,
   output logic               probe_room,
+  output logic               memory_room,
   output logic               class_full,
 
   // claims made in stage P
@@ -46,6 +47,11 @@ module ds_pending
   input  logic [51:6]        s0_addr,
   output logic               s0_blocked,
   output logic [7:0]         s0_pending_boards,
+  output logic               s0_install_hit,
+  output logic               s0_install_excl,
+  output logic               s0_install_wide,
+  output logic [5:0]         s0_install_entry,
+  output logic               s0_narrowed,
 
   // stage S1
   input  logic               s1_directory,
@@ -55,6 +61,12 @@ module ds_pending
   // stage S4, the outcome of the lookup registered after S3
   input  logic               s4_update,
   input  logic [5:0]         s4_entry,
+  input  logic               s4_memory_probe,
+  input  logic               s4_memory_wait,
+  input  logic               s4_probe_blocks,
+  input  logic               s4_wide,
+  input  logic               s4_narrow,
+  input  logic [5:0]         s4_narrow_entry,
   input  logic               s4_squash,
   input  logic [5:0]         s4_squash_victim,
   input  logic               s4_install_replay,
@@ -78,6 +90,7 @@ module ds_pending
   input  logic               response_shared,
   input  logic               response_excl,
   input  logic               response_data,
+  input  logic [7:0]         response_rtag,
   output logic               response_accepted,
 
   // completion
@@ -87,8 +100,19 @@ module ds_pending
   output logic [ENTRIES-1:0] entry_shared,
   output logic [ENTRIES-1:0] entry_excl,
   output logic [ENTRIES-1:0] entry_hit,
+  output logic [ENTRIES-1:0] entry_probe_waiter,
+  output logic [ENTRIES-1:0] entry_acknowledged,
+  output logic [ENTRIES-1:0] entry_acknowledge,
+  output logic [ENTRIES-1:0] entry_onward,
+  output logic [ENTRIES-1:0] entry_home_side,
+  output logic [51:6]        entry_addr [ENTRIES],
+  output logic [3:0]         entry_src [ENTRIES],
+  output logic [7:0]         entry_home_tag [ENTRIES],
   input  logic               free_valid,
   input  logic [5:0]         free_entry,
+  input  logic               answer_valid,
+  input  logic [5:0]         answer_entry,
+  input  logic [10:0]        answer_owed,
 
   output logic [7:0]         used,
   output logic               empty
@@ -109,6 +133,13 @@ module ds_pending
   logic [ENTRIES-1:0] shared;
   logic [ENTRIES-1:0] excl;
   logic [ENTRIES-1:0] hit;
+  logic [ENTRIES-1:0] answered;
+  logic [ENTRIES-1:0] probe_waiter;
+  logic [ENTRIES-1:0] memory_wait;
+  logic [ENTRIES-1:0] probe_blocks;
+  logic [ENTRIES-1:0] wide;
+  logic [ENTRIES-1:0] probe_tail;
+  logic [ENTRIES-1:0] narrowed;
   logic [1:0]         op [ENTRIES];
   logic [51:6]        addr [ENTRIES];
   logic [3:0]         cmd [ENTRIES];
@@ -116,10 +147,12 @@ module ds_pending
   logic [2:0]         way [ENTRIES];
   logic [10:0]        owed [ENTRIES];
   logic [5:0]         wait_on [ENTRIES];
+  logic [7:0]         home_tag [ENTRIES];
 
   logic [6:0] used_local;
   logic [6:0] used_home;
   logic [6:0] used_probe;
+  logic [6:0] used_memory;
 
   // sector match in S0
   logic [ENTRIES-1:0] same_sector;
@@ -128,11 +161,19 @@ module ds_pending
   logic [ENTRIES-1:0] select;
   logic               new_request;
   logic               victim_match_only;
+  logic               probe_match;
+  logic               new_probe;
+  logic [ENTRIES-1:0] order_select;
+  logic [ENTRIES-1:0] other_select;
+  logic [5:0]         order_index;
+  logic [5:0]         other_index;
   logic [5:0]         wait_index;
   logic               victim_tail_taken;
 
   assign new_request = s0_valid & ~s0_replay & ~s0_op[1];
   assign victim_match_only = s0_valid & (s0_replay ? (s0_op != OP_REMOTE_PROBE) : (s0_op == OP_MEMORY_PROBE));
+  assign probe_match = s0_valid & s0_op[1];
+  assign new_probe = s0_valid & ~s0_replay & s0_op[1];
 
   // the victim entering in S4 has comparators of its own
   always_comb begin
@@ -143,25 +184,32 @@ module ds_pending
     end
   end
 
+  // a new probe queues behind an earlier probe of its sector that has not been looked up, so that
+  // probes woken together still look up in arrival order
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
+      order_select[e] = new_probe & same_sector[e] & ~completing[e] & probe_tail[e] & ~looked_up[e];
       if (new_request) begin
-        select[e] = same_sector[e] & ~completing[e] & tail[e] & (victim[e] | ~op[e][1]);
+        other_select[e] = same_sector[e] & ~completing[e] & tail[e] & (victim[e] | ~op[e][1]);
       end else begin
-        select[e] = victim_match_only & same_sector[e] & ~completing[e] & victim[e];
+        other_select[e] = same_sector[e] & ~completing[e] & ((victim_match_only & victim[e]) | (probe_match & probe_blocks[e]));
       end
     end
   end
 
-  // at most one entry of a sector holds the tail, so the select is one-hot
+  // each select is one-hot: a sector has one tail of each kind and one looked-up request
   always_comb begin
-    wait_index = 6'd0;
+    order_index = 6'd0;
+    other_index = 6'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      wait_index = wait_index | (select[e] ? 6'(e) : 6'd0);
+      order_index = order_index | (order_select[e] ? 6'(e) : 6'd0);
+      other_index = other_index | (other_select[e] ? 6'(e) : 6'd0);
     end
   end
 
-  assign s0_blocked = |select;
+  assign select = (order_select != '0) ? order_select : other_select;
+  assign wait_index = (order_select != '0) ? order_index : other_index;
+  assign s0_blocked = (order_select != '0) | (other_select != '0);
   // a request written in S0 in the same cycle takes the tail first, and S2 later puts it behind the victim
   assign victim_tail_taken = |(victim_same_sector & tail & ~completing) | (new_request & (s0_addr[51:9] == s4_victim_addr[51:9]));
 
@@ -169,11 +217,27 @@ module ds_pending
   always_comb begin
     s0_pending_boards = 8'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (same_sector[e] & ~completing[e] & ~victim[e] & (op[e] == OP_REMOTE_REQUEST) & (addr[e][8] == s0_addr[8])) begin
+      if (same_sector[e] & ~completing[e] & memory_wait[e] & (addr[e][8] == s0_addr[8])) begin
         s0_pending_boards[src[e][2:0]] = 1'b1;
       end
     end
   end
+
+  // a read of the line that waits to install and still waits for memory data
+  logic [ENTRIES-1:0] install_match;
+
+  always_comb begin
+    s0_install_entry = 6'd0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      install_match[e] = same_sector[e] & ~completing[e] & install[e] & memory_wait[e] & (addr[e][8] == s0_addr[8]);
+      s0_install_entry = s0_install_entry | (install_match[e] ? 6'(e) : 6'd0);
+    end
+  end
+
+  assign s0_install_hit = |install_match;
+  assign s0_install_excl = |(install_match & excl);
+  assign s0_install_wide = |(install_match & wide & ~narrowed);
+  assign s0_narrowed = narrowed[s0_entry[$clog2(ENTRIES)-1:0]];
 
   // busy ways of the set in S1
   always_comb begin
@@ -205,9 +269,19 @@ module ds_pending
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      complete[e] = valid[e] & looked_up[e] & ~install[e] & ~in_flight[e] & ~blocked[e] & (owed[e] == 11'd0);
+      complete[e] = valid[e] & looked_up[e] & ~install[e] & ~in_flight[e] & ~blocked[e] & ~answered[e] & (owed[e] == 11'd0);
+      entry_acknowledged[e] = valid[e] & answered[e] & (owed[e] == 11'd0);
+      // reads are acknowledged, and every read that went upstream passes the acknowledgement on
+      entry_acknowledge[e] = ~victim[e] & ~op[e][1] & (cmd[e] != CMD_WB);
+      entry_onward[e] = entry_acknowledge[e] & ((op[e] == OP_REMOTE_REQUEST) | ~hit[e]);
+      entry_home_side[e] = (op[e] == OP_REMOTE_REQUEST);
     end
   end
+
+  assign entry_probe_waiter = probe_waiter;
+  assign entry_addr = addr;
+  assign entry_src = src;
+  assign entry_home_tag = home_tag;
 
   assign entry_victim = victim;
   assign entry_dirty = dirty;
@@ -217,16 +291,20 @@ module ds_pending
   // the freed entry's class, from its one-hot select
   logic [ENTRIES-1:0] freed_local;
   logic [ENTRIES-1:0] freed_probe;
+  logic [ENTRIES-1:0] freed_memory;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       freed_local[e] = completing[e] & ~victim[e] & (op[e] == OP_LOCAL_REQUEST);
       freed_probe[e] = completing[e] & ~victim[e] & (op[e] == OP_REMOTE_PROBE);
+      freed_memory[e] = completing[e] & ~victim[e] & (op[e] == OP_MEMORY_PROBE);
     end
     if (|freed_local) begin
       freed_class = CLASS_LOCAL;
     end else if (|freed_probe) begin
       freed_class = CLASS_PROBE;
+    end else if (|freed_memory) begin
+      freed_class = CLASS_MEMORY;
     end else begin
       freed_class = CLASS_HOME;
     end
@@ -252,6 +330,13 @@ module ds_pending
         shared[e] <= 1'b0;
         excl[e] <= 1'b0;
         hit[e] <= 1'b0;
+        answered[e] <= 1'b0;
+        probe_waiter[e] <= 1'b0;
+        memory_wait[e] <= 1'b0;
+        probe_blocks[e] <= 1'b0;
+        wide[e] <= 1'b0;
+        narrowed[e] <= 1'b0;
+        probe_tail[e] <= 1'b0;
         op[e] <= 2'd0;
         addr[e] <= '0;
         cmd[e] <= 4'd0;
@@ -259,6 +344,7 @@ module ds_pending
         way[e] <= 3'd0;
         owed[e] <= 11'd0;
         wait_on[e] <= 6'd0;
+        home_tag[e] <= 8'd0;
       end else begin
         // claims
         if (claim_valid & (claim_entry == 6'(e))) begin
@@ -297,6 +383,13 @@ module ds_pending
             shared[e] <= 1'b0;
             excl[e] <= 1'b0;
             hit[e] <= 1'b0;
+            answered[e] <= 1'b0;
+            probe_waiter[e] <= 1'b0;
+            memory_wait[e] <= 1'b0;
+            probe_blocks[e] <= 1'b0;
+            wide[e] <= 1'b0;
+            narrowed[e] <= 1'b0;
+            probe_tail[e] <= new_probe;
           end
           blocked[e] <= s0_blocked;
           wait_on[e] <= wait_index;
@@ -304,6 +397,15 @@ module ds_pending
         end
         if (new_request & select[e]) begin
           tail[e] <= 1'b0;
+        end
+        if (new_probe & same_sector[e]) begin
+          probe_tail[e] <= 1'b0;
+        end
+        if (s0_valid & (s0_op == OP_MEMORY_PROBE) & select[e]) begin
+          probe_waiter[e] <= 1'b1;
+        end
+        if (s4_update & s4_squash & s4_memory_probe & (s4_squash_victim == 6'(e))) begin
+          probe_waiter[e] <= 1'b1;
         end
 
         // wakeup by a completing entry
@@ -337,6 +439,9 @@ module ds_pending
               ready[e] <= 1'b0;
             end
             if (~s4_install_replay) begin
+              memory_wait[e] <= s4_memory_wait;
+              probe_blocks[e] <= s4_probe_blocks;
+              wide[e] <= s4_wide;
               owed[e] <= s4_owed;
               shared[e] <= s4_shared;
               excl[e] <= s4_excl;
@@ -366,13 +471,38 @@ module ds_pending
           shared[e] <= 1'b0;
           excl[e] <= 1'b0;
           hit[e] <= 1'b0;
+          answered[e] <= 1'b0;
+          probe_waiter[e] <= 1'b0;
+          memory_wait[e] <= 1'b0;
+          probe_blocks[e] <= 1'b0;
+          wide[e] <= 1'b0;
+          narrowed[e] <= 1'b0;
+        end
+
+        // a memory probe took the waiting install's contents and left only the waiting board
+        if (s4_narrow & (s4_narrow_entry == 6'(e))) begin
+          narrowed[e] <= 1'b1;
+        end
+
+        // waiting for an acknowledgement
+        if (answer_valid & (answer_entry == 6'(e))) begin
+          answered[e] <= 1'b1;
+          owed[e] <= answer_owed;
         end
 
         // response crosses off its source
         if (response_hit[e]) begin
           owed[e] <= owed[e] & ~response_unit;
+          if (response_unit[10]) begin
+            memory_wait[e] <= 1'b0;
+          end
+          // the data from upstream has arrived, so probes of the sector now wait
+          if ((op[e] == OP_REMOTE_REQUEST) ? response_unit[10] : ((op[e] == OP_LOCAL_REQUEST) & (response_unit[7:0] != 8'd0))) begin
+            probe_blocks[e] <= ~victim[e];
+          end
           dirty[e] <= dirty[e] | response_dirty;
           if (response_data) begin
+            home_tag[e] <= response_rtag;
             shared[e] <= shared[e] | response_shared;
             excl[e] <= excl[e] | response_excl;
           end
@@ -389,6 +519,12 @@ module ds_pending
           looked_up[e] <= 1'b0;
           in_flight[e] <= 1'b0;
           way_held[e] <= 1'b0;
+          answered[e] <= 1'b0;
+          probe_waiter[e] <= 1'b0;
+          memory_wait[e] <= 1'b0;
+          probe_blocks[e] <= 1'b0;
+          wide[e] <= 1'b0;
+          narrowed[e] <= 1'b0;
         end
       end
     end
@@ -399,24 +535,29 @@ module ds_pending
   logic [6:0] local_change;
   logic [6:0] home_change;
   logic [6:0] probe_change;
+  logic [6:0] memory_change;
   logic       claim_local;
   logic       claim_probe;
+  logic       claim_memory;
   logic [1:0] claim_home;
 
   // frees are counted a cycle late as well, which only holds back room for that cycle
   logic freed_local_count;
   logic freed_probe_count;
   logic freed_home_count;
+  logic freed_memory_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       freed_local_count <= 1'b0;
       freed_probe_count <= 1'b0;
       freed_home_count <= 1'b0;
+      freed_memory_count <= 1'b0;
     end else begin
       freed_local_count <= free_valid & (freed_class == CLASS_LOCAL);
       freed_probe_count <= free_valid & (freed_class == CLASS_PROBE);
       freed_home_count <= free_valid & (freed_class == CLASS_HOME);
+      freed_memory_count <= free_valid & (freed_class == CLASS_MEMORY);
     end
   end
 
@@ -424,48 +565,69 @@ module ds_pending
     local_change = {6'd0, claim_local} - {6'd0, freed_local_count};
     home_change = {5'd0, claim_home} - {6'd0, freed_home_count} - {6'd0, victim_release};
     probe_change = {6'd0, claim_probe} - {6'd0, freed_probe_count};
+    memory_change = {6'd0, claim_memory} - {6'd0, freed_memory_count};
   end
 
   // room per class, registered for stage P
   logic [7:0] free_total;
   logic [7:0] probe_short;
   logic [7:0] home_short;
+  logic [7:0] memory_short;
   logic [6:0] home_counted;
   logic [6:0] probe_counted;
+  logic [6:0] memory_counted;
+  logic       local_fits;
+  logic       home_fits;
+  logic       home_fits_two;
+  logic       probe_fits;
+  logic       memory_fits;
 
-  assign used = {1'b0, used_local} + {1'b0, used_home} + {1'b0, used_probe};
+  assign used = {1'b0, used_local} + {1'b0, used_home} + {1'b0, used_probe} + {1'b0, used_memory};
   assign home_counted = used_home + {5'd0, claim_home};
   assign probe_counted = used_probe + {6'd0, claim_probe};
-  assign free_total = 8'(ENTRIES) - used - {7'd0, claim_local} - {6'd0, claim_home} - {7'd0, claim_probe};
+  assign memory_counted = used_memory + {6'd0, claim_memory};
+  assign free_total = 8'(ENTRIES) - used - {7'd0, claim_local} - {6'd0, claim_home} - {7'd0, claim_probe} - {7'd0, claim_memory};
   assign probe_short = (probe_counted < 7'(PROBE_RESERVE)) ? 8'(PROBE_RESERVE) - {1'b0, probe_counted} : 8'd0;
   assign home_short = (home_counted < 7'(HOME_RESERVE)) ? 8'(HOME_RESERVE) - {1'b0, home_counted} : 8'd0;
+  assign memory_short = (memory_counted < 7'(MEMORY_RESERVE)) ? 8'(MEMORY_RESERVE) - {1'b0, memory_counted} : 8'd0;
+  assign local_fits = free_total > probe_short + home_short + memory_short;
+  assign home_fits = free_total > probe_short + memory_short;
+  assign home_fits_two = free_total > probe_short + memory_short + 8'd1;
+  assign probe_fits = free_total > home_short + memory_short;
+  assign memory_fits = free_total > probe_short + home_short;
   assign empty = ~|valid & ~|claimed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       claim_local <= 1'b0;
       claim_probe <= 1'b0;
+      claim_memory <= 1'b0;
       claim_home <= 2'd0;
       used_local <= 7'd0;
       used_home <= 7'd0;
       used_probe <= 7'd0;
+      used_memory <= 7'd0;
       local_room <= 1'b0;
       home_room <= 1'b0;
       home_room_two <= 1'b0;
       probe_room <= 1'b0;
+      memory_room <= 1'b0;
       class_full <= 1'b0;
     end else begin
       claim_local <= claim_valid & (claim_class == CLASS_LOCAL);
       claim_probe <= claim_valid & (claim_class == CLASS_PROBE);
+      claim_memory <= claim_valid & (claim_class == CLASS_MEMORY);
       claim_home <= {1'b0, claim_valid & (claim_class == CLASS_HOME)} + {1'b0, victim_claim_valid};
       used_local <= used_local + local_change;
       used_home <= used_home + home_change;
       used_probe <= used_probe + probe_change;
-      local_room <= free_total > probe_short + home_short;
-      home_room <= free_total > probe_short;
-      home_room_two <= free_total > probe_short + 8'd1;
-      probe_room <= free_total > home_short;
-      class_full <= ~(free_total > probe_short + home_short) | ~(free_total > probe_short) | ~(free_total > home_short);
+      used_memory <= used_memory + memory_change;
+      local_room <= local_fits;
+      home_room <= home_fits;
+      home_room_two <= home_fits_two;
+      probe_room <= probe_fits;
+      memory_room <= memory_fits;
+      class_full <= ~local_fits | ~home_fits | ~probe_fits | ~memory_fits;
     end
   end
 

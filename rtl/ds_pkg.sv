@@ -12,7 +12,8 @@ package ds_pkg;
     logic        excl;
     logic        hit;
     logic [1:0]  vc;
-    logic [10:0] reserved;
+    logic [2:0]  reserved;
+    logic [7:0]  rtag;
   } message_t;
 
   // commands
@@ -52,6 +53,7 @@ package ds_pkg;
   localparam logic [1:0] CLASS_LOCAL = 2'd0;
   localparam logic [1:0] CLASS_HOME  = 2'd1;
   localparam logic [1:0] CLASS_PROBE = 2'd2;
+  localparam logic [1:0] CLASS_MEMORY = 2'd3;
 
   // line states
   localparam logic [1:0] DIR_I = 2'd0;
@@ -93,6 +95,7 @@ package ds_pkg;
   // pending table
   localparam int PROBE_RESERVE = 4;
   localparam int HOME_RESERVE = 4;
+  localparam int MEMORY_RESERVE = 4;
 
   // array ways, 57 data bits under a (64,57) code
   typedef struct packed {

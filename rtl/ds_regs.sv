@@ -42,8 +42,10 @@ module ds_regs (
   input  logic [3:0]   err_class,
   input  logic [7:0]   err_set,
   input  logic [2:0]   err_way,
-  input  logic         err_corrected,
-  input  logic         err_other,
+  input  logic [7:0]   err_classes,
+  input  logic [3:0]   err_corrected,
+  input  logic [3:0]   err_uncorrectable,
+  input  logic [3:0]   err_other,
   input  logic         init_done,
   input  logic [7:0]   pending_used,
   input  logic         bist_running
@@ -115,7 +117,10 @@ module ds_regs (
   logic [15:0]       corrected_base;
   logic [15:0]       other_count;
   logic [15:0]       other_base;
+  logic [16:0]       corrected_sum;
+  logic [16:0]       other_sum;
   logic [15:0][31:0] count;
+  logic [15:0][3:0]  count_step;
 
   assign ctrl_reset    = !ctrl_reset_n;
   assign core_reset    = !core_reset_n;
@@ -226,7 +231,7 @@ module ds_regs (
   end
 
   // interrupts
-  assign irq_raise = (err_valid && !err_class[3]) ? (8'd1 << err_class[2:0]) : 8'd0;
+  assign irq_raise = err_classes;
 
   always_ff @(posedge core_clk) begin
     if (control_reset) begin
@@ -282,28 +287,42 @@ module ds_regs (
     end
   end
 
-  // error counts, saturating
+  // error counts, saturating, with several errors possible in one cycle
   assign corrected_base = error_clear ? 16'd0 : corrected_count;
   assign other_base     = error_clear ? 16'd0 : other_count;
+  assign corrected_sum  = {1'b0, corrected_base} + {13'd0, err_corrected};
+  assign other_sum      = {1'b0, other_base} + {13'd0, err_other};
 
   always_ff @(posedge core_clk) begin
     if (control_reset) begin
       corrected_count <= 16'd0;
       other_count     <= 16'd0;
     end else begin
-      corrected_count <= corrected_base + {15'd0, err_corrected && (corrected_base != 16'hFFFF)};
-      other_count     <= other_base + {15'd0, err_other && (other_base != 16'hFFFF)};
+      corrected_count <= corrected_sum[16] ? 16'hFFFF : corrected_sum[15:0];
+      other_count     <= other_sum[16] ? 16'hFFFF : other_sum[15:0];
     end
   end
 
-  // event counters, saturating
+  // event counters, saturating, where counts 12 and 13 take the error counts
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      count_step[i] = {3'd0, event_pulse[i]};
+    count_step[12] = err_corrected;
+    count_step[13] = err_uncorrectable;
+  end
+
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 16; i++) begin
       if (control_reset || count_clear)
         count[i] <= 32'd0;
-      else if (event_pulse[i] && (count[i] != 32'hFFFF_FFFF))
-        count[i] <= count[i] + 32'd1;
+      else if ({1'b0, count[i]} + {29'd0, count_step[i]} > 33'h0_FFFF_FFFF)
+        count[i] <= 32'hFFFF_FFFF;
+      else
+        count[i] <= count[i] + {28'd0, count_step[i]};
     end
   end
+
+  logic unused_error_pulses;
+  assign unused_error_pulses = ^event_pulse[13:12];
 
 endmodule

@@ -18,6 +18,7 @@ module ds_resp
   output logic        response_shared,
   output logic        response_excl,
   output logic        response_data,
+  output logic [7:0]  response_rtag,
   input  logic        response_accepted,
 
   output logic        taken,
@@ -41,6 +42,7 @@ module ds_resp
       response_shared <= 1'b0;
       response_excl <= 1'b0;
       response_data <= 1'b0;
+      response_rtag <= 8'd0;
     end else begin
       pending <= head_valid;
       in_range <= (message.tid < 8'(ENTRIES));
@@ -50,6 +52,7 @@ module ds_resp
       response_shared <= message.shared;
       response_excl <= message.excl;
       response_data <= (message.cmd == CMD_RSP_DATA);
+      response_rtag <= message.rtag;
     end
   end
 

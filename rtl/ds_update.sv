@@ -12,6 +12,10 @@ module ds_update
   input  logic [5:0]       victim_entry,
   input  logic [2:0]       home_board,
   input  logic [7:0]       pending_boards,
+  input  logic             install_hit,
+  input  logic             install_excl,
+  input  logic             install_wide,
+  input  logic             narrowed,
   input  logic [2:0]       board_id,
 
   // set as read in S2
@@ -40,6 +44,8 @@ module ds_update
   output logic             victim_insert,
   output logic [51:6]      victim_addr,
   output logic [10:0]      victim_owed,
+  output logic             wide,
+  output logic             narrow,
 
   // array write
   output logic             target_valid,
@@ -120,6 +126,11 @@ module ds_update
     state = line_state;
     presence = line_presence;
     allow_evict = 1'b1;
+    // a memory probe that misses sees the contents that a waiting install will write
+    if ((op == OP_MEMORY_PROBE) & ~hit & install_hit) begin
+      state = install_excl ? DIR_M : (install_wide ? DIR_O : DIR_S);
+      presence = install_wide ? ~(8'd1 << board_id) : pending_boards;
+    end
     // a bad way may hold the line, so treat it as held modified on every other board
     if (unusable_miss & (cmd != CMD_WB)) begin
       state = DIR_M;
@@ -148,27 +159,22 @@ module ds_update
         if (cmd == CMD_RD_SH) begin
           grant_shared = 1'b1;
           allocate = ~hit;
+          request_valid = 1'b1;
+          request_cmd = CMD_MEM_RD;
+          request_dst = MASK_MEMORY;
+          owed = MASK_MEMORY;
+          new_state = DIR_S;
+          // a dirty owner's answer replaces the memory data
           if ((state == DIR_O) | (state == DIR_M)) begin
             new_state = DIR_O;
             if (others != 8'd0) begin
               probe_boards = 1'b1;
               board_probe_cmd = CMD_PRB_SH;
               board_probe_dst = others;
-              owed = {3'd0, others};
-            end else begin
-              request_valid = 1'b1;
-              request_cmd = CMD_MEM_RD;
-              request_dst = MASK_MEMORY;
-              owed = MASK_MEMORY;
+              owed = MASK_MEMORY | {3'd0, others};
             end
-          end else begin
-            new_state = DIR_S;
-            request_valid = 1'b1;
-            request_cmd = CMD_MEM_RD;
-            request_dst = MASK_MEMORY;
-            owed = MASK_MEMORY;
           end
-          new_presence = presence | requester;
+          new_presence = (install_replay & narrowed) ? requester : (presence | requester);
         end else if (cmd == CMD_RD_EX) begin
           grant_excl = 1'b1;
           allocate = ~hit;
@@ -197,12 +203,15 @@ module ds_update
       end
 
       OP_MEMORY_PROBE: begin
+        // boards still waiting for memory data keep what their lookups wrote
         if (cmd == CMD_PRB_SH) begin
           if ((state == DIR_O) | (state == DIR_M)) begin
             probe_boards = 1'b1;
             board_probe_dst = presence;
             owed = {3'd0, presence};
-            new_state = DIR_S;
+            if (pending_boards == 8'd0) begin
+              new_state = DIR_S;
+            end
           end
         end else begin
           if (state != DIR_I) begin
@@ -210,7 +219,9 @@ module ds_update
             board_probe_dst = presence;
             owed = {3'd0, presence};
             new_presence = pending_boards;
-            new_state = (pending_boards == 8'd0) ? DIR_I : DIR_S;
+            if (pending_boards == 8'd0) begin
+              new_state = DIR_I;
+            end
           end
         end
       end
@@ -321,6 +332,11 @@ module ds_update
     victim_owed = {3'd0, flush_boards};
     eviction = evicting;
   end
+
+  // an install that holds every board, and a probe that cuts it down to the waiting board
+  assign wide = (op == OP_REMOTE_REQUEST) & (cmd == CMD_RD_SH) & install & unusable_miss;
+  assign narrow = (op == OP_MEMORY_PROBE) & (cmd == CMD_PRB_INV) & ~hit & install_hit & install_wide & (state != DIR_I)
+                & (pending_boards != 8'd0);
 
   // new contents of the way
   always_comb begin
