@@ -210,16 +210,18 @@ Requests to the same sector (address bits [51:9]) are served one at a time in
 arrival order. A later request to a sector waits, without any output, until
 the transaction ahead of it has completed.
 
-A probe waits for the transaction of a request of its sector that has been
-looked up and is still pending, unless that request still waits for data
-from the probe's own sender: at the home the memory controller's
+A probe waits for the transaction of a request of its sector that issued into
+the pipeline before it and is still pending, unless that request still waits
+for data from the probe's own sender: at the home the memory controller's
 ``RSP_DATA``, at a remote slice the home's ``RSP_DATA``. The memory
 controller and the home serve a request only after their own probe has been
 answered, so waiting on such a request would deadlock (review case DR-3). A
 probe that passes such a request takes any dirty data that the request has
 already collected from boards (its response has ``dirty`` set), and the
 request then completes with the memory controller's data. A probe that waits
-on nothing is looked up at once.
+on nothing is looked up at once. A probe also waits behind an earlier probe of
+its sector that has not been looked up yet, so probes of one sector are
+looked up in arrival order.
 
 Completion acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +299,8 @@ boards in ``P``. Those boards have no copy yet and answer clean, and their data
 is still on the way to them (review case R2-2).
 
 A memory-controller probe that misses in the array while a read of its sector
-waits to install (below) takes that entry's new contents as the array's: it
+waits to install (below) and still waits for the memory controller's data
+takes that entry's new contents as the array's: it
 probes their ``P`` and writes its new state into the entry, which the install
 then writes.
 
@@ -314,7 +317,10 @@ that waited for an eviction returns ``dirty`` if any flush response was dirty
 no memory-controller probe waits when its last flush response arrives, sends
 ``MEM_WR`` to the memory controller (request channel, the eviction's tag in
 ``tid``) and completes on its ``RSP_DONE``. A memory-controller probe that
-arrives in that time waits on the eviction and returns ``dirty``.
+arrives in that time waits on the eviction and returns ``dirty``. The
+``MEM_WR`` carries the sector address as the ``PRB_FLUSH`` does. The choice is
+made within two cycles of the last flush response, and a probe stopped in S2
+behind the eviction counts as waiting.
 
 When every way of the set is busy or unusable, the read still sends its
 messages at once and the entry keeps the new way's contents. It writes them to
@@ -388,6 +394,8 @@ Ordering
   free with respect to arrival order. A transaction completes in the cycle in
   which the last response that it waits for arrives (a completion
   acknowledgement does not count), or at its lookup when it waits for none.
+  A read that waits to install completes at its install write, and two such
+  reads of one set install in entry order.
   The order of two that complete in one cycle is free.
 * Responses on the response input for different entries may arrive in any
   order.
