@@ -326,3 +326,68 @@ capture    1          0         core 1.111 ns, control 2.222 ns
 bist       0          0         as func, with the BIST engine driving the
                                 macros
 ========== ========== ========= =========================================
+
+Floorplan
+---------
+
+The outline is twice as wide as tall. Its size follows from the scan-inserted
+netlist at a starting utilization of 54%, counting standard cells, tap cells
+and macros over the core area. For a cell area ``A_c``, a tap area ``A_t`` and
+the macro area ``A_m`` of 12,289 um2 (eight 16.72 x 84 um way macros, one
+8.36 x 42 um replacement macro and three 8.36 x 28 um register files), the
+core is ``W = 2H`` with ``W H = (A_c + A_t + A_m) / 0.54``. The floorplan
+stage computes this from the netlist, so the outline moves with the RTL until
+it is frozen.
+
+The eight way macros stand in one row flush with the south edge of the core,
+as four facing pairs with the west macro of each pair mirrored, so that the
+pins of both face a 20 um channel. That channel holds the pair's ECC check,
+compare, bypass and write-data logic. The directory pairs are in the west
+half and the RDC tag pairs in the east half, with the replacement macro in
+the middle of the row beside the state-update logic. The north band holds the
+port flops and queues along the north edge and the pending table below them,
+with the three payload register files beside the table. Every macro has a
+keep-out of 1.5 um.
+
+Crossbar ports are on the north edge. The AXI4-Lite, TAP, scan, reset and
+interrupt pins are on the west edge. ``core_clk`` enters on the south edge at
+the southeast corner.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps with M5 straps over every
+macro to reach its M4 supply pins, and an M8 and M9 mesh fed from bumps on a
+50 um pitch, VDD and VSS in a checkerboard. Signals are routed on M1 to M7.
+Static drop scales with current, so the limit of 3% per rail at 1.25 times the
+heavier workload is a limit of 2.4% at the workload's own power.
+
+Clock tree
+~~~~~~~~~~
+
+From the southeast corner the far northwest registers lie about 405 um away.
+Buffered trunks on M6 and M7 split at the entry toward the macro row and the
+north band, and a balanced tree with clock gates as leaf drivers reaches the
+registers. Clock buffers and gates are SLVT. The insertion budget is about
+200 ps of repeated wire, 100 ps of local levels and gates, and 50 ps of
+margin against the 350 ps limit, with skew under 80 ps. The way macros'
+clock pins are placed about 40 ps ahead of the channel flops, because the S2
+read path needs the time and the S1 address and S4 write paths have it to
+spare.
+
+Budgets
+~~~~~~~
+
+============================================== ===================================
+Path                                           Budget at SS, 0.63 V, 100 C
+============================================== ===================================
+S2: macro clock to output (218 ps + 10%),      about 740 ps of logic and wire
+bypass, ECC and compare, macro clock 40 ps
+early
+S0: registered grant and free entries, sector  about 880 ps of logic and wire
+match, tail select, entry write
+port to first flop, last flop to port          500 ps outside the block
+AXI4-Lite                                      1,000 ps outside of 2.222 ns
+============================================== ===================================
+
+Each path also carries 30 ps of setup uncertainty and the 5% derate.
