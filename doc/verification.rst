@@ -39,7 +39,15 @@ responder           Every forward or probe is answered by every unit in its
                     destination, with the slice's tag as ``tid``. Delays,
                     the dirty flag and the home's grant are drawn at random
                     per run. A response can be held per transaction, or all
-                    responses at once, to build up pending work.
+                    responses at once, to build up pending work. Only the
+                    memory controller's responses of a transaction, or only
+                    the acknowledgement of its data, can also be held.
+acknowledgements    Every socket and board that receives ``RSP_DATA`` returns
+                    ``RSP_DONE`` with the received ``rtag`` as ``tid``, after
+                    the same random delay as other responses. The remote homes
+                    put a tag of their own in the ``rtag`` of their
+                    ``RSP_DATA``. The memory controller uses tags from 64 up,
+                    which no slice tag can equal.
 AXI4-Lite master    Runs on the control clock edges, whose parity it learns
                     from the first output that changes. One access at a time.
 TAP driver          Drives TMS and TDI on the falling edge of ``tap_tck`` and
@@ -60,6 +68,11 @@ final response. Input messages are matched to lookups as follows.
 
 * A message with a ``tid`` that belongs to an open transaction is checked
   against that transaction's remaining expected messages.
+* An ``RSP_DONE`` to a home or to the memory controller is matched to the
+  transaction whose requester has acknowledged its data, by the home's
+  ``rtag`` or, for the memory controller, by the slice's tag or the memory
+  controller's ``rtag``. The specification can be read either way for the
+  memory controller.
 * A flush to boards with a new ``tid`` opens an eviction.
 * Any other message must fit the oldest unexecuted input message on its line.
   A lookup that was answered at once may still have its response queued behind
@@ -67,15 +80,19 @@ final response. Input messages are matched to lookups as follows.
   line shows up.
 * Executing a lookup first executes every older message on the same probe
   input, and every older request to the same sector on the same request input,
-  because those were looked up earlier.
+  because those were looked up earlier. An older probe that may be waiting on
+  a request of its sector is left alone, because it is looked up only when
+  that request completes and later probes may pass it.
 
 The specification leaves the order free between a request and a probe to the
 same line on different inputs when both are queued. Random traffic therefore
 sends a probe to a sector only when no request to it is still unexecuted, and
 the reverse. A memory-controller probe is sent only when no board request in
-its set is unexecuted, and the responses of the board requests pending on its
-sector are held until the probe has been looked up. The set of boards ``K``
-that keep their presence bit is then known exactly.
+its set is unexecuted. The memory data of the board reads of its sector that
+still wait for it are held until the probe has been looked up, while their
+other responses and acknowledgements flow. The set ``K`` of boards whose read
+still waits for memory data is then known exactly, and so are the reads that
+the probe must wait on.
 
 Messages
 ~~~~~~~~
@@ -97,6 +114,23 @@ specification. The model checks, for every message that the slice sends:
   grant for an RDC miss), and that every owed response had been delivered
   before it.
 
+For every ``RSP_DATA`` the model also checks that ``rtag`` holds the
+transaction's tag (for an RDC hit, a tag below 64 that no open transaction
+holds), and that every other message has ``rtag`` zero. After the requester's
+acknowledgement it expects exactly one ``RSP_DONE``: to the home with the
+home's ``rtag`` for an RDC miss, and to the memory controller for every
+directory read, since every read sends ``MEM_RD`` or ``MEM_RDX``. Neither may
+leave before the acknowledgement. A read's entry, and its tag, stay in use
+until the acknowledgement has arrived.
+
+An eviction whose flush responses include a dirty one must send one
+``MEM_WR`` to the memory controller with the eviction's tag and the victim's
+sector address, and stays pending until its ``RSP_DONE``. ``MEM_WR`` is
+forbidden when a memory-controller probe of the sector arrived 6 or more
+cycles before the last flush response, and either outcome is accepted when one
+arrived within 6 cycles before it or within 3 cycles after it, or before the
+flush itself appeared.
+
 Exactly one final response must arrive for every accepted request and probe,
 and no message may arrive for a dropped one. At the end of every phase the
 bench waits until the slice is quiet and then checks that every transaction
@@ -109,14 +143,29 @@ Ordering
 The following orders are fixed by the specification and checked:
 
 * A request may produce no message while an older request to its sector, or
-  an eviction of its sector, still owes responses.
+  an eviction of its sector, is still pending. A read is pending until the
+  acknowledgement of its data has arrived, and an eviction until its
+  ``MEM_WR`` has been answered.
+* A probe may produce no message while a request of its sector that was looked
+  up before the probe arrived, and had its data by then, is still pending. For
+  a memory-controller probe the data is the memory controller's, and a ``WB``
+  counts as having it. For a probe from a remote home the data is the home's,
+  and a pending ``WB`` is not checked either way, because it waits for the
+  home's ``RSP_DONE`` rather than for data. A probe must not wait on a read
+  that still waits for its sender's data: in random traffic that data is held
+  until the probe's lookup, so such a wait never ends and the run times out.
 * Final responses leave in the order in which their transactions collected
-  their last response. Responses reach the slice at most one per cycle, so this
-  order is total.
+  their last response, acknowledgements not counted. Two final responses
+  whose transactions completed in the same or adjacent cycles may leave in
+  either order.
 * A flush never names a sector with a transaction in flight, and is sent only
   when the set has no free way for the read that caused it.
 * A memory-controller probe that meets an eviction of its sector answers only
-  after the flush responses, with their merged ``dirty`` flag.
+  after the flush responses and the eviction's ``MEM_WR``, if any, with the
+  merged ``dirty`` flag of the flush.
+* A memory-controller probe that meets a board read of its line that still
+  waits for memory data keeps the directory state, and ``PRB_INV`` leaves
+  exactly the boards of those reads (``K``) in ``P``.
 * A read that found every way busy, or that missed in a set with an unusable
   way, answers only after its install. Such a transaction is left out of the
   completion-order check. A set with an unusable way is never evicted from, so
@@ -134,7 +183,13 @@ Choices that the specification leaves open are accepted in any form:
 * an invalid way that a transaction still in flight holds may be passed over
   for a victim;
 * whether an uncorrectable directory error is counted once or again on each
-  later read of its set, because the way is never rewritten.
+  later read of its set, because the way is never rewritten;
+* whether a probe from a remote home waits on a pending ``WB`` of its sector,
+  and whether a request waits behind a pending probe of its sector;
+* whether the slice's ``RSP_DONE`` to the memory controller carries the
+  slice's tag or the memory controller's ``rtag``;
+* the line of an eviction's ``MEM_WR`` within the victim sector, and the
+  address and flags of a passed-on ``RSP_DONE``, which are not checked.
 
 Counters and registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -146,14 +201,21 @@ model's counts since the last clear:
 Counter                 Check
 ======================= ========================================================
 6, 7, 8                 equal to the probes, requests and responses seen on the
-                        outputs
+                        outputs, with the evictions' ``MEM_WR`` among the
+                        requests and the passed-on ``RSP_DONE`` among the
+                        responses
 12, 13, 14              equal to the injected corrected and uncorrectable errors
                         and the responses dropped as ``RESP``
-9                       between the valid responses delivered and all messages
-                        sent on the response input
-11                      between the requests that certainly waited and those
-                        that may have waited, where the issue time of each
-                        request is taken from its credit return
+9                       between the valid responses delivered, acknowledgements
+                        included, and all messages sent on the response input
+11                      between the requests and probes that certainly waited
+                        and those that may have waited, where the issue time
+                        of each is taken from its credit return. For the upper
+                        bound an entry may stay in use until its final
+                        response and any passed-on ``RSP_DONE`` have left, and
+                        each entry that an operation may have waited on counts
+                        once, since an operation can wait again after its
+                        replay.
 0, 3, 5, 10             no lower than the model's lookups, served RDC hits,
                         flushes and certain waits
 15                      nonzero with a class of the table full
@@ -182,7 +244,7 @@ Run                          Contents                                           
                              completion swept over 13 cycles around the lookup of
                              a request to its line. Eight busy RDC ways and a
                              ninth miss, whose forward must leave within 8
-                             cycles.
+                             cycles. The three pipeline cases below.
 ``test=protocol``            Every row of the directory, memory-probe and RDC      DR-3, R2-1, R2-2,
                              tables. A remote fetch in which the home probes the   R2-4
                              requesting board. A memory-controller probe that
@@ -192,6 +254,11 @@ Run                          Contents                                           
                              behind an eviction. A waiting request whose line is
                              evicted before its replay, swept over 13 arrival
                              times. A change of ``BOARD_ID`` and ``HOME_SHIFT``.
+                             Two probes of one sector while the first waits for
+                             its answers, and two probes that waited on one read,
+                             which must both be looked up within 100 cycles of
+                             its acknowledgement, on both sides of the slice.
+                             The seven protocol cases below.                       M-1, M-2, M-4 to M-7
 ``test=full``                The local and home classes filled with held           DR-4, DR-12, R2-3
                              requests, then probes from a remote home, which must
                              complete. All classes full and ``STATUS`` read. The
@@ -202,12 +269,14 @@ Run                          Contents                                           
                              RDC misses completed in a shuffled order while the
                              response output has no credit, then with one and
                              with plenty. A nearly full table with evicting
-                             misses.
+                             misses. The case ``memory_probe_class_full``.         M-3
 ``test=errors``              Register map. Every kind of message that breaks the   DR-10
                              accepted-message table, one at a time, back to back
                              and three in one cycle. Responses to a free entry,
                              to a tag beyond the table and from a unit that is
-                             not owed. Corrected and uncorrectable
+                             not owed, an acknowledgement from another board
+                             and a second one from the reader. Corrected and
+                             uncorrectable
                              errors in the directory, the RDC tags and the
                              replacement words, with counts, log, address and
                              interrupt. A full directory set with a lost way,
@@ -217,18 +286,88 @@ Run                          Contents                                           
 ``test=resets``              Random traffic with a control reset, a TAP reset and  DR-8
                              a core reset, each alone. An access in the first
                              cycle after each one ends. Late responses after the
-                             core reset, which must be dropped and logged.
-``test=bist``                IDCODE, IR capture and BYPASS. A BIST run from the    DR-9
-                             TAP with its cycle count. A run started with
-                             transactions in flight and messages queued, whose
-                             credits must not return during the run. A TAP reset
-                             during a run, then a full run.
+                             core reset, which must be dropped and logged. A core
+                             reset in the middle of each kind of transaction (a
+                             read waiting for memory data, for probe responses
+                             and for its acknowledgement, a write back, an RDC
+                             miss waiting for the home and for its
+                             acknowledgement, an RDC hit, a home probe, a memory
+                             probe waiting for boards and on a read, an eviction
+                             waiting for its flush and for ``MEM_WR``, an install
+                             waiting for a way, and full output queues), each
+                             followed by a request and a probe of each side.
+``test=bist``                IDCODE, IR capture and BYPASS, and scans that pause   DR-9
+                             in Pause-IR and Pause-DR, leave Exit2-DR to Update-DR
+                             and go from Select-IR to Test-Logic-Reset. A BIST run
+                             from the TAP with its cycle count. A run started
+                             with transactions in flight and all four
+                             request-side queues full, whose credits must not
+                             return during the run, and one message more on each
+                             without a credit, which must be dropped as
+                             ``PROTO``. A TAP reset during a run, then a full
+                             run.
 ``test=random +seed=1`` to   5,000 random requests, probes and unexpected          all
 ``+seed=3``                  responses on three home sets with more sectors than
                              ways and four RDC sets, random output credits and
                              response delays, and a different ``BOARD_ID`` and
                              ``HOME_SHIFT`` per seed. Counters checked at the end.
 ============================ ===================================================== ======================
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Each counterexample of the protocol and pipeline models in ``tests/cases/``
+is replayed through the ports at the start of its run, each after a core
+reset, on board 0 (board 2 for ``probe_passes_data_response``) with
+``HOME_SHIFT`` 40 and the case's addresses, which have slice bits 0. A run
+prints ``scenario NAME`` before each one. The reference model checks every message as in random traffic, and each
+case adds the checks of its expected outcome:
+
+============================================== ========= ==========================================================
+Case                                           Run       Expected outcome checked
+============================================== ========= ==========================================================
+``probe_passes_data_response``                 protocol  A home ``PRB_INV`` that arrives while socket 8's
+                                                         acknowledgement is held sends nothing for 40 cycles, and
+                                                         reaches both sockets only after it. ``RSP_DONE`` goes on
+                                                         to the home.
+``read_shared_without_data``                   protocol  ``RD_SH`` in M sends ``PRB_SH`` to the owner and
+                                                         ``MEM_RD``, with a clean owner and with a dirty one.
+``memory_probe_passes_read``                   protocol  A ``PRB_SH`` from memory waits on a read that has its
+                                                         memory data until board 1's acknowledgement, then probes
+                                                         board 1.
+``memory_probe_passes_write_back``             protocol  A ``PRB_SH`` from memory is answered only after the
+                                                         ``WB``'s ``MEM_WR`` has been answered.
+``memory_probe_meets_pending_read_exclusive``  protocol  ``PRB_SH`` meeting a pending ``RD_EX`` probes board 1 and
+                                                         keeps M, so a later ``PRB_SH`` probes board 1 again.
+                                                         ``PRB_INV`` meeting one leaves M with only the reader.
+``install_pending_invisible``                  protocol  With every way busy, a ``PRB_INV`` from memory sent before
+                                                         the read's memory data probes board 2 from the waiting
+                                                         install, and so does a ``PRB_SH`` for a waiting ``RD_EX``
+                                                         of board 3. A ``PRB_INV`` sent after the data waits for
+                                                         the install and the acknowledgement, then probes board 2.
+                                                         The read's ``RSP_DATA`` waits for its install.
+``eviction_flush_data_lost``                   protocol  A dirty flush with no memory probe waiting sends
+                                                         ``MEM_WR``. Memory probes of both lines sent before its
+                                                         ``RSP_DONE`` wait on the eviction and return ``dirty``,
+                                                         and one sent afterwards misses clean.
+``memory_probe_class_full``                    full      With the home class full of held reads, a ``PRB_SH`` from
+                                                         memory is answered while the memory data is still held.
+``pipeline_bypass``                            sector    Y is read 0 to 3 cycles behind X in the same set, and a
+                                                         later ``PRB_INV`` of X still probes board 1.
+``pipeline_completion_mask``                   sector    The memory data, and then the acknowledgement, of a read
+                                                         swept from 3 cycles before to 9 after the arrival of a
+                                                         second read of the line, which must send ``MEM_RD``.
+``pipeline_victim_compare``                    sector    A read of the victim 1 to 3 cycles behind the miss that
+                                                         evicts it sends nothing until the flush is answered, then
+                                                         misses. The victim is learnt from the same history first.
+============================================== ========= ==========================================================
+
+The case ``memory_probe_class_full`` expects the probe to be answered at once,
+but by the memory-probe table a ``PRB_SH`` that finds X in M sends ``PRB_SH``
+to board 1 first, which answers clean. The bench follows the table. In
+``install_pending_invisible`` the case writes state I into the waiting
+install, while the table keeps the state and ``P = K`` when the read still
+waits for its memory data, and the bench follows the table there too.
 
 Checks that hold in every run: no output message without a credit, no input
 credit granted twice or during reset and array initialization, no message sent

@@ -328,21 +328,29 @@ module dir_slice_tb;
           MEM_RD: begin
             r.m.cmd = RSP_DATA;
             r.m.shared = 1;
+            r.m.rtag = memory_rtag();
+            if (x != null) x.mem_rtag = r.m.rtag;
           end
           MEM_RDX: begin
             r.m.cmd = RSP_DATA;
             r.m.excl = 1;
+            r.m.rtag = memory_rtag();
+            if (x != null) x.mem_rtag = r.m.rtag;
           end
           RD_SH: begin
             r.m.cmd = RSP_DATA;
             if (rnd_range(0, 99) < grant_excl_percent) r.m.excl = 1;
             else r.m.shared = 1;
             r.m.dirty = rnd_range(0, 99) < dirty_percent;
+            r.m.rtag = home_rtag(u);
+            if (x != null) x.home_rtag = r.m.rtag;
           end
           RD_EX: begin
             r.m.cmd = RSP_DATA;
             r.m.excl = 1;
             r.m.dirty = rnd_range(0, 99) < dirty_percent;
+            r.m.rtag = home_rtag(u);
+            if (x != null) x.home_rtag = r.m.rtag;
           end
           MEM_WR, WB: r.m.cmd = RSP_DONE;
           default: begin
@@ -358,11 +366,61 @@ module dir_slice_tb;
     end
   endfunction
 
+  // the memory controller's own tags sit above the slice's, so the two readings of its RSP_DONE differ
+  int memory_tag_next = 64;
+
+  function automatic logic [7:0] memory_rtag();
+    logic [7:0] t;
+    bit used;
+    do begin
+      t = 8'(memory_tag_next);
+      memory_tag_next = memory_tag_next == 255 ? 64 : memory_tag_next + 1;
+      used = 0;
+      foreach (model.txns[i]) if (model.txns[i].mem_rtag == t && !model.txn_closed(model.txns[i])) used = 1;
+    end while (used);
+    return t;
+  endfunction
+
+  // a home's tag must not be mistaken for the tid of an open request from that board
+  function automatic logic [7:0] home_rtag(int home);
+    logic [7:0] t = 8'(tid_next[home] + 128);
+    bit used;
+    do begin
+      t = t + 8'd1;
+      used = 0;
+      foreach (model.txns[i]) begin
+        txn_c o = model.txns[i];
+        if (model.txn_closed(o)) continue;
+        if (o.home_rtag == t || (o.m.src == home && o.m.tid == t)) used = 1;
+      end
+    end while (used);
+    return t;
+  endfunction
+
+  // acknowledgement of a data response
+  function automatic void acknowledge(msg_t o, txn_c x);
+    resp_item r = new();
+    int unit = 0;
+    for (int u = 0; u < 11; u++) if (o.dst[u]) unit = u;
+    r.txn = x;
+    r.ack = 1;
+    r.m = '0;
+    r.m.cmd = RSP_DONE;
+    r.m.src = 4'(unit);
+    r.m.tid = o.rtag;
+    r.m.addr = o.addr;
+    r.t_ready = cyc + rnd_range(resp_delay_min, resp_delay_max);
+    r.seq = resp_seq++;
+    pool.push_back(r);
+  endfunction
+
   function automatic bit is_held(resp_item r);
     if (r.bogus) return 0;
     if (hold_all) return 1;
-    if (r.txn != null && r.txn.hold > 0) return 1;
-    return 0;
+    if (r.txn == null) return 0;
+    if (r.txn.hold > 0) return 1;
+    if (r.ack) return r.txn.hold_ack > 0;
+    return r.m.src == UNIT_MEMORY && r.txn.hold_mem > 0;
   endfunction
 
   function automatic void release_txn(txn_c x, longint at);
@@ -374,6 +432,7 @@ module dir_slice_tb;
   // output checks
   function automatic void check_output(msg_t o, bit is_rsp);
     if (o.rsvd != 0) fail($sformatf("reserved bits set: %s", msg_text(o)));
+    if (!is_rsp && o.rtag != 0) fail($sformatf("rtag set on the forward output: %s", msg_text(o)));
     if (o.src != {1'b0, model.board_id})
       fail($sformatf("source is not this board (%0d): %s", model.board_id, msg_text(o)));
     if (o.dst == 0) fail($sformatf("empty destination: %s", msg_text(o)));
@@ -457,7 +516,8 @@ module dir_slice_tb;
         if (out_credit[3] <= 0) fail($sformatf("response sent without a credit: %s", msg_text(o)));
         else out_credit[3]--;
         model.c_responses++;
-        model.on_response(o);
+        x = model.on_response(o);
+        if (x != null && o.cmd == RSP_DATA) acknowledge(o, x);
       end
     end
 
@@ -593,6 +653,7 @@ module dir_slice_tb;
     xb_prsp_valid <= 1'b1;
     xb_prsp_data <= r.m;
     if (r.txn != null || r.bogus) model.on_delivery(r);
+    else model.c_prsp_all++;
     if (r.bogus && r.txn != null && r.txn.hold > 0) r.txn.hold--;
   endtask
 
@@ -822,6 +883,64 @@ module dir_slice_tb;
     tap_step(1, 0, d);
     tap_update_cycle = cyc;
     tap_step(0, 0, d);
+  endtask
+
+  // pause and exit paths of the TAP
+  task automatic tap_paths();
+    logic [3:0] cap;
+    logic [127:0] out;
+    bit d;
+    tap_step(1, 0, d);
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    tap_step(0, 0, d);
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] code = 4'h1;
+      tap_step(i == 1 || i == 3, code[i], d);
+      cap[i] = d;
+      if (i == 1) begin
+        tap_step(0, 0, d);
+        tap_step(0, 0, d);
+        tap_step(1, 0, d);
+        tap_step(0, 0, d);
+      end
+    end
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    if (cap !== 4'b0101) fail($sformatf("IR capture %b across Pause-IR", cap));
+    for (int leave = 0; leave < 2; leave++) begin
+      out = '0;
+      tap_step(1, 0, d);
+      tap_step(0, 0, d);
+      tap_step(0, 0, d);
+      for (int i = 0; i < 32; i++) begin
+        tap_step(i == 12 || i == 31, 0, d);
+        out[i] = d;
+        if (i == 12) begin
+          tap_step(0, 0, d);
+          tap_step(0, 0, d);
+          tap_step(1, 0, d);
+          if (leave == 1) break;
+          tap_step(0, 0, d);
+        end
+      end
+      tap_step(1, 0, d);
+      tap_step(0, 0, d);
+      if (leave == 0 && out[31:0] !== 32'h0D15_0001) fail($sformatf("IDCODE %08h across Pause-DR", out[31:0]));
+      if (leave == 1 && out[12:0] !== 13'h0001) fail($sformatf("IDCODE low bits %04h before an Exit2-DR to Update-DR", out[12:0]));
+    end
+    // Capture-DR straight to Exit1-DR, then Select-IR back to Test-Logic-Reset
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    tap_step(1, 0, d);
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    tap_step(1, 0, d);
+    tap_step(1, 0, d);
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    tap_dr(32, '0, out);
+    if (out[31:0] !== 32'h0D15_0001) fail($sformatf("IDCODE %08h after Select-IR to Test-Logic-Reset", out[31:0]));
   endtask
 
   // waiting
@@ -1070,6 +1189,405 @@ module dir_slice_tb;
     if (irq !== value) fail($sformatf("%s: irq is %b, expected %b", what, irq, value));
   endtask
 
+  // directed cases of the protocol and pipeline models
+
+  task automatic scenario(string name, logic [2:0] board);
+    $display("scenario %s", name);
+    fresh(board, 40);
+    model.slice_bits = 2'd0;
+    resp_delay_min = 2;
+    resp_delay_max = 6;
+    dirty_percent = 0;
+    force_dirty = 0;
+  endtask
+
+  task automatic scenarios_done();
+    model.slice_bits = 2'd2;
+    force_dirty = 0;
+  endtask
+
+  function automatic logic [51:0] case_line(int n, bit line = 0);
+    return (52'(n) << 17) | (52'(line) << 8);
+  endfunction
+
+  function automatic msg_t mk_tid(logic [3:0] cmd, int src, logic [51:0] addr, int tid);
+    msg_t m = mk(cmd, src, addr);
+    m.tid = 8'(tid);
+    return m;
+  endfunction
+
+  function automatic void expect_that(bit ok, string name, string what);
+    if (!ok) fail($sformatf("%s: %s", name, what));
+  endfunction
+
+  task automatic wait_sent(send_item s, string what);
+    longint start = cyc;
+    while (s.txn == null) begin
+      @(tick_done);
+      if (cyc - start > 500) begin
+        fail($sformatf("%s: message never sent", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_data(txn_c x, string what);
+    longint start = cyc;
+    while (x.t_data < 0) begin
+      @(tick_done);
+      if (cyc - start > 500) begin
+        fail($sformatf("%s: data never delivered", what));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void release_ack(txn_c x, longint at);
+    foreach (pool[i]) if (pool[i].ack && pool[i].txn == x) pool[i].t_ready = at;
+    x.hold_ack = 0;
+  endfunction
+
+  function automatic void release_memory(txn_c x, longint at);
+    foreach (pool[i]) if (!pool[i].ack && pool[i].txn == x && pool[i].m.src == UNIT_MEMORY) pool[i].t_ready = at;
+    x.hold_mem = 0;
+  endfunction
+
+  function automatic txn_c eviction_of_sector(logic [42:0] sector);
+    txn_c e = null;
+    foreach (model.txns[i]) if (model.txns[i].kind == K_EVICT && model.txns[i].sector == sector) e = model.txns[i];
+    return e;
+  endfunction
+
+  // M-1
+  task automatic case_probe_passes_data_response();
+    string name = "probe_passes_data_response";
+    logic [51:0] x = case_line(1);
+    send_item rd;
+    send_item prb;
+    scenario(name, 3'd2);
+    rd = push(mk_tid(RD_SH, 8, x, 5), CH_LREQ);
+    wait_sent(rd, name);
+    if (rd.txn == null) return;
+    rd.txn.hold_ack = 1;
+    wait_final(rd, 300, name);
+    prb = push(mk(PRB_INV, 0, x), CH_RPRB);
+    wait_cycles(40);
+    expect_that(prb.txn != null && !prb.txn.executed, name, "PRB_INV went to the sockets before socket 8 acknowledged its data");
+    release_ack(rd.txn, cyc + 2);
+    wait_quiet(2000, name);
+    expect_that(rd.txn != null && rd.txn.post_seen, name, "RSP_DONE was not passed on to the home");
+    expect_that(prb.txn != null && rd.txn != null && prb.txn.t_first_out > rd.txn.t_ack, name, "probe looked up before socket 8's RSP_DONE");
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h300, name, "PRB_INV did not go to both sockets");
+  endtask
+
+  // M-4
+  task automatic case_read_shared_without_data();
+    string name = "read_shared_without_data";
+    logic [51:0] x = case_line(1);
+    send_item rd;
+    scenario(name, 3'd0);
+    step_board(RD_EX, 2, x);
+    rd = push(mk(RD_SH, 1, x), CH_RREQ);
+    wait_quiet(2000, name);
+    expect_that(rd.txn != null && rd.txn.sent_to == 11'h404, name, "RD_SH in M did not send PRB_SH to board 2 and MEM_RD");
+    step_board(RD_EX, 2, x);
+    force_dirty = 1;
+    rd = push(mk(RD_SH, 1, x), CH_RREQ);
+    wait_quiet(2000, name);
+    force_dirty = 0;
+    expect_that(rd.txn != null && rd.txn.sent_to == 11'h404, name, "RD_SH in M with a dirty owner did not also send MEM_RD");
+  endtask
+
+  // M-2, read
+  task automatic case_memory_probe_passes_read();
+    string name = "memory_probe_passes_read";
+    logic [51:0] x = case_line(1);
+    send_item rd;
+    send_item prb;
+    scenario(name, 3'd0);
+    step_board(RD_SH, 1, x);
+    rd = push(mk(RD_EX, 1, x), CH_RREQ);
+    wait_sent(rd, name);
+    if (rd.txn == null) return;
+    rd.txn.hold_ack = 1;
+    wait_final(rd, 300, name);
+    expect_that(rd.txn != null && rd.txn.sent_to == 11'h400, name, "RD_EX in S with P = {1} sent more than MEM_RDX");
+    dirty_percent = 100;
+    prb = push(mk_tid(PRB_SH, UNIT_MEMORY, x, 9), CH_LPRB);
+    wait_cycles(40);
+    expect_that(prb.txn != null && !prb.txn.executed, name, "PRB_SH looked up before board 1 acknowledged its data");
+    release_ack(rd.txn, cyc + 2);
+    wait_quiet(2000, name);
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h002, name, "PRB_SH did not go to board 1");
+    expect_that(prb.txn != null && rd.txn != null && prb.txn.t_first_out > rd.txn.t_ack, name, "PRB_SH sent before board 1's RSP_DONE");
+    expect_that(rd.txn != null && rd.txn.post_seen && rd.txn.t_post >= rd.txn.t_ack, name, "no RSP_DONE to the memory controller after board 1's");
+  endtask
+
+  // M-2, write back
+  task automatic case_memory_probe_passes_write_back();
+    string name = "memory_probe_passes_write_back";
+    logic [51:0] x = case_line(1);
+    send_item wb;
+    send_item prb;
+    scenario(name, 3'd0);
+    step_board(RD_EX, 1, x);
+    wb = push(mk(WB, 1, x), CH_RREQ);
+    wait_sent(wb, name);
+    if (wb.txn == null) return;
+    wb.txn.hold_mem = 1;
+    wait_txn_exec(wb, 200, name);
+    prb = push(mk_tid(PRB_SH, UNIT_MEMORY, x, 9), CH_LPRB);
+    wait_cycles(40);
+    expect_that(prb.txn != null && !prb.txn.final_seen, name, "RSP_ACK to the memory controller before it answered the MEM_WR");
+    release_memory(wb.txn, cyc + 2);
+    wait_quiet(2000, name);
+    expect_that(prb.txn != null && wb.txn != null && prb.txn.t_final > wb.txn.t_last_delivery, name, "RSP_ACK left ahead of the MEM_WR's RSP_DONE");
+    expect_that(prb.txn != null && prb.txn.sent_to == 0, name, "probe of a line written back was not answered at once");
+  endtask
+
+  // M-5
+  task automatic case_memory_probe_meets_pending_read_exclusive();
+    string name = "memory_probe_meets_pending_read_exclusive";
+    logic [51:0] x = case_line(1);
+    logic [51:0] y = case_line(2);
+    send_item rd;
+    send_item prb;
+    scenario(name, 3'd0);
+    rd = push(mk(RD_EX, 1, x), CH_RREQ);
+    wait_sent(rd, name);
+    if (rd.txn == null) return;
+    rd.txn.hold_mem = 1;
+    wait_txn_exec(rd, 200, name);
+    prb = push(mk_tid(PRB_SH, UNIT_MEMORY, x, 9), CH_LPRB);
+    wait_final(prb, 300, name);
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h002, name, "first PRB_SH did not go to board 1");
+    release_memory(rd.txn, cyc + 2);
+    wait_quiet(2000, name);
+    force_dirty = 1;
+    prb = push(mk_tid(PRB_SH, UNIT_MEMORY, x, 9), CH_LPRB);
+    wait_quiet(2000, name);
+    force_dirty = 0;
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h002, name, "second PRB_SH found X other than M with P = {1}");
+
+    // PRB_INV keeps exactly the boards of such reads
+    step_board(RD_SH, 3, y);
+    step_board(RD_SH, 4, y);
+    rd = push(mk(RD_EX, 5, y), CH_RREQ);
+    wait_sent(rd, name);
+    if (rd.txn == null) return;
+    rd.txn.hold_mem = 1;
+    wait_txn_exec(rd, 200, name);
+    prb = push(mk(PRB_INV, UNIT_MEMORY, y), CH_LPRB);
+    wait_final(prb, 300, name);
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h020, name, "PRB_INV did not go to board 5 alone");
+    release_memory(rd.txn, cyc + 2);
+    wait_quiet(2000, name);
+    prb = push(mk(PRB_SH, UNIT_MEMORY, y), CH_LPRB);
+    wait_quiet(2000, name);
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h020, name, "PRB_INV did not keep M with P = {5}");
+  endtask
+
+  // M-6
+  task automatic case_install_pending_invisible();
+    string name = "install_pending_invisible";
+    logic [51:0] y = case_line(2);
+    send_item busy[$];
+    send_item rd;
+    send_item prb;
+    send_item other;
+    scenario(name, 3'd0);
+    for (int n = 3; n <= 10; n++) begin
+      busy.push_back(push(mk(RD_EX, 1, case_line(n)), CH_RREQ, 0, 1));
+      wait_txn_exec(busy[$], 200, name);
+    end
+    rd = push(mk(RD_SH, 2, y), CH_RREQ);
+    wait_sent(rd, name);
+    if (rd.txn == null) return;
+    rd.txn.hold_mem = 1;
+    wait_txn_exec(rd, 200, name);
+    prb = push(mk_tid(PRB_INV, UNIT_MEMORY, y, 9), CH_LPRB);
+    wait_final(prb, 300, name);
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h004, name, "PRB_INV did not go to board 2 from the waiting install");
+
+    // the same for PRB_SH and a waiting RD_EX
+    other = push(mk(RD_EX, 3, case_line(11)), CH_RREQ);
+    wait_sent(other, name);
+    if (other.txn == null) return;
+    other.txn.hold_mem = 1;
+    wait_txn_exec(other, 200, name);
+    prb = push(mk_tid(PRB_SH, UNIT_MEMORY, case_line(11), 11), CH_LPRB);
+    wait_final(prb, 300, name);
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h008, name, "PRB_SH did not go to board 3 from the waiting install");
+    release_memory(other.txn, cyc + 2);
+
+    // with its data in, the read waits for a way and the probe waits for the read
+    release_memory(rd.txn, cyc + 2);
+    wait_data(rd.txn, name);
+    wait_cycles(20);
+    prb = push(mk_tid(PRB_INV, UNIT_MEMORY, y, 10), CH_LPRB);
+    wait_cycles(60);
+    expect_that(rd.txn != null && !rd.txn.final_seen, name, "data response of a read sent before its install, with every way busy");
+    expect_that(prb.txn != null && !prb.txn.executed, name, "second PRB_INV passed the read that waits to install");
+    dirty_percent = 50;
+    foreach (busy[i]) if (busy[i].txn != null) release_txn(busy[i].txn, cyc + 2 + 3 * i);
+    wait_quiet(4000, name);
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h004, name, "second PRB_INV did not go to board 2");
+    expect_that(prb.txn != null && rd.txn != null && prb.txn.t_first_out > rd.txn.t_ack, name, "second PRB_INV sent before board 2 acknowledged its data");
+  endtask
+
+  // M-7
+  task automatic case_eviction_flush_data_lost();
+    string name = "eviction_flush_data_lost";
+    send_item rd;
+    send_item prb;
+    send_item other;
+    txn_c e;
+    longint flushes_prior;
+    logic [42:0] victim;
+    longint start;
+    scenario(name, 3'd0);
+    step_board(RD_EX, 1, case_line(1));
+    for (int n = 3; n <= 9; n++) step_board(RD_EX, 1, case_line(n));
+    force_dirty = 1;
+    flushes_prior = model.c_flushes;
+    rd = push(mk(RD_SH, 2, case_line(2)), CH_RREQ);
+    wait_flush(flushes_prior, 300, name);
+    victim = model.last_flush_sector;
+    e = eviction_of_sector(victim);
+    if (e == null) begin
+      fail($sformatf("%s: no eviction open after the flush", name));
+      return;
+    end
+    e.hold_mem = 1;
+    start = cyc;
+    while (!e.sent_to[UNIT_MEMORY] && cyc - start < 300) @(tick_done);
+    expect_that(e.sent_to[UNIT_MEMORY], name, "no MEM_WR after a dirty flush with no memory probe waiting");
+    prb = push(mk_tid(PRB_SH, UNIT_MEMORY, sector_line(victim, 0), 9), CH_LPRB);
+    wait_cycles(10);
+    other = push(mk_tid(PRB_INV, UNIT_MEMORY, sector_line(victim, 1), 10), CH_LPRB);
+    wait_cycles(30);
+    expect_that(prb.txn != null && !prb.txn.final_seen, name, "memory probe answered while the flushed data was on its way to memory");
+    expect_that(other.txn != null && !other.txn.final_seen, name, "probe of the other line answered while the flushed data was on its way to memory");
+    release_memory(e, cyc + 2);
+    wait_quiet(2000, name);
+    force_dirty = 0;
+    expect_that(prb.txn != null && prb.txn.wait_evict == e, name, "memory probe did not wait on the eviction");
+    expect_that(prb.txn != null && prb.txn.t_final > e.t_last_delivery, name, "memory probe answered before the MEM_WR's RSP_DONE");
+    expect_that(other.txn != null && other.txn.t_final > e.t_last_delivery, name, "probe of the other line answered before the MEM_WR's RSP_DONE");
+    step_memory(PRB_SH, sector_line(victim, 0));
+  endtask
+
+  // M-3
+  task automatic case_memory_probe_class_full();
+    string name = "memory_probe_class_full";
+    send_item held[$];
+    send_item rd;
+    send_item prb;
+    int sent;
+    scenario(name, 3'd0);
+    for (int n = 3; n <= 9; n++) begin
+      held.push_back(push(mk(RD_EX, 1, case_line(n)), CH_RREQ, 0, 1));
+      wait_txn_exec(held[$], 200, name);
+    end
+    rd = push(mk(RD_EX, 1, case_line(1)), CH_RREQ, 0, 1);
+    wait_txn_exec(rd, 200, name);
+    held.push_back(push(mk(RD_EX, 2, case_line(2)), CH_RREQ, 0, 1));
+    wait_txn_exec(held[$], 200, name);
+    fill_class(CH_RREQ, 20, sent, 1);
+    $display("%s: %0d more remote requests sent to fill the home class", name, sent);
+    prb = push(mk_tid(PRB_SH, UNIT_MEMORY, case_line(1), 9), CH_LPRB);
+    wait_final(prb, 400, name);
+    expect_that(rd.txn != null && rd.txn.owed[UNIT_MEMORY], name, "memory data of X delivered before the probe was answered");
+    expect_that(prb.txn != null && prb.txn.final_seen, name, "memory probe got no entry with the home class full");
+    release_all();
+    wait_quiet(6000, name);
+  endtask
+
+  // the pipeline cases
+  task automatic case_pipeline_bypass();
+    string name = "pipeline_bypass";
+    send_item prb;
+    for (int gap = 0; gap < 4; gap++) begin
+      scenario($sformatf("%s, Y %0d cycles behind X", name, gap), 3'd0);
+      void'(push(mk(RD_SH, 1, case_line(1)), CH_RREQ));
+      void'(push(mk(RD_SH, 2, case_line(2)), CH_RREQ, cyc + 2 + gap));
+      wait_quiet(2000, name);
+      prb = push(mk_tid(PRB_INV, UNIT_MEMORY, case_line(1), 9), CH_LPRB);
+      wait_quiet(2000, name);
+      expect_that(prb.txn != null && prb.txn.sent_to == 11'h002, name, "PRB_INV of X did not go to board 1, so Y took the way of X");
+    end
+  endtask
+
+  task automatic case_pipeline_completion_mask();
+    string name = "pipeline_completion_mask";
+    logic [51:0] x = case_line(1);
+    send_item first;
+    send_item second;
+    longint t;
+    string released;
+    scenario(name, 3'd0);
+    resp_delay_min = 2;
+    resp_delay_max = 2;
+    // the memory data, then the acknowledgement, swept around the lookup of the second read
+    for (int kind = 0; kind < 2; kind++)
+      for (int d = -3; d <= 9; d++) begin
+        first = push(mk(RD_SH, 1, x), CH_RREQ);
+        wait_sent(first, name);
+        if (kind == 0) begin
+          if (first.txn == null) return;
+          first.txn.hold_mem = 1;
+          wait_txn_exec(first, 200, name);
+        end else begin
+          if (first.txn == null) return;
+          first.txn.hold_ack = 1;
+          wait_final(first, 300, name);
+        end
+        wait_cycles(4);
+        t = cyc + 2;
+        second = push(mk(RD_SH, 2, x), CH_RREQ);
+        if (kind == 0) release_memory(first.txn, t + d);
+        else release_ack(first.txn, t + d);
+        released = kind == 0 ? "memory data" : "acknowledgement";
+        wait_quiet(2000, $sformatf("%s, %s %0d cycles after the second read", name, released, d));
+        expect_that(second.txn != null && second.txn.sent_to[UNIT_MEMORY], name, "second read sent no MEM_RD");
+      end
+  endtask
+
+  task automatic case_pipeline_victim_compare();
+    string name = "pipeline_victim_compare";
+    logic [42:0] victim;
+    logic [51:0] target;
+    send_item second;
+    txn_c e;
+    longint flushes_prior;
+    string aim;
+    for (int gap = 1; gap <= 3; gap++)
+      for (int pass = 0; pass < 2; pass++) begin
+        aim = pass ? "victim" : "neighbour";
+        scenario($sformatf("%s, %s %0d cycles behind the miss", name, aim, gap), 3'd0);
+        resp_delay_min = 3;
+        resp_delay_max = 3;
+        for (int n = 1; n <= 8; n++) step_board(RD_SH, other_board(n), case_line(n));
+        resp_delay_min = 20;
+        resp_delay_max = 20;
+        target = pass == 0 ? case_line(8) : sector_line(victim, 0);
+        flushes_prior = model.c_flushes;
+        void'(push(mk(RD_SH, 1, case_line(9)), CH_RREQ));
+        second = push(mk(RD_SH, 2, target), CH_RREQ, cyc + 2 + gap);
+        wait_flush(flushes_prior, 300, name);
+        e = eviction_of_sector(model.last_flush_sector);
+        wait_quiet(3000, name);
+        if (pass == 0) begin
+          victim = model.last_flush_sector;
+        end else if (e != null && e.sector == target[51:9]) begin
+          expect_that(second.txn != null && second.txn.t_first_out > e.t_complete(), name, "read of the victim sent before the flush responses");
+          expect_that(second.txn != null && second.txn.sent_to == 11'h400, name, "read of the victim was not looked up as a miss");
+        end else begin
+          $display("note: %s gap %0d: the read kept its sector from eviction", name, gap);
+        end
+      end
+  endtask
+
   // workload and figures
 
   task automatic run_workload();
@@ -1180,6 +1698,11 @@ module dir_slice_tb;
     longint flushes_prior;
     longint t;
     start_run(3'd5, 36);
+    case_pipeline_bypass();
+    case_pipeline_completion_mask();
+    case_pipeline_victim_compare();
+    scenarios_done();
+    fresh(3'd5, 36);
     resp_delay_min = 3;
     resp_delay_max = 12;
     dirty_percent = 30;
@@ -1315,6 +1838,15 @@ module dir_slice_tb;
     int b[8];
     int r24_met;
     start_run(3'd1, 44);
+    case_probe_passes_data_response();
+    case_read_shared_without_data();
+    case_memory_probe_passes_read();
+    case_memory_probe_passes_write_back();
+    case_memory_probe_meets_pending_read_exclusive();
+    case_install_pending_invisible();
+    case_eviction_flush_data_lost();
+    scenarios_done();
+    fresh(3'd1, 44);
     resp_delay_min = 2;
     resp_delay_max = 9;
     dirty_percent = 40;
@@ -1407,6 +1939,74 @@ module dir_slice_tb;
     wait_quiet(2000, "DR-3");
     step_socket(RD_SH, 9, a);
 
+    // a probe is looked up while an older probe of the other line of its sector waits for its answers
+    a = line_addr(model.board_id, 49, 7, 0);
+    step_board(RD_SH, b[1], a);
+    step_board(RD_SH, b[2], {a[51:9], 1'b1, a[7:0]});
+    s1 = push(mk(PRB_INV, UNIT_MEMORY, a), CH_LPRB, 0, 1);
+    wait_txn_exec(s1, 200, "first memory probe of a sector");
+    s2 = push(mk(PRB_INV, UNIT_MEMORY, {a[51:9], 1'b1, a[7:0]}), CH_LPRB);
+    wait_txn_exec(s2, 100, "memory probe while a probe of its sector waits");
+    if (s1.txn != null) release_txn(s1.txn, cyc + 2);
+    wait_quiet(2000, "memory probes of one sector");
+    a = line_addr(remote_home(6), 49, 8, 0);
+    step_socket(RD_SH, 8, a);
+    step_socket(RD_SH, 9, {a[51:9], 1'b1, a[7:0]});
+    s1 = push(mk(PRB_SH, model.home_of(a), a), CH_RPRB, 0, 1);
+    wait_txn_exec(s1, 200, "first home probe of a sector");
+    s2 = push(mk(PRB_INV, model.home_of(a), {a[51:9], 1'b1, a[7:0]}), CH_RPRB);
+    wait_txn_exec(s2, 100, "home probe while a probe of its sector waits");
+    if (s1.txn != null) release_txn(s1.txn, cyc + 2);
+    wait_quiet(2000, "home probes of one sector");
+
+    // a home probe that meets a pending write back is looked up once the write back completes, with the
+    // completion swept over the probe's arrival
+    for (int d = -3; d <= 12; d++) begin
+      longint t0;
+      a = line_addr(remote_home(4), 49, 20 + d, 0);
+      step_socket(RD_EX, 8, a);
+      s1 = push(mk(WB, 8, a), CH_LREQ);
+      wait_sent(s1, "write back met by a home probe");
+      if (s1.txn == null) continue;
+      s1.txn.hold = 1;
+      wait_txn_exec(s1, 200, "write back met by a home probe");
+      t0 = cyc + 4;
+      s2 = push(mk(d % 2 ? PRB_INV : PRB_FLUSH, model.home_of(a), a), CH_RPRB, t0);
+      release_txn(s1.txn, t0 + d);
+      wait_txn_exec(s2, 150, $sformatf("home probe with the write back it met completing %0d cycles after it", d));
+      wait_quiet(2000, "home probe after a write back");
+    end
+
+    // two probes that waited on the same request are looked up when it completes, the second not held
+    // behind the first
+    for (int side = 0; side < 2; side++) begin
+      send_item rd;
+      a = side ? line_addr(model.board_id, 49, 9, 0) : line_addr(remote_home(5), 49, 10, 0);
+      if (side) step_board(RD_SH, b[3], {a[51:9], 1'b1, a[7:0]});
+      else step_socket(RD_SH, 8, {a[51:9], 1'b1, a[7:0]});
+      rd = side ? push(mk(RD_SH, b[4], a), CH_RREQ) : push(mk(RD_SH, 9, {a[51:9], 1'b1, a[7:0]}), CH_LREQ);
+      wait_sent(rd, "read for two waiting probes");
+      if (rd.txn == null) continue;
+      rd.txn.hold_ack = 1;
+      wait_final(rd, 300, "read for two waiting probes");
+      if (side) begin
+        s1 = push(mk(PRB_SH, UNIT_MEMORY, a), CH_LPRB, 0, 1);
+        wait_cycles(10);
+        s2 = push(mk(PRB_INV, UNIT_MEMORY, {a[51:9], 1'b1, a[7:0]}), CH_LPRB);
+      end else begin
+        s1 = push(mk(PRB_SH, model.home_of(a), a), CH_RPRB, 0, 1);
+        wait_cycles(10);
+        s2 = push(mk(PRB_INV, model.home_of(a), {a[51:9], 1'b1, a[7:0]}), CH_RPRB);
+      end
+      wait_cycles(10);
+      release_ack(rd.txn, cyc + 2);
+      wait_txn_exec(s1, 100, side ? "first memory probe that waited on a read" : "first home probe that waited on a read");
+      wait_txn_exec(s2, 100, side ? "second memory probe that waited on a read, held behind the first" :
+                                    "second home probe that waited on a read, held behind the first");
+      if (s1.txn != null) release_txn(s1.txn, cyc + 2);
+      wait_quiet(2000, "two probes that waited on a read");
+    end
+
     // a memory-controller probe that meets a directory eviction
     fresh(3'd1, 44);
     resp_delay_min = 2;
@@ -1478,7 +2078,13 @@ module dir_slice_tb;
         resp_delay_min = 20;
         resp_delay_max = 20;
         flushes_prior = model.c_flushes;
-        if (s1.txn != null) release_txn(s1.txn, cyc + 4);
+        // the first request's entry frees with its acknowledgement, which is timed against the miss
+        if (s1.txn != null) begin
+          s1.txn.hold_ack = 1;
+          release_txn(s1.txn, cyc + 4);
+          wait_final(s1, 300, "R2-4 first request");
+          release_ack(s1.txn, cyc + 4);
+        end
         void'(push(mk(RD_SH, b[6], line_addr(model.board_id, 48, 95, 0)), CH_RREQ, cyc + 4 + d));
         wait_quiet(3000, "R2-4 replay meets eviction");
         if (model.c_flushes == flushes_prior) begin
@@ -1554,6 +2160,9 @@ module dir_slice_tb;
     logic [51:0] a;
     int used;
     start_run(3'd6, 38);
+    case_memory_probe_class_full();
+    scenarios_done();
+    fresh(3'd6, 38);
     reg_write(R_IRQ_ENABLE, 32'hFF);
     resp_delay_min = 2;
     resp_delay_max = 8;
@@ -1579,8 +2188,12 @@ module dir_slice_tb;
     end
     foreach (probes[i]) wait_final(probes[i], 400, "DR-4 probe with the table full");
 
-    // then fill the probe class too, and read the table size
+    // then fill both probe classes too, and read the table size. The memory probes invalidate shared lines
+    // and wait for the boards' answers.
     fill_class(CH_RPRB, 80, sent_probe, 1);
+    for (int i = 0; i < 6; i++)
+      void'(push(mk(PRB_INV, UNIT_MEMORY, line_addr(model.board_id, 60 + i, 9, 0)), CH_LPRB, 0, 1));
+    wait_cycles(80);
     reg_read(R_STATUS, st);
     used = st[15:8];
     $display("pending entries in use with every class full: %0d", used);
@@ -1845,6 +2458,30 @@ module dir_slice_tb;
     model.c_dropped++;
     err_other++;
     wait_quiet(1000, "response to a tag beyond the table");
+
+    // an acknowledgement from another board, then a second one from the reader
+    a = line_addr(model.board_id, 2, 12, 0);
+    s1 = push(mk(RD_SH, other_board(2), a), CH_RREQ);
+    wait_sent(s1, "read for the stray acknowledgements");
+    if (s1.txn != null) begin
+      s1.txn.hold_ack = 1;
+      wait_final(s1, 300, "read for the stray acknowledgements");
+      m = '0;
+      m.cmd = RSP_DONE;
+      m.src = 4'(other_board(3));
+      m.tid = 8'(s1.txn.tag);
+      send_bogus(m);
+      model.c_dropped++;
+      err_other++;
+      wait_cycles(10);
+      release_ack(s1.txn, cyc + 2);
+      wait_quiet(1000, "acknowledgement from another board");
+      m.src = 4'(other_board(2));
+      send_bogus(m);
+      model.c_dropped++;
+      err_other++;
+      wait_quiet(1000, "second acknowledgement");
+    end
     expect_errors(0, err_other, "RESP drops");
     expect_log(E_RESP, 0, 0, "RESP drop");
     reg_expect(R_IRQ_STATUS, 32'hFF, 32'h40, "IRQ_STATUS after RESP drops");
@@ -2058,15 +2695,12 @@ module dir_slice_tb;
       probe_hold ph;
       a = home_pool[rnd_range(0, home_pool.size() - 1)];
       if (sendq[CH_LPRB].q.size() >= 2 || unexec_in_set(a[16:9], K_BOARD)) return 0;
-      foreach (model.txns[i]) begin
-        txn_c t = model.txns[i];
-        if (t.kind == K_BOARD && t.executed && t.sector == a[51:9] && !t.final_seen && t.complete()) return 0;
-      end
+      // reads of the sector that still wait for memory data keep waiting until the probe is looked up, so K is known
       ph = new();
       foreach (model.txns[i]) begin
         txn_c t = model.txns[i];
-        if (t.kind == K_BOARD && t.executed && t.sector == a[51:9] && !t.complete()) begin
-          t.hold++;
+        if (t.kind == K_BOARD && t.executed && t.sector == a[51:9] && t.waits_for_data()) begin
+          t.hold_mem++;
           ph.held.push_back(t);
         end
       end
@@ -2109,7 +2743,7 @@ module dir_slice_tb;
     foreach (probe_holds[i]) begin
       probe_hold ph = probe_holds[i];
       if (ph.probe.txn != null && ph.probe.txn.executed) begin
-        foreach (ph.held[j]) if (ph.held[j].hold > 0) ph.held[j].hold--;
+        foreach (ph.held[j]) if (ph.held[j].hold_mem > 0) ph.held[j].hold_mem--;
       end else begin
         keep.push_back(ph);
       end
@@ -2169,6 +2803,127 @@ module dir_slice_tb;
     reg_expect(R_IRQ_STATUS, 32'hFF, err_other > 0 ? 32'h40 : 32'h0, "IRQ_STATUS after random traffic");
     if (err_other > 0) check_irq(1, "RESP enabled");
     expect_errors(0, err_other, "random traffic");
+  endtask
+
+  // core reset in mid-transaction
+  task automatic resets_mid_transaction();
+    string kinds[14] = '{"a read waiting for memory data", "a read waiting for probe responses",
+                         "a read waiting for its acknowledgement", "a write back waiting for MEM_WR",
+                         "an RDC miss waiting for the home", "an RDC miss waiting for its acknowledgement",
+                         "an RDC hit waiting for its acknowledgement", "a home probe waiting for the sockets",
+                         "a memory probe waiting for the boards", "a memory probe waiting on a read",
+                         "an eviction waiting for its flush", "an eviction waiting for MEM_WR",
+                         "an install waiting for a way", "full output queues"};
+    logic [51:0] a;
+    logic [51:0] r;
+    send_item s;
+    txn_c e;
+    longint flushes_prior;
+    longint start;
+    for (int k = 0; k < 14; k++) begin
+      fresh(3'd3, 33);
+      resp_delay_min = 2;
+      resp_delay_max = 4;
+      dirty_percent = 30;
+      a = line_addr(model.board_id, 90 + k, 7, 0);
+      r = line_addr(remote_home(k), 90 + k, 8, 0);
+      case (k)
+        0, 2: begin
+          s = push(mk(RD_SH, other_board(k), a), CH_RREQ);
+          wait_sent(s, kinds[k]);
+          if (s.txn != null) begin
+            if (k == 0) s.txn.hold_mem = 1;
+            else s.txn.hold_ack = 1;
+          end
+          if (k == 0) wait_txn_exec(s, 200, kinds[k]);
+          else wait_final(s, 300, kinds[k]);
+        end
+        1: begin
+          step_board(RD_SH, other_board(1), a);
+          s = push(mk(RD_EX, other_board(2), a), CH_RREQ, 0, 1);
+          wait_txn_exec(s, 200, kinds[k]);
+        end
+        3: begin
+          step_board(RD_EX, other_board(3), a);
+          s = push(mk(WB, other_board(3), a), CH_RREQ);
+          wait_sent(s, kinds[k]);
+          if (s.txn != null) s.txn.hold_mem = 1;
+          wait_txn_exec(s, 200, kinds[k]);
+        end
+        4, 5: begin
+          s = push(mk(RD_EX, 8, r), CH_LREQ, 0, k == 4);
+          wait_sent(s, kinds[k]);
+          if (s.txn != null && k == 5) s.txn.hold_ack = 1;
+          if (k == 4) wait_txn_exec(s, 200, kinds[k]);
+          else wait_final(s, 300, kinds[k]);
+        end
+        6: begin
+          step_socket(RD_SH, 8, r);
+          s = push(mk(RD_SH, 9, r), CH_LREQ);
+          wait_sent(s, kinds[k]);
+          if (s.txn != null) s.txn.hold_ack = 1;
+          wait_final(s, 300, kinds[k]);
+        end
+        7: begin
+          s = push(mk(PRB_INV, model.home_of(r), r), CH_RPRB, 0, 1);
+          wait_txn_exec(s, 200, kinds[k]);
+        end
+        8: begin
+          step_board(RD_EX, other_board(4), a);
+          s = push(mk(PRB_INV, UNIT_MEMORY, a), CH_LPRB, 0, 1);
+          wait_txn_exec(s, 200, kinds[k]);
+        end
+        9: begin
+          s = push(mk(RD_EX, other_board(5), a), CH_RREQ);
+          wait_sent(s, kinds[k]);
+          if (s.txn != null) s.txn.hold_ack = 1;
+          wait_final(s, 300, kinds[k]);
+          void'(push(mk(PRB_SH, UNIT_MEMORY, a), CH_LPRB));
+          wait_cycles(20);
+        end
+        10, 11: begin
+          fill_dir_set(90 + k, 10, 8, 0);
+          force_dirty = k == 11;
+          flushes_prior = model.c_flushes;
+          void'(push(mk(RD_SH, other_board(6), line_addr(model.board_id, 90 + k, 30, 0)), CH_RREQ));
+          wait_flush(flushes_prior, 300, kinds[k]);
+          e = eviction_of_sector(model.last_flush_sector);
+          if (e != null) begin
+            if (k == 10) e.hold = 1;
+            else e.hold_mem = 1;
+          end
+          start = cyc;
+          while (k == 11 && e != null && !e.sent_to[UNIT_MEMORY] && cyc - start < 200) @(tick_done);
+          force_dirty = 0;
+        end
+        12: begin
+          for (int i = 0; i < 8; i++) begin
+            s = push(mk(RD_EX, other_board(i), line_addr(model.board_id, 90 + k, 40 + i, 0)), CH_RREQ, 0, 1);
+            wait_txn_exec(s, 200, kinds[k]);
+          end
+          s = push(mk(RD_SH, other_board(1), a), CH_RREQ, 0, 1);
+          wait_txn_exec(s, 200, kinds[k]);
+        end
+        default: begin
+          for (int c = 0; c < 4; c++) out_target[c] = 0;
+          for (int i = 0; i < 12; i++) begin
+            void'(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 90 + i, 9, 0)), CH_LREQ));
+            void'(push(mk(RD_EX, other_board(i), line_addr(model.board_id, 90 + i, 9, 0)), CH_RREQ));
+          end
+          wait_cycles(150);
+        end
+      endcase
+      wait_cycles(3);
+      $display("core reset during %s", kinds[k]);
+      core_reset();
+      for (int c = 0; c < 4; c++) out_target[c] = 15;
+      set_config(3'd3, 33);
+      reg_expect(R_STATUS, 32'h0000_FF03, 32'h1, $sformatf("STATUS after a core reset during %s", kinds[k]));
+      step_board(RD_EX, other_board(k + 1), a);
+      step_socket(RD_SH, 8, r);
+      step_memory(PRB_SH, a);
+      step_home(PRB_INV, r);
+    end
   endtask
 
   // each reset alone in mid-traffic
@@ -2274,6 +3029,8 @@ module dir_slice_tb;
       reg_expect(R_IRQ_STATUS, 32'h40, 32'h40, "IRQ_STATUS after late responses");
     end
 
+    resets_mid_transaction();
+
     // traffic again, then the counters from a clear
     set_config(3'd3, 33);
     build_pools(3, 10, 4, 6);
@@ -2329,6 +3086,7 @@ module dir_slice_tb;
     longint ret_l;
     longint ret_r;
     longint ret_p;
+    longint ret_m;
     bit tdo;
     start_run(3'd1, 40);
     resp_delay_min = 2;
@@ -2351,6 +3109,7 @@ module dir_slice_tb;
     tap_reset_tms();
     tap_dr(32, '0, out);
     if (out[31:0] !== 32'h0D15_0001) fail($sformatf("IDCODE after Test-Logic-Reset %08h", out[31:0]));
+    tap_paths();
     bist_status(0, 0, "flushes_prior any run");
 
     // a run from the TAP
@@ -2379,10 +3138,34 @@ module dir_slice_tb;
       queued.push_back(push(mk(RD_EX, other_board(i), line_addr(model.board_id, 30 + i, 7, 0)), CH_RREQ));
     end
     queued.push_back(push(mk(PRB_INV, model.home_of(line_addr(remote_home(4), 34, 8, 0)), line_addr(remote_home(4), 34, 8, 0)), CH_RPRB));
+
+    // fill every request-side queue, then one message more on each without a credit
+    queued.push_back(push(mk(RD_SH, 8, line_addr(remote_home(5), 35, 6, 0)), CH_LREQ));
+    queued.push_back(push(mk(RD_SH, other_board(5), line_addr(model.board_id, 35, 7, 0)), CH_RREQ));
+    for (int i = 0; i < 3; i++) begin
+      logic [51:0] a = line_addr(remote_home(i), 36 + i, 8, 0);
+      queued.push_back(push(mk(PRB_SH, model.home_of(a), a), CH_RPRB));
+    end
+    for (int i = 0; i < 4; i++)
+      queued.push_back(push(mk(PRB_SH, UNIT_MEMORY, line_addr(model.board_id, 40 + i, 8, 0)), CH_LPRB));
     wait_cycles(20);
+    for (int c = 0; c < 4; c++) begin
+      send_item extra = new();
+      extra.m = mk(c == CH_LPRB ? PRB_INV : RD_SH, c == CH_LPRB ? UNIT_MEMORY : (c == CH_LREQ ? 9 : other_board(6)),
+                   line_addr(c == CH_LREQ ? remote_home(6) : model.board_id, 44 + c, 9, 0));
+      if (c == CH_RPRB) extra.m = mk(PRB_INV, remote_home(6), line_addr(remote_home(6), 44 + c, 9, 0));
+      extra.chan = c;
+      extra.bad = 1;
+      extra.no_credit = 1;
+      if (in_credit[c] != 0) fail($sformatf("channel %0d: queue not full while BIST runs", c));
+      sendq[c].add(extra);
+      err_other++;
+      wait_cycles(4);
+    end
     ret_l = in_returned[CH_LREQ];
     ret_r = in_returned[CH_RREQ];
     ret_p = in_returned[CH_RPRB];
+    ret_m = in_returned[CH_LPRB];
     wait_cycles(100);
     foreach (held[i]) if (held[i].txn != null) release_txn(held[i].txn, cyc + 1 + i);
     foreach (held[i]) wait_final(held[i], 400, "request in flight at BIST start");
@@ -2390,13 +3173,15 @@ module dir_slice_tb;
     do begin
       reg_read(R_STATUS, st);
       if (st[1]) begin
-        if (in_returned[CH_LREQ] != ret_l || in_returned[CH_RREQ] != ret_r || in_returned[CH_RPRB] != ret_p)
+        if (in_returned[CH_LREQ] != ret_l || in_returned[CH_RREQ] != ret_r || in_returned[CH_RPRB] != ret_p ||
+            in_returned[CH_LPRB] != ret_m)
           fail("credit returned for a queued message while BIST runs");
         foreach (queued[i]) if (queued[i].txn != null && queued[i].txn.executed)
           fail("queued message issued while BIST runs");
       end
     end while (st[1] && cyc - start < 40000);
     wait_quiet(3000, "queued messages after BIST");
+    expect_errors(0, err_other, "messages without a credit while BIST runs");
     bist_status(1, 1, "run with traffic in flight");
 
     // TAP reset during a run

@@ -13,7 +13,8 @@ package ds_ref_pkg;
     logic        excl;
     logic        hit;
     logic [1:0]  vc;
-    logic [10:0] rsvd;
+    logic [2:0]  rsvd;
+    logic [7:0]  rtag;
   } msg_t;
 
   localparam logic [3:0] RD_SH = 4'd0;
@@ -95,9 +96,9 @@ package ds_ref_pkg;
   endfunction
 
   function automatic string msg_text(msg_t m);
-    return $sformatf("%s src %0d tid %0d dst %03h addr %013h d%0d s%0d e%0d h%0d vc%0d",
+    return $sformatf("%s src %0d tid %0d dst %03h addr %013h d%0d s%0d e%0d h%0d vc%0d rtag %0d",
                      cmd_name(m.cmd), m.src, m.tid, m.dst, m.addr, m.dirty, m.shared,
-                     m.excl, m.hit, m.vc);
+                     m.excl, m.hit, m.vc, m.rtag);
   endfunction
 
   function automatic int ones(logic [10:0] v);
@@ -108,6 +109,8 @@ package ds_ref_pkg;
 
   class txn_c;
     int id;
+    int hold_ack;
+    int hold_mem;
     int kind;
     int chan;
     msg_t m;
@@ -154,6 +157,19 @@ package ds_ref_pkg;
     bit upd_present;
     bit install_waits;
 
+    // completion acknowledgement
+    bit needs_ack;
+    bit ack_seen;
+    longint t_ack = -1;
+    bit post_needed;
+    int post_unit;
+    bit post_seen;
+    longint t_post = -1;
+    int home_rtag = -1;
+    int mem_rtag = -1;
+    longint t_data = -1;
+    bit memwr_added;
+
     function new(int i);
       id = i;
     endfunction
@@ -178,6 +194,57 @@ package ds_ref_pkg;
       if (wait_evict != null && wait_evict.t_last_delivery > t) t = wait_evict.t_last_delivery;
       return t;
     endfunction
+
+    // entry free after the acknowledgement
+    function bit freed();
+      if (!complete()) return 0;
+      if (needs_ack && !ack_seen) return 0;
+      return 1;
+    endfunction
+
+    function longint t_free();
+      if (needs_ack) return t_ack;
+      return t_complete();
+    endfunction
+
+    // the latest the entry may stay in use, until its final response and any passed-on RSP_DONE have left
+    function longint t_release(longint at);
+      longint last;
+      if (!freed()) return at;
+      last = t_free();
+      if (kind == K_EVICT) return last;
+      if (!final_seen) return at;
+      if (t_final > last) last = t_final;
+      if (post_needed) begin
+        if (!post_seen) return at;
+        if (t_post > last) last = t_post;
+      end
+      return last;
+    endfunction
+
+    // still waiting for the prober's data
+    function bit waits_for_data();
+      int unit;
+      if (kind == K_BOARD) unit = UNIT_MEMORY;
+      else if (kind == K_SOCKET) unit = home_unit;
+      else return 0;
+      if (m.cmd == WB) return 0;
+      if (owed[unit]) return 1;
+      foreach (exp_cmd[i])
+        if (!exp_opt[i] && exp_must[i][unit] && exp_cmd[i] inside {MEM_RD, MEM_RDX, RD_SH, RD_EX}) return 1;
+      return 0;
+    endfunction
+
+    // the same at an earlier time
+    function bit waited_for_data_at(longint t);
+      if (!executed) return 1;
+      if (m.cmd == WB) return 0;
+      if (kind == K_SOCKET && !fin_from_data) return 0;
+      if (t_data >= 0) return t_data >= t;
+      return waits_for_data();
+    endfunction
+
+    int home_unit;
   endclass
 
   class resp_item;
@@ -186,6 +253,7 @@ package ds_ref_pkg;
     longint t_ready;
     int seq;
     bit bogus;
+    bit ack;
   endclass
 
   class ds_model;
@@ -326,6 +394,13 @@ package ds_ref_pkg;
         default: x.kind = K_HOMEPRB;
       endcase
       x.is_dir = (x.kind == K_BOARD || x.kind == K_MEMPRB);
+      x.home_unit = home_of(m.addr);
+      if (x.kind == K_MEMPRB)
+        foreach (txns[i]) begin
+          txn_c e = txns[i];
+          if (e.kind != K_EVICT || e.sector != x.sector || !e.memwr_added || t - e.t_last_delivery > 3) continue;
+          foreach (e.exp_cmd[j]) if (e.exp_cmd[j] == MEM_WR && e.exp_must[j] != 0) e.exp_opt[j] = 1;
+        end
       txns.push_back(x);
       return x;
     endfunction
@@ -339,11 +414,7 @@ package ds_ref_pkg;
       foreach (txns[i]) begin
         txn_c t = txns[i];
         if (t == except || !t.executed || t.sector != sector || t.is_dir != dir) continue;
-        if (t.kind == K_EVICT) begin
-          if (!t.complete()) return 1;
-        end else if (t.owed != 0 || !t.messages_done()) begin
-          return 1;
-        end
+        if (!t.freed()) return 1;
       end
       return 0;
     endfunction
@@ -370,6 +441,8 @@ package ds_ref_pkg;
       x.upd_valid = 0;
       x.wait_evict = null;
       x.dirty_either = 0;
+      x.needs_ack = 0;
+      x.post_needed = 0;
     endfunction
 
     function txn_c eviction_of(logic [42:0] sector, longint t_in);
@@ -381,11 +454,12 @@ package ds_ref_pkg;
       return e;
     endfunction
 
+    // K: boards whose read of the line still waits for the memory controller's data
     function logic [7:0] pending_boards(txn_c x);
       logic [7:0] k = 0;
       foreach (txns[i]) begin
         txn_c t = txns[i];
-        if (t.kind != K_BOARD || !t.executed || t.complete()) continue;
+        if (t.kind != K_BOARD || !t.executed || !t.waits_for_data()) continue;
         if (t.m.addr[51:8] != x.m.addr[51:8]) continue;
         if (t.m.src < 8) k[t.m.src] = 1'b1;
       end
@@ -414,14 +488,18 @@ package ds_ref_pkg;
             x.fin_cmd = RSP_DATA;
             x.fin_sh = 1;
             x.upd_valid = 1;
+            x.needs_ack = 1;
+            x.post_needed = 1;
+            x.post_unit = UNIT_MEMORY;
             if (!res && ue_set) begin
               exp_add(x, PRB_SH, others(b), 0, 0);
+              exp_add(x, MEM_RD, 11'(1) << UNIT_MEMORY, 0, 0);
               x.upd_state = D_O;
               x.upd_p = others(b) | (8'(1) << b);
             end else if (st == D_O || st == D_M) begin
               q = p & ~(8'(1) << b);
               if (q != 0) exp_add(x, PRB_SH, q, 0, 0);
-              else exp_add(x, MEM_RD, 11'(1) << UNIT_MEMORY, 0, 0);
+              exp_add(x, MEM_RD, 11'(1) << UNIT_MEMORY, 0, 0);
               x.upd_state = D_O;
               x.upd_p = p | (8'(1) << b);
             end else begin
@@ -434,6 +512,9 @@ package ds_ref_pkg;
             x.fin_cmd = RSP_DATA;
             x.fin_ex = 1;
             x.upd_valid = 1;
+            x.needs_ack = 1;
+            x.post_needed = 1;
+            x.post_unit = UNIT_MEMORY;
             if (!res && ue_set) begin
               exp_add(x, PRB_INV, others(b), 0, 0);
             end else if (st != D_I) begin
@@ -455,13 +536,15 @@ package ds_ref_pkg;
           end
         endcase
       end else begin
+        // a read still waiting for memory data keeps the state its lookup wrote
+        logic [7:0] k = pending_boards(x);
         x.fin_cmd = RSP_ACK;
         if (x.m.cmd == PRB_SH) begin
           if (!res && ue_set) begin
             exp_add(x, PRB_SH, others(16), 0, 0);
           end else if ((st == D_O || st == D_M) && p != 0) begin
             exp_add(x, PRB_SH, p, 0, 0);
-            x.upd_valid = 1;
+            x.upd_valid = k == 0;
             x.upd_state = D_S;
             x.upd_p = p;
           end
@@ -471,8 +554,8 @@ package ds_ref_pkg;
           end else if (st != D_I && p != 0) begin
             exp_add(x, PRB_INV, p, 0, 0);
             x.upd_valid = 1;
-            x.upd_p = pending_boards(x);
-            x.upd_state = (x.upd_p == 0) ? D_I : D_S;
+            x.upd_p = k;
+            x.upd_state = (k == 0) ? D_I : st;
           end
         end
       end
@@ -492,24 +575,30 @@ package ds_ref_pkg;
         case (x.m.cmd)
           RD_SH: begin
             x.fin_cmd = RSP_DATA;
+            x.needs_ack = 1;
             if (st == R_S || st == R_E) begin
               x.fin_sh = 1;
               x.fin_hit = 1;
             end else begin
               exp_add(x, RD_SH, home_bit, 0, 0);
               x.fin_from_data = 1;
+              x.post_needed = 1;
+              x.post_unit = home_of(x.m.addr);
               x.upd_valid = 1;
               x.upd_state = R_S;
             end
           end
           RD_EX: begin
             x.fin_cmd = RSP_DATA;
+            x.needs_ack = 1;
             if (st == R_E) begin
               x.fin_ex = 1;
               x.fin_hit = 1;
             end else begin
               exp_add(x, RD_EX, home_bit, 0, 0);
               x.fin_from_data = 1;
+              x.post_needed = 1;
+              x.post_unit = home_of(x.m.addr);
               x.upd_valid = 1;
               x.upd_state = R_E;
             end
@@ -624,13 +713,24 @@ package ds_ref_pkg;
       end
     endfunction
 
+    // a way freed within the last few cycles may still have been busy at the lookup, which came before
+    // the first message that the model sees
     function bit set_all_busy(txn_c x, bit dir);
       if (dir) begin
-        foreach (dir_res[k]) if (k[7:0] == x.set && k != x.sector && !sector_busy(k, 1, x)) return 0;
+        foreach (dir_res[k]) if (k[7:0] == x.set && k != x.sector && !sector_busy_recent(k, 1, x)) return 0;
       end else begin
-        foreach (rdc_res[k]) if (k[7:0] == x.set && k != x.sector && !sector_busy(k, 0, x)) return 0;
+        foreach (rdc_res[k]) if (k[7:0] == x.set && k != x.sector && !sector_busy_recent(k, 0, x)) return 0;
       end
       return 1;
+    endfunction
+
+    function bit sector_busy_recent(logic [42:0] sector, bit dir, txn_c except);
+      foreach (txns[i]) begin
+        txn_c t = txns[i];
+        if (t == except || !t.executed || t.sector != sector || t.is_dir != dir) continue;
+        if (!t.freed() || t.t_free() > except.t_in - 2) return 1;
+      end
+      return 0;
     endfunction
 
     // resolve the maybe-absent ways of a set once one is seen
@@ -701,37 +801,91 @@ package ds_ref_pkg;
         txn_c t = txns[i];
         if (t == x || t.kind == K_EVICT || t.id > x.id || t.executed) continue;
         if (t.chan != x.chan) continue;
+        // a probe that waits on a request of its sector is looked up later, and later probes may pass it
+        if ((t.chan == CH_LPRB || t.chan == CH_RPRB) && probe_may_wait(t)) continue;
         if (t.chan == CH_LPRB || t.chan == CH_RPRB || t.sector == x.sector) begin
           lookup(t, 1);
           if (is_maybe(t))
             fail($sformatf("model: lookup order of txn %0d unknown on a way of unknown contents", t.id));
+          if (t.kind == K_SOCKET || t.kind == K_BOARD) check_wait(t);
           commit(t);
         end
       end
       if (x.kind == K_SOCKET || x.kind == K_BOARD) check_wait(x);
+      else check_probe_wait(x);
       commit(x);
     endfunction
 
-    function void check_wait(txn_c x);
-      bit waited_min = 0;
-      bit waited_max = 0;
+    // a probe that met a pending entry of its sector at its arrival may replay much later, for example
+    // when its output queue has no space, so it is not placed in order by later probes
+    function bit probe_may_wait(txn_c x);
+      int req_kind;
+      req_kind = x.kind == K_MEMPRB ? K_BOARD : K_SOCKET;
       foreach (txns[i]) begin
         txn_c t = txns[i];
         if (t == x || !t.executed || t.sector != x.sector || t.is_dir != x.is_dir) continue;
-        if (t.kind == K_MEMPRB || t.kind == K_HOMEPRB) continue;
-        if (t.kind != K_EVICT && t.id > x.id) continue;
-        if (!t.complete()) begin
-          fail($sformatf("%s txn %0d for %013h went ahead of txn %0d on its sector, which still owes responses",
-                         cmd_name(x.m.cmd), x.id, x.m.addr, t.id));
-        end else if (x.t_issue < 0) begin
-          if (t.t_complete() > x.t_in - 6) waited_max = 1;
-        end else begin
-          if (t.t_complete() > x.t_issue + 2) waited_min = 1;
-          if (t.t_complete() > x.t_issue - 6) waited_max = 1;
+        if (t.kind == K_EVICT && x.kind == K_MEMPRB && (!t.complete() || t.t_complete() > x.t_in - 8)) return 1;
+        if (t.kind == x.kind && t.id < x.id && (!t.final_seen || t.t_final > x.t_in - 8)) return 1;
+        if (t.kind == req_kind && t.t_exec <= x.t_in + 2 && t.t_release(now) > x.t_in - 8 &&
+            !t.waited_for_data_at(x.t_in)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // a probe waits on a looked-up request of its sector unless that request still waits for the
+    // probe sender's data. A request that got its data before the probe arrived is certainly waited on.
+    function void check_probe_wait(txn_c x);
+      bit waited_min;
+      longint t_issue;
+      int req_kind;
+      waited_min = 0;
+      t_issue = x.t_issue >= 0 ? x.t_issue : x.t_in;
+      req_kind = x.kind == K_MEMPRB ? K_BOARD : K_SOCKET;
+      foreach (txns[i]) begin
+        txn_c t = txns[i];
+        // an older probe of the sector still in flight may also hold this one
+        if (t != x && t.kind == x.kind && t.executed && t.sector == x.sector && t.id < x.id &&
+            t.t_release(now) > x.t_in - 6) c_waited_max++;
+        if (t == x || t.kind != req_kind || !t.executed || t.sector != x.sector) continue;
+        if (t.t_exec > x.t_in) continue;
+        if (t.t_release(now) < x.t_in - 6) continue;
+        c_waited_max++;
+        // a remote write back waits for the home's RSP_DONE, and whether a probe waits on it is left open
+        if (x.kind == K_HOMEPRB && t.m.cmd == WB) continue;
+        if (t.waited_for_data_at(x.t_in)) continue;
+        if (!t.freed() || t.t_free() >= now) begin
+          fail($sformatf("%s txn %0d for %013h went ahead of %s txn %0d on its sector, which had its data and was still pending",
+                         cmd_name(x.m.cmd), x.id, x.m.addr, cmd_name(t.m.cmd), t.id));
+        end else if (t.t_free() > t_issue + 2) begin
+          waited_min = 1;
         end
       end
       if (waited_min) c_waited_min++;
-      if (waited_max) c_waited_max++;
+    endfunction
+
+    function void check_wait(txn_c x);
+      bit waited_min;
+      waited_min = 0;
+      foreach (txns[i]) begin
+        txn_c t = txns[i];
+        if (t == x || !t.executed || t.sector != x.sector || t.is_dir != x.is_dir) continue;
+        // whether a request waits behind a probe of its sector is left open
+        if (t.kind == K_MEMPRB || t.kind == K_HOMEPRB) begin
+          if (t.t_release(now) > (x.t_issue < 0 ? x.t_in : x.t_issue) - 6) c_waited_max++;
+          continue;
+        end
+        if (t.kind != K_EVICT && t.id > x.id) continue;
+        if (!t.freed()) begin
+          fail($sformatf("%s txn %0d for %013h went ahead of txn %0d on its sector, which is still pending (owed %03h, acknowledged %0d)",
+                         cmd_name(x.m.cmd), x.id, x.m.addr, t.id, t.owed, t.ack_seen));
+        end else if (x.t_issue < 0) begin
+          if (t.t_release(now) > x.t_in - 6) c_waited_max++;
+        end else begin
+          if (t.t_free() > x.t_issue + 2) waited_min = 1;
+          if (t.t_release(now) > x.t_issue - 6) c_waited_max++;
+        end
+      end
+      if (waited_min) c_waited_min++;
     endfunction
 
     function bit exp_match(txn_c x, msg_t o, bit consume);
@@ -749,6 +903,7 @@ package ds_ref_pkg;
 
     function bit addr_ok(txn_c x, msg_t o);
       if (o.cmd == PRB_FLUSH && x.kind == K_EVICT) return o.addr[51:9] == x.sector && o.addr[8:6] == {1'b0, slice_bits};
+      if (o.cmd == MEM_WR && x.kind == K_EVICT) return o.addr[51:9] == x.sector;
       return o.addr[51:6] == x.m.addr[51:6];
     endfunction
 
@@ -805,11 +960,12 @@ package ds_ref_pkg;
         fail($sformatf("wrong channel: %s", msg_text(o)));
       if (tagmap.exists(tag)) begin
         x = tagmap[tag];
-        if (exp_match(x, o, 0)) begin
+        // an eviction's optional MEM_WR never sent leaves its tag free for another transaction
+        if (exp_match(x, o, 0) && (x.kind != K_EVICT || addr_ok(x, o))) begin
           forward_seen(x, o);
           return x;
         end
-        if (!x.complete())
+        if (!x.freed())
           fail($sformatf("tag %0d reused while txn %0d still open: %s", tag, x.id, msg_text(o)));
         tagmap.delete(tag);
         x = null;
@@ -896,7 +1052,7 @@ package ds_ref_pkg;
           txn_c t = txns[i];
           if (!t.executed || !t.is_dir || t.set != set || t.kind == K_EVICT) continue;
           if (dir_res.exists(t.sector) || seen.exists(t.sector)) continue;
-          if (t.complete() && t.t_complete() < now - 8) continue;
+          if (t.freed() && t.t_free() < now - 8) continue;
           seen[t.sector] = 1;
           unexec++;
         end
@@ -933,12 +1089,21 @@ package ds_ref_pkg;
     endfunction
 
     // response output message
-    function void on_response(msg_t o);
+    function txn_c on_response(msg_t o);
       txn_c x = null;
       int unit = -1;
       for (int i = 0; i < 11; i++) if (o.dst[i]) unit = i;
       if (ones(o.dst) != 1) fail($sformatf("response not to one unit: %s", msg_text(o)));
       if (o.vc != 2'd3) fail($sformatf("response on channel %0d: %s", o.vc, msg_text(o)));
+      if (o.cmd != RSP_DATA && o.rtag != 0) fail($sformatf("rtag set outside RSP_DATA: %s", msg_text(o)));
+      if (o.cmd == RSP_DONE) begin
+        x = post_done_of(unit, o.tid);
+        if (x != null) begin
+          x.post_seen = 1;
+          x.t_post = now;
+          return null;
+        end
+      end
       foreach (txns[i]) begin
         txn_c t = txns[i];
         if (t.kind == K_EVICT || t.final_seen) continue;
@@ -948,8 +1113,11 @@ package ds_ref_pkg;
         end
       end
       if (x == null) begin
-        fail($sformatf("response matches no open request or probe: %s", msg_text(o)));
-        return;
+        if (o.cmd == RSP_DONE && (unit == UNIT_MEMORY || unit < 8))
+          fail($sformatf("RSP_DONE matches no acknowledged transaction: %s", msg_text(o)));
+        else
+          fail($sformatf("response matches no open request or probe: %s", msg_text(o)));
+        return null;
       end
       if (!x.executed) begin
         if (!try_lookup(x, o, 1)) begin
@@ -961,15 +1129,53 @@ package ds_ref_pkg;
         if (x.t_first_out < 0) x.t_first_out = now;
       end
       check_final(x, o);
+      if (o.cmd == RSP_DATA) check_rtag(x, o);
+      return x;
+    endfunction
+
+    // passed-on RSP_DONE
+    function txn_c post_done_of(int unit, int tid);
+      foreach (txns[i]) begin
+        txn_c t = txns[i];
+        if (!t.post_needed || t.post_seen || t.post_unit != unit || !t.final_seen) continue;
+        if (unit == UNIT_MEMORY) begin
+          if (tid != t.tag && tid != t.mem_rtag) continue;
+        end else if (tid != t.home_rtag) begin
+          continue;
+        end
+        if (!t.ack_seen)
+          fail($sformatf("RSP_DONE of txn %0d (%s) passed on before the requester's acknowledgement", t.id,
+                         msg_text(t.m)));
+        return t;
+      end
+      return null;
+    endfunction
+
+    // rtag of a data response
+    function void check_rtag(txn_c x, msg_t o);
+      int tag = o.rtag;
+      if (x.tag >= 0) begin
+        if (tag != x.tag)
+          fail($sformatf("rtag %0d of txn %0d differs from its tag %0d: %s", tag, x.id, x.tag, msg_text(o)));
+        return;
+      end
+      if (tag >= pending_entries) fail($sformatf("rtag %0d out of range: %s", tag, msg_text(o)));
+      if (tagmap.exists(tag) && tagmap[tag] != x && !tagmap[tag].freed())
+        fail($sformatf("rtag %0d also held by open txn %0d: %s", tag, tagmap[tag].id, msg_text(o)));
+      x.tag = tag;
+      tagmap[tag] = x;
     endfunction
 
     function void check_final(txn_c x, msg_t o);
       bit exp_dirty;
       x.final_seen = 1;
       x.t_final = now;
-      if (!x.complete())
+      // messages still expected are dropped once reported, so the transaction can close
+      if (!x.complete()) begin
         fail($sformatf("final response before txn %0d (%s) collected every response (owed %03h): %s",
                        x.id, msg_text(x.m), x.owed, msg_text(o)));
+        foreach (x.exp_must[i]) x.exp_must[i] = 0;
+      end
       if (o.cmd != x.fin_cmd)
         fail($sformatf("final response of txn %0d (%s) should be %s: %s", x.id, msg_text(x.m),
                        cmd_name(x.fin_cmd), msg_text(o)));
@@ -986,7 +1192,7 @@ package ds_ref_pkg;
         fail($sformatf("final response of txn %0d (%s) flags should be s%0d e%0d h%0d: %s",
                        x.id, msg_text(x.m), x.fin_sh, x.fin_ex, x.fin_hit, msg_text(o)));
       end
-      if (x.tag >= 0 && tagmap.exists(x.tag) && tagmap[x.tag] == x) tagmap.delete(x.tag);
+      if (!x.needs_ack && x.tag >= 0 && tagmap.exists(x.tag) && tagmap[x.tag] == x) tagmap.delete(x.tag);
       // completion order among transactions closed by a response
       if (x.t_last_delivery >= 0 && x.wait_evict == null && !x.install_waits) begin
         foreach (txns[i]) begin
@@ -1005,20 +1211,57 @@ package ds_ref_pkg;
     // a response delivered to the slice
     function void on_delivery(resp_item r);
       int unit = r.m.src;
+      txn_c x = r.txn;
       c_prsp_all++;
       if (r.bogus) return;
       c_received++;
-      if (!r.txn.owed[unit]) begin
+      if (r.ack) begin
+        if (!x.needs_ack || x.ack_seen || !x.final_seen)
+          fail($sformatf("bench acknowledged a data response that txn %0d did not send: %s", x.id, msg_text(r.m)));
+        x.ack_seen = 1;
+        x.t_ack = now;
+        if (!x.post_needed && x.tag >= 0 && tagmap.exists(x.tag) && tagmap[x.tag] == x) tagmap.delete(x.tag);
+        return;
+      end
+      if (!x.owed[unit]) begin
         fail($sformatf("bench delivered a response the txn does not owe: %s", msg_text(r.m)));
         return;
       end
-      r.txn.owed[unit] = 1'b0;
-      r.txn.dirty |= r.m.dirty;
+      x.owed[unit] = 1'b0;
+      x.dirty |= r.m.dirty;
       if (r.m.cmd == RSP_DATA) begin
-        r.txn.data_sh = r.m.shared;
-        r.txn.data_ex = r.m.excl;
+        x.data_sh = r.m.shared;
+        x.data_ex = r.m.excl;
+        x.t_data = now;
       end
-      r.txn.t_last_delivery = now;
+      x.t_last_delivery = now;
+      if (x.kind == K_EVICT && x.owed == 0 && x.messages_done() && x.dirty && !x.memwr_added) evict_write(x);
+    endfunction
+
+    // a dirty flush goes to memory unless a memory-controller probe waits on the eviction. A probe that
+    // arrived within a few cycles of the last flush response may or may not have been looked up by then.
+    function void evict_write(txn_c e);
+      int probe_age = -1;
+      bit probe_before = 0;
+      e.memwr_added = 1;
+      foreach (txns[i]) begin
+        txn_c t = txns[i];
+        if (t.kind != K_MEMPRB || t.sector != e.sector) continue;
+        if (t.final_seen && t.t_final < e.t_exec) continue;
+        // the victim entry is made before its flush leaves, so a probe just ahead of the flush may wait on it
+        if (t.t_in < e.t_exec) probe_before = 1;
+        else if (int'(now - t.t_in) > probe_age) probe_age = int'(now - t.t_in);
+      end
+      if (probe_age >= 6) return;
+      exp_add(e, MEM_WR, 11'(1) << UNIT_MEMORY, 0, probe_age >= 0 || probe_before);
+    endfunction
+
+    // a memory probe that arrived before an eviction completed may be looked up much later
+    function bit probe_behind(txn_c e);
+      foreach (txns[i])
+        if (txns[i].kind == K_MEMPRB && !txns[i].executed && txns[i].sector == e.sector &&
+            txns[i].t_in < e.t_complete() + 8) return 1;
+      return 0;
     endfunction
 
     // drop finished transactions
@@ -1027,11 +1270,19 @@ package ds_ref_pkg;
       foreach (txns[i]) begin
         txn_c t = txns[i];
         bit done;
-        if (t.kind == K_EVICT) done = t.complete() && (now - t.t_complete() > 64);
-        else done = t.final_seen && t.complete() && (now - t.t_final > 64);
+        if (t.kind == K_EVICT) done = t.complete() && (now - t.t_complete() > 64) && !probe_behind(t);
+        else done = t.final_seen && t.freed() && (!t.post_needed || t.post_seen) &&
+                    (now - t.t_final > 64) && (now - t.t_ack > 64) && (now - t.t_post > 64);
         if (!done) keep.push_back(t);
       end
       txns = keep;
+    endfunction
+
+    function bit txn_closed(txn_c t);
+      if (!t.final_seen) return 0;
+      if (t.needs_ack && !t.ack_seen) return 0;
+      if (t.post_needed && !t.post_seen) return 0;
+      return 1;
     endfunction
 
     function int open_count();
@@ -1039,7 +1290,7 @@ package ds_ref_pkg;
       foreach (txns[i]) begin
         if (txns[i].kind == K_EVICT) begin
           if (!txns[i].complete()) n++;
-        end else if (!txns[i].final_seen) n++;
+        end else if (!txn_closed(txns[i])) n++;
       end
       return n;
     endfunction
@@ -1048,10 +1299,11 @@ package ds_ref_pkg;
       int n = 0;
       foreach (txns[i]) begin
         txn_c t = txns[i];
-        if ((t.kind == K_EVICT && t.complete()) || (t.kind != K_EVICT && t.final_seen)) continue;
+        if ((t.kind == K_EVICT && t.complete()) || (t.kind != K_EVICT && txn_closed(t))) continue;
         if (n++ < 12)
-          $display("  open txn %0d kind %0d executed %0d tag %0d owed %03h done %0d: %s", t.id, t.kind,
-                   t.executed, t.tag, t.owed, t.messages_done(), msg_text(t.m));
+          $display("  open txn %0d kind %0d executed %0d tag %0d owed %03h done %0d final %0d ack %0d passed on %0d: %s",
+                   t.id, t.kind, t.executed, t.tag, t.owed, t.messages_done(), t.final_seen, t.ack_seen,
+                   t.post_seen, msg_text(t.m));
       end
     endfunction
 
