@@ -208,7 +208,9 @@ and the ``dirty`` flag merged (ORed) from every response that was collected.
 
 Requests to the same sector (address bits [51:9]) are served one at a time in
 arrival order. A later request to a sector waits, without any output, until
-the transaction ahead of it has completed.
+the transaction ahead of it has completed and, where it is acknowledged, has
+received its acknowledgement. Requests never wait on probes, and the order
+between a probe held for want of output space and later requests is free.
 
 A probe waits for the transaction of a request of its sector that issued into
 the pipeline before it and is still pending, unless that request still waits
@@ -238,10 +240,12 @@ transaction stays pending until then, so a probe of its sector waits.
   ``tid``, and completes.
 * At the home, the ``RSP_DATA`` to board ``b`` waits for ``b``'s ``RSP_DONE``.
   When the transaction sent ``MEM_RD`` or ``MEM_RDX``, the slice then sends
-  ``RSP_DONE`` to the memory controller with its tag in ``tid``, since the
-  memory controller holds the line until then, and completes.
+  ``RSP_DONE`` to the memory controller with the slice's own tag in ``tid``,
+  as in its ``MEM_RD``, since the memory controller holds the line until
+  then, and completes.
 
-These ``RSP_DONE`` messages leave on the response output. ``WB`` and probes
+These ``RSP_DONE`` messages leave on the response output, with the address
+of the request and no flags set. ``WB`` and probes
 are not acknowledged.
 
 Directory (home lines)
@@ -318,7 +322,8 @@ no memory-controller probe waits when its last flush response arrives, sends
 ``MEM_WR`` to the memory controller (request channel, the eviction's tag in
 ``tid``) and completes on its ``RSP_DONE``. A memory-controller probe that
 arrives in that time waits on the eviction and returns ``dirty``. The
-``MEM_WR`` carries the sector address as the ``PRB_FLUSH`` does. The choice is
+``MEM_WR`` carries the sector address as the ``PRB_FLUSH`` does, and one
+``MEM_WR`` serves both lines of the sector. The choice is
 made within two cycles of the last flush response, and a probe stopped in S2
 behind the eviction counts as waiting.
 
@@ -366,8 +371,8 @@ Probe from h   RDC state    New state
 ============== ============ ===========================
 ``PRB_SH``     E            S
 ``PRB_SH``     other        unchanged
-``PRB_INV``,   any          I
-``PRB_FLUSH``
+``PRB_INV``    any          I
+``PRB_FLUSH``  any          I, both lines of the sector
 ============== ============ ===========================
 
 Responses
@@ -530,6 +535,8 @@ protocol model assumes.
   ``MEM_RDX`` only when no local transaction holds the line. It probes the
   slice once per local transaction and holds the line until the slice's
   ``RSP_DONE``.
+* A socket that receives ``PRB_FLUSH`` gives up both lines of the sector that
+  it names.
 * The two sockets of one board keep coherence between themselves through the
   board's own protocol, since an RDC hit probes neither of them.
 
