@@ -140,6 +140,8 @@ memory wait         a home read that still waits for the memory controller's
 probe blocks        a looked-up request that no longer waits for data from
                     upstream, on which a probe of its sector waits
 probe waiter        a memory probe waits on this victim
+eviction wait       a memory probe waits on a victim of its sector, either
+                    blocked behind it or queued behind an earlier probe
 answered            the final response has left and the entry waits for its
                     acknowledgement (``owed`` then names the receiver)
 home tag            ``rtag`` of the home's ``RSP_DATA``, for the acknowledgement
@@ -172,7 +174,10 @@ serializes requests to the two lines of one sector, which share one way.
   Replayed probes match in the same way.
 * A new probe also waits on an earlier probe of its sector that has not been
   looked up yet, found by the probe tail flag. Probes woken in the same cycle
-  would otherwise replay in entry order rather than in arrival order.
+  would otherwise replay in entry order rather than in arrival order. The
+  probe is woken when the earlier probe is looked up in S4, not when it
+  completes, and an earlier probe that is being looked up in that cycle is
+  masked out of the match.
 * The entry that completes in the same cycle is masked out of the match, so
   no wakeup is lost (review case DR-5).
 
@@ -189,10 +194,16 @@ free (S0 is only used in the other phase while the pipeline is busy), so the
 victim's sector is compared against every entry. The victim takes the tail
 flag only if no entry of its sector holds one. An existing chain of that
 sector then stays as it is, and its head blocks behind the victim when it
-replays or reaches S2.
+replays or reaches S2. The same compare sets the eviction-wait flag of every
+memory probe of the sector that has not been looked up, and the victim's
+probe-waiter flag when there is one. A memory probe in S0 that meets a victim
+of its sector, or the victim entering in that cycle, sets both flags in the
+same way, also when it is written blocked behind an earlier probe.
 
 Every entry that is freed wakes every entry that waits on it. By construction
 at most one of them is a request of the same chain, and the others are probes.
+A probe queued behind an earlier probe is woken by that probe's lookup
+instead.
 An entry in its acknowledgement phase is still pending, so its waiters wake
 only after the acknowledgement.
 
@@ -282,8 +293,10 @@ Releases go first. An action that sends a response waits for a free place in
 the response queue. ``MEM_WR`` enters the request queue of the forward output
 in a cycle in which S3 pushes nothing, and it reserves its place only when two
 are free, since stage P may reserve the other in the same cycle. A freed
-victim's merged ``dirty`` flag is passed to a waiting memory probe, which
-returns it (review case R2-1).
+victim's merged ``dirty`` flag is passed to the memory probes blocked behind
+it. A probe with the eviction-wait flag that is queued behind an earlier probe
+takes the merged ``dirty`` flag of that probe when it is woken, so every
+memory probe that waited on the eviction returns it (review case R2-1).
 
 Errors
 ~~~~~~

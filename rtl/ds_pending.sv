@@ -140,6 +140,7 @@ module ds_pending
   logic [ENTRIES-1:0] wide;
   logic [ENTRIES-1:0] probe_tail;
   logic [ENTRIES-1:0] narrowed;
+  logic [ENTRIES-1:0] eviction_wait;
   logic [1:0]         op [ENTRIES];
   logic [51:6]        addr [ENTRIES];
   logic [3:0]         cmd [ENTRIES];
@@ -169,8 +170,18 @@ module ds_pending
   logic [5:0]         other_index;
   logic [5:0]         wait_index;
   logic               victim_tail_taken;
+  logic               new_memory_probe;
+  logic [ENTRIES-1:0] looking_up;
+  logic [ENTRIES-1:0] probe_kind;
+  logic               probe_looked_up;
+  logic               looked_up_dirty;
+  logic [ENTRIES-1:0] probe_victim;
+  logic               entering_victim_match;
+  logic               s0_eviction_match;
+  logic [ENTRIES-1:0] eviction_mark;
 
   assign new_request = s0_valid & ~s0_replay & ~s0_op[1];
+  assign new_memory_probe = s0_valid & (s0_op == OP_MEMORY_PROBE);
   assign victim_match_only = s0_valid & (s0_replay ? (s0_op != OP_REMOTE_PROBE) : (s0_op == OP_MEMORY_PROBE));
   assign probe_match = s0_valid & s0_op[1];
   assign new_probe = s0_valid & ~s0_replay & s0_op[1];
@@ -181,14 +192,20 @@ module ds_pending
       same_sector[e] = valid[e] & (addr[e][51:9] == s0_addr[51:9]);
       victim_same_sector[e] = valid[e] & (addr[e][51:9] == s4_victim_addr[51:9]);
       completing[e] = free_valid & (free_entry == 6'(e));
+      looking_up[e] = s4_update & ~s4_squash & (s4_entry == 6'(e));
+      probe_kind[e] = op[e][1];
     end
   end
+
+  // the probe looked up in S4 releases the probe queued behind it
+  assign probe_looked_up = |(looking_up & probe_kind);
+  assign looked_up_dirty = |(looking_up & dirty);
 
   // a new probe queues behind an earlier probe of its sector that has not been looked up, so that
   // probes woken together still look up in arrival order
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      order_select[e] = new_probe & same_sector[e] & ~completing[e] & probe_tail[e] & ~looked_up[e];
+      order_select[e] = new_probe & same_sector[e] & ~completing[e] & probe_tail[e] & ~looked_up[e] & ~looking_up[e];
       if (new_request) begin
         other_select[e] = same_sector[e] & ~completing[e] & tail[e] & (victim[e] | ~op[e][1]);
       end else begin
@@ -212,6 +229,17 @@ module ds_pending
   assign s0_blocked = (order_select != '0) | (other_select != '0);
   // a request written in S0 in the same cycle takes the tail first, and S2 later puts it behind the victim
   assign victim_tail_taken = |(victim_same_sector & tail & ~completing) | (new_request & (s0_addr[51:9] == s4_victim_addr[51:9]));
+
+  // memory probes that wait on an eviction, on the victim itself or behind an earlier probe
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      probe_victim[e] = new_memory_probe & same_sector[e] & ~completing[e] & victim[e];
+      eviction_mark[e] = s4_victim_insert & victim_same_sector[e] & (op[e] == OP_MEMORY_PROBE) & ~victim[e] & ~looked_up[e];
+    end
+  end
+
+  assign entering_victim_match = new_memory_probe & s4_victim_insert & (s0_addr[51:9] == s4_victim_addr[51:9]);
+  assign s0_eviction_match = (probe_victim != '0) | entering_victim_match;
 
   // boards with a request pending for the line of a memory probe
   always_comb begin
@@ -337,6 +365,7 @@ module ds_pending
         wide[e] <= 1'b0;
         narrowed[e] <= 1'b0;
         probe_tail[e] <= 1'b0;
+        eviction_wait[e] <= 1'b0;
         op[e] <= 2'd0;
         addr[e] <= '0;
         cmd[e] <= 4'd0;
@@ -390,6 +419,10 @@ module ds_pending
             wide[e] <= 1'b0;
             narrowed[e] <= 1'b0;
             probe_tail[e] <= new_probe;
+            eviction_wait[e] <= 1'b0;
+          end
+          if (s0_eviction_match) begin
+            eviction_wait[e] <= 1'b1;
           end
           blocked[e] <= s0_blocked;
           wait_on[e] <= wait_index;
@@ -401,8 +434,11 @@ module ds_pending
         if (new_probe & same_sector[e]) begin
           probe_tail[e] <= 1'b0;
         end
-        if (s0_valid & (s0_op == OP_MEMORY_PROBE) & select[e]) begin
+        if (probe_victim[e]) begin
           probe_waiter[e] <= 1'b1;
+        end
+        if (eviction_mark[e]) begin
+          eviction_wait[e] <= 1'b1;
         end
         if (s4_update & s4_squash & s4_memory_probe & (s4_squash_victim == 6'(e))) begin
           probe_waiter[e] <= 1'b1;
@@ -418,6 +454,15 @@ module ds_pending
         end
         if (free_valid & install[e]) begin
           ready[e] <= 1'b1;
+        end
+
+        // wakeup by the probe ahead, looked up now, which passes on the dirty flag of their eviction
+        if (probe_looked_up & blocked[e] & (wait_on[e] == s4_entry)) begin
+          blocked[e] <= 1'b0;
+          ready[e] <= 1'b1;
+          if (eviction_wait[e]) begin
+            dirty[e] <= dirty[e] | looked_up_dirty;
+          end
         end
 
         // lookup outcome
@@ -472,11 +517,12 @@ module ds_pending
           excl[e] <= 1'b0;
           hit[e] <= 1'b0;
           answered[e] <= 1'b0;
-          probe_waiter[e] <= 1'b0;
+          probe_waiter[e] <= (eviction_mark != '0) | entering_victim_match;
           memory_wait[e] <= 1'b0;
           probe_blocks[e] <= 1'b0;
           wide[e] <= 1'b0;
           narrowed[e] <= 1'b0;
+          eviction_wait[e] <= 1'b0;
         end
 
         // a memory probe took the waiting install's contents and left only the waiting board
@@ -525,6 +571,7 @@ module ds_pending
           probe_blocks[e] <= 1'b0;
           wide[e] <= 1'b0;
           narrowed[e] <= 1'b0;
+          eviction_wait[e] <= 1'b0;
         end
       end
     end

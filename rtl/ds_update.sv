@@ -359,6 +359,10 @@ module ds_update
       end else begin
         target_data[36:35] = new_state;
       end
+      // a flush from the home takes the whole sector
+      if ((op == OP_REMOTE_PROBE) & (cmd == CMD_PRB_FLUSH)) begin
+        target_data[38:35] = {RDC_I, RDC_I};
+      end
     end
     new_tree = hold ? plru_updated : tree;
     line_hit = hit & (line_state != 2'd0);

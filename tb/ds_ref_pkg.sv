@@ -705,6 +705,10 @@ package ds_ref_pkg;
         end
         if (line) rdc_st1[sec] = x.upd_state;
         else rdc_st0[sec] = x.upd_state;
+        if (x.kind == K_HOMEPRB && x.m.cmd == PRB_FLUSH) begin
+          rdc_st0[sec] = R_I;
+          rdc_st1[sec] = R_I;
+        end
         if (rdc_st0[sec] == R_I && rdc_st1[sec] == R_I) begin
           rdc_res.delete(sec);
           if (rdc_maybe.exists(sec)) rdc_maybe.delete(sec);
@@ -823,6 +827,7 @@ package ds_ref_pkg;
       req_kind = x.kind == K_MEMPRB ? K_BOARD : K_SOCKET;
       foreach (txns[i]) begin
         txn_c t = txns[i];
+        if (t != x && t.kind == x.kind && !t.executed && t.sector == x.sector && t.id < x.id) return 1;
         if (t == x || !t.executed || t.sector != x.sector || t.is_dir != x.is_dir) continue;
         if (t.kind == K_EVICT && x.kind == K_MEMPRB && (!t.complete() || t.t_complete() > x.t_in - 8)) return 1;
         if (t.kind == x.kind && t.id < x.id && (!t.final_seen || t.t_final > x.t_in - 8)) return 1;
