@@ -92,6 +92,7 @@ $(FLOW_BUILD)/stamps/route: FORCE | $(FLOW_BUILD)/cts/cts.def
 $(FLOW_BUILD)/route/route.def: $(FLOW_BUILD)/stamps/route
 	@mkdir -p $(@D)
 	$(call layout,flow/route.tcl,$(FLOW_BUILD)/cts/cts.def,$(@D))
+	@grep -E "GRT-9011|Number of violations" $(@D)/run.log | tail -2
 $(FLOW_BUILD)/route/route.v: $(FLOW_BUILD)/route/route.def ;
 
 $(FLOW_BUILD)/stamps/final: FORCE | $(FLOW_BUILD)/route/route.def
@@ -124,7 +125,9 @@ check-clock: $(CHECK_CLOCK_DEF)
 check-clock-negative: $(CHECK_CLOCK_DEF)
 	@if $(call check_clock,$<,SKEW_LIMIT=10) > $(FLOW_BUILD)/clock_negative.log 2>&1; \
 	then echo "the clock check passed a skew limit of 10 ps"; exit 1; \
-	else echo "the clock check refused a skew limit of 10 ps: $$(grep '^FAIL' $(FLOW_BUILD)/clock_negative.log)"; fi
+	fi
+	@grep -q "^FAIL skew" $(FLOW_BUILD)/clock_negative.log || { tail -20 $(FLOW_BUILD)/clock_negative.log; exit 1; }
+	@echo "the clock check refused a skew limit of 10 ps: $$(grep '^FAIL' $(FLOW_BUILD)/clock_negative.log)"
 
 # continuous integration: synthesis through global placement, its checks and the equivalence proof
 $(FLOW_BUILD)/stamps/ci_checks: FORCE | $(FLOW_BUILD)/scan_stitch/scan_stitch.def
@@ -171,3 +174,5 @@ FORCE:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+include mk/signoff.mk

@@ -49,7 +49,10 @@ set_case_analysis $test_mode_value [get_ports test_mode]
 set_case_analysis $scan_enable_value [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, since the model would count it into every arc.
+if {![info exists views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # derates

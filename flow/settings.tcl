@@ -37,3 +37,18 @@ set scan_balance 0.02
 set setup_margin 0.0
 set hold_margin 0.0
 set place_density 0.62
+set area_per_period 10
+
+# clock tree
+set clock_buffers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 30
+set trunk_layers M6-M7
+set trunk_span 50.0
+set macro_clock_sizes {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set way_clock_advance 40
+set macro_neighbourhood 30.0
+
+# routing and fill
+set route_time_limit 2400
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

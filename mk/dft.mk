@@ -27,7 +27,12 @@ MODEL_DIR = $(DFT_BUILD)/models
 KIT_CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
 	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
 	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
-CELL_MODELS = $(MODEL_DIR)/cells.v tb/models/ICGx1_ASAP7_75t_R.v
+CELL_MODELS = $(MODEL_DIR)/cells.v $(MODEL_DIR)/clock_gates.v
+
+# the project's clock gate model serves the gates of every threshold
+$(MODEL_DIR)/clock_gates.v: tb/models/ICGx1_ASAP7_75t_R.v
+	@mkdir -p $(@D)
+	{ cat $<; for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $<; done; } > $@
 RAM_MODELS = $(MODEL_DIR)/fakeram_256x128.v $(MODEL_DIR)/fakeram7_256x32.v
 MACRO_MODELS = $(RAM_MODELS) rtl/models/fakeregfile_64x64.v
 

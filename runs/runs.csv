@@ -8,3 +8,20 @@ baseline,synthesis,1,0,,,,19127.0
 baseline,floorplan,,,,,,20389.4
 baseline,global_place,,,,0.0995,,
 baseline,detail_place,12.3,0,0.1,,,20675
+cts_port_paths,cts,-12.9,-33.9,2.8,,,20814
+cts_port_paths,cts_area_price,0.7,0,2.1,,,20806
+routed,detail_place,20.6,0,-0.0,,,20854
+routed,cts,2.4,0,1.8,,,20920
+routed,global_route,-76.4,-1999.8,-26.6,0,,20920
+route_congestion,global_route_reserve_all,-62.3,-1369.5,-15.5,2911,,
+route_congestion,global_route_reserve_macros,-112.5,-3381.9,-11.6,3480,,
+route_congestion,detail_route_stopped,,,,0,167,
+routed,global_route_repaired,6.1,,7.0,0,,
+routed,detail_route,,,,0,0,
+routed_setup,final,-51.7,-206.4,6.2,,0,21021
+routed_setup,final_repaired,6.3,0,6.2,,0,21022
+port_buffers,cts,1.0,0,0.5,,,20971
+port_buffers,global_route,-94.1,-3983.5,-6.8,0,,20971
+port_buffers,global_route_repaired,5.8,,6.9,0,,
+port_buffers,detail_route,,,,0,0,
+port_buffers,final,0.1,0,6.4,,0,21059

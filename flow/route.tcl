@@ -1,0 +1,37 @@
+source $env(FLOW_SCRIPTS)/read_stage.tcl
+source $env(FLOW_SCRIPTS)/clock.tcl
+route_clock_trunks
+
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+
+# global route
+global_route -congestion_report_file $env(STAGE_OUT)/congestion.rpt -verbose
+estimate_parasitics -global_routing
+source $env(FLOW_SCRIPTS)/report.tcl
+file rename -force $report $env(STAGE_OUT)/global_route.rpt
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# antennas
+# The kit has no diode cell, so metal bridges are the only cure. Its LEF states no antenna rules yet.
+if {[check_antennas -report_file $env(STAGE_OUT)/antenna.rpt] > 0} {
+    repair_antennas -jumper_only
+}
+
+# detailed route
+detailed_route -output_drc $env(STAGE_OUT)/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+check_antennas -report_file $env(STAGE_OUT)/antenna_routed.rpt
+global_connect
+
+write_def $env(STAGE_OUT)/route.def
+write_verilog $env(STAGE_OUT)/route.v

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Every check runs even after a failure; the failures are the next work.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+final=build/flow/final/dir_slice
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name: FAIL"
+    fi
+}
+
+verdict() {
+    signoff run signoff/dir_slice.toml --out build/signoff/dir_slice -j "$threads" | tee build/signoff.log
+    tail -1 build/signoff.log | grep -q '^SIGNOFF PASS'
+}
+
+step "sign-off" verdict
+step "floorplan, scan, threshold and layer targets" make check-floorplan CHECK_PLACED_DEF=$final.def
+step "floorplan check refuses wrong settings" make check-floorplan-negative
+step "clock insertion and skew" make check-clock
+step "clock check refuses a tighter limit" make check-clock-negative
+step "scan shift on the final netlist" make check-scan-shift DFT_NETLIST=$final.v
+step "scan shift refuses a broken chain" make check-scan-shift-negative DFT_NETLIST=$final.v
+step "BIST on the final netlist" make check-bist-netlist DFT_NETLIST=$final.v
+step "BIST refuses a stuck bit" make check-bist-netlist-negative DFT_NETLIST=$final.v
+step "no unknown control output after reset" make check-xprop DFT_NETLIST=$final.v
+step "reset check refuses a missing reset" make check-xprop-negative DFT_NETLIST=$final.v
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
