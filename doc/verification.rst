@@ -244,7 +244,8 @@ Run                          Contents                                           
                              completion swept over 13 cycles around the lookup of
                              a request to its line. Eight busy RDC ways and a
                              ninth miss, whose forward must leave within 8
-                             cycles. The three pipeline cases below.
+                             cycles. The three pipeline cases below, and the
+                             pseudo-LRU and wait-target cases.
 ``test=protocol``            Every row of the directory, memory-probe and RDC      DR-3, R2-1, R2-2,
                              tables. A remote fetch in which the home probes the   R2-4
                              requesting board. A memory-controller probe that
@@ -269,9 +270,12 @@ Run                          Contents                                           
                              RDC misses completed in a shuffled order while the
                              response output has no credit, then with one and
                              with plenty. A nearly full table with evicting
-                             misses. The case ``memory_probe_class_full``.         M-3
-``test=errors``              Register map. Every kind of message that breaks the   DR-10
-                             accepted-message table, one at a time, back to back
+                             misses. The case ``memory_probe_class_full`` and
+                             the forward round-robin case.                         M-3
+``test=errors``              Register map, and a read held behind a pending write  DR-10
+                             response (below). Every kind of message that breaks
+                             the accepted-message table, one at a time, back to
+                             back
                              and three in one cycle. Responses to a free entry,
                              to a tag beyond the table and from a unit that is
                              not owed, an acknowledgement from another board
@@ -361,6 +365,47 @@ Case                                           Run       Expected outcome checke
                                                          evicts it sends nothing until the flush is answered, then
                                                          misses. The victim is learnt from the same history first.
 ============================================== ========= ==========================================================
+
+Further directed cases
+~~~~~~~~~~~~~~~~~~~~~~
+
+These cases check rules of the specification that random traffic seldom
+reaches. Each prints ``scenario NAME``, and all but the register case start
+after a core reset as above.
+
+============================================== ========= ==========================================================
+Case                                           Run       Expected outcome checked
+============================================== ========= ==========================================================
+``read_behind_write_response``                 errors    A write (to an unmapped address, then to ``IRQ_ENABLE``)
+                                                         whose response is held with ``axi_bready`` low, and a
+                                                         read presented with the write or once the response is
+                                                         up. No read data may appear for 32 control cycles, and
+                                                         ``axi_rvalid`` and ``axi_bvalid`` are never high
+                                                         together. After the response is accepted the read
+                                                         returns the register's value with OKAY.
+``plru_skip_busy_half``                        sector    The pseudo-LRU victim when the pointed half of a node has
+                                                         no allowed way, at the root, the middle and the leaf
+                                                         level on both sides of the tree (six cases). The flush
+                                                         must name the predicted sector.
+``wait_target_kept``                           sector    A read that waits behind a held read of its sector, while
+                                                         a memory ``PRB_SH`` arrives 1 to 4 cycles behind a held
+                                                         ``WB`` of another sector. The waiting read must be looked
+                                                         up within 300 cycles of the release of the first read,
+                                                         with the ``WB`` still held.
+``forward_round_robin``                        full      Four messages queued on each forward channel (RDC misses,
+                                                         home probes and memory probes) with no forward credit,
+                                                         then credits on all three at once. The first twelve
+                                                         forwards must take the channels in a fixed rotation,
+                                                         each once in every three.
+============================================== ========= ==========================================================
+
+The pseudo-LRU case cannot know which way each line took when the set was
+filled, because the order among invalid ways is free. It therefore follows
+the fill with eight misses on an idle, full set. Such a run of misses takes
+every way once, and the victim of the k-th miss sits at the tree position of
+k with its three bits reversed, so the tree then points at the line of the
+first miss. Reads of chosen lines, held or completed, then set the busy ways
+and the pointers, and a last miss gives the victim.
 
 The case ``memory_probe_class_full`` expects the probe to be answered at once,
 but by the memory-probe table a ``PRB_SH`` that finds X in M sends ``PRB_SH``

@@ -257,6 +257,8 @@ module dir_slice_tb;
   longint issue_times[$];
   bit record_issues;
   bit record_deliveries;
+  bit record_forwards;
+  int forward_channels[$];
   int tid_next[16];
   longint first_credit[5];
   int err_ce;
@@ -505,6 +507,7 @@ module dir_slice_tb;
           if (out_credit[o.vc] <= 0) fail($sformatf("forward sent without a credit: %s", msg_text(o)));
           else out_credit[o.vc]--;
         end
+        if (record_forwards) forward_channels.push_back(int'(o.vc));
         if (o.cmd >= 8) model.c_probes++;
         else model.c_forwards++;
         x = model.on_forward(o);
@@ -1553,6 +1556,33 @@ module dir_slice_tb;
       end
   endtask
 
+  // a probe blocked behind a write back must not move the wait of an unrelated request
+  task automatic case_wait_target_kept();
+    string name;
+    send_item first;
+    send_item second;
+    send_item wb;
+    send_item prb;
+    for (int gap = 1; gap <= 4; gap++) begin
+      name = $sformatf("wait_target_kept, probe %0d cycles behind the write back", gap);
+      scenario(name, 3'd0);
+      step_board(RD_EX, 3, case_line(51));
+      first = push(mk(RD_SH, 1, case_line(50)), CH_RREQ, 0, 1);
+      wait_txn_exec(first, 200, name);
+      second = push(mk(RD_EX, 2, case_line(50, 1)), CH_RREQ);
+      wait_cycles(20);
+      wb = push(mk(WB, 3, case_line(51)), CH_RREQ, cyc + 2, 1);
+      prb = push(mk(PRB_SH, UNIT_MEMORY, case_line(51)), CH_LPRB, cyc + 2 + gap);
+      wait_cycles(40);
+      expect_that(second.txn != null && !second.txn.executed, name, "second read looked up ahead of the first");
+      expect_that(prb.txn != null && !prb.txn.final_seen, name, "probe answered ahead of the write back");
+      if (first.txn != null) release_txn(first.txn, cyc + 2);
+      wait_txn_exec(second, 300, name);
+      if (wb.txn != null) release_txn(wb.txn, cyc + 2);
+      wait_quiet(3000, name);
+    end
+  endtask
+
   task automatic case_pipeline_victim_compare();
     string name = "pipeline_victim_compare";
     logic [42:0] victim;
@@ -1586,6 +1616,64 @@ module dir_slice_tb;
           $display("note: %s gap %0d: the read kept its sector from eviction", name, gap);
         end
       end
+  endtask
+
+  task automatic wait_closed(send_item s, int timeout, string what);
+    longint start = cyc;
+    while (s.txn == null || !model.txn_closed(s.txn)) begin
+      @(tick_done);
+      if (cyc - start > timeout) begin
+        fail($sformatf("%s: transaction still open after %0d cycles", what, timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Eight misses in a full set with no busy way take each way once, and the k-th victim sits at tree position
+  // k with its three bits reversed, whatever way the first fill took. The tree then points at position 0.
+  function automatic logic [51:0] plru_line(int position);
+    logic [2:0] p = 3'(position);
+    return case_line(11 + int'({p[0], p[1], p[2]}));
+  endfunction
+
+  task automatic case_plru_skip();
+    logic [7:0] busy_ways[6] = '{8'h01, 8'h03, 8'h0F, 8'hF0, 8'hC0, 8'h80};
+    int touched[6][3] = '{'{1, 2, 4}, '{2, 4, -1}, '{4, -1, -1}, '{0, -1, -1}, '{4, 0, -1}, '{6, 4, 0}};
+    int expected[6] = '{1, 3, 6, 2, 5, 6};
+    string name;
+    send_item held[$];
+    send_item s;
+    longint flushes_prior;
+    for (int c = 0; c < 6; c++) begin
+      name = $sformatf("plru_skip_busy_half, positions %02h busy, victim %0d", busy_ways[c], expected[c]);
+      scenario(name, 3'd0);
+      for (int n = 1; n <= 8; n++) step_board(RD_SH, n % 7 + 1, case_line(n));
+      for (int k = 0; k < 8; k++) step_board(RD_SH, k % 7 + 1, case_line(11 + k));
+
+      // reads held in the busy positions, then reads that complete in the others
+      held.delete();
+      for (int w = 0; w < 8; w++)
+        if (busy_ways[c][w]) begin
+          s = push(mk(RD_SH, (w + 3) % 7 + 1, plru_line(w)), CH_RREQ, 0, 1);
+          wait_txn_exec(s, 300, name);
+          held.push_back(s);
+        end
+      foreach (touched[c][i])
+        if (touched[c][i] >= 0) begin
+          s = push(mk(RD_SH, (touched[c][i] + 5) % 7 + 1, plru_line(touched[c][i])), CH_RREQ);
+          wait_closed(s, 600, name);
+        end
+      wait_cycles(8);
+
+      // the miss
+      flushes_prior = model.c_flushes;
+      void'(push(mk(RD_SH, 1, case_line(30)), CH_RREQ));
+      wait_flush(flushes_prior, 400, name);
+      expect_that(model.last_flush_sector == plru_line(expected[c]) >> 9, name,
+                  $sformatf("flush of sector %h, expected %h", model.last_flush_sector, plru_line(expected[c]) >> 9));
+      foreach (held[i]) if (held[i].txn != null) release_txn(held[i].txn, cyc + 2);
+      wait_quiet(3000, name);
+    end
   endtask
 
   // workload and figures
@@ -1701,6 +1789,8 @@ module dir_slice_tb;
     case_pipeline_bypass();
     case_pipeline_completion_mask();
     case_pipeline_victim_compare();
+    case_plru_skip();
+    case_wait_target_kept();
     scenarios_done();
     fresh(3'd5, 36);
     resp_delay_min = 3;
@@ -2149,6 +2239,58 @@ module dir_slice_tb;
     for (int c = 0; c < 5; c++) sendq[c].release_holds();
   endfunction
 
+  task automatic case_forward_round_robin();
+    string name = "forward_round_robin";
+    logic [51:0] a;
+    longint start;
+    int drain;
+    out_target[0] = 2;
+    out_target[1] = 0;
+    out_target[2] = 0;
+    scenario(name, 3'd0);
+
+    // owners for the memory probes
+    for (int i = 0; i < 4; i++) step_board(RD_EX, i + 1, case_line(40 + i));
+
+    // spend the request credits that the slice still holds
+    out_target[0] = 0;
+    wait_cycles(2);
+    drain = out_credit[0] + out_pending[0];
+    for (int i = 0; i < drain; i++) void'(push(mk(RD_SH, 8, line_addr(remote_home(i), 7, 70 + i, 0)), CH_LREQ));
+    wait_cycles(100);
+    expect_that(out_credit[0] == 0, name, "request credits left after the drain");
+
+    // four messages queued on each forward channel
+    for (int i = 0; i < 4; i++) begin
+      void'(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 6, 60 + i, 0)), CH_LREQ));
+      a = line_addr(remote_home(i + 1), 5, 50 + i, 0);
+      void'(push(mk(PRB_SH, model.home_of(a), a), CH_RPRB));
+      void'(push(mk(PRB_SH, UNIT_MEMORY, case_line(40 + i)), CH_LPRB));
+    end
+    wait_cycles(200);
+
+    // all three channels get credits in the same cycles
+    forward_channels.delete();
+    record_forwards = 1;
+    out_target[0] = 15;
+    out_target[1] = 15;
+    out_target[2] = 15;
+    start = cyc;
+    while (forward_channels.size() < 12 && cyc - start < 300) @(tick_done);
+    record_forwards = 0;
+    if (forward_channels.size() < 12) begin
+      fail($sformatf("%s: %0d of 12 forwards sent", name, forward_channels.size()));
+    end else begin
+      string order = "";
+      bit ok = forward_channels[0] != forward_channels[1] && forward_channels[1] != forward_channels[2] &&
+               forward_channels[0] != forward_channels[2];
+      for (int i = 3; i < 12; i++) ok &= forward_channels[i] == forward_channels[i - 3];
+      foreach (forward_channels[i]) order = {order, $sformatf(" %0d", forward_channels[i])};
+      expect_that(ok, name, $sformatf("channels sent in the order%s", order));
+    end
+    wait_quiet(3000, name);
+  endtask
+
   task automatic run_full();
     int sent_local;
     int sent_home;
@@ -2161,6 +2303,7 @@ module dir_slice_tb;
     int used;
     start_run(3'd6, 38);
     case_memory_probe_class_full();
+    case_forward_round_robin();
     scenarios_done();
     fresh(3'd6, 38);
     reg_write(R_IRQ_ENABLE, 32'hFF);
@@ -2326,6 +2469,137 @@ module dir_slice_tb;
       fail("read in a full set with an unusable way answered before the probe freed a way");
   endtask
 
+  // AXI4-Lite sequence driven by hand while the agent is idle
+  task automatic next_ctrl_edge();
+    do @(tick_done); while (int'(cyc % 2) != ctrl_parity);
+  endtask
+
+  // The read goes out with the write or once the write response is up. Either may be served first, but
+  // never both at once, so the read data must wait while the response is held.
+  task automatic read_behind_write(logic [15:0] write_addr, logic [31:0] write_data, logic [15:0] read_addr,
+                                   logic [31:0] expected, bit together);
+    string name = $sformatf("read_behind_write_response, write %03h, read %03h", write_addr, read_addr);
+    bit aw_ready, w_ready, ar_ready, r_valid;
+    bit aw_done, w_done, ar_done, r_done, r_presented;
+    logic [31:0] r_data;
+    logic [1:0] b_resp;
+    logic [1:0] r_resp;
+    int edges;
+
+    if (together) name = {name, " in the same cycle"};
+    $display("scenario %s", name);
+    while (axi_cur != null || axi_q.size() > 0) @(tick_done);
+    next_ctrl_edge();
+
+    // write, with its response left pending
+    axi_awaddr <= write_addr;
+    axi_awvalid <= 1'b1;
+    axi_wdata <= write_data;
+    axi_wstrb <= 4'hF;
+    axi_wvalid <= 1'b1;
+    axi_bready <= 1'b0;
+    if (together) begin
+      axi_araddr <= read_addr;
+      axi_arvalid <= 1'b1;
+      axi_rready <= 1'b1;
+      r_presented = 1;
+    end
+    aw_ready = axi_awready;
+    w_ready = axi_wready;
+    ar_ready = axi_arready;
+    edges = 0;
+    while (!(aw_done && w_done && axi_bvalid === 1'b1)) begin
+      next_ctrl_edge();
+      if (!aw_done && aw_ready) begin
+        aw_done = 1;
+        axi_awvalid <= 1'b0;
+      end
+      if (!w_done && w_ready) begin
+        w_done = 1;
+        axi_wvalid <= 1'b0;
+      end
+      if (r_presented && !ar_done && ar_ready) begin
+        ar_done = 1;
+        axi_arvalid <= 1'b0;
+      end
+      if (r_presented && !r_done && r_valid) begin
+        r_done = 1;
+        axi_rready <= 1'b0;
+      end
+      expect_that(!(axi_rvalid === 1'b1 && axi_bvalid === 1'b1), name, "read data and write response valid together");
+      aw_ready = axi_awready;
+      w_ready = axi_wready;
+      ar_ready = axi_arready;
+      r_valid = axi_rvalid;
+      if (!r_done) begin
+        r_data = axi_rdata;
+        r_resp = axi_rresp;
+      end
+      if (++edges > 40) begin
+        fail($sformatf("%s: no write response", name));
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_arvalid <= 1'b0;
+        axi_rready <= 1'b0;
+        return;
+      end
+    end
+
+    // the read must not be served while the response waits
+    if (!r_presented) begin
+      axi_araddr <= read_addr;
+      axi_arvalid <= 1'b1;
+      axi_rready <= 1'b1;
+      ar_ready = axi_arready;
+    end
+    for (int i = 0; i < 32; i++) begin
+      next_ctrl_edge();
+      if (!ar_done && ar_ready) begin
+        ar_done = 1;
+        axi_arvalid <= 1'b0;
+      end
+      if (!r_done) expect_that(axi_rvalid === 1'b0, name, "read data returned while the write response is pending");
+      expect_that(axi_bvalid === 1'b1, name, "write response withdrawn before it was accepted");
+      ar_ready = axi_arready;
+    end
+
+    // accept the write response, then the read completes
+    b_resp = axi_bresp;
+    axi_bready <= 1'b1;
+    ar_ready = axi_arready;
+    next_ctrl_edge();
+    axi_bready <= 1'b0;
+    expect_that(b_resp == 2'b00, name, "write response not OKAY");
+    r_valid = 0;
+    edges = 0;
+    while (!r_done) begin
+      if (!ar_done && ar_ready) begin
+        ar_done = 1;
+        axi_arvalid <= 1'b0;
+      end
+      if (r_valid) begin
+        r_done = 1;
+        axi_rready <= 1'b0;
+      end else begin
+        expect_that(axi_bvalid === 1'b0, name, "write response still valid after it was accepted");
+        ar_ready = axi_arready;
+        r_valid = axi_rvalid;
+        r_data = axi_rdata;
+        r_resp = axi_rresp;
+        next_ctrl_edge();
+      end
+      if (++edges > 40) begin
+        fail($sformatf("%s: the read never completed", name));
+        axi_arvalid <= 1'b0;
+        axi_rready <= 1'b0;
+        return;
+      end
+    end
+    if (r_data !== expected || r_resp !== 2'b00)
+      fail($sformatf("%s: read %08h response %0d, expected %08h OKAY", name, r_data, r_resp, expected));
+    next_ctrl_edge();
+  endtask
+
   task automatic run_errors();
     logic [31:0] d;
     int ue_extra = 0;
@@ -2353,6 +2627,10 @@ module dir_slice_tb;
     reg_expect(R_ERR_INJECT, 32'hFFFF_FFFF, 32'h0000_1FFE, "ERR_INJECT unarmed");
     reg_write(R_ERR_INJECT, 32'h0);
     reg_expect(R_STATUS, 32'h0000_FF03, 32'h1, "STATUS idle");
+    read_behind_write(16'h028, 32'hFFFF_FFFF, R_CONFIG, config_value, 0);
+    read_behind_write(16'h028, 32'hFFFF_FFFF, R_CONFIG, config_value, 1);
+    read_behind_write(R_IRQ_ENABLE, 32'h0000_005A, R_IRQ_ENABLE, 32'h0000_005A, 0);
+    read_behind_write(R_IRQ_ENABLE, 32'h0000_00A5, R_IRQ_ENABLE, 32'h0000_00A5, 1);
     reg_write(R_IRQ_ENABLE, 32'hFF);
     clear_errors();
     check_irq(0, "no error yet");
