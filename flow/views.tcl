@@ -28,6 +28,7 @@ source $platform/setRC.tcl
 # parasitics of the routed design
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/dir_slice_$corner.spef
+read_spef $out/dir_slice_$corner.spef
 
 # constraints as built, with propagated clocks and no input drivers
 set clock_tree_built 1

@@ -195,12 +195,29 @@ foreach bterm [$block getBTerms] {
 check {[llength $misplaced] == 0} pins "$counted pins, misplaced: [lrange $misplaced 0 9]"
 
 # scan chains of the placed design
+# the nets that a net reaches through buffers and inverters, which repair may put on a chain
+proc scan_reach {net} {
+    set nets [list $net]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    return $nets
+}
 proc scan_next {net} {
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" && [string match SDF* [$master getName]]} { return [$iterm getInst] }
-        if {$pin eq "D" && [regexp {^D[HL]Lx} [$master getName]]} { return [$iterm getInst] }
+    foreach reached [scan_reach $net] {
+        foreach iterm [$reached getITerms] {
+            set master [[$iterm getInst] getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDF* [$master getName]]} { return [$iterm getInst] }
+            if {$pin eq "D" && [regexp {^D[HL]Lx} [$master getName]]} { return [$iterm getInst] }
+        }
     }
     return ""
 }
@@ -218,8 +235,10 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
             set out [expr {[$inst findITerm QN] ne "NULL" ? [$inst findITerm QN] : [$inst findITerm Q]}]
             set net [$out getNet]
             if {$net eq "NULL"} break
-            foreach port [$net getBTerms] {
-                if {[string match scan_out* [$port getName]]} { set reached_output 1 }
+            foreach reached [scan_reach $net] {
+                foreach port [$reached getBTerms] {
+                    if {[string match scan_out* [$port getName]]} { set reached_output 1 }
+                }
             }
             set inst [scan_next $net]
         }

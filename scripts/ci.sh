@@ -26,17 +26,29 @@ step() {
 signoff_step() {
     local out=$1
     shift
-    signoff run signoff/dir_slice.toml "$@" --out "$out" -j "$threads" | tee "$out.log"
+    signoff run signoff/dir_slice.toml "$@" --out "$out" -j "${SIGNOFF_JOBS:-$threads}" | tee "$out.log"
     local status=${PIPESTATUS[0]}
     tail -1 "$out.log" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)' && [ "$status" -eq 0 ]
 }
 
 mkdir -p build
-step "sign-off lock, design and bench" signoff_step build/ci-signoff --only lock,design,bench
+
+# the function checks need no layout, so they run beside the flow
+SIGNOFF_JOBS=6 signoff_step build/ci-signoff --only lock,design,bench,coverage,mutants > build/ci-signoff.out 2>&1 &
+function_checks=$!
+
 step "flow to global placement, scan stitch and its checks" make flow-ci THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"
 step "floorplan check refuses wrong settings" make check-floorplan-negative THREADS="$threads"
 step "early sign-off on the placed design" signoff_step build/ci-early --early build/flow/scan_stitch/scan_stitch.def
+
+function_result() {
+    wait "$function_checks"
+    local status=$?
+    cat build/ci-signoff.out
+    return $status
+}
+step "sign-off lock, design, bench, coverage and mutants" function_result
 
 echo
 for name in "${failures[@]}"; do

@@ -86,3 +86,58 @@ load_ff = 10
 name = "ctrl_rst_n"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between core and control clock registers"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata", "axi_wstrb", "xb_lreq_data", "xb_rreq_data", "xb_prsp_data", "test_mode"]
+reason = "register bits that no register has, message fields that inputs ignore (destination, channel, reserved, address bits [5:0]), and the scan test mode, which the design does not need"
+
+# crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_axi_reset_sync.reset_out_n", "u_axi_reset_sync.stage_n", "u_core_reset_sync.reset_out_n", "u_core_reset_sync.stage_n"]
+reason = "asserted asynchronously and released through two flops of its clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_axi_reset_sync.reset_out_n", "u_axi_reset_sync.stage_n", "u_ctrl_reset_core_sync.reset_out_n", "u_ctrl_reset_core_sync.stage_n", "u_ctrl_reset_sync.reset_out_n", "u_ctrl_reset_sync.stage_n"]
+reason = "asserted asynchronously and released through two flops of its clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["tap_trst_n"]
+to = ["u_tap_reset_sync.reset_out_n", "u_tap_reset_sync.stage_n"]
+reason = "asserted asynchronously and released through two flops of the test clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.acknowledge", "u_bist.done", "u_tap.bist_request", "u_tap.reset_state"]
+reason = "BIST start request and TAP reset to the core clock, done and acknowledge back to the test clock, each a level held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.array_fail_address", "u_bist.fail", "u_bist.pass", "u_bist.rf_fail_address"]
+reason = "BIST results are held once done is set, and the TAP captures them only while its synchronized copy of done is high"
+
+# scan is stitched after placement
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after global placement"
