@@ -25,3 +25,8 @@ port_buffers,global_route,-94.1,-3983.5,-6.8,0,,20971
 port_buffers,global_route_repaired,5.8,,6.9,0,,
 port_buffers,detail_route,,,,0,0,
 port_buffers,final,0.1,0,6.4,,0,21059
+revised_rtl,synthesis,1,0,,,,20159.3
+revised_rtl,detail_place,-37.8,-1415.0,-4.7,,,21824
+revised_rtl,cts,-17.4,-72.4,0.3,,,22049
+revised_rtl,detail_route,,,,,9,
+revised_rtl,final,-1.0,-1.1,5.0,,0,22192
