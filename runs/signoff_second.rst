@@ -40,8 +40,14 @@ M8. The cause of the three V0 markers has not been read.
 structure, crossings, equiv and rtl failed on the configuration, not on the
 design: the run started before the sign-off file listed the lockup latches,
 the constant AXI responses, the ignored inputs, the crossings and the scan
-inserted after synthesis. Those entries are in the file now, and these four
-checks have not been run again.
+inserted after synthesis. With those entries, a run of structure, crossings
+and equiv alone on the same layout passed all three (structure once two
+inputs that the design reads were taken off the list of unread inputs). rtl,
+which took 39 minutes, has not been run again.
+
+The whole run also reported mutants with 25 of 30 caught, because it built
+the testbench while the directed cases for the survivors were being added.
+The mutation check of the finished testbench, in CI, catches 27 of 30.
 
 The static drop was judged at the power of the back-to-back lookup workload
 only. The all-macro BIST workload has not had its power measured, so the

@@ -101,8 +101,8 @@ reason = "every AXI4-Lite response is OKAY, as the register map states"
 
 [[allow]]
 what = "unread_input"
-names = ["axi_wdata", "axi_wstrb", "xb_lreq_data", "xb_rreq_data", "xb_prsp_data", "test_mode"]
-reason = "register bits that no register has, message fields that inputs ignore (destination, channel, reserved, address bits [5:0]), and the scan test mode, which the design does not need"
+names = ["axi_wdata", "axi_wstrb", "xb_prsp_data", "test_mode"]
+reason = "register bits that no register has, message fields that the response input ignores, and the scan test mode, which the design does not need"
 
 # crossings
 

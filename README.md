@@ -66,9 +66,9 @@ Open:
   not been measured.
 - DRC shows 9 markers of M7.W.2 and 3 of V0.M1.AUX.3 that stock blocks do not
   have.
-- structure, crossings, equiv and rtl failed on entries missing from the
-  sign-off file during the whole run. The entries have been added and these
-  four checks not run again.
+- rtl failed in the whole run on the scan entry that the sign-off file
+  lacked then. With the entry, structure, crossings and equiv passed on the
+  same layout, and rtl has not been run again.
 - Model finding M-8 (a `WB` from a board that is no longer an owner writes
   nothing) is in the specification, but neither the RTL nor the testbench
   follows it yet. Both still send and expect `MEM_WR`.
