@@ -52,3 +52,10 @@ The mutation check of the finished testbench, in CI, catches 27 of 30.
 The static drop was judged at the power of the back-to-back lookup workload
 only. The all-macro BIST workload has not had its power measured, so the
 heavier of the two is not known yet.
+
+clocks, sdc, constrained, exceptions, goals, faults and record had not
+reported after 75 minutes, when the run was ended so that the work could land.
+The early run in CI passes sdc, constrained and exceptions on the placed
+design in all four modes, and the clocks check passed (44 of 44 items:
+239.5 ps latency, 61.3 ps skew) on the routed layout of the netlist before
+the revision, but neither stands for this layout.
