@@ -1112,7 +1112,7 @@ module dir_slice_tb;
              c[0], c[1], c[2], c[3], c[4], c[5], c[6], c[7], c[8], c[9], c[10], c[11], c[12], c[13], c[14], c[15]);
   endtask
 
-  // helpers for the runs
+  // tasks of the runs
 
   function automatic logic [51:0] sector_line(logic [42:0] sector, bit line);
     return {sector, line, model.slice_bits, 6'h00};
