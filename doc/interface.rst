@@ -517,7 +517,10 @@ memory-controller probe that misses in the other ways of the set is treated as
 cached on every other board, so it probes them all. Every other board means
 every board but this one and the requester. Such a read ends in state O with
 all those boards and the requester present, and it may take only an invalid
-way of the set, else it waits for an install as a busy set does. An uncorrectable error in
+way of the set, else it waits for an install as a busy set does. A ``WB``
+that misses in the other ways writes nothing, as for any board that is not an
+owner, so a modified line whose way became unusable is lost, and only the
+logged error tells of it. An uncorrectable error in
 an RDC tag way reads as invalid and is written back as zero. An uncorrectable error in a replacement word
 resets that set's pseudo-LRU bits.
 

@@ -168,6 +168,12 @@ serializes requests to the two lines of one sector, which share one way.
 * A replay (an entry woken from a wait) matches only victim entries. It blocks
   again behind a matching victim entry and keeps its place in its own chain
   (review case R2-4).
+* A write back, new or replayed, that matches nothing else waits on a
+  memory-controller probe of its sector that is ahead of it in the pipeline,
+  or that is looked up and still owed a response by the write back's board.
+  It is woken when that probe is looked up or freed, and matches again. Its
+  lookup, and so its ``RSP_DONE``, therefore comes after every such probe has
+  had its board's response (model finding M-8).
 * A probe waits on the looked-up request of its sector whose probe-blocks flag
   is set, that is a request that no longer waits for data from the probe's
   sender. A memory-controller probe also waits on a matching victim entry.

@@ -224,9 +224,32 @@ module ds_pending
     end
   end
 
-  assign select = (order_select != '0) ? order_select : other_select;
-  assign wait_index = (order_select != '0) ? order_index : other_index;
-  assign s0_blocked = (order_select != '0) | (other_select != '0);
+  // a write back waits for memory probes of its sector that owe its board a response, or may still
+  // come to owe it because they are ahead of it in the pipeline, so that its RSP_DONE cannot pass
+  // the board's probe response
+  logic               write_back;
+  logic [ENTRIES-1:0] owing_probe;
+  logic [ENTRIES-1:0] owing_select;
+  logic [5:0]         owing_index;
+
+  assign write_back = s0_valid & (s0_op == OP_REMOTE_REQUEST) & (s0_cmd == CMD_WB);
+
+  always_comb begin
+    owing_select = '0;
+    owing_index = 6'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      owing_probe[e] = write_back & same_sector[e] & ~completing[e] & (op[e] == OP_MEMORY_PROBE)
+                     & (in_flight[e] | (looked_up[e] & owed[e][{1'b0, s0_src[2:0]}]));
+      if (owing_probe[e]) begin
+        owing_select = ENTRIES'(1) << e;
+        owing_index = 6'(e);
+      end
+    end
+  end
+
+  assign select = (order_select != '0) ? order_select : ((other_select != '0) ? other_select : owing_select);
+  assign wait_index = (order_select != '0) ? order_index : ((other_select != '0) ? other_index : owing_index);
+  assign s0_blocked = (order_select != '0) | (other_select != '0) | (owing_select != '0);
   // a request written in S0 in the same cycle takes the tail first, and S2 later puts it behind the victim
   assign victim_tail_taken = |(victim_same_sector & tail & ~completing) | (new_request & (s0_addr[51:9] == s4_victim_addr[51:9]));
 

@@ -190,15 +190,13 @@ module ds_update
           end
           new_state = DIR_M;
           new_presence = requester;
-        end else begin
+        end else if (((state == DIR_O) | (state == DIR_M)) & ((presence & requester) != 8'd0)) begin
           request_valid = 1'b1;
           request_cmd = CMD_MEM_WR;
           request_dst = MASK_MEMORY;
           owed = MASK_MEMORY;
-          if (((state == DIR_O) | (state == DIR_M)) & ((presence & requester) != 8'd0)) begin
-            new_presence = presence & ~requester;
-            new_state = (new_presence == 8'd0) ? DIR_I : DIR_S;
-          end
+          new_presence = presence & ~requester;
+          new_state = (new_presence == 8'd0) ? DIR_I : DIR_S;
         end
       end
 
