@@ -115,9 +115,9 @@ M-6   serious  A line waiting to install was in no way, so a       A missing mem
 M-7   serious  Dirty data returned by a flush had no way back to   An eviction that collects dirty data sends    ``eviction_flush_data_lost``
                memory unless a memory-controller probe waited.     ``MEM_WR`` unless a memory-controller probe
                                                                    waits on it.
-M-8   serious  A ``WB`` from a board no longer held as owner sent  Such a ``WB`` writes nothing, and its         ``write_back_after_probe`` in the
-               ``MEM_WR`` and overwrote a newer value in memory.   response waits for memory-controller probes    protocol model; the RTL and the
-                                                                   still owed by that board.                     testbench do not follow it yet
+M-8   serious  A ``WB`` from a board no longer held as owner sent  Such a ``WB`` writes nothing, and its         ``write_back_after_probe`` in
+               ``MEM_WR`` and overwrote a newer value in memory.   response waits for memory-controller probes    ``test=protocol``
+                                                                   still owed by that board.
 ===== ======== =================================================== ============================================= =====================================
 
 R2-3 changes the plan's port list: ``xb_fwd_credit`` is three bits wide. The

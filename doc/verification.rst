@@ -166,6 +166,14 @@ The following orders are fixed by the specification and checked:
 * A memory-controller probe that meets a board read of its line that still
   waits for memory data keeps the directory state, and ``PRB_INV`` leaves
   exactly the boards of those reads (``K``) in ``P``.
+* A ``WB`` that writes nothing sends its ``RSP_DONE`` only after its board has
+  answered every memory-controller probe of the sector that still waited for
+  that board at the ``WB``'s lookup, and it stays pending until then. A probe
+  is known to have been looked up first when its first message left before
+  the ``WB`` issued. Later probes are not checked against the ``WB``.
+* An eviction may pass over an invalid way that a transaction still holds
+  until its final response has left, also when a later request has given that
+  way's sector a new way.
 * A read that found every way busy, or that missed in a set with an unusable
   way, answers only after its install. Such a transaction is left out of the
   completion-order check. A set with an unusable way is never evicted from, so
@@ -215,7 +223,10 @@ Counter                 Check
                         response and any passed-on ``RSP_DONE`` have left, and
                         each entry that an operation may have waited on counts
                         once, since an operation can wait again after its
-                        replay.
+                        replay. A ``WB`` that writes nothing sends no message
+                        before its ``RSP_DONE``, so for the lower bound it is
+                        taken as free at its issue or at the last probe
+                        answer that it waited for.
 0, 3, 5, 10             no lower than the model's lookups, served RDC hits,
                         flushes and certain waits
 15                      nonzero with a class of the table full
@@ -259,7 +270,7 @@ Run                          Contents                                           
                              its answers, and two probes that waited on one read,
                              which must both be looked up within 100 cycles of
                              its acknowledgement, on both sides of the slice.
-                             The seven protocol cases below.                       M-1, M-2, M-4 to M-7
+                             The eight protocol cases below.                       M-1, M-2, M-4 to M-8
 ``test=full``                The local and home classes filled with held           DR-4, DR-12, R2-3
                              requests, then probes from a remote home, which must
                              complete. All classes full and ``STATUS`` read. The
@@ -354,6 +365,12 @@ Case                                           Run       Expected outcome checke
                                                          ``MEM_WR``. Memory probes of both lines sent before its
                                                          ``RSP_DONE`` wait on the eviction and return ``dirty``,
                                                          and one sent afterwards misses clean.
+``write_back_after_probe``                     protocol  A ``WB`` from board 2 after a ``PRB_INV`` from memory has
+                                                         taken its data finds X in I, sends no ``MEM_WR`` and is
+                                                         answered with ``RSP_DONE``. A ``WB`` sent while board 2's
+                                                         answer to such a probe is held sends nothing for 40
+                                                         cycles, and its ``RSP_DONE`` leaves only after the
+                                                         answer, again with no ``MEM_WR``.
 ``memory_probe_class_full``                    full      With the home class full of held reads, a ``PRB_SH`` from
                                                          memory is answered while the memory data is still held.
 ``pipeline_bypass``                            sector    Y is read 0 to 3 cycles behind X in the same set, and a

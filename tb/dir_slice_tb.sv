@@ -1480,6 +1480,39 @@ module dir_slice_tb;
     step_memory(PRB_SH, sector_line(victim, 0));
   endtask
 
+  // M-8
+  task automatic case_write_back_after_probe();
+    string name = "write_back_after_probe";
+    logic [51:0] x = case_line(1);
+    send_item wb;
+    send_item prb;
+    scenario(name, 3'd0);
+    force_dirty = 1;
+
+    // the probe takes the data from board 2's victim buffer, then the write back arrives
+    step_board(RD_EX, 2, x);
+    prb = push(mk_tid(PRB_INV, UNIT_MEMORY, x, 9), CH_LPRB);
+    wait_quiet(2000, name);
+    expect_that(prb.txn != null && prb.txn.sent_to == 11'h004, name, "PRB_INV did not go to board 2");
+    wb = push(mk_tid(WB, 2, x, 0), CH_RREQ);
+    wait_quiet(2000, name);
+    expect_that(wb.txn != null && wb.txn.writes_nothing && wb.txn.final_seen, name, "WB in I was not answered with RSP_DONE alone");
+
+    // the write back arrives while board 2's answer to the probe is held
+    step_board(RD_EX, 2, x);
+    prb = push(mk_tid(PRB_INV, UNIT_MEMORY, x, 9), CH_LPRB, 0, 1);
+    wait_txn_exec(prb, 200, name);
+    wb = push(mk(WB, 2, x), CH_RREQ);
+    wait_cycles(40);
+    expect_that(wb.txn != null && !wb.txn.final_seen, name, "RSP_DONE to board 2 while its answer to the probe was held");
+    if (prb.txn != null) release_txn(prb.txn, cyc + 2);
+    wait_quiet(2000, name);
+    force_dirty = 0;
+    expect_that(wb.txn != null && wb.txn.writes_nothing && wb.txn.final_seen, name, "WB that met the probe was not answered with RSP_DONE alone");
+    expect_that(wb.txn != null && prb.txn != null && wb.txn.t_final > prb.txn.t_answered[2], name,
+                "RSP_DONE to board 2 before its answer to the probe");
+  endtask
+
   // M-3
   task automatic case_memory_probe_class_full();
     string name = "memory_probe_class_full";
@@ -1935,6 +1968,7 @@ module dir_slice_tb;
     case_memory_probe_meets_pending_read_exclusive();
     case_install_pending_invisible();
     case_eviction_flush_data_lost();
+    case_write_back_after_probe();
     scenarios_done();
     fresh(3'd1, 44);
     resp_delay_min = 2;

@@ -169,9 +169,36 @@ package ds_ref_pkg;
     int mem_rtag = -1;
     longint t_data = -1;
     bit memwr_added;
+    bit emptied;
+    longint t_answered[11];
+
+    // a board's WB that writes nothing waits for the memory probes of its sector that the board still owes
+    bit writes_nothing;
+    txn_c owed_probes[$];
 
     function new(int i);
       id = i;
+      foreach (t_answered[u]) t_answered[u] = -1;
+    endfunction
+
+    function bit owes(int unit);
+      if (owed[unit]) return 1;
+      foreach (exp_cmd[i])
+        if (!exp_opt[i] && exp_must[i][unit]) return 1;
+      return 0;
+    endfunction
+
+    function bit probes_answered();
+      foreach (owed_probes[i])
+        if (owed_probes[i].owes(m.src)) return 0;
+      return 1;
+    endfunction
+
+    function longint t_probes_answered();
+      longint t = -1;
+      foreach (owed_probes[i])
+        if (owed_probes[i].t_answered[m.src] > t) t = owed_probes[i].t_answered[m.src];
+      return t;
     endfunction
 
     function bit messages_done();
@@ -185,6 +212,7 @@ package ds_ref_pkg;
       if (!messages_done()) return 0;
       if (owed != 0) return 0;
       if (wait_evict != null && !wait_evict.complete()) return 0;
+      if (!probes_answered()) return 0;
       return 1;
     endfunction
 
@@ -192,6 +220,7 @@ package ds_ref_pkg;
       longint t = t_exec;
       if (t_last_delivery > t) t = t_last_delivery;
       if (wait_evict != null && wait_evict.t_last_delivery > t) t = wait_evict.t_last_delivery;
+      if (t_probes_answered() > t) t = t_probes_answered();
       return t;
     endfunction
 
@@ -205,6 +234,16 @@ package ds_ref_pkg;
     function longint t_free();
       if (needs_ack) return t_ack;
       return t_complete();
+    endfunction
+
+    // the earliest the entry can have been freed. A WB that writes nothing sends nothing before its RSP_DONE,
+    // which may wait for response credits, so its lookup is known only to follow its issue.
+    function longint t_free_early();
+      longint t;
+      if (!writes_nothing) return t_free();
+      t = t_issue > t_in ? t_issue : t_in;
+      if (t_probes_answered() > t) t = t_probes_answered();
+      return t;
     endfunction
 
     // the latest the entry may stay in use, until its final response and any passed-on RSP_DONE have left
@@ -443,6 +482,8 @@ package ds_ref_pkg;
       x.dirty_either = 0;
       x.needs_ack = 0;
       x.post_needed = 0;
+      x.writes_nothing = 0;
+      x.owed_probes.delete();
     endfunction
 
     function txn_c eviction_of(logic [42:0] sector, longint t_in);
@@ -464,6 +505,17 @@ package ds_ref_pkg;
         if (t.m.src < 8) k[t.m.src] = 1'b1;
       end
       return k;
+    endfunction
+
+    // memory probes of the sector that still wait for the writing board. A probe whose first message left
+    // before the WB issued was looked up ahead of it, and later ones are not judged.
+    function void probes_owed_by(txn_c x);
+      longint issued = x.t_issue > x.t_in ? x.t_issue : x.t_in;
+      foreach (txns[i]) begin
+        txn_c t = txns[i];
+        if (t.kind != K_MEMPRB || !t.executed || t.sector != x.sector || t.t_exec >= issued) continue;
+        if (t.owes(x.m.src)) x.owed_probes.push_back(t);
+      end
     endfunction
 
     function void lookup_dir(txn_c x, bit present);
@@ -527,11 +579,14 @@ package ds_ref_pkg;
           end
           default: begin
             x.fin_cmd = RSP_DONE;
-            exp_add(x, MEM_WR, 11'(1) << UNIT_MEMORY, 0, 0);
             if ((st == D_O || st == D_M) && p[b]) begin
+              exp_add(x, MEM_WR, 11'(1) << UNIT_MEMORY, 0, 0);
               x.upd_valid = 1;
               x.upd_p = p & ~(8'(1) << b);
               x.upd_state = (x.upd_p == 0) ? D_I : D_S;
+            end else begin
+              x.writes_nothing = 1;
+              probes_owed_by(x);
             end
           end
         endcase
@@ -684,6 +739,7 @@ package ds_ref_pkg;
           dir_res.delete(sec);
           dir_maybe.delete(sec);
           dir_occ[x.set]--;
+          x.emptied = 1;
         end
       end else begin
         was_res = rdc_res.exists(sec);
@@ -861,7 +917,7 @@ package ds_ref_pkg;
         if (!t.freed() || t.t_free() >= now) begin
           fail($sformatf("%s txn %0d for %013h went ahead of %s txn %0d on its sector, which had its data and was still pending",
                          cmd_name(x.m.cmd), x.id, x.m.addr, cmd_name(t.m.cmd), t.id));
-        end else if (t.t_free() > t_issue + 2) begin
+        end else if (t.t_free_early() > t_issue + 2) begin
           waited_min = 1;
         end
       end
@@ -886,7 +942,7 @@ package ds_ref_pkg;
         end else if (x.t_issue < 0) begin
           if (t.t_release(now) > x.t_in - 6) c_waited_max++;
         end else begin
-          if (t.t_free() > x.t_issue + 2) waited_min = 1;
+          if (t.t_free_early() > x.t_issue + 2) waited_min = 1;
           if (t.t_release(now) > x.t_issue - 6) c_waited_max++;
         end
       end
@@ -1050,14 +1106,16 @@ package ds_ref_pkg;
       foreach (txns[i])
         if (!txns[i].executed && txns[i].kind == K_BOARD && txns[i].set == set &&
             txns[i].m.cmd != WB) unexec++;
-      // an invalid way still held by a transaction in flight may be passed over
+      // an invalid way still held by a transaction in flight may be passed over, also when a later
+      // request has given its sector a new way. The entry is held until its final response leaves,
+      // which can wait for response credits.
       begin
         bit seen[logic [42:0]];
         foreach (txns[i]) begin
           txn_c t = txns[i];
           if (!t.executed || !t.is_dir || t.set != set || t.kind == K_EVICT) continue;
-          if (dir_res.exists(t.sector) || seen.exists(t.sector)) continue;
-          if (t.freed() && t.t_free() < now - 8) continue;
+          if ((dir_res.exists(t.sector) && !t.emptied) || seen.exists(t.sector)) continue;
+          if (t.t_release(now) < now - 8) continue;
           seen[t.sector] = 1;
           unexec++;
         end
@@ -1175,6 +1233,14 @@ package ds_ref_pkg;
       bit exp_dirty;
       x.final_seen = 1;
       x.t_final = now;
+      // a WB that writes nothing answers only after its board has answered the memory probes it met
+      if (!x.probes_answered()) begin
+        foreach (x.owed_probes[i])
+          if (x.owed_probes[i].owes(x.m.src))
+            fail($sformatf("RSP_DONE of txn %0d (%s), which writes nothing, before memory probe txn %0d (%s) had board %0d's response: %s",
+                           x.id, msg_text(x.m), x.owed_probes[i].id, msg_text(x.owed_probes[i].m), x.m.src, msg_text(o)));
+        x.owed_probes.delete();
+      end
       // messages still expected are dropped once reported, so the transaction can close
       if (!x.complete()) begin
         fail($sformatf("final response before txn %0d (%s) collected every response (owed %03h): %s",
@@ -1233,6 +1299,7 @@ package ds_ref_pkg;
         return;
       end
       x.owed[unit] = 1'b0;
+      x.t_answered[unit] = now;
       x.dirty |= r.m.dirty;
       if (r.m.cmd == RSP_DATA) begin
         x.data_sh = r.m.shared;
