@@ -107,7 +107,13 @@ S3    3     state update, pseudo-LRU update and victim choice, ECC encode,
 S4    4     write the set and the replacement word back
 ===== ===== ==================================================================
 
-The only bypass is this. When the operation in S2 reads the set that the
+A message that arrives at an empty input queue takes part in the arbitration
+of stage P in the same cycle. Probes from a remote home are the exception and
+always spend a cycle in their queue, because their source is checked against
+the home field of the address, and that check with the arbitration behind it
+does not fit in the part of the cycle that the input budget leaves.
+
+The only bypass of the array is this. When the operation in S2 reads the set that the
 operation in S4 is writing, in the same array, S2 takes the S4 write data in
 place of the macro output, and the replacement word likewise.
 

@@ -106,8 +106,11 @@ module ds_in_port
 
   for (genvar c = 0; c < 2; c++) begin : g_channel
     if (c < CHANNELS) begin : g_queue
+      // Probes from a remote home always pass through the queue. Their source is compared with the
+      // home field of the address, which leaves too little of the cycle for issue.
       ds_in_queue #(
-        .DEPTH(DEPTH)
+        .DEPTH(DEPTH),
+        .BYPASS(!((INPUT == INPUT_REMOTE) && (c == 1)))
       ) u_queue (
         .clk(clk),
         .rst(rst),

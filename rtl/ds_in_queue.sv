@@ -1,5 +1,6 @@
 module ds_in_queue #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit BYPASS = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -34,10 +35,10 @@ module ds_in_queue #(
   assign drop = arrive & (held != 4'd0) & ~acceptable;
   assign proto_error = arrive & ~accept;
 
-  // an empty queue passes an arriving message straight to issue
-  assign head_valid = ~fifo_empty | accept;
-  assign head_data = fifo_empty ? arrive_data : fifo_head;
-  assign push = accept & ~(fifo_empty & pop);
+  // an empty queue passes an arriving message straight to issue, where it may
+  assign head_valid = ~fifo_empty | (BYPASS & accept);
+  assign head_data = (BYPASS & fifo_empty) ? arrive_data : fifo_head;
+  assign push = accept & ~(BYPASS & fifo_empty & pop);
   assign empty = fifo_empty;
 
   ds_fifo #(

@@ -33,6 +33,7 @@ module ds_out_port
   logic [3:0][3:0]  fifo_count;
   logic [3:0][95:0] fifo_head;
   logic [3:0][3:0]  reserved;
+  logic [3:0][3:0]  settled;
   logic [3:0][3:0]  credits;
   logic [3:0]       credit_in;
   logic [3:0]       available;
@@ -74,6 +75,9 @@ module ds_out_port
     // a second reserver takes a place only when two are left, so both can reserve in one cycle
     assign space_two[c] = ({1'b0, fifo_count[c]} + {1'b0, reserved[c]}) < 5'(DEPTH - 1);
 
+    // the reservations arrive late in the cycle, so they only pick among sums formed early
+    assign settled[c] = reserved[c] - {3'd0, release_place[c]} - {3'd0, pushed[c]};
+
     always_ff @(posedge clk) begin
       if (rst) begin
         pushed[c] <= 1'b0;
@@ -81,7 +85,11 @@ module ds_out_port
         credits[c] <= 4'd0;
       end else begin
         pushed[c] <= push[c];
-        reserved[c] <= reserved[c] + {3'd0, reserve[c]} + {3'd0, extra_reserve[c]} - {3'd0, release_place[c]} - {3'd0, pushed[c]};
+        case ({reserve[c], extra_reserve[c]})
+          2'b00:   reserved[c] <= settled[c];
+          2'b11:   reserved[c] <= settled[c] + 4'd2;
+          default: reserved[c] <= settled[c] + 4'd1;
+        endcase
         if (credit_in[c] & ~sent[c] & (credits[c] != 4'd15)) begin
           credits[c] <= credits[c] + 4'd1;
         end else if (~credit_in[c] & sent[c]) begin
