@@ -9,8 +9,9 @@ synthesize = SYNTH_OUT=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESI
 	RTL_FILES="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(SDC_FUNC) PENDING_ENTRIES=$(PENDING_ENTRIES) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/run.log 2>&1 || { tail -40 $(1)/run.log; exit 1; }
 
-# $(call layout,SCRIPT,IN,OUT_DIR[,SDC]); the tool takes OpenROAD's commands
-layout = FLOW_SCRIPTS=flow PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) SDC=$(or $(4),$(SDC_FUNC)) \
+# $(call layout,SCRIPT,IN,OUT_DIR[,SDC]); the tool takes OpenROAD's commands, and the flow sources
+# the steps that need its own from tools/hooks
+layout = FLOW_SCRIPTS=flow LAYOUT_HOOKS=tools/hooks PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) SDC=$(or $(4),$(SDC_FUNC)) \
 	STAGE_IN=$(2) STAGE_OUT=$(3) NETLIST=$(2) \
 	$(LAYOUT_TOOL) -threads $(THREADS) -exit $(1) > $(3)/run.log 2>&1 || { tail -40 $(3)/run.log; exit 1; }
 

@@ -1,0 +1,1 @@
+extract_parasitics -for_timing

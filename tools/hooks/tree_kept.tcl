@@ -1,0 +1,1 @@
+clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
