@@ -9,7 +9,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC = constraints/func.sdc
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SYNTH_RTL = $(addprefix $(FLOW_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
-FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow/read_stage.tcl $(CONSTRAINTS)
+FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow/read_stage.tcl $(CONSTRAINTS) $(wildcard tools/hooks/*.tcl)
 
 include tools/tools.mk
 include mk/dft.mk

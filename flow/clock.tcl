@@ -29,6 +29,6 @@ proc route_clock_trunks {} {
         if {double([$box dx] + [$box dy]) / $dbu > $trunk_span} { lappend trunks [$net getName] }
         lappend pending {*}$buffers
     }
-    set_net_routing -layers $trunk_layers [get_nets $trunks]
+    source $::env(LAYOUT_HOOKS)/trunk_layers.tcl
     puts "clock trunks: [llength $trunks] nets on $trunk_layers"
 }

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 
 # The builder spends skew on timing unless it is bounded. Its bound and the way macros' advance together
 # stay inside the 80 ps that the tree may spread.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+source $env(LAYOUT_HOOKS)/tree.tcl
 route_clock_trunks
 
 # late arrival at the slow corner
@@ -142,7 +142,7 @@ foreach item $hung {
 }
 
 # the tree is taken as built, so that repairs may still move its leaves a little
-clock_tree_synthesis -keep_tree -max_skew $clock_max_skew
+source $env(LAYOUT_HOOKS)/tree_kept.tcl
 
 
 # port budgets follow the tree from here on
@@ -153,7 +153,7 @@ read_sdc $env(SDC)
 # Port paths lose about 30 ps to the tree here, through the derates on its latency. The core has room
 # for half as many cells again, so area is priced low enough for the repair to buy that time back.
 estimate_parasitics -placement
-set_opt_config -area_per_period $area_per_period
+source $env(LAYOUT_HOOKS)/area_price.tcl
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

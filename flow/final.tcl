@@ -1,13 +1,12 @@
 source $env(FLOW_SCRIPTS)/read_stage.tcl
 source $env(FLOW_SCRIPTS)/clock.tcl
 route_clock_trunks
-set_extraction_rules_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 
 # Routing detours the nets of the lookup's check logic, which the global routes did not show, and weak
 # drivers then miss setup by up to 50 ps. They are repaired on extracted wires and routed again.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+source $env(LAYOUT_HOOKS)/routed_repair.tcl
 
 # fill, in the threshold voltage of each gap's neighbours
 filler_placement $filler_cells
@@ -15,10 +14,10 @@ global_connect
 check_placement -verbose
 
 # extracted timing at both corners
-extract_parasitics -for_timing
+source $env(LAYOUT_HOOKS)/routed_extraction.tcl
 read_sdc $env(SDC)
 
-detailed_route -check_only -output_drc $env(STAGE_OUT)/drc.rpt
+source $env(LAYOUT_HOOKS)/route_check.tcl
 puts "final: [llength [regexp -all -inline {violation type} [read [open $env(STAGE_OUT)/drc.rpt]]]] router violations"
 
 write_def $env(STAGE_OUT)/$env(DESIGN_TOP).def

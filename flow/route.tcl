@@ -29,7 +29,7 @@ if {[check_antennas -report_file $env(STAGE_OUT)/antenna.rpt] > 0} {
 }
 
 # detailed route
-detailed_route -output_drc $env(STAGE_OUT)/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+source $env(LAYOUT_HOOKS)/detailed_route.tcl
 check_antennas -report_file $env(STAGE_OUT)/antenna_routed.rpt
 global_connect
 
