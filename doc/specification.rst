@@ -383,7 +383,11 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps with M5 straps over every
 macro to reach its M4 supply pins, and an M8 and M9 mesh fed from bumps on a
-50 um pitch, VDD and VSS in a checkerboard. Signals are routed on M1 to M7.
+50 um pitch, VDD and VSS in a checkerboard. M6 and M8 both run east to west,
+so M7 straps (0.544 um wide, one pair every 12.5 um) join them. Without
+them M6 reached M8 only where two straps happened to overlap, and those
+stacked vias drew M7 wider than the kit allows. Signals are routed on M1 to
+M7, and the M7 straps take about a tenth of its tracks.
 Static drop scales with current, so the limit of 3% per rail at 1.25 times the
 heavier workload is a limit of 2.4% at the workload's own power.
 

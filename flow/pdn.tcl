@@ -2,19 +2,23 @@ source $env(FLOW_SCRIPTS)/supplies.tcl
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, M5 and M6 straps, and the M8 and M9 mesh under the bumps
+# rails, M5 and M6 straps, and an M7 to M9 mesh under the bumps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.056 -pitch 12.5 -offset 4.6
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the default via arrays between M6 and M8 and between M8 and M9 break the kit's cut spacing
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.34 0.08}
+
+# M6 and M8 both run east to west, so the mesh reaches the straps through M7. The default
+# via arrays from M6 up break the kit's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # straps over the macros
