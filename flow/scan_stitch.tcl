@@ -351,7 +351,19 @@ while {[llength $items] > 12} {
     set items $next
     incr level
 }
-foreach item $items { [lindex $item 2] connect $enable_net }
+
+# A strong root beside the port drives the top of the tree, so that the port's own driver sees one
+# load. A weak repair buffer there left the top buffers' inputs at 380 ps of slew.
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_root]
+[$root findITerm Y] connect $root_net
+foreach item $items { [lindex $item 2] connect $root_net }
+[$root findITerm A] connect $enable_net
+place_at $root [expr {double([$core_box xMin]) / $dbu + 2.0}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+incr buffers
+incr level
 puts "scan stitch: scan_en drives $enable_loads pins through $buffers buffers in $level levels"
 
 # balance
