@@ -104,14 +104,24 @@ proc place_macros {} {
     return $gap
 }
 
-# size the core so that cells, taps and macros fill exactly the target share, twice as wide as tall
+# the frozen outline, or a core that cells, taps and macros fill to the target share, twice as wide as tall
 set tap_count 0
 for {set pass 0} {$pass < 3} {incr pass} {
-    set total [expr {$cell_area + $macro_area + $tap_count * $tap_area}]
-    set height [expr {sqrt($total / $core_utilization / $core_aspect)}]
-    set rows [expr {int(round($height / $row_height))}]
-    set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
-    initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site_name
+    if {[llength $core_outline] == 2} {
+        lassign $core_outline width height
+        set rows [expr {int(round($height / $row_height))}]
+        set sites [expr {int(round($width / $site_width))}]
+    } else {
+        set total [expr {$cell_area + $macro_area + $tap_count * $tap_area}]
+        set height [expr {sqrt($total / $core_utilization / $core_aspect)}]
+        set rows [expr {int(round($height / $row_height))}]
+        set sites [expr {int(round($core_aspect * $rows * $row_height / $site_width))}]
+    }
+    set core_width [expr {$sites * $site_width}]
+    set core_height [expr {$rows * $row_height}]
+    initialize_floorplan -site $site_name \
+        -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+        -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
     source $platform/openRoad/make_tracks.tcl
     set core_rect [$block getCoreArea]
     set core [lmap value [list [$core_rect xMin] [$core_rect yMin] [$core_rect xMax] [$core_rect yMax]] {expr {double($value) / $dbu}}]

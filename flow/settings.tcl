@@ -1,6 +1,8 @@
 # floorplan
 set core_utilization 0.54
 set core_aspect 2.0
+# outline frozen with the RTL, from the first two settings
+set core_outline {282.42 141.21}
 set core_margin 2.16
 set site_name asap7sc7p5t
 

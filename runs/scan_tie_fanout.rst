@@ -17,7 +17,7 @@ The tie nets (``scan_tie_*``) are now set ``dont_touch`` in
 Figure                   Before    After
 ======================== ========= =========
 placed cells, no taps    76,733    64,721
-TIELOx1 cells        12,316    783
+TIELOx1 cells            12,316    783
 cell area (um2)          10,129.5  9,584.5
 worst setup slack (ps)   +6.6      +10.0
 ======================== ========= =========

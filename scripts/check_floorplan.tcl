@@ -17,6 +17,7 @@ proc check {condition item text} {
 set target_utilization 54.0
 set utilization_tolerance 0.5
 set target_aspect 2.0
+set frozen_outline {282.42 141.21}
 set least_keepout 1.0
 set target_channel 20.0
 set channel_tolerance 2.0
@@ -53,6 +54,7 @@ proc box_microns {box} { lmap value [list [$box xMin] [$box yMin] [$box xMax] [$
 check {abs($settings::core_utilization * 100 - $target_utilization) < 0.01} settings:utilization \
     "core_utilization $settings::core_utilization, target [expr {$target_utilization / 100}]"
 check {abs($settings::core_aspect - $target_aspect) < 0.01} settings:aspect "core_aspect $settings::core_aspect"
+check {$settings::core_outline eq $frozen_outline} settings:outline "core_outline {$settings::core_outline}, frozen {$frozen_outline}"
 check {$settings::macro_halo >= $least_keepout} settings:keepout "macro_halo $settings::macro_halo um"
 check {abs($settings::way_channel - $target_channel) <= $channel_tolerance} settings:channel "way_channel $settings::way_channel um"
 foreach name {signal_layers clock_layers} {
@@ -108,6 +110,9 @@ set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 check {abs($utilization - $target_utilization) <= $utilization_tolerance} utilization \
     [format "%.2f%% of a %.2f x %.2f um core, target %.1f%%" $utilization $core_width $core_height $target_utilization]
 check {abs($core_width / $core_height - $target_aspect) < 0.01} outline [format "width over height %.3f" [expr {$core_width / $core_height}]]
+lassign $frozen_outline frozen_width frozen_height
+check {abs($core_width - $frozen_width) < 0.01 && abs($core_height - $frozen_height) < 0.01} outline \
+    [format "core %.2f x %.2f um, frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
 
 # macros
 set macros {}
@@ -195,14 +200,14 @@ foreach bterm [$block getBTerms] {
 check {[llength $misplaced] == 0} pins "$counted pins, misplaced: [lrange $misplaced 0 9]"
 
 # scan chains of the placed design
-# the nets that a net reaches through buffers and inverters, which repair may put on a chain
+# the nets that a net reaches through buffers and inverters, clock inverters too, which repair may put on a chain
 proc scan_reach {net} {
     set nets [list $net]
     for {set i 0} {$i < [llength $nets]} {incr i} {
         foreach iterm [[lindex $nets $i] getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+            if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
             }

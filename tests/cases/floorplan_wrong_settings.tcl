@@ -1,6 +1,7 @@
 # floorplan
 set core_utilization 0.60
 set core_aspect 2.0
+set core_outline {300.24 150.12}
 set core_margin 2.16
 set site_name asap7sc7p5t
 
