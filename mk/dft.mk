@@ -8,7 +8,8 @@ STUCK_MACRO = u_tag1
 include tools/sim.mk
 
 .PHONY: scan-stitch check-scan-shift check-scan-shift-negative check-bist-netlist check-bist-netlist-negative \
-	check-xprop check-xprop-negative dft-checks
+	check-xprop check-xprop-negative dft-checks bist-power workload-power \
+	check-power-workloads check-power-workloads-negative
 
 scan-stitch: $(SCAN_STAGE)/scan_stitch.def
 
@@ -93,6 +94,48 @@ check-bist-netlist-negative: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
 	@test "$$(grep -c '^macro .* failed' $(DFT_BUILD)/bist_stuck/bist.log)" = 1 \
 		|| { echo "memory test flagged macros other than $(STUCK_MACRO)"; exit 1; }
 	@echo "memory test refused a stuck bit: $$(grep '^macro $(STUCK_MACRO)' $(DFT_BUILD)/bist_stuck/bist.log)"
+
+# power of the memory test, from its activity on the final netlist and the typical parasitics
+VIEW_BUILD ?= build/views
+POWER_DEF ?= $(FINAL).def
+POWER_SPEF ?= $(VIEW_BUILD)/TT/dir_slice_TT.spef
+POWER_LIMITS = signoff/dir_slice.limits.toml
+
+$(DFT_BUILD)/bist_power/bist.vcd: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/bist_netlist_tb.sv
+	@$(call file_list,$(DFT_BUILD)/bist_power/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/bist_netlist_tb.sv)
+	@$(call simulate,$(DFT_BUILD)/bist_power/files.f,bist_netlist_tb,$(DFT_BUILD)/bist_power/sim.log,+vcd=$@) \
+		|| $(call show_failure,$(DFT_BUILD)/bist_power/sim.log)
+	@grep -E '^(FIGURE|BIST)' $(DFT_BUILD)/bist_power/sim.log
+
+bist-power: $(DFT_BUILD)/bist_power/bist.vcd $(VIEW_BUILD)/TT/timing.done
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/bist.sdc POWER_VCD=$< \
+		POWER_SCOPE=bist_netlist_tb/dut LIMITS=$(POWER_LIMITS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -exit -no_splash -threads $(THREADS) scripts/workload_power.tcl > $(DFT_BUILD)/bist_power/power.log 2>&1 \
+		|| $(call show_failure,$(DFT_BUILD)/bist_power/power.log)
+	@grep -E '^(FIGURE|cell power)' $(DFT_BUILD)/bist_power/power.log
+
+# power of the back-to-back lookups, from the testbench's workload on the final netlist
+$(DFT_BUILD)/workload_power/workload.vcd: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tb/ds_ref_pkg.sv tb/dir_slice_tb.sv
+	@$(call file_list,$(DFT_BUILD)/workload_power/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tb/ds_ref_pkg.sv tb/dir_slice_tb.sv)
+	@$(call simulate,$(DFT_BUILD)/workload_power/files.f,dir_slice_tb,$(DFT_BUILD)/workload_power/sim.log,+test=workload +vcd=$@) \
+		|| $(call show_failure,$(DFT_BUILD)/workload_power/sim.log)
+	@grep -E '^FIGURE' $(DFT_BUILD)/workload_power/sim.log
+
+workload-power: $(DFT_BUILD)/workload_power/workload.vcd $(VIEW_BUILD)/TT/timing.done
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc POWER_VCD=$< \
+		POWER_SCOPE=dir_slice_tb/dut LIMITS=$(POWER_LIMITS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -exit -no_splash -threads $(THREADS) scripts/workload_power.tcl > $(DFT_BUILD)/workload_power/power.log 2>&1 \
+		|| $(call show_failure,$(DFT_BUILD)/workload_power/power.log)
+	@grep -E '^(FIGURE|cell power)' $(DFT_BUILD)/workload_power/power.log
+
+# static drop is judged at the lookup workload, which must be the heavier
+check-power-workloads: workload-power bist-power
+	python3 scripts/compare_power.py $(DFT_BUILD)/workload_power/power.log $(DFT_BUILD)/bist_power/power.log
+
+check-power-workloads-negative: workload-power bist-power
+	@if python3 scripts/compare_power.py $(DFT_BUILD)/bist_power/power.log $(DFT_BUILD)/workload_power/power.log; then \
+		echo "the comparison passed with the workloads swapped"; exit 1; fi
+	@echo "the comparison refused the workloads swapped"
 
 # no control output unknown after reset
 check-xprop: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
