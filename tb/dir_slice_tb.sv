@@ -1711,10 +1711,6 @@ module dir_slice_tb;
 
   // workload and figures
 
-  // activity of the back-to-back lookups for the power estimate
-  string vcd_file = "";
-  longint vcd_start;
-
   task automatic run_workload();
     int d = 0;
     int r = 0;
@@ -1747,11 +1743,6 @@ module dir_slice_tb;
     // back-to-back lookups, directory and RDC mixed. An entry's credit returns when it issues.
     issue_times.delete();
     record_issues = 1;
-    if ($value$plusargs("vcd=%s", vcd_file)) begin
-      $dumpfile(vcd_file);
-      $dumpvars(0, dut);
-      vcd_start = cyc;
-    end
     while (k < 1200) begin
       @(tick_done);
       if (sendq[CH_RREQ].q.size() < 3) begin
@@ -1768,10 +1759,6 @@ module dir_slice_tb;
     end
     wait_quiet(10000, "workload lookups");
     record_issues = 0;
-    if (vcd_file != "") begin
-      $dumpoff;
-      $display("FIGURE workload_vcd_cycles %0d", cyc - vcd_start);
-    end
     if (issue_times.size() < 1100) begin
       fail("workload: fewer lookups than sent");
       kreq = 99999;
