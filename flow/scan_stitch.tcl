@@ -357,7 +357,7 @@ while {[llength $items] > 12} {
 set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 set core_box [$block getCoreArea]
 set root [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] scan_enable_root]
-set root_net [odb::dbNet_create $block scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_top]
 [$root findITerm Y] connect $root_net
 foreach item $items { [lindex $item 2] connect $root_net }
 [$root findITerm A] connect $enable_net
