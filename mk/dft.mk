@@ -115,14 +115,14 @@ bist-power: $(DFT_BUILD)/bist_power/bist.vcd $(VIEW_BUILD)/TT/timing.done
 	@grep -E '^(FIGURE|cell power)' $(DFT_BUILD)/bist_power/power.log
 
 # power of the testbench's whole lookup workload on the final netlist, idle stretches included
-$(DFT_BUILD)/workload_power/workload.saif: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tb/ds_ref_pkg.sv tb/dir_slice_tb.sv
+$(DFT_BUILD)/workload_power/workload.vcd: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tb/ds_ref_pkg.sv tb/dir_slice_tb.sv
 	@$(call file_list,$(DFT_BUILD)/workload_power/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tb/ds_ref_pkg.sv tb/dir_slice_tb.sv)
-	@$(call simulate_activity,$(DFT_BUILD)/workload_power/files.f,dir_slice_tb,$(DFT_BUILD)/workload_power/sim.log,+test=workload,$@,dir_slice_tb.dut) \
+	@$(call simulate_dump,$(DFT_BUILD)/workload_power/files.f,dir_slice_tb,$(DFT_BUILD)/workload_power/sim.log,+test=workload,$@) \
 		|| $(call show_failure,$(DFT_BUILD)/workload_power/sim.log)
 	@grep -E '^(FIGURE|BENCH)' $(DFT_BUILD)/workload_power/sim.log
 
-workload-power: $(DFT_BUILD)/workload_power/workload.saif $(VIEW_BUILD)/TT/timing.done
-	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc POWER_SAIF=$< \
+workload-power: $(DFT_BUILD)/workload_power/workload.vcd $(VIEW_BUILD)/TT/timing.done
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc POWER_VCD=$< \
 		POWER_SCOPE=dir_slice_tb/dut LIMITS=$(POWER_LIMITS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -exit -no_splash -threads $(THREADS) scripts/workload_power.tcl > $(DFT_BUILD)/workload_power/power.log 2>&1 \
 		|| $(call show_failure,$(DFT_BUILD)/workload_power/power.log)

@@ -1,4 +1,4 @@
-# POWER_DEF=.. POWER_SPEF=.. POWER_SDC=.. POWER_VCD=.. or POWER_SAIF=.. POWER_SCOPE=.. LIMITS=.. PLATFORM_DIR=..
+# POWER_DEF=.. POWER_SPEF=.. POWER_SDC=.. POWER_VCD=.. POWER_SCOPE=.. LIMITS=.. PLATFORM_DIR=..
 #   openroad -exit scripts/workload_power.tcl
 # Power of a simulated workload at the typical corner. The macros' views carry no power, so
 # each instance adds the figure that the limits give for its macro.
@@ -23,12 +23,15 @@ read_sdc $env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
 # activity of every pin from the simulation, none assumed
-if {[info exists env(POWER_SAIF)]} {
-    read_saif -scope $env(POWER_SCOPE) $env(POWER_SAIF)
-} else {
-    read_vcd -scope $env(POWER_SCOPE) $env(POWER_VCD)
+read_vcd -scope $env(POWER_SCOPE) $env(POWER_VCD)
+set annotation [with_output_to_variable report_activity_annotation]
+puts $annotation
+if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
+    error "the activity annotation report could not be read"
 }
-report_activity_annotation
+if {$missing > 0.05 * ($annotated + $missing)} {
+    error "activity for only $annotated of [expr {$annotated + $missing}] pins"
+}
 
 # macro power per instance, from the limits file
 set macro_mw [dict create]
