@@ -24,7 +24,11 @@ set_propagated_clock [all_clocks]
 
 # activity of every pin from the simulation, none assumed
 read_vcd -scope $env(POWER_SCOPE) $env(POWER_VCD)
-set annotation [with_output_to_variable report_activity_annotation]
+set annotation_file [file rootname $env(POWER_VCD)].annotation
+report_activity_annotation > $annotation_file
+set file [open $annotation_file]
+set annotation [read $file]
+close $file
 puts $annotation
 if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
     error "the activity annotation report could not be read"
