@@ -36,7 +36,7 @@ control registers, latest (ps)          473                 309
 clock buffers                           449                 247
 ======================================= =================== ===============
 
-The flow keeps the builder's tree, with ``-max_skew`` set so that it cannot
+The flow keeps the builder's tree, with its skew bound set so that it cannot
 spend skew on timing. The nets of its trunk (those that drive only clock
 buffers and span more than 50 um) are routed on M6 and M7, and the macros are
 hung on the tree afterwards, each through a buffer of its own.

@@ -21,7 +21,7 @@ route took them further round than their global routes. The extracted layout
 also had nine pins at or over their slew or capacitance limits.
 
 The final stage now repairs on extracted wires before fill
-(``repair_routed_timing``). One round resized 20 cells, swapped the inputs of
+(the layout tool's routed repair, in a hook). One round resized 20 cells, swapped the inputs of
 6, added 2 buffers for slew and 4 for hold, and routed the changes again:
 
 ====================== ========= =========
