@@ -360,9 +360,11 @@ netlist at a starting utilization of 54%, counting standard cells, tap cells
 and macros over the core area. For a cell area ``A_c``, a tap area ``A_t`` and
 the macro area ``A_m`` of 12,289 um2 (eight 16.72 x 84 um way macros, one
 8.36 x 42 um replacement macro and three 8.36 x 28 um register files), the
-core is ``W = 2H`` with ``W H = (A_c + A_t + A_m) / 0.54``. The floorplan
-stage computes this from the netlist, so the outline moves with the RTL until
-it is frozen.
+core is ``W = 2H`` with ``W H = (A_c + A_t + A_m) / 0.54``. The outline was
+frozen with the RTL of commit ``e9ce393``: a core of 282.42 x 141.21 um (523
+rows of 5,230 sites) inside a die of 286.74 x 145.53 um, which the netlist of
+that commit fills to 53.97%. The floorplan stage takes these sizes from its
+settings, and the floorplan check holds the core to them.
 
 The eight way macros stand in one row flush with the south edge of the core,
 as four facing pairs with the west macro of each pair mirrored, so that the

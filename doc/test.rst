@@ -172,6 +172,15 @@ Target                           Pass condition
                                  includes array initialization, an AXI4-Lite
                                  write and two reads, and a TAP reset and
                                  IDCODE selection.
+``check-power-workloads``        The lookup workload (``test=workload`` of the
+                                 testbench, the whole run with its idle
+                                 stretches) draws more power than the memory
+                                 test over 4,000 cycles of its run. Both are
+                                 taken at the typical corner from the final
+                                 netlist's activity and the extracted
+                                 parasitics, each macro adding the figure
+                                 that the limits give it, and either fails
+                                 when more than 5% of the pins lack activity.
 ================================ ==============================================
 
 Each check has a negative target, which passes only when the check fails for
@@ -190,49 +199,44 @@ Target                              Planted fault and expected failure
                                     ``u_tag1`` flagged, at address 0x5A.
 ``check-xprop-negative``            ``ctrl_rst_n`` is never asserted. The
                                     control outputs must be reported unknown.
+``check-power-workloads-negative``  The two power figures are swapped. The
+                                    comparison must fail.
 =================================== ===========================================
 
 Results
 -------
 
-All figures come from one run of ``make scan-stitch`` and then
-``make dft-checks`` on the global placement of the current RTL (global-placed
-DEF sha256 54ec0a00f3efd382...). The macro models are behavioural, so the BIST
-result shows the engine, the wrappers and their wiring, not the memory cells.
+The figures come from the final netlist of the frozen RTL (commit
+``e9ce393``, layout of commit ``cba3662``), with ``DFT_NETLIST`` set to
+``build/flow/final/dir_slice.v``, and from the scan stitch stage of the same
+build. The macro models are behavioural, so the BIST result shows the engine,
+the wrappers and their wiring, not the memory cells.
 
 ========================================= =====================================
 Figure                                    Result
 ========================================= =====================================
 chains                                    16
-chain lengths                             655 (chains 0 and 1), 654 (2 to 15)
-longest over shortest                     1.0015, limit 1.02
-inverting chains                          0 and 1
-lockup latches                            4 (chains 3 to 6, control to
-                                          core)
-shift wire between flops                  17,590 um in all, 1,537 um in the
+chain lengths                             734 (chains 0 to 11), 733 (12 to 15)
+longest over shortest                     1.0014, limit 1.02
+inverting chains                          12 to 15
+lockup latches                            2 (chains 3 and 4)
+shift wire between flops                  19,485 um in all, 2,078 um in the
                                           longest chain (Manhattan distance
                                           between placed cell centres)
-``scan_en`` tree                          521 buffers in 3 levels, 11,444 pins
-repeaters removed from ``scan_en``        606
-scan shift, 16 chains, 751 cycles         pass, 96 bits compared per chain
+``scan_en`` tree                          586 buffers in 4 levels with the
+                                          root beside the port, 12,854 pins
+repeaters removed from ``scan_en``        685
+scan shift, 16 chains, 830 cycles         pass, 96 bits compared per chain
 scan shift with chain 5 broken            fails, 63 wrong bits on chain 5 only
 BIST                                      pass on 12 macros in 5,522 core
                                           cycles (limit 40,000)
 BIST with a stuck bit in ``u_tag1``       fails, ``u_tag1`` at 0x5A only
 control outputs after reset               none unknown in 901 checked cycles
-control outputs without ``ctrl_rst_n``    fails, the three AXI4-Lite ready
-                                          outputs, ``axi_bvalid`` and
-                                          ``axi_rvalid`` unknown
+control outputs without ``ctrl_rst_n``    fails, 10,364 unknown control
+                                          outputs in 2,089 cycles
 ========================================= =====================================
 
-Detailed placement and repair of the stitched DEF (the flow's detailed
-placement script, run on it outside the flow) legalized the new cells with a
-largest move of 12.5 um, and gave a worst setup slack of 4.8 ps at the
-placement estimate. The scan shift, BIST and reset checks also passed on the
-netlist that this run wrote.
-
 The simulations have no delays, so they show the order and polarity of every
-link but not the hold margin that the lockup latches give. Scan shift and
-capture timing after the clock tree, including hold through the lockup
-latches, is left to the sign-off timing in the shift and capture modes. The
-checks have not yet been run on a routed netlist.
+link but not the hold margin that the lockup latches give. Shift and capture
+timing, hold through the lockup latches included, is judged by sign-off in
+the ``shift`` and ``capture`` modes on the extracted layout.
