@@ -30,3 +30,16 @@ revised_rtl,detail_place,-37.8,-1415.0,-4.7,,,21824
 revised_rtl,cts,-17.4,-72.4,0.3,,,22049
 revised_rtl,detail_route,,,,,9,
 revised_rtl,final,-1.0,-1.1,5.0,,0,22192
+m8_grid,synthesis,9,0,,,,20190.6
+m8_grid,detail_place,-59.8,-3750.7,-8.7,,,
+m8_grid,cts,-47.3,-1907.8,2.7,,,
+m8_grid,global_route_repaired,-56.2,,5.7,,,
+m8_grid,final,-32.8,-473.2,2.3,,0,
+m8_grid,signoff_slack,-30.6,-221.8,2.9,,,
+frozen,synthesis,9,0,,,,20162.0
+frozen,detail_place,20.5,0,-8.2,,,21878
+frozen,cts,1.1,0,2.7,,,22054
+frozen,global_route,-117.2,-4326.0,-2.2,1,,22054
+frozen,global_route_repaired,12.1,,4.8,0,,
+frozen,detail_route,,,,0,0,
+frozen,final,0.4,0,4.9,,0,22181
