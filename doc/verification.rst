@@ -223,7 +223,10 @@ Counter                 Check
                         response and any passed-on ``RSP_DONE`` have left, and
                         each entry that an operation may have waited on counts
                         once, since an operation can wait again after its
-                        replay. A ``WB`` that writes nothing sends no message
+                        replay. A request that issued ahead of a probe of
+                        its sector counts toward the probe's upper bound even
+                        when its first output follows the probe's arrival. A
+                        ``WB`` that writes nothing sends no message
                         before its ``RSP_DONE``, so for the lower bound it is
                         taken as free at its issue or at the last probe
                         answer that it waited for.
@@ -406,9 +409,14 @@ Case                                           Run       Expected outcome checke
                                                          must name the predicted sector.
 ``wait_target_kept``                           sector    A read that waits behind a held read of its sector, while
                                                          a memory ``PRB_SH`` arrives 1 to 4 cycles behind a held
-                                                         ``WB`` of another sector. The waiting read must be looked
-                                                         up within 300 cycles of the release of the first read,
-                                                         with the ``WB`` still held.
+                                                         ``WB`` of another sector. Held home probes, 0 to 24 of
+                                                         them, come first and move the reads through the table.
+                                                         The waiting read sends nothing while the first read is
+                                                         pending. When the first read is released first, the
+                                                         waiting read must be looked up within 300 cycles, with
+                                                         the ``WB`` still held and the probe unanswered. When the
+                                                         ``WB`` is released first, the probe must be answered and
+                                                         the waiting read must send nothing for 40 more cycles.
 ``forward_round_robin``                        full      Four messages queued on each forward channel (RDC misses,
                                                          home probes and memory probes) with no forward credit,
                                                          then credits on all three at once. The first twelve
@@ -423,6 +431,11 @@ every way once, and the victim of the k-th miss sits at the tree position of
 k with its three bits reversed, so the tree then points at the line of the
 first miss. Reads of chosen lines, held or completed, then set the busy ways
 and the pointers, and a last miss gives the victim.
+
+The wait of a blocked entry is held per entry, so ``wait_target_kept`` repeats
+its reads behind more and more held home probes until the waiting read has
+held most of the table's tags (2 to 26 with 32 entries, as the run prints).
+With 25 or more probes held, the ``WB`` would find no home-side entry free.
 
 The case ``memory_probe_class_full`` expects the probe to be answered at once,
 but by the memory-probe table a ``PRB_SH`` that finds X in M sends ``PRB_SH``
@@ -456,3 +469,35 @@ Figure                           Measured as                                    
 
 A request's credit returns when it issues into the pipeline, so the credit
 pulses give the lookup rate without the jitter of the output queues.
+
+Mutants
+-------
+
+The sign-off mutation check plants 30 mutants over all modules and 20 more in
+control logic. The testbench catches 27 of the 30 and 19 of the 20, and the
+check proves two more equivalent. These survive:
+
+======== ================================================ =====================================
+Mutant   Change                                           Why it survives
+======== ================================================ =====================================
+5        bit 1 of the address that ``ds_bist`` records    A fail address is recorded only when
+         for a failing macro stuck at 1                   a memory fails, and the macro models
+                                                          never do. The netlist check with a
+                                                          stuck bit (``doc/test.rst``) expects
+                                                          address 0x5A, whose bit 1 is 1.
+15       the BIST compare of the replacement macro's      As for 5, the compare only matters
+         wrapper stuck at 0                               for a failing memory.
+29       bit 2 of a replayed command stuck at 0           Equivalent: the table holds only
+                                                          ``RD_SH``, ``RD_EX``, ``WB``,
+                                                          ``PRB_SH``, ``PRB_INV`` and
+                                                          ``PRB_FLUSH`` (codes 0, 1, 2, 8, 9,
+                                                          10), so bit 2 is always 0.
+97       the replay flag stuck at 0 where S0 writes an    Equivalent: a replay writes back the
+         entry's operation                                operation it read from the same
+                                                          entry, which cannot change while the
+                                                          entry is ready or in flight.
+======== ================================================ =====================================
+
+The equivalence of 29 and 97 rests on invariants of the reachable states,
+argued from the RTL, which the check's bounded proof from reset does not
+establish.

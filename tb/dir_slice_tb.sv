@@ -1589,31 +1589,69 @@ module dir_slice_tb;
       end
   endtask
 
-  // a probe blocked behind a write back must not move the wait of an unrelated request
+  // a probe squashed behind a write back must not move the wait of an unrelated request, whichever entry
+  // that request holds
   task automatic case_wait_target_kept();
     string name;
+    string released;
     send_item first;
     send_item second;
     send_item wb;
     send_item prb;
-    for (int gap = 1; gap <= 4; gap++) begin
-      name = $sformatf("wait_target_kept, probe %0d cycles behind the write back", gap);
-      scenario(name, 3'd0);
-      step_board(RD_EX, 3, case_line(51));
-      first = push(mk(RD_SH, 1, case_line(50)), CH_RREQ, 0, 1);
-      wait_txn_exec(first, 200, name);
-      second = push(mk(RD_EX, 2, case_line(50, 1)), CH_RREQ);
-      wait_cycles(20);
-      wb = push(mk(WB, 3, case_line(51)), CH_RREQ, cyc + 2, 1);
-      prb = push(mk(PRB_SH, UNIT_MEMORY, case_line(51)), CH_LPRB, cyc + 2 + gap);
-      wait_cycles(40);
-      expect_that(second.txn != null && !second.txn.executed, name, "second read looked up ahead of the first");
-      expect_that(prb.txn != null && !prb.txn.final_seen, name, "probe answered ahead of the write back");
-      if (first.txn != null) release_txn(first.txn, cyc + 2);
-      wait_txn_exec(second, 300, name);
-      if (wb.txn != null) release_txn(wb.txn, cyc + 2);
-      wait_quiet(3000, name);
-    end
+    send_item held[$];
+    logic [51:0] a;
+    int gap;
+    int low_tag = -1;
+    int high_tag = -1;
+    for (int depth = 0; depth <= 24; depth++)
+      for (int order = 0; order < 2; order++) begin
+        gap = 1 + depth % 4;
+        released = order ? "write back" : "first read";
+        name = $sformatf("wait_target_kept, %0d home probes held, probe %0d cycles behind the write back, %s released first",
+                         depth, gap, released);
+        scenario(name, 3'd0);
+        step_board(RD_EX, 3, case_line(51));
+
+        // held home probes take the table's entries ahead of the reads
+        held.delete();
+        for (int i = 0; i < depth; i++) begin
+          a = line_addr(remote_home(i), 60 + i, 160, 0);
+          held.push_back(push(mk(PRB_SH, model.home_of(a), a), CH_RPRB, 0, 1));
+          wait_txn_exec(held[$], 200, name);
+        end
+
+        first = push(mk(RD_SH, 1, case_line(50)), CH_RREQ, 0, 1);
+        wait_txn_exec(first, 200, name);
+        second = push(mk(RD_EX, 2, case_line(50, 1)), CH_RREQ);
+        wait_cycles(20);
+        wb = push(mk(WB, 3, case_line(51)), CH_RREQ, cyc + 2, 1);
+        prb = push(mk(PRB_SH, UNIT_MEMORY, case_line(51)), CH_LPRB, cyc + 2 + gap);
+        wait_cycles(40);
+        expect_that(second.txn != null && !second.txn.executed, name, "second read looked up ahead of the first");
+        expect_that(prb.txn != null && !prb.txn.final_seen, name, "probe answered ahead of the write back");
+
+        if (order == 0) begin
+          if (first.txn != null) release_txn(first.txn, cyc + 2);
+          wait_txn_exec(second, 300, name);
+          expect_that(prb.txn != null && !prb.txn.final_seen, name, "probe answered ahead of the write back");
+          if (wb.txn != null) release_txn(wb.txn, cyc + 2);
+        end else begin
+          if (wb.txn != null) release_txn(wb.txn, cyc + 2);
+          wait_final(prb, 300, name);
+          wait_cycles(40);
+          expect_that(second.txn != null && !second.txn.executed, name, "second read looked up when the write back completed");
+          if (first.txn != null) release_txn(first.txn, cyc + 2);
+          wait_txn_exec(second, 300, name);
+        end
+
+        if (second.txn != null && second.txn.tag >= 0) begin
+          if (low_tag < 0 || second.txn.tag < low_tag) low_tag = second.txn.tag;
+          if (second.txn.tag > high_tag) high_tag = second.txn.tag;
+        end
+        foreach (held[i]) if (held[i].txn != null) release_txn(held[i].txn, cyc + 2);
+        wait_quiet(3000, name);
+      end
+    $display("wait_target_kept: the waiting read held tags %0d to %0d", low_tag, high_tag);
   endtask
 
   task automatic case_pipeline_victim_compare();

@@ -908,7 +908,11 @@ package ds_ref_pkg;
         if (t != x && t.kind == x.kind && t.executed && t.sector == x.sector && t.id < x.id &&
             t.t_release(now) > x.t_in - 6) c_waited_max++;
         if (t == x || t.kind != req_kind || !t.executed || t.sector != x.sector) continue;
-        if (t.t_exec > x.t_in) continue;
+        // a request that issued just ahead of the probe may send its first output after the probe arrived
+        if (t.t_exec > x.t_in) begin
+          if (t.t_issue >= 0 && t.t_issue < t_issue) c_waited_max++;
+          continue;
+        end
         if (t.t_release(now) < x.t_in - 6) continue;
         c_waited_max++;
         // a remote write back waits for the home's RSP_DONE, and whether a probe waits on it is left open
