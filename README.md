@@ -11,88 +11,100 @@ full scan and memory BIST.
 
 ## Targets and results
 
-Figures are from the layout built at commit `b9058f9`, whose RTL, constraints
-and layout scripts are unchanged since, and from its sign-off run; each
-row names what measured it. Timing figures rest on typical-only SRAM views
-with a 10% derate, so they are estimates.
+The RTL is frozen at commit `e9ce393`, with a core of 282.42 x 141.21 um
+inside a die of 286.74 x 145.53 um. The figures below come from the layout
+that `make final gds` builds at commit `27b9f71` (the RTL, constraints and
+layout scripts are unchanged since `34c534b`) and from the whole sign-off
+run on it; each row names what measured it. Timing, power and IR figures
+rest on typical-only SRAM views, so they are estimates.
 
 | Target | Limit | Measured | By |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners (96 of 96 items) | sign-off `slack` |
-| hold at FF | met | met in every mode | sign-off `slack` |
-| core clock insertion | at most 350 ps | 321.3 ps | `make check-clock` |
-| core clock skew | at most 80 ps | 77.8 ps | `make check-clock` |
-| SLVT share | at most 25% of cells | 15.2% (9,965 of 65,378) | `make check-floorplan` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners (96 of 96 items), worst +9.9 ps | sign-off `slack` |
+| hold at FF | met | met in every mode, worst +4.9 ps | sign-off `slack` |
+| core clock insertion | at most 350 ps | 283.9 ps | `make check-clock` |
+| core clock skew | at most 80 ps | 62.9 ps | `make check-clock` |
+| SLVT share | at most 25% of cells | 14.7% (9,553 of 65,204) | `make check-floorplan` |
 | scan chains | 16, longest within 2% of shortest | 16 chains of 733 and 734 flops | `make check-floorplan` |
 | scan shift on the final netlist | every chain | 16 of 16 chains pass | `make check-scan-shift` |
 | BIST on the final netlist | every macro, 40,000 cycles | 12 of 12 pass in 5,522 cycles | `make check-bist-netlist` |
 | unknown control outputs after reset | none | none over 901 cycles | `make check-xprop` |
-| starting utilization | 54% | 53.97% of a 282.42 x 141.21 um core | `make check-floorplan` |
+| starting utilization | 54% | 53.97% of the frozen core | `make check-floorplan` |
 | outline | twice as wide as tall | 2.000 | `make check-floorplan` |
 | signal layers | M1 to M7 | no signal wire above M7 | `make check-floorplan` |
-| router violations | none | 0 | final stage |
+| router violations | none | 0 | final stage, sign-off `routing` |
+| DRC | no class beyond a stock block's | none | sign-off `drc` (87 of 435 windows) |
+| power, lookup workload | | 93.3 mW | sign-off `power` |
+| heavier workload | IR judged at it | lookup workload 92.6 mW, memory test 90.3 mW | `make check-power-workloads` |
+| static IR drop | 2.4% per rail at the workload's power | 1.40% VDD, 1.37% VSS | sign-off `ir` |
 | issue rate | 2,000 cycles per 1,000 requests | 2,000 | bench `cycles_per_kreq` |
 | response rate | 1,000 cycles per 1,000 responses | 1,000 | bench `cycles_per_kresp` |
 | miss latency | 8 cycles | 6 | bench `miss_latency_max` |
 | BIST length (RTL) | 40,000 cycles | 5,409 | bench `bist_cycles` |
-| size | about 50,000 placed cells | 56,239 synthesized, 65,378 placed standard cells (taps and fill aside) with `PENDING_ENTRIES` = 32 | synthesis, `make check-floorplan` |
-| coverage | 90% of lines and branches | met | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | sign-off `mutants` |
-| static IR drop | 2.4% per rail at the workload's power | 8.78% VDD, 17.8% VSS (open) | sign-off `ir` |
+| size | about 50,000 placed cells | 55,976 synthesized, 65,204 placed standard cells (taps and fill aside) with `PENDING_ENTRIES` = 32 | synthesis, `make check-floorplan` |
+| coverage | 90% of lines and branches | 98.6% of lines, 97.2% of branches | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
 
 ## Status
 
-The design is not signed off. `make ci` passes with the sign-off lock,
+The whole sign-off run on this layout, with nothing pending, ended in
+SIGNOFF PASS with 29 checks passing and 5 not applicable
+(`runs/signoff_fourth.rst`). Each of the project's own checks that
+`make signoff` runs passed on the final netlist of the same build, run one
+by one. `make signoff` itself has not been run end to end from a clean
+checkout. The testbench's wait-target case was extended after the whole run
+(commit `27b9f71`), and bench, coverage, mutants, gate-level simulation,
+power and goals passed again on it. `make ci` passes with the sign-off lock,
 design, bench, coverage and mutant checks, the flow through scan stitching
 with its constraint checks and equivalence proof, the floorplan and scan
 targets and the early sign-off run.
+
+`signoff/pending` is empty.
 
 Closed:
 
 - the specification (`doc/interface.rst`, `doc/specification.rst`) and the
   review table, with every case of both reviews and of the protocol model
-  covered by a named test or model run;
+  covered by a named test or model run, model finding M-8 included;
 - the protocol and pipeline models (`make model`), both passing;
-- the RTL at full size and the self-checking testbench, all ten runs passing;
-- synthesis, floorplan, power grid, scan stitching, placement, clock tree,
-  routing, fill, GDS and the hand-off views (`make views`);
-- the netlist scan, BIST and reset simulations on the routed netlist.
+- the RTL at full size, frozen at `e9ce393`, and the self-checking testbench,
+  all ten runs passing;
+- synthesis, floorplan on the frozen outline, power grid, scan stitching,
+  placement, clock tree, routing, fill, GDS and the hand-off views
+  (`make views`);
+- the netlist scan, BIST, reset and power checks on the final netlist, each
+  with a run on a planted fault that it refuses.
 
 Open:
 
-- Static IR drop is 8.78% on VDD and 17.8% on VSS against 2.4%, at the
-  payload register files, where the grid lacks M5 to M6 vias
-  (`runs/signoff_second.rst`). The power of the all-macro BIST workload has
-  not been measured.
-- DRC shows 9 markers of M7.W.2 and 3 of V0.M1.AUX.3 that stock blocks do not
-  have.
-- rtl failed in the whole run on the scan entry that the sign-off file
-  lacked then. With the entry, structure, crossings and equiv passed on the
-  same layout, and rtl has not been run again.
-- Model finding M-8 (a `WB` from a board that is no longer an owner writes
-  nothing) is in the specification, but neither the RTL nor the testbench
-  follows it yet. Both still send and expect `MEM_WR`.
+- `make signoff` has not been run end to end from a clean checkout. Its
+  parts were run one by one on one build.
+- The DRC deck runs on 87 of the die's 435 windows, which the sign-off
+  command draws. The other windows were not checked.
+- Timing, power and IR drop rest on typical-only SRAM views and on the power
+  that the limits give each macro, so they are estimates.
+- Two mutants survive in the BIST result logic, because they need a failing
+  memory, which the macro models never give. Two more are equivalent by an
+  argument from the RTL (`doc/verification.rst`).
 - The protocol model is cut down to stay under five minutes (one socket per
   board, one-line sectors, no liveness check), so case DR-2 is covered by the
   testbench alone (`doc/models.rst`).
-- Mutants that survive: two in the BIST result logic, which no test through
-  the ports reaches with fault-free memories, a stored-command bit that no
-  accepted command sets, a replay flag and a wait target
-  (`doc/verification.rst`).
+- After a core reset alone, a late response that a new transaction on the
+  same tag also expects is still counted. The integration rule is to quiesce
+  the links before releasing the reset (`doc/design_review.rst`).
 - The clock tree is one balanced tree from the southeast pin rather than the
-  planned split trunks (`runs/clock_tree_structure.rst`), and its skew of
-  77.8 ps leaves 2.2 ps to the limit.
-- 32 pending entries, the smallest size the plan allows, give 65,378 placed
+  planned split trunks (`runs/clock_tree_structure.rst`).
+- 32 pending entries, the smallest size the plan allows, give 65,204 placed
   standard cells against the planned 50,000.
-- The RTL is not frozen, so the outline still follows the netlist.
-- `signoff/pending` lists each failing sign-off item with its figure and
-  cause.
+- The memory test's power is taken over 4,000 cycles of its run and the
+  lookup workload's over its whole run, idle stretches included, both by the
+  project's script. The lookup workload is the heavier by 2.5%.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | organization, pipeline, pending table, clocking, floorplan |
+| [doc/specification.rst](doc/specification.rst) | organization, pipeline, pending table, clocking, floorplan, power grid |
 | [doc/interface.rst](doc/interface.rst) | ports, messages, transactions, credits, registers, resets, TAP and BIST |
 | [doc/integration.rst](doc/integration.rst) | clocks, resets, configuration, test and power at the top |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and model findings, with their fixes and tests |
@@ -112,9 +124,11 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `rumur` (Debian) is needed only for
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design and bench checks, the flow through global placement and scan stitching with its checks and the equivalence proof, the floorplan and scan targets, and the early sign-off run |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutant checks, the flow through global placement and scan stitching with its checks and the equivalence proof, the floorplan and scan targets, and the early sign-off run |
 | `make model` | builds and runs both protocol models (about five minutes) |
 | `make place` | synthesis through detailed placement |
-| `make signoff` | every stage to GDS, then the whole sign-off run and the project's own checks |
+| `make final gds` | every stage to the routed, filled layout and its GDS |
+| `make views` | the hand-off views: GDS, DEF, LEF, Liberty, SPEF and SDC for each corner, the netlist, and the scan chain and BIST descriptions |
+| `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
 `build/` holds every result and is never committed.
