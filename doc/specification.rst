@@ -113,9 +113,9 @@ always spend a cycle in their queue, because their source is checked against
 the home field of the address, and that check with the arbitration behind it
 does not fit in the part of the cycle that the input budget leaves.
 
-The only bypass of the array is this. When the operation in S2 reads the set that the
-operation in S4 is writing, in the same array, S2 takes the S4 write data in
-place of the macro output, and the replacement word likewise.
+The only bypass of the array is this. When the operation in S2 reads the set
+that the operation in S4 is writing, in the same array, S2 takes the S4 write
+data in place of the macro output, and the replacement word likewise.
 
 Victim entries and the other table updates of S3 are written one cycle later,
 in S4, to shorten the S3 paths. The victim compare in S2 therefore checks the
@@ -364,7 +364,9 @@ core is ``W = 2H`` with ``W H = (A_c + A_t + A_m) / 0.54``. The outline was
 frozen with the RTL of commit ``e9ce393``: a core of 282.42 x 141.21 um (523
 rows of 5,230 sites) inside a die of 286.74 x 145.53 um, which the netlist of
 that commit fills to 53.97%. The floorplan stage takes these sizes from its
-settings, and the floorplan check holds the core to them.
+settings, and the floorplan check holds the core to them. A later RTL change
+needs a reason from a report, a review or a failing test, given in its
+commit.
 
 The eight way macros stand in one row flush with the south edge of the core,
 as four facing pairs with the west macro of each pair mirrored, so that the

@@ -12,7 +12,8 @@ full scan and memory BIST.
 ## Targets and results
 
 The RTL is frozen at commit `e9ce393`, with a core of 282.42 x 141.21 um
-inside a die of 286.74 x 145.53 um. The figures below come from the layout
+inside a die of 286.74 x 145.53 um. A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit. The figures below come from the layout
 that `make final gds` builds at commit `27b9f71` (the RTL, constraints and
 layout scripts are unchanged since `34c534b`) and from the whole sign-off
 run on it; each row names what measured it. Timing, power and IR figures
