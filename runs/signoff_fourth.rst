@@ -36,5 +36,17 @@ testbench, so only the checks that read it were run again, with
 
 Mutants now stand at 27 of 30 and 19 of 20. The survivors are 5 and 15 in
 the BIST result logic and 29 and 97, which are equivalent
-(``doc/verification.rst``). The whole run was not repeated after this
-change.
+(``doc/verification.rst``).
+
+Finally ``make signoff`` ran in a clean checkout of commit ``a3f5352``, with
+``build/`` empty. It rebuilt every stage, and the final netlist came out
+the same as the one above (equal after its date line). The whole run and
+the project's own checks all passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   lookup workload 92.6 mW, memory test 90.3 mW
+   POWER PASS: the lookup workload is the heavier, by 1.025 times
+   13 passed, 0 failed
+   real    84m7.324s

@@ -50,12 +50,10 @@ rest on typical-only SRAM views, so they are estimates.
 
 The whole sign-off run on this layout, with nothing pending, ended in
 SIGNOFF PASS with 29 checks passing and 5 not applicable
-(`runs/signoff_fourth.rst`). Each of the project's own checks that
-`make signoff` runs passed on the final netlist of the same build, run one
-by one. `make signoff` itself has not been run end to end from a clean
-checkout. The testbench's wait-target case was extended after the whole run
-(commit `27b9f71`), and bench, coverage, mutants, gate-level simulation,
-power and goals passed again on it. `make ci` passes with the sign-off lock,
+(`runs/signoff_fourth.rst`). `make signoff` in a clean checkout of commit
+`a3f5352` then rebuilt every stage to GDS and the views, with the same final
+netlist, and gave SIGNOFF PASS again with all 12 of the project's own checks
+passing (13 of 13 steps, 84 minutes at eight threads). `make ci` passes with the sign-off lock,
 design, bench, coverage and mutant checks, the flow through scan stitching
 with its constraint checks and equivalence proof, the floorplan and scan
 targets and the early sign-off run.
@@ -78,8 +76,6 @@ Closed:
 
 Open:
 
-- `make signoff` has not been run end to end from a clean checkout. Its
-  parts were run one by one on one build.
 - The DRC deck runs on 87 of the die's 435 windows, which the sign-off
   command draws. The other windows were not checked.
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
