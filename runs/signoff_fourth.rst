@@ -40,7 +40,7 @@ the BIST result logic and 29 and 97, which are equivalent
 
 Finally ``make signoff`` ran in a clean checkout of commit ``a3f5352``, with
 ``build/`` empty. It rebuilt every stage, and the final netlist came out
-the same as the one above (equal after its date line). The whole run and
+identical to the one above. The whole run and
 the project's own checks all passed:
 
 .. code-block:: text
