@@ -92,3 +92,10 @@ max = 8
 [[goal]]
 figure = "bench_bist_cycles"
 max = 40000
+
+# outline fixed at RTL freeze: core 282.42 x 141.21 um, twice as wide as tall at 54%
+# starting utilization, inside a die of 286.74 x 145.53 um
+[[goal]]
+figure = "die_area_um2"
+min = 41710
+max = 41750
