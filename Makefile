@@ -15,7 +15,7 @@ include tools/tools.mk
 include mk/dft.mk
 include model/model.mk
 
-.PHONY: synth floorplan place timing check-floorplan check-floorplan-negative flow-ci equiv FORCE
+.PHONY: synth floorplan place timing check-floorplan check-floorplan-negative check-bumps check-bumps-negative flow-ci equiv FORCE
 
 synth: $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
 floorplan: $(FLOW_BUILD)/scan/scan.def
@@ -167,6 +167,19 @@ check-floorplan-negative: $(FLOW_BUILD)/scan/scan.def
 		> $(FLOW_BUILD)/scan/negative.log 2>&1; \
 	then echo "check_floorplan passed a wrong settings file"; exit 1; \
 	else echo "check_floorplan refused the wrong settings: $$(grep -c '^FAIL' $(FLOW_BUILD)/scan/negative.log) failures"; fi
+
+# every bump of the map lands on straps of its own rail, and sign-off feeds the grid at them
+BUMP_DEF ?= $(FLOW_BUILD)/scan/scan.def
+
+check-bumps: $(BUMP_DEF)
+	python3 scripts/bump_map.py check $(BUMP_DEF) signoff/dir_slice.toml
+
+check-bumps-negative: $(BUMP_DEF)
+	@if python3 scripts/bump_map.py check $(BUMP_DEF) signoff/dir_slice.toml --shift 0 30 > $(FLOW_BUILD)/bumps_negative.log; \
+	then echo "the bump check passed a map moved off the grid"; exit 1; fi
+	@grep -q "^bump R2C5 (VSS) at 269.26 149.26: no M9 strap" $(FLOW_BUILD)/bumps_negative.log \
+		|| { cat $(FLOW_BUILD)/bumps_negative.log; exit 1; }
+	@echo "the bump check refused a map moved 30 um north: $$(tail -1 $(FLOW_BUILD)/bumps_negative.log)"
 
 FORCE:
 

@@ -56,3 +56,35 @@ checkerboard, on the M8 and M9 mesh. The static IR-drop limit of 3% per rail,
 at 1.25 times the heavier workload, is the block's share. The drop in the
 package and the top level's grid comes on top of it and must be budgeted
 there.
+
+The bump map below is the block's side of that contract: the top places the
+block so that its bumps fall on these centres, given from the die's lower
+left corner. Each pad is taken as 16 um square. The M8 and M9 straps are 2 um
+wide in VSS and VDD pairs on a 6.25 um pitch, with a pair centred under every
+bump row and column, so each pad covers two M9 straps and two M8 straps of its
+own rail. Sign-off feeds each rail at points 2 um apart along the M9 straps
+under its pads (``[power]`` in ``signoff/dir_slice.toml``), and
+``make check-bumps`` holds the grid and those feed points to the map.
+
+=====  =====  =========  =========
+Bump   Rail   x (um)     y (um)
+=====  =====  =========  =========
+R0C0   VDD    19.26      19.26
+R0C1   VSS    69.26      19.26
+R0C2   VDD    119.26     19.26
+R0C3   VSS    169.26     19.26
+R0C4   VDD    219.26     19.26
+R0C5   VSS    269.26     19.26
+R1C0   VSS    19.26      69.26
+R1C1   VDD    69.26      69.26
+R1C2   VSS    119.26     69.26
+R1C3   VDD    169.26     69.26
+R1C4   VSS    219.26     69.26
+R1C5   VDD    269.26     69.26
+R2C0   VDD    19.26      119.26
+R2C1   VSS    69.26      119.26
+R2C2   VDD    119.26     119.26
+R2C3   VSS    169.26     119.26
+R2C4   VDD    219.26     119.26
+R2C5   VSS    269.26     119.26
+=====  =====  =========  =========

@@ -40,6 +40,8 @@ function_checks=$!
 step "flow to global placement, scan stitch and its checks" make flow-ci THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"
 step "floorplan check refuses wrong settings" make check-floorplan-negative THREADS="$threads"
+step "bumps on straps of their own rail" make check-bumps
+step "bump check refuses a map off the grid" make check-bumps-negative
 step "early sign-off on the placed design" signoff_step build/ci-early --early build/flow/scan_stitch/scan_stitch.def
 
 function_result() {

@@ -34,6 +34,11 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [power]
 workload = "test=workload"
+# Each bump of the map in doc/integration.rst feeds its rail at points 2 um apart along the
+# M9 straps under its 16 um pad. Written by scripts/bump_map.py sources, which make
+# check-bumps compares with the floorplan.
+sources.VDD = [["M9", 20.76, 12.26], ["M9", 20.76, 14.26], ["M9", 20.76, 16.26], ["M9", 20.76, 18.26], ["M9", 20.76, 20.26], ["M9", 20.76, 22.26], ["M9", 20.76, 24.26], ["M9", 20.76, 26.26], ["M9", 14.51, 12.26], ["M9", 14.51, 14.26], ["M9", 14.51, 16.26], ["M9", 14.51, 18.26], ["M9", 14.51, 20.26], ["M9", 14.51, 22.26], ["M9", 14.51, 24.26], ["M9", 14.51, 26.26], ["M9", 120.76, 12.26], ["M9", 120.76, 14.26], ["M9", 120.76, 16.26], ["M9", 120.76, 18.26], ["M9", 120.76, 20.26], ["M9", 120.76, 22.26], ["M9", 120.76, 24.26], ["M9", 120.76, 26.26], ["M9", 114.51, 12.26], ["M9", 114.51, 14.26], ["M9", 114.51, 16.26], ["M9", 114.51, 18.26], ["M9", 114.51, 20.26], ["M9", 114.51, 22.26], ["M9", 114.51, 24.26], ["M9", 114.51, 26.26], ["M9", 220.76, 12.26], ["M9", 220.76, 14.26], ["M9", 220.76, 16.26], ["M9", 220.76, 18.26], ["M9", 220.76, 20.26], ["M9", 220.76, 22.26], ["M9", 220.76, 24.26], ["M9", 220.76, 26.26], ["M9", 214.51, 12.26], ["M9", 214.51, 14.26], ["M9", 214.51, 16.26], ["M9", 214.51, 18.26], ["M9", 214.51, 20.26], ["M9", 214.51, 22.26], ["M9", 214.51, 24.26], ["M9", 214.51, 26.26], ["M9", 70.76, 62.26], ["M9", 70.76, 64.26], ["M9", 70.76, 66.26], ["M9", 70.76, 68.26], ["M9", 70.76, 70.26], ["M9", 70.76, 72.26], ["M9", 70.76, 74.26], ["M9", 70.76, 76.26], ["M9", 64.51, 62.26], ["M9", 64.51, 64.26], ["M9", 64.51, 66.26], ["M9", 64.51, 68.26], ["M9", 64.51, 70.26], ["M9", 64.51, 72.26], ["M9", 64.51, 74.26], ["M9", 64.51, 76.26], ["M9", 170.76, 62.26], ["M9", 170.76, 64.26], ["M9", 170.76, 66.26], ["M9", 170.76, 68.26], ["M9", 170.76, 70.26], ["M9", 170.76, 72.26], ["M9", 170.76, 74.26], ["M9", 170.76, 76.26], ["M9", 164.51, 62.26], ["M9", 164.51, 64.26], ["M9", 164.51, 66.26], ["M9", 164.51, 68.26], ["M9", 164.51, 70.26], ["M9", 164.51, 72.26], ["M9", 164.51, 74.26], ["M9", 164.51, 76.26], ["M9", 270.76, 62.26], ["M9", 270.76, 64.26], ["M9", 270.76, 66.26], ["M9", 270.76, 68.26], ["M9", 270.76, 70.26], ["M9", 270.76, 72.26], ["M9", 270.76, 74.26], ["M9", 270.76, 76.26], ["M9", 264.51, 62.26], ["M9", 264.51, 64.26], ["M9", 264.51, 66.26], ["M9", 264.51, 68.26], ["M9", 264.51, 70.26], ["M9", 264.51, 72.26], ["M9", 264.51, 74.26], ["M9", 264.51, 76.26], ["M9", 20.76, 112.26], ["M9", 20.76, 114.26], ["M9", 20.76, 116.26], ["M9", 20.76, 118.26], ["M9", 20.76, 120.26], ["M9", 20.76, 122.26], ["M9", 20.76, 124.26], ["M9", 20.76, 126.26], ["M9", 14.51, 112.26], ["M9", 14.51, 114.26], ["M9", 14.51, 116.26], ["M9", 14.51, 118.26], ["M9", 14.51, 120.26], ["M9", 14.51, 122.26], ["M9", 14.51, 124.26], ["M9", 14.51, 126.26], ["M9", 120.76, 112.26], ["M9", 120.76, 114.26], ["M9", 120.76, 116.26], ["M9", 120.76, 118.26], ["M9", 120.76, 120.26], ["M9", 120.76, 122.26], ["M9", 120.76, 124.26], ["M9", 120.76, 126.26], ["M9", 114.51, 112.26], ["M9", 114.51, 114.26], ["M9", 114.51, 116.26], ["M9", 114.51, 118.26], ["M9", 114.51, 120.26], ["M9", 114.51, 122.26], ["M9", 114.51, 124.26], ["M9", 114.51, 126.26], ["M9", 220.76, 112.26], ["M9", 220.76, 114.26], ["M9", 220.76, 116.26], ["M9", 220.76, 118.26], ["M9", 220.76, 120.26], ["M9", 220.76, 122.26], ["M9", 220.76, 124.26], ["M9", 220.76, 126.26], ["M9", 214.51, 112.26], ["M9", 214.51, 114.26], ["M9", 214.51, 116.26], ["M9", 214.51, 118.26], ["M9", 214.51, 120.26], ["M9", 214.51, 122.26], ["M9", 214.51, 124.26], ["M9", 214.51, 126.26]]
+sources.VSS = [["M9", 74.01, 12.26], ["M9", 74.01, 14.26], ["M9", 74.01, 16.26], ["M9", 74.01, 18.26], ["M9", 74.01, 20.26], ["M9", 74.01, 22.26], ["M9", 74.01, 24.26], ["M9", 74.01, 26.26], ["M9", 67.76, 12.26], ["M9", 67.76, 14.26], ["M9", 67.76, 16.26], ["M9", 67.76, 18.26], ["M9", 67.76, 20.26], ["M9", 67.76, 22.26], ["M9", 67.76, 24.26], ["M9", 67.76, 26.26], ["M9", 174.01, 12.26], ["M9", 174.01, 14.26], ["M9", 174.01, 16.26], ["M9", 174.01, 18.26], ["M9", 174.01, 20.26], ["M9", 174.01, 22.26], ["M9", 174.01, 24.26], ["M9", 174.01, 26.26], ["M9", 167.76, 12.26], ["M9", 167.76, 14.26], ["M9", 167.76, 16.26], ["M9", 167.76, 18.26], ["M9", 167.76, 20.26], ["M9", 167.76, 22.26], ["M9", 167.76, 24.26], ["M9", 167.76, 26.26], ["M9", 274.01, 12.26], ["M9", 274.01, 14.26], ["M9", 274.01, 16.26], ["M9", 274.01, 18.26], ["M9", 274.01, 20.26], ["M9", 274.01, 22.26], ["M9", 274.01, 24.26], ["M9", 274.01, 26.26], ["M9", 267.76, 12.26], ["M9", 267.76, 14.26], ["M9", 267.76, 16.26], ["M9", 267.76, 18.26], ["M9", 267.76, 20.26], ["M9", 267.76, 22.26], ["M9", 267.76, 24.26], ["M9", 267.76, 26.26], ["M9", 24.01, 62.26], ["M9", 24.01, 64.26], ["M9", 24.01, 66.26], ["M9", 24.01, 68.26], ["M9", 24.01, 70.26], ["M9", 24.01, 72.26], ["M9", 24.01, 74.26], ["M9", 24.01, 76.26], ["M9", 17.76, 62.26], ["M9", 17.76, 64.26], ["M9", 17.76, 66.26], ["M9", 17.76, 68.26], ["M9", 17.76, 70.26], ["M9", 17.76, 72.26], ["M9", 17.76, 74.26], ["M9", 17.76, 76.26], ["M9", 124.01, 62.26], ["M9", 124.01, 64.26], ["M9", 124.01, 66.26], ["M9", 124.01, 68.26], ["M9", 124.01, 70.26], ["M9", 124.01, 72.26], ["M9", 124.01, 74.26], ["M9", 124.01, 76.26], ["M9", 117.76, 62.26], ["M9", 117.76, 64.26], ["M9", 117.76, 66.26], ["M9", 117.76, 68.26], ["M9", 117.76, 70.26], ["M9", 117.76, 72.26], ["M9", 117.76, 74.26], ["M9", 117.76, 76.26], ["M9", 224.01, 62.26], ["M9", 224.01, 64.26], ["M9", 224.01, 66.26], ["M9", 224.01, 68.26], ["M9", 224.01, 70.26], ["M9", 224.01, 72.26], ["M9", 224.01, 74.26], ["M9", 224.01, 76.26], ["M9", 217.76, 62.26], ["M9", 217.76, 64.26], ["M9", 217.76, 66.26], ["M9", 217.76, 68.26], ["M9", 217.76, 70.26], ["M9", 217.76, 72.26], ["M9", 217.76, 74.26], ["M9", 217.76, 76.26], ["M9", 74.01, 112.26], ["M9", 74.01, 114.26], ["M9", 74.01, 116.26], ["M9", 74.01, 118.26], ["M9", 74.01, 120.26], ["M9", 74.01, 122.26], ["M9", 74.01, 124.26], ["M9", 74.01, 126.26], ["M9", 67.76, 112.26], ["M9", 67.76, 114.26], ["M9", 67.76, 116.26], ["M9", 67.76, 118.26], ["M9", 67.76, 120.26], ["M9", 67.76, 122.26], ["M9", 67.76, 124.26], ["M9", 67.76, 126.26], ["M9", 174.01, 112.26], ["M9", 174.01, 114.26], ["M9", 174.01, 116.26], ["M9", 174.01, 118.26], ["M9", 174.01, 120.26], ["M9", 174.01, 122.26], ["M9", 174.01, 124.26], ["M9", 174.01, 126.26], ["M9", 167.76, 112.26], ["M9", 167.76, 114.26], ["M9", 167.76, 116.26], ["M9", 167.76, 118.26], ["M9", 167.76, 120.26], ["M9", 167.76, 122.26], ["M9", 167.76, 124.26], ["M9", 167.76, 126.26], ["M9", 274.01, 112.26], ["M9", 274.01, 114.26], ["M9", 274.01, 116.26], ["M9", 274.01, 118.26], ["M9", 274.01, 120.26], ["M9", 274.01, 122.26], ["M9", 274.01, 124.26], ["M9", 274.01, 126.26], ["M9", 267.76, 112.26], ["M9", 267.76, 114.26], ["M9", 267.76, 116.26], ["M9", 267.76, 118.26], ["M9", 267.76, 120.26], ["M9", 267.76, 122.26], ["M9", 267.76, 124.26], ["M9", 267.76, 126.26]]
 
 # ports that the specification's budgets leave out
 
