@@ -134,39 +134,47 @@ module dir_slice #(
     .gated_clk   (ctrl_clk)
   );
 
-  // reset synchronizers
+  // reset synchronizers, passed by in scan test
   ds_reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .reset_in_n  (core_rst_n),
-    .reset_out_n (core_reset_n)
+    .clk        (core_clk),
+    .reset_in_n (core_rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (core_reset_n)
   );
 
   assign core_reset = !core_reset_n;
 
   ds_reset_sync u_ctrl_reset_sync (
-    .clk         (ctrl_clk),
-    .reset_in_n  (ctrl_rst_n),
-    .reset_out_n (ctrl_reset_n)
+    .clk        (ctrl_clk),
+    .reset_in_n (ctrl_rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (ctrl_reset_n)
   );
 
   ds_reset_sync u_ctrl_reset_core_sync (
-    .clk         (core_clk),
-    .reset_in_n  (ctrl_rst_n),
-    .reset_out_n (ctrl_reset_core_n)
+    .clk        (core_clk),
+    .reset_in_n (ctrl_rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (ctrl_reset_core_n)
   );
 
   // The axi ready outputs get their own copy, set by either reset, so that they
   // fall as soon as a reset is asserted and come from a ctrl_clk register.
   ds_reset_sync u_axi_reset_sync (
-    .clk         (ctrl_clk),
-    .reset_in_n  (core_rst_n && ctrl_rst_n),
-    .reset_out_n (axi_enable)
+    .clk        (ctrl_clk),
+    .reset_in_n (core_rst_n && ctrl_rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (axi_enable)
   );
 
-  ds_reset_sync u_tap_reset_sync (
-    .clk         (tap_tck),
-    .reset_in_n  (tap_trst_n),
-    .reset_out_n (tap_reset_n)
+  // the TAP is not scanned, so its reset keeps the synchronizer in test
+  ds_reset_sync #(
+    .TEST_BYPASS (1'b0)
+  ) u_tap_reset_sync (
+    .clk        (tap_tck),
+    .reset_in_n (tap_trst_n),
+    .test_mode  (1'b0),
+    .reset_n    (tap_reset_n)
   );
 
   // protocol core
