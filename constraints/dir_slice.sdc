@@ -43,7 +43,8 @@ if {$mode eq "shift"} {
 } else {
     set scan_enable_value 0
 }
-# test_mode is high in the scan modes and low in functional use and BIST
+# test_mode is high in the scan modes, where it also passes the core and control resets around their
+# synchronizers, and low in functional use and BIST
 set_case_analysis $test_mode_value [get_ports test_mode]
 # scan_en is high only while the chains shift, which also opens every clock gate
 set_case_analysis $scan_enable_value [get_ports scan_en]
@@ -106,12 +107,35 @@ set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # resets
-# each reset is asserted asynchronously and released through a two-stage synchronizer of its own clock,
-# so the port has no clock of its own. The wire to the synchronizer is bounded and hold is not checked.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
-set_max_delay 2222 -ignore_clock_latency -from [get_ports ctrl_rst_n]
-set_false_path -hold -from [get_ports ctrl_rst_n]
+if {$mode in {shift capture}} {
+    # test_mode passes the core and control resets around their synchronizers, so the tester drives them
+    # as data on the core clock, within the scan ports' budget
+    set bypassed_resets [get_ports {core_rst_n ctrl_rst_n}]
+    set_input_delay {*}$core_outside -max $scan_budget $bypassed_resets
+    set_input_delay {*}$core_outside -min 0 $bypassed_resets
+
+    # The synchronizer flops are still cleared from the ports, but test_mode deselects their outputs, so
+    # their removal is not checked, as in functional use. Recovery stays timed.
+    set synchronizers [get_cells -filter "ref_name =~ DFFASR*" \
+        {u_core_reset_sync.* u_ctrl_reset_sync.* u_ctrl_reset_core_sync.* u_axi_reset_sync.*}]
+    set_false_path -hold -from $bypassed_resets -to $synchronizers
+
+    if {$mode eq "capture"} {
+        # The reset trees take about 1 ns from the port, so a reset change is given two core cycles,
+        # counted on the core clock for the control registers too. The tester changes the ports at least
+        # that long before a capture edge, which the scan reset testbench asserts.
+        set_multicycle_path -setup 2 -start -from $bypassed_resets
+        set_multicycle_path -hold 1 -start -from $bypassed_resets
+    }
+} else {
+    # each reset is asserted asynchronously and released through a two-stage synchronizer of its own clock,
+    # so the port has no clock of its own. The wire to the synchronizer is bounded and hold is not checked.
+    set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
+    set_false_path -hold -from [get_ports core_rst_n]
+    set_max_delay 2222 -ignore_clock_latency -from [get_ports ctrl_rst_n]
+    set_false_path -hold -from [get_ports ctrl_rst_n]
+}
+# the TAP reset keeps its synchronizer in every mode
 set_max_delay 12000 -ignore_clock_latency -from [get_ports tap_trst_n]
 set_false_path -hold -from [get_ports tap_trst_n]
 
