@@ -7,8 +7,8 @@ STUCK_MACRO = u_tag1
 
 include tools/sim.mk
 
-.PHONY: scan-stitch check-scan-shift check-scan-shift-negative check-bist-netlist check-bist-netlist-negative \
-	check-xprop check-xprop-negative dft-checks bist-power workload-power \
+.PHONY: scan-stitch check-scan-shift check-scan-shift-negative check-scan-reset check-scan-reset-negative \
+	check-bist-netlist check-bist-netlist-negative check-xprop check-xprop-negative dft-checks bist-power workload-power \
 	check-power-workloads check-power-workloads-negative
 
 scan-stitch: $(SCAN_STAGE)/scan_stitch.def
@@ -76,6 +76,35 @@ check-scan-shift-negative: $(DFT_BUILD)/scan/chains.svh $(CELL_MODELS) $(MACRO_M
 	@test "$$(grep -E '^chain [0-9]+:.* [1-9][0-9]* wrong' $(DFT_BUILD)/scan_broken/shift.log | cut -d: -f1)" = "chain $(BROKEN_CHAIN)" \
 		|| { echo "the broken link did not fail chain $(BROKEN_CHAIN) alone"; exit 1; }
 	@echo "the scan shift check refused a broken link: $$(grep -E '^chain $(BROKEN_CHAIN): [0-9]+ cells' $(DFT_BUILD)/scan_broken/shift.log)"
+
+# reset asserted and released from the ports in two capture cycles
+RESET_REGISTERS = tests/dft/reset_registers.txt
+SCAN_RESET_SOURCES = +incdir+$(DFT_BUILD)/scan $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/scan_reset_tb.sv
+
+$(DFT_BUILD)/scan/reset_cells.svh: $(DFT_CHAINS) $(RESET_REGISTERS) tests/dft/scan_chains.tcl
+	@mkdir -p $(@D)
+	tclsh tests/dft/scan_chains.tcl reset $(DFT_CHAINS) $(RESET_REGISTERS) $@
+
+check-scan-reset: $(DFT_BUILD)/scan/chains.svh $(DFT_BUILD)/scan/reset_cells.svh $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/scan_reset/files.f,$(SCAN_RESET_SOURCES))
+	@$(call simulate,$(DFT_BUILD)/scan_reset/files.f,scan_reset_tb,$(DFT_BUILD)/scan_reset/reset.log) \
+		|| $(call show_failure,$(DFT_BUILD)/scan_reset/reset.log)
+	@grep -E '^(u_|axi ready|SCAN RESET)' $(DFT_BUILD)/scan_reset/reset.log
+
+# With test_mode held low the netlist is the design before the bypass, whose synchronizers hold the
+# reset for two more cycles. Every register that leaves its reset value in the second cycle must fail.
+check-scan-reset-negative: $(DFT_BUILD)/scan/chains.svh $(DFT_BUILD)/scan/reset_cells.svh $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/scan_reset_negative/files.f,$(SCAN_RESET_SOURCES))
+	@if $(call simulate,$(DFT_BUILD)/scan_reset_negative/files.f,scan_reset_tb,$(DFT_BUILD)/scan_reset_negative/reset.log,+test_mode_low); then \
+		echo "the scan reset check passed with the synchronizers in the reset path"; exit 1; fi
+	@grep -q "SCAN RESET FAIL" $(DFT_BUILD)/scan_reset_negative/reset.log
+	@! grep -E '^u_.*, wrong$$' $(DFT_BUILD)/scan_reset_negative/reset.log \
+		|| { echo "registers other than those held in reset failed"; exit 1; }
+	@test "$$(grep -c 'still in reset$$' $(DFT_BUILD)/scan_reset_negative/reset.log)" = \
+		"$$(sed -n 's/^\([0-9]*\) registers leave their reset value.*/\1/p' $(DFT_BUILD)/scan_reset_negative/reset.log)" \
+		|| { echo "not every register released in the second cycle was held in reset"; exit 1; }
+	@echo "the scan reset check refused the synchronizers in the reset path: $$(grep -o 'SCAN RESET FAIL.*' $(DFT_BUILD)/scan_reset_negative/reset.log)"
+	@grep -E 'still in reset$$|^axi ready' $(DFT_BUILD)/scan_reset_negative/reset.log
 
 # memory test started and read through the TAP
 check-bist-netlist: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
@@ -152,4 +181,4 @@ check-xprop-negative: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
 	@echo "the reset check refused a missing control reset: $$(grep -o 'XPROP FAIL.*' $(DFT_BUILD)/xprop_negative/xprop.log)"
 	@grep "unknown in" $(DFT_BUILD)/xprop_negative/xprop.log
 
-dft-checks: check-scan-shift check-scan-shift-negative check-bist-netlist check-bist-netlist-negative check-xprop check-xprop-negative
+dft-checks: check-scan-shift check-scan-shift-negative check-scan-reset check-scan-reset-negative check-bist-netlist check-bist-netlist-negative check-xprop check-xprop-negative

@@ -34,6 +34,8 @@ step "clock insertion and skew" make check-clock
 step "clock check refuses a tighter limit" make check-clock-negative
 step "scan shift on the final netlist" make check-scan-shift DFT_NETLIST=$final.v
 step "scan shift refuses a broken chain" make check-scan-shift-negative DFT_NETLIST=$final.v
+step "reset from the ports in scan capture" make check-scan-reset DFT_NETLIST=$final.v
+step "scan reset refuses the synchronizers in the reset path" make check-scan-reset-negative DFT_NETLIST=$final.v
 step "BIST on the final netlist" make check-bist-netlist DFT_NETLIST=$final.v
 step "BIST refuses a stuck bit" make check-bist-netlist-negative DFT_NETLIST=$final.v
 step "lookup workload heavier than the memory test" make check-power-workloads DFT_NETLIST=$final.v

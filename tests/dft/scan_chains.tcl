@@ -82,8 +82,77 @@ proc break_link {chains_path netlist_path output_path chain_index} {
     puts "scan link into $name of chain $chain_index tied low"
 }
 
+# a load that sets every flop, and the chain places of the registers that the reset capture checks
+proc write_reset_cells {chains_path registers_path output_path} {
+    set chains [read_chains $chains_path]
+    set longest 0
+    foreach chain $chains {
+        set longest [expr {max($longest, [dict get $chain length])}]
+    }
+
+    # A bit applied at shift step t ends in flop longest - 1 - t, and the flop holds the
+    # complement of the applied bit when its input is inverted.
+    set loads {}
+    set places [dict create]
+    foreach chain $chains {
+        set index [llength $loads]
+        set length [dict get $chain length]
+        set load [lrepeat $longest 0]
+        set flop 0
+        foreach cell [dict get $chain cells] {
+            if {[dict get $cell kind] ne "flop"} continue
+            set inverted [dict get $cell input_inverted]
+            lset load [expr {$longest - 1 - $flop}] [expr {1 ^ $inverted}]
+            regsub {\$.*} [dict get $cell name] {} register_bit
+            dict set places $register_bit [list $index [expr {$length - 1 - $flop}] \
+                [expr {$inverted ^ [dict get $chain inverting]}]]
+            incr flop
+        }
+        lappend loads "${longest}'b[join [lreverse $load] {}]"
+    }
+
+    set file [open $registers_path]
+    set names {}
+    set widths {}
+    set reset_values {}
+    set release_values {}
+    set checks {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line name bits reset_value release_value
+        set register [llength $names]
+        for {set bit 0} {$bit < $bits} {incr bit} {
+            set register_bit [expr {$bits == 1 ? $name : "$name\[$bit\]"}]
+            if {![dict exists $places $register_bit]} { error "$register_bit is on no chain of $chains_path" }
+            lappend checks [list $register $bit {*}[dict get $places $register_bit]]
+        }
+        lappend names "\"$name\""
+        lappend widths $bits
+        lappend reset_values [format "64'h%x" [expr {$reset_value}]]
+        lappend release_values [format "64'h%x" [expr {$release_value}]]
+    }
+    close $file
+
+    set file [open $output_path w]
+    puts $file "localparam int LONGEST = $longest;"
+    puts $file "localparam bit \[LONGEST-1:0\] CHAIN_LOAD \[CHAINS\] = '{[join $loads {, }]};"
+    puts $file "localparam int REGISTERS = [llength $names];"
+    puts $file "localparam string REGISTER_NAME \[REGISTERS\] = '{[join $names {, }]};"
+    puts $file "localparam int REGISTER_BITS \[REGISTERS\] = '{[join $widths {, }]};"
+    puts $file "localparam logic \[63:0\] REGISTER_RESET \[REGISTERS\] = '{[join $reset_values {, }]};"
+    puts $file "localparam logic \[63:0\] REGISTER_RELEASE \[REGISTERS\] = '{[join $release_values {, }]};"
+    puts $file "localparam int CHECKED = [llength $checks];"
+    foreach {field position} {REGISTER 0 BIT 1 CHAIN 2 STEP 3} {
+        puts $file "localparam int CHECK_$field \[CHECKED\] = '{[join [lmap check $checks {lindex $check $position}] {, }]};"
+    }
+    puts $file "localparam bit CHECK_FLIP \[CHECKED\] = '{[join [lmap check $checks {lindex $check 4}] {, }]};"
+    close $file
+    puts "[llength $checks] flops of [llength $names] registers placed on the chains"
+}
+
 switch [lindex $argv 0] {
     parameters { write_parameters {*}[lrange $argv 1 end] }
     break      { break_link {*}[lrange $argv 1 end] }
-    default    { error "usage: scan_chains.tcl parameters CHAINS NETLIST SVH | break CHAINS NETLIST OUTPUT CHAIN" }
+    reset      { write_reset_cells {*}[lrange $argv 1 end] }
+    default    { error "usage: scan_chains.tcl parameters CHAINS NETLIST SVH | break CHAINS NETLIST OUTPUT CHAIN | reset CHAINS REGISTERS SVH" }
 }
