@@ -87,6 +87,21 @@ name = "ctrl_rst_n"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# in scan test the core and control resets are data on the core clock, with the scan ports' budget
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ctrl_rst_n"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # structure
 
 [[allow]]
@@ -101,19 +116,27 @@ reason = "every AXI4-Lite response is OKAY, as the register map states"
 
 [[allow]]
 what = "unread_input"
-names = ["axi_wdata", "axi_wstrb", "xb_prsp_data", "test_mode"]
-reason = "register bits that no register has, message fields that the response input ignores, and the scan test mode, which the design does not need"
+names = ["axi_wdata", "axi_wstrb", "xb_prsp_data"]
+reason = "register bits that no register has, and message fields that the response input ignores"
 
 # crossings
 
 [[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["core_rst_n", "ctrl_rst_n"]
+reason = "test_mode passes both resets around their synchronizers, and the tester drives them on the core clock, timed as data in the shift and capture constraints"
+
+[[crossing]]
 scheme = "reset"
+modes = ["func", "bist"]
 from = ["core_rst_n"]
 to = ["u_axi_reset_sync.reset_out_n", "u_axi_reset_sync.stage_n", "u_core_reset_sync.reset_out_n", "u_core_reset_sync.stage_n"]
 reason = "asserted asynchronously and released through two flops of its clock"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func", "bist"]
 from = ["ctrl_rst_n"]
 to = ["u_axi_reset_sync.reset_out_n", "u_axi_reset_sync.stage_n", "u_ctrl_reset_core_sync.reset_out_n", "u_ctrl_reset_core_sync.stage_n", "u_ctrl_reset_sync.reset_out_n", "u_ctrl_reset_sync.stage_n"]
 reason = "asserted asynchronously and released through two flops of its clock"
