@@ -130,3 +130,21 @@ epoch would catch it but would need state that a core reset does not clear,
 so the integration rule is to quiesce the links before releasing the reset.
 The testbench shows that a response to a free entry or from a unit that is not
 owed is dropped and logged.
+
+Frozen RTL
+----------
+
+One case was found in a review of the RTL after its freeze at commit
+``e9ce393``. Its fix is an RTL change after the freeze (commit ``71a0dd5``).
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+RF-1  serious  ``test_mode`` was unread and the reset              While ``test_mode`` is high each              ``make check-scan-reset`` and its
+               synchronizers are not scanned, so in capture every  synchronized reset but the TAP's takes its    negative run with ``test_mode`` held
+               synchronized reset was a constant. The synchronous  port directly, through a kept selection       low; shift and capture timing of the
+               resets of the datapath registers could be neither   behind the second flop. In shift and capture  reset ports (``runs/reset_bypass.rst``)
+               controlled nor observed by scan, which a            the ports are timed as data on ``core_clk``.
+               production test flow reports as a rule violation
+               and untestable faults.
+===== ======== =================================================== ============================================= =====================================

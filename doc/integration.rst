@@ -23,7 +23,9 @@ Resets
 
 The three resets may be asserted asynchronously. Each is released inside the
 block through a synchronizer of its own clock, so the top needs no
-synchronization of its own.
+synchronization of its own. In scan test the core and control resets pass
+around their synchronizers, so the test controller must then drive them
+synchronously to ``core_clk`` (Test below).
 
 A core reset alone is a recovery action. Before it is released the system must
 stop traffic to the slice, flush the boards' copies of its lines, and reset
@@ -43,10 +45,13 @@ Test
 ----
 
 Scan uses 16 chains on ``scan_in`` and ``scan_out``, with ``scan_en`` and
-``test_mode`` from the chip's test controller. The TAP is the access to the
-memory BIST and is not on a chain. Its IDCODE has a zero manufacturer field,
-since no code has been assigned. BIST must be run at boot or with the boards'
-caches flushed, because it ends by zeroing the directory.
+``test_mode`` from the chip's test controller. While ``test_mode`` is high,
+``core_rst_n`` and ``ctrl_rst_n`` reset the registers directly and are timed
+as scan inputs. They must come from the test controller on ``core_clk`` and
+change at least two core periods before a capture edge. The TAP is the access
+to the memory BIST and is not on a chain. Its IDCODE has a zero manufacturer
+field, since no code has been assigned. BIST must be run at boot or with the
+boards' caches flushed, because it ends by zeroing the directory.
 
 Power
 -----

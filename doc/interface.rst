@@ -66,11 +66,14 @@ Port                     Dir   Width  Function
 ``scan_in``              in    16     scan chain inputs
 ``scan_out``             out   16     scan chain outputs
 ``scan_en``              in    1      scan shift enable
-``test_mode``            in    1      scan test mode
+``test_mode``            in    1      scan test mode, passes ``core_rst_n`` and
+                                      ``ctrl_rst_n`` around their synchronizers
 ======================== ===== ====== ==============================================
 
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and
-``scan_out`` has no meaning.
+``scan_out`` has no meaning. While ``test_mode`` is high, ``axi_awready``,
+``axi_wready`` and ``axi_arready`` also follow ``core_rst_n`` and
+``ctrl_rst_n`` without a register.
 
 The forward output carries three virtual channels: requests, probes to the
 local sockets and probes to other boards. Probes to other boards have their own
@@ -564,6 +567,13 @@ Each reset is asserted asynchronously and released through two flip-flops of
 its own clock. While ``core_rst_n`` is low, or the arrays are being initialized,
 no credit is granted. While either ``core_rst_n`` or ``ctrl_rst_n`` is in effect,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low.
+
+While ``test_mode`` is high, ``core_rst_n`` and ``ctrl_rst_n`` act without
+their synchronizers: a register takes its reset at the first edge of its clock
+at which the port is low, and leaves it at the first edge at which the port is
+high. The two ports are then synchronous inputs on ``core_clk`` and must
+change at least two core periods (2.222 ns) before the capture edge that
+samples them. ``tap_trst_n`` is synchronized in every mode.
 
 A core reset alone loses directory state. It is a recovery action: the system
 stops traffic to the slice and flushes the boards' copies of its lines first.

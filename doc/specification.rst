@@ -340,7 +340,17 @@ the control clock is a generated clock on the gate output with edges 1, 2 and
 
 Datapath flops use synchronous reset, because ASAP7 scan flops have no
 asynchronous reset. The three resets are asserted asynchronously and released
-through a two-stage synchronizer in their own domain.
+through a two-stage synchronizer in their own domain. The synchronizers
+(``ds_reset_sync``) are not scanned. In the scan modes ``test_mode`` selects
+the port in place of the second flop for the core reset, both copies of the
+control reset and the AXI ready enable, so that a capture cycle asserts or
+releases them. The selection is an ``INVx1`` and an ``AO22x1`` instantiated
+behind the second flop, which synthesis keeps. A multiplexer left to synthesis
+was mapped with a redundant term, through which case analysis could not cut
+the port from the registers in functional use. The TAP reset keeps its
+synchronizer in every mode. In shift and capture the core and control reset
+ports are timed as data on ``core_clk``, in capture over two cycles (Test of
+dir_slice, section Resets in scan test).
 
 ========== ========== ========= =========================================
 Mode       test_mode  scan_en   Clocks

@@ -6,8 +6,10 @@ Every register of the core and control clock domains, apart from the reset
 synchronizers, is a mux-D scan flop on one of 16 chains, which are stitched by placement after global placement. The
 twelve macros are tested by the BIST engine at ``core_clk``, which is started
 and read through the IEEE 1149.1 TAP. The TAP's own registers are the access to
-test and are not scanned. Three simulations of the stitched netlist check the
-result, each with a negative run that must fail.
+test and are not scanned. While ``test_mode`` is high the core and control
+resets pass around their synchronizers, so that the tester controls them in
+capture. Four simulations of the stitched netlist check the result, each with
+a negative run that must fail.
 
 Scan chains
 -----------
@@ -114,6 +116,51 @@ Field               Contents
                     ``inverting`` and ``input_inverted``
 =================== ==========================================================
 
+Resets in scan test
+-------------------
+
+Every datapath register has a synchronous reset from a two-flop synchronizer
+of its domain. The synchronizer flops have an asynchronous reset, for which
+ASAP7 has no scan flop, so they are not scanned and in capture their outputs
+would be constant. While ``test_mode`` is high, each synchronizer below
+except the TAP's passes its port to its output instead, through a selection
+behind its second flop. One capture cycle can then assert a reset and the
+next release it, and the reset logic of every register is controlled and
+observed through the chains.
+
+=========================== ================= ============ =====================================
+Synchronizer                Port              Clock        Registers reset
+=========================== ================= ============ =====================================
+``u_core_reset_sync``       ``core_rst_n``    ``core_clk`` core, ``CONFIG``, BIST engine
+``u_ctrl_reset_sync``       ``ctrl_rst_n``    ``ctrl_clk`` AXI4-Lite interface, ``irq``
+``u_ctrl_reset_core_sync``  ``ctrl_rst_n``    ``core_clk`` counters, error log, ``IRQ_STATUS``,
+                                                           ``IRQ_ENABLE``, ``ERR_INJECT``
+``u_axi_reset_sync``        both              ``ctrl_clk`` none, it gates the AXI ready outputs
+``u_tap_reset_sync``        ``tap_trst_n``    ``tap_tck``  TAP, always through the synchronizer
+=========================== ================= ============ =====================================
+
+The selection is an ``INVx1`` and an ``AO22x1`` of the kit, instantiated in
+``ds_reset_sync`` and kept by synthesis. Synthesis mapped a plain multiplexer
+to an ``OA222`` with a redundant term, through which timing saw the port reach
+the registers in functional use (``runs/reset_bypass.rst``). In test the AXI
+ready outputs follow the two ports without a register.
+
+The synchronizer flops are still cleared from their port in test, but their
+outputs are not selected, so scan neither controls nor observes them. They
+are exercised only by the functional resets (testbench ``test=resets`` and
+``check-xprop``).
+
+In shift and capture the two ports are data inputs on ``core_clk`` with the
+scan ports' budget, 3,000 ps in shift and 500 ps in capture, and hold is
+checked. The reset trees take about 1 ns from the port, so capture gives a
+change of either port two core cycles (a multicycle path). The tester must
+therefore change ``core_rst_n`` and ``ctrl_rst_n`` at least two core periods
+before the capture edge that samples them (Interface of dir_slice, section
+Resets and initialization). Removal at the synchronizer flops is not checked
+in the test modes, as in functional use. With ``test_mode`` at 1 the only
+timing paths from those flops end at their own second stage (placed design),
+so a late release can unsettle nothing else.
+
 Memory BIST
 -----------
 
@@ -165,6 +212,19 @@ Target                           Pass condition
                                  ``done`` and ``pass`` with no fail bit within
                                  40,000 core cycles, and the count is printed
                                  as ``FIGURE bist_cycles``.
+``check-scan-reset``             With ``test_mode`` high, every flop is loaded
+                                 with 1, one capture cycle is applied with
+                                 ``core_rst_n`` and ``ctrl_rst_n`` low and one
+                                 with both high, and the chains are unloaded.
+                                 The 102 flops of the 17 registers in
+                                 ``tests/dft/reset_registers.txt`` must hold
+                                 the value that one cycle after the release
+                                 gives (``init_set`` 0x01, ``way_ce`` 0xFF and
+                                 ``awready_q`` 1, for example, and the reset
+                                 value elsewhere), and the AXI ready outputs
+                                 must be high after the release. No capture
+                                 edge may come less than two core periods
+                                 after a reset changes.
 ``check-xprop``                  From the tenth cycle of reset onward, no
                                  credit, valid, ready, ``irq`` or ``tap_tdo``
                                  output is unknown, and no data output is
@@ -192,6 +252,14 @@ Target                              Planted fault and expected failure
 ``check-scan-shift-negative``       The shift input of the middle flop of chain
                                     5 is tied low in a copy of the netlist.
                                     Chain 5 alone must report wrong bits.
+``check-scan-reset-negative``       ``test_mode`` is held low for the whole
+                                    run. The netlist reads ``test_mode`` only at
+                                    the four selections, so this is the design
+                                    before the bypass, whose synchronizers hold
+                                    a reset for two cycles after the release.
+                                    Every register that changes at the release
+                                    must read its reset value, and no other
+                                    register may fail.
 ``check-bist-netlist-negative``     A ``fakeram_256x128`` model of the project
                                     (``tests/dft/stuck_ram_256x128.sv``) keeps
                                     bit 77 of address 0x5A at one in
@@ -235,6 +303,42 @@ control outputs after reset               none unknown in 901 checked cycles
 control outputs without ``ctrl_rst_n``    fails, 10,364 unknown control
                                           outputs in 2,089 cycles
 ========================================= =====================================
+
+The reset bypass (RTL commit ``71a0dd5``) was checked on the stitched netlist
+of the flow through detailed placement, with the chains of the same build.
+The final netlist of that RTL has not been built, so none of the checks has
+run on it yet.
+
+========================================= =====================================
+Figure                                    Result
+========================================= =====================================
+scan reset, 17 registers (102 flops)      pass, every register released one
+                                          cycle after the ports, AXI ready
+                                          outputs high
+scan reset with ``test_mode`` held low    fails, 7 registers (21 flops) still
+                                          in reset (``init_set``, ``way_ce``,
+                                          ``way_we``, ``repl_ce``,
+                                          ``awready_q``, ``wready_q``,
+                                          ``arready_q``), AXI ready outputs low
+scan shift, 16 chains, 830 cycles         pass, with 3 lockup latches (chains
+                                          3, 4 and 5)
+scan shift with chain 5 broken            fails, 63 wrong bits on chain 5 only
+BIST                                      pass on 12 macros in 5,522 core
+                                          cycles
+BIST with a stuck bit in ``u_tag1``       fails, ``u_tag1`` at 0x5A only
+control outputs after reset               none unknown in 901 checked cycles
+control outputs without ``ctrl_rst_n``    fails, 10,364 unknown control
+                                          outputs in 2,089 cycles
+========================================= =====================================
+
+The other ten registers of the reset check keep their reset value after the
+release, so they show that the reset reached them but not when it ended. The
+registers of the control reset on ``core_clk`` are all of that kind, because
+everything that changes them comes from registers that one of the two resets
+clears in the same cycle. The release through ``u_ctrl_reset_core_sync`` is
+therefore not shown by this check, though its selection is the same pair of
+cells as in the other three. The timing of the reset paths after placement is
+in ``runs/reset_bypass.rst``.
 
 The simulations have no delays, so they show the order and polarity of every
 link but not the hold margin that the lockup latches give. Shift and capture

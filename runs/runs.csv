@@ -43,3 +43,5 @@ frozen,global_route,-117.2,-4326.0,-2.2,1,,22054
 frozen,global_route_repaired,12.1,,4.8,0,,
 frozen,detail_route,,,,0,0,
 frozen,final,0.4,0,4.9,,0,22181
+reset_bypass,synthesis,4,0,,,,20231.9
+reset_bypass,detail_place,21.0,0,-6.2,,,21967

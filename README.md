@@ -12,7 +12,8 @@ full scan and memory BIST.
 ## Targets and results
 
 The RTL is frozen at commit `e9ce393`, with a core of 282.42 x 141.21 um
-inside a die of 286.74 x 145.53 um. A later RTL change needs a reason from a
+inside a die of 286.74 x 145.53 um, and was changed once since, at commit
+`71a0dd5` (see Open below). A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit. The figures below come from the layout
 that `make final gds` builds at commit `27b9f71` (the RTL, constraints and
 layout scripts are unchanged since `34c534b`) and from the whole sign-off
@@ -76,6 +77,19 @@ Closed:
 
 Open:
 
+- The RTL was changed after the freeze for design review case RF-1: in scan
+  test the core and control resets now pass around their synchronizers
+  (commit `71a0dd5`, `doc/test.rst`). The flow was rerun through detailed
+  placement. The equivalence proof, the constraint checks of all four modes,
+  the floorplan targets, the early sign-off run, the testbench (98.6% of
+  lines, 97.2% of branches, 27 of 30 and 19 of 20 mutants) and the scan,
+  reset, BIST and X checks on the stitched netlist pass. The clock tree, routing, the final layout,
+  the views and the whole sign-off run have not been rebuilt on it, so the
+  figures above are those of the layout before the change.
+- Synthesis of that RTL gates 3,731 register bits instead of 6,035, because
+  the synchronous resets now depend on `test_mode` and the reset ports,
+  which are not timed against a clock in functional mode. Its power has not
+  been measured (`runs/reset_bypass.rst`).
 - The DRC deck runs on 87 of the die's 435 windows, which the sign-off
   command draws. The other windows were not checked.
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
