@@ -175,4 +175,5 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
+include mk/views.mk
 include mk/signoff.mk

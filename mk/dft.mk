@@ -98,7 +98,7 @@ check-bist-netlist-negative: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
 # power of the memory test, from its activity on the final netlist and the typical parasitics
 VIEW_BUILD ?= build/views
 POWER_DEF ?= $(FINAL).def
-POWER_SPEF ?= $(VIEW_BUILD)/TT/dir_slice_TT.spef
+POWER_SPEF ?= $(VIEW_BUILD)/$(DESIGN_TOP)_TT.spef
 POWER_LIMITS = signoff/dir_slice.limits.toml
 
 $(DFT_BUILD)/bist_power/bist.vcd: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/bist_netlist_tb.sv
@@ -107,7 +107,7 @@ $(DFT_BUILD)/bist_power/bist.vcd: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) 
 		|| $(call show_failure,$(DFT_BUILD)/bist_power/sim.log)
 	@grep -E '^(FIGURE|BIST)' $(DFT_BUILD)/bist_power/sim.log
 
-bist-power: $(DFT_BUILD)/bist_power/bist.vcd $(VIEW_BUILD)/TT/timing.done
+bist-power: $(DFT_BUILD)/bist_power/bist.vcd $(POWER_SPEF)
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/bist.sdc POWER_VCD=$< \
 		POWER_SCOPE=bist_netlist_tb/dut LIMITS=$(POWER_LIMITS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -exit -no_splash -threads $(THREADS) scripts/workload_power.tcl > $(DFT_BUILD)/bist_power/power.log 2>&1 \
@@ -121,7 +121,7 @@ $(DFT_BUILD)/workload_power/workload.vcd: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_N
 		|| $(call show_failure,$(DFT_BUILD)/workload_power/sim.log)
 	@grep -E '^(FIGURE|BENCH)' $(DFT_BUILD)/workload_power/sim.log
 
-workload-power: $(DFT_BUILD)/workload_power/workload.vcd $(VIEW_BUILD)/TT/timing.done
+workload-power: $(DFT_BUILD)/workload_power/workload.vcd $(POWER_SPEF)
 	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc POWER_VCD=$< \
 		POWER_SCOPE=dir_slice_tb/dut LIMITS=$(POWER_LIMITS) PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -exit -no_splash -threads $(THREADS) scripts/workload_power.tcl > $(DFT_BUILD)/workload_power/power.log 2>&1 \

@@ -1,0 +1,66 @@
+# hand-off views of the routed and filled layout
+
+VIEW_BUILD ?= build/views
+VIEW_WORK ?= $(FLOW_BUILD)/views
+VIEW_FINAL ?= $(FINAL)
+VIEW_NAME = $(VIEW_BUILD)/$(DESIGN_TOP)
+VIEW_CORNERS = SS TT FF
+MODEL_MODES = func shift
+TIMING_CORNERS = SS FF
+VIEW_INPUTS = $(VIEW_FINAL).def flow/corner_libs.tcl $(CONSTRAINTS)
+
+VIEW_LIBS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(mode)_$(corner).lib))
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef)
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEW_NAME)_$(mode).sdc)
+VIEW_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(VIEW_BUILD)/timing/$(mode)_$(corner).rpt))
+VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).v $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) \
+	$(VIEW_REPORTS) $(VIEW_BUILD)/timing/summary.txt
+
+.PHONY: views
+
+views: $(VIEW_BUILD)/SHA256SUMS
+	@cat $(VIEW_BUILD)/timing/summary.txt
+	@ls $(VIEW_BUILD)
+
+$(VIEW_NAME).gds: $(VIEW_FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_NAME).v: $(VIEW_FINAL).v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Every model is written in a session of its own corner and mode. The functional session extracts the
+# routed wires, and the other sessions of its corner read that SPEF.
+$(VIEW_NAME)_%.spef $(VIEW_NAME)_func_%.lib: $(VIEW_INPUTS) flow/views.tcl
+	@mkdir -p $(VIEW_BUILD) $(VIEW_WORK)/func_$*
+	VIEW_MODE=func VIEW_CORNER=$* VIEW_EXTRACT=1 VIEW_SPEF=$(VIEW_NAME)_$*.spef VIEW_OUT=$(VIEW_BUILD) \
+		$(call layout,flow/views.tcl,$(VIEW_FINAL).def,$(VIEW_WORK)/func_$*,constraints/func.sdc)
+
+$(VIEW_NAME)_shift_%.lib: $(VIEW_NAME)_%.spef $(VIEW_INPUTS) flow/views.tcl
+	@mkdir -p $(VIEW_WORK)/shift_$*
+	VIEW_MODE=shift VIEW_CORNER=$* VIEW_EXTRACT=0 VIEW_SPEF=$< VIEW_OUT=$(VIEW_BUILD) \
+		$(call layout,flow/views.tcl,$(VIEW_FINAL).def,$(VIEW_WORK)/shift_$*,constraints/shift.sdc)
+
+# timing of every mode at the slow and fast corners, and the mode's constraints from the slow session
+define view_timing
+$(VIEW_BUILD)/timing/$(1)_$(2).rpt: $(VIEW_NAME)_$(2).spef $(VIEW_INPUTS) flow/view_timing.tcl
+	@mkdir -p $$(@D) $(VIEW_WORK)/timing_$(1)_$(2)
+	VIEW_CORNER=$(2) VIEW_SPEF=$(VIEW_NAME)_$(2).spef VIEW_REPORT=$$@ VIEW_SDC=$(if $(filter SS,$(2)),$(VIEW_NAME)_$(1).sdc) \
+		$$(call layout,flow/view_timing.tcl,$(VIEW_FINAL).def,$(VIEW_WORK)/timing_$(1)_$(2),constraints/$(1).sdc)
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call view_timing,$(mode),$(corner)))))
+$(VIEW_NAME)_%.sdc: $(VIEW_BUILD)/timing/%_SS.rpt ;
+
+$(VIEW_BUILD)/timing/summary.txt: $(VIEW_REPORTS)
+	@{ printf '%-8s %-6s %14s %14s %14s %14s\n' mode corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps; \
+	for mode in $(MODES); do for corner in $(TIMING_CORNERS); do \
+		report=$(VIEW_BUILD)/timing/$${mode}_$${corner}.rpt; \
+		printf '%-8s %-6s %14s %14s %14s %14s\n' $$mode $$corner \
+			"$$(awk '/^worst slack max/ {print $$4}' $$report)" "$$(awk '/^tns max/ {print $$3}' $$report)" \
+			"$$(awk '/^worst slack min/ {print $$4}' $$report)" "$$(awk '/^tns min/ {print $$3}' $$report)"; \
+	done; done; } > $@
+
+$(VIEW_BUILD)/SHA256SUMS: $(VIEW_FILES)
+	@echo "database $(VIEW_FINAL).def $$(sha256sum < $(VIEW_FINAL).def | cut -d' ' -f1)" > $(VIEW_BUILD)/sources.txt
+	cd $(VIEW_BUILD) && sha256sum $(patsubst $(VIEW_BUILD)/%,%,$(VIEW_FILES)) sources.txt > SHA256SUMS
