@@ -13,7 +13,7 @@ VIEW_LIBS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIE
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEW_NAME)_$(mode).sdc)
 VIEW_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(VIEW_BUILD)/timing/$(mode)_$(corner).rpt))
-VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).v $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) \
+VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) \
 	$(VIEW_REPORTS) $(VIEW_BUILD)/timing/summary.txt
 
 .PHONY: views
@@ -29,6 +29,11 @@ $(VIEW_NAME).gds: $(VIEW_FINAL).gds
 $(VIEW_NAME).v: $(VIEW_FINAL).v
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(VIEW_NAME).lef: $(VIEW_FINAL).def flow/abstract.tcl flow/corner_libs.tcl
+	@mkdir -p $(@D) $(VIEW_WORK)/abstract
+	VIEW_LEF=$@ $(call layout,flow/abstract.tcl,$(VIEW_FINAL).def,$(VIEW_WORK)/abstract)
+	@grep "^abstract:" $(VIEW_WORK)/abstract/run.log
 
 # Every model is written in a session of its own corner and mode. The functional session extracts the
 # routed wires, and the other sessions of its corner read that SPEF.
