@@ -3,17 +3,20 @@
 VIEW_BUILD ?= build/views
 VIEW_WORK ?= $(FLOW_BUILD)/views
 VIEW_FINAL ?= $(FINAL)
+VIEW_CHAINS ?= $(FLOW_BUILD)/scan_stitch/chains.json
 VIEW_NAME = $(VIEW_BUILD)/$(DESIGN_TOP)
 VIEW_CORNERS = SS TT FF
 MODEL_MODES = func shift
 TIMING_CORNERS = SS FF
 VIEW_INPUTS = $(VIEW_FINAL).def flow/corner_libs.tcl $(CONSTRAINTS)
+BIST_LOG ?= $(DFT_BUILD)/bist/bist.log
 
 VIEW_LIBS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(mode)_$(corner).lib))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEW_NAME)_$(mode).sdc)
 VIEW_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(TIMING_CORNERS),$(VIEW_BUILD)/timing/$(mode)_$(corner).rpt))
 VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS) \
+	$(VIEW_BUILD)/scan_chains.json $(VIEW_BUILD)/scan_chains.txt $(VIEW_BUILD)/bist.json \
 	$(VIEW_REPORTS) $(VIEW_BUILD)/timing/summary.txt
 
 .PHONY: views
@@ -66,6 +69,17 @@ $(VIEW_BUILD)/timing/summary.txt: $(VIEW_REPORTS)
 			"$$(awk '/^worst slack min/ {print $$4}' $$report)" "$$(awk '/^tns min/ {print $$3}' $$report)"; \
 	done; done; } > $@
 
+$(VIEW_BUILD)/scan_chains.json $(VIEW_BUILD)/scan_chains.txt &: $(VIEW_CHAINS) $(VIEW_FINAL).v \
+		$(VIEW_NAME)_shift.sdc $(VIEW_NAME)_capture.sdc scripts/scan_description.py
+	python3 scripts/scan_description.py $(VIEW_CHAINS) $(VIEW_FINAL).v $(VIEW_NAME)_shift.sdc $(VIEW_NAME)_capture.sdc \
+		$(VIEW_BUILD)/scan_chains.json $(VIEW_BUILD)/scan_chains.txt
+
+# the run length comes from the memory test on the same netlist, where there is one
+$(VIEW_BUILD)/bist.json: $(VIEW_FINAL).v rtl/ds_tap.sv scripts/bist_description.py $(wildcard $(BIST_LOG))
+	@mkdir -p $(@D)
+	python3 scripts/bist_description.py $(VIEW_FINAL).v rtl/ds_tap.sv $(BIST_LOG) > $@
+
 $(VIEW_BUILD)/SHA256SUMS: $(VIEW_FILES)
-	@echo "database $(VIEW_FINAL).def $$(sha256sum < $(VIEW_FINAL).def | cut -d' ' -f1)" > $(VIEW_BUILD)/sources.txt
+	@{ echo "database $(VIEW_FINAL).def $$(sha256sum < $(VIEW_FINAL).def | cut -d' ' -f1)"; \
+		echo "chains $(VIEW_CHAINS) $$(sha256sum < $(VIEW_CHAINS) | cut -d' ' -f1)"; } > $(VIEW_BUILD)/sources.txt
 	cd $(VIEW_BUILD) && sha256sum $(patsubst $(VIEW_BUILD)/%,%,$(VIEW_FILES)) sources.txt > SHA256SUMS
