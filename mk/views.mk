@@ -10,6 +10,7 @@ MODEL_MODES = func shift
 TIMING_CORNERS = SS FF
 VIEW_INPUTS = $(VIEW_FINAL).def flow/corner_libs.tcl $(CONSTRAINTS)
 BIST_LOG ?= $(DFT_BUILD)/bist/bist.log
+SIGNOFF_RUN ?= build/signoff/$(DESIGN_TOP)
 
 VIEW_LIBS = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(mode)_$(corner).lib))
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef)
@@ -19,7 +20,7 @@ VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_LIBS) $(VIE
 	$(VIEW_BUILD)/scan_chains.json $(VIEW_BUILD)/scan_chains.txt $(VIEW_BUILD)/bist.json \
 	$(VIEW_REPORTS) $(VIEW_BUILD)/timing/summary.txt
 
-.PHONY: views
+.PHONY: views views-ir
 
 views: $(VIEW_BUILD)/SHA256SUMS
 	@cat $(VIEW_BUILD)/timing/summary.txt
@@ -83,3 +84,7 @@ $(VIEW_BUILD)/SHA256SUMS: $(VIEW_FILES)
 	@{ echo "database $(VIEW_FINAL).def $$(sha256sum < $(VIEW_FINAL).def | cut -d' ' -f1)"; \
 		echo "chains $(VIEW_CHAINS) $$(sha256sum < $(VIEW_CHAINS) | cut -d' ' -f1)"; } > $(VIEW_BUILD)/sources.txt
 	cd $(VIEW_BUILD) && sha256sum $(patsubst $(VIEW_BUILD)/%,%,$(VIEW_FILES)) sources.txt > SHA256SUMS
+
+# drop report and maps of the whole sign-off run, which must have run on this layout
+views-ir:
+	python3 scripts/ir_views.py $(SIGNOFF_RUN) $(VIEW_FINAL).def $(VIEW_BUILD)/ir

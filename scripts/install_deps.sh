@@ -19,3 +19,10 @@ if [ "${#missing[@]}" -gt 0 ]; then
     apt-get update -qq
     DEBIAN_FRONTEND=noninteractive apt-get install -y -qq "${missing[@]}"
 fi
+
+# python packages of the scripts
+for module in matplotlib; do
+    if ! python3 -c "import $module" 2>/dev/null; then
+        python3 -m pip install --quiet "$module"
+    fi
+done
