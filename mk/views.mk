@@ -20,7 +20,7 @@ VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_LIBS) $(VIE
 	$(VIEW_BUILD)/scan_chains.json $(VIEW_BUILD)/scan_chains.txt $(VIEW_BUILD)/bist.json \
 	$(VIEW_REPORTS) $(VIEW_BUILD)/timing/summary.txt
 
-.PHONY: views views-ir
+.PHONY: views views-ir check-views check-views-negative
 
 views: $(VIEW_BUILD)/SHA256SUMS
 	@cat $(VIEW_BUILD)/timing/summary.txt
@@ -88,3 +88,33 @@ $(VIEW_BUILD)/SHA256SUMS: $(VIEW_FILES)
 # drop report and maps of the whole sign-off run, which must have run on this layout
 views-ir:
 	python3 scripts/ir_views.py $(SIGNOFF_RUN) $(VIEW_FINAL).def $(VIEW_BUILD)/ir
+
+# the abstract against the layout, each mode's constraints alone with the hand-off netlist, and the
+# scan description against the netlist
+CHECK_WORK = $(VIEW_WORK)/checks
+check_sdc = SDC=$(1) NETLIST=$(VIEW_NAME).v PLATFORM_DIR=$(PLATFORM_DIR) \
+	openroad -exit -no_splash -threads $(THREADS) scripts/check_sdc.tcl > $(2) 2>&1
+
+check-views: $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_SDCS) $(VIEW_BUILD)/scan_chains.json
+	python3 scripts/check_lef.py $(VIEW_NAME).lef $(VIEW_FINAL).def flow/settings.tcl
+	@mkdir -p $(CHECK_WORK)
+	@for mode in $(MODES); do \
+		$(call check_sdc,$(VIEW_NAME)_$$mode.sdc,$(CHECK_WORK)/sdc_$$mode.log) \
+			|| { grep -E "^SDC|WARNING|ERROR|Error" $(CHECK_WORK)/sdc_$$mode.log | tail -20; exit 1; }; \
+		grep "^SDC" $(CHECK_WORK)/sdc_$$mode.log; \
+	done
+
+check-views-negative: $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_SDCS)
+	@mkdir -p $(CHECK_WORK)
+	awk '/^    LAYER M8 ;/ {skip = 1; next} /^    LAYER / || /^  END/ {skip = 0} !skip' $(VIEW_NAME).lef > $(CHECK_WORK)/open_m8.lef
+	@if python3 scripts/check_lef.py $(CHECK_WORK)/open_m8.lef $(VIEW_FINAL).def flow/settings.tcl > $(CHECK_WORK)/lef_negative.log; then \
+		echo "the LEF check passed an abstract without the M8 straps"; exit 1; fi
+	@echo "the LEF check refused an abstract without the M8 straps: $$(grep '^FAIL M8' $(CHECK_WORK)/lef_negative.log)"
+	@if $(call check_sdc,constraints/func.sdc,$(CHECK_WORK)/sdc_negative.log); then \
+		echo "the SDC check passed the project's own constraints, which source a helper"; exit 1; fi
+	@echo "the SDC check refused the project's constraints: $$(grep '^SDC FAIL' $(CHECK_WORK)/sdc_negative.log)"
+	tclsh tests/dft/scan_chains.tcl break $(VIEW_CHAINS) $(VIEW_FINAL).v $(CHECK_WORK)/broken.v $(BROKEN_CHAIN)
+	@if python3 scripts/scan_description.py $(VIEW_CHAINS) $(CHECK_WORK)/broken.v $(VIEW_NAME)_shift.sdc \
+		$(VIEW_NAME)_capture.sdc $(CHECK_WORK)/broken.json $(CHECK_WORK)/broken.txt 2> $(CHECK_WORK)/scan_negative.log; then \
+		echo "the scan description passed a netlist with a broken chain"; exit 1; fi
+	@echo "the scan description refused a broken chain: $$(head -1 $(CHECK_WORK)/scan_negative.log)"
