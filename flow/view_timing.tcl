@@ -8,9 +8,6 @@ read_spef $env(VIEW_SPEF)
 set clock_tree_built 1
 source $env(SDC)
 set_propagated_clock [all_clocks]
-if {$env(VIEW_SDC) ne ""} {
-    write_sdc $env(VIEW_SDC)
-}
 
 set report $env(VIEW_REPORT)
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
@@ -23,3 +20,8 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# written last, so that make finds it newer than the report
+if {$env(VIEW_SDC) ne ""} {
+    write_sdc $env(VIEW_SDC)
+}
