@@ -20,7 +20,7 @@ VIEW_FILES = $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_LIBS) $(VIE
 	$(VIEW_BUILD)/scan_chains.json $(VIEW_BUILD)/scan_chains.txt $(VIEW_BUILD)/bist.json \
 	$(VIEW_REPORTS) $(VIEW_BUILD)/timing/summary.txt
 
-.PHONY: views views-ir check-views check-views-negative
+.PHONY: views views-ir check-views check-views-negative check-abstract check-abstract-negative
 
 views: $(VIEW_BUILD)/SHA256SUMS
 	@cat $(VIEW_BUILD)/timing/summary.txt
@@ -118,3 +118,38 @@ check-views-negative: $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_SDCS)
 		$(VIEW_NAME)_capture.sdc $(CHECK_WORK)/broken.json $(CHECK_WORK)/broken.txt 2> $(CHECK_WORK)/scan_negative.log; then \
 		echo "the scan description passed a netlist with a broken chain"; exit 1; fi
 	@echo "the scan description refused a broken chain: $$(head -1 $(CHECK_WORK)/scan_negative.log)"
+
+# The abstract and each model stand in for the block in a top, and their port timing is compared with
+# the routed block's at the same corner. doc/integration.rst gives the reasons for both limits.
+ABSTRACT_OPTIMISM = 2
+ABSTRACT_PESSIMISM = 20
+ABSTRACT_WORK = $(VIEW_WORK)/abstract_timing
+ABSTRACT_CASES = $(foreach mode,$(MODEL_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
+port_timing = SIDE=$(1) MODE=$(2) CORNER=$(3) VIEWS=$(VIEW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) TABLE=$(4) \
+	openroad -exit -no_splash -threads $(THREADS) scripts/port_timing.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+
+define abstract_timing
+$(ABSTRACT_WORK)/block_$(1)_$(2).tsv: $(VIEW_NAME).v $(VIEW_NAME)_$(2).spef $(VIEW_NAME)_$(1).sdc scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	$$(call port_timing,block,$(1),$(2),$$@)
+$(ABSTRACT_WORK)/model_$(1)_$(2).tsv: $(VIEW_NAME).lef $(VIEW_NAME)_$(1)_$(2).lib $(VIEW_NAME)_$(1).sdc scripts/port_timing.tcl
+	@mkdir -p $$(@D)
+	$$(call port_timing,model,$(1),$(2),$$@)
+endef
+$(foreach mode,$(MODEL_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call abstract_timing,$(mode),$(corner)))))
+
+# $(call compare_ports,BLOCK_CASE,MODEL_CASE,MODE)
+compare_ports = python3 scripts/compare_port_timing.py $(ABSTRACT_WORK)/block_$(1).tsv $(ABSTRACT_WORK)/model_$(2).tsv \
+	$(VIEW_NAME)_$(3).sdc $(ABSTRACT_OPTIMISM) $(ABSTRACT_PESSIMISM) $(ABSTRACT_WORK)/compare_$(2)_on_$(1).tsv
+
+check-abstract: $(foreach case,$(ABSTRACT_CASES),$(ABSTRACT_WORK)/block_$(case).tsv $(ABSTRACT_WORK)/model_$(case).tsv)
+	@failed=0; for case in $(ABSTRACT_CASES); do \
+		echo "=== $$case"; \
+		$(call compare_ports,$${case},$${case},$${case%_*}) || failed=1; \
+	done; exit $$failed
+
+# the fast model against the slow block, as a top that took the wrong corner's view would see it
+check-abstract-negative: $(ABSTRACT_WORK)/block_func_SS.tsv $(ABSTRACT_WORK)/model_func_FF.tsv
+	@if $(call compare_ports,func_SS,func_FF,func) > $(ABSTRACT_WORK)/negative.log; then \
+		echo "the comparison passed the fast model against the slow block"; exit 1; fi
+	@echo "the comparison refused the fast model against the slow block: $$(tail -1 $(ABSTRACT_WORK)/negative.log)"
