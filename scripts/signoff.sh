@@ -40,6 +40,12 @@ step "lookup workload heavier than the memory test" make check-power-workloads D
 step "power comparison refuses swapped workloads" make check-power-workloads-negative DFT_NETLIST=$final.v
 step "no unknown control output after reset" make check-xprop DFT_NETLIST=$final.v
 step "reset check refuses a missing reset" make check-xprop-negative DFT_NETLIST=$final.v
+step "hand-off views with the netlist's BIST length" make views
+step "abstract, constraints and scan description of the hand-off" make check-views
+step "view checks refuse a bad abstract, constraints and chain" make check-views-negative
+step "abstract and models against the routed block" make check-abstract
+step "abstract comparison refuses the fast model on the slow block" make check-abstract-negative
+step "IR report and drop maps of the hand-off" make views-ir
 
 echo
 for name in "${failures[@]}"; do
