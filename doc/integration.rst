@@ -56,3 +56,136 @@ checkerboard, on the M8 and M9 mesh. The static IR-drop limit of 3% per rail,
 at 1.25 times the heavier workload, is the block's share. The drop in the
 package and the top level's grid comes on top of it and must be budgeted
 there.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed and filled layout into
+``build/views``. It reads the final DEF, GDS and netlist of
+``build/flow/final`` and the stitch stage's ``chains.json``, which
+``VIEW_FINAL`` and ``VIEW_CHAINS`` can point at another build. Each timing
+session loads the kit's libraries of one corner only and the constraints of
+one mode, because a session with several corners gave the fast view the slow
+corner's clock-to-output. ``sources.txt`` names the layout that the views were
+made from, with its checksum, and ``SHA256SUMS`` holds the checksum of every
+file.
+
+=============================== ================================================== ============================================
+File                            Contents                                           Made by
+=============================== ================================================== ============================================
+``dir_slice.gds``               the layout with the kit's cells merged             ``make gds``, copied
+``dir_slice.lef``               abstract with signal and supply pins and           ``flow/abstract.tcl``, the layout tool
+                                obstructions
+``dir_slice.v``                 the scan-inserted netlist of the final layout      the final stage, copied
+``dir_slice_MODE_CORNER.lib``   timing model of ``func`` and ``shift`` at SS, TT   ``flow/views.tcl``, the layout tool, one
+                                and FF                                             session a mode and corner
+``dir_slice_CORNER.spef``       extracted parasitics at SS, TT and FF              ``flow/views.tcl``, in the corner's ``func``
+                                                                                   session
+``dir_slice_MODE.sdc``          the block's constraints of ``func``, ``shift``,    ``flow/view_timing.tcl``, in the mode's SS
+                                ``capture`` and ``bist``                           session
+``scan_chains.json``            the 16 chains with their cells in shift order,     ``scripts/scan_description.py``
+                                each cell's domain and polarity, and the mode pins
+                                in shift and capture
+``scan_chains.txt``             the same as text                                   ``scripts/scan_description.py``
+``bist.json``                   TAP instructions, registers, the test sequence,    ``scripts/bist_description.py``
+                                its length and results
+``timing/MODE_CORNER.rpt``      paths, TNS and worst slack of every mode at SS and ``flow/view_timing.tcl``, the layout tool
+                                FF
+``timing/summary.txt``          worst slack and TNS of each report                 ``make views``
+``ir/ir_drop.txt``              static drop of each rail at the power that the     ``make views-ir``, ``scripts/ir_views.py``
+                                whole sign-off run judged
+``ir/RAIL_drop.png``            map of the drop of ``VDD`` and of ``VSS``          ``make views-ir``, ``scripts/ir_views.py``
+``sources.txt``                 the layout and chain description that the views    ``make views``
+                                come from, with checksums
+``SHA256SUMS``                  the checksums of the files that ``make views``     ``make views``
+                                writes
+=============================== ================================================== ============================================
+
+The kit has one set of extraction rules, so the SPEF files of the three
+corners hold the same parasitics, apart from how a few coupling capacitances
+are split. The IR files come after the whole sign-off run, so
+``make views-ir`` is a target of its own. It fails when the run's files are
+missing or when the run judged another layout than the views.
+
+Abstract
+~~~~~~~~
+
+The abstract is 286.74 x 145.53 um, the die. Signal pins lie on the north edge
+(``xb_*``, 494 pins on M5), on the west edge (the AXI4-Lite, interrupt, TAP,
+scan, test mode, reset and control phase ports, 157 pins on M4) and, for
+``core_clk`` alone, on the south edge near the southeast corner. M1 to M7 are
+blocked over the whole die, since they carry its signals and its lower
+straps. M8 and M9 carry only the supply mesh. On M8 the 23 straps are
+obstructions, and on M9 the 46 straps are the ``VDD`` and ``VSS`` pins, where
+the top connects the bumps. Between the strap pairs of each 12.5 um pitch,
+7.7 um of M8 and M9 is open for the top's wires.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one cell, ``dir_slice``, in a library named
+``dir_slice_MODE_CORNER``, with times in ps and capacitances in fF. It is
+written from the mode's constraints without ``set_driving_cell``
+(``views_without_drivers`` in ``constraints/dir_slice.sdc``), because the
+model would count the driver into every arc. The top uses it as follows:
+
+* The top applies the block's derates (0.95 early and 1.05 late on cells and
+  nets) to the block instance. The models' delay arcs, clock to output, carry
+  no derate, while their setup and hold checks include the block's derates.
+* The top adds its own clock uncertainty. The models carry none.
+* Every arc refers to ``core_clk`` or ``tap_tck``. The AXI4-Lite ports are
+  captured and launched by the control clock inside the block, so the models
+  check them against the next ``core_clk`` edge, half of the control period
+  that the block's constraints give them.
+* The three resets are bounded inside the block by ``set_max_delay`` with the
+  clock latency ignored (1,111, 2,222 and 12,000 ps), which a Liberty model
+  cannot carry. The models give them setup checks against ``core_clk`` or
+  ``tap_tck`` instead, so the top bounds the wires to these pins itself.
+
+Used this way at the same corner, the models give each port but the resets the
+slack that the routed block gives it. ``make check-abstract`` checks this for
+``func`` and ``shift`` at SS and FF. It reads the abstract and the model into
+OpenROAD with a top that wires each port to a port of its own, and the routed
+netlist with the SPEF in a second session, and times every port against the
+clock at its own pin with no delay outside. The resets and the ports that the
+mode holds constant are not compared. In shift the block session holds
+``scan_en`` at the scan flops rather than at the port, because OpenSTA passes
+no clock through a clock gate whose test enable is held at 1. It fails where
+the model gives more slack than the block by over 2 ps, which is left for
+rounding, or less by over 20 ps. The models were written by the layout tool,
+whose delay calculation differs from OpenSTA's by up to 15 ps on the slowest
+input wires. ``make check-abstract-negative`` compares the FF model with the
+block at SS and must fail.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC of each mode is written by the layout tool after it has read the
+block's own constraints with the clock tree built. Port budgets therefore
+refer to the clock at the register whose arrival lies nearest the mean, as
+``-reference_pin``, and no helper is sourced. ``make check-views`` reads each
+SDC alone, with the hand-off netlist and the kit's Liberty at SS, and fails on
+any warning or on a ``source`` command. It also checks the abstract against
+the DEF: the die size, every pin and its edge as ``flow/settings.tcl`` gives
+it, the supply pins, whole-die obstructions on M1 to M7, and an obstruction or
+pin over every strap above them. ``make check-views-negative`` must see the
+abstract check refuse an abstract without its M8 straps, the SDC check refuse
+``constraints/func.sdc``, and the scan description refuse a netlist with a
+broken chain.
+
+Scan and BIST descriptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_description.py`` traces every link of every chain in the final
+netlist, from ``scan_in`` through hold buffers to each cell's shift input and
+on to ``scan_out``, and the clock of every cell back to ``core_clk`` or the
+control clock gate. It fails where the netlist disagrees with ``chains.json``
+in order, domain or polarity. ``scan_en`` and ``test_mode`` are 1 and 1 in
+shift and 0 and 1 in capture, read from the written ``shift`` and
+``capture`` SDC, with ``core_clk`` at 10 ns in shift.
+
+``scripts/bist_description.py`` takes the instruction codes, the IDCODE
+value and the layout of ``BIST_STATUS`` from ``rtl/ds_tap.sv``, and fails if
+that layout changes. The run length is the ``bist_cycles`` figure of
+``make check-bist-netlist`` when that run simulated the same netlist. Without
+such a run the description says so and names the command.

@@ -94,8 +94,9 @@ once nothing uses them.
 Chain description
 ~~~~~~~~~~~~~~~~~
 
-The stage writes ``chains.json`` beside the stitched DEF and netlist. It is
-handed off with the scan-inserted netlist.
+The stage writes ``chains.json`` beside the stitched DEF and netlist. The
+hand-off carries it as ``scan_chains.json`` and ``scan_chains.txt``, with each
+link traced again in the final netlist (``doc/integration.rst``).
 
 =================== ==========================================================
 Field               Contents

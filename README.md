@@ -72,7 +72,10 @@ Closed:
   placement, clock tree, routing, fill, GDS and the hand-off views
   (`make views`);
 - the netlist scan, BIST, reset and power checks on the final netlist, each
-  with a run on a planted fault that it refuses.
+  with a run on a planted fault that it refuses;
+- the hand-off views and their checks, with the models' port timing in a top
+  within 0.2 ps of the routed block's on the optimistic side and 14.8 ps on
+  the pessimistic side at SS and FF (`runs/abstract_timing.rst`).
 
 Open:
 
@@ -93,6 +96,9 @@ Open:
   planned split trunks (`runs/clock_tree_structure.rst`).
 - 32 pending entries, the smallest size the plan allows, give 65,204 placed
   standard cells against the planned 50,000.
+- The views and their checks ran on a copy of the final layout, not yet in
+  a `make signoff` from a clean checkout, and the TT models are not compared
+  with the block.
 - The memory test's power is taken over 4,000 cycles of its run and the
   lookup workload's over its whole run, idle stretches included, both by the
   project's script. The lookup workload is the heavier by 2.5%.
@@ -117,7 +123,8 @@ Required tools: the installed sign-off command `signoff`, OpenROAD, KLayout,
 Verilator and Yosys, and the synthesis, layout, simulation and equivalence
 tools that [tools/README.rst](tools/README.rst) lists, with the ASAP7 platform
 of OpenROAD-flow-scripts in `$FLOW_HOME`. `rumur` (Debian) is needed only for
-`make model`.
+`make model`, and matplotlib (PyPI), which `scripts/install_deps.sh` installs,
+for the drop maps.
 
 | Command | What it does |
 |---|---|
@@ -125,7 +132,9 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `rumur` (Debian) is needed only for
 | `make model` | builds and runs both protocol models (about five minutes) |
 | `make place` | synthesis through detailed placement |
 | `make final gds` | every stage to the routed, filled layout and its GDS |
-| `make views` | the hand-off views: GDS, DEF, LEF, Liberty, SPEF and SDC for each corner, the netlist, and the scan chain and BIST descriptions |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, the netlist, Liberty of the functional and shift modes and SPEF at SS, TT and FF, SDC of each mode, the scan chain and BIST descriptions and the timing reports ([doc/integration.rst](doc/integration.rst)) |
+| `make check-views`, `make check-abstract` | the abstract against the layout, each SDC read alone, and the models' port timing in a top against the routed block's, each with a `-negative` target |
+| `make views-ir` | the IR-drop report and drop maps of the whole sign-off run, into the views |
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
 `build/` holds every result and is never committed.
