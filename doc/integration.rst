@@ -163,12 +163,14 @@ Constraints
 The SDC of each mode is written by the layout tool after it has read the
 block's own constraints with the clock tree built. Port budgets therefore
 refer to the clock at the register whose arrival lies nearest the mean, as
-``-reference_pin``, and no helper is sourced. ``make check-views`` reads each
-SDC alone, with the hand-off netlist and the kit's Liberty at SS, and fails on
-any warning or on a ``source`` command. It also checks the abstract against
-the DEF: the die size, every pin and its edge as ``flow/settings.tcl`` gives
-it, the supply pins, whole-die obstructions on M1 to M7, and an obstruction or
-pin over every strap above them. ``make check-views-negative`` must see the
+``-reference_pin``, and no helper is sourced. The ``bist`` SDC is the ``func``
+one, since the memory test runs on the functional clocks, and ``capture``
+differs from it only in ``test_mode``. ``make check-views`` reads each SDC
+alone, with the hand-off netlist and the kit's Liberty at SS, and fails on any
+warning or on a ``source`` command. It also checks the abstract against the
+DEF: the die size, every pin and its edge as ``flow/settings.tcl`` gives it,
+the supply pins, whole-die obstructions on M1 to M7, and an obstruction or pin
+over every strap above them. ``make check-views-negative`` must see the
 abstract check refuse an abstract without its M8 straps, the SDC check refuse
 ``constraints/func.sdc``, and the scan description refuse a netlist with a
 broken chain.
