@@ -30,6 +30,8 @@ verdict() {
 step "sign-off" verdict
 step "floorplan, scan, threshold and layer targets" make check-floorplan CHECK_PLACED_DEF=$final.def
 step "floorplan check refuses wrong settings" make check-floorplan-negative
+step "bumps on straps of their own rail" make check-bumps BUMP_DEF=$final.def
+step "bump check refuses a map off the grid" make check-bumps-negative BUMP_DEF=$final.def
 step "clock insertion and skew" make check-clock
 step "clock check refuses a tighter limit" make check-clock-negative
 step "scan shift on the final netlist" make check-scan-shift DFT_NETLIST=$final.v
