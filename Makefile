@@ -109,9 +109,14 @@ $(FINAL).gds: $(FINAL).def scripts/merge_gds.py
 		|| { tail -20 $(@D)/gds.log; exit 1; }
 	@tail -3 $(@D)/gds.log
 
-$(FLOW_BUILD)/final/layout.png: $(FINAL).def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ \
-		openroad -exit -no_splash scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+# the picture names the database it was drawn from; PICTURE_DEF may name another build's layout
+PICTURE_DEF ?= $(FINAL).def
+PICTURE_CAPTION ?= $(PICTURE_DEF) at commit $(shell git rev-parse --short HEAD)
+$(FLOW_BUILD)/final/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PICTURE_DEF) IMAGE=$@ CAPTION="$(PICTURE_CAPTION)" \
+		klayout -zz -r scripts/layout_picture.py > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@tail -3 $(@D)/picture.log
 	cp $@ doc/layout.png
 
 # insertion and skew of the core tree, and a skew limit that the check must refuse

@@ -125,6 +125,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `rumur` (Debian) is needed only for
 | `make model` | builds and runs both protocol models (about five minutes) |
 | `make place` | synthesis through detailed placement |
 | `make final gds` | every stage to the routed, filled layout and its GDS |
+| `make picture` | draws `doc/layout.png` from the final DEF, with the macros, the registers by unit and the power straps |
 | `make views` | the hand-off views: GDS, DEF, LEF, Liberty, SPEF and SDC for each corner, the netlist, and the scan chain and BIST descriptions |
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
