@@ -181,3 +181,4 @@ ci:
 	bash scripts/ci.sh
 
 include mk/signoff.mk
+include mk/records.mk

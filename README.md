@@ -92,7 +92,8 @@ Open:
 - The clock tree is one balanced tree from the southeast pin rather than the
   planned split trunks (`runs/clock_tree_structure.rst`).
 - 32 pending entries, the smallest size the plan allows, give 65,204 placed
-  standard cells against the planned 50,000.
+  standard cells against the planned 50,000. Global placement's timing repair
+  adds most of the growth (`runs/cell_growth.rst`).
 - The memory test's power is taken over 4,000 cycles of its run and the
   lookup workload's over its whole run, idle stretches included, both by the
   project's script. The lookup workload is the heavier by 2.5%.
@@ -126,6 +127,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `rumur` (Debian) is needed only for
 | `make place` | synthesis through detailed placement |
 | `make final gds` | every stage to the routed, filled layout and its GDS |
 | `make picture` | draws `doc/layout.png` from the final DEF, with the macros, the registers by unit and the power straps |
+| `make cell-growth` | counts the standard cells of every stage by kind against synthesis, and the synthesized cells by unit (`runs/cell_growth.rst`) |
 | `make views` | the hand-off views: GDS, DEF, LEF, Liberty, SPEF and SDC for each corner, the netlist, and the scan chain and BIST descriptions |
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
