@@ -398,15 +398,61 @@ heavier workload is a limit of 2.4% at the workload's own power.
 Clock tree
 ~~~~~~~~~~
 
-From the southeast corner the far northwest registers lie about 405 um away.
-Buffered trunks on M6 and M7 split at the entry toward the macro row and the
-north band, and a balanced tree with clock gates as leaf drivers reaches the
-registers. Clock buffers and gates are SLVT. The insertion budget is about
-200 ps of repeated wire, 100 ps of local levels and gates, and 50 ps of
-margin against the 350 ps limit, with skew under 80 ps. The way macros'
-clock pins are placed about 40 ps ahead of the channel flops, because the S2
-read path needs the time and the S1 address and S4 write paths have it to
-spare.
+``core_clk`` enters on the south edge in the gap east of the macro row, and
+the far northwest registers lie about 405 um from it. The tree builder makes
+one balanced tree from the pin to every register of the core and control
+clocks. Its trunk runs from the entry toward the middle of the core before it
+splits, and the control clock gate is one of its branches, balanced with the
+free and the other gated branches. Trunk nets, those that drive only clock
+buffers and span more than 50 um (``trunk_span``), are routed on M6 and M7.
+Clock buffers and clock gates are SLVT, and RVT and LVT clock gates are
+barred from the tree stage on. Trunks split at the entry toward the macro row
+and the north band were tried and came out unbalanced against each other
+(``runs/clock_tree_structure.rst``).
+
+The builder is bounded by the setting ``clock_max_skew`` of 30 ps in
+``flow/settings.tcl``, because without a bound it spends skew on timing. This
+bound and the 40 ps advance of the way macros together stay inside the 80 ps
+of skew that the tree may have. Insertion is limited to 350 ps.
+
+The macros' clock pins (``clk``, and ``rclk`` and ``wclk`` of the payload
+register files, 15 pins) are disconnected before the tree is built, because
+the builder would give the macros a tree of their own, clocked far from the
+registers. Afterwards each pin gets a buffer of its own, placed beside the pin
+outside the keep-out and joined to a net of the register tree:
+
+* The target latency of a pin is the mean late arrival at the slow corner of
+  the registers within 30 um of it (``macro_neighbourhood``), less 40 ps
+  (``way_clock_advance``) for the way macros and nothing for the others.
+* The driving net is chosen among the tree's buffers within 60 um, first for a
+  buffer delay of 25 ps and then twice for the delay measured behind the last
+  choice. The buffer's size (``macro_clock_sizes``) then trims the remainder.
+* The buffers are kept from the later repairs, and the whole tree is then
+  taken as built, so that the repairs can still move its leaves a little.
+
+The way macros are clocked early because the S2 read path needs the time,
+and the S1 address and S4 write paths have it to spare. At the tree stage of
+the previous layout (below), their arrivals came within 2 ps before and 14 ps
+after their targets by the placement estimate (the ``cts:`` lines of the
+stage's log), so they were clocked 26 to 42 ps ahead of the registers around
+them.
+
+The figures below are late arrivals of the rising edge at the slow corner on
+the extracted layout, from ``make check-clock``. They were measured on the
+previous layout, the frozen layout of ``runs/signoff_fourth.rst`` (RTL of
+commit ``e9ce393``, layout scripts of commit ``34c534b``), and will be
+replaced by those of the rebuilt layout.
+
+=============================== ==================================================
+Figure (previous layout)        Value
+=============================== ==================================================
+insertion                       283.9 ps, at ``u_core.u_out_port.reserved[11]``
+skew, registers and macro pins  62.9 ps, from ``u_dir3`` clk (221.0 ps)
+registers                       249.6 to 283.9 ps, mean 265.2 ps
+way macros                      221.0 to 233.5 ps, 31.8 to 44.2 ps before the mean
+replacement macro               267.6 ps, 2.4 ps after the mean
+payload register files          253.0 to 256.3 ps, 8.9 to 12.3 ps before the mean
+=============================== ==================================================
 
 Budgets
 ~~~~~~~
