@@ -352,6 +352,42 @@ bist       0          0         as func, with the BIST engine driving the
                                 macros
 ========== ========== ========= =========================================
 
+Size
+----
+
+With ``PENDING_ENTRIES`` at 32, the smallest size that the organization
+allows, synthesis of the frozen RTL gives 55,964 standard cells and 12 macros
+(55,976 cells). The routed layout of ``runs/signoff_fourth.rst`` holds 65,836
+standard cells, taps and fill aside, of which 632 are tie cells. The 65,204
+others are the placed count of the floorplan check, against the 50,000 of the
+plan. ``runs/cell_growth.rst`` breaks the growth down by kind and stage.
+
+The table gives the standard cells of each unit at synthesis, from
+``make cell-growth``. Registers are counted by their names. Synthesis keeps no
+hierarchy for the other cells, so each is counted with the unit that most of
+its loads belong to, or most of its drivers when it drives only macros and
+ports.
+
+=================================== ========= =========== ====== ======
+Unit                                Registers Clock gates Logic  Cells
+=================================== ========= =========== ====== ======
+pending table (``ds_pending``)      3,513     426         16,346 20,285
+lookup pipeline (``ds_lookup``)     2,502     12          12,821 15,335
+output queues (``ds_out_port``)     1,771     260         2,402  4,433
+completion (``ds_complete``)        501       66          3,285  3,852
+input queues (``ds_in_port``)       2,220     298         923    3,441
+register block (``ds_regs``)        688       7           2,590  3,285
+macro wrappers, BIST compare        12        0           1,998  2,010
+issue (``ds_issue``)                285       0           1,466  1,751
+BIST (``ds_bist``)                  163       24          497    684
+TAP (``ds_tap``)                    129       21          175    325
+response path (``ds_resp``)         24        0           180    204
+errors (``ds_errors``)              36        0           138    174
+core glue (``ds_core``)             24        0           143    167
+reset synchronizers and top level   11        0           7      18
+all                                 11,879    1,114       42,971 55,964
+=================================== ========= =========== ====== ======
+
 Floorplan
 ---------
 

@@ -102,7 +102,7 @@ Open:
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | organization, pipeline, pending table, clocking, floorplan, power grid |
+| [doc/specification.rst](doc/specification.rst) | organization, pipeline, pending table, clocking, size by unit, floorplan, power grid, clock tree |
 | [doc/interface.rst](doc/interface.rst) | ports, messages, transactions, credits, registers, resets, TAP and BIST |
 | [doc/integration.rst](doc/integration.rst) | clocks, resets, configuration, test and power at the top |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and model findings, with their fixes and tests |
