@@ -1,6 +1,6 @@
-# reports behind the run records
+# reports behind the run records: cell growth by stage and the worst paths of the routed layout
 
-.PHONY: cell-growth
+.PHONY: cell-growth worst-paths
 
 # cell kinds from synthesis to the routed netlist; GROWTH_BUILD may name another build's flow folder
 GROWTH_BUILD ?= $(FLOW_BUILD)
@@ -15,3 +15,25 @@ cell-growth: $(GROWTH_NETLISTS) scripts/cell_growth.py
 	@mkdir -p $(dir $(GROWTH_REPORT))
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/cell_growth.py $(GROWTH_NETLISTS) > $(GROWTH_REPORT)
 	@cat $(GROWTH_REPORT)
+
+# five worst setup paths at SS and hold paths at FF in every mode, and the worst of each kind of start and
+# end, on the SPEF of the hand-off views
+WORST_DEF ?= $(FINAL).def
+WORST_VIEWS ?= $(VIEW_BUILD)
+WORST_BUILD ?= $(FLOW_BUILD)/worst_paths
+WORST_CORNERS = SS FF
+WORST_REPORTS = $(foreach corner,$(WORST_CORNERS),$(foreach mode,$(MODES),$(WORST_BUILD)/$(mode)_$(corner).rpt))
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEW_BUILD)/$(corner)/dir_slice_$(corner).spef: $(VIEW_BUILD)/$(corner)/timing.done ;))
+
+$(WORST_BUILD)/%.rpt: $(WORST_DEF) $(foreach corner,$(WORST_CORNERS),$(WORST_VIEWS)/$(corner)/dir_slice_$(corner).spef) \
+		scripts/worst_paths.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	DEF=$(WORST_DEF) SPEF=$(WORST_VIEWS)/$(lastword $(subst _, ,$*))/dir_slice_$(lastword $(subst _, ,$*)).spef \
+		SDC=constraints/$(firstword $(subst _, ,$*)).sdc CORNER=$(lastword $(subst _, ,$*)) REPORT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -exit -no_splash -threads $(THREADS) scripts/worst_paths.tcl > $(@:.rpt=.log) 2>&1 \
+		|| { rm -f $@; tail -20 $(@:.rpt=.log); exit 1; }
+
+worst-paths: $(WORST_REPORTS)
+	@grep -h -A2 --no-group-separator -E "^[a-z]+ (SS|FF) (setup|hold) " $(WORST_REPORTS:.rpt=.log) > $(WORST_BUILD)/summary.txt
+	@cat $(WORST_BUILD)/summary.txt

@@ -128,6 +128,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `rumur` (Debian) is needed only for
 | `make final gds` | every stage to the routed, filled layout and its GDS |
 | `make picture` | draws `doc/layout.png` from the final DEF, with the macros, the registers by unit and the power straps |
 | `make cell-growth` | counts the standard cells of every stage by kind against synthesis, and the synthesized cells by unit (`runs/cell_growth.rst`) |
+| `make worst-paths` | the five worst setup paths at SS and hold paths at FF in every mode, and the worst of each kind of start and end, with depth and place (`runs/worst_paths.rst`) |
 | `make views` | the hand-off views: GDS, DEF, LEF, Liberty, SPEF and SDC for each corner, the netlist, and the scan chain and BIST descriptions |
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
