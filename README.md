@@ -109,7 +109,8 @@ Open:
 - The clock tree is one balanced tree from the southeast pin rather than the
   planned split trunks (`runs/clock_tree_structure.rst`).
 - 32 pending entries, the smallest size the plan allows, give 65,204 placed
-  standard cells against the planned 50,000.
+  standard cells against the planned 50,000. Global placement's timing repair
+  adds most of the growth (`runs/cell_growth.rst`).
 - The views and their checks ran on a copy of the final layout, not yet in
   a `make signoff` from a clean checkout, and the TT models are not compared
   with the block.
@@ -121,7 +122,7 @@ Open:
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | organization, pipeline, pending table, clocking, floorplan, power grid |
+| [doc/specification.rst](doc/specification.rst) | organization, pipeline, pending table, clocking, size by unit, floorplan, power grid, clock tree |
 | [doc/interface.rst](doc/interface.rst) | ports, messages, transactions, credits, registers, resets, TAP and BIST |
 | [doc/integration.rst](doc/integration.rst) | clocks, resets, configuration, test and power at the top |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and model findings, with their fixes and tests |
@@ -146,6 +147,9 @@ for the drop maps.
 | `make model` | builds and runs both protocol models (about five minutes) |
 | `make place` | synthesis through detailed placement |
 | `make final gds` | every stage to the routed, filled layout and its GDS |
+| `make picture` | draws `doc/layout.png` from the final DEF, with the macros, the registers by unit and the power straps |
+| `make cell-growth` | counts the standard cells of every stage by kind against synthesis, and the synthesized cells by unit (`runs/cell_growth.rst`) |
+| `make worst-paths` | the five worst setup paths at SS and hold paths at FF in every mode, and the worst of each kind of start and end, with depth and place (`runs/worst_paths.rst`) |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, the netlist, Liberty of the functional and shift modes and SPEF at SS, TT and FF, SDC of each mode, the scan chain and BIST descriptions and the timing reports ([doc/integration.rst](doc/integration.rst)) |
 | `make check-views`, `make check-abstract` | the abstract against the layout, each SDC read alone, and the models' port timing in a top against the routed block's, each with a `-negative` target |
 | `make views-ir` | the IR-drop report and drop maps of the whole sign-off run, into the views |
