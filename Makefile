@@ -121,7 +121,8 @@ $(FLOW_BUILD)/final/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
 
 # insertion and skew of the core tree, and a skew limit that the check must refuse
 CHECK_CLOCK_DEF ?= $(FINAL).def
-check_clock = CLOCK_DEF=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(2) openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl
+CLOCK_CORNER ?= SS
+check_clock = CLOCK_DEF=$(1) CLOCK_CORNER=$(CLOCK_CORNER) PLATFORM_DIR=$(PLATFORM_DIR) $(2) openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl
 
 check-clock: $(CHECK_CLOCK_DEF)
 	@$(call check_clock,$<) > $(FLOW_BUILD)/clock_check.log 2>&1 || { grep -E "^(clock|PASS|FAIL|     )" $(FLOW_BUILD)/clock_check.log; exit 1; }

@@ -148,3 +148,41 @@ RF-1  serious  ``test_mode`` was unread and the reset              While ``test_
                production test flow reports as a rule violation
                and untestable faults.
 ===== ======== =================================================== ============================================= =====================================
+
+Closure of the frozen outline
+-----------------------------
+
+A reading of the signed-off layout of commit ``b2e1572``, its sign-off
+configuration and its records raised the cases below. RF-1 above is the
+fourth of them.
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+CL-1  minor    The outline was fixed at RTL freeze but was not a   The limits hold the die area of the frozen    sign-off ``goals`` (``die_area_um2``)
+               limit, so a later layout could drift from it.       outline as a goal.
+CL-2  serious  Sign-off fed each rail along the whole length of    The bump map (18 bumps, 50 um checkerboard,   ``make check-bumps`` and its negative
+               every M9 strap, which reads a lower drop than       16 um pads) is in ``doc/integration.rst``,    run, sign-off ``ir``
+               discrete bumps. Fed from the bumps, the layout of   sign-off feeds each rail at its pads, and     (``runs/ir_bump_feed.rst``)
+               ``b2e1572`` dropped 4.30% on VDD and 3.05% on VSS.  the M8 and M9 mesh and the grid over the
+                                                                   payload register files were strengthened.
+CL-3  serious  Power was taken over the whole lookup workload,     Both runs print their windows as FIGURE       sign-off ``power``,
+               idle stretches included, and over 4,000 cycles of   lines, and sign-off's own power check takes   ``make check-power-workloads`` and its
+               the memory test, so the two were not compared like  each over its window. IR is judged at the     negative run
+               for like.                                           heavier.
+CL-4  moderate Resets were not controllable in scan test.          As RF-1 above.                                As RF-1 above.
+CL-5  moderate Two mutants of the BIST result logic survived,      An extra bench runs the memory test with a    sign-off ``mutants``
+               since no run saw a failing memory.                  stuck bit in one macro model                  (``doc/verification.rst``)
+                                                                   (``doc/verification.rst``).
+CL-6  minor    The specification described clock trunks split at   The Clock tree section describes the single   ``make check-clock``
+               the entry, while the layout has one balanced tree.  tree as built, with its measured insertion
+                                                                   and skew.
+CL-7  minor    The planned size of 50,000 cells was not corrected. The Size section gives the cells per unit at  ``make cell-growth``
+                                                                   synthesis, and a record breaks the growth     (``runs/cell_growth.rst``)
+                                                                   down by kind.
+CL-8  minor    No record showed the paths that set the slack.      The five worst setup and hold paths of every  ``make worst-paths``
+                                                                   mode are recorded with what bounds them.      (``runs/worst_paths.rst``)
+CL-9  minor    The layout picture showed eight of twelve macros    The picture labels all twelve macros, shows   ``make picture``
+               and hid the north band under the routing.           registers by unit and leaves signal routing
+                                                                   out.
+===== ======== =================================================== ============================================= =====================================

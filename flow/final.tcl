@@ -3,6 +3,9 @@ source $env(FLOW_SCRIPTS)/clock.tcl
 route_clock_trunks
 set ::clock_tree_built 1
 read_sdc $env(SDC)
+# The functional constraints hold scan_en at 0, which leaves its tree without slews, so repair never
+# saw its long top nets. It is left free here, so the shift paths through the scan muxes are repaired too.
+unset_case_analysis [get_ports scan_en]
 
 # Routing detours the nets of the lookup's check logic, which the global routes did not show, and weak
 # drivers then miss setup by up to 50 ps. They are repaired on extracted wires and routed again.

@@ -4,6 +4,9 @@ route_clock_trunks
 
 set ::clock_tree_built 1
 read_sdc $env(SDC)
+# The functional constraints hold scan_en at 0, which leaves its tree without slews, so repair never
+# saw its long top nets. It is left free here, so the shift paths through the scan muxes are repaired too.
+unset_case_analysis [get_ports scan_en]
 
 # global route
 global_route -congestion_report_file $env(STAGE_OUT)/congestion.rpt -verbose

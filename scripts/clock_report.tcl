@@ -1,18 +1,19 @@
-# CLOCK_DEF=.. PLATFORM_DIR=.. [INSERTION_LIMIT=ps] [SKEW_LIMIT=ps] openroad -exit scripts/clock_report.tcl
+# CLOCK_DEF=.. PLATFORM_DIR=.. [INSERTION_LIMIT=ps] [SKEW_LIMIT=ps] [CLOCK_CORNER=SS|TT|FF] openroad -exit scripts/clock_report.tcl
 set insertion_limit [expr {[info exists env(INSERTION_LIMIT)] ? $env(INSERTION_LIMIT) : 350.0}]
 set skew_limit [expr {[info exists env(SKEW_LIMIT)] ? $env(SKEW_LIMIT) : 80.0}]
 set platform $env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set macros {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64}
 
-# slow corner alone
+# one corner alone, the slow one unless named
+set corner [expr {[info exists env(CLOCK_CORNER)] ? $env(CLOCK_CORNER) : "SS"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach macro $macros { read_lef $platform/lef/$macro.lef }
 foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} { read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} { read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 foreach macro $macros { read_liberty $lib_dir/$macro.lib }
 read_def $env(CLOCK_DEF)
