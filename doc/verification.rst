@@ -247,7 +247,7 @@ Runs
 Run                          Contents                                              Review cases
 ============================ ===================================================== ======================
 ``test=workload``            Lone misses and simultaneous pairs on an idle slice,  DR-14
-                             1,200 back-to-back directory and RDC requests, then
+                             2,400 back-to-back directory and RDC requests, then
                              1,300 responses at one per cycle from probes and RDC
                              misses. Prints the figures below.
 ``test=sector``              Back-to-back requests to one line and to one set. A   DR-1, DR-2, DR-5,
@@ -465,6 +465,14 @@ Figure                           Measured as                                    
                                  pairs on an idle slice
 ``bist_cycles``                  core cycles from the Update-DR that starts the 40,000
                                  run to ``STATUS`` showing it done
+``lookup_start_ns``              simulation time of the 101st of the 2,400
+                                 back-to-back request credit returns
+``lookup_end_ns``                simulation time of the 2,300th
+``march_start_ns``               simulation time of the data of the first
+                                 ``STATUS`` read that shows the first BIST run
+                                 of ``test=bist`` going
+``march_end_ns``                 simulation time of the request of the last
+                                 such read
 ================================ ============================================== =======
 
 A request's credit returns when it issues into the pipeline, so the credit

@@ -255,6 +255,7 @@ module dir_slice_tb;
   longint prsp_busy_cycles;
   longint busy_at[$];
   longint issue_times[$];
+  realtime issue_ns[$];
   bit record_issues;
   bit record_deliveries;
   bit record_forwards;
@@ -543,7 +544,10 @@ module dir_slice_tb;
             send_item s = issued[c].take();
             if (s.txn != null) s.txn.t_issue = cyc;
           end
-          if (record_issues && (c == CH_LREQ || c == CH_RREQ)) issue_times.push_back(cyc);
+          if (record_issues && (c == CH_LREQ || c == CH_RREQ)) begin
+            issue_times.push_back(cyc);
+            issue_ns.push_back($realtime);
+          end
           in_returned[c]++;
           in_credit[c]++;
           if (checks_on && in_returned[c] > depth[c] + in_sent[c])
@@ -1759,6 +1763,7 @@ module dir_slice_tb;
     int hp = 0;
     int sm = 0;
     longint phase_start;
+    int last;
     start_run(3'd2, 40);
     resp_delay_min = 2;
     resp_delay_max = 2;
@@ -1780,8 +1785,9 @@ module dir_slice_tb;
 
     // back-to-back lookups, directory and RDC mixed. An entry's credit returns when it issues.
     issue_times.delete();
+    issue_ns.delete();
     record_issues = 1;
-    while (k < 1200) begin
+    while (k < 2400) begin
       @(tick_done);
       if (sendq[CH_RREQ].q.size() < 3) begin
         void'(push(mk(RD_SH, other_board(d / 140), line_addr(model.board_id, d % 140, 10, 0)), CH_RREQ));
@@ -1797,11 +1803,22 @@ module dir_slice_tb;
     end
     wait_quiet(10000, "workload lookups");
     record_issues = 0;
-    if (issue_times.size() < 1100) begin
-      fail("workload: fewer lookups than sent");
+    if (issue_times.size() < k) begin
+      fail($sformatf("workload: %0d of %0d lookups issued", issue_times.size(), k));
       kreq = 99999;
     end else begin
       kreq = int'(issue_times[1100] - issue_times[100]);
+    end
+
+    // The power window leaves out the first and last 100 issues, where the queues fill and drain.
+    last = issue_ns.size() - 101;
+    if (last > 100) begin
+      $display("FIGURE lookup_start_ns %0.3f", issue_ns[100]);
+      $display("FIGURE lookup_end_ns %0.3f", issue_ns[last]);
+      for (int i = 101; i <= last; i++)
+        if (issue_times[i] - issue_times[i - 1] > 2)
+          fail($sformatf("workload: lookups %0d and %0d issued %0d cycles apart inside the power window",
+                         i - 1, i, issue_times[i] - issue_times[i - 1]));
     end
 
     // responses: hold them until the table fills, then release at one per cycle
@@ -3402,12 +3419,23 @@ module dir_slice_tb;
     tap_dr(1, 128'h1, out);
   endtask
 
+  // Each STATUS read is sampled between its request and its data, so the window from the data of the first
+  // read that shows the run to the request of the last one lies inside the run.
+  realtime running_from_ns;
+  realtime running_to_ns;
+
   task automatic bist_wait_done(longint start, output longint done_cycle, input int timeout);
     logic [31:0] st;
     bit seen_running = 0;
+    realtime asked;
     do begin
+      asked = $realtime;
       reg_read(R_STATUS, st);
-      if (st[1]) seen_running = 1;
+      if (st[1]) begin
+        if (!seen_running) running_from_ns = $realtime;
+        running_to_ns = asked;
+        seen_running = 1;
+      end
       if (cyc - start > timeout) begin
         fail($sformatf("BIST still running after %0d cycles", timeout));
         break;
@@ -3469,6 +3497,8 @@ module dir_slice_tb;
     bist_wait_done(start, done_cycle, 40000);
     model.clear_arrays();
     $display("FIGURE bist_cycles %0d", done_cycle - start);
+    $display("FIGURE march_start_ns %0.3f", running_from_ns);
+    $display("FIGURE march_end_ns %0.3f", running_to_ns);
     if (done_cycle - start > 40000) fail("BIST over 40,000 cycles");
     bist_status(1, 1, "after a run");
     for (int i = 0; i < 8; i++) step_board(RD_EX, other_board(i + 1), line_addr(model.board_id, i, 3, 0));
