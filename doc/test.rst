@@ -135,17 +135,33 @@ the Update-DR that starts the run to the Capture-DR that first reads ``done``.
 It includes the two-stage synchronizers in both directions and the final
 zeroing of the arrays.
 
+Power of the memory test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory test is taken by the same method as the lookup workload
+(``doc/verification.rst``, Power windows). Sign-off's power check runs
+``test=bist`` of the testbench on the final netlist in mode ``bist``, with
+``-D power_test=bist -D power_mode=bist -D power_window=march``, and counts
+activity from ``march_start_ns`` to ``march_end_ns``. This window lies inside
+the first BIST run of ``test=bist``, which has no traffic, and leaves out the
+register and TAP checks before it and the runs with traffic and with a TAP
+reset after it. Power is taken at the typical corner with the parasitics that
+sign-off extracts, and each macro adds the figure that the limits give it.
+
 Checks
 ------
 
-The checks are make targets in ``mk/dft.mk``. They simulate the netlist that the
-stitch stage writes (``DFT_NETLIST`` selects another, such as a routed one) in
-the simulator named in ``tools/``, with four-state logic starting from X and
-cells without timing. The cells are the PDK's typical RVT models, copied for
-the LVT and SLVT names, with the project's clock gate model in place of the
-kit's ``ICGx1``. The ``fakeram`` models are the kit's, except that a write
-stores the data instead of ORing it with the old word, and the register files
-use the project's model. These copies are made in ``build/dft/models``.
+The checks are make targets in ``mk/dft.mk``. The scan, BIST and reset checks
+simulate the netlist that the stitch stage writes (``DFT_NETLIST`` selects
+another, such as a routed one) in the simulator named in ``tools/``, with
+four-state logic starting from X and cells without timing. The cells are the
+PDK's typical RVT models, copied for the LVT and SLVT names, with the project's
+clock gate model in place of the kit's ``ICGx1``. The ``fakeram`` models are
+the kit's, except that a write stores the data instead of ORing it with the old
+word, and the register files use the project's model. These copies are made in
+``build/dft/models``. The power comparison runs the sign-off command on the
+layout that ``signoff/dir_slice.toml`` names (``POWER_CONFIG`` selects a copy
+that names another), and keeps its reports in ``build/power``.
 
 ================================ ==============================================
 Target                           Pass condition
@@ -172,15 +188,13 @@ Target                           Pass condition
                                  includes array initialization, an AXI4-Lite
                                  write and two reads, and a TAP reset and
                                  IDCODE selection.
-``check-power-workloads``        The lookup workload (``test=workload`` of the
-                                 testbench, the whole run with its idle
-                                 stretches) draws more power than the memory
-                                 test over 4,000 cycles of its run. Both are
-                                 taken at the typical corner from the final
-                                 netlist's activity and the extracted
-                                 parasitics, each macro adding the figure
-                                 that the limits give it, and either fails
-                                 when more than 5% of the pins lack activity.
+``check-power-workloads``        The sign-off power check passes for the
+                                 lookup workload over its window in mode
+                                 ``func`` and for the memory test over its
+                                 march in mode ``bist``, and the run that
+                                 ``[power]`` names draws the higher power.
+                                 Both powers, their windows and the ratio are
+                                 printed.
 ================================ ==============================================
 
 Each check has a negative target, which passes only when the check fails for
@@ -199,7 +213,9 @@ Target                              Planted fault and expected failure
                                     ``u_tag1`` flagged, at address 0x5A.
 ``check-xprop-negative``            ``ctrl_rst_n`` is never asserted. The
                                     control outputs must be reported unknown.
-``check-power-workloads-negative``  The two power figures are swapped. The
+``check-power-workloads-negative``  The power figures of the two reports are
+                                    swapped in copies
+                                    (``tests/cases/swap_power.py``). The
                                     comparison must fail.
 =================================== ===========================================
 

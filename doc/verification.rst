@@ -478,6 +478,47 @@ Figure                           Measured as                                    
 A request's credit returns when it issues into the pipeline, so the credit
 pulses give the lookup rate without the jitter of the output queues.
 
+Power windows
+~~~~~~~~~~~~~
+
+Sign-off takes power from the activity of one bench run on the final netlist,
+and judges static IR drop at that power. Two runs sustain the highest
+activity. The lookup workload (``test=workload``, mode ``func``) issues a
+lookup every two cycles, the full rate, with both request queues full. The
+memory test (``test=bist``, mode ``bist``) marches through all twelve macros at
+once. Each run prints the start and end of that phase, and power is taken over
+this window alone, so the lone requests, the pairs, the response phase, the TAP
+scans and the quiet waits are left out.
+
+==================== ===================================== ======================
+Run                  Window                                Length
+==================== ===================================== ======================
+``test=workload``    ``lookup_start_ns`` to                2,200 issues, about
+                     ``lookup_end_ns``                     4,400 core cycles
+``test=bist``        ``march_start_ns`` to                 about 5,370 core
+                     ``march_end_ns``                      cycles
+==================== ===================================== ======================
+
+The lookup window leaves out the first and last 100 requests, while the queues
+fill and drain, and the run fails if two lookups inside it issue more than two
+cycles apart. A ``STATUS`` read is sampled between its request and its data,
+so the march window lies inside the BIST run. It covers the march and the
+final zeroing of the arrays, less the few cycles between the start and the
+first read.
+
+``[vars]`` in ``signoff/dir_slice.toml`` name the run, mode and window that
+``[power]`` uses (``power_test``, ``power_mode`` and ``power_window``), and
+``from_ns`` and ``to_ns`` name the two figures. Sign-off reads them from its
+own run on the final netlist, so the window always belongs to the run that
+gives the activity. ``make check-power-workloads`` runs the sign-off power
+check for each workload with ``-D``, and passes only when the run that
+``[power]`` names draws the higher power (``doc/test.rst``). The
+configuration names the memory test, which drew 0.3% more than the lookups on
+the layout of ``runs/signoff_fourth.rst`` (``runs/power_windows.rst``). If the
+lookups are the heavier on a later layout, ``[vars]`` must name ``workload``
+in mode ``func`` with the ``lookup`` window, so that IR drop is judged at the
+heavier run.
+
 Mutants
 -------
 

@@ -95,47 +95,42 @@ check-bist-netlist-negative: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
 		|| { echo "memory test flagged macros other than $(STUCK_MACRO)"; exit 1; }
 	@echo "memory test refused a stuck bit: $$(grep '^macro $(STUCK_MACRO)' $(DFT_BUILD)/bist_stuck/bist.log)"
 
-# power of the memory test, from its activity on the final netlist and the typical parasitics
-VIEW_BUILD ?= build/views
-POWER_DEF ?= $(FINAL).def
-POWER_SPEF ?= $(VIEW_BUILD)/TT/dir_slice_TT.spef
+# Power of the two sustained workloads, each from sign-off's own power check over the window that its run
+# prints: back-to-back lookups in func, the memory test's march in bist. The sign-off configuration names
+# the files of the layout, so POWER_CONFIG can point at a copy for another build.
+POWER_CONFIG ?= signoff/dir_slice.toml
 POWER_LIMITS = signoff/dir_slice.limits.toml
+POWER_BUILD ?= build/power
+POWER_LAYOUT ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).def
+POWER_INPUTS = $(POWER_CONFIG) $(POWER_LIMITS) design.json $(RTL_FILES) $(wildcard rtl/models/*.v) tb/ds_ref_pkg.sv \
+	tb/dir_slice_tb.sv $(POWER_LAYOUT)
+workload_power = -D power_test=workload -D power_mode=func -D power_window=lookup
+bist_power = -D power_test=bist -D power_mode=bist -D power_window=march
 
-$(DFT_BUILD)/bist_power/bist.vcd: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/bist_netlist_tb.sv
-	@$(call file_list,$(DFT_BUILD)/bist_power/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/bist_netlist_tb.sv)
-	@$(call simulate,$(DFT_BUILD)/bist_power/files.f,bist_netlist_tb,$(DFT_BUILD)/bist_power/sim.log,+vcd=$@) \
-		|| $(call show_failure,$(DFT_BUILD)/bist_power/sim.log)
-	@grep -E '^(FIGURE|BIST)' $(DFT_BUILD)/bist_power/sim.log
+# $(call power_run,NAME,VARS): one sign-off power check, which fails the target unless it passes
+power_run = mkdir -p $(POWER_BUILD) && signoff run $(POWER_CONFIG) --only power $(2) -j $(THREADS) --out $(POWER_BUILD)/$(1) \
+	> $(POWER_BUILD)/$(1).log 2>&1; grep -q '^PASS  power' $(POWER_BUILD)/$(1).log || { tail -20 $(POWER_BUILD)/$(1).log; exit 1; }; \
+	grep -E '^(PASS  power|figures)' $(POWER_BUILD)/$(1).log
 
-bist-power: $(DFT_BUILD)/bist_power/bist.vcd $(VIEW_BUILD)/TT/timing.done
-	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/bist.sdc POWER_VCD=$< \
-		POWER_SCOPE=bist_netlist_tb/dut LIMITS=$(POWER_LIMITS) PLATFORM_DIR=$(PLATFORM_DIR) \
-		openroad -exit -no_splash -threads $(THREADS) scripts/workload_power.tcl > $(DFT_BUILD)/bist_power/power.log 2>&1 \
-		|| $(call show_failure,$(DFT_BUILD)/bist_power/power.log)
-	@grep -E '^(FIGURE|cell power)' $(DFT_BUILD)/bist_power/power.log
+$(POWER_BUILD)/workload/report.json: $(POWER_INPUTS)
+	@$(call power_run,workload,$(workload_power))
 
-# power of the testbench's whole lookup workload on the final netlist, idle stretches included
-$(DFT_BUILD)/workload_power/workload.vcd: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tb/ds_ref_pkg.sv tb/dir_slice_tb.sv
-	@$(call file_list,$(DFT_BUILD)/workload_power/files.f,$(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tb/ds_ref_pkg.sv tb/dir_slice_tb.sv)
-	@$(call simulate_dump,$(DFT_BUILD)/workload_power/files.f,dir_slice_tb,$(DFT_BUILD)/workload_power/sim.log,+test=workload,$@) \
-		|| $(call show_failure,$(DFT_BUILD)/workload_power/sim.log)
-	@grep -E '^(FIGURE|BENCH)' $(DFT_BUILD)/workload_power/sim.log
+$(POWER_BUILD)/bist/report.json: $(POWER_INPUTS)
+	@$(call power_run,bist,$(bist_power))
 
-workload-power: $(DFT_BUILD)/workload_power/workload.vcd $(VIEW_BUILD)/TT/timing.done
-	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_SDC=constraints/func.sdc POWER_VCD=$< \
-		POWER_SCOPE=dir_slice_tb/dut LIMITS=$(POWER_LIMITS) PLATFORM_DIR=$(PLATFORM_DIR) \
-		openroad -exit -no_splash -threads $(THREADS) scripts/workload_power.tcl > $(DFT_BUILD)/workload_power/power.log 2>&1 \
-		|| $(call show_failure,$(DFT_BUILD)/workload_power/power.log)
-	@grep -E '^(FIGURE|cell power)' $(DFT_BUILD)/workload_power/power.log
+workload-power: $(POWER_BUILD)/workload/report.json
+bist-power: $(POWER_BUILD)/bist/report.json
 
-# static drop is judged at the lookup workload, which must be the heavier
-check-power-workloads: workload-power bist-power
-	python3 scripts/compare_power.py $(DFT_BUILD)/workload_power/power.log $(DFT_BUILD)/bist_power/power.log
+# static drop is judged at the run that [power] names, which must be the heavier
+check-power-workloads: $(POWER_BUILD)/workload/report.json $(POWER_BUILD)/bist/report.json
+	python3 scripts/compare_power.py $(POWER_CONFIG) $^
 
-check-power-workloads-negative: workload-power bist-power
-	@if python3 scripts/compare_power.py $(DFT_BUILD)/bist_power/power.log $(DFT_BUILD)/workload_power/power.log; then \
-		echo "the comparison passed with the workloads swapped"; exit 1; fi
-	@echo "the comparison refused the workloads swapped"
+check-power-workloads-negative: $(POWER_BUILD)/workload/report.json $(POWER_BUILD)/bist/report.json
+	@mkdir -p $(POWER_BUILD)/swapped
+	python3 tests/cases/swap_power.py $^ $(POWER_BUILD)/swapped/workload.json $(POWER_BUILD)/swapped/bist.json
+	@if python3 scripts/compare_power.py $(POWER_CONFIG) $(POWER_BUILD)/swapped/workload.json $(POWER_BUILD)/swapped/bist.json; then \
+		echo "the comparison passed with the two powers swapped"; exit 1; fi
+	@echo "the comparison refused the two powers swapped"
 
 # no control output unknown after reset
 check-xprop: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)

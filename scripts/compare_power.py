@@ -1,34 +1,62 @@
 #!/usr/bin/env python3
-"""Compare the power of the lookup workload with that of the memory test.
+"""Compare the power of the two sustained workloads, each taken by sign-off's power check over its window.
 
-Usage: compare_power.py WORKLOAD_POWER_LOG BIST_POWER_LOG
+Usage: compare_power.py CONFIG REPORT REPORT
 
-Static drop is judged by sign-off at the lookup workload, so that workload must
-be the heavier one; otherwise the drop has to be scaled to the memory test.
+Static drop is judged by sign-off at the run that CONFIG's [power] names, so that run must be the heavier.
 """
+import json
 import re
 import sys
+import tomllib
 
 
-def power_mw(path):
-    with open(path) as log:
-        found = re.findall(r"^FIGURE power_mw ([0-9.]+)$", log.read(), re.M)
-    if len(found) != 1:
-        sys.exit(f"{path}: expected one power figure, found {len(found)}")
-    return float(found[0])
+def configured_run(path):
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    variables = config.get("vars", {})
+
+    def expand(text):
+        return re.sub(r"\$\{(\w+)\}|\$(\w+)", lambda match: str(variables.get(match[1] or match[2], match[0])), text)
+
+    power = config.get("power", {})
+    if "workload" not in power or "mode" not in power:
+        sys.exit(f"{path}: [power] must name its workload and mode")
+    return expand(power["workload"]), expand(power["mode"])
+
+
+def measured(path):
+    with open(path) as file:
+        check = json.load(file)["checks"].get("power", {})
+    if check.get("status") != "pass":
+        sys.exit(f"{path}: the power check did not pass")
+    total = " ".join(item["text"] for item in check["items"] if item["name"] == "total")
+    run = re.search(r"on the run (\S+), mode (\w+),", total)
+    window = re.search(r"activity is counted from ([0-9.]+) to ([0-9.]+) ns", " ".join(check.get("notes", [])))
+    if not run or not window:
+        sys.exit(f"{path}: the run, its mode or its window could not be read")
+    return {"run": run[1], "mode": run[2], "from": float(window[1]), "to": float(window[2]),
+            "power": check["figures"]["power_mw"]["value"]}
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
-    workload = power_mw(sys.argv[1])
-    bist = power_mw(sys.argv[2])
-    print(f"lookup workload {workload:.1f} mW, memory test {bist:.1f} mW")
-    if bist > workload:
-        print(f"POWER FAIL: the memory test draws {bist / workload:.3f} times the lookup workload's power, "
-              "so static drop must be judged at the memory test")
+    workload, mode = configured_run(sys.argv[1])
+    runs = [measured(path) for path in sys.argv[2:]]
+    for run in runs:
+        print(f"{run['run']} in mode {run['mode']}, {run['from']:.1f} to {run['to']:.1f} ns "
+              f"({run['to'] - run['from']:.1f} ns): {run['power']:.2f} mW")
+    chosen = [run for run in runs if (run["run"], run["mode"]) == (workload, mode)]
+    others = [run for run in runs if run not in chosen]
+    if len(chosen) != 1 or len(others) != 1:
+        sys.exit(f"POWER FAIL: exactly one report must be of the configured run {workload} in mode {mode}")
+    ratio = chosen[0]["power"] / others[0]["power"]
+    if ratio < 1:
+        print(f"POWER FAIL: {others[0]['run']} draws {1 / ratio:.3f} times the power of {workload}, "
+              f"so [power] must name {others[0]['run']} in mode {others[0]['mode']}")
         return 1
-    print(f"POWER PASS: the lookup workload is the heavier, by {workload / bist:.3f} times")
+    print(f"POWER PASS: {workload}, which [power] names, is the heavier by {ratio:.3f} times")
     return 0
 
 

@@ -36,8 +36,8 @@ step "scan shift on the final netlist" make check-scan-shift DFT_NETLIST=$final.
 step "scan shift refuses a broken chain" make check-scan-shift-negative DFT_NETLIST=$final.v
 step "BIST on the final netlist" make check-bist-netlist DFT_NETLIST=$final.v
 step "BIST refuses a stuck bit" make check-bist-netlist-negative DFT_NETLIST=$final.v
-step "lookup workload heavier than the memory test" make check-power-workloads DFT_NETLIST=$final.v
-step "power comparison refuses swapped workloads" make check-power-workloads-negative DFT_NETLIST=$final.v
+step "the power run of sign-off is the heavier workload" make check-power-workloads
+step "power comparison refuses swapped workloads" make check-power-workloads-negative
 step "no unknown control output after reset" make check-xprop DFT_NETLIST=$final.v
 step "reset check refuses a missing reset" make check-xprop-negative DFT_NETLIST=$final.v
 

@@ -32,8 +32,19 @@ name = "fakeram7_256x32"
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# Static drop is judged at the heavier of the two sustained workloads, each over the window that its run
+# prints. make check-power-workloads runs both with -D and fails unless the one named here is the heavier.
+# The march drew 0.3% more than the lookups on the layout of runs/signoff_fourth.rst (runs/power_windows.rst).
+[vars]
+power_test = "bist"
+power_mode = "bist"
+power_window = "march"
+
 [power]
-workload = "test=workload"
+workload = "test=$power_test"
+mode = "$power_mode"
+from_ns = "${power_window}_start_ns"
+to_ns = "${power_window}_end_ns"
 
 # ports that the specification's budgets leave out
 

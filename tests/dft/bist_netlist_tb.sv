@@ -24,24 +24,6 @@ module bist_netlist_tb;
 
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
 
-  // activity of the running test for the power estimate, clear of its start and end
-  localparam int DUMP_START = 200;
-  localparam int DUMP_CYCLES = 4000;
-  string vcd_file;
-
-  task automatic dump_window();
-    wait (cycle - start_cycle >= DUMP_START);
-    @(negedge core_clk);
-    $dumpfile(vcd_file);
-    $dumpvars(0, dut);
-    repeat (DUMP_CYCLES) @(posedge core_clk);
-    @(negedge core_clk);
-    $dumpoff;
-    $display("FIGURE bist_vcd_ns %0.1f", DUMP_CYCLES * CORE_PERIOD);
-    if (done_cycle != 0)
-      $error("the memory test ended inside the activity window");
-  endtask
-
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     ctrl_phase <= !ctrl_phase;
@@ -65,10 +47,6 @@ module bist_netlist_tb;
     tap_data(1, 128'd1, ignored);
     start_cycle = cycle - longint'(0.5 * TCK_PERIOD / CORE_PERIOD);
     tap_instruction(4'h3);
-    if ($value$plusargs("vcd=%s", vcd_file))
-      fork
-        dump_window();
-      join_none
 
     // done and pass are read until done is set
     polls = 0;
