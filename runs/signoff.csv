@@ -2,6 +2,10 @@ name,figure,value
 dir_slice,bench_bist_cycles,5409
 dir_slice,bench_cycles_per_kreq,2000
 dir_slice,bench_cycles_per_kresp,1000
+dir_slice,bench_lookup_end_ns,6495.44
+dir_slice,bench_lookup_start_ns,1604.87
+dir_slice,bench_march_end_ns,16650.2
+dir_slice,bench_march_start_ns,10681
 dir_slice,bench_miss_latency_max,6
 dir_slice,cell_area_um2,9650.98
 dir_slice,core_area_um2,39880.5
