@@ -156,12 +156,13 @@ simulate the netlist that the stitch stage writes (``DFT_NETLIST`` selects
 another, such as a routed one) in the simulator named in ``tools/``, with
 four-state logic starting from X and cells without timing. The cells are the
 PDK's typical RVT models, copied for the LVT and SLVT names, with the project's
-clock gate model in place of the kit's ``ICGx1``. The ``fakeram`` models are
-the kit's, except that a write stores the data instead of ORing it with the old
-word, and the register files use the project's model. These copies are made in
-``build/dft/models``. The power comparison runs the sign-off command on the
-layout that ``signoff/dir_slice.toml`` names (``POWER_CONFIG`` selects a copy
-that names another), and keeps its reports in ``build/power``.
+clock gate model in place of the kit's ``ICGx1``. These copies are made in
+``build/dft/models``. The macros use the project's models in ``rtl/models/``,
+which sign-off uses as well. The fakeram models behave as the kit's, except
+that a write stores the data instead of ORing it with the old word. The power
+comparison runs the sign-off command on the layout that
+``signoff/dir_slice.toml`` names (``POWER_CONFIG`` selects a copy that names
+another), and keeps its reports in ``build/power``.
 
 ================================ ==============================================
 Target                           Pass condition

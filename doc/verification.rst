@@ -7,8 +7,9 @@ every party on the other side of the ports: the crossbar, the remote boards,
 the two local sockets, the memory controller, the AXI4-Lite master and the TAP
 controller. A reference model of the slice (``tb/ds_ref_pkg.sv``) predicts
 every message that the slice sends. The bench builds with
-``verilator --binary --timing`` and also runs in the four-state simulator,
-with the kit's fakeram models corrected to overwrite on a write.
+``verilator --binary --timing`` and also runs in the four-state simulator.
+The macros use the project's models in ``rtl/models/``, whose fakerams behave
+as the kit's models with a write that overwrites the word.
 
 Each run is selected with ``+test=NAME`` and, for random traffic,
 ``+seed=N``. ``+period_ns`` sets the ``core_clk`` period (default 1.111 ns).
@@ -519,23 +520,46 @@ lookups are the heavier on a later layout, ``[vars]`` must name ``workload``
 in mode ``func`` with the ``lookup`` window, so that IR drop is judged at the
 heavier run.
 
+Failing memory
+--------------
+
+The macro models never fail, so the runs above see the BIST result logic only
+for memories that pass. A second bench of the same top,
+``tb/dir_slice_bist_fail_tb.sv``, is listed as ``[[extra_bench]]`` in
+``signoff/dir_slice.toml`` and defines ``FAKERAM_STUCK_ADDRESS`` as 0xA5. The
+project's models of the two 256-word macros (``rtl/models/fakeram_256x128.v``
+and ``rtl/models/fakeram7_256x32.v``) then keep bit 21 of that word at one.
+Without the define they behave as the kit's models do once sign-off has
+corrected their write, including the unknown array after an unknown enable or
+address.
+
+The bench resets the slice, reads ``IDCODE``, starts a run through
+``BIST_CTRL`` and polls ``BIST_STATUS`` until ``done``. It passes only when
+``done`` is set, ``pass`` is clear, the nine 256-word macros (0 to 8) are
+flagged and the three register files are not, and each flagged macro's first
+failing address is 0xA5. The first read of that word, in the ascending r0 of
+the solid background, fails, so no earlier address can be recorded. Bit 1 of
+0xA5 is clear, so a recorded address bit stuck at one shows in every slot.
+Sign-off counts the bench for coverage and mutants, but not at a release,
+where the mutant bars rest on the main bench alone.
+
 Mutants
 -------
 
 The sign-off mutation check plants 30 mutants over all modules and 20 more in
-control logic. The testbench catches 27 of the 30 and 19 of the 20, and the
-check proves two more equivalent. These survive:
+control logic. In the run of ``signoff run signoff/dir_slice.toml --only
+design,bench,coverage,mutants`` with both benches, they catch 29 of the 30 and
+19 of the 20, and the check proves two more equivalent. The failing-memory
+bench catches mutant 5 (bit 1 of the first failing address that ``ds_bist``
+records for directory macro 3, stuck at one) and mutant 15 (the BIST compare of
+the replacement macro's wrapper stuck at zero). The main bench alone catches 27
+of the 30 and 19 of the 20, which is what binds at a release. The same run
+covers 98.7% of lines and 97.3% of branches, and 98.6% and 97.2% with the main
+bench alone. These survive:
 
 ======== ================================================ =====================================
 Mutant   Change                                           Why it survives
 ======== ================================================ =====================================
-5        bit 1 of the address that ``ds_bist`` records    A fail address is recorded only when
-         for a failing macro stuck at 1                   a memory fails, and the macro models
-                                                          never do. The netlist check with a
-                                                          stuck bit (``doc/test.rst``) expects
-                                                          address 0x5A, whose bit 1 is 1.
-15       the BIST compare of the replacement macro's      As for 5, the compare only matters
-         wrapper stuck at 0                               for a failing memory.
 29       bit 2 of a replayed command stuck at 0           Equivalent: the table holds only
                                                           ``RD_SH``, ``RD_EX``, ``WB``,
                                                           ``PRB_SH``, ``PRB_INV`` and

@@ -22,8 +22,8 @@ $(SCAN_STAGE)/scan_stitch.def: $(FLOW_BUILD)/stamps/scan_stitch
 $(SCAN_STAGE)/scan_stitch.v $(SCAN_STAGE)/chains.json: $(SCAN_STAGE)/scan_stitch.def ;
 
 # Simulation models. The kit's typical RVT models serve all three Vt, the
-# project's clock gate model replaces the kit's, and the fakerams get a plain
-# write in place of the OR of new and old data.
+# project's clock gate model replaces the kit's, and the macros use the
+# project's models, as sign-off does.
 MODEL_DIR = $(DFT_BUILD)/models
 KIT_CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, \
 	asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
@@ -34,19 +34,13 @@ CELL_MODELS = $(MODEL_DIR)/cells.v $(MODEL_DIR)/clock_gates.v
 $(MODEL_DIR)/clock_gates.v: tb/models/ICGx1_ASAP7_75t_R.v
 	@mkdir -p $(@D)
 	{ cat $<; for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $<; done; } > $@
-RAM_MODELS = $(MODEL_DIR)/fakeram_256x128.v $(MODEL_DIR)/fakeram7_256x32.v
-MACRO_MODELS = $(RAM_MODELS) rtl/models/fakeregfile_64x64.v
+MACRO_MODELS = rtl/models/fakeram_256x128.v rtl/models/fakeram7_256x32.v rtl/models/fakeregfile_64x64.v
 
 $(MODEL_DIR)/cells.v: $(KIT_CELL_MODELS)
 	@mkdir -p $(@D)
 	cat $^ | awk '/^module ICGx1_ASAP7_75t_R /{skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' > $@.rvt
 	{ cat $@.rvt; for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $@.rvt; done; } > $@
 	rm $@.rvt
-
-$(MODEL_DIR)/%.v: $(PLATFORM_DIR)/verilog/%.v
-	@mkdir -p $(@D)
-	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
-	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
 # $(call file_list,LIST,SOURCES)
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' +incdir+tests/dft +incdir+$(dir $(1)) $(2) > $(1)
@@ -102,7 +96,7 @@ POWER_CONFIG ?= signoff/dir_slice.toml
 POWER_LIMITS = signoff/dir_slice.limits.toml
 POWER_BUILD ?= build/power
 POWER_LAYOUT ?= $(FLOW_BUILD)/final/$(DESIGN_TOP).def
-POWER_INPUTS = $(POWER_CONFIG) $(POWER_LIMITS) design.json $(RTL_FILES) $(wildcard rtl/models/*.v) tb/ds_ref_pkg.sv \
+POWER_INPUTS = $(POWER_CONFIG) $(POWER_LIMITS) design.json $(RTL_FILES) $(MACRO_MODELS) tb/ds_ref_pkg.sv \
 	tb/dir_slice_tb.sv $(POWER_LAYOUT)
 workload_power = -D power_test=workload -D power_mode=func -D power_window=lookup
 bist_power = -D power_test=bist -D power_mode=bist -D power_window=march

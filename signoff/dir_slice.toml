@@ -24,13 +24,23 @@ sdc = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+
+# A memory test that must flag every 256-word macro, each first at 0xA5, where their models keep one bit at
+# one when the bench defines the address. Bit 1 of the address is clear, so a recorded bit stuck at one shows.
+[[extra_bench]]
+top = "dir_slice_bist_fail_tb"
+files = ["tb/dir_slice_bist_fail_tb.sv"]
+inc = ["tests/dft"]
+defines = { FAKERAM_STUCK_ADDRESS = "8'hA5" }
 
 # Static drop is judged at the heavier of the two sustained workloads, each over the window that its run
 # prints. make check-power-workloads runs both with -D and fails unless the one named here is the heavier.

@@ -44,7 +44,7 @@ rest on typical-only SRAM views, so they are estimates.
 | BIST length (RTL) | 40,000 cycles | 5,409 | bench `bist_cycles` |
 | size | about 50,000 placed cells | 55,976 synthesized, 65,204 placed standard cells (taps and fill aside) with `PENDING_ENTRIES` = 32 | synthesis, `make check-floorplan` |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.2% of branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 with the failing-memory bench, 27 of 30 by the main bench alone | sign-off `mutants` |
 
 ## Status
 
@@ -80,9 +80,9 @@ Open:
   command draws. The other windows were not checked.
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
   that the limits give each macro, so they are estimates.
-- Two mutants survive in the BIST result logic, because they need a failing
-  memory, which the macro models never give. Two more are equivalent by an
-  argument from the RTL (`doc/verification.rst`).
+- Two mutants in the BIST result logic are caught only by the failing-memory
+  bench, which sign-off does not count at a release. Two more survive and are
+  equivalent by an argument from the RTL (`doc/verification.rst`).
 - The protocol model is cut down to stay under five minutes (one socket per
   board, one-line sectors, no liveness check), so case DR-2 is covered by the
   testbench alone (`doc/models.rst`).
