@@ -35,8 +35,8 @@ rest on typical-only SRAM views, so they are estimates.
 | signal layers | M1 to M7 | no signal wire above M7 | `make check-floorplan` |
 | router violations | none | 0 | final stage, sign-off `routing` |
 | DRC | no class beyond a stock block's | none | sign-off `drc` (87 of 435 windows) |
-| power, lookup workload | | 93.3 mW | sign-off `power` |
-| heavier workload | IR judged at it | lookup workload 92.6 mW, memory test 90.3 mW | `make check-power-workloads` |
+| power, lookup workload over its whole run, before the windows | | 93.3 mW | sign-off `power` |
+| heavier workload over its window | IR judged at it | memory test 94.9 mW, lookup workload 94.6 mW (`runs/power_windows.rst`) | `make check-power-workloads` |
 | static IR drop | 2.4% per rail at the workload's power | 1.40% VDD, 1.37% VSS | sign-off `ir` |
 | issue rate | 2,000 cycles per 1,000 requests | 2,000 | bench `cycles_per_kreq` |
 | response rate | 1,000 cycles per 1,000 responses | 1,000 | bench `cycles_per_kresp` |
@@ -93,9 +93,10 @@ Open:
   planned split trunks (`runs/clock_tree_structure.rst`).
 - 32 pending entries, the smallest size the plan allows, give 65,204 placed
   standard cells against the planned 50,000.
-- The memory test's power is taken over 4,000 cycles of its run and the
-  lookup workload's over its whole run, idle stretches included, both by the
-  project's script. The lookup workload is the heavier by 2.5%.
+- Power is taken over the sustained window of each workload
+  (`doc/verification.rst`), and sign-off judges IR drop at the memory test,
+  the heavier by 0.3% on this layout. The sign-off power and IR rows above
+  were measured before that change and are not yet renewed.
 
 ## Documents
 
