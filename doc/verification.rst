@@ -7,8 +7,9 @@ every party on the other side of the ports: the crossbar, the remote boards,
 the two local sockets, the memory controller, the AXI4-Lite master and the TAP
 controller. A reference model of the slice (``tb/ds_ref_pkg.sv``) predicts
 every message that the slice sends. The bench builds with
-``verilator --binary --timing`` and also runs in the four-state simulator,
-with the kit's fakeram models corrected to overwrite on a write.
+``verilator --binary --timing`` and also runs in the four-state simulator.
+The macros use the project's models in ``rtl/models/``, whose fakerams behave
+as the kit's models with a write that overwrites the word.
 
 Each run is selected with ``+test=NAME`` and, for random traffic,
 ``+seed=N``. ``+period_ns`` sets the ``core_clk`` period (default 1.111 ns).
@@ -247,7 +248,7 @@ Runs
 Run                          Contents                                              Review cases
 ============================ ===================================================== ======================
 ``test=workload``            Lone misses and simultaneous pairs on an idle slice,  DR-14
-                             1,200 back-to-back directory and RDC requests, then
+                             2,400 back-to-back directory and RDC requests, then
                              1,300 responses at one per cycle from probes and RDC
                              misses. Prints the figures below.
 ``test=sector``              Back-to-back requests to one line and to one set. A   DR-1, DR-2, DR-5,
@@ -465,28 +466,100 @@ Figure                           Measured as                                    
                                  pairs on an idle slice
 ``bist_cycles``                  core cycles from the Update-DR that starts the 40,000
                                  run to ``STATUS`` showing it done
+``lookup_start_ns``              simulation time of the 101st of the 2,400
+                                 back-to-back request credit returns
+``lookup_end_ns``                simulation time of the 2,300th
+``march_start_ns``               simulation time of the data of the first
+                                 ``STATUS`` read that shows the first BIST run
+                                 of ``test=bist`` going
+``march_end_ns``                 simulation time of the request of the last
+                                 such read
 ================================ ============================================== =======
 
 A request's credit returns when it issues into the pipeline, so the credit
 pulses give the lookup rate without the jitter of the output queues.
 
+Power windows
+~~~~~~~~~~~~~
+
+Sign-off takes power from the activity of one bench run on the final netlist,
+and judges static IR drop at that power. Two runs sustain the highest
+activity. The lookup workload (``test=workload``, mode ``func``) issues a
+lookup every two cycles, the full rate, with both request queues full. The
+memory test (``test=bist``, mode ``bist``) marches through all twelve macros at
+once. Each run prints the start and end of that phase, and power is taken over
+this window alone, so the lone requests, the pairs, the response phase, the TAP
+scans and the quiet waits are left out.
+
+==================== ===================================== ======================
+Run                  Window                                Length
+==================== ===================================== ======================
+``test=workload``    ``lookup_start_ns`` to                2,200 issues, about
+                     ``lookup_end_ns``                     4,400 core cycles
+``test=bist``        ``march_start_ns`` to                 about 5,370 core
+                     ``march_end_ns``                      cycles
+==================== ===================================== ======================
+
+The lookup window leaves out the first and last 100 requests, while the queues
+fill and drain, and the run fails if two lookups inside it issue more than two
+cycles apart. A ``STATUS`` read is sampled between its request and its data,
+so the march window lies inside the BIST run. It covers the march and the
+final zeroing of the arrays, less the few cycles between the start and the
+first read.
+
+``[vars]`` in ``signoff/dir_slice.toml`` name the run, mode and window that
+``[power]`` uses (``power_test``, ``power_mode`` and ``power_window``), and
+``from_ns`` and ``to_ns`` name the two figures. Sign-off reads them from its
+own run on the final netlist, so the window always belongs to the run that
+gives the activity. ``make check-power-workloads`` runs the sign-off power
+check for each workload with ``-D``, and passes only when the run that
+``[power]`` names draws the higher power (``doc/test.rst``). The
+configuration names the memory test, which drew 0.3% more than the lookups on
+the layout of ``runs/signoff_fourth.rst`` (``runs/power_windows.rst``). If the
+lookups are the heavier on a later layout, ``[vars]`` must name ``workload``
+in mode ``func`` with the ``lookup`` window, so that IR drop is judged at the
+heavier run.
+
+Failing memory
+--------------
+
+The macro models never fail, so the runs above see the BIST result logic only
+for memories that pass. A second bench of the same top,
+``tb/dir_slice_bist_fail_tb.sv``, is listed as ``[[extra_bench]]`` in
+``signoff/dir_slice.toml`` and defines ``FAKERAM_STUCK_ADDRESS`` as 0xA5. The
+project's models of the two 256-word macros (``rtl/models/fakeram_256x128.v``
+and ``rtl/models/fakeram7_256x32.v``) then keep bit 21 of that word at one.
+Without the define they behave as the kit's models do once sign-off has
+corrected their write, including the unknown array after an unknown enable or
+address.
+
+The bench resets the slice, reads ``IDCODE``, starts a run through
+``BIST_CTRL`` and polls ``BIST_STATUS`` until ``done``. It passes only when
+``done`` is set, ``pass`` is clear, the nine 256-word macros (0 to 8) are
+flagged and the three register files are not, and each flagged macro's first
+failing address is 0xA5. The first read of that word, in the ascending r0 of
+the solid background, fails, so no earlier address can be recorded. Bit 1 of
+0xA5 is clear, so a recorded address bit stuck at one shows in every slot.
+Sign-off counts the bench for coverage and mutants, but not at a release,
+where the mutant bars rest on the main bench alone.
+
 Mutants
 -------
 
 The sign-off mutation check plants 30 mutants over all modules and 20 more in
-control logic. The testbench catches 27 of the 30 and 19 of the 20, and the
-check proves two more equivalent. These survive:
+control logic. In the run of ``signoff run signoff/dir_slice.toml --only
+design,bench,coverage,mutants`` with both benches, they catch 29 of the 30 and
+19 of the 20, and the check proves two more equivalent. The failing-memory
+bench catches mutant 5 (bit 1 of the first failing address that ``ds_bist``
+records for directory macro 3, stuck at one) and mutant 15 (the BIST compare of
+the replacement macro's wrapper stuck at zero). The main bench alone catches 27
+of the 30 and 19 of the 20, which is what binds at a release. The same run
+covers 98.7% of lines and 97.3% of branches, and 98.6% and 97.2% with the main
+bench alone. These survive:
 
 ======== ================================================ =====================================
 Mutant   Change                                           Why it survives
 ======== ================================================ =====================================
-5        bit 1 of the address that ``ds_bist`` records    A fail address is recorded only when
-         for a failing macro stuck at 1                   a memory fails, and the macro models
-                                                          never do. The netlist check with a
-                                                          stuck bit (``doc/test.rst``) expects
-                                                          address 0x5A, whose bit 1 is 1.
-15       the BIST compare of the replacement macro's      As for 5, the compare only matters
-         wrapper stuck at 0                               for a failing memory.
 29       bit 2 of a replayed command stuck at 0           Equivalent: the table holds only
                                                           ``RD_SH``, ``RD_EX``, ``WB``,
                                                           ``PRB_SH``, ``PRB_INV`` and

@@ -24,16 +24,37 @@ sdc = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# A memory test that must flag every 256-word macro, each first at 0xA5, where their models keep one bit at
+# one when the bench defines the address. Bit 1 of the address is clear, so a recorded bit stuck at one shows.
+[[extra_bench]]
+top = "dir_slice_bist_fail_tb"
+files = ["tb/dir_slice_bist_fail_tb.sv"]
+inc = ["tests/dft"]
+defines = { FAKERAM_STUCK_ADDRESS = "8'hA5" }
+
+# Static drop is judged at the heavier of the two sustained workloads, each over the window that its run
+# prints. make check-power-workloads runs both with -D and fails unless the one named here is the heavier.
+# The march drew 0.3% more than the lookups on the layout of runs/signoff_fourth.rst (runs/power_windows.rst).
+[vars]
+power_test = "bist"
+power_mode = "bist"
+power_window = "march"
+
 [power]
-workload = "test=workload"
+workload = "test=$power_test"
+mode = "$power_mode"
+from_ns = "${power_window}_start_ns"
+to_ns = "${power_window}_end_ns"
 # Each bump of the map in doc/integration.rst feeds its rail at points 2 um apart along the
 # M9 straps under its 16 um pad. Written by scripts/bump_map.py sources, which make
 # check-bumps compares with the floorplan.

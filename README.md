@@ -36,8 +36,8 @@ rest on typical-only SRAM views, so they are estimates.
 | signal layers | M1 to M7 | no signal wire above M7 | `make check-floorplan` |
 | router violations | none | 0 | final stage, sign-off `routing` |
 | DRC | no class beyond a stock block's | none | sign-off `drc` (87 of 435 windows) |
-| power, lookup workload | | 93.3 mW | sign-off `power` |
-| heavier workload | IR judged at it | lookup workload 92.6 mW, memory test 90.3 mW | `make check-power-workloads` |
+| power, lookup workload over its whole run, before the windows | | 93.3 mW | sign-off `power` |
+| heavier workload over its window | IR judged at it | memory test 94.9 mW, lookup workload 94.6 mW (`runs/power_windows.rst`) | `make check-power-workloads` |
 | static IR drop | 2.4% per rail at the workload's power | 1.40% VDD, 1.37% VSS | sign-off `ir` |
 | issue rate | 2,000 cycles per 1,000 requests | 2,000 | bench `cycles_per_kreq` |
 | response rate | 1,000 cycles per 1,000 responses | 1,000 | bench `cycles_per_kresp` |
@@ -45,7 +45,7 @@ rest on typical-only SRAM views, so they are estimates.
 | BIST length (RTL) | 40,000 cycles | 5,409 | bench `bist_cycles` |
 | size | about 50,000 placed cells | 55,976 synthesized, 65,204 placed standard cells (taps and fill aside) with `PENDING_ENTRIES` = 32 | synthesis, `make check-floorplan` |
 | coverage | 90% of lines and branches | 98.6% of lines, 97.2% of branches | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off `mutants` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 with the failing-memory bench, 27 of 30 by the main bench alone | sign-off `mutants` |
 
 ## Status
 
@@ -97,9 +97,9 @@ Open:
   command draws. The other windows were not checked.
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
   that the limits give each macro, so they are estimates.
-- Two mutants survive in the BIST result logic, because they need a failing
-  memory, which the macro models never give. Two more are equivalent by an
-  argument from the RTL (`doc/verification.rst`).
+- Two mutants in the BIST result logic are caught only by the failing-memory
+  bench, which sign-off does not count at a release. Two more survive and are
+  equivalent by an argument from the RTL (`doc/verification.rst`).
 - The protocol model is cut down to stay under five minutes (one socket per
   board, one-line sectors, no liveness check), so case DR-2 is covered by the
   testbench alone (`doc/models.rst`).
@@ -114,9 +114,10 @@ Open:
 - The views and their checks ran on a copy of the final layout, not yet in
   a `make signoff` from a clean checkout, and the TT models are not compared
   with the block.
-- The memory test's power is taken over 4,000 cycles of its run and the
-  lookup workload's over its whole run, idle stretches included, both by the
-  project's script. The lookup workload is the heavier by 2.5%.
+- Power is taken over the sustained window of each workload
+  (`doc/verification.rst`), and sign-off judges IR drop at the memory test,
+  the heavier by 0.3% on this layout. The sign-off power and IR rows above
+  were measured before that change and are not yet renewed.
 
 ## Documents
 
