@@ -52,4 +52,12 @@ is the heavier by 0.3%. ``signoff/dir_slice.toml`` therefore names
 IR check judges the drop at that run. The margin is small, so the comparison
 must be repeated on every new layout.
 
+The runs above read the project's ``fakeram7_256x32`` model and the kit's
+``fakeram_256x128`` model as sign-off corrects it, since the project's own
+model of that macro came later. An earlier pair of runs with ``signoff run
+COPY --only power`` and the same ``-D`` values, on the kit's models of both,
+gave the same two figures to the last digit. With the project's models of both
+fakerams and the longer workload, ``signoff run COPY --only gatesim`` on the
+same layout's synthesized and final netlists passed 20 of 20 items.
+
 The IR check itself was not run at the new power on this layout.
