@@ -3,36 +3,106 @@ Integration notes
 
 The node controller carries four ``dir_slice`` instances, interleaved by line
 address bits [7:6]. Each is a hardened block with its own GDS, LEF and Liberty
-views, placed with its north edge toward the crossbars.
+views, placed with its north edge toward the crossbars. The figures below are
+from the layout of the release, measured by the runs named beside them.
+
+Outline and pins
+----------------
+
+The die is 286.74 x 145.53 um around a core of 282.42 x 141.21 um. Signals use
+M1 to M7, and M8 and M9 carry only the supply mesh.
+
+=============== ========================================================= ======
+Edge            Ports                                                     Layer
+=============== ========================================================= ======
+north           the crossbar ports ``xb_*`` (494 pins)                    M5
+west            AXI4-Lite, ``irq``, TAP, scan, ``test_mode``, the resets  M4
+                and ``ctrl_phase`` (157 pins)
+south           ``core_clk``, 7.2 um from the southeast corner            M5
+=============== ========================================================= ======
 
 Clocks
 ------
 
-``core_clk`` enters at the southeast corner of the block on the south edge. The
-block's own tree is built from that pin with an insertion delay of at most
-350 ps and a skew of at most 80 ps, so that the four slices balance against
-each other at the top. ``ctrl_clk`` is made inside the block by a clock gate
-on ``core_clk``. Its enable, ``ctrl_phase``, comes from the controller's clock
-unit, which toggles it every core cycle, so that all four slices and the
-AXI4-Lite fabric see the same control phase. The AXI4-Lite fabric must be
-clocked by the same divided clock, taken from the clock unit with that phase.
-``tap_tck`` is asynchronous to both.
+``core_clk`` enters on the south edge near the southeast corner, and one
+balanced tree inside the block drives every register and macro from that pin.
+The four slices are balanced against each other at the top with the insertion
+delays below, measured by ``make check-clock`` on the final layout with
+extracted wires (``CLOCK_CORNER`` selects the corner).
+
+========== ============================== ==============================
+Corner     Insertion, latest register     Skew over registers and macros
+========== ============================== ==============================
+SS         285.4 ps                       70.0 ps
+FF         189.7 ps                       45.8 ps
+========== ============================== ==============================
+
+The limits are 350 ps of insertion and 80 ps of skew at SS. At SS the eight
+way macros' clock pins arrive 42 to 51 ps ahead of the registers' mean, which
+their read path needs, and the other macros 5 to 15 ps ahead.
+
+``ctrl_clk`` is made inside the block by a clock gate on ``core_clk``. Its
+enable, ``ctrl_phase``, is registered on ``core_clk`` inside the block and
+comes from the controller's clock unit, which toggles it every core cycle, so
+that all four slices and the AXI4-Lite fabric see the same control phase.
+The port is an input on ``core_clk`` with the crossbar ports' budget, so the
+clock unit must drive it at most 500 ps after the core clock edge at the
+block's pins, with no hold requirement beyond 0 ps. The AXI4-Lite fabric
+must be clocked by the same divided clock, taken from the clock unit with
+that phase. ``tap_tck`` is asynchronous to both and is not balanced.
+
+Port budgets
+------------
+
+Each budget is measured from the mean arrival of the block's clock at the
+registers that the port meets. The block meets the inside part, and the top
+must meet the rest of the period.
+
+=============================== ============ ================== ==========================
+Ports                           Clock        Outside the block  Modes
+=============================== ============ ================== ==========================
+``xb_*`` inputs and outputs     ``core_clk`` 500 ps             func, capture, bist
+``ctrl_phase``                  ``core_clk`` 500 ps             every mode
+``axi_*``, ``irq``              ``ctrl_clk`` 1,000 ps           func, capture, bist
+``tap_tdi``, ``tap_tms``,       ``tap_tck``  8,000 ps           every mode
+``tap_tdo``
+``scan_in*``, ``scan_out*``     ``core_clk`` 500 ps, 3,000 ps   capture, shift
+                                             in shift
+``core_rst_n``, ``ctrl_rst_n``  ``core_clk`` 500 ps, two cycles shift and capture
+                                             in capture
+=============================== ============ ================== ==========================
+
+Hold is checked at 0 ps outside the block on every port. Outside the test
+modes the resets have no budget of their own. The wire from each reset port
+to its synchronizer is bounded to 1,111 ps (``core_rst_n``), 2,222 ps
+(``ctrl_rst_n``) and 12,000 ps (``tap_trst_n``) inside the block, and the top
+bounds its own part of those wires.
 
 Resets
 ------
 
 The three resets may be asserted asynchronously. Each is released inside the
-block through a synchronizer of its own clock, so the top needs no
-synchronization of its own. In scan test the core and control resets pass
-around their synchronizers, so the test controller must then drive them
-synchronously to ``core_clk`` (Test below).
+block through a two-flop synchronizer of its own clock, so the top needs no
+synchronization of its own. Each may be used alone:
 
-A core reset alone is a recovery action. Before it is released the system must
-stop traffic to the slice, flush the boards' copies of its lines, and reset
-the crossbar end of every link of the slice together with it, so that no
-message or credit from before the reset is still in flight. After the release
-the slice initializes its arrays for 256 cycles and then grants its input
-credits. The crossbar grants the output credits at the same time.
+* ``tap_trst_n`` alone resets the TAP. A running BIST stops and the arrays
+  are zeroed again, so a TAP reset during traffic loses the directory, like a
+  core reset.
+* ``ctrl_rst_n`` alone resets the AXI4-Lite interface, the counters, error
+  logs and interrupt state. Transactions go on. The AXI4-Lite ready outputs
+  are low while it is in effect.
+* ``core_rst_n`` alone is a recovery action. Before it is released the system
+  must stop traffic to the slice, flush the boards' copies of its lines, and
+  reset the crossbar end of every link of the slice together with it, so that
+  no message or credit from before the reset is still in flight. A late
+  response from a unit that a new transaction on the same tag also expects
+  would otherwise still be counted. After the release the slice initializes
+  its arrays for 256 cycles and then grants its input credits. The crossbar
+  grants the output credits at the same time.
+
+At power-up all three are asserted together, with both clocks running, and
+released in any order. ``CONFIG`` is written after the core reset has been
+released and before traffic starts.
 
 Configuration
 -------------
@@ -44,14 +114,37 @@ slice is idle. The same value must be written to all four slices.
 Test
 ----
 
-Scan uses 16 chains on ``scan_in`` and ``scan_out``, with ``scan_en`` and
-``test_mode`` from the chip's test controller. While ``test_mode`` is high,
-``core_rst_n`` and ``ctrl_rst_n`` reset the registers directly and are timed
-as scan inputs. They must come from the test controller on ``core_clk`` and
-change at least two core periods before a capture edge. The TAP is the access
-to the memory BIST and is not on a chain. Its IDCODE has a zero manufacturer
-field, since no code has been assigned. BIST must be run at boot or with the
-boards' caches flushed, because it ends by zeroing the directory.
+The chip's test controller drives the mode pins as follows.
+
+========== ============= =========== ===========================================
+Mode       ``test_mode`` ``scan_en`` Clocks
+========== ============= =========== ===========================================
+func       0             0           ``core_clk`` at 1.111 ns
+shift      1             1           ``core_clk`` at 10 ns, every clock gate open
+capture    1             0           ``core_clk`` at 1.111 ns
+bist       0             0           ``core_clk`` at 1.111 ns, ``tap_tck`` at 20 ns
+========== ============= =========== ===========================================
+
+Scan uses 16 chains on ``scan_in`` and ``scan_out`` of 733 and 734 flops,
+with two lockup latches where a chain passes between the core and control
+clock domains. Every scan flop has only an inverted output, so each chain
+inverts at every cell, and ``scan_chains.json`` of the hand-off gives each
+cell's polarity. While ``test_mode`` is high, ``core_rst_n`` and
+``ctrl_rst_n`` reset the registers directly and are timed as scan inputs.
+They must come from the test controller on ``core_clk`` and change at least
+two core periods before a capture edge. The reset synchronizers and the TAP
+are not on a chain.
+
+The TAP is the access to the memory BIST. The sequence is given in
+``bist.json`` of the hand-off and in the TAP and memory BIST section of the
+interface document: shift 1 into ``BIST_CTRL`` (instruction 0x2), then
+load ``BIST_STATUS`` (0x3) and read it until its done bit is set. The test covers all twelve macros in 5,522 core cycles on
+the final netlist (``make check-bist-netlist``). A good run reads done and pass
+set and a zero fail mask. A failing macro sets its bit in the fail mask and
+records its first failing address. BIST must be run at
+boot or with the boards' caches flushed, because it ends by zeroing the
+directory. The IDCODE has a zero manufacturer field, since no code has been
+assigned.
 
 Power
 -----

@@ -433,11 +433,22 @@ Power grid
 
 The grid has M1 and M2 rails, M5 and M6 straps with M5 straps over every
 macro to reach its M4 supply pins, and an M8 and M9 mesh fed from bumps on a
-50 um pitch, VDD and VSS in a checkerboard. M6 and M8 both run east to west,
+50 um pitch, VDD and VSS in a checkerboard (the bump map is in the
+integration notes). The M8 and M9 straps are 2.0 um wide, the widest the kit
+allows, in VSS and VDD pairs 1.0 um apart on a 6.25 um pitch, with a pair
+centred under every bump row and column. Each 16 um bump pad therefore covers
+two straps of its own rail on both layers. M6 and M8 both run east to west,
 so M7 straps (0.544 um wide, one pair every 12.5 um) join them. Without
 them M6 reached M8 only where two straps happened to overlap, and those
 stacked vias drew M7 wider than the kit allows. Signals are routed on M1 to
 M7, and the M7 straps take about a tenth of its tracks.
+
+The payload register files draw about 6.5 mW each on 8.4 x 28 um, the
+densest load of the block, and the drop map put the worst drop over them.
+They have a grid of their own: M5 straps on a 1.08 um pitch, M6 straps
+0.576 um wide on a 2.16 um pitch, and M7 straps on a 3.0 um pitch that join
+them to the M8 mesh (``runs/ir_bump_feed.rst``).
+
 Static drop scales with current, so the limit of 3% per rail at 1.25 times the
 heavier workload is a limit of 2.4% at the workload's own power.
 
