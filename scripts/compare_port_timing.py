@@ -26,6 +26,13 @@ for command in constraints.splitlines():
     if command.startswith("set_max_delay"):
         exceptions.update(re.findall(r"-from \[get_ports \{?([^}\]]+?)\}?\]", command))
 
+# ports whose hold is left out towards some cells only, which a model cannot carry either
+hold_exceptions = set()
+for command in constraints.splitlines():
+    if command.startswith("set_false_path -hold") and " -to " in command and " -from " in command:
+        sources = command.split(" -from ", 1)[1].split(" -to ", 1)[0]
+        hold_exceptions.update(re.findall(r"get_ports \{?([^}\]]+?)\}?\]", sources))
+
 # ports that the mode holds constant
 constants = set(re.findall(r"set_case_analysis \d \[get_ports \{?([^}\]]+?)\}?\]", constraints))
 
@@ -57,6 +64,9 @@ for port in block:
             continue
         if port in exceptions:
             rows.append((port, kind, ours, theirs, "exception"))
+            continue
+        if port in hold_exceptions and kind == "input hold":
+            rows.append((port, kind, ours, theirs, "hold exception"))
             continue
         if ours == "-" or theirs == "-":
             one_sided.append(f"{port} {kind}: block {ours}, model {theirs}")
@@ -96,6 +106,8 @@ print(f"not compared, held constant by the mode: {' '.join(sorted(constants))}")
 for port, kind, ours, theirs, note in rows:
     if note == "exception":
         print(f"not compared, bounded by set_max_delay in the block: {port} {kind}: block {ours}, model {theirs}")
+    if note == "hold exception":
+        print(f"not compared, hold left out towards some cells in the block: {port} {kind}: block {ours}, model {theirs}")
 print("slacks are in ps with no delay outside the ports; the block's clock uncertainty "
       f"({uncertainty.get('setup', 0):g} ps setup, {uncertainty.get('hold', 0):g} ps hold) and derates on both sides")
 for text in one_sided:

@@ -39,12 +39,13 @@ def read_netlist(path):
     return cells, loads, drivers
 
 
+# repair also uses clock inverters (CKINVDC) as repeaters on shared scan links
 def is_repeater(master):
-    return re.match(r"(BUF|HB|INV)", master) is not None
+    return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
 
 
 def inverts(master):
-    return master.startswith("INV")
+    return re.match(r"(INV|CKINV)", master) is not None
 
 
 def follow(net, cells, loads, wanted):
