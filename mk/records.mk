@@ -24,12 +24,10 @@ WORST_BUILD ?= $(FLOW_BUILD)/worst_paths
 WORST_CORNERS = SS FF
 WORST_REPORTS = $(foreach corner,$(WORST_CORNERS),$(foreach mode,$(MODES),$(WORST_BUILD)/$(mode)_$(corner).rpt))
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(VIEW_BUILD)/$(corner)/dir_slice_$(corner).spef: $(VIEW_BUILD)/$(corner)/timing.done ;))
-
-$(WORST_BUILD)/%.rpt: $(WORST_DEF) $(foreach corner,$(WORST_CORNERS),$(WORST_VIEWS)/$(corner)/dir_slice_$(corner).spef) \
+$(WORST_BUILD)/%.rpt: $(WORST_DEF) $(foreach corner,$(WORST_CORNERS),$(WORST_VIEWS)/$(DESIGN_TOP)_$(corner).spef) \
 		scripts/worst_paths.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	DEF=$(WORST_DEF) SPEF=$(WORST_VIEWS)/$(lastword $(subst _, ,$*))/dir_slice_$(lastword $(subst _, ,$*)).spef \
+	DEF=$(WORST_DEF) SPEF=$(WORST_VIEWS)/$(DESIGN_TOP)_$(lastword $(subst _, ,$*)).spef \
 		SDC=constraints/$(firstword $(subst _, ,$*)).sdc CORNER=$(lastword $(subst _, ,$*)) REPORT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 		openroad -exit -no_splash -threads $(THREADS) scripts/worst_paths.tcl > $(@:.rpt=.log) 2>&1 \
 		|| { rm -f $@; tail -20 $(@:.rpt=.log); exit 1; }

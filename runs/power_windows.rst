@@ -61,3 +61,15 @@ fakerams and the longer workload, ``signoff run COPY --only gatesim`` on the
 same layout's synthesized and final netlists passed 20 of 20 items.
 
 The IR check itself was not run at the new power on this layout.
+
+On the final layout (commit ``9395f47``, with the reset selection and the new
+grid), ``make check-power-workloads`` gave:
+
+.. code-block:: text
+
+   test=workload in mode func, 1604.9 to 6495.4 ns (4890.6 ns): 96.74 mW
+   test=bist in mode bist, 10681.0 to 16650.2 ns (5969.2 ns): 98.31 mW
+   POWER PASS: test=bist, which [power] names, is the heavier by 1.016 times
+
+The memory test stays the heavier, now by 1.6%, so sign-off's ``[power]``
+keeps naming it. Both powers rose by about 2 mW from the previous layout.
