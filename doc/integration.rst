@@ -164,6 +164,23 @@ own rail. Sign-off feeds each rail at points 2 um apart along the M9 straps
 under its pads (``[power]`` in ``signoff/dir_slice.toml``), and
 ``make check-bumps`` holds the grid and those feed points to the map.
 
+The block's power and its static drop, fed from these bumps, are below. Both
+workloads run at 900 MHz and are taken over their sustained windows, and the
+macros are counted at the power that the specification gives them, so the
+figures are estimates (``runs/signoff_closing.rst``,
+``runs/power_windows.rst``).
+
+================================ ========= ============ ============
+Workload                         Power     VDD drop     VSS drop
+================================ ========= ============ ============
+memory test, march on 12 macros  98.31 mW  1.70%        1.08%
+back-to-back lookups             96.74 mW  not judged   not judged
+================================ ========= ============ ============
+
+The drop is judged at the heavier workload against 2.4% per rail, which is
+the 3% share at 1.25 times that power. The worst drop lies over the payload
+register files at the northeast, between bumps R1C5 and R2C4.
+
 =====  =====  =========  ==
 Bump   Rail   x (um)     y (um)
 =====  =====  =========  =========
@@ -245,10 +262,11 @@ The abstract is 286.74 x 145.53 um, the die. Signal pins lie on the north edge
 scan, test mode, reset and control phase ports, 157 pins on M4) and, for
 ``core_clk`` alone, on the south edge near the southeast corner. M1 to M7 are
 blocked over the whole die, since they carry its signals and its lower
-straps. M8 and M9 carry only the supply mesh. On M8 the 23 straps are
-obstructions, and on M9 the 46 straps are the ``VDD`` and ``VSS`` pins, where
-the top connects the bumps. Between the strap pairs of each 12.5 um pitch,
-7.7 um of M8 and M9 is open for the top's wires.
+straps. M8 and M9 carry only the supply mesh. On M8 the 45 straps are
+obstructions, and on M9 the 92 straps (46 of each rail) are the ``VDD`` and
+``VSS`` pins, where the top connects the bumps. The straps are 2.0 um wide in
+pairs on a 6.25 um pitch, so 1.25 um between pairs is all that is open on M8
+and M9, and the top should route no signals over the block.
 
 Timing models
 ~~~~~~~~~~~~~
