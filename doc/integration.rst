@@ -146,6 +146,22 @@ boot or with the boards' caches flushed, because it ends by zeroing the
 directory. The IDCODE has a zero manufacturer field, since no code has been
 assigned.
 
+Estimates
+---------
+
+The three kinds of SRAM macro have only typical views: one Liberty file each,
+a LEF and no layout. The following figures are therefore estimates:
+
+* timing of every path that starts or ends at a macro, at SS and FF alike,
+  with the macros' cell delays derated by 10% either way in the constraints;
+* the insertion and skew figures at the macros' clock pins, which use the
+  same views;
+* power and IR drop, which take the macros' typical internal power and add
+  the specification's 4 mW for each 256x128, 1.5 mW for the 256x32 and 1.5 mW
+  for each 64x64 macro;
+* DRC and LVS of the GDS, where the macros are black boxes taken at their LEF
+  pins.
+
 Power
 -----
 
