@@ -126,7 +126,7 @@ bist       0             0           ``core_clk`` at 1.111 ns, ``tap_tck`` at 20
 ========== ============= =========== ===========================================
 
 Scan uses 16 chains on ``scan_in`` and ``scan_out`` of 733 and 734 flops,
-with two lockup latches where a chain passes between the core and control
+with three lockup latches where a chain passes between the core and control
 clock domains. Every scan flop has only an inverted output, so each chain
 inverts at every cell, and ``scan_chains.json`` of the hand-off gives each
 cell's polarity. While ``test_mode`` is high, ``core_rst_n`` and

@@ -292,10 +292,11 @@ Target                              Planted fault and expected failure
 Results
 -------
 
-The figures come from the final netlist of the frozen RTL (commit
+The first table comes from the final netlist of the frozen RTL (commit
 ``e9ce393``, layout of commit ``cba3662``), with ``DFT_NETLIST`` set to
 ``build/flow/final/dir_slice.v``, and from the scan stitch stage of the same
-build. The macro models are behavioural, so the BIST result shows the engine,
+build. The second comes from the final netlist of the closing layout (commit
+``9395f47``), which has the reset selection. The macro models are behavioural, so the BIST result shows the engine,
 the wrappers and their wiring, not the memory cells.
 
 ========================================= =====================================
@@ -322,10 +323,10 @@ control outputs without ``ctrl_rst_n``    fails, 10,364 unknown control
                                           outputs in 2,089 cycles
 ========================================= =====================================
 
-The reset bypass (RTL commit ``71a0dd5``) was checked on the stitched netlist
-of the flow through detailed placement, with the chains of the same build.
-The final netlist of that RTL has not been built, so none of the checks has
-run on it yet.
+The reset bypass (RTL commit ``71a0dd5``) was first checked on the stitched
+netlist of the flow through detailed placement, and then every check below
+ran on the final netlist of the closing layout, with the chains of the same
+build.
 
 ========================================= =====================================
 Figure                                    Result
