@@ -366,36 +366,56 @@ Size
 ----
 
 With ``PENDING_ENTRIES`` at 32, the smallest size that the organization
-allows, synthesis of the frozen RTL gives 55,964 standard cells and 12 macros
-(55,976 cells). The routed layout of ``runs/signoff_fourth.rst`` holds 65,836
-standard cells, taps and fill aside, of which 632 are tie cells. The 65,204
-others are the placed count of the floorplan check, against the 50,000 of the
-plan. ``runs/cell_growth.rst`` breaks the growth down by kind and stage.
+allows, synthesis of the final RTL gives 57,632 standard cells and 12 macros
+(57,644 cells, 20,231.9 um2). The final layout, built from commit ``9395f47``,
+holds 66,797 routed standard cells, taps and fill aside, of which 634 are tie
+cells. The 66,163 others are the placed count of ``make check-floorplan`` on
+the final DEF, against the 50,000 of the plan, and 8,948 of them (13.5%) are
+SLVT. The scan-inserted netlist fills the frozen core to 54.15%, which the
+floorplan check accepts within 0.5 points of the 54% target. Its 16 scan
+chains hold 733 or 734 flops each. ``runs/cell_growth.rst`` breaks the growth
+down by kind and stage.
 
-The table gives the standard cells of each unit at synthesis, from
-``make cell-growth``. Registers are counted by their names. Synthesis keeps no
-hierarchy for the other cells, so each is counted with the unit that most of
-its loads belong to, or most of its drivers when it drives only macros and
-ports.
+============================= =============== ============
+Figure                        Previous layout Final layout
+============================= =============== ============
+standard cells at synthesis   55,964          57,632
+standard cells routed         65,836          66,797
+placed cells, floorplan check 65,204          66,163
+SLVT share of placed cells    14.7%           13.5%
+============================= =============== ============
+
+The previous layout is the frozen layout of ``runs/signoff_fourth.rst``, built
+from the RTL of commit ``e9ce393`` with the layout scripts of commit
+``34c534b``. The reset selection (design review case RF-1) added 1,668
+synthesized cells, most of them in the pending table, whose registers lost
+their clock gates (``runs/reset_bypass.rst``).
+
+The table gives the standard cells of each unit at synthesis of the final
+RTL, from ``make cell-growth``. Registers are counted by their names.
+Synthesis keeps no hierarchy for the other cells, so each is counted with the
+unit that most of its loads belong to, or most of its drivers when it drives
+only macros and ports. The clock gates are the 667 that synthesis inserts and
+the control clock gate.
 
 =================================== ========= =========== ====== ======
 Unit                                Registers Clock gates Logic  Cells
 =================================== ========= =========== ====== ======
-pending table (``ds_pending``)      3,513     426         16,346 20,285
-lookup pipeline (``ds_lookup``)     2,502     12          12,821 15,335
-output queues (``ds_out_port``)     1,771     260         2,402  4,433
-completion (``ds_complete``)        501       66          3,285  3,852
-input queues (``ds_in_port``)       2,220     298         923    3,441
-register block (``ds_regs``)        688       7           2,590  3,285
-macro wrappers, BIST compare        12        0           1,998  2,010
-issue (``ds_issue``)                285       0           1,466  1,751
-BIST (``ds_bist``)                  163       24          497    684
-TAP (``ds_tap``)                    129       21          175    325
-response path (``ds_resp``)         24        0           180    204
-errors (``ds_errors``)              36        0           138    174
-core glue (``ds_core``)             24        0           143    167
+pending table (``ds_pending``)      3,513     0           17,874 21,387
+lookup pipeline (``ds_lookup``)     2,502     0           13,016 15,518
+output queues (``ds_out_port``)     1,771     256         2,523  4,550
+input queues (``ds_in_port``)       2,220     296         1,115  3,631
+completion (``ds_complete``)        501       64          2,999  3,564
+register block (``ds_regs``)        688       7           2,784  3,479
+macro wrappers, BIST compare        12        0           2,080  2,092
+issue (``ds_issue``)                285       0           1,511  1,796
+BIST (``ds_bist``)                  163       24          432    619
+TAP (``ds_tap``)                    129       21          192    342
+core glue (``ds_core``)             24        0           225    249
+response path (``ds_resp``)         24        0           173    197
+errors (``ds_errors``)              36        0           154    190
 reset synchronizers and top level   11        0           7      18
-all                                 11,879    1,114       42,971 55,964
+all                                 11,879    668         45,085 57,632
 =================================== ========= =========== ====== ======
 
 Floorplan
