@@ -509,27 +509,36 @@ outside the keep-out and joined to a net of the register tree:
 
 The way macros are clocked early because the S2 read path needs the time,
 and the S1 address and S4 write paths have it to spare. At the tree stage of
-the previous layout (below), their arrivals came within 2 ps before and 14 ps
-after their targets by the placement estimate (the ``cts:`` lines of the
-stage's log), so they were clocked 26 to 42 ps ahead of the registers around
-them.
+the final layout their arrivals came within 2.6 ps before and 2.9 ps after
+their targets by the placement estimate (the ``cts:`` lines of the stage's
+log), so they were clocked 37 to 43 ps ahead of the registers around them.
+The payload and replacement pins came within 4.1 ps of their targets.
 
-The figures below are late arrivals of the rising edge at the slow corner on
-the extracted layout, from ``make check-clock``. They were measured on the
-previous layout, the frozen layout of ``runs/signoff_fourth.rst`` (RTL of
-commit ``e9ce393``, layout scripts of commit ``34c534b``), and will be
-replaced by those of the rebuilt layout.
+The figures below are late arrivals of the rising edge on the extracted final
+layout (commit ``9395f47``), from ``make check-clock``. The previous layout is
+the frozen layout of ``runs/signoff_fourth.rst`` (RTL of commit ``e9ce393``,
+layout scripts of commit ``34c534b``), which was measured at the slow corner
+alone.
 
-=============================== ==================================================
-Figure (previous layout)        Value
-=============================== ==================================================
-insertion                       283.9 ps, at ``u_core.u_out_port.reserved[11]``
-skew, registers and macro pins  62.9 ps, from ``u_dir3`` clk (221.0 ps)
-registers                       249.6 to 283.9 ps, mean 265.2 ps
-way macros                      221.0 to 233.5 ps, 31.8 to 44.2 ps before the mean
-replacement macro               267.6 ps, 2.4 ps after the mean
-payload register files          253.0 to 256.3 ps, 8.9 to 12.3 ps before the mean
-=============================== ==================================================
+=================================== ================================== =================================
+Figure                              Final layout                       Previous layout
+=================================== ================================== =================================
+insertion at SS                     285.4 ps                           283.9 ps
+latest register at SS               ``u_core.u_complete.order[25][4]`` ``u_core.u_out_port.reserved[11]``
+skew at SS, registers and macros    70.0 ps                            62.9 ps
+earliest macro pin at SS            ``u_dir1`` clk, 215.4 ps           ``u_dir3`` clk, 221.0 ps
+registers at SS                     245.9 to 285.4 ps, mean 266.3 ps   249.6 to 283.9 ps, mean 265.2 ps
+way macros at SS                    41.6 to 50.9 ps before the mean    31.8 to 44.2 ps before the mean
+replacement macro at SS             5.0 ps before the mean             2.4 ps after the mean
+payload register files at SS        5.9 to 14.9 ps before the mean     8.9 to 12.3 ps before the mean
+insertion at FF                     189.7 ps                           not measured
+skew at FF                          45.8 ps                            not measured
+=================================== ================================== =================================
+
+The registers alone span 39.5 ps at SS, so the skew is set by the way macros.
+They run 41.6 to 50.9 ps ahead of the registers' mean, where the tree stage
+aimed at 40 ps ahead of their neighbours, and the skew stays 10 ps inside its
+limit of 80 ps.
 
 Budgets
 ~~~~~~~
