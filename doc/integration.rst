@@ -279,7 +279,7 @@ scan, test mode, reset and control phase ports, 157 pins on M4) and, for
 ``core_clk`` alone, on the south edge near the southeast corner. M1 to M7 are
 blocked over the whole die, since they carry its signals and its lower
 straps. M8 and M9 carry only the supply mesh. On M8 the 45 straps are
-obstructions, and on M9 the 92 straps (46 of each rail) are the ``VDD`` and
+obstructions, and on M9 the 90 straps (45 of each rail) are the ``VDD`` and
 ``VSS`` pins, where the top connects the bumps. The straps are 2.0 um wide in
 pairs on a 6.25 um pitch, so 1.25 um between pairs is all that is open on M8
 and M9, and the top should route no signals over the block.

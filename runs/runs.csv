@@ -48,3 +48,4 @@ reset_bypass,detail_place,21.0,0,-6.2,,,21967
 bump_grid,final,7.8,0,7.0,,0,
 scan_en_repair,final,6.0,0,6.8,,0,
 closing,final,11.2,0,6.4,,0,9718
+release_1.0,final,11.2,0,6.4,,0,9718

@@ -11,8 +11,10 @@ full scan and memory BIST.
 
 ## Release 1.0
 
-This is release 1.0 of the block, tagged `v1.0`. The RTL was frozen at
-commit `e9ce393` and changed once since, for review case RF-1 (commit
+This is release 1.0 of the block. The release runs were made on commit
+`a1f3a52`. The tag `v1.0` is on the commit that adds their records, and the
+commits between change only documents, run records and log excerpts. The RTL
+was frozen at commit `e9ce393` and changed once since, for review case RF-1 (commit
 `71a0dd5`, the reset selection in scan test). The figures below come from the
 layout that `make final gds` builds at the release (core 282.42 x 141.21 um
 inside a die of 286.74 x 145.53 um) and from the release sign-off run on it
@@ -49,9 +51,14 @@ estimates.
 
 ## Status
 
-The whole sign-off run on the closing layout, with the locked limits and
-nothing pending, ended in SIGNOFF PASS with 28 checks passing and 6 not
-applicable (`runs/signoff_closing.rst`).
+Release 1.0 is signed off. The release sign-off run on the closing layout,
+with the locked limits and nothing pending, ended in SIGNOFF PASS with 29
+checks passing and 5 not applicable, in 71 minutes (`runs/release_1.0.rst`).
+`make signoff` in a clean checkout of commit `a1f3a52` rebuilt every stage to
+the same final netlist and DEF, and its sign-off run passed again; the
+project's own checks are listed in the release record, with the one that
+fails below. The whole sign-off run that first judged the closing layout is
+in `runs/signoff_closing.rst`. The figures above are the release run's.
 
 `signoff/pending` is empty.
 
