@@ -51,7 +51,45 @@ byte for byte those of the working build. Its sign-off run ended in
 rebuilt, levels, faults``, with the record check passing against the
 committed figures.
 
-@OWNCHECKS@
+The project's own checks followed in the same run:
+
+=============================================== ==========================================
+Step                                            Result
+=============================================== ==========================================
+floorplan, scan, threshold and layer targets    pass
+floorplan check with wrong settings             refused, 6 failures
+bumps on straps of their own rail               pass, 18 bumps
+bump map moved 30 um north                      refused, 11 faults
+clock insertion and skew at SS                  285.4 ps and 70.0 ps, pass
+clock check with a 10 ps skew limit             refused
+scan shift on the final netlist                 16 chains, 830 shift cycles, pass
+scan shift with chain 5 broken                  refused, 63 wrong bits on chain 5
+reset from the ports in scan capture            17 registers and the AXI ready outputs, pass
+scan reset with ``test_mode`` held low          refused, 7 registers still in reset
+BIST on the final netlist                       12 macros in 5,522 cycles, pass
+BIST with a stuck bit in ``u_tag1``             refused, ``u_tag1`` at 0x5A
+power of the two sustained workloads            memory test 98.31 mW, lookups 96.74 mW,
+                                                the memory test heavier by 1.016, pass
+power comparison with the figures swapped       refused
+unknown control outputs after reset             none in 901 cycles, pass
+the same without ``ctrl_rst_n``                 refused, 10,364 unknown outputs
+hand-off views                                  built, with the netlist's BIST length
+abstract, each SDC alone, scan description      pass
+the same on a bad abstract, SDC and chain       refused, each
+models against the routed block                 **FAIL** at SS: +2.6 ps optimistic on
+                                                ``xb_rreq_data[89]`` (limit 2 ps) in
+                                                ``func`` and ``shift``; FF passes,
+                                                +0.1 and -10.7 ps
+the fast model against the slow block           refused, +299.6 ps optimistic
+IR report and drop maps                         1.70% VDD, 1.08% VSS at 98.31 mW
+=============================================== ==========================================
+
+The run ended with ``22 passed, 1 failed`` after 115 minutes at eight
+threads. The one failure is the models' accuracy at SS: the models are
+written by the layout tool, whose delay calculation differs from OpenSTA's on
+the slowest input wires (``runs/abstract_timing.rst``). It stays listed, with
+its 2 ps bound unchanged. Every check that the sign-off of the design rests
+on passed.
 
 Tried as a new user
 -------------------

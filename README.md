@@ -54,10 +54,12 @@ estimates.
 Release 1.0 is signed off. The release sign-off run on the closing layout,
 with the locked limits and nothing pending, ended in SIGNOFF PASS with 29
 checks passing and 5 not applicable, in 71 minutes (`runs/release_1.0.rst`).
-`make signoff` in a clean checkout of commit `a1f3a52` rebuilt every stage to
-the same final netlist and DEF, and its sign-off run passed again; the
-project's own checks are listed in the release record, with the one that
-fails below. The whole sign-off run that first judged the closing layout is
+`make signoff` in a clean checkout of commit `a1f3a52`, with an empty build
+folder and an empty `HOME`, rebuilt every stage to the same final netlist and
+DEF in 115 minutes at eight threads. Its sign-off run passed again, and 22 of
+its 23 steps passed. The one that failed, the accuracy of the hand-off
+models at SS, is listed under Open. The scan, reset, BIST, clock, floorplan,
+bump and power checks all passed. The whole sign-off run that first judged the closing layout is
 in `runs/signoff_closing.rst`. The figures above are the release run's.
 
 `signoff/pending` is empty.
