@@ -186,3 +186,48 @@ CL-9  minor    The layout picture showed eight of twelve macros    The picture l
                and hid the north band under the routing.           registers by unit and leaves signal routing
                                                                    out.
 ===== ======== =================================================== ============================================= =====================================
+
+Resets and clock gating, release 1.1
+------------------------------------
+
+The plan of the change of release 1.1 (datapath fields without a reset, and a
+reset stage behind each bypassed synchronizer so that clock gating returns)
+was reviewed before the RTL changed by one reviewer who had only the
+requirements, the specification of release 1.0 and the plan. Cases that were
+worked through and held: every field group of the plan with its guard on a
+reset alone in mid-traffic, shift and the port-to-stage and stage-to-register
+paths in capture, the four-state run after reset, the gate runs from random
+starts and from all ones, and BIST, whose multiplexers keep the write data
+away from the macros.
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+R1-1  serious  Initialization writes the macro write-data          The write-data registers are loaded with the  ``test=resets`` (a core reset in
+               registers into all 256 sets, and the plan gave      zero codeword while ``init_active`` is high,  fourteen mid-traffic states, each
+               them no value before the first write. After a core  which reset sets, so they hold zero from the  followed by traffic), the gate runs
+               reset in mid-traffic the last set image would be    second reset edge on and one cycle before     of sign-off from all ones and
+               copied into every set.                              the first initialization write.               random starts
+R1-2  serious  The control reset stage is clocked by the control   The capture sequence is stated in control     ``make check-scan-reset`` (holds
+               clock, which pulses on every other core edge in     clock pulses. The scan reset test holds       ``ctrl_phase`` high)
+               capture, so a test that counts core edges can miss  ``ctrl_phase`` high, so that every capture
+               the control registers' reset.                       edge is a control pulse.
+R1-3  serious  The plan did not say where the AXI ready enable     The enable is the selection AND the stage     ``test=resets``, ``make
+               comes from. Without a stage it rises one control    output: it falls with the port and rises with check-scan-reset`` (ready outputs
+               edge before the control registers leave reset.      the control registers.                        after the release)
+R1-4  moderate A stage that is not scanned leaves the reset        The stages are scan flops (no asynchronous    ``make check-scan-shift``,
+               deasserted in every single-capture pattern, so the  clear), stitched like any other register,    ``make check-scan-reset``
+               reset terms of every register are untestable.       with lockup latches where the chain changes
+                                                                   clock.
+R1-5  moderate Release moves from the second to the third clock    The specification gives the new latency. The  ``test=resets`` on the changed RTL
+               edge, which a bench that times its first access by  locked testbench's reset cases, which send
+               cycle count could miss.                             traffic right after each reset, pass
+                                                                   unchanged.
+R1-6  moderate The removal of resets had no stated gain, and a     Gains measured by trial synthesis: the stage  ``make check-floorplan``
+               smaller netlist could leave the frozen core below   alone gives 1,113 gates and 57,113 cells,     (utilization), ``runs/power_recovery.rst``
+               the floorplan check's utilization band.             the removal as well 1,148 gates and 55,707
+                                                                   cells. The scan netlist fills the core to
+                                                                   53.75%, inside the band of 53.5 to 54.5%.
+R1-7  minor    A stage in the TAP's synchronizer would delay its   The stage is a parameter of the bypassed      ``test=bist`` (TAP access)
+               release by one TCK.                                 synchronizers only. The TAP's has none.
+===== ======== =================================================== ============================================= =====================================
