@@ -1,6 +1,7 @@
-# reports behind the run records: cell growth by stage and the worst paths of the routed layout
+# reports behind the run records: cell growth by stage, the worst paths of the routed layout and the
+# power of the sustained workloads by group of cells
 
-.PHONY: cell-growth worst-paths
+.PHONY: cell-growth worst-paths power-split power-split-negative
 
 # cell kinds from synthesis to the routed netlist; GROWTH_BUILD may name another build's flow folder
 GROWTH_BUILD ?= $(FLOW_BUILD)
@@ -35,3 +36,24 @@ $(WORST_BUILD)/%.rpt: $(WORST_DEF) $(foreach corner,$(WORST_CORNERS),$(WORST_VIE
 worst-paths: $(WORST_REPORTS)
 	@grep -h -A2 --no-group-separator -E "^[a-z]+ (SS|FF) (setup|hold) " $(WORST_REPORTS:.rpt=.log) > $(WORST_BUILD)/summary.txt
 	@cat $(WORST_BUILD)/summary.txt
+
+# power of each sustained workload by group of cells, from the instance table of its sign-off power run;
+# SPLIT_RUNS may name the run folders of another build
+SPLIT_RUNS ?= $(POWER_BUILD)/workload $(POWER_BUILD)/bist
+SPLIT_BUILD ?= $(POWER_BUILD)/split
+SPLIT_DROP ?= u_dir0.u_macro
+
+power-split: $(addsuffix /report.json,$(SPLIT_RUNS)) scripts/power_split.py
+	@mkdir -p $(SPLIT_BUILD)
+	@for run in $(SPLIT_RUNS); do \
+		name=$$(basename $$run); echo "$$run"; \
+		python3 scripts/power_split.py $$run $(POWER_LIMITS) > $(SPLIT_BUILD)/$$name.txt; status=$$?; \
+		cat $(SPLIT_BUILD)/$$name.txt; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# the same table without one macro's row must miss the report's total
+power-split-negative: $(firstword $(SPLIT_RUNS))/report.json scripts/power_split.py tests/cases/drop_power_rows.py
+	python3 tests/cases/drop_power_rows.py $(firstword $(SPLIT_RUNS)) $(SPLIT_BUILD)/negative $(SPLIT_DROP)
+	@if python3 scripts/power_split.py $(SPLIT_BUILD)/negative $(POWER_LIMITS); then \
+		echo "the split passed without $(SPLIT_DROP)"; exit 1; fi
+	@echo "the split refused the power table without $(SPLIT_DROP)"
