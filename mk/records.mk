@@ -1,7 +1,7 @@
-# reports behind the run records: cell growth by stage, the worst paths of the routed layout and the
-# power of the sustained workloads by group of cells
+# reports behind the run records: cell growth by stage, the worst paths of the routed layout, the
+# power of the sustained workloads by group of cells and the standard-cell area
 
-.PHONY: cell-growth worst-paths power-split power-split-negative
+.PHONY: cell-growth worst-paths power-split power-split-negative cell-area
 
 # cell kinds from synthesis to the routed netlist; GROWTH_BUILD may name another build's flow folder
 GROWTH_BUILD ?= $(FLOW_BUILD)
@@ -57,3 +57,20 @@ power-split-negative: $(firstword $(SPLIT_RUNS))/report.json scripts/power_split
 	@if python3 scripts/power_split.py $(SPLIT_BUILD)/negative $(POWER_LIMITS); then \
 		echo "the split passed without $(SPLIT_DROP)"; exit 1; fi
 	@echo "the split refused the power table without $(SPLIT_DROP)"
+
+# standard-cell area by LEF class at synthesis (the floorplan, which adds only taps and endcaps) and in
+# the final layout; AREA_DEFS may name another build's DEFs
+AREA_DEFS ?= $(FLOW_BUILD)/floorplan/floorplan.def $(FINAL).def
+AREA_BUILD ?= $(FLOW_BUILD)/cell_area
+AREA_THREADS ?= 4
+
+cell-area: $(AREA_DEFS) scripts/cell_area.tcl
+	@mkdir -p $(AREA_BUILD)
+	@for def in $(AREA_DEFS); do \
+		report=$(AREA_BUILD)/$$(basename $$def .def); echo "$$def"; \
+		AREA_DEF=$$def PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads $(AREA_THREADS) \
+			scripts/cell_area.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
+		sed -n '/^class /,$$p' $$report.log > $$report.txt; \
+		grep -q '^standard cells' $$report.txt || { tail -20 $$report.log; exit 1; }; \
+		cat $$report.txt; \
+	done
