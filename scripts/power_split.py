@@ -140,7 +140,7 @@ pairs = [
 print()
 print(f"{'report figure':24} {'report':>9} {'instances':>9} {'difference':>10}  instance groups")
 for key, text, value in pairs:
-    print(f"{key:24} {figures[key]:9.3f} {value:9.3f} {figures[key] - value:10.4f}  {text}")
+    print(f"{key:24} {figures[key]:9.3f} {value:9.3f} {round(figures[key] - value, 4) + 0.0:10.4f}  {text}")
 
 difference = total_mw - figures["power_mw"]
 if abs(difference) > TOLERANCE_MW:
