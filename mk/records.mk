@@ -38,12 +38,13 @@ worst-paths: $(WORST_REPORTS)
 	@cat $(WORST_BUILD)/summary.txt
 
 # power of each sustained workload by group of cells, from the instance table of its sign-off power run;
-# SPLIT_RUNS may name the run folders of another build
+# SPLIT_RUNS may name the run folders of another build. The runs are not prerequisites, because their
+# inputs reach back to the whole flow: make check-power-workloads first, and a missing run fails here.
 SPLIT_RUNS ?= $(POWER_BUILD)/workload $(POWER_BUILD)/bist
 SPLIT_BUILD ?= $(POWER_BUILD)/split
 SPLIT_DROP ?= u_dir0.u_macro
 
-power-split: $(addsuffix /report.json,$(SPLIT_RUNS)) scripts/power_split.py
+power-split: scripts/power_split.py
 	@mkdir -p $(SPLIT_BUILD)
 	@for run in $(SPLIT_RUNS); do \
 		name=$$(basename $$run); echo "$$run"; \
@@ -52,21 +53,22 @@ power-split: $(addsuffix /report.json,$(SPLIT_RUNS)) scripts/power_split.py
 	done
 
 # the same table without one macro's row must miss the report's total
-power-split-negative: $(firstword $(SPLIT_RUNS))/report.json scripts/power_split.py tests/cases/drop_power_rows.py
+power-split-negative: scripts/power_split.py tests/cases/drop_power_rows.py
 	python3 tests/cases/drop_power_rows.py $(firstword $(SPLIT_RUNS)) $(SPLIT_BUILD)/negative $(SPLIT_DROP)
 	@if python3 scripts/power_split.py $(SPLIT_BUILD)/negative $(POWER_LIMITS); then \
 		echo "the split passed without $(SPLIT_DROP)"; exit 1; fi
 	@echo "the split refused the power table without $(SPLIT_DROP)"
 
 # standard-cell area by LEF class at synthesis (the floorplan, which adds only taps and endcaps) and in
-# the final layout; AREA_DEFS may name another build's DEFs
+# the final layout; AREA_DEFS may name another build's DEFs, which are read as they are
 AREA_DEFS ?= $(FLOW_BUILD)/floorplan/floorplan.def $(FINAL).def
 AREA_BUILD ?= $(FLOW_BUILD)/cell_area
 AREA_THREADS ?= 4
 
-cell-area: $(AREA_DEFS) scripts/cell_area.tcl
+cell-area: scripts/cell_area.tcl
 	@mkdir -p $(AREA_BUILD)
 	@for def in $(AREA_DEFS); do \
+		[ -f $$def ] || { echo "$$def is missing"; exit 1; }; \
 		report=$(AREA_BUILD)/$$(basename $$def .def); echo "$$def"; \
 		AREA_DEF=$$def PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash -threads $(AREA_THREADS) \
 			scripts/cell_area.tcl > $$report.log 2>&1 || { tail -20 $$report.log; exit 1; }; \
