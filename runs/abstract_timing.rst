@@ -53,16 +53,112 @@ figure in ``shift`` at SS:
    port               kind         block slack  model slack
    xb_rreq_data[89]   input setup       950.41       952.98
 
-On the frozen layout the worst differences lay behind input buffers whose
-edges are near 100 ps. On these slowest input wires the layout tool's delay
-calculation for the models differs from OpenSTA's, and the two crossbar inputs
-are taken to be a case of the same cause, which was not traced path by path.
-The check is left failing, so a top timed with the SS models sees 2.6 ps more
-setup slack on these two inputs than the block has.
+Both paths end at the same register, whose setup time the layout tool's
+model writer takes about 2.6 ps short (see the trace below). The check is left
+failing, so a top timed with the SS models sees 2.6 ps more setup slack on
+these two inputs than the block has.
 
 ``make check-abstract-negative`` timed the FF model against the block at SS
 and was refused, with the model 299.6 ps optimistic and 250.1 ps
 pessimistic.
+
+Trace at SS
+-----------
+
+The trace was made in ``func`` at SS on copies of the release 1.0 views. The
+block was timed in OpenROAD with the routed netlist, the SS SPEF and the
+constraints as the check reads them, that is without port delays or drivers
+and with every input at 0 ps on its clock. The worst setup path of
+``xb_rreq_data[89]`` starts on a falling input and ends at
+``u_core.u_errors.err_other[1]$_SDFF_PP0_``, an ``SDFHx2_ASAP7_75t_R``:
+
+=========================================== ==== ========= ========== ============
+Pin                                         Edge Slew (ps) Delay (ps) Arrival (ps)
+=========================================== ==== ========= ========== ============
+``xb_rreq_data[89]``                        fall 0.000     0.000      0.000
+``input285/A`` (``BUFx3``)                  fall 0.201     0.067      0.067
+``input285/Y``                              fall 19.598    20.141     20.207
+``_081674_/Y`` (``XNOR2xp5``)               fall 24.446    26.645     49.058
+``_081917_/Y`` (``NOR2x1``)                 rise 17.194    10.810     59.913
+``_087151_/Y`` (``AND4x1``)                 rise 19.623    29.617     89.580
+``_091092_/Y`` (``AND2x2``)                 rise 12.557    19.641     109.293
+``_094644_/Y`` (``INVx2``)                  fall 8.956     6.726      116.064
+``_098106_/Y`` (``AO32x2``)                 fall 33.063    41.659     157.854
+``rebuffer1984/Y`` (fourth inverter)        fall 17.490    9.646      218.897
+``_099180_/CON`` (``FAx1``)                 rise 57.204    29.532     251.186
+``_101170_/CON`` (``FAx1``)                 fall 51.685    31.460     282.741
+``_101170_/SN``                             rise 51.297    20.554     303.294
+``_101171_/Y`` (``AND2x2``)                 rise 12.948    20.455     323.814
+``err_other[1]/D``                          rise 12.949    0.106      323.920
+``err_other[1]/CLK`` (capture, 0.95 derate) rise 29.593    1.743      221.589
+=========================================== ==== ========= ========== ============
+
+Delays include the 5% late derate and the wire delay into each pin. Net
+delays from the port to ``input285/A`` and between cells stay under 2.3 ps.
+The model's side of the same check is its ``setup_rising`` arc from
+``core_clk`` to the pin, on ``template_722``. Its first index is the clock's
+slew (0, 5, 10, 20, 40, 80, 160 and 318.7 ps) and its second the data slew
+(0 to 319.9 ps). The top drives both pins with a 0 ps slew, so the corner
+value at (0, 0) is read with no interpolation.
+
+======================================= =============== ===============
+Term (ps)                               Block           Model
+======================================= =============== ===============
+Data arrival at ``D`` from the port     323.92          \-
+Clock arrival at ``CLK``                221.59          \-
+Library setup time                      28.26           \-
+Setup seen at the port, fall (rise)     130.59 (117.76) 128.02 (115.19)
+Setup slack (1111 less 30 less setup)   950.41          952.98
+======================================= =============== ===============
+
+Each possible source was checked in turn.
+
+* Input wires and delay calculation. The layout tool's own timer, in the
+  session that writes the model, gives 323.89 ps at ``D``, 221.59 ps at
+  ``CLK`` and 28.23 ps of setup, within 0.06 ps of OpenROAD.
+* Slews and interpolation. In that session the port's and the clock's slews
+  were swept from 0 to 20 ps. The model's table stood 2.50 to 2.53 ps under
+  the timer at every point, so neither the slew that the top applies nor the
+  table's corner is the cause.
+* Derates. A setup arc is a check in the top, and the top's cell and net
+  derates do not touch it, so the block's derates enter the model once. With
+  every derate removed from the writing session the model was still 2.64 ps
+  under the timer.
+* Endpoint. Of all worst setup paths from inputs at ``func`` SS, each one
+  that ends at ``err_other[1]`` is 2.56 or 2.57 ps optimistic (rising
+  ``xb_rreq_data[88]``, ``[89]`` and ``[90]``, falling ``[89]``), and every
+  other agrees within 0.10 ps. The falling ``xb_rreq_data[88]`` matches to
+  0.07 ps, on the same input buffers, because its worst path ends at
+  ``u_core.u_issue.s0_src[0]``.
+
+To place the error, terms of the path were fixed in the writing session with
+OpenSTA's ``set_assigned_*`` commands, without derates, and the model was
+written again each time:
+
+=============================================== ==========================
+Fixed in the writing session                    Model optimism (ps)
+=============================================== ==========================
+nothing                                         2.64
+the delays of the data path                     2.65
+the delays of the clock path to ``CLK``         2.64
+the slews at ``CLK`` and ``D``                  2.64
+the setup time of ``err_other[1]`` (28.22 ps)   0.02
+``scan_en`` free, or ``SI`` held at 1           2.64
+the crossing and reset exceptions removed       2.64
+=============================================== ==========================
+
+The model writer therefore takes a setup time of about 25.6 ps at this
+register where the library gives 28.2 ps. None of the cell's three setup
+tables for ``D`` (``SE`` low with ``SI`` high or low, and the plain one) gives
+such a value near the register's slews, and the other 406
+``SDFHx2_ASAP7_75t_R`` registers show no such error. The cause lies inside the
+layout tool's model writer, and no setting of the view-writing scripts moved
+it.
+
+No fix was made. OpenROAD's ``write_timing_model``, run on the same session by
+``flow/views.tcl``, was 34.7 ps optimistic and 81.9 ps pessimistic at ``func``
+SS, so it cannot take the step over. The 2 ps limit and the check stay as they
+are, and the check fails at SS until the model writer is mended.
 
 Against the previous layout
 ---------------------------
