@@ -150,8 +150,8 @@ the crossing and reset exceptions removed       2.64
 The model writer therefore takes a setup time of about 25.6 ps at this
 register where the library gives 28.2 ps. None of the cell's three setup
 tables for ``D`` (``SE`` low with ``SI`` high or low, and the plain one) gives
-such a value near the register's slews, and the other 406
-``SDFHx2_ASAP7_75t_R`` registers show no such error. The cause lies inside the
+such a value near the register's slews, and the worst paths that end at 19
+other ``SDFHx2_ASAP7_75t_R`` registers agree within 0.10 ps. The cause lies inside the
 layout tool's model writer, and no setting of the view-writing scripts moved
 it.
 
@@ -159,6 +159,24 @@ No fix was made. OpenROAD's ``write_timing_model``, run on the same session by
 ``flow/views.tcl``, was 34.7 ps optimistic and 81.9 ps pessimistic at ``func``
 SS, so it cannot take the step over. The 2 ps limit and the check stay as they
 are, and the check fails at SS until the model writer is mended.
+
+The views were then rebuilt from copies of the release's final DEF and
+netlist with the unchanged scripts, and ``make check-abstract`` and
+``make check-abstract-negative`` were run on them. The SS model and SPEF of
+``func`` came out identical to the release's files, and so did the check:
+
+===== ====== ================== ==================
+Mode  Corner Release 1.0        Rebuilt views
+===== ====== ================== ==================
+func  SS     +2.6 / -19.5, fail +2.6 / -19.5, fail
+func  FF     +0.1 / -10.7, pass +0.1 / -10.7, pass
+shift SS     +2.6 / -19.5, fail +2.6 / -19.5, fail
+shift FF     +0.1 / -10.7, pass +0.1 / -10.7, pass
+===== ====== ================== ==================
+
+The negative check refused the FF model against the SS block again, at
++299.6 ps and -250.1 ps. The trace was made in ``func`` only, and the same two
+inputs set the figure in ``shift``. The TT models were not rebuilt.
 
 Against the previous layout
 ---------------------------
