@@ -82,8 +82,9 @@ Resets
 ------
 
 The three resets may be asserted asynchronously. Each is released inside the
-block through a two-flop synchronizer of its own clock, so the top needs no
-synchronization of its own. Each may be used alone:
+block through a two-flop synchronizer of its own clock, followed for the core
+and control resets by a reset stage, so the top needs no synchronization of
+its own and the registers leave reset at the third edge of their clock. Each may be used alone:
 
 * ``tap_trst_n`` alone resets the TAP. A running BIST stops and the arrays
   are zeroed again, so a TAP reset during traffic loses the directory, like a
@@ -130,10 +131,11 @@ with three lockup latches where a chain passes between the core and control
 clock domains. Every scan flop has only an inverted output, so each chain
 inverts at every cell, and ``scan_chains.json`` of the hand-off gives each
 cell's polarity. While ``test_mode`` is high, ``core_rst_n`` and
-``ctrl_rst_n`` reset the registers directly and are timed as scan inputs.
-They must come from the test controller on ``core_clk`` and change at least
-two core periods before a capture edge. The reset synchronizers and the TAP
-are not on a chain.
+``ctrl_rst_n`` pass their synchronizers and reach the registers through the
+reset stages, which are scan flops, one capture edge after the stage takes
+them. They are timed as scan inputs, must come from the test controller on
+``core_clk`` and change at least two core periods before a capture edge. The
+reset synchronizers and the TAP are not on a chain.
 
 The TAP is the access to the memory BIST. The sequence is given in
 ``bist.json`` of the hand-off and in the TAP and memory BIST section of the

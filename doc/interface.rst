@@ -564,14 +564,18 @@ Reset           Effect
 =============== ===============================================================
 
 Each reset is asserted asynchronously and released through two flip-flops of
-its own clock. While ``core_rst_n`` is low, or the arrays are being initialized,
+its own clock and a reset stage behind them, so the core and control registers
+leave reset at the third edge of their clock after the port rises (the TAP at
+the second). While ``core_rst_n`` is low, or the arrays are being initialized,
 no credit is granted. While either ``core_rst_n`` or ``ctrl_rst_n`` is in effect,
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low.
 
 While ``test_mode`` is high, ``core_rst_n`` and ``ctrl_rst_n`` act without
-their synchronizers: a register takes its reset at the first edge of its clock
-at which the port is low, and leaves it at the first edge at which the port is
-high. The two ports are then synchronous inputs on ``core_clk`` and must
+their synchronizers: the reset stage takes the port at each edge of its clock,
+so a register takes its reset at the edge after the first one at which the
+port is low, and leaves it at the edge after the first one at which the port
+is high. The AXI ready outputs fall with the port and rise with the stage. The
+two ports are then synchronous inputs on ``core_clk`` and must
 change at least two core periods (2.222 ns) before the capture edge that
 samples them. ``tap_trst_n`` is synchronized in every mode.
 

@@ -338,19 +338,73 @@ control domains are ordinary synchronous paths. The gate's test enable is
 the control clock is a generated clock on the gate output with edges 1, 2 and
 5 of ``core_clk`` (divide by 1 in shift).
 
-Datapath flops use synchronous reset, because ASAP7 scan flops have no
+Registers use synchronous reset, because ASAP7 scan flops have no
 asynchronous reset. The three resets are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. The synchronizers
-(``ds_reset_sync``) are not scanned. In the scan modes ``test_mode`` selects
-the port in place of the second flop for the core reset, both copies of the
-control reset and the AXI ready enable, so that a capture cycle asserts or
-releases them. The selection is an ``INVx1`` and an ``AO22x1`` instantiated
-behind the second flop, which synthesis keeps. A multiplexer left to synthesis
-was mapped with a redundant term, through which case analysis could not cut
-the port from the registers in functional use. The TAP reset keeps its
-synchronizer in every mode. In shift and capture the core and control reset
-ports are timed as data on ``core_clk``, in capture over two cycles (Test of
+(``ds_reset_sync``) are not scanned. Behind the core reset's synchronizer and
+the two copies of the control reset, a selection and a reset stage follow. In
+the scan modes ``test_mode`` selects the port in place of the second flop. The
+selection is an ``INVx1`` and an ``AO22x1`` instantiated in the RTL, which
+synthesis keeps, because a multiplexer left to synthesis was mapped with a
+redundant term through which case analysis could not cut the port from the
+registers in functional use. The reset stage is a plain flop on the domain's
+clock, scanned like any other register, and the registers take their reset
+from it. Seen from the port or from ``test_mode``, a reset term in a
+register's enable would be untimed in functional use, and synthesis leaves
+such an enable without a clock gate.
+
+A reset therefore reaches the registers one clock after the selection. In
+functional use, release takes three clock edges of the domain after the port
+rises. In capture, the stage takes the port at one capture edge of its clock
+and resets the registers at the next, and a capture with the port released
+then releases them. The control stages are clocked by ``ctrl_clk``, so in
+capture their edges are the control pulses, every core edge while
+``ctrl_phase`` is held high. The AXI ready outputs take a copy that is the
+selection AND its stage, so they fall as soon as a reset is asserted and rise
+with the control registers. The TAP reset keeps its synchronizer, without a
+stage, in every mode. In shift and capture the core and control reset ports
+are timed as data on ``core_clk``, in capture over two cycles (Test of
 dir_slice, section Resets in scan test).
+
+Control state keeps its reset. A datapath field has none when every read of it
+is qualified by state that reset clears, a valid bit, a state bit, a write
+enable or a pulse, and it is written in the cycle that sets that state. The
+groups below are by unit, with their bits as declared in the RTL.
+
+================================================= ===== ==================================
+Fields without reset                              Bits  Qualified by
+================================================= ===== ==================================
+pending entry ``op``, ``addr``, ``cmd``, ``src``,  2,336 ``valid``, and ``blocked`` for
+``way``, ``home_tag``, ``wait_on``                       ``wait_on``, ``looked_up`` for ``way``
+pending replay contents                           63    ``replay_valid``
+lookup stages ``s1``, ``s2``, ``s3``              306   ``s1_valid``, ``s2_valid``,
+                                                        ``s3_valid``
+lookup read results ``s3_codeword``,              540   ``s3_valid``
+``s3_tag_match``, ``s3_repl``, squash victim             and ``s3_squash``
+lookup victim and record contents (S4 to S6)      369   ``s4_victim_insert``,
+                                                        ``s5_victim_valid``,
+                                                        ``s6_victim_valid``, ``s4_record``
+                                                        to ``s6_record``
+macro write data ``way_wdata``, ``repl_wdata``    1,056 the write enables, and zero while
+                                                        ``init_active`` is high
+issue stage S0 contents and payload write data    274   ``s0_valid``, ``s0_victim_valid``,
+                                                        ``pay_wen``
+completion contents (``free_entry``,              179   ``free_valid``, ``answer_valid``,
+``answer_entry``, ``answer_owed``, ``write_addr``,       ``request_push``, ``onward_push``,
+``onward_tag``, ``onward_data``, ``build_entry``)        ``build_valid``
+response register contents                        22    ``response_valid``
+all                                               5,145
+================================================= ===== ==================================
+
+Every other register keeps its reset: valid, state and flag bits (the pending
+table's per-entry flags and ``owed`` masks among them), state machines,
+counters, credits, FIFO pointers, class counts and room flags, the
+initialization sequence, the macros' chip and write enables, addresses and
+bypass selects (so that no macro pin is unknown during initialization), the
+output port registers, configuration and the masks derived from it, error and
+event registers, the BIST engine and its fail flags, and the TAP. The scan
+reset test reads a register of each of these groups (Test of dir_slice,
+section Resets in scan test).
 
 ========== ========== ========= =========================================
 Mode       test_mode  scan_en   Clocks

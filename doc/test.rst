@@ -120,14 +120,15 @@ Field               Contents
 Resets in scan test
 -------------------
 
-Every datapath register has a synchronous reset from a two-flop synchronizer
-of its domain. The synchronizer flops have an asynchronous reset, for which
-ASAP7 has no scan flop, so they are not scanned and in capture their outputs
-would be constant. While ``test_mode`` is high, each synchronizer below
-except the TAP's passes its port to its output instead, through a selection
-behind its second flop. One capture cycle can then assert a reset and the
-next release it, and the reset logic of every register is controlled and
-observed through the chains.
+Registers with a reset take it synchronously from a two-flop synchronizer of
+their domain and a reset stage behind it. The synchronizer flops have an
+asynchronous reset, for which ASAP7 has no scan flop, so they are not scanned
+and in capture their outputs would be constant. While ``test_mode`` is high,
+each synchronizer below except the TAP's passes its port to its reset stage
+instead, through a selection behind its second flop. The stage is a scan flop,
+so a pattern can load the reset directly, and a capture edge can take the port
+into the stage and the next reset the registers. The reset logic of every
+register is thereby controlled and observed through the chains.
 
 =========================== ================= ============ =====================================
 Synchronizer                Port              Clock        Registers reset
@@ -137,6 +138,7 @@ Synchronizer                Port              Clock        Registers reset
 ``u_ctrl_reset_core_sync``  ``ctrl_rst_n``    ``core_clk`` counters, error log, ``IRQ_STATUS``,
                                                            ``IRQ_ENABLE``, ``ERR_INJECT``
 ``u_axi_reset_sync``        both              ``ctrl_clk`` none, it gates the AXI ready outputs
+                                                           (selection AND stage)
 ``u_tap_reset_sync``        ``tap_trst_n``    ``tap_tck``  TAP, always through the synchronizer
 =========================== ================= ============ =====================================
 
@@ -144,7 +146,7 @@ The selection is an ``INVx1`` and an ``AO22x1`` of the kit, instantiated in
 ``ds_reset_sync`` and kept by synthesis. Synthesis mapped a plain multiplexer
 to an ``OA222`` with a redundant term, through which timing saw the port reach
 the registers in functional use (``runs/reset_bypass.rst``). In test the AXI
-ready outputs follow the two ports without a register.
+ready outputs fall with the two ports and rise with the stage.
 
 The synchronizer flops are still cleared from their port in test, but their
 outputs are not selected, so scan neither controls nor observes them. They
@@ -153,8 +155,10 @@ are exercised only by the functional resets (testbench ``test=resets`` and
 
 In shift and capture the two ports are data inputs on ``core_clk`` with the
 scan ports' budget, 3,000 ps in shift and 500 ps in capture, and hold is
-checked. The reset trees take about 1 ns from the port, so capture gives a
-change of either port two core cycles (a multicycle path). The tester must
+checked. The ports now drive only the reset stages and, through the early
+copy, the AXI ready outputs, whose path from the port does not fit one core
+cycle with the input and output budgets, so capture gives a change of either
+port two core cycles (a multicycle path). The tester must
 therefore change ``core_rst_n`` and ``ctrl_rst_n`` at least two core periods
 before the capture edge that samples them (Interface of dir_slice, section
 Resets and initialization). Removal at the synchronizer flops is not checked
@@ -230,12 +234,16 @@ Target                           Pass condition
                                  ``done`` and ``pass`` with no fail bit within
                                  40,000 core cycles, and the count is printed
                                  as ``FIGURE bist_cycles``.
-``check-scan-reset``             With ``test_mode`` high, every flop is loaded
-                                 with 1, one capture cycle is applied with
-                                 ``core_rst_n`` and ``ctrl_rst_n`` low and one
-                                 with both high, and the chains are unloaded.
-                                 The 102 flops of the 17 registers in
-                                 ``tests/dft/reset_registers.txt`` must hold
+``check-scan-reset``             With ``test_mode`` high and ``ctrl_phase``
+                                 high, every flop is loaded with 1, one
+                                 capture cycle is applied with ``core_rst_n``
+                                 and ``ctrl_rst_n`` low, which loads the reset
+                                 stages, one with both high, which resets the
+                                 registers, and one more with both high, and
+                                 the chains are unloaded. The 139 flops of the
+                                 23 registers in
+                                 ``tests/dft/reset_registers.txt``, each of a
+                                 group that keeps its reset, must hold
                                  the value that one cycle after the release
                                  gives (``init_set`` 0x01, ``way_ce`` 0xFF and
                                  ``awready_q`` 1, for example, and the reset

@@ -134,7 +134,7 @@ module dir_slice #(
     .gated_clk   (ctrl_clk)
   );
 
-  // reset synchronizers, passed by in scan test
+  // reset synchronizers, passed by in scan test, each with a stage behind it
   ds_reset_sync u_core_reset_sync (
     .clk        (core_clk),
     .reset_in_n (core_rst_n),
@@ -158,9 +158,11 @@ module dir_slice #(
     .reset_n    (ctrl_reset_core_n)
   );
 
-  // The axi ready outputs get their own copy, set by either reset, so that they
-  // fall as soon as a reset is asserted and come from a ctrl_clk register.
-  ds_reset_sync u_axi_reset_sync (
+  // The axi ready outputs get their own copy, set by either reset. It falls as
+  // soon as a reset is asserted and rises with the control registers' stage.
+  ds_reset_sync #(
+    .EARLY_ASSERT (1'b1)
+  ) u_axi_reset_sync (
     .clk        (ctrl_clk),
     .reset_in_n (core_rst_n && ctrl_rst_n),
     .test_mode  (test_mode),

@@ -181,39 +181,24 @@ module ds_complete
   always_ff @(posedge clk) begin
     if (rst) begin
       free_valid <= 1'b0;
-      free_entry <= 6'd0;
       answer_valid <= 1'b0;
-      answer_entry <= 6'd0;
-      answer_owed <= 11'd0;
       request_push <= 1'b0;
-      write_addr <= '0;
       picked <= '0;
       respond <= 1'b0;
       onward <= 1'b0;
       onward_home_side <= 1'b0;
-      onward_tag <= 8'd0;
       onward_push <= 1'b0;
-      onward_data <= 96'd0;
-      build_entry <= 6'd0;
       pay_ren <= 1'b0;
       pay_raddr <= 6'd0;
       build_valid <= 1'b0;
       flags <= 4'd0;
     end else begin
       free_valid <= release_go | (head_go & ~head_write_back & ~head_acknowledge);
-      free_entry <= chosen;
       answer_valid <= head_go & (head_write_back | head_acknowledge);
-      answer_entry <= head;
-      answer_owed <= head_write_back ? MASK_MEMORY : 11'(11'd1 << entry_src[head[POINTER_BITS-1:0]]);
       request_push <= head_go & head_write_back;
-      write_addr <= entry_addr[chosen[POINTER_BITS-1:0]];
       onward <= release_go & release_onward;
       onward_home_side <= entry_home_side[release_index[POINTER_BITS-1:0]];
-      onward_tag <= entry_home_side[release_index[POINTER_BITS-1:0]] ? {2'd0, release_index}
-                                                                     : entry_home_tag[release_index[POINTER_BITS-1:0]];
       onward_push <= onward;
-      onward_data <= onward_message;
-      build_entry <= pay_raddr;
       picked <= (release_go | head_go) ? (ENTRIES'(1) << chosen) : '0;
       respond <= head_go & ~silent;
       pay_ren <= head_go & ~silent;
@@ -221,6 +206,18 @@ module ds_complete
       build_valid <= respond;
       flags <= {|(picked & entry_dirty), |(picked & entry_shared), |(picked & entry_excl), |(picked & entry_hit)};
     end
+  end
+
+  // contents, qualified by free_valid, answer_valid, request_push, onward_push and build_valid
+  always_ff @(posedge clk) begin
+    free_entry <= chosen;
+    answer_entry <= head;
+    answer_owed <= head_write_back ? MASK_MEMORY : 11'(11'd1 << entry_src[head[POINTER_BITS-1:0]]);
+    write_addr <= entry_addr[chosen[POINTER_BITS-1:0]];
+    onward_tag <= entry_home_side[release_index[POINTER_BITS-1:0]] ? {2'd0, release_index}
+                                                                   : entry_home_tag[release_index[POINTER_BITS-1:0]];
+    onward_data <= onward_message;
+    build_entry <= pay_raddr;
   end
 
   // the acknowledgement passed on: to memory at the home, to the line's home at a remote slice

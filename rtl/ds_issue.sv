@@ -182,20 +182,12 @@ module ds_issue
       probe_turn <= 1'b0;
       request_turn <= 1'b0;
       s0_valid <= 1'b0;
-      s0_op <= 2'd0;
       s0_replay <= 1'b0;
       s0_install <= 1'b0;
-      s0_entry <= 6'd0;
       s0_victim_valid <= 1'b0;
-      s0_victim_entry <= 6'd0;
       s0_reserve <= 4'd0;
-      s0_cmd <= 4'd0;
-      s0_src <= 4'd0;
-      s0_tid <= 8'd0;
-      s0_addr <= 52'd0;
       pay_wen <= 3'd0;
       pay_waddr <= 6'd0;
-      pay_wdata <= '0;
       replay_issued <= 1'b0;
     end else begin
       if (pop[SOURCE_MEMORY_PROBE] | pop[SOURCE_REMOTE_PROBE]) begin
@@ -205,24 +197,28 @@ module ds_issue
         request_turn <= pop[SOURCE_LOCAL_REQUEST];
       end
       s0_valid <= issue;
-      s0_op <= op;
       s0_replay <= replay_wins;
       s0_install <= replay_wins & replay_install;
-      s0_entry <= replay_wins ? replay_entry : first_free;
       s0_victim_valid <= victim_claim_valid;
-      s0_victim_entry <= victim_claim_entry;
       s0_reserve <= reserve;
-      s0_cmd <= replay_wins ? replay_cmd : message[95:92];
-      s0_src <= replay_wins ? replay_src : message[91:88];
-      s0_tid <= replay_wins ? 8'd0 : message[87:80];
-      s0_addr <= replay_wins ? {replay_addr, 6'd0} : message[68:17];
       pay_wen <= (issue & ~replay_wins) ? 3'b111 : 3'b000;
       pay_waddr <= first_free;
-      pay_wdata[0] <= message[63:0];
-      pay_wdata[1] <= {32'd0, message[95:64]};
-      pay_wdata[2] <= {49'd0, response_dst, response_cmd};
       replay_issued <= replay_take;
     end
+  end
+
+  // stage contents, qualified by s0_valid, s0_victim_valid and pay_wen
+  always_ff @(posedge clk) begin
+    s0_op <= op;
+    s0_entry <= replay_wins ? replay_entry : first_free;
+    s0_victim_entry <= victim_claim_entry;
+    s0_cmd <= replay_wins ? replay_cmd : message[95:92];
+    s0_src <= replay_wins ? replay_src : message[91:88];
+    s0_tid <= replay_wins ? 8'd0 : message[87:80];
+    s0_addr <= replay_wins ? {replay_addr, 6'd0} : message[68:17];
+    pay_wdata[0] <= message[63:0];
+    pay_wdata[1] <= {32'd0, message[95:64]};
+    pay_wdata[2] <= {49'd0, response_dst, response_cmd};
   end
 
 endmodule

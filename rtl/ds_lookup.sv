@@ -216,45 +216,39 @@ module ds_lookup
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
-      s1 <= '0;
-      s2 <= '0;
-      s3 <= '0;
       s2_busy <= 8'd0;
       s3_squash <= 1'b0;
-      s3_squash_victim <= 6'd0;
       s3_directory <= 1'b0;
       s4_write <= 1'b0;
       s4_directory <= 1'b0;
-      s4_set <= 8'd0;
-      s4_victim_sector <= '0;
       s5_victim_valid <= 1'b0;
-      s5_victim_sector <= '0;
-      s5_victim_entry <= 6'd0;
       s6_victim_valid <= 1'b0;
-      s6_victim_sector <= '0;
-      s6_victim_entry <= 6'd0;
     end else begin
       s1_valid <= s0_valid & ~s0_blocked;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
-      s1 <= s0;
-      s2 <= s1;
-      s3 <= s2_forward;
       s2_busy <= s1_busy;
       s3_squash <= s3_squash_next;
-      s3_squash_victim <= s3_squash_victim_next;
       s3_directory <= s2_directory;
       s4_write <= s3_write;
       s4_directory <= s3_directory;
-      s4_set <= s3.addr[16:9];
-      s4_victim_sector <= s3_victim_addr[51:9];
       s5_victim_valid <= s4_victim_insert;
-      s5_victim_sector <= s4_victim_sector;
-      s5_victim_entry <= s4_victim_entry;
       s6_victim_valid <= s5_victim_valid;
-      s6_victim_sector <= s5_victim_sector;
-      s6_victim_entry <= s5_victim_entry;
     end
+  end
+
+  // stage contents, qualified by the valid bits above
+  always_ff @(posedge clk) begin
+    s1 <= s0;
+    s2 <= s1;
+    s3 <= s2_forward;
+    s3_squash_victim <= s3_squash_victim_next;
+    s4_set <= s3.addr[16:9];
+    s4_victim_sector <= s3_victim_addr[51:9];
+    s5_victim_sector <= s4_victim_sector;
+    s5_victim_entry <= s4_victim_entry;
+    s6_victim_sector <= s5_victim_sector;
+    s6_victim_entry <= s5_victim_entry;
   end
 
   // table update, one cycle after S3
@@ -275,7 +269,6 @@ module ds_lookup
       s4_install <= 1'b0;
       s4_victim_insert <= 1'b0;
       s4_victim_entry <= 6'd0;
-      s4_victim_addr <= '0;
       s4_victim_owed <= 11'd0;
       s4_wide <= 1'b0;
       s4_narrow <= 1'b0;
@@ -296,12 +289,16 @@ module ds_lookup
       s4_install <= s3_install;
       s4_victim_insert <= s3_victim_insert;
       s4_victim_entry <= s3_victim_entry;
-      s4_victim_addr <= s3_victim_addr;
       s4_victim_owed <= s3_victim_owed;
       s4_wide <= s3_wide;
       s4_narrow <= s3_write & s3_narrow;
       s4_narrow_entry <= s3.install_entry;
     end
+  end
+
+  // victim address, qualified by s4_victim_insert
+  always_ff @(posedge clk) begin
+    s4_victim_addr <= s3_victim_addr;
   end
 
   // S2: read data, bypass from the write in S4, check and correct
@@ -403,49 +400,35 @@ module ds_lookup
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_record <= 1'b0;
-      s4_record_line <= '0;
-      s4_record_entry <= 6'd0;
-      s4_record_memory_wait <= 1'b0;
-      s4_record_board <= 3'd0;
-      s4_record_blocks <= 1'b0;
-      s5_record_blocks <= 1'b0;
-      s6_record_blocks <= 1'b0;
-      s4_record_install <= 3'd0;
-      s5_record_install <= 3'd0;
-      s6_record_install <= 3'd0;
       s5_record <= 1'b0;
-      s5_record_line <= '0;
-      s5_record_entry <= 6'd0;
-      s5_record_memory_wait <= 1'b0;
-      s5_record_board <= 3'd0;
       s6_record <= 1'b0;
-      s6_record_line <= '0;
-      s6_record_entry <= 6'd0;
-      s6_record_memory_wait <= 1'b0;
-      s6_record_board <= 3'd0;
     end else begin
       s4_record <= s3_record;
-      s4_record_line <= s3.addr[51:8];
-      s4_record_entry <= s3.entry;
-      s4_record_memory_wait <= s3_memory_wait;
-      s4_record_board <= s3.src[2:0];
-      s4_record_blocks <= ~s3_upstream_wait;
-      s5_record_blocks <= s4_record_blocks;
-      s6_record_blocks <= s5_record_blocks;
-      s4_record_install <= {s3_install & s3_memory_wait, s3.cmd == CMD_RD_EX, s3_wide};
-      s5_record_install <= s4_record_install;
-      s6_record_install <= s5_record_install;
       s5_record <= s4_record;
-      s5_record_line <= s4_record_line;
-      s5_record_entry <= s4_record_entry;
-      s5_record_memory_wait <= s4_record_memory_wait;
-      s5_record_board <= s4_record_board;
       s6_record <= s5_record;
-      s6_record_line <= s5_record_line;
-      s6_record_entry <= s5_record_entry;
-      s6_record_memory_wait <= s5_record_memory_wait;
-      s6_record_board <= s5_record_board;
     end
+  end
+
+  // record contents, qualified by s4_record, s5_record and s6_record
+  always_ff @(posedge clk) begin
+    s4_record_line <= s3.addr[51:8];
+    s4_record_entry <= s3.entry;
+    s4_record_memory_wait <= s3_memory_wait;
+    s4_record_board <= s3.src[2:0];
+    s4_record_blocks <= ~s3_upstream_wait;
+    s5_record_blocks <= s4_record_blocks;
+    s6_record_blocks <= s5_record_blocks;
+    s4_record_install <= {s3_install & s3_memory_wait, s3.cmd == CMD_RD_EX, s3_wide};
+    s5_record_install <= s4_record_install;
+    s6_record_install <= s5_record_install;
+    s5_record_line <= s4_record_line;
+    s5_record_entry <= s4_record_entry;
+    s5_record_memory_wait <= s4_record_memory_wait;
+    s5_record_board <= s4_record_board;
+    s6_record_line <= s5_record_line;
+    s6_record_entry <= s5_record_entry;
+    s6_record_memory_wait <= s5_record_memory_wait;
+    s6_record_board <= s5_record_board;
   end
 
   assign record_near = s4_record & (s4_record_line[51:9] == s2.addr[51:9]);
@@ -512,24 +495,25 @@ module ds_lookup
   // a bad replacement word restarts the set's trees
   always_ff @(posedge clk) begin
     if (rst) begin
-      s3_codeword <= '0;
-      s3_tag_match <= 8'd0;
       s3_corrected <= 8'd0;
       s3_uncorrectable <= 8'd0;
       s3_busy <= 8'd0;
-      s3_repl <= 14'd0;
       s3_repl_corrected <= 1'b0;
       s3_repl_uncorrectable <= 1'b0;
     end else begin
-      s3_codeword <= corrected;
-      s3_tag_match <= tag_match;
       s3_corrected <= s2_valid ? way_corrected : 8'd0;
       s3_uncorrectable <= s2_valid ? way_uncorrectable : 8'd0;
       s3_busy <= s2_busy | (s4_hold_same_set ? (8'd1 << s4_way) : 8'd0);
-      s3_repl <= repl_error_uncorrectable ? 14'd0 : repl_corrected;
       s3_repl_corrected <= s2_valid & repl_error_corrected;
       s3_repl_uncorrectable <= s2_valid & repl_error_uncorrectable;
     end
+  end
+
+  // read results, qualified by s3_valid
+  always_ff @(posedge clk) begin
+    s3_codeword <= corrected;
+    s3_tag_match <= tag_match;
+    s3_repl <= repl_error_uncorrectable ? 14'd0 : repl_corrected;
   end
 
   // S3: protocol decision
@@ -719,19 +703,15 @@ module ds_lookup
       way_ce <= 8'd0;
       way_we <= 8'd0;
       way_addr <= '0;
-      way_wdata <= '0;
       repl_ce <= 1'b0;
       repl_we <= 1'b0;
       repl_addr <= 8'd0;
-      repl_wdata <= 32'd0;
     end else if (init_active) begin
       way_ce <= 8'hff;
       way_we <= 8'hff;
-      way_wdata <= '0;
       repl_ce <= 1'b1;
       repl_we <= 1'b1;
       repl_addr <= init_set;
-      repl_wdata <= 32'd0;
       for (int m = 0; m < 8; m++) begin
         way_addr[m] <= init_set;
       end
@@ -741,16 +721,8 @@ module ds_lookup
       repl_ce <= 1'b1;
       repl_we <= 1'b1;
       repl_addr <= s3.addr[16:9];
-      repl_wdata <= write_repl;
       for (int m = 0; m < 8; m++) begin
         way_addr[m] <= s3.addr[16:9];
-      end
-      for (int m = 0; m < 4; m++) begin
-        if (s3_directory) begin
-          way_wdata[m] <= {write_way[2 * m + 1], write_way[2 * m]};
-        end else begin
-          way_wdata[m + 4] <= {write_way[2 * m + 1], write_way[2 * m]};
-        end
       end
     end else if (s0_valid) begin
       way_ce <= is_directory(s0_op) ? 8'h0f : 8'hf0;
@@ -766,6 +738,23 @@ module ds_lookup
       way_we <= 8'd0;
       repl_ce <= 1'b0;
       repl_we <= 1'b0;
+    end
+  end
+
+  // write data, used only with the write enables
+  always_ff @(posedge clk) begin
+    if (init_active) begin
+      way_wdata <= '0;
+      repl_wdata <= 32'd0;
+    end else if (s3_write) begin
+      repl_wdata <= write_repl;
+      for (int m = 0; m < 4; m++) begin
+        if (s3_directory) begin
+          way_wdata[m] <= {write_way[2 * m + 1], write_way[2 * m]};
+        end else begin
+          way_wdata[m + 4] <= {write_way[2 * m + 1], write_way[2 * m]};
+        end
+      end
     end
   end
 

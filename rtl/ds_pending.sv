@@ -389,14 +389,7 @@ module ds_pending
         narrowed[e] <= 1'b0;
         probe_tail[e] <= 1'b0;
         eviction_wait[e] <= 1'b0;
-        op[e] <= 2'd0;
-        addr[e] <= '0;
-        cmd[e] <= 4'd0;
-        src[e] <= 4'd0;
-        way[e] <= 3'd0;
         owed[e] <= 11'd0;
-        wait_on[e] <= 6'd0;
-        home_tag[e] <= 8'd0;
       end else begin
         // claims
         if (claim_valid & (claim_entry == 6'(e))) begin
@@ -421,10 +414,6 @@ module ds_pending
             valid[e] <= 1'b1;
             claimed[e] <= 1'b0;
             victim[e] <= 1'b0;
-            op[e] <= s0_op;
-            addr[e] <= s0_addr;
-            cmd[e] <= s0_cmd;
-            src[e] <= s0_src;
             tail[e] <= new_request;
             ready[e] <= 1'b0;
             install[e] <= 1'b0;
@@ -448,7 +437,6 @@ module ds_pending
             eviction_wait[e] <= 1'b1;
           end
           blocked[e] <= s0_blocked;
-          wait_on[e] <= wait_index;
           in_flight[e] <= ~s0_blocked;
         end
         if (new_request & select[e]) begin
@@ -496,12 +484,10 @@ module ds_pending
               ready[e] <= 1'b1;
             end else begin
               blocked[e] <= 1'b1;
-              wait_on[e] <= s4_squash_victim;
             end
           end else begin
             looked_up[e] <= 1'b1;
             way_held[e] <= s4_hold;
-            way[e] <= s4_way;
             install[e] <= s4_install;
             if (~s4_install) begin
               ready[e] <= 1'b0;
@@ -523,10 +509,6 @@ module ds_pending
           valid[e] <= 1'b1;
           claimed[e] <= 1'b0;
           victim[e] <= 1'b1;
-          op[e] <= OP_REMOTE_REQUEST;
-          addr[e] <= s4_victim_addr;
-          cmd[e] <= CMD_PRB_FLUSH;
-          src[e] <= 4'd0;
           tail[e] <= ~victim_tail_taken;
           blocked[e] <= 1'b0;
           ready[e] <= 1'b0;
@@ -571,7 +553,6 @@ module ds_pending
           end
           dirty[e] <= dirty[e] | response_dirty;
           if (response_data) begin
-            home_tag[e] <= response_rtag;
             shared[e] <= shared[e] | response_shared;
             excl[e] <= excl[e] | response_excl;
           end
@@ -596,6 +577,44 @@ module ds_pending
           narrowed[e] <= 1'b0;
           eviction_wait[e] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Entry contents have no reset, because every read of them is qualified by
+  // valid, blocked or looked_up, which reset clears. Writes follow the order of
+  // the block above.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (s0_valid & (s0_entry == 6'(e))) begin
+        if (~s0_replay) begin
+          op[e] <= s0_op;
+          addr[e] <= s0_addr;
+          cmd[e] <= s0_cmd;
+          src[e] <= s0_src;
+        end
+        wait_on[e] <= wait_index;
+      end
+
+      if (s4_update & (s4_entry == 6'(e))) begin
+        if (s4_squash) begin
+          if (~(free_valid & (free_entry == s4_squash_victim))) begin
+            wait_on[e] <= s4_squash_victim;
+          end
+        end else begin
+          way[e] <= s4_way;
+        end
+      end
+
+      if (s4_victim_insert & (s4_victim_entry == 6'(e))) begin
+        op[e] <= OP_REMOTE_REQUEST;
+        addr[e] <= s4_victim_addr;
+        cmd[e] <= CMD_PRB_FLUSH;
+        src[e] <= 4'd0;
+      end
+
+      if (response_hit[e] & response_data) begin
+        home_tag[e] <= response_rtag;
       end
     end
   end
@@ -775,16 +794,16 @@ module ds_pending
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_valid <= 1'b0;
-      replay_entry <= 6'd0;
-      replay_op <= 2'd0;
-      replay_install <= 1'b0;
-      replay_cmd <= 4'd0;
-      replay_src <= 4'd0;
-      replay_addr <= '0;
     end else if (replay_take) begin
       replay_valid <= 1'b0;
     end else if (~replay_valid & eligible_found) begin
       replay_valid <= 1'b1;
+    end
+  end
+
+  // replay contents, read only with replay_valid
+  always_ff @(posedge clk) begin
+    if (~replay_take & ~replay_valid & eligible_found) begin
       replay_entry <= eligible_index;
       replay_op <= eligible_op;
       replay_install <= eligible_install;

@@ -1,5 +1,7 @@
 module ds_reset_sync #(
-  parameter bit TEST_BYPASS = 1'b1
+  parameter bit TEST_BYPASS = 1'b1,
+  parameter bit RESET_STAGE = 1'b1,
+  parameter bit EARLY_ASSERT = 1'b0
 ) (
   input  logic clk,
   input  logic reset_in_n,
@@ -20,13 +22,14 @@ module ds_reset_sync #(
     end
   end
 
-  // In scan test the port drives the reset directly, so that one capture cycle
-  // can assert it and the next release it. The two flops are not scanned.
+  // In scan test the port takes the place of the synchronizer, so that capture
+  // cycles can assert and release the reset. The synchronizer is not scanned.
   if (TEST_BYPASS) begin : g_bypass
     // The selection is built from kit cells, because synthesis maps a plain mux
     // with a redundant term through which timing and the crossing check see the
     // port reach every register in functional use.
     logic test_mode_n;
+    logic selected_n;
 
     INVx1_ASAP7_75t_R u_select_inv (
       .A (test_mode),
@@ -38,8 +41,28 @@ module ds_reset_sync #(
       .A2 (reset_in_n),
       .B1 (test_mode_n),
       .B2 (reset_out_n),
-      .Y  (reset_n)
+      .Y  (selected_n)
     );
+
+    // The registers take their reset from a flop behind the selection. Seen
+    // from the port or test_mode, a reset term in a register's enable would be
+    // untimed, and synthesis would then leave that enable without a clock gate.
+    if (RESET_STAGE) begin : g_stage
+      logic stage_out_n;
+
+      always_ff @(posedge clk) begin
+        stage_out_n <= selected_n;
+      end
+
+      // an early copy falls with the port and rises with the stage
+      if (EARLY_ASSERT) begin : g_early
+        assign reset_n = stage_out_n & selected_n;
+      end else begin : g_late
+        assign reset_n = stage_out_n;
+      end
+    end else begin : g_direct
+      assign reset_n = selected_n;
+    end
   end else begin : g_synchronized
     assign reset_n = reset_out_n;
 

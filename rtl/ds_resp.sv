@@ -36,24 +36,21 @@ module ds_resp
     if (rst) begin
       pending <= 1'b0;
       in_range <= 1'b0;
-      response_entry <= 6'd0;
-      response_src <= 4'd0;
-      response_dirty <= 1'b0;
-      response_shared <= 1'b0;
-      response_excl <= 1'b0;
-      response_data <= 1'b0;
-      response_rtag <= 8'd0;
     end else begin
       pending <= head_valid;
       in_range <= (message.tid < 8'(ENTRIES));
-      response_entry <= message.tid[5:0];
-      response_src <= message.src;
-      response_dirty <= message.dirty;
-      response_shared <= message.shared;
-      response_excl <= message.excl;
-      response_data <= (message.cmd == CMD_RSP_DATA);
-      response_rtag <= message.rtag;
     end
+  end
+
+  // response contents, read only with response_valid
+  always_ff @(posedge clk) begin
+    response_entry <= message.tid[5:0];
+    response_src <= message.src;
+    response_dirty <= message.dirty;
+    response_shared <= message.shared;
+    response_excl <= message.excl;
+    response_data <= (message.cmd == CMD_RSP_DATA);
+    response_rtag <= message.rtag;
   end
 
   assign response_valid = pending & in_range;

@@ -56,7 +56,10 @@ module scan_reset_tb;
         scan_in[chain] = CHAIN_LOAD[chain][step];
     end
 
-    // one capture cycle with both resets asserted, then one with both released
+    // The reset stages take the ports at one capture edge and reset the
+    // registers at the next, so the first capture with both resets asserted
+    // only loads the stages. The second, with both released, resets the
+    // registers and the third releases them.
     @(negedge core_clk);
     scan_en = 1'b0;
     core_rst_n = 1'b0;
@@ -64,6 +67,7 @@ module scan_reset_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
+    @(negedge core_clk);
     @(negedge core_clk);
     ready_after_release = {axi_awready, axi_wready, axi_arready};
 
@@ -105,7 +109,7 @@ module scan_reset_tb;
     $display("axi ready outputs after the release: %b, expected 111", ready_after_release);
 
     if (wrong_registers == 0 && ready_after_release === 3'b111 && early_edges == 0)
-      $display("SCAN RESET PASS: %0d flops of %0d registers and the axi ready outputs reset by one capture cycle and released by the next",
+      $display("SCAN RESET PASS: %0d flops of %0d registers and the axi ready outputs reset through the reset stages and released by the next capture",
                CHECKED, REGISTERS);
     else
       $error("SCAN RESET FAIL: %0d of %0d registers wrong (%0d flops), axi ready outputs %b, %0d capture edges too soon after a reset change",
