@@ -212,9 +212,14 @@ R1-2  serious  The control reset stage is clocked by the control   The capture s
                clock, which pulses on every other core edge in     clock pulses. The scan reset test holds       ``ctrl_phase`` high)
                capture, so a test that counts core edges can miss  ``ctrl_phase`` high, so that every capture
                the control registers' reset.                       edge is a control pulse.
-R1-3  serious  The plan did not say where the AXI ready enable     The enable is the selection AND the stage     ``test=resets``, ``make
-               comes from. Without a stage it rises one control    output: it falls with the port and rises with check-scan-reset`` (ready outputs
-               edge before the control registers leave reset.      the control registers.                        after the release)
+R1-3  serious  The plan did not say where the AXI ready enable     The enable keeps no stage, so it falls with   ``test=resets``, ``make
+               comes from. Without a stage it rises one control    the port. The ready registers behind it take  check-scan-reset`` (ready outputs
+               edge before the control registers leave reset.      the staged control reset, so the outputs      after the release)
+                                                                   rise only after the control registers leave
+                                                                   reset. A stage ANDed into the enable made
+                                                                   synthesis time the port through the
+                                                                   synchronizer's clear to the outputs and miss
+                                                                   the clock, and was not kept.
 R1-4  moderate A stage that is not scanned leaves the reset        The stages are scan flops (no asynchronous    ``make check-scan-shift``,
                deasserted in every single-capture pattern, so the  clear), stitched like any other register,    ``make check-scan-reset``
                reset terms of every register are untestable.       with lockup latches where the chain changes

@@ -574,8 +574,8 @@ While ``test_mode`` is high, ``core_rst_n`` and ``ctrl_rst_n`` act without
 their synchronizers: the reset stage takes the port at each edge of its clock,
 so a register takes its reset at the edge after the first one at which the
 port is low, and leaves it at the edge after the first one at which the port
-is high. The AXI ready outputs fall with the port and rise with the stage. The
-two ports are then synchronous inputs on ``core_clk`` and must
+is high. The AXI ready outputs fall with the port and rise once the control
+registers leave reset. The two ports are then synchronous inputs on ``core_clk`` and must
 change at least two core periods (2.222 ns) before the capture edge that
 samples them. ``tap_trst_n`` is synchronized in every mode.
 

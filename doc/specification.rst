@@ -359,9 +359,10 @@ rises. In capture, the stage takes the port at one capture edge of its clock
 and resets the registers at the next, and a capture with the port released
 then releases them. The control stages are clocked by ``ctrl_clk``, so in
 capture their edges are the control pulses, every core edge while
-``ctrl_phase`` is held high. The AXI ready outputs take a copy that is the
-selection AND its stage, so they fall as soon as a reset is asserted and rise
-with the control registers. The TAP reset keeps its synchronizer, without a
+``ctrl_phase`` is held high. The AXI ready outputs are gated by a copy of the
+selection without a stage, so they fall as soon as a reset is asserted. The
+ready registers behind the gating take the staged control reset, so the
+outputs rise only after the control registers leave reset. The TAP reset keeps its synchronizer, without a
 stage, in every mode. In shift and capture the core and control reset ports
 are timed as data on ``core_clk``, in capture over two cycles (Test of
 dir_slice, section Resets in scan test).

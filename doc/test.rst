@@ -138,7 +138,7 @@ Synchronizer                Port              Clock        Registers reset
 ``u_ctrl_reset_core_sync``  ``ctrl_rst_n``    ``core_clk`` counters, error log, ``IRQ_STATUS``,
                                                            ``IRQ_ENABLE``, ``ERR_INJECT``
 ``u_axi_reset_sync``        both              ``ctrl_clk`` none, it gates the AXI ready outputs
-                                                           (selection AND stage)
+                                                           (no stage)
 ``u_tap_reset_sync``        ``tap_trst_n``    ``tap_tck``  TAP, always through the synchronizer
 =========================== ================= ============ =====================================
 
@@ -146,7 +146,8 @@ The selection is an ``INVx1`` and an ``AO22x1`` of the kit, instantiated in
 ``ds_reset_sync`` and kept by synthesis. Synthesis mapped a plain multiplexer
 to an ``OA222`` with a redundant term, through which timing saw the port reach
 the registers in functional use (``runs/reset_bypass.rst``). In test the AXI
-ready outputs fall with the two ports and rise with the stage.
+ready outputs fall and rise with the two ports, and their registers follow
+the control reset's stage.
 
 The synchronizer flops are still cleared from their port in test, but their
 outputs are not selected, so scan neither controls nor observes them. They

@@ -158,10 +158,11 @@ module dir_slice #(
     .reset_n    (ctrl_reset_core_n)
   );
 
-  // The axi ready outputs get their own copy, set by either reset. It falls as
-  // soon as a reset is asserted and rises with the control registers' stage.
+  // The axi ready outputs get their own copy, set by either reset, which falls as
+  // soon as a reset is asserted. It has no stage, because the ready registers
+  // behind it take the staged control reset and rise only after it ends.
   ds_reset_sync #(
-    .EARLY_ASSERT (1'b1)
+    .RESET_STAGE (1'b0)
   ) u_axi_reset_sync (
     .clk        (ctrl_clk),
     .reset_in_n (core_rst_n && ctrl_rst_n),

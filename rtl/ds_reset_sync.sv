@@ -1,7 +1,6 @@
 module ds_reset_sync #(
   parameter bit TEST_BYPASS = 1'b1,
-  parameter bit RESET_STAGE = 1'b1,
-  parameter bit EARLY_ASSERT = 1'b0
+  parameter bit RESET_STAGE = 1'b1
 ) (
   input  logic clk,
   input  logic reset_in_n,
@@ -54,12 +53,7 @@ module ds_reset_sync #(
         stage_out_n <= selected_n;
       end
 
-      // an early copy falls with the port and rises with the stage
-      if (EARLY_ASSERT) begin : g_early
-        assign reset_n = stage_out_n & selected_n;
-      end else begin : g_late
-        assign reset_n = stage_out_n;
-      end
+      assign reset_n = stage_out_n;
     end else begin : g_direct
       assign reset_n = selected_n;
     end

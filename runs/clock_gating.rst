@@ -38,8 +38,11 @@ true of the block, so it was not kept.
 The fix is in the RTL. Each bypassed synchronizer now ends in a reset stage, a
 plain flop behind the selection, and the registers take their reset from it
 (specification, Clocking and resets). The reset term is then a flop output,
-timed in every mode. The AXI ready enable takes the selection AND the stage,
-and the TAP's synchronizer has no stage (design review cases R1-3 and R1-7).
+timed in every mode. The AXI ready enable and the TAP's synchronizer have no
+stage (design review cases R1-3 and R1-7). A first form that ANDed the stage
+into the ready enable made synthesis time the reset port through the
+synchronizer's asynchronous clear to the ready outputs, which missed the
+clock by 68 ps in its estimate, so that form was not kept.
 At the same time the datapath fields whose reads are qualified by state that
 reset clears lost their reset, so their enables have no reset term at all.
 
