@@ -76,3 +76,30 @@ cell-area: scripts/cell_area.tcl
 		grep -q '^standard cells' $$report.txt || { tail -20 $$report.log; exit 1; }; \
 		cat $$report.txt; \
 	done
+
+# Windows of the die that sign-off's drc check covered over several draws, each a run of that check alone
+# with a seed of its own (DRC_SEEDS), in a folder of its own. The runs are not prerequisites: make
+# drc-draws runs them, a missing or failed draw fails drc-windows, and the union must reach DRC_SHARE.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+DRC_CONFIG ?= signoff/dir_slice.toml
+DRC_BUILD ?= build/drc_draws
+DRC_SHARE ?= 0.9
+DRC_JOBS ?= 2
+DRC_PARALLEL ?= 4
+DRC_DRAW_FOLDERS = $(foreach seed,$(DRC_SEEDS),$(DRC_BUILD)/seed$(seed))
+
+.PHONY: drc-draws drc-windows drc-windows-negative
+drc-draws:
+	@mkdir -p $(DRC_BUILD)
+	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_PARALLEL) -I{} sh -c \
+		'signoff run $(DRC_CONFIG) --only drc --seed {} -j $(DRC_JOBS) --out $(DRC_BUILD)/seed{} > $(DRC_BUILD)/seed{}.log 2>&1'
+	@grep -H -E '^(PASS|FAIL)  drc' $(DRC_BUILD)/seed*.log
+
+drc-windows: scripts/drc_windows.py
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_SHARE) $(DRC_DRAW_FOLDERS)
+
+# one draw alone covers a fifth of the die, which the same share must refuse
+drc-windows-negative: scripts/drc_windows.py
+	@if $(PYTHON_EXE) scripts/drc_windows.py $(DRC_SHARE) $(firstword $(DRC_DRAW_FOLDERS)); then \
+		echo "the window count passed one draw"; exit 1; fi
+	@echo "the window count refused one draw against a share of $(DRC_SHARE)"
