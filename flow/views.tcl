@@ -19,5 +19,6 @@ set clock_tree_built 1
 set views_without_drivers 1
 source $env(SDC)
 set_propagated_clock [all_clocks]
+source $env(LAYOUT_HOOKS)/timing_model.tcl
 write_timing_model -library_name dir_slice_${mode}_${corner} -cell_name $env(DESIGN_TOP) \
     $out/$env(DESIGN_TOP)_${mode}_${corner}.lib
