@@ -33,13 +33,14 @@ extracted wires (``CLOCK_CORNER`` selects the corner).
 ========== ============================== ==============================
 Corner     Insertion, latest register     Skew over registers and macros
 ========== ============================== ==============================
-SS         285.4 ps                       70.0 ps
-FF         189.7 ps                       45.8 ps
+SS         296.2 ps                       78.2 ps
+FF         198.4 ps                       55.2 ps
 ========== ============================== ==============================
 
 The limits are 350 ps of insertion and 80 ps of skew at SS. At SS the eight
-way macros' clock pins arrive 42 to 51 ps ahead of the registers' mean, which
-their read path needs, and the other macros 5 to 15 ps ahead.
+way macros' clock pins arrive 39 to 50 ps ahead of the registers' mean, which
+their read path needs, the payload register files 14 to 16 ps ahead and the
+replacement macro 8.5 ps behind.
 
 ``ctrl_clk`` is made inside the block by a clock gate on ``core_clk``. Its
 enable, ``ctrl_phase``, is registered on ``core_clk`` inside the block and
@@ -127,7 +128,7 @@ bist       0             0           ``core_clk`` at 1.111 ns, ``tap_tck`` at 20
 ========== ============= =========== ===========================================
 
 Scan uses 16 chains on ``scan_in`` and ``scan_out`` of 733 and 734 flops,
-with three lockup latches where a chain passes between the core and control
+with two lockup latches where a chain passes between the core and control
 clock domains. Every scan flop has only an inverted output, so each chain
 inverts at every cell, and ``scan_chains.json`` of the hand-off gives each
 cell's polarity. While ``test_mode`` is high, ``core_rst_n`` and

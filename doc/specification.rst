@@ -421,56 +421,57 @@ Size
 ----
 
 With ``PENDING_ENTRIES`` at 32, the smallest size that the organization
-allows, synthesis of the final RTL gives 57,632 standard cells and 12 macros
-(57,644 cells, 20,231.9 um2). The final layout, built from commit ``9395f47``,
-holds 66,797 routed standard cells, taps and fill aside, of which 634 are tie
-cells. The 66,163 others are the placed count of ``make check-floorplan`` on
-the final DEF, against the 50,000 of the plan, and 8,948 of them (13.5%) are
-SLVT. The scan-inserted netlist fills the frozen core to 54.15%, which the
+allows, synthesis of the release 1.1 RTL gives 55,004 standard cells and 12
+macros (55,016 cells, 20,065.3 um2). The final layout of release 1.1 holds
+64,889 routed standard cells, taps and fill aside, of which 635 are tie cells.
+The 64,252 others are the placed count of ``make check-floorplan`` on the
+final DEF, against the 50,000 of the plan, and 6,482 of them (10.1%) are SLVT.
+The scan-inserted netlist fills the frozen core to 53.73%, which the
 floorplan check accepts within 0.5 points of the 54% target. Its 16 scan
 chains hold 733 or 734 flops each. ``runs/cell_growth.rst`` breaks the growth
 down by kind and stage.
 
-============================= =============== ============
-Figure                        Previous layout Final layout
-============================= =============== ============
-standard cells at synthesis   55,964          57,632
-standard cells routed         65,836          66,797
-placed cells, floorplan check 65,204          66,163
-SLVT share of placed cells    14.7%           13.5%
-============================= =============== ============
+============================= =========== ===========
+Figure                        Release 1.0 Release 1.1
+============================= =========== ===========
+standard cells at synthesis   57,632      55,004
+standard cells routed         66,797      64,889
+placed cells, floorplan check 66,163      64,252
+SLVT share of placed cells    13.5%       10.1%
+standard-cell area, routed    9,718.1 um2 9,548.4 um2
+============================= =========== ===========
 
-The previous layout is the frozen layout of ``runs/signoff_fourth.rst``, built
-from the RTL of commit ``e9ce393`` with the layout scripts of commit
-``34c534b``. The reset selection (design review case RF-1) added 1,668
-synthesized cells, most of them in the pending table, whose registers lost
-their clock gates (``runs/reset_bypass.rst``).
+Release 1.0 is the layout built from commit ``9395f47`` (its release runs
+were made on commit ``a1f3a52``). Release 1.1 removed the reset of 5,145
+datapath bits, put a reset stage behind the bypassed synchronizers, which
+brought the clock gates back (Clocking and resets), and synthesizes the port
+budgets from the registers' clock (``runs/global_place_repair.rst``).
 
-The table gives the standard cells of each unit at synthesis of the final
-RTL, from ``make cell-growth``. Registers are counted by their names.
+The table gives the standard cells of each unit at synthesis of the release
+1.1 RTL, from ``make cell-growth``. Registers are counted by their names.
 Synthesis keeps no hierarchy for the other cells, so each is counted with the
 unit that most of its loads belong to, or most of its drivers when it drives
-only macros and ports. The clock gates are the 667 that synthesis inserts and
-the control clock gate.
+only macros and ports. The clock gates are the 1,148 that synthesis inserts
+and the control clock gate.
 
 =================================== ========= =========== ====== ======
 Unit                                Registers Clock gates Logic  Cells
 =================================== ========= =========== ====== ======
-pending table (``ds_pending``)      3,513     0           17,874 21,387
-lookup pipeline (``ds_lookup``)     2,502     0           13,016 15,518
-output queues (``ds_out_port``)     1,771     256         2,523  4,550
-input queues (``ds_in_port``)       2,220     296         1,115  3,631
-completion (``ds_complete``)        501       64          2,999  3,564
-register block (``ds_regs``)        688       7           2,784  3,479
-macro wrappers, BIST compare        12        0           2,080  2,092
-issue (``ds_issue``)                285       0           1,511  1,796
-BIST (``ds_bist``)                  163       24          432    619
-TAP (``ds_tap``)                    129       21          192    342
-core glue (``ds_core``)             24        0           225    249
-response path (``ds_resp``)         24        0           173    197
-errors (``ds_errors``)              36        0           154    190
-reset synchronizers and top level   11        0           7      18
-all                                 11,879    668         45,085 57,632
+pending table (``ds_pending``)      3,513     459         15,562 19,534
+lookup pipeline (``ds_lookup``)     2,502     14          11,842 14,358
+completion (``ds_complete``)        501       66          3,765  4,332
+output queues (``ds_out_port``)     1,771     260         2,265  4,296
+register block (``ds_regs``)        688       7           2,726  3,421
+macro wrappers, BIST compare        12        0           2,083  2,095
+issue (``ds_issue``)                285       0           1,584  1,869
+input queues (``ds_in_port``)       2,220     298         925    3,443
+BIST (``ds_bist``)                  163       24          496    683
+TAP (``ds_tap``)                    129       21          194    344
+errors (``ds_errors``)              36        0           176    212
+response path (``ds_resp``)         24        0           170    194
+core glue (``ds_core``)             24        0           169    193
+reset synchronizers and top level   14        0           16     30
+all                                 11,882    1,149       41,973 55,004
 =================================== ========= =========== ====== ======
 
 Floorplan
@@ -564,36 +565,34 @@ outside the keep-out and joined to a net of the register tree:
 
 The way macros are clocked early because the S2 read path needs the time,
 and the S1 address and S4 write paths have it to spare. At the tree stage of
-the final layout their arrivals came within 2.6 ps before and 2.9 ps after
-their targets by the placement estimate (the ``cts:`` lines of the stage's
-log), so they were clocked 37 to 43 ps ahead of the registers around them.
-The payload and replacement pins came within 4.1 ps of their targets.
+the release 1.1 layout the way macros' arrivals came within 7.0 ps before and
+3.8 ps after their targets by the placement estimate (the ``cts:`` lines of
+the stage's log). The payload pins came 5.4 to 8.7 ps before their targets and
+the replacement pin 7.9 ps after.
 
 The figures below are late arrivals of the rising edge on the extracted final
-layout (commit ``9395f47``), from ``make check-clock``. The previous layout is
-the frozen layout of ``runs/signoff_fourth.rst`` (RTL of commit ``e9ce393``,
-layout scripts of commit ``34c534b``), which was measured at the slow corner
-alone.
+layouts, from ``make check-clock``. Release 1.0 is the layout built from
+commit ``9395f47``, release 1.1 the one built from commit ``548fb79``.
 
-=================================== ================================== =================================
-Figure                              Final layout                       Previous layout
-=================================== ================================== =================================
-insertion at SS                     285.4 ps                           283.9 ps
-latest register at SS               ``u_core.u_complete.order[25][4]`` ``u_core.u_out_port.reserved[11]``
-skew at SS, registers and macros    70.0 ps                            62.9 ps
-earliest macro pin at SS            ``u_dir1`` clk, 215.4 ps           ``u_dir3`` clk, 221.0 ps
-registers at SS                     245.9 to 285.4 ps, mean 266.3 ps   249.6 to 283.9 ps, mean 265.2 ps
-way macros at SS                    41.6 to 50.9 ps before the mean    31.8 to 44.2 ps before the mean
-replacement macro at SS             5.0 ps before the mean             2.4 ps after the mean
-payload register files at SS        5.9 to 14.9 ps before the mean     8.9 to 12.3 ps before the mean
-insertion at FF                     189.7 ps                           not measured
-skew at FF                          45.8 ps                            not measured
-=================================== ================================== =================================
+=================================== ================================== ==================================
+Figure                              Release 1.1                        Release 1.0
+=================================== ================================== ==================================
+insertion at SS                     296.2 ps                           285.4 ps
+latest register at SS               ``u_core.u_issue.pay_wdata[138]``  ``u_core.u_complete.order[25][4]``
+skew at SS, registers and macros    78.2 ps                            70.0 ps
+earliest macro pin at SS            ``u_tag2`` clk, 218.0 ps           ``u_dir1`` clk, 215.4 ps
+registers at SS                     245.5 to 296.2 ps, mean 268.0 ps   245.9 to 285.4 ps, mean 266.3 ps
+way macros at SS                    39.2 to 50.0 ps before the mean    41.6 to 50.9 ps before the mean
+replacement macro at SS             8.5 ps after the mean              5.0 ps before the mean
+payload register files at SS        13.9 to 15.9 ps before the mean    5.9 to 14.9 ps before the mean
+insertion at FF                     198.4 ps                           189.7 ps
+skew at FF                          55.2 ps                            45.8 ps
+=================================== ================================== ==================================
 
-The registers alone span 39.5 ps at SS, so the skew is set by the way macros.
-They run 41.6 to 50.9 ps ahead of the registers' mean, where the tree stage
-aimed at 40 ps ahead of their neighbours, and the skew stays 10 ps inside its
-limit of 80 ps.
+The registers alone span 50.7 ps at SS in release 1.1, against 39.5 ps in
+release 1.0, because synthesis now puts 1,148 clock gates in the tree instead
+of 667. The skew is set by the way macros and the latest register, and it
+stays 1.8 ps inside its limit of 80 ps.
 
 Budgets
 ~~~~~~~

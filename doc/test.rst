@@ -368,6 +368,32 @@ therefore not shown by this check, though its selection is the same pair of
 cells as in the other three. The timing of the reset paths after placement is
 in ``runs/reset_bypass.rst``.
 
+Release 1.1 put a reset stage behind each bypassed synchronizer and dropped
+the reset of datapath fields (specification, Clocking and resets). Every check
+below ran on the final netlist of the release 1.1 layout, with the chains of
+the same build.
+
+========================================= =====================================
+Figure                                    Result
+========================================= =====================================
+chains                                    16 of 733 and 734 flops, with 2
+                                          lockup latches (chains 3 and 4)
+scan reset, 23 registers (139 flops)      pass, every register reset by the
+                                          capture after the stages took the
+                                          ports and released by the next, AXI
+                                          ready outputs high
+scan reset with ``test_mode`` held low    fails, 7 registers (21 flops) still
+                                          in reset, AXI ready outputs low
+scan shift, 16 chains, 830 cycles         pass, 96 bits compared per chain
+scan shift with chain 5 broken            fails, 63 wrong bits on chain 5 only
+BIST                                      pass on 12 macros in 5,522 core
+                                          cycles
+BIST with a stuck bit in ``u_tag1``       fails, ``u_tag1`` at 0x5A only
+control outputs after reset               none unknown in 901 checked cycles
+control outputs without ``ctrl_rst_n``    fails, 10,364 unknown control
+                                          outputs in 2,089 cycles
+========================================= =====================================
+
 The simulations have no delays, so they show the order and polarity of every
 link but not the hold margin that the lockup latches give. Shift and capture
 timing, hold through the lockup latches included, is judged by sign-off in

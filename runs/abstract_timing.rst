@@ -288,3 +288,37 @@ on the final views. The TT models were not compared, nor any model of
 ``capture`` and ``bist``, which the hand-off does not carry. No top was
 routed against the abstract. The trials of derates in the top and of
 OpenROAD's ``write_timing_model`` were not repeated on the final views.
+
+Release 1.1
+-----------
+
+The views of release 1.1 were built with ``make views`` from its final layout
+(commit ``f5235bf``) and compared by ``make check-abstract`` as above.
+
+The 2.6 ps of setup optimism traced above came from the setup time that the
+layout tool's model writer used at one register (``u_core.u_errors.err_other[1]``).
+No input of the new layout ends its worst path at a register where the writer
+and the timer disagree, and its SS models came within 0.2 ps. The first build
+of these views failed on the other bound instead: the models were 25.1 ps
+pessimistic on input hold at SS (``axi_wdata[13]``), over the 20 ps allowed.
+The layout tool times two inputs of a gate on one net as switching together,
+which shortens the hold arc of the model, while OpenSTA at the top times each
+input alone. The view sessions now turn that off before the model is written
+(``flow/views.tcl``, through a hook of the layout tool), and a trial on the
+func SS model alone took the pessimism from -25.1 to -0.9 ps before the views
+were rebuilt.
+
+===== ====== ================== ============================ ===========
+Mode  Corner First build        With each gate input alone   Verdict
+===== ====== ================== ============================ ===========
+func  SS     +0.2 / -25.1       +0.2 / -0.9                  pass
+func  FF     +0.1 / -13.2       +0.1 / -0.5                  pass
+shift SS     +0.2 / -25.1       +0.2 / -0.9                  pass
+shift FF     +0.1 / -13.2       +0.1 / -0.5                  pass
+===== ====== ================== ============================ ===========
+
+Each cell gives the most optimistic and the most pessimistic difference in
+ps over every compared port check. ``make check-abstract-negative`` refused
+the FF model against the SS block. The reset ports stay outside the
+comparison as before. The TT models were not compared and no top was routed
+against the abstract.

@@ -178,3 +178,46 @@ cell renamed by a later tool version would be counted as other added, which is
 shown but not explained. The stage columns compare each netlist with the
 synthesized one, not with the stage before it. The causes of the smaller
 repair counts on the final layout were not traced.
+
+Release 1.1
+-----------
+
+The release 1.1 layout, built from commit ``548fb79``, was counted the same
+way with ``make cell-growth`` in its own build. Synthesis gives 55,004
+standard cells and the routed netlist 64,889, which is 18.0% more. Global
+placement now adds 5,158 setup repair buffers where release 1.0 added 6,971,
+since ``scan_en`` is left to the stitch stage and synthesis times the port
+budgets from the registers (``runs/global_place_repair.rst``). Hold buffers
+rose from 1,168 to 1,709, 1,424 of them at register inputs and 20 at macro
+inputs, with the deeper tree of 1,148 clock gates.
+
+.. code-block:: text
+
+   ============================== ====== ====== ============ =========== ============ ====== ====== =======
+   kind                            synth   scan global_place scan_stitch detail_place    cts  route   final
+   ============================== ====== ====== ============ =========== ============ ====== ====== =======
+   standard cells                 55,004 55,371       60,125      60,332       61,707 63,308 64,876  64,889
+   kept from synthesis            55,004 43,261       22,388      22,372       22,587 23,474 23,636  23,634
+   flops swapped for scan flops        0 11,743       11,743      11,743       11,743 11,743 11,743  11,743
+   of which resized or Vt swapped      0      0            9           9          586    702    869     869
+   resized                             0      0       10,145      10,145       10,636 12,370 12,346  12,348
+   Vt swapped                          0      0       10,324      10,324        9,444  6,777  6,588   6,588
+   function changed                    0      0            0           0            0      0      3       3
+   removed since synthesis             0      0          404         420          594    640    688     688
+   scan lockup latches                 0      0            0           2            2      2      2       2
+   tie cells                           0    367          367           0          635    635    635     635
+   scan enable tree                    0      0            0         588          584    583    583     583
+   port buffers                        0      0            0           0            0    549    549     549
+   clock tree buffers                  0      0            0           0            0    528    528     528
+   macro clock buffers                 0      0            0           0            0     15     15      15
+   setup repair buffers                0      0        5,158       5,158        5,984  6,230  6,428   6,428
+   setup repair clones                 0      0            0           0            0      0      0       0
+   electrical repair buffers           0      0            0           0           86     81    124     124
+   hold buffers                        0      0            0           0            6    321  1,696   1,709
+   other added                         0      0            0           0            0      0      0       0
+   taps                                0  1,117        1,117       1,117        1,117  1,117  1,117   1,117
+   endcaps                             0  7,138        7,138       7,138        7,138  7,138  7,138   7,138
+   fill                                0      0            0           0            0      0      0 524,351
+   decap                               0      0            0           0            0      0      0       0
+   macros                             12     12           12          12           12     12     12      12
+   ============================== ====== ====== ============ =========== ============ ====== ====== =======
