@@ -80,13 +80,15 @@ cell-area: scripts/cell_area.tcl
 # Windows of the die that sign-off's drc check covered over several draws, each a run of that check alone
 # with a seed of its own (DRC_SEEDS), in a folder of its own. The runs are not prerequisites: make
 # drc-draws runs them, a missing or failed draw fails drc-windows, and the union must reach DRC_SHARE.
+# DRC_OTHER_DRAWS may add the output folders of other runs that included the check.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 DRC_CONFIG ?= signoff/dir_slice.toml
 DRC_BUILD ?= build/drc_draws
 DRC_SHARE ?= 0.9
 DRC_JOBS ?= 2
 DRC_PARALLEL ?= 4
-DRC_DRAW_FOLDERS = $(foreach seed,$(DRC_SEEDS),$(DRC_BUILD)/seed$(seed))
+DRC_OTHER_DRAWS ?=
+DRC_DRAW_FOLDERS = $(DRC_OTHER_DRAWS) $(foreach seed,$(DRC_SEEDS),$(DRC_BUILD)/seed$(seed))
 
 .PHONY: drc-draws drc-windows drc-windows-negative
 drc-draws:
@@ -95,8 +97,9 @@ drc-draws:
 		'signoff run $(DRC_CONFIG) --only drc --seed {} -j $(DRC_JOBS) --out $(DRC_BUILD)/seed{} > $(DRC_BUILD)/seed{}.log 2>&1'
 	@grep -H -E '^(PASS|FAIL)  drc' $(DRC_BUILD)/seed*.log
 
+DRC_DEF ?= $(FINAL).def
 drc-windows: scripts/drc_windows.py
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_SHARE) $(DRC_DRAW_FOLDERS)
+	DEF=$(DRC_DEF) $(PYTHON_EXE) scripts/drc_windows.py $(DRC_SHARE) $(DRC_DRAW_FOLDERS)
 
 # one draw alone covers a fifth of the die, which the same share must refuse
 drc-windows-negative: scripts/drc_windows.py

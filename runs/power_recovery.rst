@@ -5,10 +5,10 @@ The block's power over a sustained workload is mostly that of its twelve
 macros. Of the remainder, the registers draw the largest share, and in release
 1.0 they are gated less than before, because synthesis does not gate a
 register whose synchronous reset depends on ``test_mode``
-(``runs/reset_bypass.rst``). Release 1.1 removes the synchronous reset from
-the datapath registers so that their clock gates return. The figures below
-were measured with commands that take the layout as a variable, so the same
-commands measure the layout of release 1.1.
+(``runs/reset_bypass.rst``, ``runs/clock_gating.rst``). Release 1.1 takes the
+resets from a flop behind the selection and removes the reset of the datapath
+fields, so that the clock gates return. Both columns were measured with the
+same commands, which take the layout as a variable.
 
 Release 1.0
 -----------
@@ -190,3 +190,85 @@ is what their Liberty models and the limits file state, not a measurement.
 The clock tree is found in the routed netlist of the power run, so a clock
 buffer that another layout names differently is still counted, but a clock
 mux or any cell other than a buffer, inverter or clock gate ends the walk.
+
+Release 1.1
+-----------
+
+Every figure in this section comes from the release 1.1 layout, built by
+``make final gds`` in the working build from commit ``548fb79`` (the views and
+records that follow change no layout input). The commands were those above,
+run on that build with their default variables.
+
+.. code-block:: text
+
+   make -j2 check-power-workloads THREADS=3
+   PASS  power        4 of 4 items passed, 791 s
+   figures: power_mw=94.438
+   PASS  power        4 of 4 items passed, 818 s
+   figures: power_mw=95.131
+   test=workload in mode func, 1604.9 to 6495.4 ns (4890.6 ns): 94.44 mW
+   test=bist in mode bist, 10681.0 to 16650.2 ns (5969.2 ns): 95.13 mW
+   POWER PASS: test=bist, which [power] names, is the heavier by 1.007 times
+
+``make check-power-workloads-negative`` refused the two powers swapped, and
+``make power-split-negative`` refused the lookups' table without
+``u_dir0.u_macro`` (87.744 against 94.438 mW). The memory test stays the
+heavier workload, now by 0.7%, so ``[power]`` keeps naming it and the IR
+check judges the drop there.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+===================================== =========== =========== =========== ===========
+Figure                                1.0 lookups 1.1 lookups 1.0 memory  1.1 memory
+                                                              test        test
+===================================== =========== =========== =========== ===========
+clock tree buffers and inverters (mW) 5.466       5.243       5.466       5.227
+clock gates (mW)                      0.553       1.047       0.479       0.892
+registers (mW)                        9.727       7.198       9.387       6.633
+combinational logic (mW)              4.117       3.846       6.118       5.265
+macros, Liberty (mW)                  38.873      39.104      38.857      39.113
+macros, limits file (mW)              38.000      38.000      38.000      38.000
+total (mW)                            96.737      94.438      98.307      95.131
+standard cells alone (mW)             19.863      17.334      21.450      18.017
+===================================== =========== =========== =========== ===========
+
+====================================== =========== ===========
+Figure                                 Release 1.0 Release 1.1
+====================================== =========== ===========
+clock gates at synthesis               667         1,148
+register bits behind them              3,731       6,242
+share of the registers                 31.4%       52.5%
+standard cells at synthesis            57,632      55,004
+standard cells routed                  66,797      64,889
+standard cells of class ``CORE``       66,163      64,252
+setup repair buffers                   6,781       6,428
+hold buffers                           1,168       1,709
+clock tree and macro clock buffers     389         543
+standard-cell area at synthesis (um2)  8,192.4     8,025.8
+standard-cell area routed (um2)        9,718.1     9,548.4
+worst setup at SS, sign-off            +11.2 ps    +20.8 ps
+worst hold at FF, sign-off             +6.4 ps     +6.9 ps
+====================================== =========== ===========
+
+The lookup workload draws 2.30 mW less (2.4%), all of it in the standard
+cells, which draw 12.7% less. The registers draw 2.53 mW less, because 6,242
+bits are now gated instead of 3,731, and the clock gates draw 0.49 mW more,
+since there are 1,148 of them. The rest of the clock tree and the logic draw a
+little less. The macros draw the same, and with the 38 mW that the limits
+file gives them they are 82% of the total, which bounds what the logic can
+save. The memory test draws 3.18 mW less.
+
+The routed cells fell by 1,908 (1,911 of class ``CORE``): 2,628 fewer at
+synthesis and 353 fewer setup repair buffers, against 154 more clock buffers,
+541 more hold buffers, which the wider spread of the deeper gated tree costs,
+and 280 fewer synthesized inverters and buffers taken out by the layout
+(``make cell-growth``, ``runs/global_place_repair.rst``). The 5,145 bits without reset saved 1,406 cells at synthesis on their
+own (``runs/clock_gating.rst``).
+
+Not checked
+~~~~~~~~~~~
+
+As for release 1.0, both power runs count activity from a simulation without
+cell delays, at the typical corner only, and the macros' power is what their
+Liberty models and the limits file state.

@@ -49,3 +49,13 @@ bump_grid,final,7.8,0,7.0,,0,
 scan_en_repair,final,6.0,0,6.8,,0,
 closing,final,11.2,0,6.4,,0,9718
 release_1.0,final,11.2,0,6.4,,0,9718
+reset_stage_synthesis_from_source,cts,-60.7,-8022.1,2.6,,,
+reset_stage_synthesis_from_source,final,-30.3,-2481.6,4.2,,0,
+port_clock_skew_one_buffer,final,-4.7,-34.0,5.7,,0,
+port_clock_skew_one_buffer,signoff_slack,-3.4,,5.5,,,
+port_clock_skew_two_buffers,final,4.8,0,6.4,,0,
+zero_latency_synthesis,cts,11.7,0,2.0,,,
+zero_latency_synthesis,final,11.4,0,7.8,,0,
+release_1.1,cts,19.6,0,2.0,,,
+release_1.1,final,8.0,0,7.1,,0,9548
+release_1.1,signoff_slack,20.8,0,6.9,,,9548

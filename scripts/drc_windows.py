@@ -4,7 +4,9 @@ Each draw is the output folder of one `signoff run --only drc --seed N`. Its
 drc folder holds one clip of the GDS for each window that the deck ran on,
 and the window is taken from the centre of the clip's cell layers, on the
 10 um grid over the die. The die is cut into columns and rows of at most 10 um, equal in size. The
-union of all draws must reach the share given.
+union of all draws must reach the share given. With DEF=FILE, the windows
+that hold the origin of a placed row cell (fill and taps included) are
+counted as well, since the draws were seen to pick only among those.
 """
 
 import glob
@@ -13,6 +15,8 @@ import math
 import os
 import statistics
 import sys
+
+import re
 
 import klayout.db as db
 
@@ -46,11 +50,12 @@ def window_of(path):
     centre = db.DPoint(statistics.median(xs), statistics.median(ys))
     column = int((centre.x - die.left) / (die.width() / columns))
     row = int((centre.y - die.bottom) / (die.height() / rows))
-    return column, row, columns, rows
+    return column, row, columns, rows, die
 
 
 def draw_verdict(folder):
-    reports = glob.glob(os.path.join(folder, "*", "report.json"))
+    # a run's output folder holds the report, or one folder per design that holds it
+    reports = glob.glob(os.path.join(folder, "report.json")) or glob.glob(os.path.join(folder, "*", "report.json"))
     if len(reports) != 1:
         raise SystemExit(f"FAIL {folder}: expected one report.json, found {len(reports)}")
     with open(reports[0]) as handle:
@@ -64,6 +69,24 @@ def draw_verdict(folder):
     if violations is None or stock is None:
         raise SystemExit(f"FAIL {folder}: the drc check gives no marker figures")
     return check["status"], violations, stock, os.path.dirname(reports[0])
+
+
+def cell_windows(def_path, columns, rows, die):
+    pattern = re.compile(r"^\s*-\s+\S+\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    units = 1000.0
+    found = set()
+    with open(def_path) as handle:
+        for line in handle:
+            units_line = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if units_line:
+                units = float(units_line.group(1))
+            match = pattern.match(line)
+            if not match or match.group(1).startswith(("fakeram", "fakeregfile")):
+                continue
+            x = int(match.group(2)) / units
+            y = int(match.group(3)) / units
+            found.add((int(x / (die.width() / columns)), int(y / (die.height() / rows))))
+    return found
 
 
 def main():
@@ -81,7 +104,7 @@ def main():
             raise SystemExit(f"FAIL {folder}: no window clips")
         windows = set()
         for clip in clips:
-            column, row, columns, rows = window_of(clip)
+            column, row, columns, rows, die = window_of(clip)
             windows.add((column, row))
         if len(windows) != len(clips):
             raise SystemExit(f"FAIL {folder}: {len(clips)} clips map to {len(windows)} windows")
@@ -93,6 +116,11 @@ def main():
               f"{len(covered):>6} {violations:>7} {stock:>7}")
     total = columns * rows
     reached = len(covered) / total
+    def_path = os.environ.get("DEF")
+    if def_path:
+        with_cells = cell_windows(def_path, columns, rows, die)
+        print(f"windows that hold row cells: {len(with_cells)} of {total}, of which {len(covered & with_cells)} "
+              f"covered; covered windows without row cells: {len(covered - with_cells)}")
     verdict = "PASS" if reached >= share and failed == 0 else "FAIL"
     print(f"{verdict} drc windows: {len(covered)} of {total} ({100 * reached:.1f}%, required "
           f"{100 * share:.0f}%) over {len(sys.argv) - 2} draws, {failed} draws not passing")
