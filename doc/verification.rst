@@ -555,7 +555,9 @@ records for directory macro 3, stuck at one) and mutant 15 (the BIST compare of
 the replacement macro's wrapper stuck at zero). The main bench alone catches 27
 of the 30 and 19 of the 20, which is what binds at a release. The same run
 covers 98.7% of lines and 97.3% of branches, and 98.6% and 97.2% with the main
-bench alone. These survive:
+bench alone. With the RTL of release 1.1 the draw numbers the two BIST
+mutants 4 and 14, the main bench covers 98.5% of lines and 97.1% of branches,
+and the same two survive (``runs/release_1.1.rst``). These survive:
 
 ======== ================================================ =====================================
 Mutant   Change                                           Why it survives
