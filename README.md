@@ -9,104 +9,143 @@ full scan and memory BIST.
 
 ![layout](doc/layout.png)
 
-## Release 1.0
+## Releases
 
-This is release 1.0 of the block. The release runs were made on commit
-`a1f3a52`. The tag `v1.0` is on the commit that adds their records, and the
-commits between change only documents, run records and log excerpts. The RTL
-was frozen at commit `e9ce393` and changed once since, for review case RF-1 (commit
-`71a0dd5`, the reset selection in scan test). The figures below come from the
-layout that `make final gds` builds at the release (core 282.42 x 141.21 um
-inside a die of 286.74 x 145.53 um) and from the release sign-off run on it
-(`runs/release_1.0.rst`); each row names the check or target that measured
-it. Timing, power and IR figures rest on typical-only SRAM views, so they are
-estimates.
+| Release | Commit | Release runs made on | Rebuild |
+|---|---|---|---|
+| 1.0 | `21fb59d` | `a1f3a52` | `git checkout a1f3a52`, then `bash scripts/install_deps.sh` and `make signoff` |
+| 1.1 | the commit that adds `runs/release_1.1.rst` | `ee87c5a` | `git checkout ee87c5a`, then `bash scripts/install_deps.sh` and `make signoff` |
+
+Each release is tagged (`v1.0`, `v1.1`) on the commit in the second column,
+which adds the records of its release runs. The commits between the two
+columns change no layout input and no step of `make signoff` (documents, run
+records, log excerpts and the DRC window count), so a clone that holds no tags
+builds a release from the commit of its runs. Release 1.0 is
+described in `runs/release_1.0.rst` and release 1.1 in `runs/release_1.1.rst`.
+
+## Release 1.1
+
+Release 1.1 recovers the power and area that the scan reset selection of
+release 1.0 cost, with resets only where the function needs them and the
+clock gates restored. It keeps the frozen outline, pins, bump map, clock
+entry and macro places, so a top needs only new views. The RTL changed after
+freeze for the report of `runs/reset_bypass.rst`: a reset stage behind each
+bypassed synchronizer, and 5,145 bits of datapath fields without a reset
+(review cases R1-1 to R1-7 in [doc/design_review.rst](doc/design_review.rst),
+rule and groups in [doc/specification.rst](doc/specification.rst), Clocking and
+resets). The testbench is that of release 1.0, unchanged.
+
+| Figure | Release 1.0 | Release 1.1 | By |
+|---|---|---|---|
+| power, back-to-back lookups (window) | 96.74 mW | 94.44 mW | `make check-power-workloads` |
+| power, memory test (window) | 98.31 mW | 95.13 mW | `make check-power-workloads` |
+| of which standard cells, lookups | 19.86 mW | 17.33 mW | `make power-split` |
+| clock tree, lookups | 5.47 mW | 5.24 mW | `make power-split` |
+| clock gates, lookups | 0.55 mW | 1.05 mW | `make power-split` |
+| registers, lookups | 9.73 mW | 7.20 mW | `make power-split` |
+| combinational logic, lookups | 4.12 mW | 3.85 mW | `make power-split` |
+| macros, lookups | 76.87 mW | 77.10 mW | `make power-split` |
+| clock gates at synthesis | 667 | 1,148 | synthesis |
+| gated register bits at synthesis | 3,731 | 6,242 | synthesis |
+| standard cells at synthesis | 57,632 | 55,004 | `make cell-growth` |
+| placed standard cells | 66,163 | 64,252 | `make check-floorplan` |
+| setup repair buffers | 6,781 | 6,428 | `make cell-growth` |
+| standard-cell area, routed | 9,718.1 um2 | 9,548.4 um2 | `make cell-area` |
+| worst setup at SS | +11.2 ps | +20.8 ps | sign-off `slack` |
+| worst hold at FF | +6.4 ps | +6.9 ps | sign-off `slack` |
+
+`runs/power_recovery.rst` gives both columns with their commands and the
+power of each group at both workloads.
+
+The targets of release 1.0 hold on the release 1.1 layout (figures from the
+runs of `runs/release_1.1.rst`; timing, power and IR rest on typical-only SRAM
+views, so they are estimates):
 
 | Target | Limit | Measured | By |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners (96 of 96 items), worst +11.2 ps | sign-off `slack` |
-| hold at FF | met | met in every mode, worst +6.4 ps | sign-off `slack` |
-| core clock insertion | at most 350 ps | 285.4 ps at SS, 189.7 ps at FF | `make check-clock` |
-| core clock skew | at most 80 ps | 70.0 ps at SS, 45.8 ps at FF | `make check-clock` |
-| SLVT share | at most 25% of cells | 13.5% (8,948 of 66,163) | `make check-floorplan` |
-| scan chains | 16, longest within 2% of shortest | 16 chains of 733 and 734 flops | `make check-floorplan` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners, worst +20.8 ps | sign-off `slack` |
+| hold at FF | met | met in every mode, worst +6.9 ps | sign-off `slack` |
+| core clock insertion | at most 350 ps | 296.2 ps at SS, 198.4 ps at FF | `make check-clock` |
+| core clock skew | at most 80 ps | 78.2 ps at SS, 55.2 ps at FF | `make check-clock` |
+| SLVT share | at most 25% of cells | 10.1% (6,482 of 64,252) | `make check-floorplan` |
+| scan chains | 16, longest within 2% of shortest | 16 chains of 733 and 734 flops, 2 lockup latches | `make check-floorplan` |
 | scan shift on the final netlist | every chain | 16 of 16 chains pass | `make check-scan-shift` |
-| reset from the ports in scan capture | every synchronized reset but the TAP's | 17 registers and the AXI4-Lite ready outputs reset and released | `make check-scan-reset` |
+| reset from the ports in scan capture | every synchronized reset but the TAP's | 23 registers of the groups that keep a reset and the AXI4-Lite ready outputs reset and released | `make check-scan-reset` |
 | BIST on the final netlist | every macro, 40,000 cycles | 12 of 12 pass in 5,522 cycles | `make check-bist-netlist` |
 | unknown control outputs after reset | none | none over 901 cycles | `make check-xprop` |
-| starting utilization | 54% | 54.15% of the frozen core | `make check-floorplan` |
+| starting utilization | 54% | 53.73% of the frozen core | `make check-floorplan` |
 | outline | the frozen die, 41,710 to 41,750 um2 | 286.74 x 145.53 um | sign-off `goals` |
 | signal layers | M1 to M7 | no signal wire above M7 | `make check-floorplan` |
 | router violations | none | 0 | sign-off `routing` |
-| DRC | no class beyond a stock block's | none | sign-off `drc` (87 of 435 windows) |
-| power of the heavier sustained workload | IR judged at it | memory test 98.31 mW over its march, lookup workload 96.74 mW over its back-to-back phase | sign-off `power`, `make check-power-workloads` |
-| static IR drop, fed from the 18 bumps | 2.4% per rail at the workload's power | 1.70% VDD, 1.08% VSS, worst at the payload register files | sign-off `ir` |
-| issue rate | 2,000 cycles per 1,000 requests | 2,000 | bench `cycles_per_kreq` |
-| response rate | 1,000 cycles per 1,000 responses | 1,000 | bench `cycles_per_kresp` |
-| miss latency | 8 cycles | 6 | bench `miss_latency_max` |
-| BIST length (RTL) | 40,000 cycles | 5,409 | bench `bist_cycles` |
-| size | about 50,000 placed cells | 57,632 synthesized and 66,163 placed standard cells (taps, endcaps and fill aside) with `PENDING_ENTRIES` = 32 | synthesis, `make check-floorplan` |
-| coverage | 90% of lines and branches | 98.6% of lines, 97.2% of branches by the main bench | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 by the main bench, 29 of 30 with the failing-memory bench | sign-off `mutants` |
+| DRC | no class beyond a stock block's | none in any draw, 256 of 435 windows over 8 draws | sign-off `drc`, `make drc-windows` |
+| static IR drop, fed from the 18 bumps | 2.4% per rail at the heavier workload | 1.70% VDD (11.9 mV at `u_pay2`), 1.07% VSS at the memory test's 95.13 mW | sign-off `ir` |
+| issue and response rates, miss latency | 2,000 and 1,000 cycles per 1,000, 8 cycles | 2,000, 1,000 and 6 | bench |
+| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches by the main bench | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 by the main bench | sign-off `mutants` |
+| hand-off models against the block | at most 2 ps optimistic, 20 ps pessimistic | +0.2 / -0.9 ps at SS, +0.1 / -0.5 ps at FF, both modes | `make check-abstract` |
 
 ## Status
 
-Release 1.0 is signed off. The release sign-off run on the closing layout,
-with the locked limits and nothing pending, ended in SIGNOFF PASS with 29
-checks passing and 5 not applicable, in 71 minutes (`runs/release_1.0.rst`).
-`make signoff` in a clean checkout of commit `a1f3a52`, with an empty build
-folder and an empty `HOME`, rebuilt every stage to the same final netlist and
-DEF in 115 minutes at eight threads. Its sign-off run passed again, and 22 of
-its 23 steps passed. The one that failed, the accuracy of the hand-off
-models at SS, is listed under Open. The scan, reset, BIST, clock, floorplan,
-bump and power checks all passed. The whole sign-off run that first judged the closing layout is
-in `runs/signoff_closing.rst`. The figures above are the release run's.
+Release 1.1 is signed off. Its release sign-off run on the layout built from
+commit `548fb79`, with the locked limits and nothing pending, ended in
+SIGNOFF PASS with 29 checks passing and 5 not applicable, in 56 minutes
+(`runs/release_1.1.rst`). `make signoff` in a clean checkout of commit
+`ee87c5a`, with an empty build folder and an empty `HOME`, rebuilt every stage
+to the same final netlist and DEF, and its sign-off run and all 23 of its
+steps passed, in 103 minutes at eight threads. The layout of release 1.0 and
+its figures are in `runs/release_1.0.rst`.
 
 `signoff/pending` is empty.
 
-Closed:
+Closed in release 1.1:
 
-- the specification (`doc/interface.rst`, `doc/specification.rst`) and the
-  review table, with every case of both reviews, of the protocol model and of
-  the closure review (CL-1 to CL-9, RF-1) covered by a named test or run;
-- the protocol and pipeline models (`make model`), both passing;
-- the RTL, with the reset selection of RF-1, and the self-checking testbench,
-  all ten runs passing, with a failing-memory bench beside it;
-- synthesis, floorplan on the frozen outline, the power grid under the bump
-  map, scan stitching, placement, clock tree, routing, fill and GDS;
-- the netlist scan, scan reset, BIST and reset checks on the final netlist,
-  the bump map and the power comparison of the two sustained workloads, each
-  with a run on a bad input that it refuses;
-- the hand-off views (`make views`) and their checks, with one failing check
-  listed below.
+- the plan of the change, reviewed before the RTL changed (cases R1-1 to
+  R1-7), and the rule and groups of the resets in the specification;
+- the RTL: a reset stage behind the core and control synchronizers, 5,145
+  bits of datapath fields without a reset, the testbench of release 1.0
+  passing unchanged on it (all ten runs);
+- clock gating at its cause: 6,242 gated bits behind 1,148 gates, against
+  6,035 before the reset selection and 3,731 in release 1.0, with the enabled
+  registers left ungated listed with their reasons (`runs/clock_gating.rst`);
+- the layout on the frozen outline, with the same pins, bump map, clock entry
+  and macro places; synthesis now times the port budgets from the registers,
+  and placement leaves `scan_en` to the stitch stage
+  (`runs/global_place_repair.rst`);
+- the hand-off models, now within 2 ps optimism and 20 ps pessimism at both
+  corners in both modes (`runs/abstract_timing.rst`);
+- the netlist checks on the final netlist (scan shift, scan reset with the
+  new register list, BIST, unknown outputs), each with its negative run, and
+  the power of both workloads (`runs/power_recovery.rst`).
 
 Open:
 
-- The timing models of the hand-off are up to 2.6 ps optimistic against the
-  routed block on one crossbar input at SS (`xb_rreq_data[89]`), over the
-  2 ps that `make check-abstract` allows, so that check fails at `func` and
-  `shift` SS. The models are written by the layout tool, whose delay
-  calculation differs from OpenSTA's on the slowest input wires
-  (`runs/abstract_timing.rst`). At FF the models are within 0.1 ps.
-- The DRC deck runs on 87 of the die's 435 windows, which the sign-off
-  command draws. The other windows were not checked.
+- The DRC deck ran on 256 of the die's 435 windows over eight draws (the
+  release run's and seeds 1 to 7, `make drc-windows`), short of the 90% that
+  was the aim. The draws pick few windows without row cells, under the
+  macros and their keep-outs, and each added fewer new windows, so the rest
+  were not checked (`runs/release_1.1.rst`).
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
-  that the limits give each macro, so they are estimates.
-- Two mutants in the BIST result logic are caught only by the failing-memory
-  bench, which sign-off does not count at a release. Two more survive and are
-  equivalent by an argument from the RTL (`doc/verification.rst`).
+  that the limits give each macro, so they are estimates. The macros are 82%
+  of the lookup workload's power, which bounds what the logic can save.
+- Mutants 4 and 14 of the BIST result logic are caught only by the
+  failing-memory bench, which sign-off does not count at a release, so they
+  survive there. Mutants 29 and 97 survive and are equivalent by an argument
+  from the RTL (`doc/verification.rst`). Mutant 97 now sits in the write of an
+  entry's contents, which have no reset, and a replay still writes back the
+  entry's own contents.
 - The protocol model is cut down to stay under five minutes (one socket per
   board, one-line sectors, no liveness check), so case DR-2 is covered by the
   testbench alone (`doc/models.rst`).
 - After a core reset alone, a late response that a new transaction on the
   same tag also expects is still counted. The integration rule is to quiesce
   the links before releasing the reset (`doc/integration.rst`).
-- With the reset selection, synthesis gates 3,731 register bits instead of
-  6,035, because the synchronous resets now depend on the reset ports, which
-  have no clocked timing in functional use (`runs/reset_bypass.rst`).
-- 32 pending entries, the smallest size the plan allows, give 66,163 placed
-  standard cells against the planned 50,000. Global placement's timing repair
-  adds most of the growth (`runs/cell_growth.rst`).
+- 2,203 register bits with an enable stay ungated, the pending table's
+  per-entry flags and the macro write data above all, for the reasons in
+  `runs/clock_gating.rst`.
+- 32 pending entries, the smallest size the plan allows, give 64,252 placed
+  standard cells against the planned 50,000.
+- The TT models were not compared with the block, and no top was routed
+  against the abstract.
 
 ## Hand-off
 
@@ -168,6 +207,7 @@ tcllib (Debian) and matplotlib (PyPI). `make model` also needs `rumur`
 | `make views-ir` | the IR-drop report and drop maps of the whole sign-off run, into the views |
 | `make check-bumps` | every bump of the map lands on straps of its own rail, and the sign-off configuration feeds the grid there, with a `-negative` target |
 | `make check-power-workloads` | sign-off's power check on both sustained workloads over their windows, failing unless the run that IR is judged at is the heavier, with a `-negative` target |
+| `make drc-draws`, `make drc-windows` | sign-off's drc check alone for each of `DRC_SEEDS`, each in a folder of its own, and the windows of the die that the draws covered together, which must reach 90%, with a `-negative` target |
 | `make dft-checks` | scan shift, scan reset, BIST and unknown-output checks on the netlist, each with its `-negative` run |
 | `make signoff` | every stage to GDS and the views, then the whole sign-off run and the project's own checks |
 
