@@ -14,7 +14,7 @@ full scan and memory BIST.
 | Release | Commit | Release runs made on | Rebuild |
 |---|---|---|---|
 | 1.0 | `21fb59d` | `a1f3a52` | `git checkout a1f3a52`, then `bash scripts/install_deps.sh` and `make signoff` |
-| 1.1 | the commit that adds `runs/release_1.1.rst` | `ee87c5a` | `git checkout ee87c5a`, then `bash scripts/install_deps.sh` and `make signoff` |
+| 1.1 | `f0c9c9c` | `ee87c5a` | `git checkout ee87c5a`, then `bash scripts/install_deps.sh` and `make signoff` |
 
 Each release is tagged (`v1.0`, `v1.1`) on the commit in the second column,
 which adds the records of its release runs. The commits between the two
