@@ -13,6 +13,7 @@ FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow
 
 include tools/tools.mk
 include mk/dft.mk
+include mk/eco.mk
 include model/model.mk
 
 .PHONY: synth floorplan place timing check-floorplan check-floorplan-negative check-bumps check-bumps-negative flow-ci equiv FORCE
