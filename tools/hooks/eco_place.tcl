@@ -1,0 +1,1 @@
+puts "eco placement: [follow_edits]"

@@ -1,0 +1,2 @@
+follow_edits
+update_netlist $env(ECO_NETLIST)
