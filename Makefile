@@ -9,11 +9,10 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC = constraints/func.sdc
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SYNTH_RTL = $(addprefix $(FLOW_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
-FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow/read_stage.tcl $(CONSTRAINTS) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow/read_stage.tcl $(CONSTRAINTS) $(filter-out tools/hooks/eco_%.tcl,$(wildcard tools/hooks/*.tcl))
 
 include tools/tools.mk
 include mk/dft.mk
-include mk/eco.mk
 include model/model.mk
 
 .PHONY: synth floorplan place timing check-floorplan check-floorplan-negative check-bumps check-bumps-negative flow-ci equiv FORCE
@@ -196,5 +195,6 @@ ci:
 	bash scripts/ci.sh
 
 include mk/views.mk
+include mk/eco.mk
 include mk/signoff.mk
 include mk/records.mk

@@ -142,11 +142,12 @@ diff -ruN a/rtl/ds_resp.sv b/rtl/ds_resp.sv
  
    input  logic        head_valid,
    input  logic [95:0] head_data,
-@@ -25,12 +26,19 @@
+@@ -25,12 +26,20 @@
    output logic        dropped
  );
  
-+  // a tag is the entry index below the epoch that the slice sent it with
++  // A tag is the entry index below the epoch that the slice sent it with. The entry is the tag with
++  // the epoch taken off, which leaves the index of a response of the current epoch.
 +  localparam int INDEX_BITS = $clog2(ENTRIES);
 +
    message_t message;
@@ -162,7 +163,7 @@ diff -ruN a/rtl/ds_resp.sv b/rtl/ds_resp.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -38,13 +46,13 @@
+@@ -38,13 +47,13 @@
        in_range <= 1'b0;
      end else begin
        pending <= head_valid;
@@ -174,7 +175,7 @@ diff -ruN a/rtl/ds_resp.sv b/rtl/ds_resp.sv
    // response contents, read only with response_valid
    always_ff @(posedge clk) begin
 -    response_entry <= message.tid[5:0];
-+    response_entry <= 6'(message.tid[INDEX_BITS-1:0]);
++    response_entry <= message.tid[5:0] ^ tag_base[5:0];
      response_src <= message.src;
      response_dirty <= message.dirty;
      response_shared <= message.shared;

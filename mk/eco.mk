@@ -18,3 +18,54 @@ $(ECO_BUILD)/stamps/sources: FORCE
 		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < eco/rtl.patch && \
 		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < eco/tb.patch && \
 		touch $(ECO_SRC)/applied && echo "eco: patches applied in $(ECO_SRC)"; fi
+
+# synthesis of the patched copy, with the release 1.1 script
+ECO_SYNTH = $(ECO_BUILD)/synth/$(DESIGN_TOP).v
+ECO_FINAL = $(ECO_BUILD)/final/$(DESIGN_TOP)
+ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco eco-synth eco-gds print-eco-check-vars
+
+eco-synth: $(ECO_SYNTH)
+eco: $(ECO_FINAL).def
+eco-gds: $(ECO_FINAL).gds
+
+$(ECO_BUILD)/stamps/synth: FORCE | $(ECO_BUILD)/stamps/sources
+	$(call stamp,$(ECO_SYNTH_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(PENDING_ENTRIES))
+$(ECO_SYNTH): SYNTH_RTL = $(ECO_SYNTH_RTL)
+$(ECO_SYNTH): $(ECO_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D))
+
+# the layout netlist with the cones that read the new registers taken from the new netlist
+ECO_SOURCES = 'tag_epoch*' 'core_reset_seen*'
+$(ECO_BUILD)/target/$(DESIGN_TOP).v: $(ECO_SYNTH) $(FINAL).v scripts/eco_target.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_target.py $(FINAL).v $(ECO_SYNTH) $@ $(ECO_SOURCES)
+
+# the ECO on the release 1.1 routed layout
+$(ECO_BUILD)/stamps/eco: FORCE | $(ECO_BUILD)/target/$(DESIGN_TOP).v $(FINAL).def
+	$(call stamp,$| $(FLOW_BUILD)/scan_stitch/chains.json $(FLOW_COMMON) flow/eco.tcl flow/clock.tcl flow/report.tcl scripts/eco_chains.py)
+$(ECO_FINAL).def: $(ECO_BUILD)/stamps/eco
+	@rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/eco_chains.py flops $(FLOW_BUILD)/scan_stitch/chains.json $(@D)/chain_flops.txt
+	ECO_NETLIST=$(ECO_BUILD)/target/$(DESIGN_TOP).v CHAIN_FLOPS=$(@D)/chain_flops.txt \
+		$(call layout,flow/eco.tcl,$(FINAL).def,$(@D))
+	python3 scripts/eco_chains.py update $(FLOW_BUILD)/scan_stitch/chains.json $(@D)/inserted.tsv $(@D)/chains.json 0.02
+	@grep -E "^eco|^worst slack|^tns" $(@D)/run.log
+$(ECO_FINAL).v $(ECO_BUILD)/final/chains.json: $(ECO_FINAL).def ;
+
+$(ECO_FINAL).gds: $(ECO_FINAL).def scripts/merge_gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< GDS=$@ klayout -zz -r scripts/merge_gds.py > $(@D)/gds.log 2>&1 \
+		|| { tail -20 $(@D)/gds.log; exit 1; }
+	@tail -3 $(@D)/gds.log
+
+# the project's own checks and the hand-off views, on the ECO layout
+ECO_CHECK_VARS = DFT_BUILD=$(ECO_BUILD)/dft DFT_NETLIST=$(ECO_FINAL).v DFT_CHAINS=$(ECO_BUILD)/final/chains.json \
+	VIEW_BUILD=$(ECO_BUILD)/views VIEW_WORK=$(ECO_BUILD)/views-work VIEW_FINAL=$(ECO_FINAL) \
+	VIEW_CHAINS=$(ECO_BUILD)/final/chains.json BIST_LOG=$(ECO_BUILD)/dft/bist/bist.log \
+	SIGNOFF_RUN=build/signoff/$(DESIGN_TOP)-eco POWER_CONFIG=signoff/dir_slice_eco.toml POWER_BUILD=$(ECO_BUILD)/power POWER_LAYOUT=$(ECO_FINAL).def \
+	CHECK_PLACED_DEF=$(ECO_FINAL).def BUMP_DEF=$(ECO_FINAL).def CHECK_CLOCK_DEF=$(ECO_FINAL).def
+
+print-eco-check-vars:
+	@echo $(ECO_CHECK_VARS)

@@ -2,5 +2,5 @@
 
 .PHONY: signoff
 
-signoff: views
+signoff: gds
 	bash scripts/signoff.sh
