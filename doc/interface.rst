@@ -102,7 +102,7 @@ Bits      Field        Meaning
 [95:92]   ``cmd``      command, table below
 [91:88]   ``src``      sending unit
 [87:80]   ``tid``      transaction ID of the sender; in a response to the
-                       slice, the slice's tag
+                       slice, the slice's tag (epoch and entry index)
 [79:69]   ``dst``      destination mask (outputs only; zero on inputs)
 [68:17]   ``addr``     physical address [51:0]; bits [5:0] are ignored
 [16]      ``dirty``    the responder held the line modified
@@ -202,12 +202,54 @@ in which its entry leaves the queue. Every output queue holds 4 messages.
 Transactions
 ------------
 
-Every accepted request and probe allocates a pending entry. The entry's index
-is the slice's tag, carried in the ``tid`` field of every message that the
-slice sends for the transaction and expected in the ``tid`` of every response
-to it. The entry records which units still owe a response. The final response
-to the sender carries the sender's own ``tid``, its ``src`` as the destination,
-and the ``dirty`` flag merged (ORed) from every response that was collected.
+Every accepted request and probe allocates a pending entry. The slice's tag is
+the entry's index in its low ``I`` bits and the tag epoch in the ``E = 8 - I``
+bits above them (see Tag epoch). It is carried in the ``tid`` field of every
+message that the slice sends for the transaction (forwards of ``RD_SH``,
+``RD_EX`` and ``WB``, ``MEM_RD``, ``MEM_RDX``, ``MEM_WR``, probes and
+``PRB_FLUSH``, and the home's ``RSP_DONE`` to the memory controller) and in the
+``rtag`` of every ``RSP_DATA``. All eight bits are expected back in the ``tid``
+of every response to it. The entry records which units still owe a response.
+The final response to the sender carries the sender's own ``tid``, its ``src``
+as the destination, and the ``dirty`` flag merged (ORed) from every response
+that was collected.
+
+Tag epoch
+~~~~~~~~~
+
+The epoch tells a response to a transaction of the current epoch from a late
+response to one that a core reset dropped. It changes only with the resets.
+
+=================================== ==============================================
+Reset                               Epoch
+=================================== ==============================================
+``core_rst_n`` alone                advanced by one, modulo ``2**E``, at the first
+                                    core edge of the reset
+``ctrl_rst_n`` alone                kept
+``tap_trst_n`` alone                kept
+``core_rst_n`` and ``ctrl_rst_n``   cleared to zero at every core edge at which
+                                    both are in effect, and not advanced when
+                                    they end
+=================================== ==============================================
+
+Every assertion of ``core_rst_n`` that reaches the reset stage advances the
+epoch once, also during array initialization. BIST, scan capture with the
+resets held high and register writes leave the epoch alone; scan shift loads
+it with shift data like any other register.
+
+=================== ===== ===== ===================================
+``PENDING_ENTRIES`` ``I`` ``E`` epoch repeats after
+=================== ===== ===== ===================================
+32                  5     3     8 core resets alone
+33 to 64            6     2     4 core resets alone
+=================== ===== ===== ===================================
+
+A response is taken as stale when its epoch differs from the current one. A
+response that outlives ``2**E`` core resets alone, or a reset of both ports
+that leaves the epoch at the value it had, carries the current epoch again and
+is counted like a live one. Integration must see that no response reaches the
+slice after that many core resets, and must treat a reset of both ports as a
+power-on reset, with the links quiet.
 
 Requests to the same sector (address bits [51:9]) are served one at a time in
 arrival order. A later request to a sector waits, without any output, until
@@ -381,9 +423,10 @@ Probe from h   RDC state    New state
 Responses
 ~~~~~~~~~
 
-The response input absorbs one message per cycle. Its ``tid`` names the pending
-entry and its ``src`` the responder. A response to a free entry or to a tag of
-``PENDING_ENTRIES`` or more, or from a unit that the entry does not expect, is
+The response input absorbs one message per cycle. The low ``I`` bits of its
+``tid`` name the pending entry, its upper ``E`` bits the epoch, and its ``src``
+the responder. A response of another epoch, to an index of ``PENDING_ENTRIES``
+or more, to a free entry, or from a unit that the entry does not expect, is
 dropped, counted and logged as ``RESP``.
 Otherwise the responder is crossed off, its ``dirty`` bit merged, and the
 ``shared`` and ``excl`` bits of a data response kept for the final response.
@@ -545,6 +588,9 @@ protocol model assumes.
   it names.
 * The two sockets of one board keep coherence between themselves through the
   board's own protocol, since an RDC hit probes neither of them.
+* Every unit returns all eight bits of the ``tid`` that it received in the
+  ``tid`` of its response, and all eight bits of an ``rtag`` in the ``tid`` of
+  the ``RSP_DONE`` that acknowledges it.
 
 Resets and initialization
 -------------------------
@@ -553,10 +599,10 @@ Resets and initialization
 Reset           Effect
 =============== ===============================================================
 ``core_rst_n``  empties every queue and the pending table, drops every
-                transaction, clears the output credit counts and ``CONFIG``,
-                and zeroes all three arrays (256 cycles) before the input
-                credits are granted. Counters, error logs and interrupt state
-                are kept.
+                transaction, advances the tag epoch, clears the output credit
+                counts and ``CONFIG``, and zeroes all three arrays (256
+                cycles) before the input credits are granted. Counters, error
+                logs and interrupt state are kept.
 ``ctrl_rst_n``  resets the AXI4-Lite interface, counters, error logs,
                 ``IRQ_*`` and ``ERR_INJECT``. Transactions go on.
 ``tap_trst_n``  resets the TAP to Test-Logic-Reset. A running BIST stops and
@@ -579,12 +625,23 @@ registers leave reset. The two ports are then synchronous inputs on ``core_clk``
 change at least two core periods (2.222 ns) before the capture edge that
 samples them. ``tap_trst_n`` is synchronized in every mode.
 
+Power-on asserts ``core_rst_n`` and ``ctrl_rst_n`` together for at least three
+core cycles, with ``core_clk`` running and ``ctrl_phase`` toggling. The tag
+epoch is unknown until then and zero afterwards.
+
 A core reset alone loses directory state. It is a recovery action: the system
-stops traffic to the slice and flushes the boards' copies of its lines first.
-A response that arrives afterwards for a dropped transaction is dropped as
-``RESP`` when its entry is free or its responder is not expected. A late
-response from a unit that a new transaction on the same tag also expects can
-still be counted, so the links must be quiet when the core reset is released.
+stops new traffic to the slice and flushes the boards' copies of its lines
+first. The reset drops every open transaction of the slice without an answer,
+so the requesters and probers of those transactions, and a memory controller
+that holds a line for the slice, must give them up or retry them; the slice
+sends nothing more for them. A response that arrives afterwards for a dropped
+transaction carries the old epoch and is dropped, counted and logged as
+``RESP``, whether or not a new transaction holds its entry, so the links need
+not be quiet when the reset ends. Each such drop counts in ``ERR_COUNT`` and
+may set ``IRQ_STATUS``, as any ``RESP`` does. A response cannot arrive during
+the reset or the initialization that follows, because no credit is held then,
+and a message without a credit is dropped as ``PROTO``. Since a core reset
+clears ``CONFIG``, software must rewrite it before traffic resumes.
 
 TAP and memory BIST
 -------------------

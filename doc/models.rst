@@ -191,6 +191,13 @@ liveness property was dropped from this model to stay within five minutes, so
 a transaction stuck while other agents keep working is caught only when the
 whole system stops.
 
+The tag epoch of release 1.2 is left out of both models. The protocol model's
+messages carry a tag (``tag`` and ``reply``), the index of a home slot, and the
+pipeline model has no tags. Neither model has a reset, so every response would
+be of the current epoch and the epoch check would never drop one. The epoch
+and late responses after a core reset are tested in the testbench
+(``test=late_response``).
+
 Pipeline model
 --------------
 

@@ -291,7 +291,7 @@ release an acknowledged entry   an answered entry that owes nothing is freed.
                                 slice's tag at the home, to the home with the
                                 recorded home tag at a remote slice
 send the head of the FIFO       the payload is read and the final response
-                                sent. ``RSP_DATA`` carries the entry index in
+                                sent. ``RSP_DATA`` carries the slice's tag in
                                 ``rtag``, and a read then waits in the
                                 acknowledgement phase for its requester's
                                 ``RSP_DONE``. Other entries are freed
@@ -396,6 +396,18 @@ completion contents (``free_entry``,              179   ``free_valid``, ``answer
 response register contents                        22    ``response_valid``
 all                                               5,145
 ================================================= ===== ==================================
+
+The tag epoch is the exception among control state (interface, section Tag
+epoch). ``tag_epoch`` and ``core_reset_seen`` sit in the top level on
+``core_clk``. ``core_reset_seen`` is the staged core reset of the cycle
+before, without a reset. ``tag_epoch`` is cleared at a core edge at which the
+staged core reset and the core copy of the staged control reset are both in
+effect, and otherwise advances at the first edge of a staged core reset, so
+that the same staged signal that empties the pending table moves the epoch.
+The message builders of the update stage and the completion unit OR
+``{tag_epoch, 0}`` into every tag that they send, and the response path
+compares the upper bits of each ``tid`` with it in the cycle in which it
+checks the index.
 
 Every other register keeps its reset: valid, state and flag bits (the pending
 table's per-entry flags and ``owed`` masks among them), state machines,
