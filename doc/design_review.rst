@@ -236,3 +236,70 @@ R1-6  moderate The removal of resets had no stated gain, and a     Gains measure
 R1-7  minor    A stage in the TAP's synchronizer would delay its   The stage is a parameter of the bypassed      ``test=bist`` (TAP access)
                release by one TCK.                                 synchronizers only. The TAP's has none.
 ===== ======== =================================================== ============================================= =====================================
+
+Tag epoch, release 1.2
+----------------------
+
+The plan of the change of release 1.2 (``eco/plan.rst``) was fixed before the
+RTL patch and reviewed by one reviewer who had only the requirements, the
+specification and the plan. The reviewer worked through each reset alone and
+both together, back-to-back and single-cycle core resets, a core reset during
+array initialization, a response in the first cycle after a reset and during
+initialization, an aliased epoch, scan shift and capture, BIST, the power-on
+state in four-state simulation, 48 and 64 entries, and every message that
+carries a tag. Cases that held: a control reset alone and a TAP reset alone
+keep the epoch and the open transactions, a response after a core reset
+arrives without a credit until initialization ends and is dropped as
+``PROTO``, BIST and scan capture cannot leave an epoch that breaks later
+traffic, and 48 and 64 entries work with two epoch bits. The findings below
+changed the specification and the interface; the RTL patch was not changed by
+them.
+
+===== ======== =================================================== ============================================= =====================================
+ID    Severity Case                                                Resolution                                    Covered by
+===== ======== =================================================== ============================================= =====================================
+E-1   serious  A core reset alone drops its open transactions      The interface states that the slice sends     ``test=late_response``
+               without an answer, so their requesters, probers     nothing more for a dropped transaction and
+               and a memory controller holding a line for the      that the other units must give it up or
+               slice wait, and ``CONFIG`` is cleared while         retry it, and that software rewrites
+               credits return by themselves. The epoch only        ``CONFIG`` before traffic resumes. The epoch
+               stops late responses from being counted.            keeps its stated scope.
+E-2   moderate A control reset that overlaps a recovery core       "Both" is defined as any core edge at which   ``test=late_response`` (both resets)
+               reset clears the epoch, so responses of epoch zero  both staged resets are in effect, the clear
+               could be counted.                                   wins over the advance, and a reset of both
+                                                                   is a power-on reset with quiet links.
+E-3   moderate The plan listed no document changes, and the        Interface sections Transactions, Tag epoch,   review of the documents
+               interface's tag, response and reset rules and the   Responses and Resets and initialization, and
+               specification's ``rtag`` rule became false.         the specification's Responses and completion
+                                                                   and Clocking and resets carry the epoch.
+E-4   moderate The plan's list of tagged messages left out the     The update stage's builder tags every         epoch check of every sent ``tid``
+               ``WB`` forward, whose ``RSP_DONE`` echoes it.       forward, ``WB`` included, and the interface   in all bench runs
+                                                                   lists it.
+E-5   minor    The plan did not name the signal that advances the  The specification names the staged core      ``test=late_response``
+               epoch, and a runt reset read at two points could    reset, which also empties the pending table.  (single-cycle reset)
+               advance it without clearing the table.
+E-6   minor    A core reset during initialization uses an epoch    Every staged core reset advances the epoch,   ``test=late_response``
+               with no traffic in it.                              as the interface states.                      (back-to-back resets)
+E-7   minor    The power-on sequence was not in the interface,     The interface states both ports low together  ``make check-xprop`` on the ECO
+               and a first reset of the core alone leaves the      for three core cycles with the clock running  netlist
+               epoch unknown in simulation.                        and ``ctrl_phase`` toggling.
+E-8   minor    Scan shift loads the epoch, against the plan's      Corrected in the interface. The two flops     ``make check-scan-shift`` on the ECO
+               wording, and the specification's reset rule did     are listed in the specification as the        netlist (chains through them)
+               not cover the two new flops.                        exception to the reset rule.
+E-9   minor    Late responses after a recovery reset count as      Stated in the interface.                      ``test=late_response`` (error
+               ``RESP`` errors and may set the interrupt.                                                        counters)
+E-10  minor    The interface did not say that every unit echoes    The interface's units section states it.      ``test=late_response`` and every run
+               all eight bits of ``tid`` and ``rtag``.                                                           (the bench's units echo eight bits)
+E-11  minor    The epoch cannot be read by software, and           Left as it is, since the ECO adds no          not tested
+               ``VERSION`` is unchanged.                           register. The testbench derives the epoch
+                                                                   from the reset history.
+E-12  minor    The alias bound is given in resets, not in time.    The interface asks integration to keep every  ``test=late_response`` (aliased
+                                                                   response within ``2**E - 1`` core resets;     epoch)
+                                                                   the time it takes depends on the system.
+E-13  minor    The allowed sizes of ``PENDING_ENTRIES`` and their  The interface gives ``I`` and ``E`` for 32    not run at 48 or 64 (the layout is at
+               epoch widths were not stated.                       and for 33 to 64 entries.                     32)
+E-14  minor    Carried over from release 1.1: a message during a   Not changed by this release, and listed as    not tested
+               core reset, a TAP reset while BIST waits for the    open in the README.
+               table to drain, and a core reset during BIST are
+               not specified.
+===== ======== =================================================== ============================================= =====================================
