@@ -10,7 +10,7 @@ for tool in make python3 verilator yosys openroad signoff; do
 done
 
 # debian packages
-packages=(tcllib)
+packages=(tcllib patch)
 missing=()
 for package in "${packages[@]}"; do
     dpkg -s "$package" >/dev/null 2>&1 || missing+=("$package")
