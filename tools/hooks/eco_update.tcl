@@ -1,2 +1,1 @@
-follow_edits
 update_netlist $env(ECO_NETLIST)

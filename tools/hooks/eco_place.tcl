@@ -1,1 +1,0 @@
-puts "eco placement: [follow_edits]"
