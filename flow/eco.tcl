@@ -16,8 +16,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $start_cells] start cells held"
 
-# the new netlist, by register name, timed on the routed wires; the edits stay open for incremental
-# placement and routing
+proc terminals {net} {
+    set names {}
+    foreach iterm [$net getITerms] { lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+    lsort $names
+}
+set start_terminals [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { dict set start_terminals [$net getName] [terminals $net] }
+}
+
+# the new netlist, by register name, timed on the routed wires
 source $env(LAYOUT_HOOKS)/routed_extraction.tcl
 source $env(LAYOUT_HOOKS)/eco_update.tcl
 
@@ -80,6 +90,43 @@ foreach gate $new_gates {
     puts "eco: [$gate getName] test enable from [[$enable getNet] getName]"
 }
 
+# New sinks join the core clock tree at its nearest leaf buffer: a flop on the buffer's output, a new
+# clock gate on its input, so that the gate's own delay stands in for the buffer's. A new gate is put
+# among the flops that it clocks.
+set leaf_buffers {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { lappend leaf_buffers [$driver getInst] }
+}
+foreach gate $new_gates {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [location [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    $gate setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    set buffer [nearest $x $y $leaf_buffers]
+    set clock [$gate findITerm CLK]
+    $clock disconnect
+    $clock connect [[$buffer findITerm A] getNet]
+    puts "eco: [$gate getName] at ([format %.1f $x], [format %.1f $y]) on the input of [$buffer getName]"
+}
+foreach inst $new_registers {
+    set clock [$inst findITerm CLK]
+    if {![string match clknet_leaf_*_core_clk [[$clock getNet] getName]]} continue
+    set buffer [nearest {*}[location $inst] $leaf_buffers]
+    $clock disconnect
+    $clock connect [[$buffer findITerm Y] getNet]
+    puts "eco: [$inst getName] on [[$clock getNet] getName]"
+}
+
 # scan: new flops become scan flops and join the chain of the nearest old flop of their clock, ahead of it
 set flop_named [dict create]
 foreach inst [$block getInsts] {
@@ -129,25 +176,85 @@ foreach inst $new_registers {
 }
 close $inserted
 
-# place the new cells, free their sites of old wires, and route what changed
-source $env(LAYOUT_HOOKS)/eco_place.tcl
+# place the new cells in the free sites, with every start cell locked
+remove_fillers
+detailed_placement
 
-# Wires of old nets that cross the new cells on the lowest layers block their pins, and the router
-# then rips up whole regions around them. Those nets are routed again with the changed ones.
-set dbu [$block getDbUnitsPerMicron]
-set regions {}
+proc changed_nets {} {
+    global block start_terminals
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {![dict exists $start_terminals $name] || [dict get $start_terminals $name] ne [terminals $net]} {
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+
+# Repair of the new logic and the new scan links, on placement estimates. Every start cell and every
+# net that the ECO left alone is held, so that the repairs can only size the new cells and buffer the
+# changed nets. The new cones come from synthesis at minimum size, and their setup is repaired with the
+# margin that the start layout had at sign-off.
+estimate_parasitics -placement
+set changed [changed_nets]
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] || [string match FILLER* [$inst getName]]} continue
-    set box [$inst getBBox]
-    lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] { $net setDoNotTouch 1 }
+foreach net $changed { $net setDoNotTouch 0 }
+repair_design
+set eco_setup_margin 20.0
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+detailed_placement
+
+# A changed net that lost a pin, or has no wires left, is routed again in whole. One that only gained
+# pins keeps its wires and is extended to the new pins. Wires of other nets that cross a new cell, or a
+# pin that the router must reach, on the layers of the pins, are taken up too, so that the router
+# reaches those pins while every other wire stays fixed.
+set changed [changed_nets]
+set regions {}
+set reach 0
+set whole {}
+foreach net $changed {
+    set name [$net getName]
+    set before [expr {[dict exists $start_terminals $name] ? [dict get $start_terminals $name] : {}}]
+    set now [terminals $net]
+    set lost 0
+    foreach terminal $before {
+        if {[lsearch -exact -sorted $now $terminal] < 0} { set lost 1 }
+    }
+    if {$lost || [$net getWire] eq "NULL"} {
+        lappend whole $net
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set terminal [$inst getName]/[[$iterm getMTerm] getName]
+        if {!$lost && [$net getWire] ne "NULL" && [lsearch -exact -sorted $before $terminal] >= 0} continue
+        if {[dict exists $start_cells [$inst getName]]} {
+            set box [$iterm getBBox]
+            lappend regions [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        } else {
+            set box [$inst getBBox]
+            lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
 }
 set low_layers {M1 M2 V1}
 set shape [odb::dbShape]
-set cleared 0
+set rerouted [dict create]
+foreach net $changed { dict set rerouted [$net getName] 1 }
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    if {[dict exists $rerouted [$net getName]]} continue
     set wbox [$wire getBBox]
     set candidates {}
     foreach region $regions {
@@ -163,45 +270,25 @@ foreach net [$block getNets] {
         set layer [$shape getTechLayer]
         if {$layer eq "NULL" || [$layer getName] ni $low_layers} continue
         foreach region $candidates {
-            lassign $region x0 y0 x1 y1 inst
-            if {[$shape xMax] <= $x0 || [$shape xMin] >= $x1 || [$shape yMax] <= $y0 || [$shape yMin] >= $y1} continue
-            # its own pins are the net's business
-            set own 0
-            foreach iterm [$net getITerms] { if {[$iterm getInst] eq $inst} { set own 1 } }
-            if {!$own} { set blocking 1; break }
+            lassign $region x0 y0 x1 y1
+            if {[$shape xMax] > $x0 && [$shape xMin] < $x1 && [$shape yMax] > $y0 && [$shape yMin] < $y1} {
+                set blocking 1
+                break
+            }
         }
     }
     if {$blocking} {
         odb::dbWire_destroy $wire
-        incr cleared
+        dict set rerouted [$net getName] 1
     }
 }
-puts "eco: wires of $cleared nets over the new cells taken up"
-source $env(LAYOUT_HOOKS)/eco_place.tcl
-global_route -end_incremental
-source $env(LAYOUT_HOOKS)/detailed_route.tcl
+puts "eco: [llength $changed] changed nets, [llength $whole] of them routed in whole, and [expr {[dict size $rerouted] - [llength $changed]}] nets over their pins to route"
+set rerouted_file [open $env(STAGE_OUT)/rerouted.txt w]
+puts $rerouted_file [join [dict keys $rerouted] \n]
+close $rerouted_file
 
-# repair on extracted wires, with the start cells kept as they are
-source $env(LAYOUT_HOOKS)/routed_extraction.tcl
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-set held [lmap name [dict keys $start_cells] {$block findInst $name}]
-set held [lsearch -all -inline -not $held NULL]
-foreach inst $held { $inst setDoNotTouch 1 }
-source $env(LAYOUT_HOOKS)/routed_repair.tcl
-foreach inst $held { $inst setDoNotTouch 0 }
-
-# fill, and the start cells back to their own status
-filler_placement $filler_cells
-global_connect
-dict for {name status} $start_cells {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} { $inst setPlacementStatus $status }
-}
-check_placement -verbose
-
-# Repair names its cells from a counter, and may give a new cell the name of a removed start cell,
-# which would read as that cell moved.
+# Repair and routing name their cells from counters, and may give a new cell the name of a removed
+# start cell, which would read as that cell moved.
 foreach name $removed_names {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
@@ -209,15 +296,8 @@ foreach name $removed_names {
         puts "eco: new cell $name renamed eco_$name"
     }
 }
-
-source $env(LAYOUT_HOOKS)/routed_extraction.tcl
-read_sdc $env(SDC)
-source $env(LAYOUT_HOOKS)/route_check.tcl
-puts "eco: [llength [regexp -all -inline {violation type} [read [open $env(STAGE_OUT)/drc.rpt]]]] router violations"
-
-write_def $env(STAGE_OUT)/$env(DESIGN_TOP).def
-write_verilog $env(STAGE_OUT)/$env(DESIGN_TOP).v
-
-report_clock_skew -scenes slow
-report_clock_skew -scenes fast
-source $env(FLOW_SCRIPTS)/report.tcl
+dict for {name status} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus $status }
+}
+write_def $env(STAGE_OUT)/placed.def

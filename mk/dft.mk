@@ -72,7 +72,7 @@ check-scan-shift-negative: $(DFT_BUILD)/scan/chains.svh $(CELL_MODELS) $(MACRO_M
 	@echo "the scan shift check refused a broken link: $$(grep -E '^chain $(BROKEN_CHAIN): [0-9]+ cells' $(DFT_BUILD)/scan_broken/shift.log)"
 
 # reset asserted and released from the ports in two capture cycles
-RESET_REGISTERS = tests/dft/reset_registers.txt
+RESET_REGISTERS ?= tests/dft/reset_registers.txt
 SCAN_RESET_SOURCES = +incdir+$(DFT_BUILD)/scan $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST) tests/dft/scan_reset_tb.sv
 
 $(DFT_BUILD)/scan/reset_cells.svh: $(DFT_CHAINS) $(RESET_REGISTERS) tests/dft/scan_chains.tcl

@@ -43,16 +43,25 @@ $(ECO_BUILD)/target/$(DESIGN_TOP).v: $(ECO_SYNTH) $(FINAL).v scripts/eco_target.
 	@mkdir -p $(@D)
 	python3 scripts/eco_target.py $(FINAL).v $(ECO_SYNTH) $@ $(ECO_SOURCES)
 
-# the ECO on the release 1.1 routed layout
+# The ECO on the release 1.1 routed layout, in three sessions: the netlist update, placement and scan
+# stitching; routing of the changed nets with every other wire fixed; fill and the final checks.
+ECO_STAGE = $(ECO_BUILD)/final
 $(ECO_BUILD)/stamps/eco: FORCE | $(ECO_BUILD)/target/$(DESIGN_TOP).v $(FINAL).def
-	$(call stamp,$| $(FLOW_BUILD)/scan_stitch/chains.json $(FLOW_COMMON) flow/eco.tcl flow/clock.tcl flow/report.tcl scripts/eco_chains.py)
+	$(call stamp,$| $(FLOW_BUILD)/scan_stitch/chains.json $(FLOW_COMMON) flow/eco.tcl flow/eco_route.tcl \
+		flow/eco_final.tcl flow/clock.tcl flow/report.tcl scripts/eco_chains.py scripts/eco_wires.py \
+		$(wildcard tools/hooks/eco_*.tcl))
 $(ECO_FINAL).def: $(ECO_BUILD)/stamps/eco
-	@rm -rf $(@D) && mkdir -p $(@D)
-	python3 scripts/eco_chains.py flops $(FLOW_BUILD)/scan_stitch/chains.json $(@D)/chain_flops.txt
-	ECO_NETLIST=$(ECO_BUILD)/target/$(DESIGN_TOP).v CHAIN_FLOPS=$(@D)/chain_flops.txt \
-		$(call layout,flow/eco.tcl,$(FINAL).def,$(@D))
-	python3 scripts/eco_chains.py update $(FLOW_BUILD)/scan_stitch/chains.json $(@D)/inserted.tsv $(@D)/chains.json 0.02
-	@grep -E "^eco|^worst slack|^tns" $(@D)/run.log
+	@rm -rf $(ECO_STAGE) && mkdir -p $(ECO_STAGE)/edit $(ECO_STAGE)/route
+	python3 scripts/eco_chains.py flops $(FLOW_BUILD)/scan_stitch/chains.json $(ECO_STAGE)/edit/chain_flops.txt
+	ECO_NETLIST=$(ECO_BUILD)/target/$(DESIGN_TOP).v CHAIN_FLOPS=$(ECO_STAGE)/edit/chain_flops.txt \
+		$(call layout,flow/eco.tcl,$(FINAL).def,$(ECO_STAGE)/edit)
+	python3 scripts/eco_chains.py update $(FLOW_BUILD)/scan_stitch/chains.json $(ECO_STAGE)/edit/inserted.tsv \
+		$(ECO_STAGE)/chains.json 0.02
+	python3 scripts/eco_wires.py fix $(ECO_STAGE)/edit/placed.def $(ECO_STAGE)/edit/rerouted.txt $(ECO_STAGE)/route/fixed.def
+	$(call layout,flow/eco_route.tcl,$(ECO_STAGE)/route/fixed.def,$(ECO_STAGE)/route)
+	python3 scripts/eco_wires.py release $(ECO_STAGE)/route/routed.def $(FINAL).def $(ECO_STAGE)/route/released.def
+	$(call layout,flow/eco_final.tcl,$(ECO_STAGE)/route/released.def,$(ECO_STAGE))
+	@grep -hE "^eco|^worst slack|^tns" $(ECO_STAGE)/edit/run.log $(ECO_STAGE)/run.log
 $(ECO_FINAL).v $(ECO_BUILD)/final/chains.json: $(ECO_FINAL).def ;
 
 $(ECO_FINAL).gds: $(ECO_FINAL).def scripts/merge_gds.py
@@ -65,7 +74,7 @@ ECO_CHECK_VARS = DFT_BUILD=$(ECO_BUILD)/dft DFT_NETLIST=$(ECO_FINAL).v DFT_CHAIN
 	VIEW_BUILD=$(ECO_BUILD)/views VIEW_WORK=$(ECO_BUILD)/views-work VIEW_FINAL=$(ECO_FINAL) \
 	VIEW_CHAINS=$(ECO_BUILD)/final/chains.json BIST_LOG=$(ECO_BUILD)/dft/bist/bist.log \
 	SIGNOFF_RUN=build/signoff/$(DESIGN_TOP)-eco POWER_CONFIG=signoff/dir_slice_eco.toml POWER_BUILD=$(ECO_BUILD)/power POWER_LAYOUT=$(ECO_FINAL).def \
-	CHECK_PLACED_DEF=$(ECO_FINAL).def BUMP_DEF=$(ECO_FINAL).def CHECK_CLOCK_DEF=$(ECO_FINAL).def
+	RESET_REGISTERS=tests/dft/reset_registers_eco.txt CHECK_PLACED_DEF=$(ECO_FINAL).def BUMP_DEF=$(ECO_FINAL).def CHECK_CLOCK_DEF=$(ECO_FINAL).def
 
 print-eco-check-vars:
 	@echo $(ECO_CHECK_VARS)

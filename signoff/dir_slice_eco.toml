@@ -198,8 +198,31 @@ reason = "scan chains and lockup latches are stitched after global placement"
 start = "build/flow/final/dir_slice.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V8"]
-except = ["FILLER_*"]
-reason = "fill cells give up their sites to the new cells"
+# Removed start cells: gates of the old tag, range and entry logic, and the tie cells that held the
+# upper tag bits of the output queues at zero, which the netlist update left without loads.
+except = [
+    "_071048_",
+    "_071049_",
+    "_071051_",
+    "_071052_",
+    "_071070_",
+    "_071110_",
+    "_071130_",
+    "_071131_",
+    "_073998_",
+    "_074002_",
+    "_074003_",
+    "_076842_",
+    "_086126_",
+    "_086127_",
+    "_086129_",
+    "_086130_",
+    "_094706_",
+    "_097800_",
+    "rebuffer351",
+    "u_core.u_out_port.g_channel*.u_fifo.storage*$_DFFE_PP__*",
+]
+reason = "logic of release 1.1 that the tag epoch change leaves dead, removed by the ECO stage"
 
 # bounds written in eco/plan.rst before the first ECO run
 
