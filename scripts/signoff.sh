@@ -23,7 +23,7 @@ step() {
 
 verdict() {
     local config=$1 out=$2
-    signoff run "$config" --out "$out" -j "$threads" | tee "$out.log"
+    signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-$threads}" | tee "$out.log"
     tail -1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
 
