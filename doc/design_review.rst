@@ -221,7 +221,7 @@ R1-3  serious  The plan did not say where the AXI ready enable     The enable ke
                                                                    synchronizer's clear to the outputs and miss
                                                                    the clock, and was not kept.
 R1-4  moderate A stage that is not scanned leaves the reset        The stages are scan flops (no asynchronous    ``make check-scan-shift``,
-               deasserted in every single-capture pattern, so the  clear), stitched like any other register,    ``make check-scan-reset``
+               deasserted in every single-capture pattern, so the  clear), stitched like any other register,     ``make check-scan-reset``
                reset terms of every register are untestable.       with lockup latches where the chain changes
                                                                    clock.
 R1-5  moderate Release moves from the second to the third clock    The specification gives the new latency. The  ``test=resets`` on the changed RTL
@@ -275,7 +275,7 @@ E-3   moderate The plan listed no document changes, and the        Interface sec
 E-4   moderate The plan's list of tagged messages left out the     The update stage's builder tags every         epoch check of every sent ``tid``
                ``WB`` forward, whose ``RSP_DONE`` echoes it.       forward, ``WB`` included, and the interface   in all bench runs
                                                                    lists it.
-E-5   minor    The plan did not name the signal that advances the  The specification names the staged core      ``test=late_response``
+E-5   minor    The plan did not name the signal that advances the  The specification names the staged core       ``test=late_response``
                epoch, and a runt reset read at two points could    reset, which also empties the pending table.  (single-cycle reset)
                advance it without clearing the table.
 E-6   minor    A core reset during initialization uses an epoch    Every staged core reset advances the epoch,   ``test=late_response``

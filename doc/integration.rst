@@ -93,18 +93,29 @@ its own and the registers leave reset at the third edge of their clock. Each may
 * ``ctrl_rst_n`` alone resets the AXI4-Lite interface, the counters, error
   logs and interrupt state. Transactions go on. The AXI4-Lite ready outputs
   are low while it is in effect.
-* ``core_rst_n`` alone is a recovery action. Before it is released the system
-  must stop traffic to the slice, flush the boards' copies of its lines, and
-  reset the crossbar end of every link of the slice together with it, so that
-  no message or credit from before the reset is still in flight. A late
-  response from a unit that a new transaction on the same tag also expects
-  would otherwise still be counted. After the release the slice initializes
-  its arrays for 256 cycles and then grants its input credits. The crossbar
-  grants the output credits at the same time.
+* ``core_rst_n`` alone is a recovery action, and the boards may keep running
+  through it. The system stops new traffic to the slice, flushes the boards'
+  copies of its lines, and resets the crossbar end of every link of the slice
+  together with it, so that no credit from before the reset is still held.
+  The reset drops every open transaction of the slice without an answer:
+  their requesters and probers, and a memory controller that holds a line for
+  the slice, must give them up or retry them. Responses to the dropped
+  transactions may still arrive after the release. From release 1.2 they carry
+  the tag epoch of before the reset and are dropped, counted and logged as
+  ``RESP`` (interface, section Tag epoch), so the links need not be quiet.
+  Integration must see that no response outlives eight core resets alone (the
+  epoch's period at 32 entries). Release 1.1 has no epoch and needs the links
+  quiet before the reset ends. After the release the slice initializes its
+  arrays for 256 cycles and then grants its input credits. The crossbar grants
+  the output credits at the same time, and software rewrites ``CONFIG``
+  before traffic resumes.
 
-At power-up all three are asserted together, with both clocks running, and
-released in any order. ``CONFIG`` is written after the core reset has been
-released and before traffic starts.
+At power-up all three are asserted together for at least three core cycles,
+with both clocks running and ``ctrl_phase`` toggling, and released in any
+order. The tag epoch is zero from then on. A reset of ``core_rst_n`` and
+``ctrl_rst_n`` together is a power-up reset: it clears the epoch, so the links
+must be quiet. ``CONFIG`` is written after the core reset has been released and
+before traffic starts.
 
 Configuration
 -------------
@@ -199,7 +210,7 @@ The drop is judged at the heavier workload against 2.4% per rail, which is
 the 3% share at 1.25 times that power. The worst drop lies over the payload
 register files at the northeast, between bumps R1C5 and R2C4.
 
-=====  =====  =========  ==
+=====  =====  =========  =========
 Bump   Rail   x (um)     y (um)
 =====  =====  =========  =========
 R0C0   VDD    19.26      19.26
@@ -221,7 +232,7 @@ R2C3   VSS    169.26     119.26
 R2C4   VDD    219.26     119.26
 R2C5   VSS    269.26     119.26
 =====  =====  =========  =========
-=======
+
 Hand-off views
 --------------
 

@@ -375,8 +375,8 @@ groups below are by unit, with their bits as declared in the RTL.
 ================================================= ===== ==================================
 Fields without reset                              Bits  Qualified by
 ================================================= ===== ==================================
-pending entry ``op``, ``addr``, ``cmd``, ``src``,  2,336 ``valid``, and ``blocked`` for
-``way``, ``home_tag``, ``wait_on``                       ``wait_on``, ``looked_up`` for ``way``
+pending entry ``op``, ``addr``, ``cmd``,          2,336 ``valid``, and ``blocked`` for
+``src``, ``way``, ``home_tag``, ``wait_on``              ``wait_on``, ``looked_up`` for ``way``
 pending replay contents                           63    ``replay_valid``
 lookup stages ``s1``, ``s2``, ``s3``              306   ``s1_valid``, ``s2_valid``,
                                                         ``s3_valid``
@@ -391,8 +391,9 @@ macro write data ``way_wdata``, ``repl_wdata``    1,056 the write enables, and z
 issue stage S0 contents and payload write data    274   ``s0_valid``, ``s0_victim_valid``,
                                                         ``pay_wen``
 completion contents (``free_entry``,              179   ``free_valid``, ``answer_valid``,
-``answer_entry``, ``answer_owed``, ``write_addr``,       ``request_push``, ``onward_push``,
-``onward_tag``, ``onward_data``, ``build_entry``)        ``build_valid``
+``answer_entry``, ``answer_owed``,                      ``request_push``, ``onward_push``,
+``write_addr``, ``onward_tag``, ``onward_data``,        ``build_valid``
+``build_entry``)
 response register contents                        22    ``response_valid``
 all                                               5,145
 ================================================= ===== ==================================
@@ -443,15 +444,20 @@ floorplan check accepts within 0.5 points of the 54% target. Its 16 scan
 chains hold 733 or 734 flops each. ``runs/cell_growth.rst`` breaks the growth
 down by kind and stage.
 
-============================= =========== ===========
-Figure                        Release 1.0 Release 1.1
-============================= =========== ===========
-standard cells at synthesis   57,632      55,004
-standard cells routed         66,797      64,889
-placed cells, floorplan check 66,163      64,252
-SLVT share of placed cells    13.5%       10.1%
-standard-cell area, routed    9,718.1 um2 9,548.4 um2
-============================= =========== ===========
+============================= =========== =========== ===========
+Figure                        Release 1.0 Release 1.1 Release 1.2
+============================= =========== =========== ===========
+standard cells at synthesis   57,632      55,004      55,004
+standard cells routed         66,797      64,889      64,943
+placed cells, floorplan check 66,163      64,252      64,327
+SLVT share of placed cells    13.5%       10.1%       10.1%
+standard-cell area, routed    9,718.1 um2 9,548.4 um2 9,553.9 um2
+============================= =========== =========== ===========
+
+Release 1.2 is the ECO of ``runs/eco_late_response.rst`` on the release 1.1
+layout: 97 standard cells added and 43 removed, none moved. Its synthesis
+count is that of release 1.1, whose netlist was laid out. The patched copy,
+synthesized only as the source of the changed cones, gives 55,331 cells.
 
 Release 1.0 is the layout built from commit ``9395f47`` (its release runs
 were made on commit ``a1f3a52``). Release 1.1 removed the reset of 5,145

@@ -271,6 +271,14 @@ Target                           Pass condition
 Each check has a negative target, which passes only when the check fails for
 the planted fault.
 
+On the release 1.2 ECO layout every check runs with the build variables that
+``make -s print-eco-check-vars`` prints: the ECO's final netlist, DEF and
+chain description (``build/eco/final/chains.json``, with the four new flops),
+and for ``check-scan-reset`` the list ``tests/dft/reset_registers_eco.txt``,
+which adds ``tag_epoch`` (142 flops of 24 registers). All ones are shifted into
+the epoch and the capture with both resets low clears it, as a reset of both
+ports does.
+
 =================================== ===========================================
 Target                              Planted fault and expected failure
 =================================== ===========================================

@@ -315,6 +315,19 @@ Run                          Contents                                           
                              waiting for its flush and for ``MEM_WR``, an install
                              waiting for a way, and full output queues), each
                              followed by a request and a probe of each side.
+``test=late_response``       Release 1.2 only (``eco/tb.patch``). A core reset     E-1, E-2, E-5,
+                             alone in mid-traffic while the memory controller's    E-6, E-9, E-10
+                             ``RSP_DATA`` of a read is held, then a new read on
+                             the same entry, and the held response delivered
+                             ahead of the new one: it must be dropped, counted
+                             and logged as ``RESP``, and the new read must
+                             complete on its own data. Responses to that entry
+                             in the other epochs. The same with a board's
+                             ``RSP_ACK`` to a memory-controller probe. A control
+                             reset alone at a nonzero epoch with a read held
+                             across it, back-to-back core resets until the epoch
+                             wraps, both resets together, and a response in the
+                             first cycle after a core reset ends (``PROTO``).
 ``test=bist``                IDCODE, IR capture and BYPASS, and scans that pause   DR-9
                              in Pause-IR and Pause-DR, leave Exit2-DR to Update-DR
                              and go from Select-IR to Test-Logic-Reset. A BIST run
