@@ -59,3 +59,5 @@ zero_latency_synthesis,final,11.4,0,7.8,,0,
 release_1.1,cts,19.6,0,2.0,,,
 release_1.1,final,8.0,0,7.1,,0,9548
 release_1.1,signoff_slack,20.8,0,6.9,,,9548
+release_1.2,eco_edit,12.5,0,7.2,,0,
+release_1.2,signoff_slack,18.6,0,6.9,,,9554
