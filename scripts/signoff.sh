@@ -23,6 +23,8 @@ step() {
 
 verdict() {
     local config=$1 out=$2
+    # the log lies beside the run's folder, which sign-off makes only once it starts
+    mkdir -p "$(dirname "$out")"
     signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-$threads}" | tee "$out.log"
     tail -1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
