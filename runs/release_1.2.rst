@@ -104,7 +104,53 @@ since ``make signoff`` was by then running again from a new clone:
 ``make signoff`` in a clean clone of commit ``af936e0``, set up the same way
 (10:49):
 
-That run was still going when this record was written.
+Every stage was rebuilt to the same SHA-256 as the working build (final DEF
+and netlist of release 1.1 and of the ECO, and the ECO's chain description).
+Its sign-off run of the ECO configuration ended in ``SIGNOFF PASS
+dir_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``,
+with the record check passing against the committed figures (24 of 24) and
+the figures line value for value that of the release run. Its sign-off run of
+release 1.1 on the release 1.1 layout ended in ``SIGNOFF PASS dir_slice: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with its
+record check passing against the release 1.1 figures (24 of 24: setup +20.8
+ps, hold +6.9 ps, 95.13 mW, 55,004 synthesized cells, as in
+``runs/release_1.1.rst``). The whole
+``make signoff`` took 260 minutes (10:49 to 15:09) and ended in
+``25 passed, 0 failed``.
+
+=============================================== ==========================================
+Step                                            Result
+=============================================== ==========================================
+ECO on the release 1.1 layout, and its GDS      built, 0 router violations
+sign-off run of the ECO                         SIGNOFF PASS, 30 passed
+floorplan, scan, threshold and layer targets    pass, 53.73%, 64,327 cells, 10.1% SLVT
+floorplan check with wrong settings             refused, 6 failures
+bumps on straps of their own rail               pass, 18 bumps
+bump map moved 30 um north                      refused, 11 faults
+clock insertion and skew at SS                  296.2 ps and 78.2 ps, pass
+clock check with a 10 ps skew limit             refused
+scan shift on the final netlist                 16 chains, 832 shift cycles, pass
+scan shift with chain 5 broken                  refused, 63 wrong bits on chain 5
+reset from the ports in scan capture            24 registers (142 flops) and the AXI
+                                                ready outputs, pass
+scan reset with the synchronizers in the path   refused, 7 registers still in reset
+BIST on the final netlist                       12 macros in 5,522 cycles, pass
+BIST with a stuck bit in ``u_tag1``             refused, ``u_tag1`` at 0x5A
+power of the two sustained workloads            memory test 95.15 mW against lookups
+                                                94.46 mW, heavier by 1.007, pass
+power comparison with the figures swapped       refused
+unknown control outputs after reset             none in 901 cycles, pass
+the same without ``ctrl_rst_n``                 refused, 10,364 unknown outputs
+hand-off views                                  built into ``build/eco/views``
+abstract, constraints and scan description      pass
+the same with a bad abstract, SDC and chain     each refused
+models against the routed block                 pass at SS and FF in ``func`` and
+                                                ``shift`` (+0.2 / -0.9 ps at SS,
+                                                +0.1 / -0.6 ps at FF)
+fast model against the slow block               refused
+IR report and drop maps of the hand-off         written
+sign-off run of release 1.1                     SIGNOFF PASS, 29 passed
+=============================================== ==========================================
 
 Continuous integration
 ----------------------

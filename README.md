@@ -139,7 +139,13 @@ Release 1.2 is signed off. Its release sign-off run on the ECO
 configuration, on commit `5b81390` with the locked limits and nothing
 pending, ended in SIGNOFF PASS with 30 checks passing and 4 not applicable,
 in 111 minutes beside a clean `make signoff` (`runs/release_1.2.rst`).
-A clean `make signoff` of commit `af936e0` was still running when this was written. The records of release 1.1 and 1.0 are in `runs/release_1.1.rst`
+`make signoff` in a clean checkout of commit `af936e0`, with an empty build
+folder and an empty `HOME`, rebuilt the release 1.1 layout and the ECO to the
+same final netlists and DEFs, and its sign-off run of the ECO configuration,
+the project's 22 checks on the ECO layout and the sign-off run of release 1.1
+all passed (25 of 25 steps, in 260 minutes at eight threads and six sign-off
+jobs). CI (`.ci/run`) passed all 8 of its steps on the same commit in 16
+minutes. The records of release 1.1 and 1.0 are in `runs/release_1.1.rst`
 and `runs/release_1.0.rst`.
 
 `signoff/pending` is empty.
