@@ -15,7 +15,7 @@ full scan and memory BIST.
 |---|---|---|---|
 | 1.0 | `21fb59d` | `a1f3a52` | `git checkout a1f3a52`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.1 | `f0c9c9c` | `ee87c5a` | `git checkout ee87c5a`, then `bash scripts/install_deps.sh` and `make signoff` |
-| 1.2 | to be tagged | `af936e0` | `git checkout af936e0`, then `bash scripts/install_deps.sh` and `make signoff` |
+| 1.2 | `c918c6d` | `af936e0` | `git checkout af936e0`, then `bash scripts/install_deps.sh` and `make signoff` |
 
 Each release is tagged (`v1.0`, `v1.1`, `v1.2`) on the commit in the second
 column, which adds the records of its release runs. The commits between the
