@@ -77,6 +77,7 @@
       "+test=errors",
       "+test=resets",
       "+test=bist",
+      "+test=late_response",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -1,5 +1,13 @@
-# release 1.2: the tag epoch change, applied to a copy of the release 1.1 RTL and testbench and made
-# as an ECO on the release 1.1 routed layout
+# The project's ECO flow: a change to rtl/ and tb/, written as patches, applied to a copy and taken into
+# the routed layout that make builds from rtl/. ECO_RTL_PATCH and ECO_TB_PATCH name the patches,
+# ECO_SOURCES the registers whose fan-in cones the change replaces, ECO_CONFIG the change's sign-off
+# configuration and ECO_RESET_REGISTERS its reset list for the scan reset check. Release 1.2 was made so
+# on the release 1.1 layout; its patches and configuration are kept at its commit (README, Releases).
+ECO_RTL_PATCH ?=
+ECO_TB_PATCH ?=
+ECO_SOURCES ?=
+ECO_CONFIG ?=
+ECO_RESET_REGISTERS ?= tests/dft/reset_registers.txt
 
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
@@ -12,14 +20,16 @@ eco-sources: $(ECO_BUILD)/stamps/sources
 
 # the copy is made again whenever rtl/, tb/ or a patch changes
 $(ECO_BUILD)/stamps/sources: FORCE
-	$(call stamp,$(RTL_FILES) $(wildcard rtl/models/*.v) $(wildcard tb/*.sv) $(wildcard tb/models/*.v) eco/rtl.patch eco/tb.patch)
+	@if [ -z "$(ECO_RTL_PATCH)" ] || [ -z "$(ECO_SOURCES)" ]; then \
+		echo "eco: give ECO_RTL_PATCH, ECO_SOURCES and, for its bench, ECO_TB_PATCH"; exit 1; fi
+	$(call stamp,$(RTL_FILES) $(wildcard rtl/models/*.v) $(wildcard tb/*.sv) $(wildcard tb/models/*.v) $(ECO_RTL_PATCH) $(ECO_TB_PATCH))
 	@if [ ! -f $(ECO_SRC)/applied ] || [ $@ -nt $(ECO_SRC)/applied ]; then \
 		rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
-		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < eco/rtl.patch && \
-		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < eco/tb.patch && \
+		for p in $(ECO_RTL_PATCH) $(ECO_TB_PATCH); do \
+			patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$p || exit 1; done && \
 		touch $(ECO_SRC)/applied && echo "eco: patches applied in $(ECO_SRC)"; fi
 
-# synthesis of the patched copy, with the release 1.1 script
+# synthesis of the patched copy, with the script of the base layout
 ECO_SYNTH = $(ECO_BUILD)/synth/$(DESIGN_TOP).v
 ECO_FINAL = $(ECO_BUILD)/final/$(DESIGN_TOP)
 ECO_SYNTH_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -37,13 +47,12 @@ $(ECO_SYNTH): $(ECO_BUILD)/stamps/synth
 	@mkdir -p $(@D)
 	$(call synthesize,$(@D))
 
-# the layout netlist with the cones that read the new registers taken from the new netlist
-ECO_SOURCES = 'tag_epoch*' 'core_reset_seen*'
+# the layout netlist with the cones that read the changed registers taken from the new netlist
 $(ECO_BUILD)/target/$(DESIGN_TOP).v: $(ECO_SYNTH) $(FINAL).v scripts/eco_target.py
 	@mkdir -p $(@D)
 	python3 scripts/eco_target.py $(FINAL).v $(ECO_SYNTH) $@ $(ECO_SOURCES)
 
-# The ECO on the release 1.1 routed layout, in three sessions: the netlist update, placement and scan
+# The ECO on the routed base layout, in three sessions: the netlist update, placement and scan
 # stitching; routing of the changed nets with every other wire fixed; fill and the final checks.
 ECO_STAGE = $(ECO_BUILD)/final
 $(ECO_BUILD)/stamps/eco: FORCE | $(ECO_BUILD)/target/$(DESIGN_TOP).v $(FINAL).def
@@ -73,8 +82,8 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def scripts/merge_gds.py
 ECO_CHECK_VARS = DFT_BUILD=$(ECO_BUILD)/dft DFT_NETLIST=$(ECO_FINAL).v DFT_CHAINS=$(ECO_BUILD)/final/chains.json \
 	VIEW_BUILD=$(ECO_BUILD)/views VIEW_WORK=$(ECO_BUILD)/views-work VIEW_FINAL=$(ECO_FINAL) \
 	VIEW_CHAINS=$(ECO_BUILD)/final/chains.json BIST_LOG=$(ECO_BUILD)/dft/bist/bist.log \
-	SIGNOFF_RUN=build/signoff/$(DESIGN_TOP)-eco POWER_CONFIG=signoff/dir_slice_eco.toml POWER_BUILD=$(ECO_BUILD)/power POWER_LAYOUT=$(ECO_FINAL).def \
-	RESET_REGISTERS=tests/dft/reset_registers_eco.txt CHECK_PLACED_DEF=$(ECO_FINAL).def BUMP_DEF=$(ECO_FINAL).def CHECK_CLOCK_DEF=$(ECO_FINAL).def
+	SIGNOFF_RUN=build/signoff/$(DESIGN_TOP)-eco POWER_CONFIG=$(ECO_CONFIG) POWER_BUILD=$(ECO_BUILD)/power POWER_LAYOUT=$(ECO_FINAL).def \
+	RESET_REGISTERS=$(ECO_RESET_REGISTERS) CHECK_PLACED_DEF=$(ECO_FINAL).def BUMP_DEF=$(ECO_FINAL).def CHECK_CLOCK_DEF=$(ECO_FINAL).def
 
 print-eco-check-vars:
 	@echo $(ECO_CHECK_VARS)

@@ -144,6 +144,29 @@ module dir_slice #(
 
   assign core_reset = !core_reset_n;
 
+  // Tag epoch: the upper bits of every tag that the slice sends, which the entry
+  // index leaves unused. Each core reset alone advances it by one in its first
+  // cycle, so that a response sent before the reset carries another epoch and is
+  // dropped. A control reset alone keeps it. It is cleared only while both resets
+  // are in effect, as at power-on.
+  localparam int TAG_INDEX_BITS = $clog2(PENDING_ENTRIES);
+  localparam int TAG_EPOCH_BITS = 8 - TAG_INDEX_BITS;
+
+  logic [TAG_EPOCH_BITS-1:0] tag_epoch;
+  logic                      core_reset_seen;
+  logic [7:0]                tag_base;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_seen <= core_reset;
+    if (core_reset && !ctrl_reset_core_n) begin
+      tag_epoch <= '0;
+    end else if (core_reset && !core_reset_seen) begin
+      tag_epoch <= tag_epoch + 1'b1;
+    end
+  end
+
+  assign tag_base = {tag_epoch, TAG_INDEX_BITS'(0)};
+
   ds_reset_sync u_ctrl_reset_sync (
     .clk        (ctrl_clk),
     .reset_in_n (ctrl_rst_n),
@@ -186,6 +209,7 @@ module dir_slice #(
   ) u_core (
     .clk            (core_clk),
     .rst            (core_reset),
+    .tag_base       (tag_base),
     .lreq_valid     (xb_lreq_valid),
     .lreq_data      (xb_lreq_data),
     .lreq_credit    (xb_lreq_credit),

@@ -5,6 +5,7 @@ module ds_complete
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic [7:0]         tag_base,
   input  logic [2:0]         board_id,
   input  logic [5:0]         home_shift,
 
@@ -214,7 +215,7 @@ module ds_complete
     answer_entry <= head;
     answer_owed <= head_write_back ? MASK_MEMORY : 11'(11'd1 << entry_src[head[POINTER_BITS-1:0]]);
     write_addr <= entry_addr[chosen[POINTER_BITS-1:0]];
-    onward_tag <= entry_home_side[release_index[POINTER_BITS-1:0]] ? {2'd0, release_index}
+    onward_tag <= entry_home_side[release_index[POINTER_BITS-1:0]] ? (tag_base | {2'd0, release_index})
                                                                    : entry_home_tag[release_index[POINTER_BITS-1:0]];
     onward_data <= onward_message;
     build_entry <= pay_raddr;
@@ -240,7 +241,7 @@ module ds_complete
     write = '0;
     write.cmd = CMD_MEM_WR;
     write.src = {1'b0, board_id};
-    write.tid = {2'd0, answer_entry};
+    write.tid = tag_base | {2'd0, answer_entry};
     write.dst = MASK_MEMORY;
     write.addr = {write_addr, 6'd0};
     request_data = write;
@@ -265,7 +266,7 @@ module ds_complete
     response.hit = flags[0];
     response.vc = 2'(VC_RESPONSE);
     if (response.cmd == CMD_RSP_DATA) begin
-      response.rtag = {2'd0, build_entry};
+      response.rtag = tag_base | {2'd0, build_entry};
     end
   end
 

@@ -5,6 +5,7 @@ module ds_core
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic [7:0]   tag_base,
 
   // crossbar inputs
   input  logic         lreq_valid,
@@ -436,6 +437,7 @@ module ds_core
   ds_lookup u_lookup (
     .clk(clk),
     .rst(rst),
+    .tag_base(tag_base),
     .board_id(cfg_board_id),
     .home_shift(cfg_home_shift),
     .init_done(init_done_core),
@@ -524,6 +526,7 @@ module ds_core
   ) u_resp (
     .clk(clk),
     .rst(rst),
+    .tag_base(tag_base),
     .head_valid(response_head_valid[0]),
     .head_data(response_head_data[0]),
     .pop(response_pop[0]),
@@ -557,6 +560,7 @@ module ds_core
   ) u_complete (
     .clk(clk),
     .rst(rst),
+    .tag_base(tag_base),
     .board_id(cfg_board_id),
     .home_shift(cfg_home_shift),
     .complete(complete),

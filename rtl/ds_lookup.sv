@@ -3,6 +3,7 @@ module ds_lookup
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic [7:0]        tag_base,
   input  logic [2:0]        board_id,
   input  logic [5:0]        home_shift,
   output logic              init_done,
@@ -555,6 +556,7 @@ module ds_lookup
     .install_wide(s3.install_wide),
     .narrowed(s3.narrowed),
     .board_id(board_id),
+    .tag_base(tag_base),
     .way_data(s3_way_data),
     .tag_match(s3_tag_match),
     .uncorrectable(s3_uncorrectable),

@@ -17,6 +17,7 @@ module ds_update
   input  logic             install_wide,
   input  logic             narrowed,
   input  logic [2:0]       board_id,
+  input  logic [7:0]       tag_base,
 
   // set as read in S2
   input  logic [7:0][56:0] way_data,
@@ -371,14 +372,14 @@ module ds_update
     request_message = '0;
     request_message.cmd = request_cmd;
     request_message.src = {1'b0, board_id};
-    request_message.tid = {2'd0, entry};
+    request_message.tid = tag_base | {2'd0, entry};
     request_message.dst = request_dst;
     request_message.addr = addr;
 
     socket_probe_message = '0;
     socket_probe_message.cmd = cmd;
     socket_probe_message.src = {1'b0, board_id};
-    socket_probe_message.tid = {2'd0, entry};
+    socket_probe_message.tid = tag_base | {2'd0, entry};
     socket_probe_message.dst = MASK_SOCKETS;
     socket_probe_message.addr = addr;
 
@@ -388,12 +389,12 @@ module ds_update
     board_probe_message.src = {1'b0, board_id};
     if (victim_insert) begin
       board_probe_message.cmd = CMD_PRB_FLUSH;
-      board_probe_message.tid = {2'd0, victim_entry};
+      board_probe_message.tid = tag_base | {2'd0, victim_entry};
       board_probe_message.dst = {3'd0, flush_boards};
       board_probe_message.addr = {victim_addr, 6'd0};
     end else begin
       board_probe_message.cmd = board_probe_cmd;
-      board_probe_message.tid = {2'd0, entry};
+      board_probe_message.tid = tag_base | {2'd0, entry};
       board_probe_message.dst = {3'd0, board_probe_dst};
       board_probe_message.addr = addr;
     end

@@ -37,15 +37,6 @@ mkdir -p build
 SIGNOFF_JOBS=6 signoff_step build/ci-signoff --only lock,design,bench,coverage,mutants > build/ci-signoff.out 2>&1 &
 function_checks=$!
 
-# release 1.2: the patches applied to a copy, and the ECO configuration's lock, design and bench
-eco_checks() {
-    make eco-sources || return 1
-    signoff run signoff/dir_slice_eco.toml --only lock,design,bench --out build/ci-eco -j 4 | tee build/ci-eco.log
-    local status=${PIPESTATUS[0]}
-    tail -1 build/ci-eco.log | grep -qE '^SIGNOFF PARTIAL' && [ "$status" -eq 0 ]
-}
-step "ECO patches, and the lock, design and bench of the ECO configuration" eco_checks
-
 step "flow to global placement, scan stitch and its checks" make flow-ci THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"
 step "floorplan check refuses wrong settings" make check-floorplan-negative THREADS="$threads"

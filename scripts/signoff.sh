@@ -29,43 +29,33 @@ verdict() {
     tail -1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
 
-# release 1.2: the ECO on the release 1.1 layout, its sign-off and the project's checks on its netlist
-eco_vars=$(make -s print-eco-check-vars)
-eco() {
-    # shellcheck disable=SC2086
-    make "$@" $eco_vars
-}
-final=build/eco/final/dir_slice
+# the layout from rtl/, its sign-off run and the project's checks on its final netlist, chains and views
+final=build/flow/final/dir_slice
 
-step "ECO on the release 1.1 layout, and its GDS" make eco eco-gds THREADS="$threads"
-step "sign-off of the ECO" verdict signoff/dir_slice_eco.toml build/signoff/dir_slice-eco
-step "floorplan, scan, threshold and layer targets" eco check-floorplan
+step "layout from the RTL, and its GDS" make final gds THREADS="$threads"
+step "sign-off" verdict signoff/dir_slice.toml build/signoff/dir_slice
+step "floorplan, scan, threshold and layer targets" make check-floorplan CHECK_PLACED_DEF=$final.def
 step "floorplan check refuses wrong settings" make check-floorplan-negative
-step "bumps on straps of their own rail" eco check-bumps
-step "bump check refuses a map off the grid" eco check-bumps-negative
-step "clock insertion and skew" eco check-clock
-step "clock check refuses a tighter limit" eco check-clock-negative
-step "scan shift on the final netlist" eco check-scan-shift
-step "scan shift refuses a broken chain" eco check-scan-shift-negative
-step "reset from the ports in scan capture" eco check-scan-reset
-step "scan reset refuses the synchronizers in the reset path" eco check-scan-reset-negative
-step "BIST on the final netlist" eco check-bist-netlist
-step "BIST refuses a stuck bit" eco check-bist-netlist-negative
-step "the power run of sign-off is the heavier workload" eco check-power-workloads
-step "power comparison refuses swapped workloads" eco check-power-workloads-negative
-step "no unknown control output after reset" eco check-xprop
-step "reset check refuses a missing reset" eco check-xprop-negative
-step "hand-off views with the netlist's BIST length" eco views
-step "abstract, constraints and scan description of the hand-off" eco check-views
-step "view checks refuse a bad abstract, constraints and chain" eco check-views-negative
-step "abstract and models against the routed block" eco check-abstract
-step "abstract comparison refuses the fast model on the slow block" eco check-abstract-negative
-step "IR report and drop maps of the hand-off" eco views-ir
-
-# release 1.1, whose layout the ECO started from, signed off again unless SIGNOFF_BASE=0
-if [ "${SIGNOFF_BASE:-1}" = 1 ]; then
-    step "sign-off of release 1.1" verdict signoff/dir_slice.toml build/signoff/dir_slice
-fi
+step "bumps on straps of their own rail" make check-bumps BUMP_DEF=$final.def
+step "bump check refuses a map off the grid" make check-bumps-negative BUMP_DEF=$final.def
+step "clock insertion and skew" make check-clock
+step "clock check refuses a tighter limit" make check-clock-negative
+step "scan shift on the final netlist" make check-scan-shift DFT_NETLIST=$final.v
+step "scan shift refuses a broken chain" make check-scan-shift-negative DFT_NETLIST=$final.v
+step "reset from the ports in scan capture" make check-scan-reset DFT_NETLIST=$final.v
+step "scan reset refuses the synchronizers in the reset path" make check-scan-reset-negative DFT_NETLIST=$final.v
+step "BIST on the final netlist" make check-bist-netlist DFT_NETLIST=$final.v
+step "BIST refuses a stuck bit" make check-bist-netlist-negative DFT_NETLIST=$final.v
+step "the power run of sign-off is the heavier workload" make check-power-workloads
+step "power comparison refuses swapped workloads" make check-power-workloads-negative
+step "no unknown control output after reset" make check-xprop DFT_NETLIST=$final.v
+step "reset check refuses a missing reset" make check-xprop-negative DFT_NETLIST=$final.v
+step "hand-off views with the netlist's BIST length" make views
+step "abstract, constraints and scan description of the hand-off" make check-views
+step "view checks refuse a bad abstract, constraints and chain" make check-views-negative
+step "abstract and models against the routed block" make check-abstract
+step "abstract comparison refuses the fast model on the slow block" make check-abstract-negative
+step "IR report and drop maps of the hand-off" make views-ir
 
 echo
 for name in "${failures[@]}"; do

@@ -348,8 +348,14 @@ package ds_ref_pkg;
     logic [42:0] last_flush_sector;
     logic [42:0] flush_log[$];
     logic [42:0] last_absent_sector;
-    int pending_entries = 64;
+    int pending_entries = 32;
     int order_violations;
+
+    // tag epoch, the tid bits above the entry index
+    int index_bits = 5;
+    int epoch;
+    int epoch_offset;
+    bit epoch_fixed;
 
     function new();
       reset_core();
@@ -401,6 +407,42 @@ package ds_ref_pkg;
       clear_arrays();
       txns.delete();
       tagmap.delete();
+    endfunction
+
+    function void size_table(int entries);
+      pending_entries = entries;
+      index_bits = $clog2(entries);
+    endfunction
+
+    function int epoch_count();
+      return 1 << (8 - index_bits);
+    endfunction
+
+    function void epoch_clear();
+      epoch = 0;
+    endfunction
+
+    function void epoch_advance();
+      if (!epoch_fixed) epoch = (epoch + 1) % epoch_count();
+    endfunction
+
+    function int expected_epoch();
+      return (epoch + epoch_offset) % epoch_count();
+    endfunction
+
+    function int tag_index(logic [7:0] tid);
+      return int'(tid) % (1 << index_bits);
+    endfunction
+
+    // the tid of a response to the slice's own entry
+    function logic [7:0] full_tag(int index);
+      return 8'((expected_epoch() << index_bits) | index);
+    endfunction
+
+    function void check_epoch(logic [7:0] tid, string field, msg_t o);
+      int seen = int'(tid) >> index_bits;
+      if (seen != expected_epoch())
+        fail($sformatf("%s %0d carries epoch %0d, expected %0d: %s", field, tid, seen, expected_epoch(), msg_text(o)));
     endfunction
 
     function logic [2:0] home_of(logic [51:0] addr);
@@ -1019,7 +1061,8 @@ package ds_ref_pkg;
     // forward output message
     function txn_c on_forward(msg_t o);
       txn_c x = null;
-      int tag = o.tid;
+      int tag = tag_index(o.tid);
+      check_epoch(o.tid, "tid", o);
       if (tag >= pending_entries) fail($sformatf("tag %0d out of range: %s", tag, msg_text(o)));
       if (o.vc != vc_of(o.cmd, o.dst))
         fail($sformatf("wrong channel: %s", msg_text(o)));
@@ -1140,8 +1183,8 @@ package ds_ref_pkg;
       if (sec == trace_sector) $display("trace %0d: flush %s", now, msg_text(o));
       u = (dir_st0[sec] != D_I ? dir_p0[sec] : 8'h00) | (dir_st1[sec] != D_I ? dir_p1[sec] : 8'h00);
       exp_add(e, PRB_FLUSH, 11'(u), 0, 0);
-      e.tag = o.tid;
-      tagmap[o.tid] = e;
+      e.tag = tag_index(o.tid);
+      tagmap[e.tag] = e;
       txns.push_back(e);
       dir_res.delete(sec);
       if (dir_maybe.exists(sec)) dir_maybe.delete(sec);
@@ -1164,6 +1207,7 @@ package ds_ref_pkg;
       if (o.vc != 2'd3) fail($sformatf("response on channel %0d: %s", o.vc, msg_text(o)));
       if (o.cmd != RSP_DATA && o.rtag != 0) fail($sformatf("rtag set outside RSP_DATA: %s", msg_text(o)));
       if (o.cmd == RSP_DONE) begin
+        if (unit == UNIT_MEMORY) check_epoch(o.tid, "tid", o);
         x = post_done_of(unit, o.tid);
         if (x != null) begin
           x.post_seen = 1;
@@ -1206,7 +1250,7 @@ package ds_ref_pkg;
         txn_c t = txns[i];
         if (!t.post_needed || t.post_seen || t.post_unit != unit || !t.final_seen) continue;
         if (unit == UNIT_MEMORY) begin
-          if (tid != t.tag && tid != t.mem_rtag) continue;
+          if (tag_index(8'(tid)) != t.tag) continue;
         end else if (tid != t.home_rtag) begin
           continue;
         end
@@ -1220,7 +1264,8 @@ package ds_ref_pkg;
 
     // rtag of a data response
     function void check_rtag(txn_c x, msg_t o);
-      int tag = o.rtag;
+      int tag = tag_index(o.rtag);
+      check_epoch(o.rtag, "rtag", o);
       if (x.tag >= 0) begin
         if (tag != x.tag)
           fail($sformatf("rtag %0d of txn %0d differs from its tag %0d: %s", tag, x.id, x.tag, msg_text(o)));
