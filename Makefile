@@ -7,6 +7,7 @@ DESIGN_TOP ?= dir_slice
 PENDING_ENTRIES ?=
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC = constraints/func.sdc
+SDC_SYNTH = constraints/synth.sdc
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 SYNTH_RTL = $(addprefix $(FLOW_BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
 FLOW_COMMON = flow/settings.tcl flow/libs.tcl flow/supplies.tcl flow/rc.tcl flow/read_stage.tcl $(CONSTRAINTS) $(filter-out tools/hooks/eco_%.tcl,$(wildcard tools/hooks/*.tcl))

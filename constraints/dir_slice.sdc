@@ -29,6 +29,12 @@ if {$mode eq "shift"} {
 # test clock
 create_clock -name tck -period $tck_period [get_ports tap_tck]
 
+# Synthesis times the port budgets from the registers, where the tree later puts the budgets' reference.
+# Without a latency it would time each port from the clock source through an estimated tree.
+if {[info exists synthesis]} {
+    set_clock_latency 0 [all_clocks]
+}
+
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
