@@ -34,11 +34,6 @@ if {[info exists env(PENDING_ENTRIES)] && $env(PENDING_ENTRIES) ne ""} {
 read_rtl -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# The port budgets start at the registers' mean clock arrival, which the constraints find only on a built
-# tree. Without a latency gatesyn would time them from the clock's source and give every input the
-# tree's depth, which the layout then has to buy back. A zero latency times them from the registers.
-set_clock_latency 0 [all_clocks]
-
 synthesize -stages $out/stages
 write_hints $out/hints
 report_results

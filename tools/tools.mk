@@ -6,7 +6,7 @@ EQUIV_TOOL ?= eqcheck
 
 # $(call synthesize,OUT_DIR)
 synthesize = SYNTH_OUT=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) \
-	RTL_FILES="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(SDC_FUNC) PENDING_ENTRIES=$(PENDING_ENTRIES) \
+	RTL_FILES="$(abspath $(SYNTH_RTL))" SYNTH_SDC=$(SDC_SYNTH) PENDING_ENTRIES=$(PENDING_ENTRIES) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/run.log 2>&1 || { tail -40 $(1)/run.log; exit 1; }
 
 # $(call layout,SCRIPT,IN,OUT_DIR[,SDC]); the tool takes OpenROAD's commands, and the flow sources
