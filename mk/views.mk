@@ -153,3 +153,22 @@ check-abstract-negative: $(ABSTRACT_WORK)/block_func_SS.tsv $(ABSTRACT_WORK)/mod
 	@if $(call compare_ports,func_SS,func_FF,func) > $(ABSTRACT_WORK)/negative.log; then \
 		echo "the comparison passed the fast model against the slow block"; exit 1; fi
 	@echo "the comparison refused the fast model against the slow block: $$(tail -1 $(ABSTRACT_WORK)/negative.log)"
+
+# the abstract's pins against those of release 1.2, or of the LEF or pin list that PINS_REFERENCE names
+PINS_REFERENCE ?= tests/cases/pins_release_1.2.txt
+.PHONY: check-pins check-pins-negative
+
+check-pins: $(VIEW_NAME).lef
+	@if [ -z "$(PINS_REFERENCE)" ] || [ ! -f "$(PINS_REFERENCE)" ]; then \
+		echo "check-pins: no reference pins at '$(PINS_REFERENCE)'"; exit 1; fi
+	python3 scripts/compare_lef_pins.py $< $(PINS_REFERENCE)
+
+check-pins-negative: $(VIEW_NAME).lef
+	@if [ -z "$(PINS_REFERENCE)" ] || [ ! -f "$(PINS_REFERENCE)" ]; then \
+		echo "check-pins-negative: no reference pins at '$(PINS_REFERENCE)'"; exit 1; fi
+	@mkdir -p $(CHECK_WORK)
+	python3 tests/cases/swap_lef_pins.py $< $(CHECK_WORK)/swapped_pins.lef 'xb_fwd_data[0]' 'xb_fwd_data[1]'
+	@if python3 scripts/compare_lef_pins.py $(CHECK_WORK)/swapped_pins.lef $(PINS_REFERENCE) > $(CHECK_WORK)/pins_negative.log; then \
+		echo "the pin comparison passed two exchanged pins"; exit 1; fi
+	@grep -q "^FAIL pin order on the north edge differs" $(CHECK_WORK)/pins_negative.log || { cat $(CHECK_WORK)/pins_negative.log; exit 1; }
+	@echo "the pin comparison refused two exchanged pins: $$(tail -1 $(CHECK_WORK)/pins_negative.log)"

@@ -53,6 +53,8 @@ step "reset check refuses a missing reset" make check-xprop-negative DFT_NETLIST
 step "hand-off views with the netlist's BIST length" make views
 step "abstract, constraints and scan description of the hand-off" make check-views
 step "view checks refuse a bad abstract, constraints and chain" make check-views-negative
+step "abstract pins, shapes and order against release 1.2" make check-pins
+step "pin comparison refuses two exchanged pins" make check-pins-negative
 step "abstract and models against the routed block" make check-abstract
 step "abstract comparison refuses the fast model on the slow block" make check-abstract-negative
 step "IR report and drop maps of the hand-off" make views-ir
