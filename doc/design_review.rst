@@ -303,3 +303,78 @@ E-14  minor    Carried over from release 1.1: a message during a   Not changed b
                table to drain, and a core reset during BIST are
                not specified.
 ===== ======== =================================================== ============================================= =====================================
+
+
+Release 1.3
+-----------
+
+The RTL changes of release 1.3 (``doc/plan_1.3.rst``) were planned before they
+were written and reviewed by one reviewer who had only the requirements, the
+specification and the plan. The reviewer worked through a message and credit
+pulses at each edge of a core reset and of the array initialization, a TAP
+reset in each phase of a BIST run and near the Update-DR that starts it, a core
+reset in each phase of a run, with the control reset and with a TAP reset
+inside it, the tag epoch across those resets, the ``VERSION`` encoding and its
+metal change, the assertion change and each planned test. Cases that held: the
+output credit counts restart from zero and a crossbar end built like the slice
+grants after the slice leaves reset, the input grant after initialization
+cannot be duplicated, the epoch rules of release 1.2 hold during BIST, the
+initialization zeroes the arrays before a restarted run, ``VERSION`` decodes as
+1.3 revision 0, ``BIST_STATUS`` keeps its 110 bits and the new ``disable iff``
+term equals the old one whenever the reset is known. The plan was changed for
+every finding below before the RTL and testbench were written.
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+R3-1  major    A run started while a home read waits for the       During the drain wait only the request        ``test=bist_drain_probe``
+               memory controller never leaves the drain wait. The  channels of ``xb_lreq`` and ``xb_rreq`` are
+               controller's probe stays in its queue because issue held. Probes, responses, replays and install
+               has stopped, so the controller never serves the     writes keep issuing. Every issue stops once
+               read and the table never empties.                   the march begins.
+R3-2  major    After a core reset alone the AXI readies rise while The ready registers also take the core reset, ``test=core_reset_ports`` (``CONFIG``
+               ``CONFIG`` still takes its reset, so a write at     and the interface says when the readies rise. written at the first ready edge, both
+               that edge is lost with an OKAY response.                                                          phases of ``ctrl_phase``)
+R3-3  major    The planned BIST tests covered one phase of a core  The BIST runs cover a core reset in the drain ``test=bist_core_reset``,
+               reset and one of a TAP reset, and made no access in wait, the march and the zeroing, a start      ``test=bist_tap_reset``
+               the first cycle after the reset.                    during the reset, a reset after ``done``, a
+                                                                   TAP reset inside the core reset and a reset
+                                                                   of both ports, and a TAP reset in every
+                                                                   phase. Each reads the status in the first
+                                                                   cycle after the reset and sends traffic with
+                                                                   the first credits.
+R3-4  minor    The plan's reset window started one edge before the The window is that of the reset stage, from   ``test=core_reset_ports`` (message at
+               reset stage can mask the inputs, so an unknown      the second core edge after ``core_rst_n``     the first edge, unknown inputs inside
+               ``valid`` at that edge would make the kept error    falls. Outputs are known low from the edge    the window)
+               state unknown.                                      after.
+R3-5  minor    A core reset after a finished run cleared ``done``, ``done``, ``pass`` and the failure record are ``test=bist_core_reset`` (reset after
+               so a TAP polling for it would wait for good.        kept through a core reset and cleared only by ``done``)
+                                                                   a TAP reset or at the start of a run.
+R3-6  minor    The plan gave no outcome for a TAP reset inside a   The restart request is the BIST controller's  ``test=bist_core_reset`` (TAP reset
+               core reset during a run, or for a reset of both     start register, kept by a core reset, cleared inside, both resets)
+               ports during a run.                                 at every edge at which the synchronized TAP
+                                                                   reset is seen and at every edge at which both
+                                                                   resets are in effect.
+R3-7  minor    A TAP reset just after the Update-DR of             Start requests are discarded and the          ``test=bist_tap_reset`` (reset just
+               ``BIST_CTRL`` could let the run start once the      controller stays idle at every edge at which  after Update-DR)
+               reset had been seen.                                the synchronized TAP reset is seen, and the
+                                                                   cancel wins over a drain that ends at the
+                                                                   same edge.
+R3-8  minor    The plan left the interface's ``VERSION``, credit,  The interface sections Credits, Registers,    every bench run
+               reset and BIST text unchanged, so a testbench       Resets and initialization, and TAP and memory
+               written from it would fail.                         BIST are amended with the RTL.
+R3-9  minor    Synthesis can fold a ``VERSION`` bit into the read  A netlist check forces each wrapper output to ``make check-version`` on the
+               logic, so that moving its connection to the other   its other value and reads ``VERSION`` through synthesized and final netlists
+               tie cell changes nothing.                           the AXI port.
+R3-10 minor    The open tie cell of a ``VERSION`` bit has no net   A placement step places each open tie cell    ``make check-floorplan`` (pair
+               and can be placed far from its partner, which makes beside its partner and fixes both. Every bit  spacing)
+               the metal change a long route.                      keeps a pair.
+R3-11 minor    The new ``disable iff`` term turns the unit         Each reset stage asserts that its output is   every bench run
+               assertions off whenever the reset is unknown, also  never unknown at an edge once it has been
+               after reset.                                        asserted.
+R3-12 minor    The planned core reset test had no open             ``test=core_reset_ports`` resets with         ``test=core_reset_ports``
+               transactions at the reset, did not count credits    transactions open, counts every credit pulse,
+               exactly and did not rewrite ``CONFIG``.             fills a queue and sends one more message,
+                                                                   grants exactly N output credits and rewrites
+                                                                   ``CONFIG``.
+===== ======== =================================================== ============================================= =====================================
