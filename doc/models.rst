@@ -8,8 +8,10 @@ the coherence protocol as the interface document defines it, and
 and pending table as the specification defines them. ``make model`` builds
 both into ``build/model/``, runs them with four checker threads, prints the
 states explored and fails when either model fails or runs past five minutes.
-The checker comes from the Debian package ``rumur``, and its C output is
-compiled with ``cc -O2 -mcx16``.
+``make model-negative`` builds two broken variants of the pipeline model (the
+tag epoch not advanced, and not compared) and passes only when rumur finds the
+epoch violation in each. The checker comes from the Debian package ``rumur``,
+and its C output is compiled with ``cc -O2 -mcx16``.
 
 Both models are checked for their invariants and for deadlock (rumur's
 stuttering check). The pipeline model is also checked for the liveness property
@@ -191,12 +193,14 @@ liveness property was dropped from this model to stay within five minutes, so
 a transaction stuck while other agents keep working is caught only when the
 whole system stops.
 
-The tag epoch of release 1.2 is left out of both models. The protocol model's
-messages carry a tag (``tag`` and ``reply``), the index of a home slot, and the
-pipeline model has no tags. Neither model has a reset, so every response would
-be of the current epoch and the epoch check would never drop one. The epoch
-and late responses after a core reset are tested in the testbench
-(``test=late_response``).
+The tag epoch of release 1.2 and the core reset are left out of this model.
+Its messages carry a tag (``tag`` and ``reply``), the index of a home slot,
+with no epoch, and it has no reset, so every response is of the current epoch.
+A core reset of one slice drops transactions whose requesters and memory
+controller must give them up or retry them, which the interface leaves to the
+system, and the model has no room left under five minutes. The epoch and late
+responses after a core reset are in the pipeline model (section Resets and
+the tag epoch below) and in the testbench (``test=late_response``).
 
 Pipeline model
 --------------
@@ -232,11 +236,107 @@ issue order                      the set written in S3 differs from the set
 deadlock, ``all done``           an entry is never woken (lost wakeup)
 ================================ =============================================
 
+Resets and the tag epoch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model has the core reset alone (``core_rst_n``) and the tag epoch of
+release 1.2 (interface, sections Transactions, Tag epoch and Resets and
+initialization). Each entry records the epoch of the tag that it sent, which
+its response echoes, and the response check counts a response only when its
+epoch equals the current one and its index names a valid entry that owes a
+response. The widths and bounds are reduced to keep the run under five
+minutes:
+
+=============================== ===========================================
+Parameter                       Model
+=============================== ===========================================
+epoch width ``E``               1 bit (``EPOCHS`` = ``2**E`` = 2), so the
+                                epoch repeats after 2 core resets alone
+                                (8 at 32 entries, 4 at 33 to 64)
+entry index ``I``               2 bits, the 4 home-class entries; an index
+                                of ``PENDING_ENTRIES`` or more cannot occur
+core resets alone               at most 2 (``CORE_RESETS``): the first in
+                                the start state, one more at any time
+alias bound checked             a response is not counted while fewer than
+                                2 core resets alone have passed since it was
+                                sent, i.e. after 1; after 2 it aliases
+=============================== ===========================================
+
+================================ =============================================
+Agent                            Model
+================================ =============================================
+power-on                         both resets: the epoch is 0 and the arrays,
+                                 queues and table are empty. The first core
+                                 reset alone follows before any traffic
+                                 (traffic before it would only add late
+                                 responses, which may name any entry anyway)
+core reset alone                 one rule, at any cycle, also back to back and
+                                 with entries in every stage: it records the
+                                 epoch that it ends, advances the epoch by one
+                                 modulo ``2**E``, and empties both input
+                                 queues, the pipeline, the grant, the
+                                 reservations and the pending table, and
+                                 zeroes the set (the 256 cycles of
+                                 initialization are part of the rule, as no
+                                 response can arrive then for want of credit)
+message builders                 S3 stamps the current epoch into the tag of
+                                 a request that owes a response and of a
+                                 victim entry (``PRB_FLUSH``)
+live responses                   as before, any time after S3; each must be
+                                 counted
+late responses                   every generation that a core reset ended
+                                 keeps responses on the link with its epoch,
+                                 to any entry index, any number of them and
+                                 at any time after the reset, so the links are
+                                 never quiet
+================================ =============================================
+
+A late response that the check drops changes no modelled state (the ``RESP``
+count and log are not modelled), so instead of a rule for each arrival, every
+reachable state is checked for a late response that the response check would
+count. The number of core resets alone since a late response was sent is
+ghost state (``resets`` and the epoch of each ended generation, ``ended``):
+
+============================== ==============================================
+Check                          Failure it shows
+============================== ==============================================
+late responses (invariant)     ``no late response counted within the alias
+                               bound``: a response sent before a core reset,
+                               with fewer than ``2**E`` core resets alone
+                               since, would complete or contribute to the
+                               transaction of an entry that owes a response
+live response (assertion)      ``response of an open transaction dropped``:
+                               the epoch check drops a response of the
+                               current epoch
+vacuity (cover)                ``late response meets an entry that owes a
+                               response`` is not hit: no late response within
+                               the bound ever names an entry that owes one
+alias bound (cover)            ``late response outliving the alias bound
+                               counted`` is not hit: a response that outlives
+                               ``2**E`` core resets alone would not be
+                               counted, so the bound is not the one that the
+                               interface states
+============================== ==============================================
+
+Both covers are hit (10,180,032 and 5,090,016 states), so the invariant meets
+live entries of the same index and the alias bound is exact: after the second
+core reset alone, a response from before the first carries the current epoch
+again and would be counted.
+
+The liveness property ``all done`` is true in every state from which a core
+reset is still allowed, since the reset reaches a quiet state at once, and the
+model states it so (``Quiet() | resets < CORE_RESETS``) to save the final
+liveness pass the work. After the last core reset the pipeline starts empty as
+at power-on and reaches every state of the model without resets, so ``all
+done`` and the deadlock check are made there in full, with the same lost-wakeup
+coverage as before.
+
 Findings
 ~~~~~~~~
 
 With the specification's rules the model passes. Each of the three mechanisms
-that the review added was removed in turn to confirm that the model needs it:
+that the review added was removed in turn to confirm that the model needs it,
+and the two parts of the tag epoch the same way:
 
 =================== ========================================= ==============================
 Switch off          Result                                    Case
@@ -248,7 +348,25 @@ Switch off          Result                                    Case
                     (DR-5)
 ``BYPASS``          the operation in S2 reads the set before  ``pipeline_bypass``
                     the S4 write and computes a wrong state
+``EPOCH_ADVANCE``   the epoch is kept on a core reset, and a  none (``make model-negative``)
+                    late response sent one core reset before
+                    would complete the new transaction of
+                    its entry index
+``EPOCH_COMPARE``   the response check ignores the epoch,     none (``make model-negative``)
+                    with the same result
 =================== ========================================= ==============================
+
+``make model-negative`` writes ``build/model/pipeline_no_epoch_advance.m`` and
+``build/model/pipeline_no_epoch_compare.m`` (``model/pipeline.m`` with that
+switch false), runs each and passes only when rumur reports ``invariant "no
+late response counted within the alias bound" failed``. It prints the error
+with the length of the trace. In both traces the second core reset alone
+comes first, then a request looks up and owes a response with the tag of entry
+0, and a late response sent before that reset (one core reset ago, within the
+bound) names entry 0 and would be counted: with ``EPOCH_ADVANCE`` off it
+carries the current epoch, with ``EPOCH_COMPARE`` off its epoch is not looked
+at. The threads search in parallel, so the trace and the states explored
+before it differ from run to run.
 
 The writer had to decide two points that the specification should state. A
 request written blocked in S0 leaves the pipeline there and releases the entry
@@ -269,15 +387,54 @@ Setting ``PROBE_ENTRIES`` to 1 brings them in, but the state space then passed
 the protocol model. Output-queue reservation, ECC, unusable ways and the
 two lines of a sector are also left out.
 
+For resets and the epoch, the model leaves out the following.
+
+* The epoch is 1 bit wide, not 3 (32 entries) or 2 (33 to 64). The check is
+  the same compare at any width. ``EPOCHS`` 4 with ``CORE_RESETS`` 4 (``E`` =
+  2, ages 1 to 3 checked and the alias at 4) passes with both covers hit and
+  35,494,432 states in 307 s (a copy of the model with those two constants
+  changed, on the same loaded machine), over five minutes, so it is not the
+  setting that ``make model`` runs.
+* At most two core resets alone, and no traffic before the first. A run with
+  more resets adds a copy of the pipeline's state space per reset.
+* A reset of both ports is only the power-on of the start state. The interface
+  asks for quiet links then, which makes it the start state again; a reset of
+  both ports with responses still on the links, which would be counted at
+  epoch 0, is outside the interface and not modelled. ``ctrl_rst_n`` alone and
+  ``tap_trst_n`` keep the epoch and the transactions and are not modelled,
+  nor scan shift (which loads the epoch) and BIST.
+* Late responses are over-approximated: each ended generation may answer any
+  entry, not only those that owed a response when the reset came, and always
+  from the unit that the entry expects, so only the epoch can drop it. A
+  response that arrives during the reset or the initialization (dropped as
+  ``PROTO`` for want of credit), credits, and the ``RESP`` count, log and
+  interrupt are not modelled.
+* Past the alias bound, the model only shows that a late response would be
+  counted; the duplicate that the real response then becomes is not modelled.
+* The requesters and memory controller that must give up or retry the
+  dropped transactions are outside this model, as are the other slices.
+
 Results
 -------
 
-============ ============ ========== ================================
-Model        States       Run time   Result
-============ ============ ========== ================================
-protocol     16,651,580   220 s      pass, with every correction on
-pipeline     8,873,608    112 s      pass
-============ ============ ========== ================================
+============================= ============ ========== ================================
+Model                         States       Run time   Result
+============================= ============ ========== ================================
+protocol                      16,651,580   230 s      pass, with every correction on
+pipeline                      17,747,216   195 s      pass, with the core reset and
+                                                      the tag epoch; both covers hit
+pipeline_no_epoch_advance     108          0 s        fails as expected: the epoch
+                                                      invariant, trace of 10 steps
+pipeline_no_epoch_compare     97           0 s        fails as expected: the epoch
+                                                      invariant, trace of 9 steps
+============================= ============ ========== ================================
 
-The run times are for four checker threads on an otherwise idle machine, and
-compiling the generated C adds about 40 s per model.
+The first two rows are ``rm -rf build/model; time make model MODEL_THREADS=4``
+(8 min 14 s in all, compiling included), the last two ``make model-negative
+MODEL_THREADS=4`` (60 s, almost all of it compiling). The machine was not
+idle: other jobs kept a load of about 8 on its 15 processors. Without the
+epoch the pipeline model had 8,873,608 states and ran in 117 s on the same
+machine. Its run is now about 77 s of search with four threads and 110 s of
+the final liveness pass, which rumur runs on one thread over the 8,855,870
+states after the last core reset. Compiling the generated C adds about 25 s
+per model.

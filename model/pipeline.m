@@ -11,12 +11,26 @@ const
   COMPLETION_MASK: true;
   BYPASS: true;
 
+  -- tag epoch of release 1.2 at E = 1 bit: the epoch repeats after
+  -- EPOCHS = 2**E core resets alone. A run has at most CORE_RESETS of them,
+  -- the first in the start state, enough for a late response to outlive the
+  -- alias bound. EPOCH_ADVANCE off keeps the epoch on a core reset, and
+  -- EPOCH_COMPARE off takes the epoch out of the response check (make
+  -- model-negative runs both and expects the epoch invariant to fail).
+  EPOCHS: 2;
+  CORE_RESETS: 2;
+  EPOCH_ADVANCE: true;
+  EPOCH_COMPARE: true;
+
 type
   Entry: 0..ENTRIES - 1;
   EntryOrNone: 0..ENTRIES;
   Sector: 0..SECTORS - 1;
   Way: 0..WAYS - 1;
   Stage: 0..4;
+  Epoch: 0..EPOCHS - 1;
+  Resets: 0..CORE_RESETS;
+  Generation: 0..CORE_RESETS - 1;
   Kind: enum { KIND_REQUEST, KIND_VICTIM, KIND_PROBE };
   OpKind: enum { OP_LOOKUP, OP_REPLAY, OP_INSTALL };
 
@@ -72,6 +86,7 @@ type
     claim: boolean;
     busyInPipe: boolean;
     older: array [Entry] of boolean;
+    epoch: Epoch;
   end;
 
   Arrival: record
@@ -89,6 +104,11 @@ var
   shadow: SetData;
   requestQueue: Arrival;
   probeQueue: Arrival;
+  epoch: Epoch;
+  -- ghost state: core resets alone so far, and the epoch of each generation
+  -- that a core reset ended, which its late responses carry
+  resets: Resets;
+  ended: array [Generation] of Epoch;
 
 -- table
 
@@ -183,6 +203,14 @@ begin
     if table[u].valid & table[u].holdsWay then b[table[u].way] := true; end;
   end;
   return b;
+end;
+
+-- response path: the low bits of the tid name the entry and the upper bits
+-- the epoch. A response of another epoch, to a free entry or to one that
+-- does not expect it is dropped (and counted as RESP, which is not modelled).
+function Counts(tagEpoch: Epoch; t: Entry): boolean;
+begin
+  return (!EPOCH_COMPARE | tagEpoch = epoch) & table[t].valid & table[t].owes;
 end;
 
 -- state update of one operation on the set as read in S2
@@ -377,6 +405,7 @@ begin
         e.ready := false;
       else
         e.owes := r.found;
+        e.epoch := epoch;
       end;
 
       if r.found then
@@ -399,6 +428,7 @@ begin
         Open(v, KIND_VICTIM, r.victim);
         table[v].looked := true;
         table[v].owes := true;
+        table[v].epoch := epoch;
         table[v].tail := TailOf(r.victim, NONE) = NONE;
       end;
 
@@ -495,7 +525,9 @@ begin
   return !grant.valid;
 end;
 
-startstate
+-- what a core reset empties and zeroes, as at power-on
+procedure ClearCore();
+begin
   for t: Entry do Vacate(t); end;
   reserved := 0;
   probeReserved := false;
@@ -513,7 +545,35 @@ startstate
   requestQueue.valid := false;
   undefine probeQueue;
   probeQueue.valid := false;
+end;
+
+-- core_rst_n alone, with the array initialization that follows: no response
+-- arrives before it ends, for want of input credits
+procedure CoreReset();
+begin
+  ended[resets] := epoch;
+  resets := resets + 1;
+  if EPOCH_ADVANCE then epoch := (epoch + 1) % EPOCHS; end;
+  ClearCore();
+end;
+
+-- power-on (both resets) clears the epoch, and the first core reset alone
+-- follows before any traffic: traffic before it would only add late
+-- responses, and late responses may name any entry anyway
+startstate
+  ClearCore();
+  epoch := 0;
+  resets := 0;
+  undefine ended;
+  CoreReset();
 endstartstate;
+
+rule "core reset"
+  resets < CORE_RESETS
+==>
+begin
+  CoreReset();
+endrule;
 
 ruleset x: Sector do
   rule "request arrives"
@@ -538,6 +598,7 @@ ruleset t: Entry do
     table[t].valid & table[t].owes & !table[t].busyInPipe
   ==>
   begin
+    assert Counts(table[t].epoch, t) "response of an open transaction dropped";
     table[t].owes := false;
   endrule;
 endruleset;
@@ -568,5 +629,39 @@ begin
   Arbitrate();
 endrule;
 
+-- while a core reset is left, it reaches a quiet state at once
 liveness "all done"
-  Quiet();
+  Quiet() | resets < CORE_RESETS;
+
+-- Late responses: each generation g < resets that a core reset ended may
+-- still have responses on the link, to any entry index, arriving at any
+-- time after the reset. One that is dropped changes no modelled state, so
+-- instead of letting each arrive, every state is checked for one that the
+-- response path would count. resets - g is the number of core resets alone
+-- since it was sent, and within the alias bound it must not count.
+invariant "no late response counted within the alias bound"
+  forall t: Entry do
+    table[t].valid & table[t].owes ->
+      forall g: Generation do
+        g < resets & resets - g < EPOCHS -> !Counts(ended[g], t)
+      end
+  end;
+
+-- the check is not vacuous: a late response within the bound can name an
+-- entry that owes a response
+cover "late response meets an entry that owes a response"
+  exists t: Entry do
+    table[t].valid & table[t].owes &
+      exists g: Generation do
+        g < resets & resets - g < EPOCHS
+      end
+  end;
+
+-- and the bound is tight: one that outlives it would be counted like a live one
+cover "late response outliving the alias bound counted"
+  exists t: Entry do
+    table[t].valid & table[t].owes &
+      exists g: Generation do
+        g < resets & resets - g >= EPOCHS & Counts(ended[g], t)
+      end
+  end;
