@@ -187,17 +187,25 @@ input channel its full depth once, one pulse per cycle on each credit bit. The
 crossbar end of each link is reset with ``core_rst_n`` and holds no credit
 until then.
 
-The output channels work the same way in the other direction. The slice starts
-with no output credit after a core reset, counts each pulse on
-``xb_fwd_credit`` and ``xb_rsp_credit``, and spends one for each message that
-it sends on that channel. Up to 15 credits per channel are counted. A message
-is sent on the forward output when its channel has a credit. The request
-channel, the socket probe channel and the board probe channel each have their
-own queue, and the forward port is shared among them in round-robin order.
+The output channels work the same way in the other direction. The slice's
+output credit counts are zero when a core reset ends, and it counts each pulse
+on ``xb_fwd_credit`` and ``xb_rsp_credit`` from the first core edge after the
+reset. A pulse given while the reset is in effect is lost and would leave the
+link a credit short, so the crossbar end of an output link must grant its
+credits no earlier than that edge. A crossbar end that leaves its own reset
+through two synchronizer stages and a reset stage, as the slice does, meets
+this. The slice spends one credit for each message that it sends on a channel,
+and counts up to 15 credits per channel. A message is sent on the forward
+output when its channel has a credit. The request channel, the socket probe
+channel and the board probe channel each have their own queue, and the forward
+port is shared among them in round-robin order.
 
 A message received with no credit held for it is dropped and logged as
-``PROTO``, and no credit is returned for it. A credit pulse follows the cycle
-in which its entry leaves the queue. Every output queue holds 4 messages.
+``PROTO``, and no credit is returned for it. This includes a message that
+arrives after a core reset and before the credits are granted. A message that
+arrives while the core reset is in effect is ignored altogether (section Resets
+and initialization). A credit pulse follows the cycle in which its entry leaves
+the queue. Every output queue holds 4 messages.
 
 Transactions
 ------------
@@ -481,11 +489,11 @@ response is OKAY. One transaction is served at a time.
 ======= ============== ====== =================================================
 Offset  Name           Access Contents
 ======= ============== ====== =================================================
-0x000   ``VERSION``    RO     0x0001_0000
+0x000   ``VERSION``    RO     release, 0x0001_0300 (table below)
 0x004   ``CONFIG``     RW     [2:0] ``BOARD_ID``, [13:8] ``HOME_SHIFT``
                               (reset 40)
-0x008   ``STATUS``     RO     [0] initialized, [1] BIST running, [15:8] pending
-                              entries in use
+0x008   ``STATUS``     RO     [0] initialized, [1] BIST running (section TAP
+                              and memory BIST), [15:8] pending entries in use
 0x00C   ``IRQ_STATUS`` RW1C   one bit per error class, table below
 0x010   ``IRQ_ENABLE`` RW     same bits
 0x014   ``ERR_INJECT`` RW     [0] arm, [2:1] array (0 directory, 1 RDC tags,
@@ -500,6 +508,16 @@ Offset  Name           Access Contents
 to      ``COUNT15``
 0x0FC
 ======= ============== ====== =================================================
+
+======= ====================================================== ===========
+Bits    ``VERSION`` field                                      Release 1.3
+======= ====================================================== ===========
+[31:16] major release                                          1
+[15:8]  minor release                                          3
+[7:0]   revision, raised by a change of the metal layers alone 0
+======= ====================================================== ===========
+
+Releases 1.0 to 1.2 read 0x0001_0000.
 
 ``CONFIG`` is held in core-domain registers, so a control reset alone keeps it.
 It may be written only while the slice is idle.
@@ -595,35 +613,59 @@ protocol model assumes.
 Resets and initialization
 -------------------------
 
-=============== ===============================================================
-Reset           Effect
-=============== ===============================================================
-``core_rst_n``  empties every queue and the pending table, drops every
-                transaction, advances the tag epoch, clears the output credit
-                counts and ``CONFIG``, and zeroes all three arrays (256
-                cycles) before the input credits are granted. Counters, error
-                logs and interrupt state are kept.
-``ctrl_rst_n``  resets the AXI4-Lite interface, counters, error logs,
-                ``IRQ_*`` and ``ERR_INJECT``. Transactions go on.
-``tap_trst_n``  resets the TAP to Test-Logic-Reset. A running BIST stops and
-                the arrays are zeroed again.
-=============== ===============================================================
+================================= =============================================
+Reset                             Effect
+================================= =============================================
+``core_rst_n``                    empties every queue and the pending table,
+                                  drops every transaction, advances the tag
+                                  epoch, clears the output credit counts and
+                                  ``CONFIG``, and zeroes all three arrays (256
+                                  cycles) before the input credits are granted.
+                                  A BIST run is stopped and starts again after
+                                  the initialization. Counters, error logs,
+                                  interrupt state and the BIST results are kept.
+``ctrl_rst_n``                    resets the AXI4-Lite interface, counters,
+                                  error logs, ``IRQ_*`` and ``ERR_INJECT``.
+                                  Transactions go on.
+``core_rst_n`` and ``ctrl_rst_n`` as each alone, but the tag epoch is cleared
+                                  (section Tag epoch) and a stopped BIST run is
+                                  not started again.
+``tap_trst_n``                    resets the TAP to Test-Logic-Reset, cancels a
+                                  BIST run and clears the BIST results (section
+                                  TAP and memory BIST).
+================================= =============================================
 
 Each reset is asserted asynchronously and released through two flip-flops of
-its own clock and a reset stage behind them, so the core and control registers
-leave reset at the third edge of their clock after the port rises (the TAP at
-the second). While ``core_rst_n`` is low, or the arrays are being initialized,
-no credit is granted. While either ``core_rst_n`` or ``ctrl_rst_n`` is in effect,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low.
+its own clock and a reset stage behind them. The core and control registers
+take their reset at every edge of their clock from the second after the port
+falls to the third after it rises, and work normally at the first edge after it
+falls. The TAP leaves reset at the second ``tap_tck`` edge after
+``tap_trst_n`` rises.
+
+While the core reset is in effect, at the core edges given above, the slice
+takes nothing from ``xb_lreq``, ``xb_rreq`` and ``xb_prsp``. A message
+presented there is not queued, not logged, not counted and returns no credit,
+whatever its ``valid`` and data, unknown values included. At the first core
+edge after ``core_rst_n`` falls the slice still takes its inputs, so they must
+be known up to that edge. ``xb_fwd_valid``, ``xb_rsp_valid`` and the credit
+outputs are low after the second edge, and credit pulses on ``xb_fwd_credit``
+and ``xb_rsp_credit`` are not counted until the reset has ended. The arrays are
+then initialized, and no input credit is granted before that is done.
+
+``axi_awready``, ``axi_wready`` and ``axi_arready`` fall as soon as
+``core_rst_n`` or ``ctrl_rst_n`` falls. They rise at the first control edge at
+which neither the core nor the control registers take their reset, so an access
+taken at the first control edge at which they are high, a write of ``CONFIG``
+among them, reaches registers that have left reset.
 
 While ``test_mode`` is high, ``core_rst_n`` and ``ctrl_rst_n`` act without
 their synchronizers: the reset stage takes the port at each edge of its clock,
 so a register takes its reset at the edge after the first one at which the
 port is low, and leaves it at the edge after the first one at which the port
-is high. The AXI ready outputs fall with the port and rise once the control
-registers leave reset. The two ports are then synchronous inputs on ``core_clk`` and must
-change at least two core periods (2.222 ns) before the capture edge that
-samples them. ``tap_trst_n`` is synchronized in every mode.
+is high. The AXI ready outputs fall with the port and rise once the core and
+control registers have left reset. The two ports are then synchronous inputs
+on ``core_clk`` and must change at least two core periods (2.222 ns) before the
+capture edge that samples them. ``tap_trst_n`` is synchronized in every mode.
 
 Power-on asserts ``core_rst_n`` and ``ctrl_rst_n`` together for at least three
 core cycles, with ``core_clk`` running and ``ctrl_phase`` toggling. The tag
@@ -638,10 +680,10 @@ sends nothing more for them. A response that arrives afterwards for a dropped
 transaction carries the old epoch and is dropped, counted and logged as
 ``RESP``, whether or not a new transaction holds its entry, so the links need
 not be quiet when the reset ends. Each such drop counts in ``ERR_COUNT`` and
-may set ``IRQ_STATUS``, as any ``RESP`` does. A response cannot arrive during
-the reset or the initialization that follows, because no credit is held then,
-and a message without a credit is dropped as ``PROTO``. Since a core reset
-clears ``CONFIG``, software must rewrite it before traffic resumes.
+may set ``IRQ_STATUS``, as any ``RESP`` does. No response is taken during the
+reset or the initialization that follows, because the inputs are ignored during
+the reset and no credit is held until the initialization ends. Since a core
+reset clears ``CONFIG``, software must rewrite it before traffic resumes.
 
 TAP and memory BIST
 -------------------
@@ -660,14 +702,72 @@ IR   Instruction       Length Data register
 ==== ================= ====== ==================================================
 
 The macro order in ``BIST_STATUS`` is directory 0 to 3, RDC tags 0 to 3,
-replacement, then payload 0 to 2. ``done`` and ``pass`` are zero while a run is
-going on and after a TAP reset.
+replacement, then payload 0 to 2. The address of a macro is that of its first
+failing read. ``BIST_STATUS`` captures zero unless ``done`` is set, so the
+fail bits and addresses are read together with ``done``.
 
-When a run starts the pipeline stops issuing. The march starts once the pending
-table and the output queues are empty, so queued input messages stay where they
-are and their credits are not returned until they issue after the run. The
-march is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with a
-solid and a checkerboard background, on all twelve macros at once, at
+An Update-DR of ``BIST_CTRL`` with 1 raises a start request, which the core
+takes at its third edge after the ``tap_tck`` edge that leaves Update-DR. The
+run first waits for the pending table, the pipeline and the output queues to
+drain. During this wait only the request channels of ``xb_lreq`` and
+``xb_rreq`` are held, so requests stay in their queues and their credits are
+not returned until they issue after the run. Probes on both probe channels,
+responses, replays and install writes keep issuing, so every open transaction
+can complete, also a home read whose data the memory controller sends only once
+its probe has been answered. When the slice is found empty with its arrays
+initialized, issue stops altogether, and the march begins once the slice is
+found empty again, at least one cycle later. On an idle slice the march begins
+at the third core edge after the start is taken. From then on nothing issues
+until the run ends, and every message sent with the credits held waits in its
+queue.
+
+The march is March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) with
+a solid and a checkerboard background, on all twelve macros at once, at
 ``core_clk``. The run ends by zeroing the arrays, which discards directory
 state, so BIST is run at boot or with the boards' caches flushed. A run takes
 about 5,400 core cycles.
+
+``STATUS`` bit 1 is set from the edge at which the core takes the start until
+``done`` is set, or until a TAP reset has ended the run, also through a core
+reset during the run and the run that follows it. ``done`` and ``pass`` are cleared when the core takes a start and
+by a TAP reset, and are set together when a run has zeroed the arrays, ``pass``
+when no read failed. The fail bits and addresses are cleared when a run begins
+to wait for the drain and by a TAP reset. A core reset keeps all of them, so
+the result of a finished run can still be read after it.
+
+A TAP reset is the TAP's Test-Logic-Reset state, entered through
+``tap_trst_n`` or through ``tap_tms``. It reaches the core through two
+flip-flops and acts at every core edge from the third after the TAP enters the
+state to the second after it leaves it. At each of these edges a start request
+is discarded, and no run begins to wait for the drain or leaves that wait. The
+resets act on a run as follows.
+
+=================================== ===========================================
+Event                               Effect
+=================================== ===========================================
+core reset while a run waits for    the run stops and starts again, with its
+the drain, marches or zeroes the    own drain wait, once the reset has ended
+arrays                              and the arrays are initialized. ``done``
+                                    and ``pass`` read 0 until the new run
+                                    ends, and the failures recorded before the
+                                    reset are cleared when it begins.
+start request taken during a core   the run waits for the reset to end and the
+reset                               arrays to be initialized
+core reset after ``done``           none, the result is kept
+TAP reset while a run waits for the the run is cancelled at the first core edge
+drain                               at which the reset is seen, also when the
+                                    drain completes at that edge. No array is
+                                    written, the directory state is kept, and
+                                    the pipeline resumes issuing at the next
+                                    edge.
+TAP reset in the march or the       the march stops and the arrays are zeroed
+zeroing                             again. ``done`` stays 0.
+TAP reset during a core reset       the stopped run is not started again
+``core_rst_n`` and ``ctrl_rst_n``   the stopped run is not started again
+together
+=================================== ===========================================
+
+A TAP reset that falls before the first core edge after the ``tap_tck`` edge
+that leaves Update-DR discards the start request, and a later one cancels the
+run as the table gives. On an idle slice, one that falls before the fourth core
+edge after that ``tap_tck`` edge ends the run before its march.

@@ -107,11 +107,13 @@ S3    3     state update, pseudo-LRU update and victim choice, ECC encode,
 S4    4     write the set and the replacement word back
 ===== ===== ==================================================================
 
-A message that arrives at an empty input queue takes part in the arbitration
-of stage P in the same cycle. Probes from a remote home are the exception and
-always spend a cycle in their queue, because their source is checked against
-the home field of the address, and that check with the arbitration behind it
-does not fit in the part of the cycle that the input budget leaves.
+Stage P issues once the arrays are initialized, unless the BIST controller
+holds it (section Memory BIST). A message that arrives at an empty input queue
+takes part in the arbitration of stage P in the same cycle. Probes from a
+remote home are the exception and always spend a cycle in their queue, because
+their source is checked against the home field of the address, and that check
+with the arbitration behind it does not fit in the part of the cycle that the
+input budget leaves.
 
 The only bypass of the array is this. When the operation in S2 reads the set
 that the operation in S4 is writing, in the same array, S2 takes the S4 write
@@ -319,6 +321,81 @@ dropped response and three dropped messages) and passes the counts to
 the order ways, replacement word, ``RESP``, ``PROTO``, goes to the error log,
 and every class seen sets its ``IRQ_STATUS`` bit.
 
+Memory BIST
+-----------
+
+The BIST controller (``ds_bist``) runs on ``core_clk``. It takes the TAP's
+start request and Test-Logic-Reset state through a two-flop synchronizer
+(``ds_sync``) and returns the synchronized request as the acknowledge of a
+four-phase handshake. A start is a synchronized request that has not been
+acknowledged yet, taken only while the synchronized TAP reset is low. The TAP
+reads the results without synchronizers, while its synchronized copy of
+``done`` is high and no request or acknowledge is in flight, and they change
+only between a start and ``done``.
+
+====== ======================================= ================================
+State  Work                                    Next state
+====== ======================================= ================================
+IDLE   none                                    DRAIN when a start is pending,
+                                               ``finish`` is low and no TAP
+                                               reset is seen
+DRAIN  request channels held                   IDLE on a TAP reset, else SETTLE
+                                               when the core is idle
+SETTLE all issue held                          IDLE on a TAP reset, else MARCH
+                                               when the core is idle
+MARCH  March C-, solid then checkerboard       ZERO at the end of the march or
+       background                              on a TAP reset
+ZERO   zero written to every word              IDLE after the last word
+====== ======================================= ================================
+
+The core reset returns the state to IDLE. ``core_idle`` is registered in
+``ds_core`` and is high when the arrays are initialized, the pending table has
+no valid or claimed entry, the output queues are empty with no place reserved,
+no operation is in S0 to S4, the completion unit is idle and no operation was
+issued in that cycle. Since it shows the cycle before, an operation can still
+issue in the DRAIN cycle that sees it. SETTLE therefore holds every issue and
+waits until the core is seen idle again, which takes at least one cycle.
+
+The two issue holds are registers driven from the next state. ``request_hold``
+is high while the next state is not IDLE, and ``bist_hold`` while it is SETTLE,
+MARCH or ZERO. Both stay high for one cycle after the zeroing, while the macros
+leave BIST. ``ds_core`` masks the heads of the local and remote request queues
+with ``request_hold`` and disables stage P with ``bist_hold``, so probes,
+replays and install writes go on in DRAIN.
+
+``start_pending`` holds a start until its run has finished. It is cleared at
+every core edge at which the synchronized TAP reset is high, also during a
+core reset, and at every edge at which the staged core reset and the core copy
+of the staged control reset are both in effect. Otherwise a start sets it, and
+``finish`` clears it. A core reset alone keeps it, so a run that the reset
+stopped enters DRAIN again at the first edge after the reset and waits there
+for the initialization. ``STATUS`` bit 1 is ``start_pending``, or a state other
+than IDLE.
+
+``finish`` is registered in the cycle after the last zeroing step of a run that
+no TAP reset stopped, and sets ``done`` and ``pass`` at the next edge. A start
+and a TAP reset clear ``done`` and ``pass``. The fail flags and first failing
+addresses are cleared in DRAIN and by a TAP reset, and ``aborted``, which keeps
+``finish`` low after a TAP reset in MARCH or ZERO, is cleared in DRAIN. None of
+them takes the core reset.
+
+Register block
+--------------
+
+Each bit of ``VERSION`` comes from its own instance of ``ds_version_bit``,
+``g_version[k].u_version_bit`` in ``ds_regs``, whose parameter ``VALUE`` is
+the bit's value. The wrapper holds a ``TIEHIx1_ASAP7_75t_R`` (``u_high``,
+output ``H``) and a ``TIELOx1_ASAP7_75t_R`` (``u_low``, output ``L``). Its
+output ``level`` is joined to the cell of ``VALUE``, and the other cell's
+output is left open beside it, so that a metal change can set the bit by
+moving one connection. Synthesis keeps the wrappers and both cells of each, so
+the net of the driving cell (``u_regs.g_version[k].u_version_bit.level`` in
+the netlist) reaches the read multiplexer in front of ``axi_rdata`` instead of
+a folded constant. A placement step puts the open cell beside its partner and
+fixes both. ``make check-version`` reads ``VERSION`` through the AXI port on a
+netlist, then forces each wrapper's net to the other value and expects exactly
+that bit to flip.
+
 Clocking and resets
 -------------------
 
@@ -361,11 +438,19 @@ then releases them. The control stages are clocked by ``ctrl_clk``, so in
 capture their edges are the control pulses, every core edge while
 ``ctrl_phase`` is held high. The AXI ready outputs are gated by a copy of the
 selection without a stage, so they fall as soon as a reset is asserted. The
-ready registers behind the gating take the staged control reset, so the
-outputs rise only after the control registers leave reset. The TAP reset keeps its synchronizer, without a
-stage, in every mode. In shift and capture the core and control reset ports
-are timed as data on ``core_clk``, in capture over two cycles (Test of
-dir_slice, section Resets in scan test).
+ready registers behind the gating take both the staged core reset and the
+staged control reset, so the outputs rise only after the core and the control
+registers have left reset. The TAP reset keeps its synchronizer, without a
+stage, in every mode. In shift and capture the core and control reset ports are
+timed as data on ``core_clk``, in capture over two cycles (Test of dir_slice,
+section Resets in scan test).
+
+The units' assertions are disabled while their reset is asserted or unknown
+(``disable iff (rst !== 1'b0)``), so that they are quiet at the first edges
+after power-on, before the stages have been clocked. Each ``ds_reset_sync``
+asserts in turn that its output, once known, is never unknown again at an edge
+of its clock. The output becomes known when the reset is first asserted, so
+from then on the units' assertions hold at every edge.
 
 Control state keeps its reset. A datapath field has none when every read of it
 is qualified by state that reset clears, a valid bit, a state bit, a write
@@ -418,7 +503,33 @@ bypass selects (so that no macro pin is unknown during initialization), the
 output port registers, configuration and the masks derived from it, error and
 event registers, the BIST engine and its fail flags, and the TAP. The scan
 reset test reads a register of each of these groups (Test of dir_slice,
-section Resets in scan test).
+section Resets in scan test). Each group takes the reset below.
+
+=============================================== ===============================
+Registers                                       Cleared by
+=============================================== ===============================
+input and output queues, credits, pending       staged core reset
+table, pipeline, completion, ``CONFIG`` and
+its masks, initialization, error unit
+registers, BIST state, issue holds, macro
+selects and read compare
+AXI4-Lite handshake and response registers,     staged control reset
+``irq``
+AXI ready registers                             staged core or control reset
+``IRQ_STATUS``, ``IRQ_ENABLE``, ``ERR_INJECT``, core copy of the staged control
+error log, ``ERR_COUNT``, event counters        reset
+``tag_epoch``                                   staged core and control resets
+                                                together
+BIST start request ``start_pending``            synchronized TAP reset, or staged
+                                                core and control resets together
+BIST results ``done``, ``pass``, ``fail``,      synchronized TAP reset
+fail addresses
+TAP                                             TAP reset
+=============================================== ===============================
+
+A core reset alone therefore keeps the counters, the error log, the interrupt
+state, the AXI4-Lite interface apart from its readies, the tag epoch (which it
+advances), the BIST start request and results, and the TAP.
 
 ========== ========== ========= =========================================
 Mode       test_mode  scan_en   Clocks

@@ -171,3 +171,25 @@ check-xprop-negative: $(CELL_MODELS) $(MACRO_MODELS) $(DFT_NETLIST)
 	@grep "unknown in" $(DFT_BUILD)/xprop_negative/xprop.log
 
 dft-checks: check-scan-shift check-scan-shift-negative check-scan-reset check-scan-reset-negative check-bist-netlist check-bist-netlist-negative check-xprop check-xprop-negative
+
+# VERSION read through the AXI port, then each bit read with its tie net forced to the other value
+.PHONY: check-version check-version-negative
+VERSION_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
+UNFORCED_VERSION_BIT = 9
+VERSION_SOURCES = $(CELL_MODELS) $(MACRO_MODELS) $(VERSION_NETLIST) tests/dft/version_tb.sv
+
+check-version: $(CELL_MODELS) $(MACRO_MODELS) $(VERSION_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/version/files.f,$(VERSION_SOURCES))
+	@$(call simulate,$(DFT_BUILD)/version/files.f,version_tb,$(DFT_BUILD)/version/version.log) \
+		|| $(call show_failure,$(DFT_BUILD)/version/version.log)
+	@grep '^VERSION' $(DFT_BUILD)/version/version.log
+
+# A bit whose tie net does not reach the read data reads unchanged, as when its force is left out.
+check-version-negative: $(CELL_MODELS) $(MACRO_MODELS) $(VERSION_NETLIST)
+	@$(call file_list,$(DFT_BUILD)/version_negative/files.f,$(VERSION_SOURCES))
+	@if $(call simulate,$(DFT_BUILD)/version_negative/files.f,version_tb,$(DFT_BUILD)/version_negative/version.log,+skip_force=$(UNFORCED_VERSION_BIT)); then \
+		echo "the VERSION check passed with bit $(UNFORCED_VERSION_BIT) left unforced"; exit 1; fi
+	@grep -q "VERSION FAIL" $(DFT_BUILD)/version_negative/version.log
+	@test "$$(grep -E '^bit [0-9]+:.*wrong$$' $(DFT_BUILD)/version_negative/version.log | cut -d: -f1)" = "bit $(UNFORCED_VERSION_BIT)" \
+		|| { echo "bits other than bit $(UNFORCED_VERSION_BIT) failed"; exit 1; }
+	@echo "the VERSION check refused bit $(UNFORCED_VERSION_BIT) left unforced: $$(grep '^bit $(UNFORCED_VERSION_BIT):' $(DFT_BUILD)/version_negative/version.log)"

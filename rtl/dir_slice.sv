@@ -82,6 +82,7 @@ module dir_slice #(
   logic [3:0]          err_other;
   logic                init_done;
   logic [7:0]          pending_used;
+  logic                bist_request_hold;
   logic                bist_hold;
   logic                core_idle;
 
@@ -243,6 +244,7 @@ module dir_slice #(
     .err_other      (err_other),
     .init_done      (init_done),
     .pending_used   (pending_used),
+    .bist_request_hold (bist_request_hold),
     .bist_hold      (bist_hold),
     .core_idle      (core_idle),
     .way_ce         (way_ce),
@@ -328,27 +330,29 @@ module dir_slice #(
   );
 
   ds_bist u_bist (
-    .clk          (core_clk),
-    .reset        (core_reset),
-    .tap_request  (bist_request),
-    .tap_reset    (bist_reset_state),
-    .acknowledge  (bist_acknowledge),
-    .done         (bist_done),
-    .pass         (bist_pass),
-    .fail         (bist_fail),
-    .fail_address (bist_fail_address),
-    .running      (bist_running),
-    .bist_hold    (bist_hold),
-    .core_idle    (core_idle),
-    .select       (bist_select),
-    .rf_ce        (bist_rf_ce),
-    .write        (bist_write),
-    .address      (bist_address),
-    .pattern      (bist_pattern),
-    .array_check  (bist_array_check),
-    .rf_check     (bist_rf_check),
-    .expected     (bist_expected),
-    .macro_fail   (bist_macro_fail)
+    .clk           (core_clk),
+    .reset         (core_reset),
+    .control_reset (!ctrl_reset_core_n),
+    .tap_request   (bist_request),
+    .tap_reset     (bist_reset_state),
+    .acknowledge   (bist_acknowledge),
+    .done          (bist_done),
+    .pass          (bist_pass),
+    .fail          (bist_fail),
+    .fail_address  (bist_fail_address),
+    .running       (bist_running),
+    .request_hold  (bist_request_hold),
+    .bist_hold     (bist_hold),
+    .core_idle     (core_idle),
+    .select        (bist_select),
+    .rf_ce         (bist_rf_ce),
+    .write         (bist_write),
+    .address       (bist_address),
+    .pattern       (bist_pattern),
+    .array_check   (bist_array_check),
+    .rf_check      (bist_rf_check),
+    .expected      (bist_expected),
+    .macro_fail    (bist_macro_fail)
   );
 
   // The way and replacement macros are accessed in every cycle of a bist run,

@@ -1,6 +1,7 @@
 module ds_bist (
   input  logic             clk,
   input  logic             reset,
+  input  logic             control_reset,
 
   // tap side
   input  logic             tap_request,
@@ -13,6 +14,7 @@ module ds_bist (
   output logic             running,
 
   // core handshake
+  output logic             request_hold,
   output logic             bist_hold,
   input  logic             core_idle,
 
@@ -28,9 +30,10 @@ module ds_bist (
   input  logic [11:0]      macro_fail
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
-    HOLD,
+    DRAIN,
+    SETTLE,
     MARCH,
     ZERO
   } state_t;
@@ -88,27 +91,37 @@ module ds_bist (
 
   assign start = request_sync && !acknowledge && !tap_reset_sync;
 
-  // a start seen during a core reset waits here for the reset to end
+  // An accepted start is held until its run has zeroed the arrays. A core reset
+  // keeps it, so a run that the reset stops starts again once the arrays are
+  // initialized. Both resets together are a power-on and drop it.
   always_ff @(posedge clk) begin
-    if (tap_reset_sync)
+    if (tap_reset_sync || (reset && control_reset))
       start_pending <= 1'b0;
-    else if (start && state == IDLE)
+    else if (start)
       start_pending <= 1'b1;
-    else if (state == MARCH)
+    else if (finish)
       start_pending <= 1'b0;
   end
 
   assign running = start_pending || (state != IDLE);
 
-  // sequence
+  // The request channels are held in DRAIN until the core is idle. Issue then
+  // stops altogether, and the march begins once the core is seen idle again, so
+  // that no operation issued in the last DRAIN cycle is still in the pipeline.
   always_comb begin
     state_next = state;
     case (state)
       IDLE: begin
-        if (start_pending && !tap_reset_sync)
-          state_next = HOLD;
+        if (start_pending && !finish && !tap_reset_sync)
+          state_next = DRAIN;
       end
-      HOLD: begin
+      DRAIN: begin
+        if (tap_reset_sync)
+          state_next = IDLE;
+        else if (core_idle)
+          state_next = SETTLE;
+      end
+      SETTLE: begin
         if (tap_reset_sync)
           state_next = IDLE;
         else if (core_idle)
@@ -140,7 +153,7 @@ module ds_bist (
   assign march_end      = element_end && (element == 3'd5) && background;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE || state == HOLD) begin
+    if (state == IDLE || state == DRAIN || state == SETTLE) begin
       background <= 1'b0;
       element    <= 3'd0;
       step       <= 8'd0;
@@ -178,18 +191,20 @@ module ds_bist (
   assign even_bit = value ^ (background && march_address[0]);
   assign odd_bit  = even_bit ^ background;
 
-  // command stage
+  // command stage and issue holds
   always_ff @(posedge clk) begin
     if (reset) begin
-      select    <= 1'b0;
-      rf_ce     <= 1'b0;
-      bist_hold <= 1'b0;
-      finish    <= 1'b0;
+      select        <= 1'b0;
+      rf_ce         <= 1'b0;
+      request_hold  <= 1'b0;
+      bist_hold     <= 1'b0;
+      finish        <= 1'b0;
     end else begin
-      select    <= marching || zeroing;
-      rf_ce     <= marching && (step[7:6] == 2'b00);
-      bist_hold <= (state != IDLE) || (state_next != IDLE);
-      finish    <= zeroing && last_step && !aborted;
+      select        <= marching || zeroing;
+      rf_ce         <= marching && (step[7:6] == 2'b00);
+      request_hold  <= (state_next != IDLE) || zeroing;
+      bist_hold     <= (state_next == SETTLE) || (state_next == MARCH) || (state_next == ZERO) || zeroing;
+      finish        <= zeroing && last_step && !aborted;
     end
   end
 
@@ -222,16 +237,16 @@ module ds_bist (
 
   assign record = {{3{record_rf}}, {9{record_array}}};
 
-  // results
+  // results, kept through a core reset
   always_ff @(posedge clk) begin
-    if (tap_reset_sync || state == HOLD)
+    if (tap_reset_sync || state == DRAIN)
       fail <= '0;
     else
       fail <= fail | (record & macro_fail);
   end
 
   always_ff @(posedge clk) begin
-    if (tap_reset_sync || state == HOLD) begin
+    if (tap_reset_sync || state == DRAIN) begin
       array_fail_address <= '0;
       rf_fail_address    <= '0;
     end else begin
@@ -249,7 +264,7 @@ module ds_bist (
   assign fail_address = {{2'b00, rf_fail_address[2]}, {2'b00, rf_fail_address[1]}, {2'b00, rf_fail_address[0]}, array_fail_address};
 
   always_ff @(posedge clk) begin
-    if (state == HOLD)
+    if (state == DRAIN)
       aborted <= 1'b0;
     else if (tap_reset_sync && (marching || zeroing))
       aborted <= 1'b1;

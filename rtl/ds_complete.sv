@@ -279,7 +279,7 @@ module ds_complete
                             request.shared, request.excl, request.hit, request.vc, request.reserved, request.rtag};
 
   property completion_order_fits;
-    @(posedge clk) disable iff (rst) (queued <= 7'(ENTRIES));
+    @(posedge clk) disable iff (rst !== 1'b0) (queued <= 7'(ENTRIES));
   endproperty
   assert property (completion_order_fits);
 

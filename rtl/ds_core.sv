@@ -53,6 +53,7 @@ module ds_core
   output logic [7:0]   pending_used,
 
   // bist handshake
+  input  logic         bist_request_hold,
   input  logic         bist_hold,
   output logic         core_idle,
 
@@ -207,7 +208,9 @@ module ds_core
     .rst(rst),
     .enable(init_done_core & ~bist_hold),
     .s2_valid(s2_valid),
-    .head_valid({remote_head_valid[0], local_head_valid[0], remote_head_valid[1], local_head_valid[1]}),
+    // while bist drains the core only the request channels are held
+    .head_valid({remote_head_valid[0] & ~bist_request_hold, local_head_valid[0] & ~bist_request_hold,
+                 remote_head_valid[1], local_head_valid[1]}),
     .head_data({remote_head_data[0], local_head_data[0], remote_head_data[1], local_head_data[1]}),
     .pop(issue_pop),
     .replay_valid(replay_valid),
@@ -685,7 +688,7 @@ module ds_core
       event_pulse <= events;
       init_done <= init_done_core;
       pending_used <= used;
-      core_idle <= table_empty & out_empty & ~lookup_busy & ~complete_busy;
+      core_idle <= init_done_core & table_empty & out_empty & ~lookup_busy & ~complete_busy & ~claim_valid & ~replay_take;
     end
   end
 

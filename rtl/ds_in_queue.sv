@@ -30,10 +30,11 @@ module ds_in_queue #(
   logic [95:0] fifo_head;
   logic [1:0]  returned;
 
-  // a message sent without a credit takes no place and returns none
-  assign accept = arrive & (held != 4'd0) & acceptable;
-  assign drop = arrive & (held != 4'd0) & ~acceptable;
-  assign proto_error = arrive & ~accept;
+  // A message sent without a credit takes no place and returns none. During the
+  // core reset nothing is taken or logged, even an unknown message.
+  assign accept = arrive & ~rst & (held != 4'd0) & acceptable;
+  assign drop = arrive & ~rst & (held != 4'd0) & ~acceptable;
+  assign proto_error = arrive & ~rst & ~accept;
 
   // an empty queue passes an arriving message straight to issue, where it may
   assign head_valid = ~fifo_empty | (BYPASS & accept);
@@ -78,7 +79,7 @@ module ds_in_queue #(
   end
 
   property fifo_never_overflows;
-    @(posedge clk) disable iff (rst) (fifo_count <= 4'(DEPTH));
+    @(posedge clk) disable iff (rst !== 1'b0) (fifo_count <= 4'(DEPTH));
   endproperty
   assert property (fifo_never_overflows);
 

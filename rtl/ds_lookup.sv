@@ -784,12 +784,12 @@ module ds_lookup
 
   // a macro is never read and written in one cycle
   property read_write_apart;
-    @(posedge clk) disable iff (rst) !(s0_valid && s3_valid);
+    @(posedge clk) disable iff (rst !== 1'b0) !(s0_valid && s3_valid);
   endproperty
   assert property (read_write_apart);
 
   property write_with_enable;
-    @(posedge clk) disable iff (rst) ((way_we & ~way_ce) == 8'd0) && (repl_we -> repl_ce);
+    @(posedge clk) disable iff (rst !== 1'b0) ((way_we & ~way_ce) == 8'd0) && (repl_we -> repl_ce);
   endproperty
   assert property (write_with_enable);
 

@@ -63,7 +63,7 @@ module ds_regs (
   localparam logic [15:0] ERR_CLEAR_ADDRESS  = 16'h0024;
   localparam logic [15:0] COUNT_CTRL_ADDRESS = 16'h0080;
   localparam logic [9:0]  COUNT_PAGE         = 10'h003;
-  localparam logic [31:0] VERSION            = 32'h0001_0000;
+  localparam logic [31:0] VERSION            = 32'h0001_0300;
 
   logic              ctrl_reset;
   logic              core_reset;
@@ -121,6 +121,7 @@ module ds_regs (
   logic [16:0]       other_sum;
   logic [15:0][31:0] count;
   logic [15:0][3:0]  count_step;
+  logic [31:0]       version_bits;
 
   assign ctrl_reset    = !ctrl_reset_n;
   assign core_reset    = !core_reset_n;
@@ -156,9 +157,6 @@ module ds_regs (
       write_pulse <= 1'b0;
       axi_bvalid  <= 1'b0;
       axi_rvalid  <= 1'b0;
-      awready_q   <= 1'b0;
-      wready_q    <= 1'b0;
-      arready_q   <= 1'b0;
     end else begin
       aw_full     <= aw_full_next;
       w_full      <= w_full_next;
@@ -166,9 +164,20 @@ module ds_regs (
       write_pulse <= write_go;
       axi_bvalid  <= bvalid_next;
       axi_rvalid  <= rvalid_next;
-      awready_q   <= !aw_full_next && (w_full_next || !ar_full_next) && !response_next;
-      wready_q    <= !w_full_next && (aw_full_next || !ar_full_next) && !response_next;
-      arready_q   <= !ar_full_next && !aw_full_next && !w_full_next && !response_next;
+    end
+  end
+
+  // The readies also take the core reset, so that no access is taken before the
+  // core registers, CONFIG among them, have left it.
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_reset || core_reset) begin
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      arready_q <= 1'b0;
+    end else begin
+      awready_q <= !aw_full_next && (w_full_next || !ar_full_next) && !response_next;
+      wready_q  <= !w_full_next && (aw_full_next || !ar_full_next) && !response_next;
+      arready_q <= !ar_full_next && !aw_full_next && !w_full_next && !response_next;
     end
   end
 
@@ -185,12 +194,21 @@ module ds_regs (
       axi_rdata <= read_value;
   end
 
+  // version, one tie pair per bit
+  for (genvar k = 0; k < 32; k++) begin : g_version
+    ds_version_bit #(
+      .VALUE (VERSION[k])
+    ) u_version_bit (
+      .level (version_bits[k])
+    );
+  end
+
   // read mux
   assign config_value = {18'd0, cfg_home_shift, 5'd0, cfg_board_id};
 
   always_comb begin
     case (read_address)
-      VERSION_ADDRESS:    read_value = VERSION;
+      VERSION_ADDRESS:    read_value = version_bits;
       CONFIG_ADDRESS:     read_value = config_value;
       STATUS_ADDRESS:     read_value = {16'd0, pending_used, 6'd0, bist_running, init_done};
       IRQ_STATUS_ADDRESS: read_value = {24'd0, irq_status};

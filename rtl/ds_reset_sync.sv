@@ -64,4 +64,11 @@ module ds_reset_sync #(
     assign unused_test_mode = test_mode;
   end
 
+  // The units disable their assertions while their reset is unknown, so the reset
+  // itself must stay known once it has been. It is first known when it asserts.
+  property reset_stays_known;
+    @(posedge clk) !$isunknown($past(reset_n)) |-> !$isunknown(reset_n);
+  endproperty
+  assert property (reset_stays_known);
+
 endmodule
