@@ -34,6 +34,10 @@ if {[info exists env(PENDING_ENTRIES)] && $env(PENDING_ENTRIES) ne ""} {
 read_rtl -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Each VERSION bit keeps its wrapper, so that the net of the driving tie cell reaches the read logic,
+# and both tie cells, although the open one has no reader. A metal change can then swap the two.
+set_dont_touch [get_cells -hierarchical {*.u_version_bit *.u_version_bit.u_high *.u_version_bit.u_low}]
+
 synthesize -stages $out/stages
 write_hints $out/hints
 report_results
