@@ -59,7 +59,7 @@ $(FLOW_BUILD)/global_place/global_place.def: $(FLOW_BUILD)/stamps/global_place
 $(FLOW_BUILD)/global_place/global_place.v: $(FLOW_BUILD)/global_place/global_place.def ;
 
 $(FLOW_BUILD)/stamps/detail_place: FORCE | $(FLOW_BUILD)/scan_stitch/scan_stitch.def
-	$(call stamp,$| $(FLOW_COMMON) flow/detail_place.tcl flow/report.tcl)
+	$(call stamp,$| $(FLOW_COMMON) flow/detail_place.tcl flow/version_ties.tcl flow/report.tcl)
 $(FLOW_BUILD)/detail_place/detail_place.def: $(FLOW_BUILD)/stamps/detail_place
 	@mkdir -p $(@D)
 	$(call layout,flow/detail_place.tcl,$(FLOW_BUILD)/scan_stitch/scan_stitch.def,$(@D))

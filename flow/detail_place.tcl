@@ -4,11 +4,20 @@ source $env(FLOW_SCRIPTS)/read_stage.tcl
 # cell of its own
 set_dont_touch [get_nets -quiet scan_tie_*]
 
+source $env(FLOW_SCRIPTS)/version_ties.tcl
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# version tie pairs stay where legalization put them
+foreach wrapper [dict keys $version_pairs] {
+    foreach side {high low} {
+        [dict get $version_pairs $wrapper $side] setPlacementStatus FIRM
+    }
+}
 
 # setup repair at the slow corner before the clock tree
 estimate_parasitics -placement

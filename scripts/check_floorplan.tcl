@@ -25,6 +25,8 @@ set top_signal_layer M7
 set target_chains 16
 set target_balance 0.02
 set target_slvt_share 0.25
+set target_version_bits 32
+set tie_pair_gap 1.0
 set pin_targets {
     xb_*        top
     axi_*       left
@@ -292,6 +294,37 @@ if {$routed} {
     check {[llength $high] == 0} signal_layers "[llength $high] signal wire segments above $top_signal_layer"
 } else {
     report N/A signal_layers "not judged: the design has no signal wires yet"
+}
+
+# VERSION tie pairs, side by side and fixed once detailed placement has run
+set version_pairs [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*u_version_bit)\.u_(high|low)$} [$inst getName] -> wrapper side]} {
+        dict set version_pairs $wrapper $side $inst
+    }
+}
+set complete 0
+set fixed 0
+set farthest 0.0
+foreach wrapper [dict keys $version_pairs] {
+    if {![dict exists $version_pairs $wrapper high] || ![dict exists $version_pairs $wrapper low]} continue
+    incr complete
+    set high [dict get $version_pairs $wrapper high]
+    set low [dict get $version_pairs $wrapper low]
+    if {[$high getPlacementStatus] in {FIRM LOCKED COVER} && [$low getPlacementStatus] in {FIRM LOCKED COVER}} { incr fixed }
+    set high_box [$high getBBox]
+    set low_box [$low getBBox]
+    set dx [expr {max(0, max([$high_box xMin], [$low_box xMin]) - min([$high_box xMax], [$low_box xMax]))}]
+    set dy [expr {max(0, max([$high_box yMin], [$low_box yMin]) - min([$high_box yMax], [$low_box yMax]))}]
+    set gap [expr {($dx + $dy) / double([$block getDbUnitsPerMicron])}]
+    if {$gap > $farthest} { set farthest $gap }
+}
+check {$complete == $target_version_bits} version_ties "$complete of $target_version_bits VERSION bits with both tie cells"
+if {$routed || $fixed} {
+    check {$fixed == $complete && $farthest <= $tie_pair_gap} version_pairs \
+        [format "%d pairs fixed, widest gap between partners %.3f um" $fixed $farthest]
+} else {
+    report N/A version_pairs "not judged: the pairs are placed together in detailed placement"
 }
 
 puts "check_floorplan: $failures failures"

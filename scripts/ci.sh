@@ -39,6 +39,8 @@ function_checks=$!
 
 step "flow to global placement, scan stitch and its checks" make flow-ci THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"
+step "each VERSION bit set by its tie cell on the synthesized netlist" make check-version
+step "VERSION check refuses a bit left unforced" make check-version-negative
 step "floorplan check refuses wrong settings" make check-floorplan-negative THREADS="$threads"
 step "bumps on straps of their own rail" make check-bumps
 step "bump check refuses a map off the grid" make check-bumps-negative

@@ -48,6 +48,8 @@ step "BIST on the final netlist" make check-bist-netlist DFT_NETLIST=$final.v
 step "BIST refuses a stuck bit" make check-bist-netlist-negative DFT_NETLIST=$final.v
 step "the power run of sign-off is the heavier workload" make check-power-workloads
 step "power comparison refuses swapped workloads" make check-power-workloads-negative
+step "each VERSION bit set by its tie cell on the final netlist" make check-version VERSION_NETLIST=$final.v
+step "VERSION check refuses a bit left unforced" make check-version-negative VERSION_NETLIST=$final.v
 step "no unknown control output after reset" make check-xprop DFT_NETLIST=$final.v
 step "reset check refuses a missing reset" make check-xprop-negative DFT_NETLIST=$final.v
 step "hand-off views with the netlist's BIST length" make views
