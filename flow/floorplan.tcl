@@ -178,6 +178,7 @@ place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $clock_x
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 source $env(FLOW_SCRIPTS)/pdn.tcl
+source $env(FLOW_SCRIPTS)/spares.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

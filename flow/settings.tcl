@@ -16,6 +16,25 @@ set payload_raise 6.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# spare cells
+set spare_group {INVx1 3 BUFx2 1 BUFx4 1 NAND2xp5 2 NOR2xp33 2 AOI22xp5 1 OAI22xp5 1 AO22x1 1 AO32x1 1 OA332x1 1 XOR2xp5 1}
+set spare_vt R
+# inputs of the OR-type gates go to the group's TIEHI, all others to its TIELO, so both ties have loads
+set spare_tied_high {NOR2xp33 OAI22xp5 OA332x1}
+set spare_pitch {28.0 24.0}
+set spare_reach 3.0
+# die coordinates in um, from the registers of each unit in a placed layout; the first box that
+# holds a point names its unit
+set spare_regions {
+    u_regs              {0 80 60 130}
+    u_core.u_resp       {60 118 95 145}
+    u_core.u_complete   {60 110 140 145}
+    u_core.u_pending    {85 88 232 145}
+    u_core.u_out_port   {60 95 110 130}
+    u_core.u_out_port   {130 40 160 90}
+    u_core.u_out_port   {230 55 260 95}
+}
+
 # pins
 set pin_edges {
     top    {xb_*}
