@@ -197,19 +197,32 @@ proc changed_nets {} {
 # net that the ECO left alone is held, so that the repairs can only size the new cells and buffer the
 # changed nets. The new cones come from synthesis at minimum size, and their setup is repaired with the
 # margin that the start layout had at sign-off.
+# Spare cells, the VERSION tie cells and their nets were kept when the stage was read, and stay kept.
 estimate_parasitics -placement
 set changed [changed_nets]
+set held_cells {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
 }
-foreach net [$block getNets] { $net setDoNotTouch 1 }
-foreach net $changed { $net setDoNotTouch 0 }
+set held_nets [dict create]
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        dict set held_nets [$net getName] $net
+    }
+}
+foreach net $changed {
+    if {[dict exists $held_nets [$net getName]]} { $net setDoNotTouch 0 }
+}
 repair_design
 set eco_setup_margin 20.0
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+dict for {name net} $held_nets { $net setDoNotTouch 0 }
 detailed_placement
 
 # A changed net that lost a pin, or has no wires left, is routed again in whole. One that only gained

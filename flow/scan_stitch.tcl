@@ -265,6 +265,8 @@ dict for {name net} $old_ties {
         if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
     }
     if {$loads > 0 || [llength [$net getBTerms]] > 0} continue
+    # spare tie cells stay, whatever they drive
+    if {[llength [lsearch -all -glob [lmap driver $drivers {$driver getName}] spare_*]]} continue
     if {[llength [lsearch -all -inline -not -regexp [lmap driver $drivers {[$driver getMaster] getName}] {^TIE}]]} continue
     foreach driver $drivers {
         odb::dbInst_destroy $driver
