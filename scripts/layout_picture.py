@@ -26,6 +26,7 @@ units = [
     ("TAP and BIST", r"u_(tap|bist)\.", "#e377c2"),
 ]
 other_cells = ("other cells", "#b4b4b4")
+spare_cells = ("spare cells", "#17becf")
 macro_kinds = [
     ("directory way macros", r"u_dir\d", "#c6dbef"),
     ("RDC tag way macros", r"u_tag\d", "#c7e9c0"),
@@ -113,6 +114,7 @@ for layer, width, x0, y0, x1, y1 in straps:
 
 unit_layers = [new_layer(color) for _, _, color in units]
 other_layer = new_layer(other_cells[1])
+spare_layer = new_layer(spare_cells[1], "#0b5f69", 1)
 macro_layers = [new_layer(color, "#303030", 2) for _, _, color in macro_kinds]
 outline_layer = new_layer("#303030")
 label_layer = new_layer("#000000")
@@ -121,6 +123,7 @@ unit_patterns = [re.compile(pattern) for _, pattern, _ in units]
 register_masters = re.compile(r"(DFF|SDF|DHL|DLL)")
 unit_counts = [0] * len(units)
 other_count = 0
+spare_count = 0
 macros = []
 for name, master, x, y, orientation in components:
     if master.startswith(("FILLER", "TAPCELL", "DECAP")):
@@ -136,7 +139,10 @@ for name, master, x, y, orientation in components:
         macros.append((name, box))
         continue
     index = next((index for index, pattern in enumerate(unit_patterns) if pattern.match(name)), None)
-    if register_masters.match(master) and index is not None:
+    if name.startswith("spare_"):
+        top.shapes(spare_layer).insert(box)
+        spare_count += 1
+    elif register_masters.match(master) and index is not None:
         top.shapes(unit_layers[index]).insert(box)
         unit_counts[index] += 1
     else:
@@ -178,6 +184,7 @@ for name, (x, y) in pins.items():
 # legend and caption below the die
 entries = [(name, unit_layers[index]) for index, (name, _, _) in enumerate(units)]
 entries.append((other_cells[0], other_layer))
+entries.append((spare_cells[0], spare_layer))
 entries += [(name, macro_layers[index]) for index, (name, _, _) in enumerate(macro_kinds)]
 columns = 4
 row_y = die_box.bottom - 14 * micron
@@ -188,7 +195,8 @@ for index, (name, layer) in enumerate(entries):
     label(name, x + 6 * micron, y, 3.5, centered=False)
 caption_y = row_y - ((len(entries) + columns - 1) // columns) * 7 * micron - 2 * micron
 notes = textwrap.wrap(caption, 85)
-notes.append("registers coloured by unit, other standard cells grey, power straps of M5 to M9 pale, signal routing left out")
+notes += textwrap.wrap("registers coloured by unit, spare cells cyan, other standard cells grey, power straps of M5 "
+                       "to M9 pale, signal routing left out", 85)
 for note in notes:
     label(note, die_box.left, caption_y, 3.2, centered=False)
     caption_y -= 5 * micron
@@ -215,6 +223,7 @@ view.max_hier()
 area = pya.Box(die_box.left - 3 * micron, caption_y, die_box.right + 3 * micron, die_box.top + 3 * micron).to_dtype(layout.dbu)
 image_height = round(image_width * area.height() / area.width())
 view.save_image_with_options(image_path, image_width, image_height, 0, 2, 0, area, False)
-print(f"{len(macros)} macros, {sum(unit_counts)} registers coloured by unit, {other_count} other cells, {len(straps)} strap segments")
+print(f"{len(macros)} macros, {sum(unit_counts)} registers coloured by unit, {spare_count} spare cells, {other_count} other cells, "
+      f"{len(straps)} strap segments")
 print("registers: " + ", ".join(f"{name} {count}" for (name, _, _), count in zip(units, unit_counts)))
 print(f"wrote {image_path}, {image_width} x {image_height} px")
