@@ -25,6 +25,8 @@ set top_signal_layer M7
 set target_chains 16
 set target_balance 0.02
 set target_slvt_share 0.25
+set spare_share_range {0.01 0.02}
+set spare_vts {R L}
 set pin_targets {
     xb_*        top
     axi_*       left
@@ -63,6 +65,7 @@ foreach name {signal_layers clock_layers} {
 }
 check {$settings::scan_chains == $target_chains} settings:scan_chains "scan_chains $settings::scan_chains"
 check {$settings::scan_balance <= $target_balance} settings:scan_balance "scan_balance $settings::scan_balance"
+check {$settings::spare_vt in $spare_vts} settings:spare_vt "spare_vt $settings::spare_vt, allowed $spare_vts"
 foreach {pattern edge} $pin_targets {
     set given ""
     foreach {setting_edge patterns} $settings::pin_edges {
@@ -77,9 +80,11 @@ read_def $placed_def
 set block [ord::get_db_block]
 lassign [box_microns [$block getCoreArea]] core_lx core_ly core_ux core_uy
 
-# utilization counts the cells of the floorplan of the scan-inserted netlist, before placement adds
-# buffers, over the core that its rows span
+# Utilization counts the cells of the floorplan of the scan-inserted netlist, before placement adds
+# buffers, over the core that its rows span. Spare cells are left out of the judged figure, because the
+# outline was sized for the function's netlist and the spares only take a share of its free sites.
 set area 0.0
+set spare_area 0.0
 set in_components 0
 set row_box {}
 set file [open $floorplan_def]
@@ -97,9 +102,14 @@ while {[gets $file line] >= 0} {
     }
     if {[string match "COMPONENTS *" $line]} { set in_components 1; continue }
     if {[string match "END COMPONENTS*" $line]} break
-    if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    if {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
         set master [[ord::get_db] findMaster $master_name]
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        set cell_area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[string match spare_* $name]} {
+            set spare_area [expr {$spare_area + $cell_area}]
+        } else {
+            set area [expr {$area + $cell_area}]
+        }
     }
 }
 close $file
@@ -108,7 +118,8 @@ set core_width [expr {$row_ux - $row_lx}]
 set core_height [expr {$row_uy - $row_ly}]
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 check {abs($utilization - $target_utilization) <= $utilization_tolerance} utilization \
-    [format "%.2f%% of a %.2f x %.2f um core, target %.1f%%" $utilization $core_width $core_height $target_utilization]
+    [format "%.2f%% of a %.2f x %.2f um core, target %.1f%%, spares aside (%.2f%% with them)" $utilization \
+        $core_width $core_height $target_utilization [expr {$utilization + 100.0 * $spare_area / ($core_width * $core_height)}]]
 check {abs($core_width / $core_height - $target_aspect) < 0.01} outline [format "width over height %.3f" [expr {$core_width / $core_height}]]
 lassign $frozen_outline frozen_width frozen_height
 check {abs($core_width - $frozen_width) < 0.01 && abs($core_height - $frozen_height) < 0.01} outline \
@@ -261,17 +272,37 @@ if {[llength $stitched] == 0} {
         "longest $longest, shortest $shortest flops"
 }
 
-# threshold mix
+# threshold mix of the function's cells, and the spare cells apart
 set cells 0
 set slvt 0
+set spares 0
+set spare_ties 0
+set spare_slvt 0
+set spare_loose 0
+set spare_groups [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set low_vt [string match *_ASAP7_75t_SL [$master getName]]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        incr spare_ties [string match TIE* [$master getName]]
+        incr spare_slvt $low_vt
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} { incr spare_loose }
+        dict set spare_groups [lindex [split [$inst getName] _] 1] 1
+        continue
+    }
     if {[$master getType] ne "CORE"} continue
     incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+    incr slvt $low_vt
 }
 check {$cells > 0 && $slvt <= $target_slvt_share * $cells} vt_share \
-    [format "%d SLVT of %d standard cells (%.1f%%)" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
+    [format "%d SLVT of %d standard cells (%.1f%%), spares aside" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
+lassign $spare_share_range least most
+set spare_share [expr {$cells ? double($spares) / $cells : 0}]
+check {$spare_share >= $least && $spare_share <= $most} spares \
+    [format "%d spare cells (%d of them ties) in %d groups, %.2f%% of the standard cells, target %.0f%% to %.0f%%" \
+        $spares $spare_ties [dict size $spare_groups] [expr {100.0 * $spare_share}] [expr {100.0 * $least}] [expr {100.0 * $most}]]
+check {$spares > 0 && $spare_slvt == 0 && $spare_loose == 0} spares "$spares spare cells, $spare_slvt of them SLVT and $spare_loose not fixed"
 
 # signal wires above the top signal layer, once routed
 set file [open $placed_def]

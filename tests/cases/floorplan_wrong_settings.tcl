@@ -15,6 +15,9 @@ set payload_raise 6.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# spare cells
+set spare_vt SL
+
 # pins
 set pin_edges {
     left   {xb_*}
