@@ -522,6 +522,111 @@ Crossbar ports are on the north edge. The AXI4-Lite, TAP, scan, reset and
 interrupt pins are on the west edge. ``core_clk`` enters on the south edge at
 the southeast corner.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare gates, so that a later logic fix can be made in the
+metal layers alone. They stand in groups of 17 RVT cells, and every group has
+a TIEHI and a TIELO cell of its own. The inputs of the NOR2, OAI22 and OA332
+cells are tied to the group's TIEHI, all other inputs to its TIELO, and every
+output is open. Both constants are therefore routed in each group and can be
+picked up by the change that uses a spare.
+
+============ ===== ==========================================================
+Cell         Count Use in a change
+============ ===== ==========================================================
+INVx1        3     inversion, and a mux select with the AO22
+BUFx2, BUFx4 1, 1  repeaters on a new long net
+NAND2xp5     2     AND and OR terms of either polarity, with an inverter
+NOR2xp33     2     as the NAND2
+AOI22xp5     1     inverting AND-OR, also AOI21 with inputs tied
+OAI22xp5     1     inverting OR-AND, also OAI21 with inputs tied
+AO22x1       1     AND-OR term of a read mux, a 2:1 mux with an inverter
+AO32x1       1     AO32, AO31, AO22 and AO21, and AND2 or AND3 with B tied low
+OA332x1      1     OA332, OA331, OA33 and OA21, unused inputs tied
+XOR2xp5      1     XOR, and XNOR with an inverter
+TIEHIx1      1     the group's constant one
+TIELOx1      1     the group's constant zero
+============ ===== ==========================================================
+
+The kinds follow the release 1.2 ECO (``runs/eco_late_response.rst``), which
+added 97 cells. Almost half were inverters, and the other gates were mainly
+AO32 and OA332. The table maps each of its kinds onto the spares and gives how
+many of them the 51 groups of the layout hold.
+
+=============================== ===== ================================ ======
+Kind in the release 1.2 ECO     Cells Spare that stands in             Spares
+=============================== ===== ================================ ======
+inverters                       45    INVx1                            153
+buffers and HB3xp67             12    BUFx2, BUFx4                     102
+AND2, AND3, AND4                6     NAND2 or NOR2 with INVx1, AO32x1 204
+AO32, AO221, AO21               10    AO32x1, AO22x1                   102
+OA332, OA331, OA21              11    OA332x1                          51
+OAI21                           1     OAI22xp5                         51
+XOR2, XNOR2                     3     XOR2xp5                          51
+tie cells                       3     TIEHIx1, TIELOx1                 102
+clock gate and scan flops       5     none                             0
+=============================== ===== ================================ ======
+
+A metal change can only use the spares within reach of the logic it mends, so
+the count is set by coverage across the rows and not by the size of one
+change. A production block keeps roughly 1 to 2% of its cells as spares, and
+the layout is aimed at 1.2 to 1.6%. The 51 groups hold 867 cells (765 gates and
+102 ties), 1.4% of the placed cells. Across the block they hold three times
+the inverters and at least four times every other combinational kind of the
+release 1.2 ECO.
+
+The next planned metal change puts the 3-bit tag epoch (at 32 pending entries)
+into the read data of ``STATUS``. Each bit takes one AND-OR term in the
+register read mux of ``u_regs``, an AO22 or AO32 with an inverter where the
+polarity needs one, and a buffer on the way from the epoch register in the top
+level, so about nine cells in all. The five groups over the register block hold
+five AO22, five AO32, fifteen inverters and ten buffers. Setting the value of
+``VERSION`` needs no spare. Each of its bits comes from a wrapper
+``g_version[K].u_version_bit`` in ``u_regs`` that holds a TIEHI (``u_high``)
+and a TIELO (``u_low``), and the change moves the bit's net from one to the
+other. These tie cells are kept through the flow as the spares are.
+
+The spares hold no flip-flop. A flop added in metal would have to be clocked
+from a leaf of the built tree and stitched into a scan chain, and a metal
+change can neither balance that clock nor test the flop. Sequential changes are
+made as a base-layer ECO, as release 1.2 was, and the next planned change
+needs none.
+
+The floorplan stage creates the groups after the power grid and the taps and
+fixes them on their sites, so that placement flows around them. Their points
+lie on a lattice with a pitch of 28 um across and 24 um up the core, whose rows
+are staggered by a quarter pitch. Inside the boxes of the units where changes
+are most likely, points half a pitch between the lattice rows are added, which
+doubles the density there. Each box was taken from the registers of its unit
+in a placed layout of the same RTL without spares. A group goes on the free
+row sites nearest its point, within 3 um and clear of taps and macro
+keep-outs, and a point inside a keep-out is dropped. The grid sets no
+placement keep-out of its own.
+
+=============================================== ======================= ======
+Unit                                            Box (um, die)           Groups
+=============================================== ======================= ======
+register block (``u_regs``)                     0, 80 to 60, 130        5
+response path (``u_core.u_resp``)               60, 118 to 95, 145      2
+completion (``u_core.u_complete``)              60, 110 to 140, 145     6
+pending table (``u_core.u_pending``)            85, 88 to 232, 145      15
+output queues (``u_core.u_out_port``)           60, 95 to 110, 130      7
+                                                130, 40 to 160, 90
+                                                230, 55 to 260, 95
+lattice elsewhere                                                       16
+=============================================== ======================= ======
+
+A spare is named ``spare_G_KIND_N`` (``spare_12_nand2xp5_2`` is the second
+NAND2 of group 12), and the tie nets of group G are ``spare_G_low`` and
+``spare_G_high``. Every stage that reads the layout sets dont_touch on the
+spares, the ``u_version_bit`` tie cells and their nets, so that repair,
+resizing and buffer removal leave them alone. Scan stitching never removes a
+spare tie cell. The floorplan check and the size table count the spares apart
+from the function's cells, and the utilization target of 54% is judged without
+them, because the outline was sized for the function's netlist and the spares
+only take a share of its free sites (0.17 points).
+
 Power grid
 ~~~~~~~~~~
 
