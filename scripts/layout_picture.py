@@ -26,7 +26,7 @@ units = [
     ("TAP and BIST", r"u_(tap|bist)\.", "#e377c2"),
 ]
 other_cells = ("other cells", "#b4b4b4")
-spare_cells = ("spare cells", "#17becf")
+spare_cells = ("spare cells", "#00d2ff")
 macro_kinds = [
     ("directory way macros", r"u_dir\d", "#c6dbef"),
     ("RDC tag way macros", r"u_tag\d", "#c7e9c0"),
@@ -114,7 +114,7 @@ for layer, width, x0, y0, x1, y1 in straps:
 
 unit_layers = [new_layer(color) for _, _, color in units]
 other_layer = new_layer(other_cells[1])
-spare_layer = new_layer(spare_cells[1], "#0b5f69", 1)
+spare_layer = new_layer(spare_cells[1], spare_cells[1], 3)
 macro_layers = [new_layer(color, "#303030", 2) for _, _, color in macro_kinds]
 outline_layer = new_layer("#303030")
 label_layer = new_layer("#000000")
