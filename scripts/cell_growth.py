@@ -87,6 +87,7 @@ def physical_kind(name, master):
 
 # kinds of cells added after synthesis, by the names the flow and the layout tool give them
 added_kinds = [
+    ("spare cells", r"spare_"),
     ("scan lockup latches", r"scan_lockup_\d+$"),
     ("scan enable tree", r"scan_enable_(buffer_\d+|root)$"),
     ("clock tree buffers", r"clkbuf_"),
@@ -100,7 +101,7 @@ added_kinds = [
 
 
 def added_kind(name, master):
-    if master.startswith("TIE"):
+    if master.startswith("TIE") and not name.startswith("spare_"):
         return "tie cells"
     for kind, pattern in added_kinds:
         if re.match(pattern, name):
@@ -178,6 +179,7 @@ rows = [
     ("setup repair clones", "setup repair clones"),
     ("electrical repair buffers", "electrical repair buffers"),
     ("hold buffers", "hold buffers"),
+    ("spare cells", "spare cells"),
     ("other added", "other added"),
     ("taps", "taps"),
     ("endcaps", "endcaps"),
