@@ -13,8 +13,15 @@ foreach class $classes {
     set count($class) 0
     set area($class) 0.0
 }
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $scale / $scale}]
+        continue
+    }
     set class [$master getType]
     if {![info exists count($class)]} {
         lappend classes $class
@@ -25,7 +32,7 @@ foreach inst [$block getInsts] {
     set area($class) [expr {$area($class) + [$master getWidth] * [$master getHeight] / $scale / $scale}]
 }
 
-# standard cells are the logic and tie cells; taps, endcaps, fill, decap and macros stay out
+# standard cells are the logic and tie cells; spares, taps, endcaps, fill, decap and macros stay out
 set cells 0
 set cell_area 0.0
 puts [format "%-16s %9s %12s" class instances "area (um2)"]
@@ -37,3 +44,4 @@ foreach class $classes {
     }
 }
 puts [format "%-16s %9d %12.3f" "standard cells" $cells $cell_area]
+puts [format "%-16s %9d %12.3f" "spare cells" $spares $spare_area]
