@@ -444,20 +444,29 @@ floorplan check accepts within 0.5 points of the 54% target. Its 16 scan
 chains hold 733 or 734 flops each. ``runs/cell_growth.rst`` breaks the growth
 down by kind and stage.
 
-============================= =========== =========== ===========
-Figure                        Release 1.0 Release 1.1 Release 1.2
-============================= =========== =========== ===========
-standard cells at synthesis   57,632      55,004      55,004
-standard cells routed         66,797      64,889      64,943
-placed cells, floorplan check 66,163      64,252      64,327
-SLVT share of placed cells    13.5%       10.1%       10.1%
-standard-cell area, routed    9,718.1 um2 9,548.4 um2 9,553.9 um2
-============================= =========== =========== ===========
+============================= =========== =========== =========== ===========
+Figure                        Release 1.0 Release 1.1 Release 1.2 With spares
+============================= =========== =========== =========== ===========
+standard cells at synthesis   57,632      55,004      55,004      55,331
+standard cells routed         66,797      64,889      64,943      65,180
+placed cells, floorplan check 66,163      64,252      64,327      64,567
+SLVT share of placed cells    13.5%       10.1%       10.1%       11.8%
+standard-cell area, routed    9,718.1 um2 9,548.4 um2 9,553.9 um2 9,599.1 um2
+spare cells                   none        none        none        867
+spare-cell area               none        none        none        68.4 um2
+============================= =========== =========== =========== ===========
 
 Release 1.2 is the ECO of ``runs/eco_late_response.rst`` on the release 1.1
 layout: 97 standard cells added and 43 removed, none moved. Its synthesis
 count is that of release 1.1, whose netlist was laid out. The patched copy,
 synthesized only as the source of the changed cones, gives 55,331 cells.
+
+The layout with spares is built by the flow from the release 1.2 RTL in
+``rtl/`` at commit ``41b9914``. Its spare cells (Floorplan, section Spare
+cells) are counted apart, and every other figure of its column is the
+function's alone. Its scan-inserted netlist fills the frozen core to 53.83%,
+and the spares bring that to 54.00%, which the floorplan check reports beside
+the judged figure.
 
 Release 1.0 is the layout built from commit ``9395f47`` (its release runs
 were made on commit ``a1f3a52``). Release 1.1 removed the reset of 5,145

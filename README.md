@@ -259,7 +259,7 @@ tcllib and patch (Debian) and matplotlib (PyPI). `make model` also needs `rumur`
 | `make model` | builds and runs both protocol models (about five minutes) |
 | `make place` | synthesis through detailed placement |
 | `make final gds` | every stage to the routed, filled layout and its GDS |
-| `make picture` | draws `doc/layout.png` from the final DEF, with the macros, the registers by unit and the power straps |
+| `make picture` | draws `doc/layout.png` from the final DEF, with the macros, the registers by unit, the spare cells and the power straps |
 | `make cell-growth` | counts the standard cells of every stage by kind against synthesis, and the synthesized cells by unit (`runs/cell_growth.rst`) |
 | `make power-split` | the power of both sustained workloads by group of cells (clock tree, clock gates, registers, logic, macros), reconciled with the sign-off report, with a `-negative` target |
 | `make cell-area` | the area of the standard cells by LEF class at synthesis (on the floorplan) and in the final layout |
