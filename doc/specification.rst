@@ -466,7 +466,8 @@ The layout with spares is built by the flow from the release 1.2 RTL in
 cells) are counted apart, and every other figure of its column is the
 function's alone. Its scan-inserted netlist fills the frozen core to 53.83%,
 and the spares bring that to 54.00%, which the floorplan check reports beside
-the judged figure.
+the judged figure. ``runs/spare_cells.rst`` compares it with a build of the
+same netlist without spares.
 
 Release 1.0 is the layout built from commit ``9395f47`` (its release runs
 were made on commit ``a1f3a52``). Release 1.1 removed the reset of 5,145

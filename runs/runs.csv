@@ -61,3 +61,10 @@ release_1.1,final,8.0,0,7.1,,0,9548
 release_1.1,signoff_slack,20.8,0,6.9,,,9548
 release_1.2,eco_edit,12.5,0,7.2,,0,
 release_1.2,signoff_slack,18.6,0,6.9,,,9554
+spares_baseline,detail_place,23.0,0,-4.4,,,
+spares_baseline,cts,0.4,0,2.9,,,
+spares_baseline,final,2.1,0,6.6,,0,9570
+spare_cells,detail_place,29.0,0,-4.2,,,
+spare_cells,cts,3.0,0,1.1,,,
+spare_cells,final,5.3,0,7.7,,0,9599
+spare_cells,signoff_slack,22.4,0,7.2,,,9599
