@@ -35,7 +35,7 @@ proc spare_place {x y width} {
             foreach span [concat [lsort -integer -index 0 $taken] [list [list $row_ux $row_ux]]] {
                 lassign $span lx ux
                 set left [expr {$edge + ($site_dbu - ($edge - $row_lx) % $site_dbu) % $site_dbu}]
-                set right [expr {$lx - $width}]
+                set right [expr {min($lx, $row_ux) - $width}]
                 if {$right >= $left} {
                     set want [expr {min(max($x - $width / 2, $left), $right)}]
                     set at [expr {$row_lx + (($want - $row_lx) / $site_dbu) * $site_dbu}]
