@@ -88,11 +88,19 @@ $(FLOW_BUILD)/cts/cts.def: $(FLOW_BUILD)/stamps/cts
 	$(call layout,flow/cts.tcl,$(FLOW_BUILD)/detail_place/detail_place.def,$(@D))
 	@grep -E "^(cts:|clock trunks|worst slack|tns)" $(@D)/run.log
 
-$(FLOW_BUILD)/stamps/route: FORCE | $(FLOW_BUILD)/cts/cts.def
+# hold of the reset ports in the scan modes, which only the capture constraints time
+$(FLOW_BUILD)/stamps/reset_hold: FORCE | $(FLOW_BUILD)/cts/cts.def
+	$(call stamp,$| $(FLOW_COMMON) flow/reset_hold.tcl flow/clock.tcl)
+$(FLOW_BUILD)/reset_hold/reset_hold.def: $(FLOW_BUILD)/stamps/reset_hold
+	@mkdir -p $(@D)
+	$(call layout,flow/reset_hold.tcl,$(FLOW_BUILD)/cts/cts.def,$(@D),constraints/capture.sdc)
+	@grep -E "^(worst slack|tns)" $(@D)/run.log
+
+$(FLOW_BUILD)/stamps/route: FORCE | $(FLOW_BUILD)/reset_hold/reset_hold.def
 	$(call stamp,$| $(FLOW_COMMON) flow/route.tcl flow/clock.tcl flow/report.tcl)
 $(FLOW_BUILD)/route/route.def: $(FLOW_BUILD)/stamps/route
 	@mkdir -p $(@D)
-	$(call layout,flow/route.tcl,$(FLOW_BUILD)/cts/cts.def,$(@D))
+	$(call layout,flow/route.tcl,$(FLOW_BUILD)/reset_hold/reset_hold.def,$(@D))
 	@grep -E "GRT-9011|Number of violations" $(@D)/run.log | tail -2
 $(FLOW_BUILD)/route/route.v: $(FLOW_BUILD)/route/route.def ;
 

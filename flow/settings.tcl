@@ -57,6 +57,7 @@ set scan_balance 0.02
 # timing repair
 set setup_margin 0.0
 set hold_margin 0.0
+set reset_hold_margin 15.0
 set place_density 0.62
 set area_per_period 10
 
