@@ -40,7 +40,7 @@ $(FLOW_BUILD)/synth/$(DESIGN_TOP).v: $(FLOW_BUILD)/stamps/synth
 	$(call synthesize,$(@D))
 
 $(FLOW_BUILD)/stamps/floorplan: FORCE | $(FLOW_BUILD)/synth/$(DESIGN_TOP).v
-	$(call stamp,$| $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/spares.tcl flow/scan_cells.tcl)
+	$(call stamp,$| $(FLOW_COMMON) flow/floorplan.tcl flow/pins_frozen.txt flow/pdn.tcl flow/spares.tcl flow/scan_cells.tcl)
 $(FLOW_BUILD)/floorplan/floorplan.def: $(FLOW_BUILD)/stamps/floorplan
 	@mkdir -p $(@D)
 	$(call layout,flow/floorplan.tcl,$(FLOW_BUILD)/synth/$(DESIGN_TOP).v,$(@D))

@@ -101,7 +101,6 @@ proc place_macros {} {
         place_macro -macro_name [$inst getName] -location [list [expr {$x + $payload_gap}] $y] -orientation R0
         set x [expr {$x + $payload_width + $payload_gap}]
     }
-    return $gap
 }
 
 # the frozen outline, or a core that cells, taps and macros fill to the target share, twice as wide as tall
@@ -125,7 +124,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     source $platform/openRoad/make_tracks.tcl
     set core_rect [$block getCoreArea]
     set core [lmap value [list [$core_rect xMin] [$core_rect yMin] [$core_rect xMax] [$core_rect yMax]] {expr {double($value) / $dbu}}]
-    set row_gap [place_macros]
+    place_macros
     tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
         -halo_width_x $macro_halo -halo_width_y $macro_halo
     set new_count [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] TAPCELL*]]
@@ -154,28 +153,23 @@ foreach inst [$block getInsts] {
 }
 
 # pins
-foreach {edge patterns} $pin_edges {
-    if {$edge eq "bottom"} continue
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] { lappend names [get_name $port] }
-    }
-    if {$edge eq "left"} {
-        # register access in the northwest next to the register block, test access below it
-        set north [lsearch -all -inline -regexp $names {^(axi_|irq|ctrl_rst_n)}]
-        set south [lsearch -all -inline -regexp -not $names {^(axi_|irq|ctrl_rst_n)}]
-        set die_top [expr {$core_uy + $core_margin}]
-        set middle [expr {$die_top / 2.0}]
-        set_io_pin_constraint -pin_names $north -region left:$middle-$die_top
-        set_io_pin_constraint -pin_names $south -region left:0-$middle
-    } else {
-        set_io_pin_constraint -pin_names $names -region $edge:*
-    }
+# The pins were placed at release 1.0 by edge, with the register access in the northwest beside the
+# register block, the test access below it and the clock in the gap east of the macro row, and are
+# frozen with the outline since then. Each signal pin is placed where the frozen list puts it.
+set frozen_pins [open $env(FLOW_SCRIPTS)/pins_frozen.txt]
+set placed_pins 0
+while {[gets $frozen_pins line] >= 0} {
+    if {[string match "#*" $line] || [string match "SIZE *" $line]} continue
+    lassign [split $line] name direction use layer x0 y0 x1 y1
+    if {$use in {POWER GROUND}} continue
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed_pins
 }
-# the clock enters on the south edge in the gap east of the macro row
-set clock_x [expr {$core_ux - $row_gap / 2.0}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $frozen_pins
+if {$placed_pins != [llength [all_inputs]] + [llength [all_outputs]]} {
+    error "floorplan: $placed_pins frozen pins for [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports"
+}
 
 source $env(FLOW_SCRIPTS)/pdn.tcl
 source $env(FLOW_SCRIPTS)/spares.tcl

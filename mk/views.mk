@@ -154,8 +154,8 @@ check-abstract-negative: $(ABSTRACT_WORK)/block_func_SS.tsv $(ABSTRACT_WORK)/mod
 		echo "the comparison passed the fast model against the slow block"; exit 1; fi
 	@echo "the comparison refused the fast model against the slow block: $$(tail -1 $(ABSTRACT_WORK)/negative.log)"
 
-# the abstract's pins against those of release 1.2, or of the LEF or pin list that PINS_REFERENCE names
-PINS_REFERENCE ?= tests/cases/pins_release_1.2.txt
+# the abstract's pins against the frozen pins of release 1.2, or the LEF or pin list that PINS_REFERENCE names
+PINS_REFERENCE ?= flow/pins_frozen.txt
 .PHONY: check-pins check-pins-negative
 
 check-pins: $(VIEW_NAME).lef
