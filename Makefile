@@ -207,3 +207,4 @@ include mk/views.mk
 include mk/eco.mk
 include mk/signoff.mk
 include mk/records.mk
+include mk/bench.mk

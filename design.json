@@ -28,7 +28,8 @@
     "rtl/ds_sram_256x32.sv",
     "rtl/ds_sync.sv",
     "rtl/ds_tap.sv",
-    "rtl/ds_update.sv"
+    "rtl/ds_update.sv",
+    "rtl/ds_version_bit.sv"
   ],
   "inc": [],
   "clocks": [
@@ -73,14 +74,15 @@
       "+test=workload",
       "+test=sector",
       "+test=protocol",
-      "+test=full",
-      "+test=errors",
+      "+test=full,errors",
       "+test=resets",
       "+test=bist",
       "+test=late_response",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=core_reset_ports,bist_tap_reset,bist_core_reset,bist_drain_probe",
+      "+test=bist_fault +read_fault_address=24 +read_fault_bit=1 +read_fault_reads=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,22 +2,32 @@ Verification of dir_slice
 =========================
 
 The top-level testbench ``tb/dir_slice_tb.sv`` checks ``dir_slice`` against
-the interface specification alone. It never looks inside the design. It plays
+the interface specification alone and never looks inside the design. It plays
 every party on the other side of the ports: the crossbar, the remote boards,
 the two local sockets, the memory controller, the AXI4-Lite master and the TAP
 controller. A reference model of the slice (``tb/ds_ref_pkg.sv``) predicts
 every message that the slice sends. The bench builds with
 ``verilator --binary --timing`` and also runs in the four-state simulator.
 The macros use the project's models in ``rtl/models/``, whose fakerams behave
-as the kit's models with a write that overwrites the word.
+as the kit's models with a write that overwrites the word, and can be told by
+plusargs to read one word wrong (section Failing memory).
 
 Each run is selected with ``+test=NAME`` and, for random traffic,
-``+seed=N``. ``+period_ns`` sets the ``core_clk`` period (default 1.111 ns).
-``ctrl_phase`` toggles every core cycle and ``tap_tck`` runs at 20 ns,
-asynchronous to the core clock. Every run applies all three resets at its
-start, keeps ``scan_en``, ``test_mode`` and ``scan_in`` low, ends with
-``BENCH PASS`` when no check failed, and is stopped by a watchdog after
-400,000 core cycles. All ten runs together take a few seconds.
+``+seed=N``. Several names joined by commas run one after the other in one
+simulation, each from its own power-on, and the bench prints the errors of
+each. Sign-off takes at most twelve runs, so ``design.json`` joins ``full``
+and ``errors`` in one entry, and four of the reset and BIST runs of release 1.3
+in another. ``test=bist_fault`` has an entry of its own, which carries the
+plusargs of the failing memory. ``+period_ns`` sets the
+``core_clk`` period (default 1.111 ns). ``ctrl_phase`` toggles every core cycle
+and ``tap_tck`` runs at 20 ns, asynchronous to the core clock. Every run
+applies all three resets at its start, keeps ``scan_en``, ``test_mode`` and
+``scan_in`` low, ends with ``BENCH PASS`` when no check failed, and is stopped
+by a watchdog after 400,000 core cycles.
+
+The bench's parameter ``PENDING_ENTRIES`` (default 32) sizes the reference
+model's table and tag epoch, and must equal the slice's parameter of the same
+name (section Pending-table sizes).
 
 Bench structure
 ---------------
@@ -55,6 +65,13 @@ TAP driver          Drives TMS and TDI on the falling edge of ``tap_tck`` and
                     samples TDO on the rising edge.
 reference model     Directory and RDC tag state per line, set occupancy, open
                     transactions by tag, and event counts for the counters.
+reset window        During a core reset the crossbar inputs can carry messages,
+                    unknown values and credit pulses from the second edge after
+                    ``core_rst_n`` falls to the third after it rises, and a
+                    message can be placed at the first edge on either side of
+                    that window.
+output credit caps  The output credits granted since a core reset can be capped
+                    per channel, and the messages sent on each are counted.
 =================== ============================================================
 
 Reference model
@@ -83,7 +100,9 @@ final response. Input messages are matched to lookups as follows.
   input, and every older request to the same sector on the same request input,
   because those were looked up earlier. An older probe that may be waiting on
   a request of its sector is left alone, because it is looked up only when
-  that request completes and later probes may pass it.
+  that request completes and later probes may pass it. Its head may also wait
+  much longer for space in its output queues, so the model keeps the request
+  until the probe has been looked up.
 
 The specification leaves the order free between a request and a probe to the
 same line on different inputs when both are queued. Random traffic therefore
@@ -146,7 +165,9 @@ The following orders are fixed by the specification and checked:
 * A request may produce no message while an older request to its sector, or
   an eviction of its sector, is still pending. A read is pending until the
   acknowledgement of its data has arrived, and an eviction until its
-  ``MEM_WR`` has been answered.
+  ``MEM_WR`` has been answered. A request answered at once shows its lookup
+  only by its final response, which can wait for response credits, so it is
+  not checked against an eviction whose flush appeared after it issued.
 * A probe may produce no message while a request of its sector that was looked
   up before the probe arrived, and had its data by then, is still pending. For
   a memory-controller probe the data is the memory controller's, and a ``WB``
@@ -287,21 +308,20 @@ Run                          Contents                                           
                              with plenty. A nearly full table with evicting
                              misses. The case ``memory_probe_class_full`` and
                              the forward round-robin case.                         M-3
-``test=errors``              Register map, and a read held behind a pending write  DR-10
-                             response (below). Every kind of message that breaks
-                             the accepted-message table, one at a time, back to
-                             back
-                             and three in one cycle. Responses to a free entry,
-                             to a tag beyond the table and from a unit that is
-                             not owed, an acknowledgement from another board
-                             and a second one from the reader. Corrected and
-                             uncorrectable
-                             errors in the directory, the RDC tags and the
-                             replacement words, with counts, log, address and
-                             interrupt. A full directory set with a lost way,
+``test=errors``              Register map, ``VERSION`` 0x0001_0300 among it, and a DR-10
+                             read held behind a pending write response (below).
+                             Every kind of message that breaks the
+                             accepted-message table, one at a time, back to back
+                             and three in one cycle. Responses to a free entry, to
+                             a tag beyond the table and from a unit that is not
+                             owed, an acknowledgement from another board and a
+                             second one from the reader. Corrected and
+                             uncorrectable errors in the directory, the RDC tags
+                             and the replacement words, with counts, log, address
+                             and interrupt. A full directory set with a lost way,
                              found by memory probes, then misses in that set,
-                             which probe every other board and wait until a
-                             probe frees a way.
+                             which probe every other board and wait until a probe
+                             frees a way.
 ``test=resets``              Random traffic with a control reset, a TAP reset and  DR-8
                              a core reset, each alone. An access in the first
                              cycle after each one ends. Late responses after the
@@ -328,16 +348,74 @@ Run                          Contents                                           
                              across it, back-to-back core resets until the epoch
                              wraps, both resets together, and a response in the
                              first cycle after a core reset ends (``PROTO``).
-``test=bist``                IDCODE, IR capture and BYPASS, and scans that pause   DR-9
+``test=bist``                IDCODE, IR capture and BYPASS, and scans that pause   DR-9, R3-1
                              in Pause-IR and Pause-DR, leave Exit2-DR to Update-DR
                              and go from Select-IR to Test-Logic-Reset. A BIST run
-                             from the TAP with its cycle count. A run started
-                             with transactions in flight and all four
-                             request-side queues full, whose credits must not
-                             return during the run, and one message more on each
-                             without a credit, which must be dropped as
-                             ``PROTO``. A TAP reset during a run, then a full
+                             from the TAP with its cycle count. A run started with
+                             transactions in flight: probes sent while it waits
+                             for the drain are answered, both request queues fill
+                             during the wait and both probe queues once the march
+                             has begun, no credit returns during the run, and one
+                             message more on each without a credit must be dropped
+                             as ``PROTO``. A TAP reset during a run, then a full
                              run.
+``test=core_reset_ports``    A core reset alone with four transactions open, once  E-14, R3-2, R3-4,
+                             with the third edge after the release on a control    R3-12
+                             edge and once between two. A message at the last edge
+                             before the reset stage acts, then messages, unknown
+                             values and credit pulses on every input to the end of
+                             the window, with the outputs low from the second
+                             edge. A message without a credit at the first edge
+                             after the reset (``PROTO``) and an output credit
+                             pulse there, which counts. The AXI readies rise at
+                             the first control edge after the third edge, where a
+                             ``CONFIG`` write held up during the reset is taken
+                             and then read back. Counters unchanged across the
+                             reset, exactly 4, 4, 4, 4 and 8 input credits,
+                             exactly 3, 2, 1 and 6 output credits with as many
+                             sends, a request queue filled to its depth and one
+                             message more (``PROTO``), and the responses held
+                             across the reset delivered with the old epoch
+                             (``RESP``).
+``test=bist_tap_reset``      A TAP reset while a run waits for the drain behind a  E-14, R3-1, R3-3, R3-7
+                             held read, with requests queued and a home probe
+                             answered during the wait. The requests complete, the
+                             read completes on its own data, and reads of lines
+                             held in M still probe their owners. A TAP reset in
+                             the march and in the zeroing, after which the
+                             directory is empty. A TAP reset just before and just
+                             after the first core edge after the TCK edge that
+                             leaves the Update-DR of ``BIST_CTRL``, and just
+                             before the fourth: no run starts and the directory is
+                             kept. Each TAP reset is followed by a ``BIST_STATUS``
+                             scan from the first TCK cycle after it.
+``test=bist_core_reset``     A core reset while a run waits for the drain, in the  E-14, R3-3, R3-5, R3-6
+                             march, in the zeroing, with a start taken during it,
+                             after ``done``, with a TAP reset inside it, and of
+                             both ports in the march. ``STATUS`` is read at
+                             the first control edge at which the AXI port is
+                             ready, and ``BIST_STATUS`` is captured at the first
+                             TCK edge after the reset: BIST running with ``done``
+                             0 where a run starts again, the result kept after
+                             ``done``, and no run after a TAP reset or a reset of
+                             both ports. Requests sent with the first credits, and
+                             probes once the march has begun, stay queued until
+                             the new run has passed with no failure recorded, then
+                             complete.
+``test=bist_drain_probe``    BIST started while a board's ``RD_EX`` waits for the  R3-1
+                             memory controller's data, which the controller sends
+                             only once its own ``PRB_INV`` of the line has been
+                             answered. The probe is answered during the drain
+                             wait, the read completes, the run passes, and
+                             requests queued during the wait complete after it.
+``test=bist_fault``          Bit 1 of word 0x24 read inverted in every 256-word    R3-3
+                             macro for 11 reads. A run with every read of the
+                             word failing: ``done`` 1, ``pass`` 0, macros 0 to 8
+                             flagged, each first at 0x24. Then a core reset in
+                             the march of a second run after its one faulty
+                             read, after which the restarted run passes with
+                             nothing recorded, and lookups in set 0x24 with no
+                             error (section Failing memory).
 ``test=random +seed=1`` to   5,000 random requests, probes and unexpected          all
 ``+seed=3``                  responses on three home sets with more sectors than
                              ways and four RDC sets, random output credits and
@@ -459,10 +537,12 @@ install, while the table keeps the state and ``P = K`` when the read still
 waits for its memory data, and the bench follows the table there too.
 
 Checks that hold in every run: no output message without a credit, no input
-credit granted twice or during reset and array initialization, no message sent
-during a core reset, AXI ready low during either reset, AXI outputs and
-``irq`` changing only at control clock edges, and no unknown value on any
-control output after reset.
+credit granted twice or during reset and array initialization, no message,
+credit or unknown value on the crossbar control outputs from the second core
+edge of a core reset, AXI ready low while either reset port is low and up to
+the third core edge after ``core_rst_n`` rises, AXI outputs and ``irq``
+changing only at control clock edges, and no unknown value on any control
+output after reset.
 
 Figures
 -------
@@ -533,20 +613,40 @@ lookups are the heavier on a later layout, ``[vars]`` must name ``workload``
 in mode ``func`` with the ``lookup`` window, so that IR drop is judged at the
 heavier run.
 
+Pending-table sizes
+-------------------
+
+The slice's parameter ``PENDING_ENTRIES`` sets the table size, 32 in the
+layout, and the tag epoch takes the ``E = 8 - I`` bits above the entry index
+(3 bits at 32 entries, 2 at 48 and 64). The bench reads neither, because
+sign-off also runs it on netlists, where the parameter no longer exists. Its
+own parameter of the same name sizes the model, and ``test=full`` checks that
+the table holds that many entries, or one fewer, with every class full.
+
+``make bench-sizes`` runs every run of ``design.json`` in the four-state
+simulator at 48 and 64 entries, 24 runs in all, and fails if any fails. It
+sets the bench's parameter and hands the same value to the slice through a
+configuration written in ``build/bench-sizes/``, so the bench itself never
+sets the slice's parameters. A run passes when the simulator exits cleanly,
+the bench reports the size asked for, and its last verdict is ``BENCH PASS``.
+Logs are kept in ``build/bench-sizes/SIZE/runN.log``, in the order of
+``design.json``, and a failing one is left as ``runN.log.new``. The runs take
+one simulation thread each (``SIM_THREADS``), which keeps each near two cores,
+and ``make bench-sizes`` takes about a minute (35 seconds with ``-j 2``).
+
 Failing memory
 --------------
 
-The macro models never fail, so the runs above see the BIST result logic only
-for memories that pass. A second bench of the same top,
-``tb/dir_slice_bist_fail_tb.sv``, is listed as ``[[extra_bench]]`` in
-``signoff/dir_slice.toml`` and defines ``FAKERAM_STUCK_ADDRESS`` as 0xA5. The
-project's models of the two 256-word macros (``rtl/models/fakeram_256x128.v``
-and ``rtl/models/fakeram7_256x32.v``) then keep bit 21 of that word at one.
-Without the define they behave as the kit's models do once sign-off has
+The two 256-word macro models (``rtl/models/fakeram_256x128.v`` and
+``rtl/models/fakeram7_256x32.v``) pass every read unless a bench asks for a
+fault. Without one they behave as the kit's models do once sign-off has
 corrected their write, including the unknown array after an unknown enable or
-address.
+address. A fault is asked for in one of two ways.
 
-The bench resets the slice, reads ``IDCODE``, starts a run through
+A bench that defines ``FAKERAM_STUCK_ADDRESS`` keeps bit 21 of that word at
+one. The second bench of the same top, ``tb/dir_slice_bist_fail_tb.sv``, is
+listed as ``[[extra_bench]]`` in ``signoff/dir_slice.toml`` and defines it as
+0xA5. The bench resets the slice, reads ``IDCODE``, starts a run through
 ``BIST_CTRL`` and polls ``BIST_STATUS`` until ``done``. It passes only when
 ``done`` is set, ``pass`` is clear, the nine 256-word macros (0 to 8) are
 flagged and the three register files are not, and each flagged macro's first
@@ -556,21 +656,79 @@ the solid background, fails, so no earlier address can be recorded. Bit 1 of
 Sign-off counts the bench for coverage and mutants, but not at a release,
 where the mutant bars rest on the main bench alone.
 
+The main bench therefore uses a fault that the models read from plusargs at
+time zero:
+
+=========================== ====================================================
+Plusarg                     Effect
+=========================== ====================================================
+``+read_fault_address=A``   word A (hexadecimal) reads wrong. Without it the
+                            model has no fault.
+``+read_fault_bit=B``       bit B of that word is read inverted (default 0)
+``+read_fault_reads=N``     only the first N reads of the word fail, and later
+                            reads are right. 0, the default, makes every read
+                            fail.
+=========================== ====================================================
+
+A read is a cycle with ``ce_in`` high and ``we_in`` low. Every instance of the
+two models applies the fault and counts its own reads, so the nine 256-word
+macros fail alike. The register files have no fault. The models name nothing
+in the design, so the same plusargs work when sign-off runs the bench on the
+synthesized and final netlists, and the testbench reaches nothing inside the
+design.
+
+``test=bist_fault`` runs with ``+read_fault_address=24 +read_fault_bit=1
++read_fault_reads=11``. March C- reads each word five times in each background
+and zeroes the arrays afterwards without reading them, so a run reads word
+``w`` ten times. Counted from the start of the march, the reads fall at the
+following cycles of each 2,560-cycle background:
+
+============= ============== ==============
+Element       Order          Read of ``w``
+============= ============== ==============
+r0 w1         ascending      256 + 2w
+r1 w0         ascending      768 + 2w
+r0 w1         descending     1280 + 2(255 - w)
+r1 w0         descending     1792 + 2(255 - w)
+r0            ascending      2304 + w
+============= ============== ==============
+
+The first BIST run takes ten faulty reads of 0x24 in each macro. It must end
+with ``done`` set, ``pass`` clear, macros 0 to 8 flagged with 0x24 as their
+first failing address, and macros 9 to 11 clear. Bit 1 of 0x24 is clear, so a
+recorded address bit stuck at one shows, and a compare stuck at equal in a
+wrapper leaves its macro unflagged. The eleventh read is the first of the
+second run's march (cycle 328), and a core reset falls halfway between it and
+the next read (cycle 840). The run that restarts after the reset reads the
+word right, and it must pass with every fail bit and address zero. The bench
+places the reset from the length of the first run, and it fails unless
+``+read_fault_reads`` is 11 to 20, so that the second run takes at least one
+faulty read and the reset falls in its march. Lookups stay out of set 0x24
+until the fault is used up, because each would take a faulty read and count a
+corrected error. Afterwards, requests in that set of the directory and the
+RDC must complete with no error counted.
+
+The run fails without the plusargs, where every macro passes and no first
+failing address is 0x24, and with ``+read_fault_address=26``, where every
+macro first fails at 0x26.
+
 Mutants
 -------
 
 The sign-off mutation check plants 30 mutants over all modules and 20 more in
 control logic. In the run of ``signoff run signoff/dir_slice.toml --only
-design,bench,coverage,mutants`` with both benches, they catch 29 of the 30 and
-19 of the 20, and the check proves two more equivalent. The failing-memory
-bench catches mutant 5 (bit 1 of the first failing address that ``ds_bist``
-records for directory macro 3, stuck at one) and mutant 15 (the BIST compare of
-the replacement macro's wrapper stuck at zero). The main bench alone catches 27
-of the 30 and 19 of the 20, which is what binds at a release. The same run
-covers 98.7% of lines and 97.3% of branches, and 98.6% and 97.2% with the main
-bench alone. With the RTL of release 1.1 the draw numbers the two BIST
-mutants 4 and 14, the main bench covers 98.5% of lines and 97.1% of branches,
-and the same two survive (``runs/release_1.1.rst``). These survive:
+coverage,mutants`` on the RTL of release 1.3, the benches catch 29 of the 30
+and 19 of the 20, and the check proves one more equivalent (mutant 12, bit 101
+of the output queue's head stuck at zero). The main bench alone catches the
+same, which is what binds at a release. ``test=bist_fault`` catches mutant 4
+(bit 1 of the first failing address that ``ds_bist`` records for directory
+macro 3, stuck at one) and mutant 14 (the BIST compare of the replacement
+macro's wrapper stuck at zero). In release 1.2, whose draw numbered them 5 and
+15, only the failing-memory bench caught them, and the main bench alone caught
+27 of the 30. The run covers
+98.7% of lines and 97.3% of branches, with the main bench alone as with both.
+With the RTL of release 1.1 the main bench covered 98.5% of lines and 97.1% of
+branches (``runs/release_1.1.rst``). These survive:
 
 ======== ================================================ =====================================
 Mutant   Change                                           Why it survives

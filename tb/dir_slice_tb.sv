@@ -1,6 +1,9 @@
 `timescale 1ns / 1ps
 
-module dir_slice_tb;
+module dir_slice_tb #(
+  // the slice's table size, which make bench-sizes sets here and in the slice alike
+  parameter int PENDING_ENTRIES = 32
+);
   import ds_ref_pkg::*;
 
   // ports
@@ -126,13 +129,12 @@ module dir_slice_tb;
   event tick_done;
 
   initial begin
-    int entries;
     int offset;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace=%h", model.trace_sector));
-    if ($value$plusargs("pending_entries=%d", entries)) model.size_table(entries);
+    model.size_table(PENDING_ENTRIES);
     // release 1.1 sends every tag in epoch zero
     model.epoch_fixed = $test$plusargs("epoch_fixed");
     // a wrong expected epoch, which every tag check must refuse
@@ -150,6 +152,25 @@ module dir_slice_tb;
   end
 
   always @(posedge core_clk) cyc <= cyc + 1;
+
+  // core edges since core_rst_n last fell or rose, counting the edge that has just passed
+  int core_edges_low;
+  int core_edges_high;
+
+  realtime core_edge_time;
+  realtime core_edge_before;
+
+  always @(posedge core_clk) begin
+    core_edge_before = core_edge_time;
+    core_edge_time = $realtime;
+    if (!core_rst_n) begin
+      core_edges_high = 0;
+      if (core_edges_low < 1000) core_edges_low++;
+    end else begin
+      core_edges_low = 0;
+      if (core_edges_high < 1000) core_edges_high++;
+    end
+  end
 
   always @(negedge core_clk) ctrl_phase <= ~ctrl_phase;
 
@@ -245,6 +266,9 @@ module dir_slice_tb;
   int out_credit[4];
   int out_pending[4];
   int out_target[4] = '{15, 15, 15, 15};
+  int out_cap[4] = '{-1, -1, -1, -1};
+  int out_granted[4];
+  int out_sent[4];
   bit hold_all;
   int resp_delay_min = 2;
   int resp_delay_max = 2;
@@ -273,9 +297,14 @@ module dir_slice_tb;
   int err_other;
   int prsp_proto;
 
-  // a response driven at one edge whether or not a credit is held
+  // a message driven at one edge whether or not a credit is held
   msg_t stray_response;
   longint stray_edge = -1;
+  int stray_chan = CH_PRSP;
+
+  // inputs driven through the window of a core reset, and output credits granted at the first edge after it
+  bit reset_noise;
+  bit edge_credits;
 
   function automatic msg_t mk(logic [3:0] cmd, int src, logic [51:0] addr);
     msg_t m = '0;
@@ -497,19 +526,21 @@ module dir_slice_tb;
       for (int c = 0; c < 4; c++) begin
         out_credit[c] = 0;
         out_pending[c] = 0;
+        out_granted[c] = 0;
+        out_sent[c] = 0;
       end
     end else if (core_in_reset) begin
       core_in_reset = 0;
       core_release_cycle = cyc;
     end
 
-    // outputs seen at this edge
-    if (checks_on && (cyc - core_assert_cycle > 3 || core_rst_n)) begin
+    // outputs seen at this edge, which are low from the second edge of a core reset, where the reset stage asserts
+    if (checks_on && (core_edges_low >= 2 || core_rst_n)) begin
       if ($isunknown(xb_fwd_valid) || $isunknown(xb_rsp_valid) || $isunknown(xb_lreq_credit) ||
           $isunknown(xb_rreq_credit) || $isunknown(xb_prsp_credit))
         fail("unknown value on a crossbar control output");
     end
-    if (checks_on && (!core_rst_n && cyc - core_assert_cycle > 3)) begin
+    if (checks_on && !core_rst_n && core_edges_low >= 2) begin
       if (xb_fwd_valid === 1'b1 || xb_rsp_valid === 1'b1) fail("message sent during core reset");
       if (xb_lreq_credit !== 2'b00 || xb_rreq_credit !== 2'b00 || xb_prsp_credit !== 1'b0)
         fail("credit granted during core reset");
@@ -521,6 +552,7 @@ module dir_slice_tb;
         if (o.vc < 3) begin
           if (out_credit[o.vc] <= 0) fail($sformatf("forward sent without a credit: %s", msg_text(o)));
           else out_credit[o.vc]--;
+          out_sent[o.vc]++;
         end
         if (record_forwards) forward_channels.push_back(int'(o.vc));
         if (o.cmd >= 8) model.c_probes++;
@@ -533,6 +565,7 @@ module dir_slice_tb;
         check_output(o, 1);
         if (out_credit[3] <= 0) fail($sformatf("response sent without a credit: %s", msg_text(o)));
         else out_credit[3]--;
+        out_sent[3]++;
         model.c_responses++;
         x = model.on_response(o);
         if (x != null && o.cmd == RSP_DATA) acknowledge(o, x);
@@ -594,8 +627,10 @@ module dir_slice_tb;
     if (core_rst_n && init_seen_any) begin
       logic [2:0] fc = '0;
       for (int c = 0; c < 4; c++) begin
+        if (out_cap[c] >= 0 && out_granted[c] >= out_cap[c]) continue;
         if (out_credit[c] + out_pending[c] < out_target[c] && out_credit[c] < 15) begin
           out_pending[c] = 1;
+          out_granted[c]++;
           if (c < 3) fc[c] = 1'b1;
           else xb_rsp_credit <= 1'b1;
         end
@@ -605,12 +640,96 @@ module dir_slice_tb;
       drive_port(1);
       drive_responses();
     end
+    // the window runs to the third edge after the port rises, and the fourth is the first after the reset
+    if (reset_noise && (!core_rst_n || core_edges_high <= 2)) drive_noise(core_rst_n && core_edges_high == 2);
+    if (reset_noise && core_rst_n && core_edges_high == 3) begin
+      xb_lreq_data <= '0;
+      xb_rreq_data <= '0;
+      xb_prsp_data <= '0;
+    end
+    if (edge_credits && core_rst_n && core_edges_high == 3) begin
+      xb_fwd_credit <= 3'b001;
+      xb_rsp_credit <= 1'b1;
+      out_pending[0] = 1;
+      out_pending[3] = 1;
+      out_granted[0]++;
+      out_granted[3]++;
+    end
     if (core_rst_n && stray_edge == cyc + 1) begin
-      xb_prsp_valid <= 1'b1;
-      xb_prsp_data <= stray_response;
-      model.c_prsp_all++;
+      case (stray_chan)
+        CH_LREQ, CH_LPRB: begin
+          xb_lreq_valid <= 1'b1;
+          xb_lreq_data <= stray_response;
+        end
+        CH_RREQ, CH_RPRB: begin
+          xb_rreq_valid <= 1'b1;
+          xb_rreq_data <= stray_response;
+        end
+        default: begin
+          xb_prsp_valid <= 1'b1;
+          xb_prsp_data <= stray_response;
+          model.c_prsp_all++;
+        end
+      endcase
     end
     ds_ref_pkg::now = cyc;
+  endtask
+
+  // Messages, unknown values and credit pulses that the slice must ignore. The last edge of the window gets a
+  // message on every input and a pulse on every credit.
+  task automatic drive_noise(bit last);
+    for (int port = 0; port < 3; port++) begin
+      logic valid;
+      logic [95:0] data;
+      msg_t m;
+      case (last ? 2 : rnd_range(0, 3))
+        0: begin
+          valid = 1'bx;
+          data = 'x;
+        end
+        1: begin
+          valid = 1'b1;
+          data = {rnd(), rnd(), rnd()};
+        end
+        2: begin
+          case (port)
+            0: m = mk(RD_SH, 8 + rnd_range(0, 1), line_addr(remote_home(rnd_range(0, 6)), rnd_range(0, 255), 500, 0));
+            1: m = mk(RD_EX, other_board(rnd_range(0, 6)), line_addr(model.board_id, rnd_range(0, 255), 501, 0));
+            default: begin
+              m = mk(RSP_ACK, other_board(rnd_range(0, 6)), line_addr(model.board_id, rnd_range(0, 255), 502, 0));
+              m.tid = model.full_tag(rnd_range(0, model.pending_entries - 1));
+            end
+          endcase
+          valid = 1'b1;
+          data = m;
+        end
+        default: begin
+          valid = 1'b0;
+          data = 'x;
+        end
+      endcase
+      case (port)
+        0: begin
+          xb_lreq_valid <= valid;
+          xb_lreq_data <= data;
+        end
+        1: begin
+          xb_rreq_valid <= valid;
+          xb_rreq_data <= data;
+        end
+        default: begin
+          xb_prsp_valid <= valid;
+          xb_prsp_data <= data;
+        end
+      endcase
+    end
+    if (last) begin
+      xb_fwd_credit <= 3'b111;
+      xb_rsp_credit <= 1'b1;
+    end else begin
+      xb_fwd_credit <= rnd_range(0, 3) == 0 ? 3'bxxx : 3'(rnd());
+      xb_rsp_credit <= rnd_range(0, 3) == 0 ? 1'bx : 1'(rnd());
+    end
   endtask
 
   function automatic bit ready_to_send(int c);
@@ -721,11 +840,14 @@ module dir_slice_tb;
       ctrl_release_cycle = cyc;
     end
 
-    // ready stays low in either reset
+    // ready falls with either reset port
     if (checks_on) begin
-      bit in_rst = (!ctrl_rst_n && cyc - ctrl_assert_cycle > 4) || (!core_rst_n && cyc - core_assert_cycle > 4);
+      bit in_rst = !ctrl_rst_n || !core_rst_n;
       if (in_rst && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
         fail("AXI ready high during reset");
+      // and until the core registers have left a core reset, at the third edge after the port rises
+      if (core_rst_n && core_edges_high <= 3 && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
+        fail($sformatf("AXI ready high at the edge %0d after the core reset port rose", core_edges_high));
     end
 
     outs = {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, axi_rdata, axi_bresp[0], irq};
@@ -2448,7 +2570,9 @@ module dir_slice_tb;
     reg_read(R_STATUS, st);
     used = st[15:8];
     $display("pending entries in use with every class full: %0d", used);
-    if (used < 31 || used > 64) fail($sformatf("full pending table shows %0d entries in use, expected 32 to 64", used));
+    if (used < PENDING_ENTRIES - 1 || used > PENDING_ENTRIES)
+      fail($sformatf("full pending table shows %0d entries in use, expected %0d or %0d", used, PENDING_ENTRIES - 1,
+                     PENDING_ENTRIES));
     reg_read(R_COUNT0 + 16'd60, c15);
     if (c15 == 0) fail("COUNT15 did not count cycles with a class full");
     release_all();
@@ -2720,7 +2844,7 @@ module dir_slice_tb;
     dirty_percent = 25;
 
     // registers
-    reg_expect(R_VERSION, 32'hFFFF_FFFF, 32'h0001_0000, "VERSION");
+    reg_expect(R_VERSION, 32'hFFFF_FFFF, 32'h0001_0300, "VERSION");
     for (int i = 0; i < 7; i++) begin
       logic [15:0] unmapped[7] = '{16'h028, 16'h07C, 16'h084, 16'h0BC, 16'h100, 16'h800, 16'hFFFC};
       reg_write(unmapped[i], 32'hFFFF_FFFF);
@@ -3781,8 +3905,24 @@ module dir_slice_tb;
     logic [127:0] out;
     tap_ir(4'h3, cap);
     tap_dr(110, '0, out);
-    if (out[0] !== done || out[1] !== pass || (pass && out[13:2] !== 12'h0))
-      fail($sformatf("%s: BIST_STATUS done %b pass %b fail %03h", what, out[0], out[1], out[13:2]));
+    if (out[0] !== done || out[1] !== pass || (pass && out[109:2] !== '0))
+      fail($sformatf("%s: BIST_STATUS done %b pass %b fail %03h addresses %024h", what, out[0], out[1], out[13:2],
+                     out[109:14]));
+  endtask
+
+  // one message more than the credits on a full queue
+  task automatic send_extra(int c);
+    send_item extra = new();
+    extra.m = mk(c == CH_LPRB ? PRB_INV : RD_SH, c == CH_LPRB ? UNIT_MEMORY : (c == CH_LREQ ? 9 : other_board(6)),
+                 line_addr(c == CH_LREQ ? remote_home(6) : model.board_id, 44 + c, 9, 0));
+    if (c == CH_RPRB) extra.m = mk(PRB_INV, remote_home(6), line_addr(remote_home(6), 44 + c, 9, 0));
+    extra.chan = c;
+    extra.bad = 1;
+    extra.no_credit = 1;
+    if (in_credit[c] != 0) fail($sformatf("channel %0d: queue not full while BIST runs", c));
+    sendq[c].add(extra);
+    err_other++;
+    wait_cycles(4);
   endtask
 
   task automatic run_bist();
@@ -3793,6 +3933,7 @@ module dir_slice_tb;
     logic [31:0] st;
     send_item held[$];
     send_item queued[$];
+    send_item probes[$];
     longint ret_l;
     longint ret_r;
     longint ret_p;
@@ -3849,39 +3990,45 @@ module dir_slice_tb;
       queued.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 30 + i, 6, 0)), CH_LREQ));
       queued.push_back(push(mk(RD_EX, other_board(i), line_addr(model.board_id, 30 + i, 7, 0)), CH_RREQ));
     end
-    queued.push_back(push(mk(PRB_INV, model.home_of(line_addr(remote_home(4), 34, 8, 0)), line_addr(remote_home(4), 34, 8, 0)), CH_RPRB));
-
-    // fill every request-side queue, then one message more on each without a credit
     queued.push_back(push(mk(RD_SH, 8, line_addr(remote_home(5), 35, 6, 0)), CH_LREQ));
     queued.push_back(push(mk(RD_SH, other_board(5), line_addr(model.board_id, 35, 7, 0)), CH_RREQ));
-    for (int i = 0; i < 3; i++) begin
+
+    // probes still issue while the run waits for the drain
+    probes.push_back(push(mk(PRB_INV, model.home_of(line_addr(remote_home(4), 34, 8, 0)), line_addr(remote_home(4), 34, 8, 0)), CH_RPRB));
+    probes.push_back(push(mk(PRB_SH, UNIT_MEMORY, line_addr(model.board_id, 34, 8, 0)), CH_LPRB));
+    foreach (probes[i]) wait_final(probes[i], 400, "probe while BIST waits for the drain");
+
+    // both request queues full, then one message more on each without a credit
+    wait_cycles(20);
+    for (int c = 0; c < 4; c += 2) send_extra(c);
+    ret_l = in_returned[CH_LREQ];
+    ret_r = in_returned[CH_RREQ];
+    wait_cycles(100);
+    foreach (held[i]) if (held[i].txn != null) release_txn(held[i].txn, cyc + 1 + i);
+    foreach (held[i]) wait_final(held[i], 400, "request in flight at BIST start");
+    model.clear_arrays();
+
+    // once the held work has closed the march runs, and every issue stops: the probe queues fill too
+    begin
+      longint since = cyc;
+      bit open;
+      do begin
+        @(tick_done);
+        open = 0;
+        foreach (held[i]) if (held[i].txn != null && !model.txn_closed(held[i].txn)) open = 1;
+      end while (open && cyc - since < 400);
+    end
+    wait_cycles(40);
+    for (int i = 0; i < 4; i++) begin
       logic [51:0] a = line_addr(remote_home(i), 36 + i, 8, 0);
       queued.push_back(push(mk(PRB_SH, model.home_of(a), a), CH_RPRB));
     end
     for (int i = 0; i < 4; i++)
       queued.push_back(push(mk(PRB_SH, UNIT_MEMORY, line_addr(model.board_id, 40 + i, 8, 0)), CH_LPRB));
     wait_cycles(20);
-    for (int c = 0; c < 4; c++) begin
-      send_item extra = new();
-      extra.m = mk(c == CH_LPRB ? PRB_INV : RD_SH, c == CH_LPRB ? UNIT_MEMORY : (c == CH_LREQ ? 9 : other_board(6)),
-                   line_addr(c == CH_LREQ ? remote_home(6) : model.board_id, 44 + c, 9, 0));
-      if (c == CH_RPRB) extra.m = mk(PRB_INV, remote_home(6), line_addr(remote_home(6), 44 + c, 9, 0));
-      extra.chan = c;
-      extra.bad = 1;
-      extra.no_credit = 1;
-      if (in_credit[c] != 0) fail($sformatf("channel %0d: queue not full while BIST runs", c));
-      sendq[c].add(extra);
-      err_other++;
-      wait_cycles(4);
-    end
-    ret_l = in_returned[CH_LREQ];
-    ret_r = in_returned[CH_RREQ];
+    for (int c = 1; c < 4; c += 2) send_extra(c);
     ret_p = in_returned[CH_RPRB];
     ret_m = in_returned[CH_LPRB];
-    wait_cycles(100);
-    foreach (held[i]) if (held[i].txn != null) release_txn(held[i].txn, cyc + 1 + i);
-    foreach (held[i]) wait_final(held[i], 400, "request in flight at BIST start");
-    model.clear_arrays();
     do begin
       reg_read(R_STATUS, st);
       if (st[1]) begin
@@ -3924,6 +4071,746 @@ module dir_slice_tb;
     check_counters("bist");
   endtask
 
+  // core reset with the ports driven
+
+  // A core reset alone with transactions open and the crossbar inputs driven through the reset window. The
+  // third edge after the release falls on a control edge or between two, as on_control_edge says.
+  task automatic core_reset_ports(bit on_control_edge);
+    string name = "core_reset_ports, third edge after the release between two control edges";
+    logic [2:0] board = on_control_edge ? 3'd5 : 3'd6;
+    int shift = on_control_edge ? 29 : 35;
+    logic [31:0] written = {18'd0, 6'(shift), 5'd0, board};
+    int caps[4] = '{3, 2, 1, 6};
+    logic [31:0] counts_before[16];
+    logic [31:0] counts_after[16];
+    logic [51:0] a;
+    logic [51:0] owned[2];
+    send_item s;
+    send_item open[$];
+    send_item extra;
+    resp_item late[$];
+    axi_op write_op;
+    msg_t m;
+    longint start;
+    if (on_control_edge) name = "core_reset_ports, third edge after the release on a control edge";
+    $display("scenario %s", name);
+    fresh(3'd3, 33);
+    reg_write(R_IRQ_ENABLE, 32'hFF);
+    clear_errors();
+    resp_delay_min = 2;
+    resp_delay_max = 6;
+    dirty_percent = 0;
+
+    // transactions left open: a board's answer to a memory probe, a home's data, memory data and an
+    // acknowledgement
+    a = line_addr(model.board_id, 140, 3, 0);
+    step_board(RD_EX, other_board(1), a);
+    open.push_back(push(mk(PRB_INV, UNIT_MEMORY, a), CH_LPRB, 0, 1));
+    open.push_back(push(mk(RD_SH, 8, line_addr(remote_home(2), 141, 3, 0)), CH_LREQ, 0, 1));
+    s = push(mk(RD_SH, other_board(2), line_addr(model.board_id, 142, 3, 0)), CH_RREQ);
+    wait_sent(s, name);
+    if (s.txn != null) s.txn.hold_mem = 1;
+    open.push_back(s);
+    s = push(mk(RD_EX, other_board(3), line_addr(model.board_id, 143, 3, 0)), CH_RREQ);
+    wait_sent(s, name);
+    if (s.txn != null) s.txn.hold_ack = 1;
+    open.push_back(s);
+    foreach (open[i]) wait_txn_exec(open[i], 300, name);
+    wait_final(open[3], 300, name);
+    wait_cycles(40);
+    foreach (pool[i]) if (!pool[i].bogus && pool[i].txn != null) late.push_back(pool[i]);
+    if (late.size() != 4) fail($sformatf("%s: %0d responses held across the reset, expected 4", name, late.size()));
+    for (int i = 0; i < 16; i++) read_count(i, counts_before[i]);
+
+    // a message at the last edge before the reset stage acts, which the reset discards
+    start = cyc;
+    while ((in_credit[CH_RREQ] == 0 || sendq[CH_LREQ].q.size() + sendq[CH_LPRB].q.size() + sendq[CH_RREQ].q.size() +
+            sendq[CH_RPRB].q.size() > 0) && cyc - start < 200)
+      @(tick_done);
+    for (int c = 0; c < 4; c++) out_cap[c] = caps[c];
+    @(tick_done);
+    #(0.13);
+    m = mk(RD_SH, other_board(4), line_addr(model.board_id, 144, 3, 0));
+    xb_rreq_valid = 1'b1;
+    xb_rreq_data = m;
+    core_rst_n = 1'b0;
+    reset_noise = 1;
+
+    // CONFIG is presented while the AXI readies are low, so that it is taken at the first edge at which they rise
+    wait_cycles(6);
+    write_op = new();
+    write_op.write = 1;
+    write_op.addr = R_CONFIG;
+    write_op.data = written;
+    axi_q.push_back(write_op);
+    repeat (10) @(posedge core_clk);
+    #(0.29);
+    if ((int'((cyc + 3) % 2) == ctrl_parity) != on_control_edge) begin
+      @(posedge core_clk);
+      #(0.29);
+    end
+    if (axi_cur != write_op || axi_awvalid !== 1'b1)
+      fail($sformatf("%s: the CONFIG write is not presented when the reset ends", name));
+    core_rst_n = 1'b1;
+
+    // a message at the first edge after the reset, for which the bench holds no credit
+    stray_chan = CH_LREQ;
+    stray_response = mk(RD_SH, 9, line_addr(remote_home(3), 145, 3, 0));
+    stray_edge = cyc + 4;
+    edge_credits = 1;
+    hold_all = 0;
+    pool.delete();
+    model.reset_core();
+    err_other++;
+    for (int c = 0; c < 5; c++) first_credit[c] = -1;
+
+    // the readies rise at the first control edge after the third edge, where the core registers leave reset
+    start = cyc;
+    while (axi_awready !== 1'b1 && cyc - start < 20) @(tick_done);
+    if (core_edges_high != (on_control_edge ? 5 : 4))
+      fail($sformatf("%s: AXI readies rose at the edge %0d after the port, expected %0d", name, core_edges_high,
+                     on_control_edge ? 5 : 4));
+    while (!write_op.done && cyc - start < 300) @(tick_done);
+    if (!write_op.done) fail($sformatf("%s: the CONFIG write was not taken after the reset", name));
+    else $display("%s: CONFIG written %0d cycles after the port rose", name, cyc - start);
+    model.board_id = board;
+    model.home_shift = shift;
+    config_value = written;
+    reg_expect(R_CONFIG, 32'hFFFF_FFFF, written, $sformatf("%s: CONFIG written at the first ready edge", name));
+
+    // nothing that the window carried is counted, queued, logged or credited
+    for (int i = 0; i < 16; i++) begin
+      read_count(i, counts_after[i]);
+      if (counts_after[i] != counts_before[i])
+        fail($sformatf("%s: COUNT%0d went from %0d to %0d across the reset", name, i, counts_before[i], counts_after[i]));
+    end
+    wait_links();
+    stray_edge = -1;
+    stray_chan = CH_PRSP;
+    edge_credits = 0;
+    reset_noise = 0;
+    wait_cycles(20);
+    for (int c = 0; c < 5; c++)
+      if (in_returned[c] != depth[c])
+        fail($sformatf("%s: channel %0d granted %0d credits after initialization, expected %0d", name, c,
+                       in_returned[c], depth[c]));
+    expect_errors(0, err_other, $sformatf("%s: message at the first edge after the reset", name));
+    expect_log(E_PROTO, 0, 0, name);
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'h80, $sformatf("%s: IRQ_STATUS", name));
+    reg_write(R_COUNT_CTRL, 32'h1);
+    model.clear_counts();
+
+    // two lines held by boards, for memory probes below
+    owned[0] = line_addr(model.board_id, 150, 4, 0);
+    owned[1] = line_addr(model.board_id, 151, 4, 0);
+    void'(push(mk(RD_EX, other_board(1), owned[0]), CH_RREQ));
+    void'(push(mk(RD_EX, other_board(2), owned[1]), CH_RREQ));
+    wait_quiet(2000, name);
+
+    // more messages than credits on every output channel, and the local request queue full
+    for (int i = 0; i < 2; i++) void'(push(mk(PRB_INV, UNIT_MEMORY, owned[i]), CH_LPRB));
+    for (int i = 0; i < 12; i++) void'(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 160 + i, 4, 0)), CH_LREQ));
+    for (int i = 0; i < 4; i++) begin
+      a = line_addr(remote_home(i + 2), 180 + i, 4, 0);
+      void'(push(mk(PRB_SH, model.home_of(a), a), CH_RPRB));
+    end
+    wait_cycles(300);
+    for (int c = 0; c < 4; c++)
+      if (out_sent[c] != caps[c])
+        fail($sformatf("%s: output channel %0d sent %0d messages on exactly %0d credits", name, c, out_sent[c], caps[c]));
+    if (in_credit[CH_LREQ] != 0 || sendq[CH_LREQ].q.size() == 0)
+      fail($sformatf("%s: the local request queue did not fill", name));
+    extra = new();
+    extra.m = mk(RD_SH, 8, line_addr(remote_home(5), 190, 4, 0));
+    extra.chan = CH_LREQ;
+    extra.bad = 1;
+    extra.no_credit = 1;
+    sendq[CH_LREQ].add_front(extra);
+    err_other++;
+    wait_cycles(30);
+    expect_errors(0, err_other, $sformatf("%s: message beyond the queue's depth", name));
+    for (int c = 0; c < 4; c++) out_cap[c] = -1;
+    wait_quiet(4000, name);
+    for (int c = 0; c < 4; c++)
+      if (out_sent[c] <= caps[c])
+        fail($sformatf("%s: output channel %0d had nothing waiting beyond its %0d credits", name, c, caps[c]));
+
+    // the responses held across the reset carry the old epoch
+    foreach (late[i]) begin
+      send_bogus(late[i].m);
+      model.c_dropped++;
+      err_other++;
+    end
+    wait_quiet(2000, name);
+    expect_errors(0, err_other, $sformatf("%s: late responses", name));
+    expect_log(E_PROTO, 0, 0, $sformatf("%s: first error", name));
+    reg_expect(R_IRQ_STATUS, 32'hFF, 32'hC0, $sformatf("%s: IRQ_STATUS after late responses", name));
+    check_counters(name);
+    step_board(RD_SH, other_board(5), line_addr(model.board_id, 152, 4, 0));
+    step_socket(RD_EX, 8, line_addr(remote_home(6), 153, 4, 0));
+    step_memory(PRB_SH, owned[0]);
+    step_home(PRB_INV, line_addr(remote_home(1), 154, 4, 0));
+  endtask
+
+  task automatic run_core_reset_ports();
+    start_run(3'd3, 33);
+    core_reset_ports(1);
+    core_reset_ports(0);
+  endtask
+
+  // BIST around resets
+
+  longint bist_length;
+  send_item waiting[$];
+  logic [51:0] owned_lines[$];
+  int owners[$];
+
+  task automatic bist_read(output logic [127:0] status);
+    logic [3:0] cap;
+    tap_ir(4'h3, cap);
+    if (cap !== 4'b0101) fail($sformatf("IR capture %b before a BIST_STATUS scan", cap));
+    tap_dr(110, '0, status);
+  endtask
+
+  // BIST_STATUS captures zero until done is set
+  function automatic void bist_check(logic [127:0] status, bit done, bit pass, logic [11:0] failed, string what);
+    if (status[0] !== done || status[1] !== pass || (done && status[13:2] !== failed))
+      fail($sformatf("%s: BIST_STATUS done %b pass %b fail %03h, expected done %b pass %b fail %03h", what,
+                     status[0], status[1], status[13:2], done, pass, failed));
+    if (!done && status[109:0] !== '0)
+      fail($sformatf("%s: BIST_STATUS %028h without done", what, status[109:0]));
+    for (int macro = 0; macro < 12; macro++)
+      if (done && !failed[macro] && status[14 + 8 * macro +: 8] !== 8'h00)
+        fail($sformatf("%s: macro %0d passed with a failing address 0x%02h", what, macro, status[14 + 8 * macro +: 8]));
+  endfunction
+
+  // The TAP leaves reset at the second TCK edge after tap_trst_n rises, so the third edge moves it to
+  // run-test/idle, the first access after the reset. tap_trst_n rises just after a rising edge.
+  task automatic tap_reset_release();
+    bit d;
+    repeat (2) @(posedge tap_tck);
+    #(0.1);
+    tap_trst_n = 1'b1;
+    tap_step(1, 0, d);
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+  endtask
+
+  task automatic tap_reset_pulse();
+    @(negedge tap_tck);
+    #(3.1);
+    tap_trst_n = 1'b0;
+    tap_reset_release();
+  endtask
+
+  // from Test-Logic-Reset, where power-on leaves the TAP, to run-test/idle
+  task automatic tap_idle();
+    bit d;
+    tap_step(0, 0, d);
+  endtask
+
+  task automatic wait_bist_running(int timeout, string what);
+    logic [31:0] st;
+    longint start = cyc;
+    do reg_read(R_STATUS, st); while (!st[1] && cyc - start < timeout);
+    if (!st[1]) fail($sformatf("%s: STATUS does not show BIST running", what));
+  endtask
+
+  task automatic wait_bist_idle(int timeout, string what);
+    logic [31:0] st;
+    longint start = cyc;
+    do reg_read(R_STATUS, st); while (st[1] && cyc - start < timeout);
+    if (st[1]) fail($sformatf("%s: BIST still running after %0d cycles", what, timeout));
+  endtask
+
+  // a clean run, whose length places the resets below
+  task automatic bist_measure();
+    longint done_cycle;
+    bist_start();
+    bist_wait_done(tap_update_cycle, done_cycle, 40000);
+    bist_length = done_cycle - tap_update_cycle;
+    model.clear_arrays();
+    bist_status(1, 1, "clean run");
+    $display("BIST run of %0d cycles from its Update-DR to STATUS", bist_length);
+  endtask
+
+  // requests on both request inputs, which stay in their queues while a run goes on
+  function automatic void queue_requests(int set, int count);
+    for (int i = 0; i < count; i++) begin
+      waiting.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), set + i, 12, 0)), CH_LREQ));
+      waiting.push_back(push(mk(RD_EX, other_board(i), line_addr(model.board_id, set + i, 13, 0)), CH_RREQ));
+    end
+  endfunction
+
+  function automatic void queue_probes(int set);
+    logic [51:0] a = line_addr(remote_home(4), set, 14, 0);
+    waiting.push_back(push(mk(PRB_INV, model.home_of(a), a), CH_RPRB));
+    waiting.push_back(push(mk(PRB_SH, UNIT_MEMORY, line_addr(model.board_id, set, 14, 0)), CH_LPRB));
+  endfunction
+
+  // every STATUS read that shows the run going finds the waiting messages unissued and their credits held
+  task automatic hold_through_run(int timeout, string what);
+    logic [31:0] st;
+    longint start = cyc;
+    longint returned[4];
+    bit unsent;
+    do begin
+      @(tick_done);
+      unsent = 0;
+      foreach (waiting[i]) if (!waiting[i].sent) unsent = 1;
+    end while (unsent && cyc - start < 2000);
+    wait_cycles(12);
+    for (int c = 0; c < 4; c++) returned[c] = in_returned[c];
+    do begin
+      reg_read(R_STATUS, st);
+      if (st[1]) begin
+        foreach (waiting[i])
+          if (waiting[i].txn != null && waiting[i].txn.executed)
+            fail($sformatf("%s: %s issued while BIST runs", what, msg_text(waiting[i].m)));
+        for (int c = 0; c < 4; c++)
+          if (in_returned[c] != returned[c]) fail($sformatf("%s: channel %0d returned a credit while BIST runs", what, c));
+      end
+    end while (st[1] && cyc - start < timeout);
+    if (st[1]) fail($sformatf("%s: BIST still running after %0d cycles", what, timeout));
+  endtask
+
+  task automatic expect_waiting_done(string what);
+    foreach (waiting[i])
+      if (waiting[i].txn == null || !waiting[i].txn.final_seen)
+        fail($sformatf("%s: %s never completed", what, msg_text(waiting[i].m)));
+  endtask
+
+  // lines that boards hold in M, which a later read must probe while the directory keeps them
+  task automatic own_lines(int set);
+    owned_lines.delete();
+    owners.delete();
+    for (int i = 0; i < 3; i++) begin
+      owned_lines.push_back(line_addr(model.board_id, set + i, 15, 0));
+      owners.push_back(other_board(i));
+      step_board(RD_EX, owners[i], owned_lines[i]);
+    end
+  endtask
+
+  task automatic check_owned(bit kept, string what);
+    string missed = "probed";
+    if (kept) missed = "did not probe";
+    foreach (owned_lines[i]) begin
+      send_item s = push(mk(RD_SH, other_board(i + 3), owned_lines[i]), CH_RREQ);
+      wait_quiet(3000, what);
+      if (s.txn != null && s.txn.sent_to[owners[i]] != kept)
+        fail($sformatf("%s: a read of a line that board %0d held %s it", what, owners[i], missed));
+    end
+  endtask
+
+  // BIST_CTRL through Update-DR, then tap_trst_n falls a given time after the core edge that follows the TCK
+  // edge leaving Update-DR. A negative time places the fall before that core edge.
+  task automatic start_then_tap_reset(int core_edge, real offset_ns);
+    logic [3:0] cap;
+    realtime leave;
+    realtime period;
+    realtime first_edge;
+    realtime fall;
+    bit d;
+    tap_ir(4'h2, cap);
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    tap_step(0, 0, d);
+    tap_step(1, 1, d);
+    tap_step(1, 0, d);
+    @(negedge tap_tck);
+    tap_tms = 1'b0;
+    @(posedge tap_tck);
+    tap_update_cycle = cyc;
+    leave = $realtime;
+    period = core_edge_time - core_edge_before;
+    first_edge = core_edge_time + period;
+    if (first_edge <= leave) first_edge += period;
+    fall = first_edge + (core_edge - 1) * period + offset_ns;
+    if (fall <= leave) fall = (leave + first_edge) / 2.0;
+    #(fall - leave);
+    tap_trst_n = 1'b0;
+    tap_tms = 1'b1;
+    tap_reset_release();
+  endtask
+
+  task automatic run_bist_tap_reset();
+    string name;
+    logic [31:0] st;
+    logic [127:0] bs;
+    send_item held;
+    send_item probe;
+    longint returned[4];
+    longint start;
+    int edges[3] = '{1, 1, 4};
+    real offsets[3] = '{-0.15, 0.3, -0.15};
+    string cases[3] = '{"just before the first core edge", "just after the first core edge",
+                        "just before the fourth core edge"};
+    start_run(3'd1, 40);
+    tap_idle();
+    resp_delay_min = 2;
+    resp_delay_max = 8;
+    bist_measure();
+
+    // waiting for the drain, with requests queued behind a held read
+    name = "bist_tap_reset, TAP reset while the run waits for the drain";
+    $display("scenario %s", name);
+    own_lines(40);
+    held = push(mk(RD_SH, other_board(5), line_addr(model.board_id, 50, 15, 0)), CH_RREQ);
+    wait_sent(held, name);
+    if (held.txn != null) held.txn.hold_mem = 1;
+    wait_txn_exec(held, 200, name);
+    bist_start();
+    wait_bist_running(500, name);
+    waiting.delete();
+    queue_requests(60, 2);
+    probe = push(mk(PRB_INV, model.home_of(line_addr(remote_home(5), 65, 15, 0)), line_addr(remote_home(5), 65, 15, 0)),
+                 CH_RPRB);
+    wait_final(probe, 500, $sformatf("%s: home probe", name));
+    wait_cycles(40);
+    for (int c = 0; c < 4; c++) returned[c] = in_returned[c];
+    wait_cycles(60);
+    foreach (waiting[i])
+      if (waiting[i].txn != null && waiting[i].txn.executed)
+        fail($sformatf("%s: %s issued before the drain", name, msg_text(waiting[i].m)));
+    if (in_returned[CH_LREQ] != returned[CH_LREQ] || in_returned[CH_RREQ] != returned[CH_RREQ])
+      fail($sformatf("%s: request credit returned before the drain", name));
+    tap_reset_pulse();
+    bist_read(bs);
+    bist_check(bs, 0, 0, '0, name);
+    wait_bist_idle(100, name);
+    foreach (waiting[i]) wait_final(waiting[i], 600, name);
+    if (held.txn != null) expect_that(!held.txn.final_seen, name, "the held read completed before its memory data");
+    if (held.txn != null) release_memory(held.txn, cyc + 2);
+    wait_quiet(3000, name);
+    check_owned(1, name);
+
+    // in the march and in the zeroing, which zero the arrays again
+    for (int when = 0; when < 2; when++) begin
+      name = "bist_tap_reset, TAP reset in the march";
+      if (when) name = "bist_tap_reset, TAP reset in the zeroing";
+      $display("scenario %s", name);
+      own_lines(70 + 10 * when);
+      bist_start();
+      start = tap_update_cycle;
+      waiting.delete();
+      queue_requests(90 + 10 * when, 2);
+      while (cyc < start + (when ? bist_length - 128 : 1500)) @(tick_done);
+      tap_reset_pulse();
+      bist_read(bs);
+      bist_check(bs, 0, 0, '0, name);
+      wait_bist_idle(600, name);
+      model.clear_arrays();
+      wait_quiet(3000, name);
+      expect_waiting_done(name);
+      check_owned(0, name);
+    end
+
+    // just after the Update-DR of BIST_CTRL: the start is discarded, or the run ends before its march
+    foreach (cases[k]) begin
+      name = $sformatf("bist_tap_reset, TAP reset %s after the Update-DR of BIST_CTRL", cases[k]);
+      $display("scenario %s", name);
+      own_lines(110 + 5 * k);
+      start_then_tap_reset(edges[k], offsets[k]);
+      start = cyc;
+      do begin
+        reg_read(R_STATUS, st);
+        if (st[1]) fail($sformatf("%s: BIST running %0d cycles after the TAP reset", name, cyc - start));
+      end while (cyc - start < 600 && !st[1]);
+      bist_read(bs);
+      bist_check(bs, 0, 0, '0, name);
+      check_owned(1, name);
+    end
+
+    // a full run afterwards
+    bist_measure();
+    step_socket(RD_SH, 8, line_addr(remote_home(1), 130, 15, 0));
+    step_board(RD_EX, other_board(2), line_addr(model.board_id, 131, 15, 0));
+    check_counters("bist_tap_reset");
+  endtask
+
+  // A core reset during BIST work. STATUS is read at the first control edge at which the AXI port is ready again,
+  // BIST_STATUS is captured at the first TCK edge after the core registers leave reset, and requests are sent
+  // with the first input credits. With start set BIST_CTRL starts a run while the reset is held, and with
+  // tap_reset the TAP is reset inside it.
+  task automatic bist_core_reset(bit both, bit start, bit tap_reset, output logic [31:0] status_reg,
+                                 output logic [127:0] status_bist);
+    axi_op op;
+    logic [3:0] cap;
+    longint wait_start;
+    bit d;
+    @(tick_done);
+    #(0.13);
+    core_rst_n = 1'b0;
+    if (both) ctrl_rst_n = 1'b0;
+    if (start) bist_start();
+    if (tap_reset) tap_reset_pulse();
+    tap_ir(4'h3, cap);
+    if (cap !== 4'b0101) fail($sformatf("IR capture %b inside a core reset", cap));
+    wait_cycles(8);
+    op = new();
+    op.addr = R_STATUS;
+    axi_q.push_back(op);
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    @(negedge tap_tck);
+    tap_tms = 1'b0;
+    @(posedge core_clk);
+    #(0.29);
+    core_rst_n = 1'b1;
+    if (both) ctrl_rst_n = 1'b1;
+    hold_all = 0;
+    pool.delete();
+    model.reset_core();
+    if (both) begin
+      err_ce = 0;
+      err_other = 0;
+    end
+    for (int c = 0; c < 5; c++) first_credit[c] = -1;
+    waiting.delete();
+    queue_requests(200, 2);
+    @(posedge tap_tck);
+    status_bist = '0;
+    for (int i = 0; i < 110; i++) begin
+      tap_step(i == 109, 0, d);
+      status_bist[i] = d;
+    end
+    tap_step(1, 0, d);
+    tap_step(0, 0, d);
+    wait_start = cyc;
+    while (!op.done && cyc - wait_start < 500) @(tick_done);
+    if (!op.done) fail("STATUS read after a core reset never completed");
+    status_reg = op.data;
+  endtask
+
+  // the first cycle after a core reset of BIST work, then the requests and probes queued behind the new run or the
+  // kept result
+  task automatic check_after_core_reset(string name, bit restart, bit kept, logic [31:0] st, logic [127:0] bs);
+    logic [127:0] after;
+    if (st[0] !== 1'b0 || st[1] !== restart || st[15:8] !== 8'h00)
+      fail($sformatf("%s: STATUS %08h in the first cycle after the reset, expected %08h", name, st, {30'd0, restart, 1'b0}));
+    bist_check(bs, kept, kept, '0, $sformatf("%s, first cycle after the reset", name));
+
+    // the first credits carry requests, then probes once the march has begun
+    wait_links();
+    foreach (waiting[i])
+      if (i < 2 && waiting[i].t_sent != first_credit[waiting[i].chan] + 1)
+        fail($sformatf("%s: %s sent at %0d, first credit at %0d", name, msg_text(waiting[i].m), waiting[i].t_sent,
+                       first_credit[waiting[i].chan]));
+    wait_cycles(60);
+    queue_probes(60);
+    if (restart) begin
+      hold_through_run(20000, name);
+      model.clear_arrays();
+      bist_read(after);
+      bist_check(after, 1, 1, '0, $sformatf("%s, after the new run", name));
+      wait_quiet(3000, name);
+    end else begin
+      wait_quiet(2000, name);
+      reg_expect(R_STATUS, 32'h0000_0003, 32'h1, $sformatf("%s: STATUS with no new run", name));
+      bist_read(after);
+      bist_check(after, kept, kept, '0, $sformatf("%s, with no new run", name));
+    end
+    expect_waiting_done(name);
+  endtask
+
+  task automatic run_bist_core_reset();
+    string kinds[7] = '{"while the run waits for the drain", "in the march", "in the zeroing",
+                        "with a start request seen during it", "after done", "with a TAP reset inside it",
+                        "of both ports in the march"};
+    string name;
+    logic [31:0] st;
+    logic [127:0] bs;
+    send_item held;
+    longint start;
+    longint done_cycle;
+    bit restart;
+    bit kept;
+    start_run(3'd1, 40);
+    tap_idle();
+    resp_delay_min = 2;
+    resp_delay_max = 8;
+    bist_measure();
+    for (int k = 0; k < 7; k++) begin
+      name = $sformatf("bist_core_reset, core reset %s", kinds[k]);
+      $display("scenario %s", name);
+      restart = k inside {0, 1, 2, 3};
+      kept = k == 4;
+
+      // mid-traffic: a held read, or requests queued behind the run
+      if (k == 0) begin
+        held = push(mk(RD_SH, other_board(5), line_addr(model.board_id, 20, 16, 0)), CH_RREQ);
+        wait_sent(held, name);
+        if (held.txn != null) held.txn.hold_mem = 1;
+        wait_txn_exec(held, 200, name);
+      end
+      if (k != 3) begin
+        bist_start();
+        start = tap_update_cycle;
+      end
+      if (k == 0) wait_bist_running(500, name);
+      if (k == 4) begin
+        bist_wait_done(start, done_cycle, 40000);
+        model.clear_arrays();
+        bist_status(1, 1, name);
+        traffic_burst(30);
+      end else begin
+        waiting.delete();
+        queue_requests(40, 2);
+        if (k inside {1, 5, 6}) while (cyc < start + 1500) @(tick_done);
+        if (k == 2) while (cyc < start + bist_length - 128) @(tick_done);
+        if (k == 3) wait_cycles(12);
+      end
+      bist_core_reset(k == 6, k == 3, k == 5, st, bs);
+      check_after_core_reset(name, restart, kept, st, bs);
+      step_board(RD_EX, other_board(k), line_addr(model.board_id, 100 + k, 16, 0));
+    end
+
+    // the counters from a clear, since the resets above dropped work that they had counted
+    reg_write(R_COUNT_CTRL, 32'h1);
+    model.clear_counts();
+    for (int i = 0; i < 4; i++) begin
+      step_board(RD_SH, other_board(i), line_addr(model.board_id, 110 + i, 16, 0));
+      step_socket(RD_EX, 8 + i % 2, line_addr(remote_home(i), 110 + i, 16, 0));
+    end
+    check_counters("bist_core_reset");
+  endtask
+
+  // a home read waits for the memory controller, which answers its own probe first
+  task automatic run_bist_drain_probe();
+    string name = "bist_drain_probe";
+    logic [51:0] x;
+    logic [31:0] st;
+    logic [127:0] bs;
+    send_item rd;
+    send_item prb;
+    longint start;
+    start_run(3'd2, 40);
+    tap_idle();
+    resp_delay_min = 2;
+    resp_delay_max = 6;
+    $display("scenario %s", name);
+    x = line_addr(model.board_id, 170, 17, 0);
+    step_board(RD_SH, other_board(1), x);
+    rd = push(mk(RD_EX, other_board(2), x), CH_RREQ);
+    wait_sent(rd, name);
+    if (rd.txn == null) return;
+    rd.txn.hold_mem = 1;
+    wait_txn_exec(rd, 200, name);
+    bist_start();
+    wait_bist_running(500, name);
+    waiting.delete();
+    queue_requests(180, 2);
+    prb = push(mk(PRB_INV, UNIT_MEMORY, x), CH_LPRB);
+    wait_final(prb, 600, $sformatf("%s: memory probe while the run waits for the drain", name));
+    expect_that(!rd.txn.final_seen, name, "the read completed before its memory data");
+    reg_read(R_STATUS, st);
+    expect_that(st[1] === 1'b1, name, "BIST not running while the read waits");
+    release_memory(rd.txn, cyc + 2);
+    wait_final(rd, 400, name);
+    model.clear_arrays();
+    hold_through_run(20000, name);
+    bist_read(bs);
+    bist_check(bs, 1, 1, '0, name);
+    wait_quiet(3000, name);
+    expect_waiting_done(name);
+    expect_that(rd.txn.post_seen, name, "no RSP_DONE to the memory controller");
+    step_board(RD_SH, other_board(3), x);
+    step_memory(PRB_INV, x);
+    check_counters(name);
+  endtask
+
+  // March C- reads each word five times in each of its two backgrounds, then the arrays are zeroed
+  localparam int MARCH_READS = 10;
+  localparam int MARCH_CYCLES = 5120;
+  localparam int ZERO_CYCLES = 256;
+
+  // the march cycle of a word's read, counted from 0, or the end of the march after the last read
+  function automatic int march_read_cycle(int word, int read);
+    int element_start[5] = '{256, 768, 1280, 1792, 2304};
+    int element = read % 5;
+    int position = word;
+    if (read >= MARCH_READS) return MARCH_CYCLES;
+    if (element inside {2, 3}) position = 255 - word;
+    if (element < 4) position *= 2;
+    return MARCH_CYCLES / 2 * (read / 5) + element_start[element] + position;
+  endfunction
+
+  // Bit 1 of the faulty word is clear, so a recorded address bit stuck at one shows.
+  localparam logic [7:0] FAULT_WORD = 8'h24;
+
+  // The models of the nine 256-word macros read one bit of FAULT_WORD inverted for the first
+  // +read_fault_reads reads of each. Every read of the first run fails and the rest fall in the march of the
+  // second, which a core reset then stops. Lookups keep away from the word's set until the fault is used up,
+  // because each would take a faulty read.
+  task automatic run_bist_fault();
+    string name = "bist_fault, a run with every read of the faulty word failing";
+    string names[12] = '{"directory 0", "directory 1", "directory 2", "directory 3", "RDC tags 0", "RDC tags 1",
+                         "RDC tags 2", "RDC tags 3", "replacement", "payload 0", "payload 1", "payload 2"};
+    int reads = 0;
+    int left;
+    logic [31:0] st;
+    logic [127:0] bs;
+    longint start;
+    longint done_cycle;
+    longint reset_offset;
+    void'($value$plusargs("read_fault_reads=%d", reads));
+    left = reads - MARCH_READS;
+    if (left < 1 || left > MARCH_READS) begin
+      fail($sformatf("bist_fault: %0d faulty reads of each macro, expected %0d to %0d", reads, MARCH_READS + 1,
+                     2 * MARCH_READS));
+      left = left < 1 ? 1 : MARCH_READS;
+    end
+    start_run(3'd1, 40);
+    tap_idle();
+    resp_delay_min = 2;
+    resp_delay_max = 6;
+
+    // every 256-word macro fails, first at the faulty word
+    $display("scenario %s", name);
+    for (int i = 0; i < 4; i++) step_board(RD_SH, other_board(i), line_addr(model.board_id, 40 + i, 18, 0));
+    bist_start();
+    start = tap_update_cycle;
+    bist_wait_done(start, done_cycle, 40000);
+    bist_length = done_cycle - start;
+    model.clear_arrays();
+    bist_read(bs);
+    for (int i = 0; i < 12; i++)
+      if (bs[2 + i] !== 1'b0)
+        $display("%s: macro %0d (%s) failed, first at 0x%02h", name, i, names[i], bs[14 + 8 * i +: 8]);
+    bist_check(bs, 1, 0, 12'h1FF, name);
+    for (int i = 0; i < 9; i++)
+      if (bs[14 + 8 * i +: 8] !== FAULT_WORD)
+        fail($sformatf("%s: macro %0d (%s) first failed at 0x%02h, expected 0x%02h", name, i, names[i],
+                       bs[14 + 8 * i +: 8], FAULT_WORD));
+    for (int i = 0; i < 4; i++) step_board(RD_EX, other_board(i + 1), line_addr(model.board_id, 40 + i, 18, 0));
+
+    // The core reset falls halfway between the last faulty read and the next read of the word, at least 55 cycles
+    // from either. The first run's length, less the march and the zeroing, places the march to within about 15
+    // cycles. A reset before the last faulty read would leave it to the new run, which would then fail.
+    name = "bist_fault, core reset in the march after the last failing read";
+    $display("scenario %s", name);
+    reset_offset = bist_length - MARCH_CYCLES - ZERO_CYCLES +
+                   (march_read_cycle(FAULT_WORD, left - 1) + march_read_cycle(FAULT_WORD, left)) / 2;
+    $display("%s: read %0d of the second march is the last to fail, core reset %0d cycles after the Update-DR",
+             name, left, reset_offset);
+    bist_start();
+    start = tap_update_cycle;
+    waiting.delete();
+    queue_requests(40, 2);
+    while (cyc < start + reset_offset) @(tick_done);
+    bist_core_reset(0, 0, 0, st, bs);
+    check_after_core_reset(name, 1, 0, st, bs);
+
+    // the fault is used up, so lookups in its set find no error
+    reg_write(R_COUNT_CTRL, 32'h1);
+    model.clear_counts();
+    for (int i = 0; i < 4; i++) begin
+      step_board(RD_EX, other_board(i), line_addr(model.board_id, FAULT_WORD, 19 + i, 0));
+      step_socket(RD_SH, 8 + i % 2, line_addr(remote_home(i), FAULT_WORD, 19 + i, 0));
+    end
+    check_counters("bist_fault");
+  endtask
+
   task automatic end_run();
     wait_cycles(20);
     if (model.order_violations > 1)
@@ -3938,6 +4825,54 @@ module dir_slice_tb;
     $finish;
   endtask
 
+  string runs[$];
+
+  function automatic bit known_run(string name);
+    return name inside {"workload", "sector", "protocol", "full", "errors", "resets", "late_response", "bist", "random",
+                        "core_reset_ports", "bist_tap_reset", "bist_core_reset", "bist_drain_probe", "bist_fault"};
+  endfunction
+
+  // +test=NAME, or several names joined by commas, which run one after the other from their own power-on
+  function automatic void split_runs();
+    int start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        runs.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  // the bench's own settings as they stand at time zero
+  task automatic bench_defaults();
+    resp_delay_min = 2;
+    resp_delay_max = 2;
+    dirty_percent = 0;
+    grant_excl_percent = 0;
+    force_dirty = 0;
+    hold_all = 0;
+    traffic_bogus = 1;
+    traffic_run = 0;
+    traffic_regs = 0;
+    record_issues = 0;
+    record_deliveries = 0;
+    record_forwards = 0;
+    for (int c = 0; c < 4; c++) begin
+      out_target[c] = 15;
+      out_cap[c] = -1;
+    end
+    err_ce = 0;
+    err_other = 0;
+    prsp_proto = 0;
+    stray_edge = -1;
+    stray_chan = CH_PRSP;
+    reset_noise = 0;
+    edge_credits = 0;
+    pool.delete();
+    model.reset_core();
+    model.clear_counts();
+    model.slice_bits = 2'd2;
+  endtask
+
   initial begin
     for (int c = 0; c < 5; c++) begin
       sendq[c] = new();
@@ -3948,85 +4883,173 @@ module dir_slice_tb;
     #(0.01);
     rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     if (rng_state == 0) rng_state = 1;
-    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "sector", "protocol", "full", "errors", "resets", "late_response", "bist",
-                            "random"})) begin
-      fail($sformatf("no run named %s", test_name));
-      end_run();
-    end
+    $display("run %s seed %0d period %0.3f ns, %0d pending entries", test_name, seed, period_ns, PENDING_ENTRIES);
+    split_runs();
+    foreach (runs[i])
+      if (!known_run(runs[i])) begin
+        fail($sformatf("no run named %s", runs[i]));
+        end_run();
+      end
   end
+
+  // the listed run that goes now
+  int run_index;
+  int errors_before_run;
+
+  task automatic take_turn(int index);
+    wait (run_index == index);
+    errors_before_run = ds_ref_pkg::errors;
+    if (runs.size() > 1) begin
+      $display("run %s", runs[index]);
+      bench_defaults();
+    end
+  endtask
+
+  task automatic end_turn(int index);
+    if (runs.size() > 1) $display("run %s: %0d errors", runs[index], ds_ref_pkg::errors - errors_before_run);
+    run_index++;
+    if (run_index == runs.size()) end_run();
+  endtask
 
   // one process per run keeps each one's code apart
   initial begin
     #(0.02);
-    if (test_name == "workload") begin
-      run_workload();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "workload") begin
+        take_turn(i);
+        run_workload();
+        end_turn(i);
+      end
   end
 
   initial begin
     #(0.02);
-    if (test_name == "sector") begin
-      run_sector();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "sector") begin
+        take_turn(i);
+        run_sector();
+        end_turn(i);
+      end
   end
 
   initial begin
     #(0.02);
-    if (test_name == "protocol") begin
-      run_protocol();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "protocol") begin
+        take_turn(i);
+        run_protocol();
+        end_turn(i);
+      end
   end
 
   initial begin
     #(0.02);
-    if (test_name == "full") begin
-      run_full();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "full") begin
+        take_turn(i);
+        run_full();
+        end_turn(i);
+      end
   end
 
   initial begin
     #(0.02);
-    if (test_name == "errors") begin
-      run_errors();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "errors") begin
+        take_turn(i);
+        run_errors();
+        end_turn(i);
+      end
   end
 
   initial begin
     #(0.02);
-    if (test_name == "resets") begin
-      run_resets();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "resets") begin
+        take_turn(i);
+        run_resets();
+        end_turn(i);
+      end
   end
 
   initial begin
     #(0.02);
-    if (test_name == "late_response") begin
-      run_late_response();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "late_response") begin
+        take_turn(i);
+        run_late_response();
+        end_turn(i);
+      end
   end
 
   initial begin
     #(0.02);
-    if (test_name == "bist") begin
-      run_bist();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "bist") begin
+        take_turn(i);
+        run_bist();
+        end_turn(i);
+      end
   end
 
   initial begin
     #(0.02);
-    if (test_name == "random") begin
-      run_random();
-      end_run();
-    end
+    foreach (runs[i])
+      if (runs[i] == "random") begin
+        take_turn(i);
+        run_random();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "core_reset_ports") begin
+        take_turn(i);
+        run_core_reset_ports();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "bist_tap_reset") begin
+        take_turn(i);
+        run_bist_tap_reset();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "bist_core_reset") begin
+        take_turn(i);
+        run_bist_core_reset();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "bist_drain_probe") begin
+        take_turn(i);
+        run_bist_drain_probe();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "bist_fault") begin
+        take_turn(i);
+        run_bist_fault();
+        end_turn(i);
+      end
   end
 
 endmodule

@@ -982,6 +982,12 @@ package ds_ref_pkg;
           continue;
         end
         if (t.kind != K_EVICT && t.id > x.id) continue;
+        // A request answered at once shows its lookup only by a final response, which may wait for response
+        // credits, so it may have been looked up before an eviction whose flush appeared after it issued.
+        if (t.kind == K_EVICT && x.exp_cmd.size() == 0 && (x.t_issue < 0 ? x.t_in : x.t_issue) < t.t_exec) begin
+          if (t.t_release(now) > (x.t_issue < 0 ? x.t_in : x.t_issue) - 6) c_waited_max++;
+          continue;
+        end
         if (!t.freed()) begin
           fail($sformatf("%s txn %0d for %013h went ahead of txn %0d on its sector, which is still pending (owed %03h, acknowledged %0d)",
                          cmd_name(x.m.cmd), x.id, x.m.addr, t.id, t.owed, t.ack_seen));
@@ -1385,6 +1391,18 @@ package ds_ref_pkg;
       return 0;
     endfunction
 
+    // a probe that met a request of its sector may be looked up much later, once its output queues have space,
+    // so the request is kept for probe_may_wait until then
+    function bit probe_behind_request(txn_c t);
+      foreach (txns[i]) begin
+        txn_c p = txns[i];
+        if (p.executed || !(p.kind == K_MEMPRB || p.kind == K_HOMEPRB) || p.sector != t.sector || p.is_dir != t.is_dir)
+          continue;
+        if (p.t_in < t.t_release(now) + 8) return 1;
+      end
+      return 0;
+    endfunction
+
     // drop finished transactions
     function void retire();
       txn_c keep[$];
@@ -1393,7 +1411,8 @@ package ds_ref_pkg;
         bit done;
         if (t.kind == K_EVICT) done = t.complete() && (now - t.t_complete() > 64) && !probe_behind(t);
         else done = t.final_seen && t.freed() && (!t.post_needed || t.post_seen) &&
-                    (now - t.t_final > 64) && (now - t.t_ack > 64) && (now - t.t_post > 64);
+                    (now - t.t_final > 64) && (now - t.t_ack > 64) && (now - t.t_post > 64) &&
+                    !probe_behind_request(t);
         if (!done) keep.push_back(t);
       end
       txns = keep;
