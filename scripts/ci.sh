@@ -37,6 +37,7 @@ mkdir -p build
 SIGNOFF_JOBS=6 signoff_step build/ci-signoff --only lock,design,bench,coverage,mutants > build/ci-signoff.out 2>&1 &
 function_checks=$!
 
+step "testbench at 48 and 64 pending entries" make bench-sizes -j 4
 step "flow to global placement, scan stitch and its checks" make flow-ci THREADS="$threads"
 step "floorplan and scan targets" make check-floorplan THREADS="$threads"
 step "each VERSION bit set by its tie cell on the synthesized netlist" make check-version
