@@ -25,7 +25,12 @@ verdict() {
     local config=$1 out=$2
     # the log lies beside the run's folder, which sign-off makes only once it starts
     mkdir -p "$(dirname "$out")"
-    signoff run "$config" --out "$out" -j "${SIGNOFF_JOBS:-$threads}" | tee "$out.log"
+    # SIGNOFF_RELEASE=1 applies the release bars, under which no item may be open
+    local release=()
+    if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+        release=(--release)
+    fi
+    signoff run "$config" "${release[@]}" --out "$out" -j "${SIGNOFF_JOBS:-$threads}" | tee "$out.log"
     tail -1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
 
@@ -33,7 +38,19 @@ verdict() {
 final=build/flow/final/dir_slice
 
 step "layout from the RTL, and its GDS" make final gds THREADS="$threads"
-step "sign-off" verdict signoff/dir_slice.toml build/signoff/dir_slice
+
+# The sign-off run goes on beside the project's checks, which read only the layout and its views. The IR
+# report of the hand-off waits for it.
+mkdir -p build/signoff
+verdict signoff/dir_slice.toml build/signoff/dir_slice > build/signoff/verdict.out 2>&1 &
+signoff_pid=$!
+signoff_result() {
+    wait "$signoff_pid"
+    local status=$?
+    cat build/signoff/verdict.out
+    return $status
+}
+
 step "floorplan, scan, threshold and layer targets" make check-floorplan CHECK_PLACED_DEF=$final.def
 step "floorplan check refuses wrong settings" make check-floorplan-negative
 step "bumps on straps of their own rail" make check-bumps BUMP_DEF=$final.def
@@ -59,6 +76,7 @@ step "abstract pins, shapes and order against release 1.2" make check-pins
 step "pin comparison refuses two exchanged pins" make check-pins-negative
 step "abstract and models against the routed block" make check-abstract
 step "abstract comparison refuses the fast model on the slow block" make check-abstract-negative
+step "sign-off" signoff_result
 step "IR report and drop maps of the hand-off" make views-ir
 
 echo
