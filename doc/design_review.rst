@@ -298,9 +298,9 @@ E-12  minor    The alias bound is given in resets, not in time.    The interface
                                                                    the time it takes depends on the system.
 E-13  minor    The allowed sizes of ``PENDING_ENTRIES`` and their  The interface gives ``I`` and ``E`` for 32    not run at 48 or 64 (the layout is at
                epoch widths were not stated.                       and for 33 to 64 entries.                     32)
-E-14  minor    Carried over from release 1.1: a message during a   Not changed by this release, and listed as    not tested
-               core reset, a TAP reset while BIST waits for the    open in the README.
-               table to drain, and a core reset during BIST are
+E-14  minor    Carried over from release 1.1: a message during a   Not changed by release 1.2. Release 1.3       ``test=core_reset_ports``,
+               core reset, a TAP reset while BIST waits for the    specifies and tests all three (cases R3-1 to  ``test=bist_tap_reset``,
+               table to drain, and a core reset during BIST are    R3-12 below).                                 ``test=bist_core_reset``
                not specified.
 ===== ======== =================================================== ============================================= =====================================
 
@@ -336,8 +336,9 @@ R3-2  major    After a core reset alone the AXI readies rise while The ready reg
                ``CONFIG`` still takes its reset, so a write at     and the interface says when the readies rise. written at the first ready edge, both
                that edge is lost with an OKAY response.                                                          phases of ``ctrl_phase``)
 R3-3  major    The planned BIST tests covered one phase of a core  The BIST runs cover a core reset in the drain ``test=bist_core_reset``,
-               reset and one of a TAP reset, and made no access in wait, the march and the zeroing, a start      ``test=bist_tap_reset``
-               the first cycle after the reset.                    during the reset, a reset after ``done``, a
+               reset and one of a TAP reset, and made no access in wait, the march and the zeroing, a start      ``test=bist_tap_reset``,
+               the first cycle after the reset.                    during the reset, a reset after ``done``, a   ``test=bist_fault`` (failure
+                                                                                                                 before the reset)
                                                                    TAP reset inside the core reset and a reset
                                                                    of both ports, and a TAP reset in every
                                                                    phase. Each reads the status in the first

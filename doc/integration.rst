@@ -33,14 +33,14 @@ extracted wires (``CLOCK_CORNER`` selects the corner).
 ========== ============================== ==============================
 Corner     Insertion, latest register     Skew over registers and macros
 ========== ============================== ==============================
-SS         296.2 ps                       78.2 ps
-FF         198.4 ps                       55.2 ps
+SS         288.7 ps                       72.5 ps
+FF         194.8 ps                       51.0 ps
 ========== ============================== ==============================
 
 The limits are 350 ps of insertion and 80 ps of skew at SS. At SS the eight
-way macros' clock pins arrive 39 to 50 ps ahead of the registers' mean, which
-their read path needs, the payload register files 14 to 16 ps ahead and the
-replacement macro 8.5 ps behind.
+way macros' clock pins arrive 30 to 54 ps ahead of the registers' mean, which
+their read path needs, the payload register files 6 to 8 ps ahead and the
+replacement macro 5 ps behind.
 
 ``ctrl_clk`` is made inside the block by a clock gate on ``core_clk``. Its
 enable, ``ctrl_phase``, is registered on ``core_clk`` inside the block and
@@ -87,9 +87,10 @@ block through a two-flop synchronizer of its own clock, followed for the core
 and control resets by a reset stage, so the top needs no synchronization of
 its own and the registers leave reset at the third edge of their clock. Each may be used alone:
 
-* ``tap_trst_n`` alone resets the TAP. A running BIST stops and the arrays
-  are zeroed again, so a TAP reset during traffic loses the directory, like a
-  core reset.
+* ``tap_trst_n`` alone resets the TAP. A BIST run that is still waiting for
+  the pending table to drain is cancelled without touching the arrays, and
+  traffic goes on. A run that has begun its march stops and the arrays are
+  zeroed again, so a TAP reset then loses the directory, like a core reset.
 * ``ctrl_rst_n`` alone resets the AXI4-Lite interface, the counters, error
   logs and interrupt state. Transactions go on. The AXI4-Lite ready outputs
   are low while it is in effect.
@@ -105,10 +106,17 @@ its own and the registers leave reset at the third edge of their clock. Each may
   ``RESP`` (interface, section Tag epoch), so the links need not be quiet.
   Integration must see that no response outlives eight core resets alone (the
   epoch's period at 32 entries). Release 1.1 has no epoch and needs the links
-  quiet before the reset ends. After the release the slice initializes its
-  arrays for 256 cycles and then grants its input credits. The crossbar grants
-  the output credits at the same time, and software rewrites ``CONFIG``
-  before traffic resumes.
+  quiet before the reset ends. While the reset is in effect the slice takes
+  nothing from its inputs, and messages and credit pulses sent to it are lost.
+  After the release the slice initializes its arrays for 256 cycles and then
+  grants its input credits. Its output credit counts start from zero at the
+  first core edge after the release, so the crossbar end must grant the
+  output credits no earlier than that: a crossbar end that leaves its own
+  reset through two synchronizer flops and a reset stage of ``core_clk``, as
+  the slice does, meets this. Software rewrites ``CONFIG`` before traffic
+  resumes. A core reset during a BIST run starts the run again once the
+  arrays are initialized, and traffic waits in the input queues until it
+  ends (interface, section TAP and memory BIST).
 
 At power-up all three are asserted together for at least three core cycles,
 with both clocks running and ``ctrl_phase`` toggling, and released in any
@@ -138,8 +146,8 @@ capture    1             0           ``core_clk`` at 1.111 ns
 bist       0             0           ``core_clk`` at 1.111 ns, ``tap_tck`` at 20 ns
 ========== ============= =========== ===========================================
 
-Scan uses 16 chains on ``scan_in`` and ``scan_out`` of 733 and 734 flops,
-with two lockup latches where a chain passes between the core and control
+Scan uses 16 chains on ``scan_in`` and ``scan_out`` of 734 and 735 flops,
+with three lockup latches where a chain passes between the core and control
 clock domains. Every scan flop has only an inverted output, so each chain
 inverts at every cell, and ``scan_chains.json`` of the hand-off gives each
 cell's polarity. While ``test_mode`` is high, ``core_rst_n`` and

@@ -556,13 +556,13 @@ chains hold 733 or 734 flops each. ``runs/cell_growth.rst`` breaks the growth
 down by kind and stage.
 
 ============================= =========== =========== =========== ===========
-Figure                        Release 1.0 Release 1.1 Release 1.2 With spares
+Figure                        Release 1.0 Release 1.1 Release 1.2 Release 1.3
 ============================= =========== =========== =========== ===========
-standard cells at synthesis   57,632      55,004      55,004      55,331
-standard cells routed         66,797      64,889      64,943      65,180
-placed cells, floorplan check 66,163      64,252      64,327      64,567
-SLVT share of placed cells    13.5%       10.1%       10.1%       11.8%
-standard-cell area, routed    9,718.1 um2 9,548.4 um2 9,553.9 um2 9,599.1 um2
+standard cells at synthesis   57,632      55,004      55,004      56,020
+standard cells routed         66,797      64,889      64,943      64,096
+placed cells, floorplan check 66,163      64,252      64,327      63,418
+SLVT share of placed cells    13.5%       10.1%       10.1%       10.0%
+standard-cell area, routed    9,718.1 um2 9,548.4 um2 9,553.9 um2 9,517.6 um2
 spare cells                   none        none        none        867
 spare-cell area               none        none        none        68.4 um2
 ============================= =========== =========== =========== ===========
@@ -572,13 +572,15 @@ layout: 97 standard cells added and 43 removed, none moved. Its synthesis
 count is that of release 1.1, whose netlist was laid out. The patched copy,
 synthesized only as the source of the changed cones, gives 55,331 cells.
 
-The layout with spares is built by the flow from the release 1.2 RTL in
-``rtl/`` at commit ``41b9914``. Its spare cells (Floorplan, section Spare
-cells) are counted apart, and every other figure of its column is the
-function's alone. Its scan-inserted netlist fills the frozen core to 53.83%,
-and the spares bring that to 54.00%, which the floorplan check reports beside
-the judged figure. ``runs/spare_cells.rst`` compares it with a build of the
-same netlist without spares.
+Release 1.3 is built by the flow from ``rtl/``, which holds the tag epoch and
+the changes of release 1.3, and synthesis keeps the 64 tie cells of
+``VERSION``. Its spare cells (Floorplan, section Spare cells) are counted
+apart, and every other figure of its column is the function's alone, from
+``make cell-growth``, ``make cell-area`` and ``make check-floorplan`` on the
+final layout. Its scan-inserted netlist fills the frozen core to 53.95%, and
+the spares bring that to 54.12%, which the floorplan check reports beside the
+judged figure. ``runs/spare_cells.rst`` compares a build of the release 1.2
+RTL with and without spares.
 
 Release 1.0 is the layout built from commit ``9395f47`` (its release runs
 were made on commit ``a1f3a52``). Release 1.1 removed the reset of 5,145

@@ -271,13 +271,15 @@ Target                           Pass condition
 Each check has a negative target, which passes only when the check fails for
 the planted fault.
 
-On the release 1.2 ECO layout every check runs with the build variables that
-``make -s print-eco-check-vars`` prints: the ECO's final netlist, DEF and
-chain description (``build/eco/final/chains.json``, with the four new flops),
-and for ``check-scan-reset`` the list ``tests/dft/reset_registers_eco.txt``,
-which adds ``tag_epoch`` (142 flops of 24 registers). All ones are shifted into
-the epoch and the capture with both resets low clears it, as a reset of both
-ports does.
+From release 1.3 every check runs on the base layout that ``make`` builds from
+``rtl/``, with the final netlist and the chain description of the stitch stage
+(``build/flow/scan_stitch/chains.json``). The list for ``check-scan-reset``,
+``tests/dft/reset_registers.txt``, holds the tag epoch, which the capture with
+both resets low clears as a reset of both ports does, the BIST controller's
+start and request hold registers, and the AXI ready registers, which take the
+core or the control reset. The ECO flow of ``mk/eco.mk`` runs the same checks on
+an ECO layout with the variables that ``make -s print-eco-check-vars``
+prints.
 
 =================================== ===========================================
 Target                              Planted fault and expected failure

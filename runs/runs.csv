@@ -68,3 +68,9 @@ spare_cells,detail_place,29.0,0,-4.2,,,
 spare_cells,cts,3.0,0,1.1,,,
 spare_cells,final,5.3,0,7.7,,0,9599
 spare_cells,signoff_slack,22.4,0,7.2,,,9599
+spares_baseline,signoff_slack,,,-3.4,,,9570
+release_1.3_moved_pins,final,4.6,0,7.4,,0,
+release_1.3,detail_place,30.8,0,-7.6,,,
+release_1.3,cts,4.6,0,0.4,,,
+release_1.3,final,2.8,0,5.3,,0,9518
+release_1.3,signoff_slack,8.9,0,5.2,,,9518
