@@ -16,7 +16,7 @@ dir_slice,hold_slack_ns,0.006889
 dir_slice,max_delays_ns,25.333
 dir_slice,multicycles,3
 dir_slice,period_ns,1.111
-dir_slice,power_mw,95.1311
+dir_slice,power_mw,94.9312
 dir_slice,setup_slack_ns,0.020793
 dir_slice,synth_cells,55004
 dir_slice,timed_endpoints,103972
