@@ -259,6 +259,11 @@ Target                           Pass condition
                                  includes array initialization, an AXI4-Lite
                                  write and two reads, and a TAP reset and
                                  IDCODE selection.
+``check-version``                ``VERSION`` reads 0x0001_0300 through the
+                                 AXI4-Lite port of ``VERSION_NETLIST``, and
+                                 forcing the net of each bit's driving tie
+                                 cell to the other value flips that bit
+                                 alone.
 ``check-power-workloads``        The sign-off power check passes for the
                                  lookup workload over its window in mode
                                  ``func`` and for the memory test over its
@@ -302,6 +307,8 @@ Target                              Planted fault and expected failure
                                     ``u_tag1`` flagged, at address 0x5A.
 ``check-xprop-negative``            ``ctrl_rst_n`` is never asserted. The
                                     control outputs must be reported unknown.
+``check-version-negative``          Bit 9 is left unforced. The check must
+                                    fail on bit 9 alone.
 ``check-power-workloads-negative``  The power figures of the two reports are
                                     swapped in copies
                                     (``tests/cases/swap_power.py``). The
@@ -402,6 +409,35 @@ BIST with a stuck bit in ``u_tag1``       fails, ``u_tag1`` at 0x5A only
 control outputs after reset               none unknown in 901 checked cycles
 control outputs without ``ctrl_rst_n``    fails, 10,364 unknown control
                                           outputs in 2,089 cycles
+========================================= =====================================
+
+Release 1.3 is a new base layout of the RTL with the tag epoch, the reset
+changes and the ``VERSION`` tie cells. Every check below ran on its final
+netlist, with the chains of the same build (``runs/release_1.3.rst``).
+
+========================================= =====================================
+Figure                                    Result
+========================================= =====================================
+chains                                    16 of 734 and 735 flops, with 3
+                                          lockup latches
+scan reset, 26 registers (144 flops)      pass, every register reset by the
+                                          capture after the stages took the
+                                          ports and released by the next, AXI
+                                          ready outputs high
+scan reset with ``test_mode`` held low    fails, 7 registers (21 flops) still
+                                          in reset, AXI ready outputs low
+scan shift, 16 chains, 831 cycles         pass, 96 bits compared per chain
+scan shift with chain 5 broken            fails, 63 wrong bits on chain 5 only
+BIST                                      pass on 12 macros in 5,522 core
+                                          cycles
+BIST with a stuck bit in ``u_tag1``       fails, ``u_tag1`` at 0x5A only
+control outputs after reset               none unknown in 901 checked cycles
+control outputs without ``ctrl_rst_n``    fails, 10,358 unknown control
+                                          outputs in 2,089 cycles
+``VERSION`` through the AXI4-Lite port    0x0001_0300, each of the 32 bits
+                                          flips alone when its tie net is
+                                          forced
+``VERSION`` with bit 9 left unforced      fails, bit 9 reads unchanged
 ========================================= =====================================
 
 The simulations have no delays, so they show the order and polarity of every
