@@ -16,210 +16,211 @@ full scan and memory BIST.
 | 1.0 | `21fb59d` | `a1f3a52` | `git checkout a1f3a52`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.1 | `f0c9c9c` | `ee87c5a` | `git checkout ee87c5a`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.2 | `c918c6d` | `af936e0` | `git checkout af936e0`, then `bash scripts/install_deps.sh` and `make signoff` |
+| 1.3 | not yet tagged | `4960636` | `make signoff` at that commit |
 
-Each release is tagged (`v1.0`, `v1.1`, `v1.2`) on the commit in the second
-column, which adds the records of its release runs. The commits between the
-two columns change no layout input and no step of `make signoff` (documents,
-run records, log excerpts and the DRC window count), so a clone that holds no
-tags builds a release from the commit of its runs. Release 1.0 is described in
-`runs/release_1.0.rst`, release 1.1 in `runs/release_1.1.rst` and release 1.2
-in `runs/release_1.2.rst`. From release 1.2 on, `make signoff` builds the
-release 1.1 layout from `rtl/` and then the ECO of release 1.2 on it.
+Releases 1.0 to 1.2 are tagged (`v1.0`, `v1.1`, `v1.2`) on the commit in the
+second column, which adds the records of its release runs. The commits
+between the two columns change no layout input and no step of `make
+signoff`, so a clone that holds no tags builds a release from the commit of
+its runs. Each release is described in `runs/release_1.N.rst`. Release 1.2 was
+an ECO on the release 1.1 layout: its patches (`eco/rtl.patch`,
+`eco/tb.patch`), its sign-off configuration (`signoff/dir_slice_eco.toml`)
+and its `eco/design.json` are kept at its commit `af936e0`, whose `make
+signoff` builds release 1.1 and then the ECO. Release 1.3 takes the tag epoch
+into `rtl/` and `tb/`, and from it on `make signoff` builds one base layout
+from `rtl/`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds a tag epoch, so that a response sent before a core reset is
-dropped, counted and logged as `RESP` instead of being counted for a new
-transaction on the same tag. A node controller can then reset one slice while
-the boards keep running, without quiet links. The epoch sits in the upper
-bits of every tag that the slice sends (three at 32 entries), advances at each
-core reset alone, and is cleared only by a reset of both ports, as at power-up
-([doc/interface.rst](doc/interface.rst), Tag epoch).
+Release 1.3 is a new base layout built from `rtl/`, which now holds the tag
+epoch of release 1.2, on the same outline, pins and pin order, bump map, macro
+places and clock entry, so a top needs only new views. The abstract's 652
+signal pins have the shapes, layers and order of release 1.2's
+(`make check-pins`).
 
-The change is an ECO on the signed-off layout of release 1.1. `rtl/` and `tb/`
-stay as in release 1.1. `eco/rtl.patch` and `eco/tb.patch` hold the change and
-its test, `eco/plan.rst` the plan and goals written before the first ECO run,
-and `make eco` applies the patches to a copy in `build/eco/src`, synthesizes
-it and takes the changed cones into the routed database
-(`runs/eco_late_response.rst`). The ECO has its own sign-off configuration,
-`signoff/dir_slice_eco.toml`, whose `[frozen]` table starts from the release
-1.1 final layout. The plan was reviewed by one reviewer before the patch (cases
-E-1 to E-14 in [doc/design_review.rst](doc/design_review.rst)).
+- The three reset cases that release 1.2 left open (case E-14) are specified
+  in [doc/interface.rst](doc/interface.rst) and tested in mid-traffic with an
+  access in the first cycle after each reset: a message that arrives while
+  the core is in reset is ignored, and credits restart as the interface
+  states (`test=core_reset_ports`); a TAP reset while BIST waits for the
+  table to drain cancels the run without touching the arrays
+  (`test=bist_tap_reset`); a core reset during BIST starts the run again
+  after the array initialization, with the results of a finished run kept
+  (`test=bist_core_reset`). While BIST drains, only the request channels are
+  held, so a memory controller's probe is still answered
+  (`test=bist_drain_probe`).
+- `VERSION` reads 0x0001_0300 (major 1, minor 3, metal revision 0). Each of
+  its bits comes from a tie-high and tie-low pair of its own, kept through
+  synthesis and layout and placed side by side, so that a metal change can
+  set any bit (`make check-version`).
+- Every bench run exits 0 in the four-state simulator with no assertion
+  failure, and the testbench passes at 48 and 64 pending entries
+  (`make bench-sizes`).
+- The main bench catches the BIST mutants 4 and 14, through a read fault of
+  the macro models that a run selects by plusargs.
+- The pipeline model has a core reset and the tag epoch.
+- 867 spare cells in 51 groups (1.37% of the placed cells) are fixed in the
+  floorplan, denser over the register block, the pending table, the
+  response path and the output queues ([doc/specification.rst](doc/specification.rst),
+  Spare cells).
 
-| Figure | Release 1.1 | Release 1.2 | By |
+The plan of the RTL changes was reviewed before the RTL and testbench were
+written (cases R3-1 to R3-12 in [doc/design_review.rst](doc/design_review.rst)),
+and `runs/release_1.3.rst` records the roll-in proof, the testbench's changes
+against release 1.2 with their reasons and the runs below.
+
+| Figure | Release 1.2 | Release 1.3 | By |
 |---|---|---|---|
-| cells added, removed, moved in the ECO | | 97, 43, 0 (goals 200, 100, 0) | sign-off `frozen` |
-| nets rerouted in the ECO | | 594 (goal 1,000) | sign-off `frozen` |
-| worst setup at SS, 4 modes and 3 corners | +20.8 ps | +18.6 ps | sign-off `slack` |
-| worst hold at FF | +6.9 ps | +6.9 ps | sign-off `slack` |
-| power, memory test (window) | 95.13 mW | 95.15 mW | sign-off `power` |
-| power, back-to-back lookups (window) | 94.44 mW | 94.46 mW | `make check-power-workloads` |
-| static IR drop, VDD and VSS | 1.70% and 1.07% | 1.70% and 1.07% | sign-off `ir` |
-| placed standard cells | 64,252 | 64,327 | `make check-floorplan` |
-| standard-cell area, routed | 9,548.4 um2 | 9,553.9 um2 | sign-off `placement` |
-| core clock insertion and skew at SS | 296.2 and 78.2 ps | 296.2 and 78.2 ps | `make check-clock` |
-| core clock insertion and skew at FF | 198.4 and 55.2 ps | 199.7 and 56.5 ps | `make check-clock` |
-| scan chains | 16 of 733 and 734 flops, 2 lockup latches | 16 of 733 to 736 flops, 2 lockup latches | `make check-floorplan` |
-| bench runs | 10 | 11 (`test=late_response`) | sign-off `bench` |
+| standard cells at synthesis | 55,004 (the release 1.1 netlist, laid out) | 56,020 | `make cell-growth` |
+| placed standard cells, spares aside | 64,327 | 63,418 | `make check-floorplan` |
+| spare cells | none | 867 in 51 groups, 68.4 um2 | `make check-floorplan`, `make cell-area` |
+| standard-cell area, routed, spares aside | 9,553.9 um2 | 9,517.6 um2 | `make cell-area` |
+| utilization of the frozen core | 53.73% | 53.95% (54.12% with the spares) | `make check-floorplan` |
+| SLVT share | 10.1% | 10.0% | `make check-floorplan` |
+| worst setup at SS, 4 modes and 3 corners | +18.6 ps | +8.9 ps | sign-off `slack` |
+| worst hold at FF | +6.9 ps | +5.2 ps | sign-off `slack` |
+| power, memory test (window) | 95.15 mW | 94.93 mW | sign-off `power` |
+| static IR drop, VDD and VSS | 1.70% and 1.07% | 1.66% and 1.07% | sign-off `ir` |
+| core clock insertion and skew at SS | 296.2 and 78.2 ps | 288.7 and 72.5 ps | `make check-clock` |
+| core clock insertion and skew at FF | 199.7 and 56.5 ps | 194.8 and 51.0 ps | `make check-clock` |
+| scan chains | 16 of 733 to 736 flops, 2 lockup latches | 16 of 734 and 735 flops, 3 lockup latches | `make check-floorplan` |
+| BIST on the final netlist | 12 macros in 5,522 cycles | 12 macros in 5,522 cycles | `make check-bist-netlist` |
+| coverage, main bench | 98.5% of lines, 97.1% of branches | 98.7% of lines, 97.3% of branches | sign-off `coverage` |
+| mutants, main bench | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| bench runs (entries) | 11 | 12, with 5 new runs | sign-off `bench` |
 
-The release 1.2 column comes from the release sign-off run on commit
-`5b81390` and from the project's checks in the clean `make signoff` on commit
-`af936e0` (`runs/release_1.2.rst`); the release 1.1 column from
-`runs/release_1.1.rst`. The ECO's own figures, the failing run on release 1.1
-and what was tried are in `runs/eco_late_response.rst`. Every other target of release 1.1 holds on
-the ECO layout with the same limits (SLVT 10.1%, utilization, pins and layers,
-the bump map, BIST on all 12 macros in 5,522 cycles, scan shift, scan reset,
-no unknown control output after reset, throughput and miss latency, the
-hand-off models within +0.2 / -0.9 ps at SS and +0.1 / -0.6 ps at FF).
+The release 1.3 column comes from the working build of commit `4960636`
+(`runs/release_1.3.rst`), whose layout, sign-off figures and project checks
+the release runs there repeat; the release 1.2 column from
+`runs/release_1.2.rst`.
 
-## Release 1.1
+## Targets
 
-Release 1.1 recovers the power and area that the scan reset selection of
-release 1.0 cost, with resets only where the function needs them and the
-clock gates restored. It keeps the frozen outline, pins, bump map, clock
-entry and macro places, so a top needs only new views. The RTL changed after
-freeze for the report of `runs/reset_bypass.rst`: a reset stage behind each
-bypassed synchronizer, and 5,145 bits of datapath fields without a reset
-(review cases R1-1 to R1-7 in [doc/design_review.rst](doc/design_review.rst),
-rule and groups in [doc/specification.rst](doc/specification.rst), Clocking and
-resets). The testbench is that of release 1.0, unchanged.
-
-| Figure | Release 1.0 | Release 1.1 | By |
-|---|---|---|---|
-| power, back-to-back lookups (window) | 96.74 mW | 94.44 mW | `make check-power-workloads` |
-| power, memory test (window) | 98.31 mW | 95.13 mW | `make check-power-workloads` |
-| of which standard cells, lookups | 19.86 mW | 17.33 mW | `make power-split` |
-| clock tree, lookups | 5.47 mW | 5.24 mW | `make power-split` |
-| clock gates, lookups | 0.55 mW | 1.05 mW | `make power-split` |
-| registers, lookups | 9.73 mW | 7.20 mW | `make power-split` |
-| combinational logic, lookups | 4.12 mW | 3.85 mW | `make power-split` |
-| macros, lookups | 76.87 mW | 77.10 mW | `make power-split` |
-| clock gates at synthesis | 667 | 1,148 | synthesis |
-| gated register bits at synthesis | 3,731 | 6,242 | synthesis |
-| standard cells at synthesis | 57,632 | 55,004 | `make cell-growth` |
-| placed standard cells | 66,163 | 64,252 | `make check-floorplan` |
-| setup repair buffers | 6,781 | 6,428 | `make cell-growth` |
-| standard-cell area, routed | 9,718.1 um2 | 9,548.4 um2 | `make cell-area` |
-| worst setup at SS | +11.2 ps | +20.8 ps | sign-off `slack` |
-| worst hold at FF | +6.4 ps | +6.9 ps | sign-off `slack` |
-
-`runs/power_recovery.rst` gives both columns with their commands and the
-power of each group at both workloads.
-
-The targets of release 1.0 hold on the release 1.1 layout (figures from the
-runs of `runs/release_1.1.rst`; timing, power and IR rest on typical-only SRAM
-views, so they are estimates):
+Measured on the release 1.3 layout (figures from `runs/release_1.3.rst`;
+timing, power and IR rest on typical-only SRAM views, so they are
+estimates):
 
 | Target | Limit | Measured | By |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners, worst +20.8 ps | sign-off `slack` |
-| hold at FF | met | met in every mode, worst +6.9 ps | sign-off `slack` |
-| core clock insertion | at most 350 ps | 296.2 ps at SS, 198.4 ps at FF | `make check-clock` |
-| core clock skew | at most 80 ps | 78.2 ps at SS, 55.2 ps at FF | `make check-clock` |
-| SLVT share | at most 25% of cells | 10.1% (6,482 of 64,252) | `make check-floorplan` |
-| scan chains | 16, longest within 2% of shortest | 16 chains of 733 and 734 flops, 2 lockup latches | `make check-floorplan` |
-| scan shift on the final netlist | every chain | 16 of 16 chains pass | `make check-scan-shift` |
-| reset from the ports in scan capture | every synchronized reset but the TAP's | 23 registers of the groups that keep a reset and the AXI4-Lite ready outputs reset and released | `make check-scan-reset` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners, worst +8.9 ps | sign-off `slack` |
+| hold at FF | met | met in every mode, worst +5.2 ps | sign-off `slack` |
+| core clock insertion | at most 350 ps | 288.7 ps at SS, 194.8 ps at FF | `make check-clock` |
+| core clock skew | at most 80 ps | 72.5 ps at SS, 51.0 ps at FF | `make check-clock` |
+| SLVT share | at most 25% of cells | 10.0% (6,327 of 63,418), no spare in SLVT | `make check-floorplan` |
+| scan chains | 16, longest within 2% of shortest | 16 chains of 734 and 735 flops, 3 lockup latches | `make check-floorplan` |
+| scan shift on the final netlist | every chain | 16 of 16 chains pass in 831 shift cycles | `make check-scan-shift` |
+| reset from the ports in scan capture | every synchronized reset but the TAP's | 144 flops of 26 registers and the AXI4-Lite ready outputs reset and released | `make check-scan-reset` |
 | BIST on the final netlist | every macro, 40,000 cycles | 12 of 12 pass in 5,522 cycles | `make check-bist-netlist` |
 | unknown control outputs after reset | none | none over 901 cycles | `make check-xprop` |
-| starting utilization | 54% | 53.73% of the frozen core | `make check-floorplan` |
-| outline | the frozen die, 41,710 to 41,750 um2 | 286.74 x 145.53 um | sign-off `goals` |
+| starting utilization | 54% | 53.95% of the frozen core, spares aside | `make check-floorplan` |
+| outline, pins, macros | the frozen die, 41,710 to 41,750 um2, and release 1.2's pins | 286.74 x 145.53 um; 652 signal pins with the shapes, layers and order of release 1.2 | sign-off `goals`, `make check-pins`, `make check-floorplan` |
 | signal layers | M1 to M7 | no signal wire above M7 | `make check-floorplan` |
 | router violations | none | 0 | sign-off `routing` |
-| DRC | no class beyond a stock block's | none in any draw, 256 of 435 windows over 8 draws | sign-off `drc`, `make drc-windows` |
-| static IR drop, fed from the 18 bumps | 2.4% per rail at the heavier workload | 1.70% VDD (11.9 mV at `u_pay2`), 1.07% VSS at the memory test's 95.13 mW | sign-off `ir` |
+| DRC | no class beyond a stock block's | none in any draw: the release run and five draws of the working layout passed, covering 214 of the die's 435 windows | sign-off `drc`, `make drc-windows` |
+| static IR drop, fed from the 18 bumps | 2.4% per rail at the heavier workload | 1.66% VDD (11.6 mV at `u_pay2`), 1.07% VSS, at the memory test's 94.93 mW | sign-off `ir` |
 | issue and response rates, miss latency | 2,000 and 1,000 cycles per 1,000, 8 cycles | 2,000, 1,000 and 6 | bench |
-| coverage | 90% of lines and branches | 98.5% of lines, 97.1% of branches by the main bench | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 by the main bench | sign-off `mutants` |
-| hand-off models against the block | at most 2 ps optimistic, 20 ps pessimistic | +0.2 / -0.9 ps at SS, +0.1 / -0.5 ps at FF, both modes | `make check-abstract` |
+| coverage | 90% of lines and branches | 98.7% of lines, 97.3% of branches by the main bench | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 by the main bench | sign-off `mutants` |
+| hand-off models against the block | at most 2 ps optimistic, 20 ps pessimistic | +0.2 / -1.2 ps at SS and FF, both modes | `make check-abstract` |
 
 ## Status
 
-Release 1.2 is signed off. Its release sign-off run on the ECO
-configuration, on commit `5b81390` with the locked limits and nothing
-pending, ended in SIGNOFF PASS with 30 checks passing and 4 not applicable,
-in 111 minutes beside a clean `make signoff` (`runs/release_1.2.rst`).
-`make signoff` in a clean checkout of commit `af936e0`, with an empty build
-folder and an empty `HOME`, rebuilt the release 1.1 layout and the ECO to the
-same final netlists and DEFs, and its sign-off run of the ECO configuration,
-the project's 22 checks on the ECO layout and the sign-off run of release 1.1
-all passed (25 of 25 steps, in 260 minutes at eight threads and six sign-off
-jobs). CI (`.ci/run`) passed all 8 of its steps on the same commit in 16
-minutes. The records of release 1.1 and 1.0 are in `runs/release_1.1.rst`
-and `runs/release_1.0.rst`.
+Release 1.3 is built, and every check of the sign-off command passed on
+the working build of commit `4960636`, in two recorded runs of groups of
+checks (`runs/release_1.3.rst`), as did every project check on its final
+netlist, chains and views. A clean checkout of `4960636`, with an empty build
+folder and an empty `HOME`, rebuilt the layout to the same final DEF, netlist
+and chain description (same SHA-256) and runs `make signoff
+SIGNOFF_RELEASE=1`, whose sign-off step is the release run. When this
+commit was made the release run was still going, with every check that had
+ended passing, so its verdict is not recorded here and release 1.3 is not yet
+signed off or tagged.
+CI (`.ci/run`) passed all 10 of its steps on commit `39efb4b` in 11 minutes,
+and later commits change no step of it.
 
-`signoff/pending` is empty.
+`signoff/pending` holds one row of the project's own, `drc_windows` (Open,
+below).
 
-Closed in release 1.2:
+Closed in release 1.3:
 
-- the failing run first: `test=late_response` fails on the release 1.1 RTL
-  where a response from before a core reset completes a new transaction
-  (`runs/eco_late_response.rst`);
-- the plan of the change with its goals, reviewed before the patch (cases
-  E-1 to E-14), and the tag epoch in the specification, the interface and the
-  integration notes, with what each reset does to it, when a tag can alias,
-  what a responder echoes and the 64-entry case;
-- the RTL and testbench changes as patches in `eco/`, applied by make to a
-  copy; all eleven bench runs pass on the patched RTL and on the synthesized
-  and final ECO netlists (sign-off `gatesim`), with coverage and mutants at
-  their bars;
-- the ECO as a scripted stage on the routed release 1.1 database: changed
-  cones by register name, dead logic removed, new cells placed with no start
-  cell moved, new flops stitched and clocked, repairs, the changed nets routed
-  against fixed wires, fill, and every output at eight threads;
-- its sign-off configuration with the `[frozen]` table and the goals of the
-  plan, all met, and every release 1.1 target on the ECO layout, with the
-  project's netlist checks, the hand-off views and `make check-abstract`;
-- CI applies the patches and runs the ECO configuration's lock, design and
-  bench checks.
+- the roll-in: `rtl/` and `tb/` equal the release 1.2 patched copy, and its
+  synthesized netlist equals the ECO's (same SHA-256), in a commit of its own;
+- the plan of the RTL changes, reviewed before the RTL and testbench (cases
+  R3-1 to R3-12), and the three reset cases of E-14 in the interface, the
+  specification and the integration notes, each tested in mid-traffic with
+  an access in the first cycle after the reset;
+- `VERSION` 0x0001_0300 from a tie pair for each bit, kept through synthesis
+  and layout, placed side by side and fixed, and seen to reach the read data
+  on the synthesized and final netlists;
+- no assertion failure in the four-state simulator, with a reset stage
+  assertion that keeps every unit assertion as strong after reset as before;
+- the zero clock latency of synthesis in the synthesis constraints, with the
+  same netlist;
+- the main bench catches the BIST mutants 4 and 14, the bench passes at 48
+  and 64 pending entries (`make bench-sizes`, in CI), and coverage and
+  mutants meet their bars;
+- the pipeline model carries a core reset and the tag epoch, with a
+  negative run;
+- 867 spare cells in the floorplan, counted apart and drawn in the picture;
+- the base layout on release 1.2's outline, pins and pin order, bump map,
+  macro places and clock entry, with every target of release 1.2 met and the
+  hand-off views rebuilt.
 
 Open:
 
 - The tag epoch repeats after eight core resets alone at 32 entries (four at
   48 and 64), and a reset of both ports clears it, so a response older than
   that, or one from before a power-up reset, is still counted. The interface
-  states both as integration rules. The epoch cannot be read by software
-  (case E-11), and the sizes of 48 and 64 entries were not simulated.
-- Three gaps carried from release 1.1 are unspecified (case E-14): a message
-  that arrives while the core is in reset, a TAP reset while BIST waits for
-  the table to drain, and a core reset during BIST.
-- Under the simulator, every bench run of release 1.1 and 1.2 reports eight
-  concurrent assertion failures at the first clock edge, before reset has
-  reached the registers, and exits with code 1 although it prints BENCH PASS.
-  Verilator, which sign-off uses, shows none. The assertions are in the
-  locked RTL and testbench and were not changed.
-- The DRC deck ran on the windows that sign-off draws (one draw in each run);
-  release 1.1 covered 256 of the die's 435 windows over eight draws, short of
-  the 90% that was the aim, and release 1.2 did not extend the count.
+  states both as integration rules. Software cannot read the epoch (case
+  E-11); the spare cells are sized for the metal change that would put it
+  into `STATUS`, which has not been made.
+- The DRC deck ran on the windows that sign-off draws. Five draws of the
+  release 1.3 layout covered 214 of the die's 435 windows (49.2%), short of
+  the 90% that `make drc-windows` asks, and every draw passed. The figure
+  stands in `signoff/pending` under `drc_windows`.
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
-  that the limits give each macro, so they are estimates. The macros are 82%
-  of the lookup workload's power.
-- Mutants 4 and 14 of the BIST result logic are caught only by the
-  failing-memory bench, which sign-off does not count at a release. Mutants
-  29 and 97 survive and are equivalent by an argument from the RTL
+  that the limits give each macro, so they are estimates.
+- Mutants 29 and 97 survive and are equivalent by an argument from the RTL
   (`doc/verification.rst`).
-- The protocol model is cut down to stay under five minutes (one socket per
-  board, one-line sectors, no liveness check), and neither model carries the
-  tag epoch (`doc/models.rst`).
-- 2,203 register bits with an enable stay ungated (`runs/clock_gating.rst`).
-- 32 pending entries give 64,327 placed standard cells against the planned
+- The protocol model is cut down to stay under five minutes and has no reset
+  or epoch. The pipeline model has them at one epoch bit and two core resets;
+  two bits and four resets passed in 307 s, past the five-minute limit, and
+  is not the default (`doc/models.rst`).
+- The ECO flow takes its patches as variables and was not run from the
+  release 1.3 layout. Spare flip-flops were left out, for the reason that the
+  specification gives, and the denser spare regions are boxes in
+  `flow/settings.tcl` taken from a placed layout, which must be redrawn if
+  the placement moves.
+- Synthesis's own check of its result reports one item as simulated instead
+  of proved since the `VERSION` ties were kept; the equivalence proof of the
+  stitched netlist and sign-off's `equiv` and `rtl` checks pass.
+- 2,203 register bits with an enable stay ungated (`runs/clock_gating.rst`,
+  measured on release 1.1).
+- 32 pending entries give 63,418 placed standard cells against the planned
   50,000.
 - The TT models were not compared with the block, and no top was routed
   against the abstract.
 
+## Earlier releases
+
+Release 1.2 added the tag epoch as an ECO on the release 1.1 layout, with 97
+cells added, 43 removed and 594 nets rerouted, and kept every target of
+release 1.1 (`runs/release_1.2.rst`, `runs/eco_late_response.rst`). Release
+1.1 recovered the power and area that release 1.0's scan reset selection had
+cost (`runs/release_1.1.rst`, `runs/power_recovery.rst`). Release 1.0 is
+described in `runs/release_1.0.rst`.
+
 ## Hand-off
 
 `make views` builds every view into `build/views` from the routed and filled
-layout of release 1.1, and `make views $(make -s print-eco-check-vars)` builds
-those of release 1.2 into `build/eco/views` from the ECO layout, as
-`make signoff` does; [doc/integration.rst](doc/integration.rst) says how each
-was made and how a top uses it. `make views-ir` adds the IR report of the
-whole sign-off run. Nothing built is committed.
+layout, as `make signoff` does; [doc/integration.rst](doc/integration.rst)
+says how each was made and how a top uses it. `make views-ir` adds the IR
+report of the whole sign-off run. Nothing built is committed.
 
 | View | Files | Target |
 |---|---|---|
 | layout | `dir_slice.gds` | `make views` |
-| abstract | `dir_slice.lef`: pins on the north, west and south edges, M1 to M7 blocked, M8 straps as obstructions, M9 straps as supply pins | `make views` |
+| abstract | `dir_slice.lef`: pins on the north, west and south edges as in release 1.2, M1 to M7 blocked, M8 straps as obstructions, M9 straps as supply pins | `make views` |
 | timing models | `dir_slice_func_{SS,TT,FF}.lib`, `dir_slice_shift_{SS,TT,FF}.lib` | `make views` |
 | netlist and parasitics | `dir_slice.v`, `dir_slice_{SS,TT,FF}.spef` | `make views` |
 | constraints | `dir_slice_{func,shift,capture,bist}.sdc`, each readable alone | `make views` |
@@ -227,19 +228,21 @@ whole sign-off run. Nothing built is committed.
 | BIST | `bist.json`: TAP instructions, registers and fields, the sequence, its length and results | `make views` |
 | timing reports | `timing/{mode}_{SS,FF}.rpt`, `timing/summary.txt` | `make views` |
 | IR drop | `ir/ir_drop.txt`, `ir/VDD_drop.png`, `ir/VSS_drop.png` | `make views-ir`, after `make signoff` |
-| checks | the abstract, each SDC and the scan description against the layout; the models' port timing in a top against the block | `make check-views`, `make check-abstract` |
+| checks | the abstract, each SDC and the scan description against the layout; the pins against release 1.2's; the models' port timing in a top against the block | `make check-views`, `make check-pins`, `make check-abstract` |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | organization, pipeline, pending table, clocking, size by unit, floorplan, power grid, clock tree |
+| [doc/specification.rst](doc/specification.rst) | organization, pipeline, pending table, clocking, size by unit, floorplan and spare cells, power grid, clock tree |
 | [doc/interface.rst](doc/interface.rst) | ports, messages, transactions, credits, registers, resets, TAP and BIST |
 | [doc/integration.rst](doc/integration.rst) | clocks, resets, configuration, test and power at the top |
+| [doc/plan_1.3.rst](doc/plan_1.3.rst) | the plan of the release 1.3 RTL changes, with the changes its review made |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and model findings, with their fixes and tests |
 | [doc/models.rst](doc/models.rst) | protocol and pipeline models |
 | [doc/verification.rst](doc/verification.rst) | testbench, reference model and runs |
 | [doc/test.rst](doc/test.rst) | scan chains, BIST and the netlist checks |
+| [eco/plan.rst](eco/plan.rst) | the plan and goals of the release 1.2 ECO |
 | [runs/](runs/) | run table and records |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and which runs each step |
 
@@ -255,25 +258,25 @@ tcllib and patch (Debian) and matplotlib (PyPI). `make model` also needs `rumur`
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, coverage and mutant checks, the ECO configuration's lock, design and bench on the patched copy, the flow through global placement and scan stitching with its checks and the equivalence proof, the floorplan and scan targets, and the early sign-off run |
-| `make model` | builds and runs both protocol models (about five minutes) |
+| `make ci` | the test command: sign-off lock, design, bench, coverage and mutant checks, the testbench at 48 and 64 pending entries, the flow through global placement and scan stitching with its checks and the equivalence proof, the floorplan and scan targets, the `VERSION` check on the synthesized netlist, and the early sign-off run |
+| `make model`, `make model-negative` | builds and runs both protocol models (about eight minutes), and the pipeline model with the tag epoch broken in two ways, which must fail |
+| `make bench-sizes` | every run of the testbench at 48 and 64 pending entries in RTL simulation |
 | `make place` | synthesis through detailed placement |
 | `make final gds` | every stage to the routed, filled layout and its GDS |
 | `make picture` | draws `doc/layout.png` from the final DEF, with the macros, the registers by unit, the spare cells and the power straps |
 | `make cell-growth` | counts the standard cells of every stage by kind against synthesis, and the synthesized cells by unit (`runs/cell_growth.rst`) |
 | `make power-split` | the power of both sustained workloads by group of cells (clock tree, clock gates, registers, logic, macros), reconciled with the sign-off report, with a `-negative` target |
-| `make cell-area` | the area of the standard cells by LEF class at synthesis (on the floorplan) and in the final layout |
+| `make cell-area` | the area of the standard cells by LEF class at synthesis (on the floorplan) and in the final layout, spares apart |
 | `make worst-paths` | the five worst setup paths at SS and hold paths at FF in every mode, and the worst of each kind of start and end, with depth and place (`runs/worst_paths.rst`) |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, the netlist, Liberty of the functional and shift modes and SPEF at SS, TT and FF, SDC of each mode, the scan chain and BIST descriptions and the timing reports ([doc/integration.rst](doc/integration.rst)) |
-| `make check-views`, `make check-abstract` | the abstract against the layout, each SDC read alone, and the models' port timing in a top against the routed block's, each with a `-negative` target |
+| `make views` | the hand-off views in `build/views` ([doc/integration.rst](doc/integration.rst)) |
+| `make check-views`, `make check-pins`, `make check-abstract` | the abstract against the layout, each SDC read alone, the abstract's pins against release 1.2's frozen pins, and the models' port timing in a top against the routed block's, each with a `-negative` target |
 | `make views-ir` | the IR-drop report and drop maps of the whole sign-off run, into the views |
 | `make check-bumps` | every bump of the map lands on straps of its own rail, and the sign-off configuration feeds the grid there, with a `-negative` target |
 | `make check-power-workloads` | sign-off's power check on both sustained workloads over their windows, failing unless the run that IR is judged at is the heavier, with a `-negative` target |
 | `make drc-draws`, `make drc-windows` | sign-off's drc check alone for each of `DRC_SEEDS`, each in a folder of its own, and the windows of the die that the draws covered together, which must reach 90%, with a `-negative` target |
 | `make dft-checks` | scan shift, scan reset, BIST and unknown-output checks on the netlist, each with its `-negative` run |
-| `make eco`, `make eco-gds` | the release 1.2 ECO on the release 1.1 layout: the patched copy in `build/eco/src`, its synthesis, the target netlist and the three layout sessions, to `build/eco/final` |
-| `make eco-sources` | the copy of `rtl/` and `tb/` with `eco/rtl.patch` and `eco/tb.patch` applied |
-| `make CHECK $(make -s print-eco-check-vars)` | any of the project's checks above on the ECO layout, its netlist, chains and views |
-| `make signoff` | the release 1.1 layout, the ECO and its GDS, the ECO's whole sign-off run and the project's own checks on it, then the sign-off run of release 1.1 unless `SIGNOFF_BASE=0` |
+| `make check-version` | `VERSION` read through the AXI4-Lite port of a netlist (`VERSION_NETLIST`), with each bit's tie net forced to the other value, with a `-negative` target |
+| `make eco ECO_RTL_PATCH=... ECO_TB_PATCH=... ECO_SOURCES=... ECO_CONFIG=...` | the ECO flow on the routed layout: the patched copy in `build/eco/src`, its synthesis, the target netlist and the three layout sessions, to `build/eco/final`; `make CHECK $(make -s print-eco-check-vars)` runs any check above on it |
+| `make signoff` | the layout and its GDS, the whole sign-off run beside the project's own checks on the final netlist, chains and views, and the IR views; `SIGNOFF_RELEASE=1` applies the release bars |
 
 `build/` holds every result and is never committed.
