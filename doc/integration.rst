@@ -205,14 +205,14 @@ under its pads (``[power]`` in ``signoff/dir_slice.toml``), and
 The block's power and its static drop, fed from these bumps, are below. Both
 workloads run at 900 MHz and are taken over their sustained windows, and the
 macros are counted at the power that the specification gives them, so the
-figures are estimates (``runs/release_1.3.rst``, and for the lookups of
-release 1.1 ``runs/power_recovery.rst``).
+figures are estimates (``runs/release_1.3.rst``, ``make
+check-power-workloads``).
 
 ================================ ========= ============ ============
 Workload                         Power     VDD drop     VSS drop
 ================================ ========= ============ ============
 memory test, march on 12 macros  94.93 mW  1.66%        1.07%
-back-to-back lookups (1.1)       94.44 mW  not judged   not judged
+back-to-back lookups             94.44 mW  not judged   not judged
 ================================ ========= ============ ============
 
 The drop is judged at the heavier workload against 2.4% per rail, which is

@@ -274,3 +274,92 @@ BIST on the final netlist                5,522 cycles                5,522 cycle
 Setup has 13 ps less margin than the ECO layout of release 1.2, whose
 placement came from release 1.1. The flow's own figures at the final stage
 were +2.8 ps of setup and +5.3 ps of hold.
+
+Release runs
+------------
+
+A clean checkout of commit ``4960636``, with an empty build folder (a link to
+an empty folder outside the clone) and an empty ``HOME``, ran ``bash
+scripts/install_deps.sh`` and then ``make signoff THREADS=8 SIGNOFF_JOBS=6
+SIGNOFF_RELEASE=1`` from 19:41 on 2026-12-21. Its sign-off step is the
+release run, ``signoff run signoff/dir_slice.toml --release -j 6``, which
+``make signoff`` runs beside the project's checks. Every stage was rebuilt in
+nine minutes, and the final DEF, the final netlist and the chain description
+had the SHA-256 of the working build:
+
+.. code-block:: text
+
+   463092442465018a880b453659b2342953ca080195c2566ec88e7aad611582c7  build/flow/final/dir_slice.def
+   7d925792649bd3967bcffd48916dbd89bab9692e4b33df827af520abbc844f7c  build/flow/final/dir_slice.v
+   36b36c832c7bc1791bd564ec9898a6ea8830990ec94c73572468470dbcc921fe  build/flow/scan_stitch/chains.json
+
+Every project step of ``make signoff`` passed: the floorplan, bump, clock,
+scan shift, scan reset, BIST, power workload, ``VERSION`` and unknown-output
+checks with their negative runs, the hand-off views, the view and pin checks
+and ``make check-abstract`` (27 steps). The memory test was the heavier
+workload by 1.005 (94.93 mW against 94.44 mW for the lookups). When this
+record was committed the release run was still going, and every check that
+had ended had passed:
+
+.. code-block:: text
+
+   signoff run signoff/dir_slice.toml --release --out build/signoff/dir_slice -j 6
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 56 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  equiv        6 of 6 items passed, 276 s
+   PASS  placement    4 of 4 items passed, 286 s
+   PASS  crossings    12 of 12 items passed, 406 s
+   PASS  lvs          7 of 7 items passed, 920 s
+   PASS  grid         7 of 7 items passed, 1165 s
+   PASS  bench        16 of 16 items passed, 1361 s
+   PASS  coverage     3 of 3 items passed, 1499 s
+   PASS  parasitics   3 of 3 items passed, 2068 s
+   PASS  electrical   25 of 25 items passed, 2070 s
+   PASS  slack        96 of 96 items passed, 2077 s
+   PASS  corners      17 of 17 items passed, 2079 s
+   PASS  rtl          7 of 7 items passed, 2136 s
+   PASS  power        4 of 4 items passed, 2186 s
+   PASS  routing      6 of 6 items passed, 2479 s
+   PASS  gatesim      24 of 24 items passed, 2584 s
+   PASS  ir           2 of 2 items passed, 2713 s
+   PASS  macros       15 of 15 items passed, 2984 s
+   PASS  drc          3 of 3 items passed, 3366 s
+   PASS  mutants      2 of 2 items passed, 3562 s
+The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, whose
+audits took 78 minutes in the recorded run of the working build, and the
+``record`` and ``goals`` checks after them, had not ended, so the run has no
+verdict here. Release 1.3 is not signed off until a release run ends in
+SIGNOFF PASS, and it is not tagged.
+
+CI (``.ci/run``) in a clean clone of commit ``39efb4b`` with an empty
+``HOME`` passed all 10 of its steps in 11 minutes, the testbench at 48 and 64
+pending entries and the ``VERSION`` check on the synthesized netlist among
+them.
+
+DRC over several draws
+----------------------
+
+Beside the recorded run's draw, sign-off's drc check ran alone with seeds 1
+to 4 on the same GDS (``make drc-draws``, two at a time at two jobs, 46 to 53
+minutes each on a loaded machine). Every draw passed, and together they
+covered 214 of the die's 435 windows:
+
+.. code-block:: text
+
+   draw                         verdict  windows   new  union markers   stock
+   so-recA                      pass          87    87     87       0   84876
+   seed1                        pass          87    49    136       0   88494
+   seed2                        pass          87    35    171       0   84574
+   seed3                        pass          87    24    195       0   83920
+   seed4                        pass          87    19    214       0   85852
+   windows that hold row cells: 268 of 435, of which 197 covered; covered windows without row cells: 17
+   FAIL drc windows: 214 of 435 (49.2%, required 90%) over 5 draws, 0 draws not passing
+
+The share stays below the 90% that ``make drc-windows`` asks, and the figure
+stands in ``signoff/pending`` under ``drc_windows``. Seeds 5 to 7, which
+release 1.1 also drew, were not run.
