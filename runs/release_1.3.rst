@@ -330,8 +330,9 @@ had ended had passed:
    PASS  macros       15 of 15 items passed, 2984 s
    PASS  drc          3 of 3 items passed, 3366 s
    PASS  mutants      2 of 2 items passed, 3562 s
+
 The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, whose
-audits took 78 minutes in the recorded run of the working build, and the
+audits took about an hour in the recorded run of the working build, and the
 ``record`` and ``goals`` checks after them, had not ended, so the run has no
 verdict here. Release 1.3 is not signed off until a release run ends in
 SIGNOFF PASS, and it is not tagged.
