@@ -278,14 +278,16 @@ were +2.8 ps of setup and +5.3 ps of hold.
 Release runs
 ------------
 
-A clean checkout of commit ``4960636``, with an empty build folder (a link to
-an empty folder outside the clone) and an empty ``HOME``, ran ``bash
-scripts/install_deps.sh`` and then ``make signoff THREADS=8 SIGNOFF_JOBS=6
-SIGNOFF_RELEASE=1`` from 19:41 on 2026-12-21. Its sign-off step is the
-release run, ``signoff run signoff/dir_slice.toml --release -j 6``, which
-``make signoff`` runs beside the project's checks. Every stage was rebuilt in
-nine minutes, and the final DEF, the final netlist and the chain description
-had the SHA-256 of the working build:
+A clean checkout of commit ``d5344f2`` (whose layout inputs and steps of
+``make signoff`` are those of ``4960636``; the commits between add records
+only), with an empty build folder (a link to an empty folder outside the
+clone) and an empty ``HOME``, ran ``bash scripts/install_deps.sh`` and then
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RELEASE=1`` from 21:42 to
+23:53 on 2026-12-21 (131 minutes, with three DRC draws of the next section
+running beside it). Its sign-off step is the release run, ``signoff run
+signoff/dir_slice.toml --release -j 6``, which ``make signoff`` runs beside
+the project's checks. Every stage was rebuilt, and the final DEF, the final
+netlist and the chain description had the SHA-256 of the working build:
 
 .. code-block:: text
 
@@ -296,46 +298,59 @@ had the SHA-256 of the working build:
 Every project step of ``make signoff`` passed: the floorplan, bump, clock,
 scan shift, scan reset, BIST, power workload, ``VERSION`` and unknown-output
 checks with their negative runs, the hand-off views, the view and pin checks
-and ``make check-abstract`` (27 steps). The memory test was the heavier
-workload by 1.005 (94.93 mW against 94.44 mW for the lookups). When this
-record was committed the release run was still going, and every check that
-had ended had passed:
+and ``make check-abstract`` (27 steps), and the sign-off step; the run ended
+with ``28 passed, 0 failed``. The memory test was the heavier workload by
+1.005 (94.93 mW against 94.44 mW for the lookups). The release run ended in
+SIGNOFF PASS (excerpt of ``build/signoff/verdict.out``, notes left out):
 
 .. code-block:: text
 
-   signoff run signoff/dir_slice.toml --release --out build/signoff/dir_slice -j 6
+   signoff 1.6d: dir_slice (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 56 s
+   PASS  size         2 of 2 items passed, 76 s
+   PASS  design       14 of 14 items passed, 80 s
+   PASS  structure    7 of 7 items passed, 97 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 70 s
-   PASS  design       14 of 14 items passed, 85 s
-   PASS  equiv        6 of 6 items passed, 276 s
-   PASS  placement    4 of 4 items passed, 286 s
-   PASS  crossings    12 of 12 items passed, 406 s
-   PASS  lvs          7 of 7 items passed, 920 s
-   PASS  grid         7 of 7 items passed, 1165 s
-   PASS  bench        16 of 16 items passed, 1361 s
-   PASS  coverage     3 of 3 items passed, 1499 s
-   PASS  parasitics   3 of 3 items passed, 2068 s
-   PASS  electrical   25 of 25 items passed, 2070 s
-   PASS  slack        96 of 96 items passed, 2077 s
-   PASS  corners      17 of 17 items passed, 2079 s
-   PASS  rtl          7 of 7 items passed, 2136 s
-   PASS  power        4 of 4 items passed, 2186 s
-   PASS  routing      6 of 6 items passed, 2479 s
-   PASS  gatesim      24 of 24 items passed, 2584 s
-   PASS  ir           2 of 2 items passed, 2713 s
-   PASS  macros       15 of 15 items passed, 2984 s
-   PASS  drc          3 of 3 items passed, 3366 s
-   PASS  mutants      2 of 2 items passed, 3562 s
+   PASS  grid         7 of 7 items passed, 420 s
+   PASS  crossings    12 of 12 items passed, 452 s
+   PASS  lvs          7 of 7 items passed, 716 s
+   PASS  placement    4 of 4 items passed, 1318 s
+   PASS  equiv        6 of 6 items passed, 1555 s
+   PASS  bench        16 of 16 items passed, 1656 s
+   PASS  power        4 of 4 items passed, 2282 s
+   PASS  parasitics   3 of 3 items passed, 2415 s
+   PASS  electrical   25 of 25 items passed, 2416 s
+   PASS  slack        96 of 96 items passed, 2430 s
+   PASS  corners      17 of 17 items passed, 2434 s
+   PASS  macros       15 of 15 items passed, 2518 s
+   PASS  rtl          7 of 7 items passed, 3013 s
+   PASS  coverage     3 of 3 items passed, 3277 s
+   PASS  ir           2 of 2 items passed, 3474 s
+   PASS  routing      6 of 6 items passed, 3645 s
+   PASS  gatesim      24 of 24 items passed, 3655 s
+   PASS  drc          3 of 3 items passed, 4432 s
+   PASS  mutants      2 of 2 items passed, 4694 s
+   PASS  exceptions   3 of 3 items passed, 7032 s
+   PASS  constrained  33 of 33 items passed, 7035 s
+   PASS  clocks       44 of 44 items passed, 7035 s
+   PASS  sdc          39 of 39 items passed, 7037 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       24 of 24 items passed, 0 s
+   figures: ... synth_cells=56020 die_area_um2=41729 core_area_um2=39881 cell_area_um2=9586.1
+     wire_length_um=7.557e+05 power_mw=94.931 period_ns=1.111 setup_slack_ns=0.008879
+     hold_slack_ns=0.005245 ...
+   SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions``, whose
-audits took about an hour in the recorded run of the working build, and the
-``record`` and ``goals`` checks after them, had not ended, so the run has no
-verdict here. Release 1.3 is not signed off until a release run ends in
-SIGNOFF PASS, and it is not tagged.
+Its figures equal those of the recorded runs of the working build (setup
++8.9 ps, hold +5.2 ps, 94.93 mW). The mutants check lists survivors 29 and
+97, the two equivalent mutants. An earlier clean-checkout run of
+``4960636`` rebuilt the same layout and passed every project step and 23
+checks, and was stopped before its last audits ended; it gave no verdict.
+Release 1.3 is tagged ``v1.3`` on the commit that adds this record.
 
 CI (``.ci/run``) in a clean clone of commit ``39efb4b`` with an empty
 ``HOME`` passed all 10 of its steps in 11 minutes, the testbench at 48 and 64
@@ -346,21 +361,32 @@ DRC over several draws
 ----------------------
 
 Beside the recorded run's draw, sign-off's drc check ran alone with seeds 1
-to 4 on the same GDS (``make drc-draws``, two at a time at two jobs, 46 to 53
-minutes each on a loaded machine). Every draw passed, and together they
-covered 214 of the die's 435 windows:
+to 10 on the same GDS (``make drc-draws``; seeds 1 to 4 two at a time at two
+jobs, 46 to 53 minutes each, seeds 5 to 10 three at a time at two jobs, 46
+to 69 minutes each, on a loaded machine). The release run drew the same
+windows as the recorded run. Every draw passed, and together they covered
+264 of the die's 435 windows (``make drc-windows DRC_SEEDS="1 2 3 4 5 6 7 8
+9 10" DRC_OTHER_DRAWS="build/so-recA <release run>"``):
 
 .. code-block:: text
 
    draw                         verdict  windows   new  union markers   stock
    so-recA                      pass          87    87     87       0   84876
+   dir_slice                    pass          87     0     87       0   84876
    seed1                        pass          87    49    136       0   88494
    seed2                        pass          87    35    171       0   84574
    seed3                        pass          87    24    195       0   83920
    seed4                        pass          87    19    214       0   85852
-   windows that hold row cells: 268 of 435, of which 197 covered; covered windows without row cells: 17
-   FAIL drc windows: 214 of 435 (49.2%, required 90%) over 5 draws, 0 draws not passing
+   seed5                        pass          87    13    227       0   85589
+   seed6                        pass          87    12    239       0   83013
+   seed7                        pass          87     8    247       0   84967
+   seed8                        pass          87     5    252       0   86417
+   seed9                        pass          87     7    259       0   87598
+   seed10                       pass          87     5    264       0   85244
+   windows that hold row cells: 268 of 435, of which 227 covered; covered windows without row cells: 37
+   FAIL drc windows: 264 of 435 (60.7%, required 90%) over 12 draws, 0 draws not passing
 
-The share stays below the 90% that ``make drc-windows`` asks, and the figure
-stands in ``signoff/pending`` under ``drc_windows``. Seeds 5 to 7, which
-release 1.1 also drew, were not run.
+The draws favour some windows: the last four seeds added 5 to 8 new windows
+each, so more seeds would not reach the 90% that ``make drc-windows`` asks
+in a working day. The figure stands in ``signoff/pending`` under
+``drc_windows``.

@@ -16,10 +16,11 @@ full scan and memory BIST.
 | 1.0 | `21fb59d` | `a1f3a52` | `git checkout a1f3a52`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.1 | `f0c9c9c` | `ee87c5a` | `git checkout ee87c5a`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.2 | `c918c6d` | `af936e0` | `git checkout af936e0`, then `bash scripts/install_deps.sh` and `make signoff` |
-| 1.3 | not yet tagged | `4960636` | `make signoff` at that commit |
+| 1.3 | `v1.3` | `d5344f2` | `git checkout d5344f2`, then `bash scripts/install_deps.sh` and `make signoff` |
 
-Releases 1.0 to 1.2 are tagged (`v1.0`, `v1.1`, `v1.2`) on the commit in the
-second column, which adds the records of its release runs. The commits
+Releases 1.0 to 1.3 are tagged (`v1.0` to `v1.3`) on the commit that adds
+the records of its release runs (for 1.0 to 1.2, the commit in the second
+column). The commits
 between the two columns change no layout input and no step of `make
 signoff`, so a clone that holds no tags builds a release from the commit of
 its runs. Each release is described in `runs/release_1.N.rst`. Release 1.2 was
@@ -91,7 +92,7 @@ against release 1.2 with their reasons and the runs below.
 
 The release 1.3 column comes from the working build of commit `4960636`
 (`runs/release_1.3.rst`), whose layout, sign-off figures and project checks
-the release runs there repeat; the release 1.2 column from
+the release run of `d5344f2` repeated; the release 1.2 column from
 `runs/release_1.2.rst`.
 
 ## Targets
@@ -116,7 +117,7 @@ estimates):
 | outline, pins, macros | the frozen die, 41,710 to 41,750 um2, and release 1.2's pins | 286.74 x 145.53 um; 652 signal pins with the shapes, layers and order of release 1.2 | sign-off `goals`, `make check-pins`, `make check-floorplan` |
 | signal layers | M1 to M7 | no signal wire above M7 | `make check-floorplan` |
 | router violations | none | 0 | sign-off `routing` |
-| DRC | no class beyond a stock block's | none in any draw: the release run and five draws of the working layout passed, covering 214 of the die's 435 windows | sign-off `drc`, `make drc-windows` |
+| DRC | no class beyond a stock block's | none in any draw: the release run and eleven draws of the same layout passed, covering 264 of the die's 435 windows | sign-off `drc`, `make drc-windows` |
 | static IR drop, fed from the 18 bumps | 2.4% per rail at the heavier workload | 1.66% VDD (11.6 mV at `u_pay2`), 1.07% VSS, at the memory test's 94.93 mW | sign-off `ir` |
 | issue and response rates, miss latency | 2,000 and 1,000 cycles per 1,000, 8 cycles | 2,000, 1,000 and 6 | bench |
 | coverage | 90% of lines and branches | 98.7% of lines, 97.3% of branches by the main bench | sign-off `coverage` |
@@ -125,16 +126,16 @@ estimates):
 
 ## Status
 
-Release 1.3 is built, and every check of the sign-off command passed on
-the working build of commit `4960636`, in two recorded runs of groups of
-checks (`runs/release_1.3.rst`), as did every project check on its final
-netlist, chains and views. A clean checkout of `4960636`, with an empty build
-folder and an empty `HOME`, rebuilt the layout to the same final DEF, netlist
-and chain description (same SHA-256) and runs `make signoff
-SIGNOFF_RELEASE=1`, whose sign-off step is the release run. When this
-commit was made the release run was still going, with every check that had
-ended passing, so its verdict is not recorded here and release 1.3 is not yet
-signed off or tagged.
+Release 1.3 is signed off. A clean checkout of `d5344f2` (layout inputs and
+steps of `make signoff` as at `4960636`), with an empty build folder and an
+empty `HOME`, rebuilt the layout to the final DEF, netlist and chain
+description of the working build (same SHA-256) and ran `make signoff
+SIGNOFF_RELEASE=1` in 131 minutes: all 27 project steps and the sign-off
+step passed (`28 passed, 0 failed`), and the release run ended in `SIGNOFF
+PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults` (`runs/release_1.3.rst`, Release runs). Release 1.3 is tagged `v1.3`
+on the commit that adds that record.
+
 CI (`.ci/run`) passed all 10 of its steps on commit `39efb4b` in 11 minutes,
 and later commits change no step of it.
 
@@ -174,9 +175,11 @@ Open:
   states both as integration rules. Software cannot read the epoch (case
   E-11); the spare cells are sized for the metal change that would put it
   into `STATUS`, which has not been made.
-- The DRC deck ran on the windows that sign-off draws. Five draws of the
-  release 1.3 layout covered 214 of the die's 435 windows (49.2%), short of
-  the 90% that `make drc-windows` asks, and every draw passed. The figure
+- The DRC deck ran on the windows that sign-off draws. Twelve draws of the
+  release 1.3 layout (the release run, a recorded run and seeds 1 to 10)
+  covered 264 of the die's 435 windows (60.7%), short of the 90% that `make
+  drc-windows` asks, and every draw passed; the last seeds added 5 to 8
+  windows each. The figure
   stands in `signoff/pending` under `drc_windows`.
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
   that the limits give each macro, so they are estimates.
