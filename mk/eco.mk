@@ -8,6 +8,11 @@ ECO_TB_PATCH ?=
 ECO_SOURCES ?=
 ECO_CONFIG ?=
 ECO_RESET_REGISTERS ?= tests/dft/reset_registers.txt
+# ECO_HOLD_WIRES = 1 fixes every wire but those of the changed nets, so that the router leaves them as
+# they are; release 1.2 was routed so on the release 1.1 layout. On the release 1.3 layout the router then
+# added metal to the held wires of 4,555 nets at the end of its run and stopped with 5,135 violations on
+# them (runs/eco_release_1.3.rst), so by default the router may move the other wires too.
+ECO_HOLD_WIRES ?= 0
 
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
@@ -58,7 +63,7 @@ ECO_STAGE = $(ECO_BUILD)/final
 $(ECO_BUILD)/stamps/eco: FORCE | $(ECO_BUILD)/target/$(DESIGN_TOP).v $(FINAL).def
 	$(call stamp,$| $(FLOW_BUILD)/scan_stitch/chains.json $(FLOW_COMMON) flow/eco.tcl flow/eco_route.tcl \
 		flow/eco_final.tcl flow/clock.tcl flow/report.tcl scripts/eco_chains.py scripts/eco_wires.py \
-		$(wildcard tools/hooks/eco_*.tcl))
+		$(wildcard tools/hooks/eco_*.tcl),ECO_HOLD_WIRES=$(ECO_HOLD_WIRES))
 $(ECO_FINAL).def: $(ECO_BUILD)/stamps/eco
 	@rm -rf $(ECO_STAGE) && mkdir -p $(ECO_STAGE)/edit $(ECO_STAGE)/route
 	python3 scripts/eco_chains.py flops $(FLOW_BUILD)/scan_stitch/chains.json $(ECO_STAGE)/edit/chain_flops.txt
@@ -66,9 +71,11 @@ $(ECO_FINAL).def: $(ECO_BUILD)/stamps/eco
 		$(call layout,flow/eco.tcl,$(FINAL).def,$(ECO_STAGE)/edit)
 	python3 scripts/eco_chains.py update $(FLOW_BUILD)/scan_stitch/chains.json $(ECO_STAGE)/edit/inserted.tsv \
 		$(ECO_STAGE)/chains.json 0.02
-	python3 scripts/eco_wires.py fix $(ECO_STAGE)/edit/placed.def $(ECO_STAGE)/edit/rerouted.txt $(ECO_STAGE)/route/fixed.def
+	python3 scripts/eco_wires.py $(if $(filter 1,$(ECO_HOLD_WIRES)),fix,keep) $(ECO_STAGE)/edit/placed.def \
+		$(ECO_STAGE)/edit/rerouted.txt $(ECO_STAGE)/route/fixed.def
 	$(call layout,flow/eco_route.tcl,$(ECO_STAGE)/route/fixed.def,$(ECO_STAGE)/route)
-	python3 scripts/eco_wires.py release $(ECO_STAGE)/route/routed.def $(FINAL).def $(ECO_STAGE)/route/released.def
+	python3 scripts/eco_wires.py release $(ECO_STAGE)/route/routed.def $(FINAL).def $(ECO_STAGE)/route/released.def \
+		$(ECO_STAGE)/edit/rerouted.txt
 	$(call layout,flow/eco_final.tcl,$(ECO_STAGE)/route/released.def,$(ECO_STAGE))
 	@grep -hE "^eco|^worst slack|^tns" $(ECO_STAGE)/edit/run.log $(ECO_STAGE)/run.log
 $(ECO_FINAL).v $(ECO_BUILD)/final/chains.json: $(ECO_FINAL).def ;

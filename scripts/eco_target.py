@@ -35,6 +35,11 @@ def net_text(net):
     return net + ' ' if net.startswith('\\') else net
 
 
+def instance_text(name):
+    """an instance name as Verilog reads it, escaped where it holds hierarchy or indices"""
+    return (name if re.fullmatch(r'[A-Za-z_][A-Za-z0-9_$]*', name) else '\\' + name) + ' '
+
+
 def bits(connection):
     """the nets of a connection, most significant first"""
     connection = connection.strip()
@@ -107,6 +112,12 @@ def main(layout_path, new_path, out_path, patterns):
 
     def is_state(name):
         return new[name][0].startswith(STATE)
+
+    def is_kept_tie(name):
+        """A tie cell that the layout holds by the same name and kind, such as a VERSION bit's, is joined
+        as it stands: copying it would give the bit a second tie, which a metal-only change then misses."""
+        kind = new[name][0]
+        return kind.startswith('TIE') and name in layout and layout[name][0] == kind
 
     loads = defaultdict(list)
     for name, (kind, pins) in new.items():
@@ -193,7 +204,7 @@ def main(layout_path, new_path, out_path, patterns):
         if net not in new_driver:
             raise SystemExit(f'eco_target: {net} has no driver in the new netlist')
         name = new_driver[net][0]
-        if is_state(name) and name not in added_state:
+        if (is_state(name) and name not in added_state) or is_kept_tie(name):
             return layout_source(net)
         renamed[net] = f'eco_n{len(renamed)}'
         wires.append(renamed[net])
@@ -245,7 +256,7 @@ def main(layout_path, new_path, out_path, patterns):
                 if net is None:
                     continue
             parts.append(f'.{pin}({net_text(net)})')
-        lines.append(f'  {kind} eco_{name.lstrip(chr(92))} ({", ".join(parts)});')
+        lines.append(f'  {kind} {instance_text("eco_" + name.lstrip(chr(92)))}({", ".join(parts)});')
 
     pieces = []
     last = 0

@@ -189,11 +189,20 @@ Open:
   or epoch. The pipeline model has them at one epoch bit and two core resets;
   two bits and four resets passed in 307 s, past the five-minute limit, and
   is not the default (`doc/models.rst`).
-- The ECO flow takes its patches as variables and was not run from the
-  release 1.3 layout. Spare flip-flops were left out, for the reason that the
-  specification gives, and the denser spare regions are boxes in
-  `flow/settings.tcl` taken from a placed layout, which must be redrawn if
-  the placement moves.
+- The ECO flow ran from the release 1.3 layout on a test change
+  (`tests/cases/eco_status_epoch.patch`, the tag epoch in `STATUS`): it
+  closed with no router violation, setup +9.8 ps and hold +5.2 ps at
+  sign-off's `slack`, an equivalence proof against the patched RTL, and the
+  scan, BIST and `VERSION` checks passing (`runs/eco_release_1.3.rst`). With
+  the other wires fixed, as for release 1.2, the router added M1 patches to
+  4,555 held nets and stopped with 5,135 violations, for a cause inside the
+  router that was not found; the flow now lets it move other wires by
+  default (`ECO_HOLD_WIRES`), and 3,809 untouched nets then changed, so the
+  flow's ECOs are not limited to the changed nets' wiring. It makes no
+  metal-only change: the spare cells are not used by any script yet.
+- Spare flip-flops were left out, for the reason that the specification
+  gives, and the denser spare regions are boxes in `flow/settings.tcl`
+  taken from a placed layout, which must be redrawn if the placement moves.
 - Synthesis's own check of its result reports one item as simulated instead
   of proved since the `VERSION` ties were kept; the equivalence proof of the
   stitched netlist and sign-off's `equiv` and `rtl` checks pass.
@@ -279,7 +288,7 @@ tcllib and patch (Debian) and matplotlib (PyPI). `make model` also needs `rumur`
 | `make drc-draws`, `make drc-windows` | sign-off's drc check alone for each of `DRC_SEEDS`, each in a folder of its own, and the windows of the die that the draws covered together, which must reach 90%, with a `-negative` target |
 | `make dft-checks` | scan shift, scan reset, BIST and unknown-output checks on the netlist, each with its `-negative` run |
 | `make check-version` | `VERSION` read through the AXI4-Lite port of a netlist (`VERSION_NETLIST`), with each bit's tie net forced to the other value, with a `-negative` target |
-| `make eco ECO_RTL_PATCH=... ECO_TB_PATCH=... ECO_SOURCES=... ECO_CONFIG=...` | the ECO flow on the routed layout: the patched copy in `build/eco/src`, its synthesis, the target netlist and the three layout sessions, to `build/eco/final`; `make CHECK $(make -s print-eco-check-vars)` runs any check above on it |
+| `make eco ECO_RTL_PATCH=... ECO_TB_PATCH=... ECO_SOURCES=... ECO_CONFIG=...` | the ECO flow on the routed layout: the patched copy in `build/eco/src`, its synthesis, the target netlist and the three layout sessions, to `build/eco/final` (`ECO_HOLD_WIRES=1` fixes the wires of the nets that the change does not take up); `make CHECK $(make -s print-eco-check-vars)` runs any check above on it |
 | `make signoff` | the layout and its GDS, the whole sign-off run beside the project's own checks on the final netlist, chains and views, and the IR views; `SIGNOFF_RELEASE=1` applies the release bars |
 
 `build/` holds every result and is never committed.
