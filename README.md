@@ -136,7 +136,7 @@ PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults` (`runs/release_1.3.rst`, Release runs). Release 1.3 is tagged `v1.3`
 on the commit that adds that record.
 
-CI (`.ci/run`) passed all 10 of its steps on commit `39efb4b` in 11 minutes,
+CI (`.ci/run`) passed all 10 of its steps on commit `51735a1` in 12 minutes,
 and later commits change no step of it.
 
 `signoff/pending` holds one row of the project's own, `drc_windows` (Open,
