@@ -112,4 +112,29 @@ Checks on the ECO layout
 Not run on the ECO layout: the bench, coverage, mutants and the logic checks
 of sign-off (``design.json`` names ``rtl/``, not the patched copy), power and
 IR drop, the clock and constraint audits, the hand-off views, and a whole
-sign-off run. DRC and LVS: see below.
+sign-off run. DRC and LVS are in the next section.
+
+DRC and LVS
+-----------
+
+The first DRC and LVS run on the ECO layout was cut off when its machine
+stopped. They were run again on commit ``008b2d1`` from an empty build
+folder. ``make gds THREADS=8`` rebuilt the release 1.3 layout in 6 minutes,
+and its final DEF has the SHA-256 that the release record gives
+(``463092442465018a…``). The ``make eco eco-gds`` command above then gave the
+same lines as the third run (7 cells added, 3 removed, 3,809 other nets
+changed, 0 router violations, setup +9.8 ps, hold +5.2 ps). Then:
+
+.. code-block:: text
+
+   signoff run tests/cases/eco_status_epoch.toml --only drc,lvs -j 4 --out build/so-eco13d
+
+   PASS  lvs          7 of 7 items passed, 160 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  drc          3 of 3 items passed, 779 s
+           note: the deck ran on 87 of the die's 435 windows; --seed draws others
+           note: 84893 markers lie in 17 rules that stock blocks break too, and are not judged
+
+DRC ran on sign-off's default draw only (87 windows). The other seeds that
+the release layout was drawn with (``runs/release_1.3.rst``, DRC over
+several draws) were not run on the ECO layout.

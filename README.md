@@ -136,7 +136,7 @@ PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults` (`runs/release_1.3.rst`, Release runs). Release 1.3 is tagged `v1.3`
 on the commit that adds that record.
 
-CI (`.ci/run`) passed all 10 of its steps on commit `51735a1` in 12 minutes,
+CI (`.ci/run`) passed all 10 of its steps on commit `008b2d1` in 5 minutes,
 and later commits change no step of it.
 
 `signoff/pending` holds one row of the project's own, `drc_windows` (Open,
@@ -193,7 +193,9 @@ Open:
   (`tests/cases/eco_status_epoch.patch`, the tag epoch in `STATUS`): it
   closed with no router violation, setup +9.8 ps and hold +5.2 ps at
   sign-off's `slack`, an equivalence proof against the patched RTL, and the
-  scan, BIST and `VERSION` checks passing (`runs/eco_release_1.3.rst`). With
+  scan, BIST and `VERSION` checks passing, and sign-off's `drc` (its default
+  draw of 87 windows) and `lvs` passing on the ECO layout
+  (`runs/eco_release_1.3.rst`). With
   the other wires fixed, as for release 1.2, the router added M1 patches to
   4,555 held nets and stopped with 5,135 violations, for a cause inside the
   router that was not found; the flow now lets it move other wires by
