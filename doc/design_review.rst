@@ -379,3 +379,53 @@ R3-12 minor    The planned core reset test had no open             ``test=core_r
                                                                    grants exactly N output credits and rewrites
                                                                    ``CONFIG``.
 ===== ======== =================================================== ============================================= =====================================
+
+Release 1.4
+-----------
+
+The first draft of the release 1.4 plan (``doc/plan_1.4.rst``) was reviewed
+from the requirements, the draft and the release 1.3 interface and
+specification alone. Cases that held: a probe passing a forwarded ``WB`` with
+``PRB_INV``, ``PRB_SH`` and ``PRB_FLUSH`` while the home's transaction is
+ahead of the ``WB``, a memory-controller probe ahead of a board's ``WB``
+(M-8), a memory-controller probe behind a ``WB`` whose ``MEM_WR`` is open, a
+passed read whose board answers before the probe's lookup or after its S5,
+the boards probed by a passed read answering without a cycle through the probe
+classes, a data response overtaking a later probe, a ``WB`` with the other
+socket's read ahead of or behind it, a dirty eviction with one or two
+memory-controller probes of either line, a read or ``WB`` behind a dirty
+eviction, the grant of a directory read, an RDC miss and an RDC hit, the
+squash wake-up with a free in S1 to S4 and the entry index reused, and a short
+core reset pulse against the ready registers.
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+R4-1  serious  A board response to a passed read in the probe's   The probe's S4 takes the read's dirty flag    ``test=memory_probe_read_dirty``
+               S4 cycle set the read's dirty flag and left the     and owed mask as they stand after that        (owner's answer at every spacing
+               probe's wait flag set with nothing to clear it.     cycle's response.                             around the probe's lookup)
+R4-2  serious  A ``PRB_FLUSH`` that passes a forwarded ``WB``      Open. The home's ``RSP_DONE`` of a ``WB``     none
+               whose ``RSP_DONE`` is still on its way takes the    must travel in order with its later probes,
+               socket's victim-buffer copy, which the home has     which changes the channels.
+               already written and another board has since
+               overwritten, and the eviction's ``MEM_WR`` writes
+               the stale copy over the newer value.
+R4-3  moderate Two memory-controller probes of one line could     The memory controller has one local           protocol model (memory controller
+               pass the same read, and the first would never be    transaction of a line open at a time          with one open transaction per line)
+               released.                                           (interface, Units around the slice).
+R4-4  moderate With the readies registered behind the reset       The ready registers take each reset from its  ``test=axi_ready_edges`` (the core
+               stage, a transfer could be taken a control edge     synchronizer's selection, a clock ahead of    reset falling after an odd and an
+               after the core registers had entered the reset.     the stage, and an access taken at that edge   even core edge)
+                                                                   waits until the core registers leave reset.
+R4-5  moderate ``MEM_WR``, ``MEM_RD`` and forwards to remote homes Open, and older than release 1.4. Memory      none
+               share the forward request channel, so two homes     traffic needs a forward channel of its own.
+               whose home-side classes are full of each other's
+               reads stop each other's memory traffic.
+R4-6  minor    The plan said that a ``WB`` passed by a probe       The plan and the interface say that the       ``test=probe_passes_write_back``
+               writes nothing, which is wrong after ``PRB_SH``.    ``WB`` is served as the directory stands.
+R4-7  minor    The interface left open the memory controller's     Each is stated in the interface.              none (text)
+               duty for a passing probe's dirty data, the wait of
+               a passed read, a write taken as the control reset
+               falls, and the lines that a sector's ``MEM_WR``
+               writes.
+===== ======== =================================================== ============================================= =====================================

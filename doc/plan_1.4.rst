@@ -21,9 +21,11 @@ transaction of the sector is served only after that transaction has its
 probe responses. A probe that waits on the ``WB`` therefore deadlocks.
 
 A probe that passes a ``WB`` goes to both sockets at once. The socket that
-sent the ``WB`` answers from its victim buffer with ``dirty`` set, the home
-takes the data with the probe response, and the ``WB`` then reaches a home
-that no longer holds the board as owner and writes nothing.
+sent the ``WB`` answers from its victim buffer with ``dirty`` set, and the home
+takes the data with the probe response. The ``WB`` is then served as the
+directory stands when it is looked up: after an invalidating probe the board
+is no longer a possible owner and the ``WB`` writes nothing, while after
+``PRB_SH`` it still is and the ``WB`` sends ``MEM_WR`` as the table gives.
 
 At the home a ``WB`` whose ``MEM_WR`` waits for its ``RSP_DONE`` is still
 waited on, because the memory controller takes ``MEM_WR`` at any time.
@@ -55,7 +57,10 @@ passes at most one. The RTL change is in the pending table. A probe looked up
 with a passed read keeps that read's index and a wait flag. The read keeps the
 probe's index. At the probe's lookup the read's dirty flag moves to the probe.
 A later dirty board response to the read sets the probe's flag instead, and
-the read's last board response clears the probe's wait flag. The S0 match and
+the read's last board response clears the probe's wait flag. The probe's S4
+takes the read's dirty flag and owed mask as they stand after that cycle's
+response, so a board response in any cycle from the probe's S0 on is counted
+once. The S0 match and
 the S2 records give the passed read's index along with ``K``.
 
 Grant of a directory read
@@ -115,14 +120,18 @@ reset and the staged control reset, as today, so they are low after every
 control edge at which either register group takes its reset and rise at the
 first control edge after both have left it.
 
-A transfer is taken at a control edge at which its valid and ready are high.
-The last taken before a reset is at the first control edge at which the
-reset stage asserts it, and the first after a reset is at the second control
-edge at which neither the core nor the control registers take their reset. A
-write or read taken before a core reset alone is carried out only once the
-core registers have left reset, so no write reaches a register that is in
-reset and no read returns one. The control reset resets the AXI4-Lite
-interface, and the master must be reset with it.
+The ready registers take each reset from the selection of its synchronizer,
+one clock ahead of the reset stage that the other registers take it from. A
+transfer is taken at a control edge at which its valid and ready are high.
+The last taken before a reset is at the first control edge after the port
+falls, which is no later than the first edge at which the registers behind the
+port take the reset, and may be that edge. The first after a reset is at the
+second control edge at which neither the core nor the control registers take
+their reset. A write or read taken before a core reset alone is carried out
+only once the core registers have left the reset, with its response held
+until then, so no write reaches a register in reset and no read returns one.
+The control reset resets the AXI4-Lite interface, and the master must be
+reset with it.
 
 Tests
 -----
@@ -134,3 +143,32 @@ as cases in ``tests/cases/``. The ready run drops ``core_rst_n`` between
 control edges and checks that the readies change only at control edges and
 that every transfer that the master sees taken is answered. The reference
 model of the testbench follows the rules above.
+
+Changes after review
+--------------------
+
+The first draft of this plan was reviewed from the requirements, the draft
+and the release 1.3 interface and specification alone, before any RTL or
+testbench change was committed. Cases R4-1 to R4-7 of the design review table
+came from that review.
+
+* A board response to the passed read in the probe's S4 cycle would have set
+  the read's flag and left the probe waiting for good (R4-1). S4 now uses the
+  read's state after that cycle's response, as written above.
+* Two memory-controller probes of one line could pass the same read (R4-3).
+  The memory controller has one local transaction of a line open at a time,
+  as the protocol model assumes, and the interface now says so.
+* The ready registers took the core reset one control edge after the core
+  registers could (R4-4). They now take the selection, as written above.
+* The sentence on the ``WB`` after a probe passes it was wrong for ``PRB_SH``
+  (R4-6), and the interface gaps of R4-7 are closed in the interface.
+
+Two cases stay open. A ``PRB_FLUSH`` that passes a forwarded ``WB`` whose
+``RSP_DONE`` is still on its way can take a stale copy from the socket's
+victim buffer and write it over a newer value (R4-2). It needs the home's
+``RSP_DONE`` of a ``WB`` to travel in order with the home's later probes, a
+change of the channels that this release does not make. ``MEM_WR`` and the
+forwards to remote homes share the request channel of the forward output, so
+two homes whose home-side classes are full of each other's reads can stop each
+other's memory traffic (R4-5). That case is older than this release and needs
+a channel of its own for memory traffic.
