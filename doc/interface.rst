@@ -164,7 +164,8 @@ prsp              12, 13, 14    any              (tag names the transaction)
 
 A message that breaks this table (wrong command, sender or kind of line, or a
 reserved code) is dropped. Its credit is returned, error class ``PROTO`` is
-logged, and no other output follows from it.
+logged, and no other output follows from it. Fields that the table does not
+name are ignored on inputs.
 
 Credits
 -------
@@ -195,7 +196,8 @@ link a credit short, so the crossbar end of an output link must grant its
 credits no earlier than that edge. A crossbar end that leaves its own reset
 through two synchronizer stages and a reset stage, as the slice does, meets
 this. The slice spends one credit for each message that it sends on a channel,
-and counts up to 15 credits per channel. A message is sent on the forward
+and counts up to 15 credits per channel. A crossbar end never has more than 15
+credits of a channel granted and not yet used. A message is sent on the forward
 output when its channel has a credit. The request channel, the socket probe
 channel and the board probe channel each have their own queue, and the forward
 port is shared among them in round-robin order.
@@ -220,7 +222,11 @@ message that the slice sends for the transaction (forwards of ``RD_SH``,
 of every response to it. The entry records which units still owe a response.
 The final response to the sender carries the sender's own ``tid``, its ``src``
 as the destination, and the ``dirty`` flag merged (ORed) from every response
-that was collected.
+that was collected. An entry is freed when its final response enters the
+response output queue, an acknowledged one when its acknowledgement has
+arrived and any onward ``RSP_DONE`` has entered that queue, and an eviction
+when it needs no ``MEM_WR`` or the ``RSP_DONE`` of its ``MEM_WR`` has
+arrived.
 
 Tag epoch
 ~~~~~~~~~
@@ -239,6 +245,9 @@ Reset                               Epoch
                                     both are in effect, and not advanced when
                                     they end
 =================================== ==============================================
+
+Both are in effect at a core edge that lies, for each of the two ports,
+between the second core edge after it falls and the third after it rises.
 
 Every assertion of ``core_rst_n`` that reaches the reset stage advances the
 epoch once, also during array initialization. BIST, scan capture with the
@@ -260,13 +269,13 @@ slice after that many core resets, and must treat a reset of both ports as a
 power-on reset, with the links quiet.
 
 Requests to the same sector (address bits [51:9]) are served one at a time in
-arrival order. A later request to a sector waits, without any output, until
-the transaction ahead of it has completed and, where it is acknowledged, has
-received its acknowledgement. Requests never wait on probes, and the order
-between a probe held for want of output space and later requests is free.
+arrival order. A later request to a sector waits, without any output, until the
+entry of the transaction ahead of it is freed. Requests never wait on probes,
+and the order between a probe held for want of output space and later requests
+is free.
 
-A probe waits for the transaction of a request of its sector that issued into
-the pipeline before it and is still pending, unless that request still waits
+A probe waits for the transaction of a request of its sector that has been
+looked up before it and is still pending, unless that request still waits
 for data from the probe's own sender: at the home the memory controller's
 ``RSP_DATA``, at a remote slice the home's ``RSP_DATA``. The memory
 controller and the home serve a request only after their own probe has been
@@ -363,22 +372,25 @@ then writes.
 
 A directory miss for a read allocates a way of the set: an invalid way that is
 not busy first, else the pseudo-LRU choice among the ways that are neither busy
-nor unusable.
-A way is busy while a pending transaction holds it. Evicting a way with a valid
-sector sends one ``PRB_FLUSH`` per valid sector to that sector's ``P``, in one
-message to the union of both, and the eviction stays pending until every board
-named has answered. A request or memory-controller probe to a sector that is
-being evicted waits for the eviction to complete. A memory-controller probe
-that waited for an eviction returns ``dirty`` if any flush response was dirty
-(review case R2-1). An eviction whose flush returned dirty data, and on which
-no memory-controller probe waits when its last flush response arrives, sends
-``MEM_WR`` to the memory controller (request channel, the eviction's tag in
-``tid``) and completes on its ``RSP_DONE``. A memory-controller probe that
-arrives in that time waits on the eviction and returns ``dirty``. The
-``MEM_WR`` carries the sector address as the ``PRB_FLUSH`` does, and one
-``MEM_WR`` serves both lines of the sector. The choice is
-made within two cycles of the last flush response, and a probe stopped in S2
-behind the eviction counts as waiting.
+nor unusable. A way whose two lines are both invalid is an invalid way, and its
+tag matches nothing. Of several invalid ways that are not busy, the
+lowest-numbered is taken. Every lookup that finds its sector or takes a way, of
+any kind, install writes included, is an access to that way for the pseudo-LRU.
+A way is busy from the lookup that finds or takes it until that entry is freed.
+Evicting a way with a valid sector sends one ``PRB_FLUSH`` per valid sector to
+that sector's ``P``, in one message to the union of both, and the eviction
+stays pending until every board named has answered. A request or
+memory-controller probe to a sector that is being evicted waits for the
+eviction to complete. A memory-controller probe that waited for an eviction
+returns ``dirty`` if any flush response was dirty (review case R2-1). An
+eviction whose flush returned dirty data, and on which no memory-controller
+probe waits when its last flush response arrives, sends ``MEM_WR`` to the
+memory controller (request channel, the eviction's tag in ``tid``) and
+completes on its ``RSP_DONE``. A memory-controller probe that arrives in that
+time waits on the eviction and returns ``dirty``. The ``MEM_WR`` carries the
+sector address as the ``PRB_FLUSH`` does, and one ``MEM_WR`` serves both lines
+of the sector. The choice is made within two cycles of the last flush response,
+and a probe stopped in S2 behind the eviction counts as waiting.
 
 When every way of the set is busy or unusable, the read still sends its
 messages at once and the entry keeps the new way's contents. It writes them to
@@ -447,7 +459,8 @@ Ordering
   the arbiter's order (probes first, then replays, then requests, round robin
   between the two request queues), which is the order that a testbench must
   allow for when two arrive in one cycle.
-* Probes are looked up in arrival order on each input, wait on requests only as
+* Probes of one sector are looked up in arrival order. A probe that waits
+  holds back no later probe of another sector. Probes wait on requests only as
   the transaction rules say, and see every lookup that issued before them.
 * Final responses of different transactions leave in completion order, which is
   free with respect to arrival order. A transaction completes in the cycle in
@@ -467,6 +480,9 @@ Latency and throughput
 * A request that waits on no pending entry sends its forward or probe at most
   8 cycles after its valid on the input port, also when two arrive together on
   an idle slice.
+* An operation woken from a wait is ready to replay 2 cycles after the free
+  that wakes it, and then issues in the arbiter's order once its output queues
+  have room.
 
 Pending entries
 ~~~~~~~~~~~~~~~
@@ -474,17 +490,19 @@ Pending entries
 The table has ``PENDING_ENTRIES`` entries. At least 4 are kept for probes from
 remote homes, at least 4 for memory-controller probes and at least 4 for
 home-side requests (remote requests and their evictions). Local requests use
-the rest. Memory-controller probes have a class of their own because remote
-requests wait for the memory controller, which waits for its probe. An input
-queue's head waits while its class has no free entry, or while an output queue
-that its operation may use has no space.
+the rest. Any class may also take a free entry that no other class needs for
+the entries kept for it. Memory-controller probes have a class of their own
+because remote requests wait for the memory controller, which waits for its
+probe. An input queue's head waits while its class has no free entry, or while
+an output queue that its operation may use has no space.
 
 Registers
 ---------
 
 The register block is an AXI4-Lite slave on ``ctrl_clk`` with 32-bit data.
 Reads of an unmapped address return zero, writes to one are ignored, and every
-response is OKAY. One transaction is served at a time.
+response is OKAY. An address whose bits [1:0] are not zero is unmapped. Write
+strobes select the bytes written. One transaction is served at a time.
 
 ======= ============== ====== =================================================
 Offset  Name           Access Contents
@@ -498,12 +516,15 @@ Offset  Name           Access Contents
 0x010   ``IRQ_ENABLE`` RW     same bits
 0x014   ``ERR_INJECT`` RW     [0] arm, [2:1] array (0 directory, 1 RDC tags,
                               2 replacement), [5:3] way, [12:6] check-bit mask
-0x018   ``ERR_ADDR``   RO     set [7:0] and way [10:8] of the first error
+0x018   ``ERR_ADDR``   RO     set [7:0] and way [10:8] of the first error,
+                              way 0 for a replacement word
 0x01C   ``ERR_INFO``   RO     [3:0] class of the first error, [31] valid
-0x020   ``ERR_COUNT``  RO     [15:0] corrected errors, [31:16] other errors
+0x020   ``ERR_COUNT``  RO     [15:0] corrected errors, [31:16] other errors,
+                              each field stops at 0xFFFF
 0x024   ``ERR_CLEAR``  WO     writing 1 to bit 0 clears ``ERR_*`` and
-                              ``ERR_COUNT``
-0x080   ``COUNT_CTRL`` WO     writing 1 to bit 0 clears every counter
+                              ``ERR_COUNT``, reads zero
+0x080   ``COUNT_CTRL`` WO     writing 1 to bit 0 clears every counter, reads
+                              zero
 0x0C0   ``COUNT0`` to  RO     event counters, 32 bits, stop at the maximum
 to      ``COUNT15``
 0x0FC
@@ -520,12 +541,13 @@ Bits    ``VERSION`` field                                      Release 1.3
 Releases 1.0 to 1.2 read 0x0001_0000.
 
 ``CONFIG`` is held in core-domain registers, so a control reset alone keeps it.
-It may be written only while the slice is idle.
+It may be written only while the slice is idle. ``HOME_SHIFT`` is 6 or more.
 
 ``ERR_INJECT`` with arm set flips the masked check bits of the chosen way in the
 next write of the chosen array, then clears arm. For the replacement array the
 way field is ignored and bits [11:6] of the mask are used. One masked bit gives
 a corrected error on the next read of that set, two give an uncorrectable one.
+Array code 3 injects nothing and leaves arm set.
 
 === =========== ===========================================================
 Bit Class       Event
@@ -555,13 +577,15 @@ Count Event
 6     probes sent
 7     forwards sent
 8     responses sent
-9     responses received
+9     responses received, dropped ones included
 10    replays
 11    requests that waited on a pending entry
 12    corrected errors
 13    uncorrectable errors
 14    responses dropped
-15    cycles with every pending entry of a class in use
+15    cycles in which any class has no entry for
+      another operation, claimed entries counted
+      as used
 ===== ==========================================
 
 Lookups include install writes, which count neither as hits nor as misses. A
@@ -569,7 +593,10 @@ hit needs the line's own state to be valid. Count 11 counts every operation
 that waits on a pending entry, memory-controller probes included, and those
 stopped in S2 behind an eviction. An uncorrectable error is counted on every
 read that finds it, so a directory way that is never rewritten counts again
-at each lookup of its set.
+at each lookup of its set. An install write counts as a lookup and as a
+replay. An operation that is stopped or held and issued again, or a
+memory-controller probe that takes a waiting install's contents, may count
+once or twice in counts 0 to 4 and 10.
 
 Errors
 ------
@@ -586,7 +613,8 @@ that misses in the other ways writes nothing, as for any board that is not an
 owner, so a modified line whose way became unusable is lost, and only the
 logged error tells of it. An uncorrectable error in
 an RDC tag way reads as invalid and is written back as zero. An uncorrectable error in a replacement word
-resets that set's pseudo-LRU bits.
+resets that set's pseudo-LRU bits, and the lookup that finds it chooses its
+victim from the reset bits.
 
 Units around the slice
 ----------------------
@@ -695,7 +723,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 IR   Instruction       Length Data register
 ==== ================= ====== ==================================================
 0x1  ``IDCODE``        32     0x0D15_0001 (manufacturer field zero)
-0x2  ``BIST_CTRL``     1      Update-DR with 1 starts a BIST run
+0x2  ``BIST_CTRL``     1      Update-DR with 1 starts a BIST run, a start
+                              taken while a run is on is ignored, except at
+                              the edge at which the run sets ``done``, where
+                              it starts a new run
 0x3  ``BIST_STATUS``   110    [0] done, [1] pass, [13:2] fail per macro,
                               [109:14] first failing address, 8 bits per macro
 0xF  ``BYPASS``        1      bypass; every unlisted code too
