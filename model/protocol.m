@@ -1,7 +1,6 @@
--- board 0 is the home of both lines, boards 1 and 2 are remote
+-- board 0 is the home of every line, boards 1 and 2 are remote
 const
   REMOTES: 2;
-  LINES: 2;
   VALUES: 2;
   HOME_ENTRIES: 3;
   QUEUE_DEPTH: 1;
@@ -16,6 +15,15 @@ const
   READ_MEMORY: true;
   PENDING_KEEPS_STATE: true;
   INSTALL_VISIBLE: true;
+  WRITE_BACK_PASS: true;
+  PASS_WAITS_FOR_BOARDS: true;
+  PASS_TAKES_DIRTY: true;
+  FLUSH_ALWAYS_WRITES: true;
+
+  -- line 2 is the second line of line 0's sector, used by the home sockets alone
+  SECTOR_PAIR: false;
+  LINES: SECTOR_PAIR ? 3 : 2;
+  HOME_LINE: SECTOR_PAIR ? 2 : 0;
 
   HOME_SLOTS: HOME_ENTRIES + 1;
   SOCKET: REMOTES + 1;
@@ -127,6 +135,8 @@ type
     holdsWay: boolean;
     claim: boolean;
     writing: boolean;
+    passing: boolean;
+    readTag: HomeTag;
   end;
 
   DirWay: record
@@ -224,6 +234,12 @@ begin
   return m;
 end;
 
+function Sector(x: Line): Line;
+begin
+  if SECTOR_PAIR & x = HOME_LINE then return 0; end;
+  return x;
+end;
+
 -- home table accounting
 
 function HomeClassFree(): 0..HOME_SLOTS;
@@ -292,7 +308,7 @@ end;
 function VictimOf(x: Line): 0..HOME_SLOTS;
 begin
   for t: HomeTag do
-    if home[t].valid & home[t].kind = KIND_VICTIM & home[t].line = x then
+    if home[t].valid & home[t].kind = KIND_VICTIM & Sector(home[t].line) = Sector(x) then
       return t;
     end;
   end;
@@ -311,9 +327,9 @@ end;
 function AnsweredRequestOf(x: Line): 0..HOME_SLOTS;
 begin
   for t: HomeTag do
-    if home[t].valid & home[t].kind = KIND_REQUEST & home[t].line = x
+    if home[t].valid & home[t].kind = KIND_REQUEST & Sector(home[t].line) = Sector(x)
        & home[t].looked & !home[t].blocked
-       & (!home[t].owes[0] | home[t].cmd = WB | BoardsOwed(t))
+       & (!home[t].owes[0] | home[t].cmd = WB)
        & (!home[t].responded | home[t].owesDone) then
       return t;
     end;
@@ -345,6 +361,7 @@ begin
   home[t].holdsWay := false;
   home[t].claim := false;
   home[t].writing := false;
+  home[t].passing := false;
 end;
 
 procedure ProbeBoards(t: HomeTag; cmd: Command; p: Presence);
@@ -529,6 +546,36 @@ var x: Line;
 begin
   x := home[t].line;
   home[t].looked := true;
+
+  -- dirty data that a pending request has collected moves to the answer, and
+  -- the request takes the memory data instead
+  if PROBE_ORDER then
+    for u: HomeTag do
+      if home[u].valid & home[u].kind = KIND_REQUEST & home[u].line = x then
+        if home[u].dirty then
+          home[t].dirty := true;
+          home[t].hasData := true;
+          home[t].value := home[u].value;
+          home[u].dirty := false;
+          home[u].hasData := false;
+          undefine home[u].value;
+        end;
+      end;
+    end;
+  end;
+
+  -- a read that still waits for memory and for boards is passed, and the
+  -- probe answers only after the read's last board response
+  if PASS_WAITS_FOR_BOARDS then
+    for u: HomeTag do
+      if home[u].valid & home[u].kind = KIND_REQUEST & home[u].line = x
+         & home[u].looked & home[u].owes[0] & BoardsOwed(u) then
+        home[t].passing := true;
+        home[t].readTag := u;
+      end;
+    end;
+  end;
+
   hit := way.valid & way.line = x;
   staged := HOME_SLOTS;
   if !hit & INSTALL_VISIBLE then
@@ -562,23 +609,6 @@ begin
   home[t].newState := state;
   home[t].newPresence := p;
   home[t].holdsWay := hit;
-
-  -- dirty data that a pending request has collected moves to the answer, and
-  -- the request takes the memory data instead
-  if PROBE_ORDER then
-    for u: HomeTag do
-      if home[u].valid & home[u].kind = KIND_REQUEST & home[u].line = x then
-        if home[u].dirty then
-          home[t].dirty := true;
-          home[t].hasData := true;
-          home[t].value := home[u].value;
-          home[u].dirty := false;
-          home[u].hasData := false;
-          undefine home[u].value;
-        end;
-      end;
-    end;
-  end;
 
   switch home[t].cmd
   case PRB_SH:
@@ -619,7 +649,8 @@ begin
        & (!probesOnly | home[u].kind = KIND_MPROBE) then
       home[u].blocked := false;
       undefine home[u].waitOn;
-      if home[t].kind = KIND_VICTIM & home[u].kind = KIND_MPROBE & home[t].dirty then
+      if !FLUSH_ALWAYS_WRITES & home[t].kind = KIND_VICTIM & home[u].kind = KIND_MPROBE
+         & home[t].dirty then
         home[u].dirty := true;
         home[u].hasData := true;
         home[u].value := home[t].value;
@@ -658,10 +689,24 @@ end;
 
 -- to keep the state space small, board 1 only reads line 0 exclusive and
 -- never writes it back, board 2 reads line 1 shared and keeps it until it is
--- flushed, and the home sockets use line 0
+-- flushed, and the home sockets use line 0. With the sector pair, board 2
+-- leaves line 0 to board 1, and the home sockets also use line 2.
 function Uses(b: Remote; x: Line): boolean;
 begin
+  if SECTOR_PAIR then
+    return (b = 1 & x = 0) | (b = REMOTES & x = 1);
+  end;
   return b = REMOTES | x = 0;
+end;
+
+function PasserOf(t: HomeTag): 0..HOME_SLOTS;
+begin
+  for u: HomeTag do
+    if home[u].valid & home[u].kind = KIND_MPROBE & home[u].passing & home[u].readTag = t then
+      return u;
+    end;
+  end;
+  return HOME_SLOTS;
 end;
 
 -- ownership and data checks
@@ -764,7 +809,7 @@ ruleset b: Remote; x: Line do
   endrule;
 
   rule "socket read exclusive"
-    x = 0 & (socket[b][x].state = CACHE_I | socket[b][x].state = CACHE_S)
+    Uses(b, x) & x = 0 & (socket[b][x].state = CACHE_I | socket[b][x].state = CACHE_S)
     & socket[b][x].wait = WAIT_NONE & Room(remoteRequestQueue[b])
   ==>
   begin
@@ -783,7 +828,7 @@ ruleset b: Remote; x: Line do
   endrule;
 
   rule "socket drop clean line"
-    b = REMOTES & x = 0 & (socket[b][x].state = CACHE_S | socket[b][x].state = CACHE_E)
+    Uses(b, x) & b = REMOTES & x = 0 & (socket[b][x].state = CACHE_S | socket[b][x].state = CACHE_E)
     & socket[b][x].wait = WAIT_NONE
   ==>
   begin
@@ -965,7 +1010,8 @@ ruleset b: Remote do
     & Room(socketProbeQueue[b])
     & !(PROBE_ORDER & remote[b][LOCAL_TAG].valid
         & remote[b][LOCAL_TAG].line = remoteProbeQueue[b].slot[0].line
-        & !remote[b][LOCAL_TAG].owesHome)
+        & (!remote[b][LOCAL_TAG].owesHome
+           | (!WRITE_BACK_PASS & remote[b][LOCAL_TAG].cmd = WB)))
   ==>
   var m: Message;
       x: Line;
@@ -1102,7 +1148,7 @@ endruleset;
 ruleset x: Line do
 
   rule "local read"
-    x = 0 & local[x].state = CACHE_I & memory[x].phase = MEM_IDLE & Room(homeProbeQueue)
+    (x = 0 | x = HOME_LINE) & local[x].state = CACHE_I & memory[x].phase = MEM_IDLE & Room(homeProbeQueue)
   ==>
   begin
     Push(homeProbeQueue, NewMessage(PRB_SH, 0, 0, x));
@@ -1111,7 +1157,7 @@ ruleset x: Line do
   endrule;
 
   rule "local read exclusive"
-    x = 0 & (local[x].state = CACHE_I | local[x].state = CACHE_S)
+    (x = 0 | x = HOME_LINE) & (local[x].state = CACHE_I | local[x].state = CACHE_S)
     & memory[x].phase = MEM_IDLE & Room(homeProbeQueue)
   ==>
   begin
@@ -1240,7 +1286,7 @@ begin
   matched := false;
   tail := HOME_SLOTS;
   for u: HomeTag do
-    if u != t & home[u].valid & home[u].line = x
+    if u != t & home[u].valid & Sector(home[u].line) = Sector(x)
        & (home[u].kind = KIND_REQUEST | home[u].kind = KIND_VICTIM) then
       matched := true;
       if home[u].tail then tail := u; end;
@@ -1303,6 +1349,7 @@ ruleset t: HomeTag do
 
   rule "home completion"
     home[t].valid & home[t].looked & !home[t].blocked & !Owing(t) & !home[t].owesDone
+    & !home[t].passing
     & !(home[t].responded & home[t].install) & CompletionRoom(t)
   ==>
   var r: Message;
@@ -1334,7 +1381,8 @@ ruleset t: HomeTag do
       Send(memoryResponses, r);
       FreeEntry(t);
     case KIND_VICTIM:
-      if FLUSH_WRITE & home[t].dirty & !home[t].writing & !ProbeWaitsOn(t) then
+      if FLUSH_WRITE & home[t].dirty & !home[t].writing
+         & (FLUSH_ALWAYS_WRITES | !ProbeWaitsOn(t)) then
         home[t].writing := true;
         AskMemory(t, MEM_WR);
       else
@@ -1372,6 +1420,7 @@ ruleset i: Slot do
     i < homeResponses.count & SetRoom(memoryResponses)
   ==>
   var m: Message;
+      u: 0..HOME_SLOTS;
   begin
     m := homeResponses.slot[i];
     Take(homeResponses, i);
@@ -1388,12 +1437,21 @@ ruleset i: Slot do
         if m.src != 0 & e.kind = KIND_REQUEST & !BoardsOwed(m.tag) then
           Wake(m.tag, true);
         end;
+        u := PasserOf(m.tag);
         switch m.cmd
         case RSP_ACK:
-          if m.dirty then
+          if m.dirty & u != HOME_SLOTS & PASS_TAKES_DIRTY then
+            home[u].dirty := true;
+            home[u].hasData := true;
+            home[u].value := m.value;
+          elsif m.dirty then
             e.dirty := true;
             e.hasData := true;
             e.value := m.value;
+          end;
+          if u != HOME_SLOTS & !BoardsOwed(m.tag) then
+            home[u].passing := false;
+            undefine home[u].readTag;
           end;
         case RSP_DATA:
           if !e.dirty then
