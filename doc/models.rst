@@ -6,11 +6,12 @@ model-checked in Murphi with rumur. ``model/protocol.m`` is a message model of
 the coherence protocol as the interface document defines it, and
 ``model/pipeline.m`` is a cycle-by-cycle model of one slice's lookup pipeline
 and pending table as the specification defines them. ``make model`` builds
-both into ``build/model/``, runs them with four checker threads, prints the
-states explored and fails when either model fails or runs past five minutes.
-``make model-negative`` builds two broken variants of the pipeline model (the
-tag epoch not advanced, and not compared) and passes only when rumur finds the
-epoch violation in each. The checker comes from the Debian package ``rumur``,
+the protocol model, its sector-pair setting (``protocol_sector``) and the
+pipeline model into ``build/model/``, runs each with four checker threads,
+prints the states explored and fails when a model fails or runs past five
+minutes. ``make model-negative`` builds broken variants of both models, each
+with one switch off, and passes only when rumur finds the expected violation
+in each. The checker comes from the Debian package ``rumur``,
 and its C output is compiled with ``cc -O2 -mcx16``.
 
 Both models are checked for their invariants and for deadlock (rumur's
@@ -52,6 +53,16 @@ To keep the run under five minutes the agents are restricted. Board 1 only
 reads line 0 exclusive and never writes it back. Board 2 uses both lines, but
 reads line 1 shared only and keeps it until a flush takes it. The home sockets
 use line 0, and line 1 serves to evict line 0 and to make its install pending.
+
+With ``SECTOR_PAIR`` set, the model has a third line. Line 2 is the second line
+of line 0's sector, so a request, victim or memory-controller probe of either
+line matches the sector, and the eviction of line 0 flushes the sector. Only
+the home sockets use line 2, so its directory state stays I and the way keeps
+the state and presence of line 0 alone. The home sockets read, write and write
+back lines 0 and 2, board 1 reads line 0 exclusive and board 2 only reads line
+1 shared, which leaves the sector with a single remote owner. ``make model``
+runs this setting as ``protocol_sector`` (``model/protocol.m`` with the
+constant changed), with every switch on.
 
 Every channel of the interface is present. The request and probe inputs of
 each slice are queues of depth 1, and each response input holds one message
@@ -121,14 +132,14 @@ directed case in ``tests/cases/``.
   pending request of its sector whose data its own sender has already supplied
   (at the remote slice, a request that no longer owes the home a response, and
   at the home slice, a request that no longer owes the memory controller one),
-  for a request that still owes board probe responses, and for a pending
-  ``WB`` whose ``MEM_WR`` has not been answered. Each of these waits ends on
-  responses from boards or sockets only, so it cannot deadlock. A request that
-  still owes the memory controller its data must not be waited on, because the
-  memory controller serves it only after the probe (review case DR-3). When
-  such a request has already collected dirty data from a probe, the
-  memory-controller probe returns that data with ``dirty`` set, and the
-  request takes the memory data instead.
+  and for a pending ``WB`` whose ``MEM_WR`` has not been answered. Each of
+  these waits ends on responses from boards or sockets only, so it cannot
+  deadlock. A request that still owes the memory controller its data must not
+  be waited on, because the memory controller serves it only after the probe
+  (review case DR-3). When such a request has already collected dirty data
+  from a probe, the memory-controller probe returns that data with ``dirty``
+  set, and the request takes the memory data instead. The switches
+  ``PASS_WAITS_FOR_BOARDS`` and ``PASS_TAKES_DIRTY`` below complete this rule.
 
 ``MEMORY_PROBE_CLASS`` (case ``memory_probe_class_full``)
   When remote requests fill the home class, a memory-controller probe cannot
@@ -162,8 +173,7 @@ directed case in ``tests/cases/``.
   The dirty data that ``PRB_FLUSH`` returns has no way back to memory unless a
   memory-controller probe waits on the victim. A victim entry that completes
   dirty with no such probe must send ``MEM_WR`` and complete on ``RSP_DONE``.
-  A memory-controller probe that arrives in that time waits on the victim and
-  returns its data with ``dirty`` set.
+  ``FLUSH_ALWAYS_WRITES`` below replaces the exception for a waiting probe.
 
 ``WRITE_BACK_DROP`` (case ``write_back_after_probe``)
   ``WB`` in a state other than O or M with the board present sends ``MEM_WR``
@@ -175,9 +185,52 @@ directed case in ``tests/cases/``.
   wait for every memory-controller probe of its sector that still owes its
   board a response.
 
-The remaining interface rules held: sector serialization at the home, the
-victim wait of requests and memory probes, and the dirty flag passed from a
-victim to a waiting memory probe (review case R2-1).
+The remaining interface rules held: sector serialization at the home and the
+victim wait of requests and memory probes. The dirty flag passed from a victim
+to a waiting memory probe (review case R2-1) is safe only while a sector has
+one line (``FLUSH_ALWAYS_WRITES`` below).
+
+The interface rules of release 1.3 fail in three more ways, which the
+switches below correct. With each switch off the model follows release 1.3,
+and ``make model-negative`` checks that rumur finds the violation listed.
+With every switch on, both settings of the model pass.
+
+``WRITE_BACK_PASS`` (case ``probe_passes_forwarded_write_back``, deadlock)
+  At a remote slice a probe waits on a pending request of its line unless the
+  request waits for the home's ``RSP_DATA``. A forwarded ``WB`` waits for the
+  home's ``RSP_DONE``, and the home serves it only after its own earlier
+  transaction of the sector, which waits for this board's probe response. The
+  probe must also pass a request that waits for the home's ``RSP_DONE``. It
+  then reaches the socket that sent the ``WB``, which answers from its victim
+  buffer with ``dirty`` set, and the ``WB`` later finds the board no longer
+  present and writes nothing. The deadlock found has a memory-controller probe
+  for a local read. A copy of the model with the home sockets idle deadlocks
+  the same way on the ``PRB_INV`` of another board's ``RD_EX``.
+
+``PASS_WAITS_FOR_BOARDS`` (case ``memory_probe_waits_for_read_boards``, single writer)
+  A memory-controller probe that passes a read waiting for ``MEM_RDX`` probes
+  only ``K`` and can answer before the read's own ``PRB_INV`` has reached a
+  sharer, so the local socket takes the line exclusive beside a shared copy.
+  The probe must answer only after the read has every board response.
+
+``PASS_TAKES_DIRTY`` (case ``memory_probe_takes_read_dirty``, data value)
+  With that wait alone, the owner's dirty response can still reach the read
+  after the probe's lookup. The probe then answers clean, the local socket
+  reads the old value from memory, and the read later hands the old owner's
+  data to its board. Every dirty board response of a passed read must go to
+  the probe, and the read completes with the memory data. Taking the dirty
+  data requires the wait, so this switch has no effect with
+  ``PASS_WAITS_FOR_BOARDS`` off.
+
+``FLUSH_ALWAYS_WRITES`` (case ``eviction_dirty_other_line``, data value, sector pair)
+  A flush response's ``dirty`` covers the sector, while a memory-controller
+  probe names one line. When the probe waits on an eviction for the other
+  line of the sector, the eviction sends no ``MEM_WR`` and the probe's
+  ``RSP_ACK`` carries the evicted line's data under its own address. An
+  eviction that returned dirty data must always send ``MEM_WR`` and complete
+  on ``RSP_DONE``, and a probe that waited on it takes none of its data. The
+  one-line model cannot show this, since there the probe's line is the
+  evicted line.
 
 Left out
 ~~~~~~~~
@@ -185,9 +238,13 @@ Left out
 The model has one socket per remote board, because an RDC hit sends no probe
 to the other socket of the board. Coherence between the two sockets of one
 board is therefore outside what the slice guarantees, and the specification
-should say who keeps it. Directory sectors hold one line, so the two-line
-sector and the flush of both lines (review case DR-2) are not modelled.
-Besides the restrictions of the agents above, errors and resets are left out,
+should say who keeps it. The sector pair has one remote owner and a second
+line that no board caches, so a flush that returns data of both lines, a
+request of a board to the second line and the other line's state and presence
+in the way (review case DR-2) are not modelled. A sector-pair setting with
+board 2 on line 0 as in the one-line model and the home sockets on line 2
+alone passed at 28,942,944 states in 384 s, over five minutes. Besides the
+restrictions of the agents above, errors and resets are left out,
 and the RDC never evicts (it is clean, so an eviction sends no message). The
 liveness property was dropped from this model to stay within five minutes, so
 a transaction stuck while other agents keep working is caught only when the
@@ -417,24 +474,31 @@ For resets and the epoch, the model leaves out the following.
 Results
 -------
 
-============================= ============ ========== ================================
-Model                         States       Run time   Result
-============================= ============ ========== ================================
-protocol                      16,651,580   230 s      pass, with every correction on
-pipeline                      17,747,216   195 s      pass, with the core reset and
-                                                      the tag epoch; both covers hit
-pipeline_no_epoch_advance     108          0 s        fails as expected: the epoch
-                                                      invariant, trace of 10 steps
-pipeline_no_epoch_compare     97           0 s        fails as expected: the epoch
-                                                      invariant, trace of 9 steps
-============================= ============ ========== ================================
+======================================= ============ ========== ================================
+Model                                   States       Run time   Result
+======================================= ============ ========== ================================
+protocol                                16,709,168   173 s      pass, with every correction on
+protocol_sector                         7,736,680    112 s      pass, with every correction on
+pipeline                                17,747,216   129 s      pass, with the core reset and
+                                                                the tag epoch; both covers hit
+pipeline_no_epoch_advance               143          0 s        fails as expected: the epoch
+                                                                invariant, trace of 10 steps
+pipeline_no_epoch_compare               188          0 s        fails as expected: the epoch
+                                                                invariant, trace of 9 steps
+protocol_no_write_back_pass             83,160       1 s        fails as expected: deadlock,
+                                                                trace of 22 steps
+protocol_no_pass_waits_for_boards       235,989      2 s        fails as expected: single
+                                                                writer, trace of 32 steps
+protocol_no_pass_takes_dirty            567,035      4 s        fails as expected: data value,
+                                                                trace of 33 steps
+protocol_sector_no_flush_always_writes  261,608      3 s        fails as expected: data value,
+                                                                trace of 31 steps
+======================================= ============ ========== ================================
 
-The first two rows are ``rm -rf build/model; time make model MODEL_THREADS=4``
-(8 min 14 s in all, compiling included), the last two ``make model-negative
-MODEL_THREADS=4`` (60 s, almost all of it compiling). The machine was not
-idle: other jobs kept a load of about 8 on its 15 processors. Without the
-epoch the pipeline model had 8,873,608 states and ran in 117 s on the same
-machine. Its run is now about 77 s of search with four threads and 110 s of
-the final liveness pass, which rumur runs on one thread over the 8,855,870
-states after the last core reset. Compiling the generated C adds about 25 s
-per model.
+The rows come from ``make model-negative MODEL_THREADS=4`` (1 min 44 s, almost
+all of it compiling) and then ``time make model MODEL_THREADS=4`` (7 min 43 s
+in all, compiling included), both on an empty ``build/model/``. The machine
+was otherwise idle. On the loaded machine of earlier runs (a load of about 8
+on its 15 processors) the pipeline model, unchanged, ran in 195 s, and without
+the epoch it had 8,873,608 states and ran in 117 s. Compiling the generated C
+adds about 20 s per model.

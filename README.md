@@ -273,7 +273,7 @@ tcllib and patch (Debian) and matplotlib (PyPI). `make model` also needs `rumur`
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutant checks, the testbench at 48 and 64 pending entries, the flow through global placement and scan stitching with its checks and the equivalence proof, the floorplan and scan targets, the `VERSION` check on the synthesized netlist, and the early sign-off run |
-| `make model`, `make model-negative` | builds and runs both protocol models (about eight minutes), and the pipeline model with the tag epoch broken in two ways, which must fail |
+| `make model`, `make model-negative` | builds and runs the protocol model, its sector-pair setting and the pipeline model (about eight minutes), and broken variants of them (the tag epoch broken in two ways, four rules of release 1.3), which must fail |
 | `make bench-sizes` | every run of the testbench at 48 and 64 pending entries in RTL simulation |
 | `make place` | synthesis through detailed placement |
 | `make final gds` | every stage to the routed, filled layout and its GDS |
