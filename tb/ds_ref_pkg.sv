@@ -144,11 +144,26 @@ package ds_ref_pkg;
     bit fin_hit;
     bit final_seen;
     longint t_final;
+    msg_t fin_msg;
     longint t_first_out = -1;
 
     txn_c wait_evict;
-    bit dirty_either;
     int hold;
+
+    // a memory probe and the read of its line that it passed
+    txn_c passed_read;
+    txn_c passed_by;
+    bit board_dirty;
+    bit memory_dirty;
+    longint t_boards_answered = -1;
+
+    // the directory entry of a memory probe's sector as it stood before the first lookup after the probe's arrival
+    bit pre_saved;
+    bit pre_res;
+    int pre_st0;
+    int pre_st1;
+    logic [7:0] pre_p0;
+    logic [7:0] pre_p1;
 
     // state update, applied once the first message confirms the lookup
     bit upd_valid;
@@ -188,6 +203,13 @@ package ds_ref_pkg;
       return 0;
     endfunction
 
+    function bit owes_boards();
+      if (owed[7:0] != 0) return 1;
+      foreach (exp_cmd[i])
+        if (!exp_opt[i] && exp_must[i][7:0] != 0) return 1;
+      return 0;
+    endfunction
+
     function bit probes_answered();
       foreach (owed_probes[i])
         if (owed_probes[i].owes(m.src)) return 0;
@@ -212,6 +234,7 @@ package ds_ref_pkg;
       if (!messages_done()) return 0;
       if (owed != 0) return 0;
       if (wait_evict != null && !wait_evict.complete()) return 0;
+      if (passed_read != null && passed_read.owes_boards()) return 0;
       if (!probes_answered()) return 0;
       return 1;
     endfunction
@@ -221,6 +244,7 @@ package ds_ref_pkg;
       if (t_last_delivery > t) t = t_last_delivery;
       if (wait_evict != null && wait_evict.t_last_delivery > t) t = wait_evict.t_last_delivery;
       if (t_probes_answered() > t) t = t_probes_answered();
+      if (passed_read != null && passed_read.t_boards_answered > t) t = passed_read.t_boards_answered;
       return t;
     endfunction
 
@@ -261,23 +285,28 @@ package ds_ref_pkg;
       return last;
     endfunction
 
-    // still waiting for the prober's data
+    // still waiting for the prober. A remote slice's WB waits for the home's RSP_DONE, which the home sends
+    // only after its own probes of the sector have been answered.
     function bit waits_for_data();
       int unit;
       if (kind == K_BOARD) unit = UNIT_MEMORY;
       else if (kind == K_SOCKET) unit = home_unit;
       else return 0;
-      if (m.cmd == WB) return 0;
+      if (kind == K_BOARD && m.cmd == WB) return 0;
       if (owed[unit]) return 1;
       foreach (exp_cmd[i])
-        if (!exp_opt[i] && exp_must[i][unit] && exp_cmd[i] inside {MEM_RD, MEM_RDX, RD_SH, RD_EX}) return 1;
+        if (!exp_opt[i] && exp_must[i][unit] && exp_cmd[i] inside {MEM_RD, MEM_RDX, RD_SH, RD_EX, WB}) return 1;
       return 0;
     endfunction
 
     // the same at an earlier time
     function bit waited_for_data_at(longint t);
       if (!executed) return 1;
-      if (m.cmd == WB) return 0;
+      if (kind == K_BOARD && m.cmd == WB) return 0;
+      if (kind == K_SOCKET && m.cmd == WB) begin
+        if (t_answered[home_unit] >= 0) return t_answered[home_unit] >= t;
+        return waits_for_data();
+      end
       if (kind == K_SOCKET && !fin_from_data) return 0;
       if (t_data >= 0) return t_data >= t;
       return waits_for_data();
@@ -293,6 +322,7 @@ package ds_ref_pkg;
     int seq;
     bit bogus;
     bit ack;
+    bit released;
   endclass
 
   class ds_model;
@@ -476,12 +506,6 @@ package ds_ref_pkg;
       endcase
       x.is_dir = (x.kind == K_BOARD || x.kind == K_MEMPRB);
       x.home_unit = home_of(m.addr);
-      if (x.kind == K_MEMPRB)
-        foreach (txns[i]) begin
-          txn_c e = txns[i];
-          if (e.kind != K_EVICT || e.sector != x.sector || !e.memwr_added || t - e.t_last_delivery > 3) continue;
-          foreach (e.exp_cmd[j]) if (e.exp_cmd[j] == MEM_WR && e.exp_must[j] != 0) e.exp_opt[j] = 1;
-        end
       txns.push_back(x);
       return x;
     endfunction
@@ -521,7 +545,7 @@ package ds_ref_pkg;
       x.fin_hit = 0;
       x.upd_valid = 0;
       x.wait_evict = null;
-      x.dirty_either = 0;
+      x.passed_read = null;
       x.needs_ack = 0;
       x.post_needed = 0;
       x.writes_nothing = 0;
@@ -547,6 +571,16 @@ package ds_ref_pkg;
         if (t.m.src < 8) k[t.m.src] = 1'b1;
       end
       return k;
+    endfunction
+
+    // the read in K, at most one, since one read of a line is looked up and pending at a time
+    function txn_c read_in_k(txn_c x);
+      foreach (txns[i]) begin
+        txn_c t = txns[i];
+        if (t.kind != K_BOARD || !t.executed || !t.waits_for_data()) continue;
+        if (t.m.addr[51:8] == x.m.addr[51:8] && t.m.src < 8) return t;
+      end
+      return null;
     endfunction
 
     // memory probes of the sector that still wait for the writing board. A probe whose first message left
@@ -636,6 +670,7 @@ package ds_ref_pkg;
         // a read still waiting for memory data keeps the state its lookup wrote
         logic [7:0] k = pending_boards(x);
         x.fin_cmd = RSP_ACK;
+        x.passed_read = read_in_k(x);
         if (x.m.cmd == PRB_SH) begin
           if (!res && ue_set) begin
             exp_add(x, PRB_SH, others(16), 0, 0);
@@ -718,24 +753,17 @@ package ds_ref_pkg;
       end
     endfunction
 
+    // a memory probe that meets an eviction of its sector is looked up once the eviction has completed, and
+    // takes none of its data
     function void lookup(txn_c x, bit present);
-      txn_c e;
-      if (x.kind == K_MEMPRB) begin
-        e = eviction_of(x.sector, x.t_in);
-        if (e != null) begin
-          exp_clear(x);
-          x.has_final = 1;
-          x.fin_cmd = RSP_ACK;
-          x.wait_evict = e;
-          x.upd_present = 0;
-          c_waited_max++;
-          if (e.complete() && (e.t_complete() > x.t_in - 6) && (e.t_complete() < x.t_in + 6))
-            x.dirty_either = 1;
-          return;
-        end
-      end
+      txn_c e = null;
+      if (x.kind == K_MEMPRB) e = eviction_of(x.sector, x.t_in);
       if (x.is_dir) lookup_dir(x, present);
       else lookup_rdc(x, present);
+      if (e != null) begin
+        x.wait_evict = e;
+        c_waited_max++;
+      end
     endfunction
 
     logic [42:0] trace_sector = '1;
@@ -748,9 +776,11 @@ package ds_ref_pkg;
       if (sec == trace_sector)
         $display("trace %0d: txn %0d %s upd %0d state %0d p %02h present %0d", now, x.id, msg_text(x.m), x.upd_valid,
                  x.upd_state, x.upd_p, x.upd_present);
+      save_before(x);
       x.executed = 1;
       x.t_exec = now;
       c_lookups++;
+      if (x.passed_read != null && x.passed_read.passed_by == null) x.passed_read.passed_by = x;
       if (x.kind == K_SOCKET && x.fin_hit) c_rdc_hits++;
       if (!x.upd_valid) return;
       if (x.is_dir) begin
@@ -813,6 +843,64 @@ package ds_ref_pkg;
           rdc_occ[x.set]--;
         end
       end
+    endfunction
+
+    // A request that replays after a memory probe's arrival, on another input, may be looked up after the probe,
+    // and the probe's answer at once can leave behind the request's first message. The sector's entry is kept for
+    // such a probe, so that it can be judged as looked up ahead.
+    function void save_before(txn_c x);
+      foreach (txns[i]) begin
+        txn_c t = txns[i];
+        if (t == x || t.kind != K_MEMPRB || t.executed || t.pre_saved || t.sector != x.sector || t.t_in > now) continue;
+        t.pre_saved = 1;
+        t.pre_res = dir_res.exists(t.sector);
+        if (t.pre_res) begin
+          t.pre_st0 = dir_st0[t.sector];
+          t.pre_st1 = dir_st1[t.sector];
+          t.pre_p0 = dir_p0[t.sector];
+          t.pre_p1 = dir_p1[t.sector];
+        end
+      end
+    endfunction
+
+    // the probe evaluated on the kept entry, accepted only when it is answered at once and changes nothing
+    function bit fits_before(txn_c x);
+      logic [42:0] sec = x.sector;
+      bit had = dir_res.exists(sec);
+      int st0;
+      int st1;
+      logic [7:0] p0;
+      logic [7:0] p1;
+      bit ok;
+      if (x.kind != K_MEMPRB || !x.pre_saved) return 0;
+      if (had) begin
+        st0 = dir_st0[sec];
+        st1 = dir_st1[sec];
+        p0 = dir_p0[sec];
+        p1 = dir_p1[sec];
+      end
+      if (x.pre_res) begin
+        dir_res[sec] = 1;
+        dir_st0[sec] = x.pre_st0;
+        dir_st1[sec] = x.pre_st1;
+        dir_p0[sec] = x.pre_p0;
+        dir_p1[sec] = x.pre_p1;
+      end else if (had) begin
+        dir_res.delete(sec);
+      end
+      lookup(x, 1);
+      ok = x.exp_cmd.size() == 0 && !x.upd_valid;
+      if (had) begin
+        dir_res[sec] = 1;
+        dir_st0[sec] = st0;
+        dir_st1[sec] = st1;
+        dir_p0[sec] = p0;
+        dir_p1[sec] = p1;
+      end else if (dir_res.exists(sec)) begin
+        dir_res.delete(sec);
+      end
+      x.passed_read = null;
+      return ok;
     endfunction
 
     // a way freed within the last few cycles may still have been busy at the lookup, which came before
@@ -957,8 +1045,6 @@ package ds_ref_pkg;
         end
         if (t.t_release(now) < x.t_in - 6) continue;
         c_waited_max++;
-        // a remote write back waits for the home's RSP_DONE, and whether a probe waits on it is left open
-        if (x.kind == K_HOMEPRB && t.m.cmd == WB) continue;
         if (t.waited_for_data_at(x.t_in)) continue;
         if (!t.freed() || t.t_free() >= now) begin
           fail($sformatf("%s txn %0d for %013h went ahead of %s txn %0d on its sector, which had its data and was still pending",
@@ -1048,7 +1134,7 @@ package ds_ref_pkg;
       foreach (hyps[h]) begin
         lookup(x, hyps[h]);
         if (is_final) begin
-          if (x.exp_cmd.size() == 0 && x.wait_evict == null || x.wait_evict != null) begin
+          if (x.exp_cmd.size() == 0) begin
             if (o.cmd == x.fin_cmd) begin
               drop_absent(x);
               resolve_maybe(x);
@@ -1130,6 +1216,9 @@ package ds_ref_pkg;
 
     function void forward_seen(txn_c x, msg_t o);
       if (!addr_ok(x, o)) fail($sformatf("address differs from txn %0d: %s", x.id, msg_text(o)));
+      if (x.wait_evict != null && !x.wait_evict.complete())
+        fail($sformatf("memory probe txn %0d sent a probe before eviction txn %0d of its sector completed: %s", x.id,
+                       x.wait_evict.id, msg_text(o)));
       void'(exp_match(x, o, 1));
       if ((x.sent_to & o.dst) != 0)
         fail($sformatf("unit probed twice for txn %0d: %s", x.id, msg_text(o)));
@@ -1237,7 +1326,7 @@ package ds_ref_pkg;
         return null;
       end
       if (!x.executed) begin
-        if (!try_lookup(x, o, 1)) begin
+        if (!try_lookup(x, o, 1) && !(o.cmd == RSP_ACK && fits_before(x))) begin
           fail($sformatf("response where txn %0d (%s) expects forwards first: %s",
                          x.id, msg_text(x.m), msg_text(o)));
           lookup(x, 1);
@@ -1288,6 +1377,7 @@ package ds_ref_pkg;
       bit exp_dirty;
       x.final_seen = 1;
       x.t_final = now;
+      x.fin_msg = o;
       // a WB that writes nothing answers only after its board has answered the memory probes it met
       if (!x.probes_answered()) begin
         foreach (x.owed_probes[i])
@@ -1296,6 +1386,13 @@ package ds_ref_pkg;
                            x.id, msg_text(x.m), x.owed_probes[i].id, msg_text(x.owed_probes[i].m), x.m.src, msg_text(o)));
         x.owed_probes.delete();
       end
+      if (x.wait_evict != null && !x.wait_evict.complete())
+        fail($sformatf("memory probe txn %0d (%s) answered before eviction txn %0d of its sector completed (MEM_WR sent %0d, owed %03h): %s",
+                       x.id, msg_text(x.m), x.wait_evict.id, x.wait_evict.sent_to[UNIT_MEMORY], x.wait_evict.owed,
+                       msg_text(o)));
+      if (x.passed_read != null && x.passed_read.owes_boards())
+        fail($sformatf("memory probe txn %0d (%s) answered before read txn %0d that it passed had its board responses (owed %02h): %s",
+                       x.id, msg_text(x.m), x.passed_read.id, x.passed_read.owed[7:0], msg_text(o)));
       // messages still expected are dropped once reported, so the transaction can close
       if (!x.complete()) begin
         fail($sformatf("final response before txn %0d (%s) collected every response (owed %03h): %s",
@@ -1305,9 +1402,13 @@ package ds_ref_pkg;
       if (o.cmd != x.fin_cmd)
         fail($sformatf("final response of txn %0d (%s) should be %s: %s", x.id, msg_text(x.m),
                        cmd_name(x.fin_cmd), msg_text(o)));
+      // a passing memory probe takes the read's dirty board responses, and the read keeps the memory data's flag.
+      // A second probe that passes the same read may or may not see them.
       exp_dirty = x.dirty;
-      if (x.wait_evict != null) exp_dirty = x.wait_evict.dirty;
-      if (!(x.dirty_either && (o.dirty == 0 || o.dirty == exp_dirty)) && o.dirty != exp_dirty)
+      if (x.passed_by != null) exp_dirty = x.memory_dirty;
+      if (x.passed_read != null && x.passed_read.passed_by == x) exp_dirty = x.dirty | x.passed_read.board_dirty;
+      if (o.dirty != exp_dirty &&
+          !(x.passed_read != null && x.passed_read.passed_by != x && o.dirty == (x.dirty | x.passed_read.board_dirty)))
         fail($sformatf("final response of txn %0d (%s) dirty should be %0d: %s", x.id, msg_text(x.m),
                        exp_dirty, msg_text(o)));
       if (x.fin_from_data) begin
@@ -1356,6 +1457,11 @@ package ds_ref_pkg;
       x.owed[unit] = 1'b0;
       x.t_answered[unit] = now;
       x.dirty |= r.m.dirty;
+      if (unit < 8) begin
+        x.board_dirty |= r.m.dirty;
+        x.t_boards_answered = now;
+      end
+      if (unit == UNIT_MEMORY) x.memory_dirty |= r.m.dirty;
       if (r.m.cmd == RSP_DATA) begin
         x.data_sh = r.m.shared;
         x.data_ex = r.m.excl;
@@ -1365,22 +1471,10 @@ package ds_ref_pkg;
       if (x.kind == K_EVICT && x.owed == 0 && x.messages_done() && x.dirty && !x.memwr_added) evict_write(x);
     endfunction
 
-    // a dirty flush goes to memory unless a memory-controller probe waits on the eviction. A probe that
-    // arrived within a few cycles of the last flush response may or may not have been looked up by then.
+    // a dirty flush always goes to memory
     function void evict_write(txn_c e);
-      int probe_age = -1;
-      bit probe_before = 0;
       e.memwr_added = 1;
-      foreach (txns[i]) begin
-        txn_c t = txns[i];
-        if (t.kind != K_MEMPRB || t.sector != e.sector) continue;
-        if (t.final_seen && t.t_final < e.t_exec) continue;
-        // the victim entry is made before its flush leaves, so a probe just ahead of the flush may wait on it
-        if (t.t_in < e.t_exec) probe_before = 1;
-        else if (int'(now - t.t_in) > probe_age) probe_age = int'(now - t.t_in);
-      end
-      if (probe_age >= 6) return;
-      exp_add(e, MEM_WR, 11'(1) << UNIT_MEMORY, 0, probe_age >= 0 || probe_before);
+      exp_add(e, MEM_WR, 11'(1) << UNIT_MEMORY, 0, 0);
     endfunction
 
     // a memory probe that arrived before an eviction completed may be looked up much later
