@@ -75,14 +75,14 @@
       "+test=sector",
       "+test=protocol",
       "+test=full,errors",
-      "+test=resets",
+      "+test=resets,late_response",
       "+test=bist",
-      "+test=late_response",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=core_reset_ports,bist_tap_reset,bist_core_reset,bist_drain_probe",
-      "+test=bist_fault +read_fault_address=24 +read_fault_bit=1 +read_fault_reads=11"
+      "+test=bist_fault +read_fault_address=24 +read_fault_bit=1 +read_fault_reads=11",
+      "+test=probe_passes_write_back,memory_probe_read_dirty,directory_grant,squash_free_wake,eviction_other_line,axi_ready_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -274,6 +274,8 @@ module dir_slice_tb #(
   int resp_delay_max = 2;
   int dirty_percent = 0;
   int grant_excl_percent = 0;
+  // shared and excl of the memory controller's data, {shared, excl}, or -1 for the grant that the read asks for
+  int memory_grant = -1;
   int force_dirty;
   int resp_seq;
   longint core_release_cycle = -1000000;
@@ -371,12 +373,14 @@ module dir_slice_tb #(
           MEM_RD: begin
             r.m.cmd = RSP_DATA;
             r.m.shared = 1;
+            if (memory_grant >= 0) {r.m.shared, r.m.excl} = 2'(memory_grant);
             r.m.rtag = memory_rtag();
             if (x != null) x.mem_rtag = r.m.rtag;
           end
           MEM_RDX: begin
             r.m.cmd = RSP_DATA;
             r.m.excl = 1;
+            if (memory_grant >= 0) {r.m.shared, r.m.excl} = 2'(memory_grant);
             r.m.rtag = memory_rtag();
             if (x != null) x.mem_rtag = r.m.rtag;
           end
@@ -458,7 +462,7 @@ module dir_slice_tb #(
   endfunction
 
   function automatic bit is_held(resp_item r);
-    if (r.bogus) return 0;
+    if (r.bogus || r.released) return 0;
     if (hold_all) return 1;
     if (r.txn == null) return 0;
     if (r.txn.hold > 0) return 1;
@@ -809,6 +813,7 @@ module dir_slice_tb #(
     logic [31:0] data;
     bit done;
     logic [1:0] resp;
+    longint address_taken = -1;
   endclass
 
   axi_op axi_q[$];
@@ -829,6 +834,32 @@ module dir_slice_tb #(
 
   always @(negedge core_clk) axi_tick();
 
+  // control edges, and control edges since ctrl_rst_n fell
+  realtime ctrl_edge_time = -1.0;
+  int ctrl_edges_low;
+
+  always @(posedge core_clk) begin
+    bit edge_now;
+    edge_now = ctrl_parity >= 0 && int'((cyc + 1) % 2) == ctrl_parity;
+    if (edge_now) ctrl_edge_time = $realtime;
+    if (ctrl_rst_n) ctrl_edges_low = 0;
+    else if (edge_now && ctrl_edges_low < 1000) ctrl_edges_low++;
+  end
+
+  // The readies are registers on the control clock, so they may move only in the time step of a control edge.
+  // The check runs on every change rather than once a cycle, because a fall between edges that the next edge
+  // does not see still reaches a master as a taken transfer.
+  int ready_off_edge;
+  realtime ready_off_edge_time = -1.0;
+
+  always @(axi_awready or axi_wready or axi_arready)
+    if (checks_on && ctrl_parity >= 0 && $realtime != ctrl_edge_time && $realtime != ready_off_edge_time) begin
+      ready_off_edge++;
+      ready_off_edge_time = $realtime;
+      fail($sformatf("AXI readies moved to aw %b w %b ar %b at %0.3f ns, between control edges (last at %0.3f ns)",
+                     axi_awready, axi_wready, axi_arready, $realtime, ctrl_edge_time));
+    end
+
   task automatic axi_tick();
     logic [38:0] outs;
     bit ctrl_edge;
@@ -840,13 +871,16 @@ module dir_slice_tb #(
       ctrl_release_cycle = cyc;
     end
 
-    // ready falls with either reset port
+    // the readies are low after the control edge at which either register group takes its reset
     if (checks_on) begin
-      bit in_rst = !ctrl_rst_n || !core_rst_n;
-      if (in_rst && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
-        fail("AXI ready high during reset");
+      bit ready = axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1;
+      bit at_ctrl_edge = ctrl_parity >= 0 && int'(cyc % 2) == ctrl_parity;
+      if (ready && at_ctrl_edge && !core_rst_n && core_edges_low >= 2)
+        fail($sformatf("AXI ready high after the control edge at the core edge %0d after core_rst_n fell", core_edges_low));
+      if (ready && at_ctrl_edge && !ctrl_rst_n && ctrl_edges_low >= 2)
+        fail($sformatf("AXI ready high after the control edge %0d after ctrl_rst_n fell", ctrl_edges_low));
       // and until the core registers have left a core reset, at the third edge after the port rises
-      if (core_rst_n && core_edges_high <= 3 && (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1))
+      if (core_rst_n && core_edges_high <= 3 && ready)
         fail($sformatf("AXI ready high at the edge %0d after the core reset port rose", core_edges_high));
     end
 
@@ -888,6 +922,7 @@ module dir_slice_tb #(
       if (axi_cur.write) begin
         if (axi_awvalid && awready_prev) begin
           axi_awvalid <= 1'b0;
+          axi_cur.address_taken = cyc;
         end
         if (axi_wvalid && wready_prev) begin
           axi_wvalid <= 1'b0;
@@ -897,7 +932,10 @@ module dir_slice_tb #(
           finish_op();
         end
       end else begin
-        if (axi_arvalid && arready_prev) axi_arvalid <= 1'b0;
+        if (axi_arvalid && arready_prev) begin
+          axi_arvalid <= 1'b0;
+          axi_cur.address_taken = cyc;
+        end
         if (axi_rready && rvalid_prev) begin
           axi_cur.data = rdata_prev;
           axi_cur.resp = rresp_prev;
@@ -4825,11 +4863,400 @@ module dir_slice_tb #(
     $finish;
   endtask
 
+  // runs of the release 1.4 rules
+
+  // Each case starts from a power-on rather than a core reset alone, so that the AXI readies, which a core reset
+  // moves, play no part in the crossbar cases.
+  task automatic directed_start(string name, logic [2:0] board);
+    $display("scenario %s", name);
+    hold_all = 0;
+    pool.delete();
+    model.reset_core();
+    power_on();
+    model.clear_counts();
+    err_ce = 0;
+    err_other = 0;
+    set_config(board, 40);
+    model.slice_bits = 2'd0;
+    resp_delay_min = 2;
+    resp_delay_max = 6;
+    dirty_percent = 0;
+    force_dirty = 0;
+    memory_grant = -1;
+  endtask
+
+  // a string picked by a condition, since a conditional of two literals is padded to the longer by some simulators
+  function automatic string choose(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
+  task automatic wait_answer(send_item s, int timeout);
+    longint start = cyc;
+    while ((s.txn == null || !s.txn.final_seen) && cyc - start <= timeout) @(tick_done);
+  endtask
+
+  function automatic bit answered(send_item s);
+    return s.txn != null && s.txn.final_seen;
+  endfunction
+
+  // one held response of a transaction goes at once, with the dirty flag given
+  function automatic bit release_unit(txn_c x, int unit, bit dirty);
+    foreach (pool[i])
+      if (pool[i].txn == x && !pool[i].ack && pool[i].m.src == unit) begin
+        pool[i].m.dirty = dirty;
+        pool[i].released = 1;
+        pool[i].t_ready = cyc + 1;
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic wait_delivered(txn_c x, int unit, string name);
+    longint start = cyc;
+    while (x.owed[unit] && cyc - start < 100) @(tick_done);
+    if (x.owed[unit]) fail($sformatf("%s: the response of unit %0d was never delivered", name, unit));
+  endtask
+
+  function automatic string verdict(int errors_at);
+    return ds_ref_pkg::errors == errors_at ? "passed" : $sformatf("failed with %0d errors", ds_ref_pkg::errors - errors_at);
+  endfunction
+
+  // fault 1
+  task automatic run_probe_passes_write_back();
+    logic [3:0] probes[3] = '{PRB_INV, PRB_SH, PRB_FLUSH};
+    logic [51:0] x = case_line(1);
+    string name;
+    send_item wb;
+    send_item prb;
+    int errors_at;
+    longint sent_at;
+    foreach (probes[i]) begin
+      name = $sformatf("probe_passes_write_back, %s", cmd_name(probes[i]));
+      directed_start(name, 3'd2);
+      errors_at = ds_ref_pkg::errors;
+      step_socket(RD_EX, 8, x);
+
+      // the home holds its RSP_DONE of the WB until its own probe has been answered
+      wb = push(mk(WB, 8, x), CH_LREQ, 0, 1);
+      wait_txn_exec(wb, 200, name);
+      if (wb.txn == null) continue;
+      force_dirty = 1;
+      prb = push(mk(probes[i], model.home_of(x), x), CH_RPRB);
+      sent_at = cyc;
+      wait_answer(prb, 300);
+      expect_that(answered(prb), name, "no RSP_ACK to the home within 300 cycles while the forwarded WB waits for the home's RSP_DONE");
+      if (answered(prb)) begin
+        expect_that(prb.txn.sent_to == 11'h300, name, "the probe did not go to both sockets");
+        expect_that(prb.txn.fin_msg.dirty == 1'b1, name, "RSP_ACK to the home without the dirty data of the victim buffer");
+        expect_that(!wb.txn.final_seen, name, "RSP_DONE to socket 8 before the home's RSP_DONE");
+      end
+      release_txn(wb.txn, cyc + 2);
+      wait_quiet(2000, name);
+      force_dirty = 0;
+      expect_that(wb.txn.final_seen, name, "the WB was not answered after the home's RSP_DONE");
+      $display("%s: RSP_ACK %s, %s", name,
+               answered(prb) ? $sformatf("%0d cycles after the probe", prb.txn.t_final - sent_at) : "missing",
+               verdict(errors_at));
+    end
+  endtask
+
+  // fault 2
+  task automatic run_memory_probe_read_dirty();
+    logic [3:0] probes[2] = '{PRB_INV, PRB_SH};
+    string moments[3] = '{"before the probe's lookup", "after the probe's lookup", "after the probe's own boards answered"};
+    logic [51:0] x = case_line(1);
+    string name;
+    send_item rd;
+    send_item prb;
+    int errors_at;
+    foreach (probes[p])
+      for (int when = 0; when < 3; when++) begin
+        name = $sformatf("memory_probe_read_dirty, %s, board 2's dirty answer %s", cmd_name(probes[p]), moments[when]);
+        directed_start(name, 3'd0);
+        errors_at = ds_ref_pkg::errors;
+        step_board(RD_EX, 2, x);
+
+        // board 4's read waits for the memory controller's data and for board 2
+        rd = push(mk(RD_SH, 4, x), CH_RREQ, 0, 1);
+        wait_txn_exec(rd, 200, name);
+        if (rd.txn == null) continue;
+        wait_cycles(20);
+        expect_that(rd.txn.sent_to == 11'h404, name, "RD_SH in M did not send PRB_SH to board 2 and MEM_RD");
+
+        if (when == 0) begin
+          void'(release_unit(rd.txn, 2, 1));
+          wait_delivered(rd.txn, 2, name);
+        end
+        prb = push(mk(probes[p], UNIT_MEMORY, x), CH_LPRB, 0, when == 2 ? 0 : 1);
+        wait_txn_exec(prb, 200, name);
+        if (prb.txn == null) continue;
+        wait_cycles(10);
+        if (when == 1) begin
+          void'(release_unit(rd.txn, 2, 1));
+          wait_delivered(rd.txn, 2, name);
+        end
+        if (when == 2) begin
+          wait_cycles(20);
+          expect_that(prb.txn.owed == 0, name, "boards 2 and 4 have not answered the probe");
+          expect_that(!prb.txn.final_seen, name, "RSP_ACK to the memory controller before board 2 answered the read that the probe passed");
+          void'(release_unit(rd.txn, 2, 1));
+          wait_delivered(rd.txn, 2, name);
+        end else begin
+          release_txn(prb.txn, cyc + 2);
+        end
+        wait_answer(prb, 300);
+        expect_that(answered(prb), name, "no RSP_ACK to the memory controller within 300 cycles");
+        expect_that(answered(prb) && prb.txn.fin_msg.dirty == 1'b1, name,
+                    "RSP_ACK to the memory controller without board 2's dirty answer to the read");
+
+        // the read then completes with the memory controller's clean data
+        release_txn(rd.txn, cyc + 2);
+        wait_quiet(2000, name);
+        expect_that(rd.txn.final_seen && rd.txn.fin_msg.dirty == 1'b0, name,
+                    "RSP_DATA to board 4 has dirty set, so it carries board 2's data in place of memory's");
+        $display("%s: RSP_ACK dirty %s, RSP_DATA dirty %s, %s", name,
+                 answered(prb) ? $sformatf("%0d", prb.txn.fin_msg.dirty) : "missing",
+                 rd.txn.final_seen ? $sformatf("%0d", rd.txn.fin_msg.dirty) : "missing", verdict(errors_at));
+      end
+  endtask
+
+  // fault 3
+  task automatic run_directory_grant();
+    string name;
+    send_item rd;
+    logic [3:0] cmd;
+    int errors_at;
+    directed_start("directory_grant", 3'd0);
+    for (int c = 0; c < 2; c++)
+      for (int grant = 0; grant < 4; grant++) begin
+        cmd = c ? RD_EX : RD_SH;
+        name = $sformatf("directory_grant, %s, memory data shared %0d excl %0d", cmd_name(cmd), grant / 2, grant % 2);
+        errors_at = ds_ref_pkg::errors;
+        memory_grant = grant;
+        rd = push(mk(cmd, 1, case_line(20 + 4 * c + grant)), CH_RREQ);
+        wait_quiet(2000, name);
+        memory_grant = -1;
+        expect_that(answered(rd), name, "no RSP_DATA to board 1");
+        if (answered(rd))
+          expect_that(rd.txn.fin_msg.shared == !c && rd.txn.fin_msg.excl == c, name,
+                      $sformatf("RSP_DATA to board 1 has shared %0d excl %0d, the table gives shared %0d excl %0d",
+                                rd.txn.fin_msg.shared, rd.txn.fin_msg.excl, !c, c));
+        $display("%s: RSP_DATA %s, %s", name,
+                 answered(rd) ? $sformatf("shared %0d excl %0d", rd.txn.fin_msg.shared, rd.txn.fin_msg.excl) : "missing",
+                 verdict(errors_at));
+      end
+  endtask
+
+  // fault 4
+  task automatic run_squash_free_wake();
+    logic [51:0] line0 = case_line(1, 0);
+    logic [51:0] line1 = case_line(1, 1);
+    string name;
+    send_item first;
+    send_item wb;
+    send_item later;
+    send_item prb;
+    int errors_at;
+    longint t;
+    for (int gap = 0; gap <= 14; gap++) begin
+      name = $sformatf("squash_free_wake, PRB_SH %0d cycles after board 3's RSP_DONE", gap);
+      directed_start(name, 3'd0);
+      errors_at = ds_ref_pkg::errors;
+
+      // board 3's read has its data and waits for its acknowledgement, with a WB of board 1 and a read of board 2
+      // behind it
+      first = push(mk(RD_SH, 3, line1), CH_RREQ);
+      wait_sent(first, name);
+      if (first.txn == null) continue;
+      first.txn.hold_ack = 1;
+      wait_final(first, 300, name);
+      wb = push(mk(WB, 1, line0), CH_RREQ);
+      later = push(mk(RD_EX, 2, line1), CH_RREQ);
+      wait_sent(later, name);
+      if (later.txn == null) continue;
+      later.txn.hold_mem = 1;
+      wait_cycles(20);
+
+      // the memory controller serves board 2's read only once its own probe has been answered
+      t = cyc + 2;
+      release_ack(first.txn, t);
+      prb = push(mk(PRB_SH, UNIT_MEMORY, line1), CH_LPRB, t + gap + 1);
+      wait_answer(prb, 300);
+      expect_that(answered(prb), name, "the memory controller's PRB_SH got no RSP_ACK within 300 cycles");
+      release_memory(later.txn, cyc + 2);
+      wait_answer(later, 300);
+      expect_that(answered(later), name, "board 2's RD_EX got no RSP_DATA");
+      wait_quiet(2000, name);
+      $display("%s: probe sent %0d cycles after the acknowledgement, RSP_ACK %s, RD_EX %s, %s", name,
+               prb.txn != null && first.txn.t_ack >= 0 ? prb.txn.t_in - 1 - first.txn.t_ack : -1,
+               choose(answered(prb), "sent", "missing"), choose(answered(later), "completed", "not completed"), verdict(errors_at));
+    end
+  endtask
+
+  // fault 5
+  task automatic run_eviction_other_line();
+    logic [3:0] probes[2] = '{PRB_INV, PRB_SH};
+    string name;
+    send_item rd;
+    send_item prb;
+    txn_c e;
+    logic [42:0] victim;
+    longint flushes_prior;
+    longint t;
+    longint start;
+    int errors_at;
+    foreach (probes[p])
+      for (int offset = -8; offset <= 4; offset++) begin
+        name = $sformatf("eviction_other_line, %s of line 1 %0d cycles %s the flush answer", cmd_name(probes[p]),
+                         offset < 0 ? -offset : offset, choose(offset < 0, "before", "after"));
+        directed_start(name, 3'd0);
+        errors_at = ds_ref_pkg::errors;
+
+        // line 0 of every sector of set 0 is M at board 1, and a ninth sector evicts one of them
+        step_board(RD_EX, 1, case_line(1));
+        for (int n = 3; n <= 9; n++) step_board(RD_EX, 1, case_line(n));
+        force_dirty = 1;
+        flushes_prior = model.c_flushes;
+        rd = push(mk(RD_SH, 2, case_line(2)), CH_RREQ);
+        wait_flush(flushes_prior, 300, name);
+        victim = model.last_flush_sector;
+        e = eviction_of_sector(victim);
+        if (e == null) begin
+          fail($sformatf("%s: no eviction open after the flush", name));
+          force_dirty = 0;
+          wait_quiet(2000, name);
+          continue;
+        end
+        e.hold = 1;
+        e.hold_mem = 1;
+
+        // the flush answer and the memory probe of the sector's other line
+        t = cyc + 12;
+        release_txn(e, t);
+        prb = push(mk(probes[p], UNIT_MEMORY, sector_line(victim, 1)), CH_LPRB, t + offset);
+        start = cyc;
+        while (!e.sent_to[UNIT_MEMORY] && cyc - start < 100) @(tick_done);
+        force_dirty = 0;
+        expect_that(e.sent_to[UNIT_MEMORY], name, "no MEM_WR after board 1's dirty flush answer");
+        wait_cycles(20);
+        expect_that(!answered(prb), name, "RSP_ACK to the memory controller before the MEM_WR was answered");
+        release_memory(e, cyc + 2);
+        wait_answer(prb, 300);
+        expect_that(answered(prb), name, "no RSP_ACK to the memory controller");
+        expect_that(answered(prb) && prb.txn.fin_msg.dirty == 1'b0, name,
+                    "RSP_ACK to the memory controller has dirty set for a line that the eviction wrote to memory");
+        wait_quiet(2000, name);
+        $display("%s: MEM_WR %s, RSP_ACK %s, %s", name, choose(e.sent_to[UNIT_MEMORY], "sent", "missing"),
+                 answered(prb) ? $sformatf("dirty %0d", prb.txn.fin_msg.dirty) : "missing", verdict(errors_at));
+      end
+  endtask
+
+  // fault 6: a reset that falls between the control edge that presents an access and the one that takes it
+  task automatic axi_reset_between_edges(bit write, real delay_ns, bit both, logic [7:0] value);
+    string name;
+    string taken;
+    axi_op op = new();
+    longint fall_cycle;
+    longint start;
+    int off_before = ready_off_edge;
+    int errors_at = ds_ref_pkg::errors;
+    name = $sformatf("axi_ready_edges, %s, %s falling %0.2f ns after the valid", choose(write, "write", "read"),
+                     choose(both, "core_rst_n and ctrl_rst_n", "core_rst_n"), delay_ns);
+    $display("scenario %s", name);
+    if (!write) reg_write(R_IRQ_ENABLE, {24'd0, value});
+    op.write = write;
+    op.addr = R_IRQ_ENABLE;
+    op.data = {24'd0, value};
+    axi_q.push_back(op);
+    if (write) @(posedge axi_awvalid);
+    else @(posedge axi_arvalid);
+
+    #(delay_ns);
+    fall_cycle = cyc;
+    core_rst_n = 1'b0;
+    if (both) begin
+      // the master is reset with the control reset and gives the access up
+      ctrl_rst_n = 1'b0;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      axi_cur = null;
+    end
+    repeat (6) @(posedge core_clk);
+    #(0.29);
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    hold_all = 0;
+    pool.delete();
+    model.reset_core();
+    if (both) begin
+      model.clear_counts();
+      err_ce = 0;
+      err_other = 0;
+    end
+
+    start = cyc;
+    if (!both) while (!op.done && cyc - start < 400) @(tick_done);
+    taken = op.address_taken < 0 ? "never" :
+            $sformatf("%0d cycles %s the fall", op.address_taken > fall_cycle ? op.address_taken - fall_cycle :
+                      fall_cycle - op.address_taken, choose(op.address_taken > fall_cycle, "after", "before"));
+    if (!both && !op.done) begin
+      if (op.address_taken >= 0)
+        fail($sformatf("%s: the master saw the %s address taken %s and got no %s within 400 cycles", name,
+                       choose(write, "write", "read"), taken, choose(write, "axi_bvalid", "axi_rvalid")));
+      else
+        fail($sformatf("%s: the access was not taken within 400 cycles of the reset", name));
+
+      // the control reset clears the stuck port, with the master
+      checks_on = 0;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      axi_cur = null;
+      ctrl_rst_n = 1'b0;
+      repeat (6) @(posedge core_clk);
+      #(0.29);
+      ctrl_rst_n = 1'b1;
+      wait_cycles(8);
+      checks_on = 1;
+      model.clear_counts();
+      err_ce = 0;
+      err_other = 0;
+    end else if (!both && write) begin
+      reg_expect(R_IRQ_ENABLE, 32'hFF, {24'd0, value}, $sformatf("%s: the write taken across the reset", name));
+    end else if (!both) begin
+      expect_that(op.data[7:0] == value, name, $sformatf("the read taken across the reset returned %02h, IRQ_ENABLE holds %02h",
+                                                         op.data[7:0], value));
+    end
+    wait_links();
+    set_config(3'd0, 40);
+    reg_write(R_IRQ_ENABLE, {24'd0, ~value});
+    reg_expect(R_IRQ_ENABLE, 32'hFF, {24'd0, ~value}, $sformatf("%s: IRQ_ENABLE after the reset", name));
+    reg_write(R_IRQ_ENABLE, 32'h0);
+    $display("%s: address taken %s, %s, readies moved between control edges %0d times, %s", name, taken,
+             choose(both, "given up with the master's reset", choose(op.done, "answered", "not answered")),
+             ready_off_edge - off_before, verdict(errors_at));
+  endtask
+
+  task automatic run_axi_ready_edges();
+    real delays[8] = '{0.05, 0.3, 0.5, 0.6, 0.9, 1.3, 1.6, 1.66};
+    start_run(3'd0, 40);
+    for (int both = 0; both < 2; both++)
+      for (int write = 1; write >= 0; write--)
+        foreach (delays[i]) axi_reset_between_edges(write, delays[i], both, 8'(8'h11 * (i + 1) + write));
+  endtask
+
   string runs[$];
 
   function automatic bit known_run(string name);
     return name inside {"workload", "sector", "protocol", "full", "errors", "resets", "late_response", "bist", "random",
-                        "core_reset_ports", "bist_tap_reset", "bist_core_reset", "bist_drain_probe", "bist_fault"};
+                        "core_reset_ports", "bist_tap_reset", "bist_core_reset", "bist_drain_probe", "bist_fault",
+                        "probe_passes_write_back", "memory_probe_read_dirty", "directory_grant", "squash_free_wake",
+                        "eviction_other_line", "axi_ready_edges"};
   endfunction
 
   // +test=NAME, or several names joined by commas, which run one after the other from their own power-on
@@ -4848,6 +5275,7 @@ module dir_slice_tb #(
     resp_delay_max = 2;
     dirty_percent = 0;
     grant_excl_percent = 0;
+    memory_grant = -1;
     force_dirty = 0;
     hold_all = 0;
     traffic_bogus = 1;
@@ -5048,6 +5476,66 @@ module dir_slice_tb #(
       if (runs[i] == "bist_fault") begin
         take_turn(i);
         run_bist_fault();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "probe_passes_write_back") begin
+        take_turn(i);
+        run_probe_passes_write_back();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "memory_probe_read_dirty") begin
+        take_turn(i);
+        run_memory_probe_read_dirty();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "directory_grant") begin
+        take_turn(i);
+        run_directory_grant();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "squash_free_wake") begin
+        take_turn(i);
+        run_squash_free_wake();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "eviction_other_line") begin
+        take_turn(i);
+        run_eviction_other_line();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "axi_ready_edges") begin
+        take_turn(i);
+        run_axi_ready_edges();
         end_turn(i);
       end
   end
