@@ -16,8 +16,9 @@ Each run is selected with ``+test=NAME`` and, for random traffic,
 ``+seed=N``. Several names joined by commas run one after the other in one
 simulation, each from its own power-on, and the bench prints the errors of
 each. Sign-off takes at most twelve runs, so ``design.json`` joins ``full``
-and ``errors`` in one entry, and four of the reset and BIST runs of release 1.3
-in another. ``test=bist_fault`` has an entry of its own, which carries the
+and ``errors`` in one entry, ``resets`` and ``late_response`` in another, four
+of the reset and BIST runs of release 1.3 in a third, and the six runs of
+release 1.4 in a fourth. ``test=bist_fault`` has an entry of its own, which carries the
 plusargs of the failing memory. ``+period_ns`` sets the
 ``core_clk`` period (default 1.111 ns). ``ctrl_phase`` toggles every core cycle
 and ``tap_tck`` runs at 20 ns, asynchronous to the core clock. Every run
@@ -131,8 +132,8 @@ specification. The model checks, for every message that the slice sends:
 * for the final response, the requester as destination, the requester's
   ``tid``, the command, ``dirty`` as the OR of every collected response,
   ``shared``, ``excl`` and ``hit`` as the tables give them (from the home's
-  grant for an RDC miss), and that every owed response had been delivered
-  before it.
+  grant for an RDC miss, and never from the memory controller's), and that
+  every owed response had been delivered before it.
 
 For every ``RSP_DATA`` the model also checks that ``rtag`` holds the
 transaction's tag (for an RDC hit, a tag below 64 that no open transaction
@@ -145,11 +146,8 @@ until the acknowledgement has arrived.
 
 An eviction whose flush responses include a dirty one must send one
 ``MEM_WR`` to the memory controller with the eviction's tag and the victim's
-sector address, and stays pending until its ``RSP_DONE``. ``MEM_WR`` is
-forbidden when a memory-controller probe of the sector arrived 6 or more
-cycles before the last flush response, and either outcome is accepted when one
-arrived within 6 cycles before it or within 3 cycles after it, or before the
-flush itself appeared.
+sector address, whatever memory-controller probes wait on it, and stays
+pending until its ``RSP_DONE``.
 
 Exactly one final response must arrive for every accepted request and probe,
 and no message may arrive for a dropped one. At the end of every phase the
@@ -171,9 +169,9 @@ The following orders are fixed by the specification and checked:
 * A probe may produce no message while a request of its sector that was looked
   up before the probe arrived, and had its data by then, is still pending. For
   a memory-controller probe the data is the memory controller's, and a ``WB``
-  counts as having it. For a probe from a remote home the data is the home's,
-  and a pending ``WB`` is not checked either way, because it waits for the
-  home's ``RSP_DONE`` rather than for data. A probe must not wait on a read
+  counts as having it. For a probe from a remote home it is the home's
+  ``RSP_DATA`` or ``RSP_DONE``, so a forwarded ``WB`` still owed its
+  ``RSP_DONE`` is passed. A probe must not wait on a read
   that still waits for its sender's data: in random traffic that data is held
   until the probe's lookup, so such a wait never ends and the run times out.
 * Final responses leave in the order in which their transactions collected
@@ -182,12 +180,16 @@ The following orders are fixed by the specification and checked:
   either order.
 * A flush never names a sector with a transaction in flight, and is sent only
   when the set has no free way for the read that caused it.
-* A memory-controller probe that meets an eviction of its sector answers only
-  after the flush responses and the eviction's ``MEM_WR``, if any, with the
-  merged ``dirty`` flag of the flush.
+* A memory-controller probe that meets an eviction of its sector sends nothing
+  until the eviction's ``MEM_WR`` has been answered. It is then looked up, and
+  its ``dirty`` flag comes from its own lookup and probes alone.
 * A memory-controller probe that meets a board read of its line that still
   waits for memory data keeps the directory state, and ``PRB_INV`` leaves
-  exactly the boards of those reads (``K``) in ``P``.
+  exactly the boards of those reads (``K``) in ``P``. The probe answers only
+  after that read has every board response, with ``dirty`` set when any of
+  them was dirty, and the read's final response then carries the ``dirty`` flag
+  of the memory data alone. A second probe that passes the same read may
+  report those responses or not.
 * A ``WB`` that writes nothing sends its ``RSP_DONE`` only after its board has
   answered every memory-controller probe of the sector that still waited for
   that board at the ``WB``'s lookup, and it stays pending until then. A probe
@@ -214,8 +216,10 @@ Choices that the specification leaves open are accepted in any form:
   for a victim;
 * whether an uncorrectable directory error is counted once or again on each
   later read of its set, because the way is never rewritten;
-* whether a probe from a remote home waits on a pending ``WB`` of its sector,
-  and whether a request waits behind a pending probe of its sector;
+* whether a request waits behind a pending probe of its sector;
+* whether a memory-controller probe that is answered at once, with no change
+  of state, was looked up ahead of a request of its sector that replays after
+  the probe's arrival on another input;
 * whether the slice's ``RSP_DONE`` to the memory controller carries the
   slice's tag or the memory controller's ``rtag``;
 * the line of an eviction's ``MEM_WR`` within the victim sector, and the
@@ -265,163 +269,208 @@ in ``test=errors``.
 Runs
 ----
 
-============================ ===================================================== ======================
-Run                          Contents                                              Review cases
-============================ ===================================================== ======================
-``test=workload``            Lone misses and simultaneous pairs on an idle slice,  DR-14
-                             2,400 back-to-back directory and RDC requests, then
-                             1,300 responses at one per cycle from probes and RDC
-                             misses. Prints the figures below.
-``test=sector``              Back-to-back requests to one line and to one set. A   DR-1, DR-2, DR-5,
-                             request to the victim line 1 to 10 cycles behind the  DR-11, DR-14
-                             miss, with the history repeated after a core reset
-                             so the victim is known. A flush of a sector held by
-                             two boards, then a request to each line. A
-                             completion swept over 13 cycles around the lookup of
-                             a request to its line. Eight busy RDC ways and a
-                             ninth miss, whose forward must leave within 8
-                             cycles. The three pipeline cases below, and the
-                             pseudo-LRU and wait-target cases.
-``test=protocol``            Every row of the directory, memory-probe and RDC      DR-3, R2-1, R2-2,
-                             tables. A remote fetch in which the home probes the   R2-4
-                             requesting board. A memory-controller probe that
-                             meets a directory eviction. A local write's probe
-                             that meets a pending remote read, with a later probe
-                             to check the kept presence bit. Requests that wait
-                             behind an eviction. A waiting request whose line is
-                             evicted before its replay, swept over 13 arrival
-                             times. A change of ``BOARD_ID`` and ``HOME_SHIFT``.
-                             Two probes of one sector while the first waits for
-                             its answers, and two probes that waited on one read,
-                             which must both be looked up within 100 cycles of
-                             its acknowledgement, on both sides of the slice.
-                             The eight protocol cases below.                       M-1, M-2, M-4 to M-8
-``test=full``                The local and home classes filled with held           DR-4, DR-12, R2-3
-                             requests, then probes from a remote home, which must
-                             complete. All classes full and ``STATUS`` read. The
-                             request channel of the forward output without
-                             credits while probes flow on the other two, a
-                             message beyond the credits held, one credit at a
-                             time, and the response output without credits. Ten
-                             RDC misses completed in a shuffled order while the
-                             response output has no credit, then with one and
-                             with plenty. A nearly full table with evicting
-                             misses. The case ``memory_probe_class_full`` and
-                             the forward round-robin case.                         M-3
-``test=errors``              Register map, ``VERSION`` 0x0001_0300 among it, and a DR-10
-                             read held behind a pending write response (below).
-                             Every kind of message that breaks the
-                             accepted-message table, one at a time, back to back
-                             and three in one cycle. Responses to a free entry, to
-                             a tag beyond the table and from a unit that is not
-                             owed, an acknowledgement from another board and a
-                             second one from the reader. Corrected and
-                             uncorrectable errors in the directory, the RDC tags
-                             and the replacement words, with counts, log, address
-                             and interrupt. A full directory set with a lost way,
-                             found by memory probes, then misses in that set,
-                             which probe every other board and wait until a probe
-                             frees a way.
-``test=resets``              Random traffic with a control reset, a TAP reset and  DR-8
-                             a core reset, each alone. An access in the first
-                             cycle after each one ends. Late responses after the
-                             core reset, which must be dropped and logged. A core
-                             reset in the middle of each kind of transaction (a
-                             read waiting for memory data, for probe responses
-                             and for its acknowledgement, a write back, an RDC
-                             miss waiting for the home and for its
-                             acknowledgement, an RDC hit, a home probe, a memory
-                             probe waiting for boards and on a read, an eviction
-                             waiting for its flush and for ``MEM_WR``, an install
-                             waiting for a way, and full output queues), each
-                             followed by a request and a probe of each side.
-``test=late_response``       Release 1.2 only (``eco/tb.patch``). A core reset     E-1, E-2, E-5,
-                             alone in mid-traffic while the memory controller's    E-6, E-9, E-10
-                             ``RSP_DATA`` of a read is held, then a new read on
-                             the same entry, and the held response delivered
-                             ahead of the new one: it must be dropped, counted
-                             and logged as ``RESP``, and the new read must
-                             complete on its own data. Responses to that entry
-                             in the other epochs. The same with a board's
-                             ``RSP_ACK`` to a memory-controller probe. A control
-                             reset alone at a nonzero epoch with a read held
-                             across it, back-to-back core resets until the epoch
-                             wraps, both resets together, and a response in the
-                             first cycle after a core reset ends (``PROTO``).
-``test=bist``                IDCODE, IR capture and BYPASS, and scans that pause   DR-9, R3-1
-                             in Pause-IR and Pause-DR, leave Exit2-DR to Update-DR
-                             and go from Select-IR to Test-Logic-Reset. A BIST run
-                             from the TAP with its cycle count. A run started with
-                             transactions in flight: probes sent while it waits
-                             for the drain are answered, both request queues fill
-                             during the wait and both probe queues once the march
-                             has begun, no credit returns during the run, and one
-                             message more on each without a credit must be dropped
-                             as ``PROTO``. A TAP reset during a run, then a full
-                             run.
-``test=core_reset_ports``    A core reset alone with four transactions open, once  E-14, R3-2, R3-4,
-                             with the third edge after the release on a control    R3-12
-                             edge and once between two. A message at the last edge
-                             before the reset stage acts, then messages, unknown
-                             values and credit pulses on every input to the end of
-                             the window, with the outputs low from the second
-                             edge. A message without a credit at the first edge
-                             after the reset (``PROTO``) and an output credit
-                             pulse there, which counts. The AXI readies rise at
-                             the first control edge after the third edge, where a
-                             ``CONFIG`` write held up during the reset is taken
-                             and then read back. Counters unchanged across the
-                             reset, exactly 4, 4, 4, 4 and 8 input credits,
-                             exactly 3, 2, 1 and 6 output credits with as many
-                             sends, a request queue filled to its depth and one
-                             message more (``PROTO``), and the responses held
-                             across the reset delivered with the old epoch
-                             (``RESP``).
-``test=bist_tap_reset``      A TAP reset while a run waits for the drain behind a  E-14, R3-1, R3-3, R3-7
-                             held read, with requests queued and a home probe
-                             answered during the wait. The requests complete, the
-                             read completes on its own data, and reads of lines
-                             held in M still probe their owners. A TAP reset in
-                             the march and in the zeroing, after which the
-                             directory is empty. A TAP reset just before and just
-                             after the first core edge after the TCK edge that
-                             leaves the Update-DR of ``BIST_CTRL``, and just
-                             before the fourth: no run starts and the directory is
-                             kept. Each TAP reset is followed by a ``BIST_STATUS``
-                             scan from the first TCK cycle after it.
-``test=bist_core_reset``     A core reset while a run waits for the drain, in the  E-14, R3-3, R3-5, R3-6
-                             march, in the zeroing, with a start taken during it,
-                             after ``done``, with a TAP reset inside it, and of
-                             both ports in the march. ``STATUS`` is read at
-                             the first control edge at which the AXI port is
-                             ready, and ``BIST_STATUS`` is captured at the first
-                             TCK edge after the reset: BIST running with ``done``
-                             0 where a run starts again, the result kept after
-                             ``done``, and no run after a TAP reset or a reset of
-                             both ports. Requests sent with the first credits, and
-                             probes once the march has begun, stay queued until
-                             the new run has passed with no failure recorded, then
-                             complete.
-``test=bist_drain_probe``    BIST started while a board's ``RD_EX`` waits for the  R3-1
-                             memory controller's data, which the controller sends
-                             only once its own ``PRB_INV`` of the line has been
-                             answered. The probe is answered during the drain
-                             wait, the read completes, the run passes, and
-                             requests queued during the wait complete after it.
-``test=bist_fault``          Bit 1 of word 0x24 read inverted in every 256-word    R3-3
-                             macro for 11 reads. A run with every read of the
-                             word failing: ``done`` 1, ``pass`` 0, macros 0 to 8
-                             flagged, each first at 0x24. Then a core reset in
-                             the march of a second run after its one faulty
-                             read, after which the restarted run passes with
-                             nothing recorded, and lookups in set 0x24 with no
-                             error (section Failing memory).
-``test=random +seed=1`` to   5,000 random requests, probes and unexpected          all
-``+seed=3``                  responses on three home sets with more sectors than
-                             ways and four RDC sets, random output credits and
-                             response delays, and a different ``BOARD_ID`` and
-                             ``HOME_SHIFT`` per seed. Counters checked at the end.
-============================ ===================================================== ======================
+================================== ===================================================== ======================
+Run                                Contents                                              Review cases
+================================== ===================================================== ======================
+``test=workload``                  Lone misses and simultaneous pairs on an idle slice,  DR-14
+                                   2,400 back-to-back directory and RDC requests, then
+                                   1,300 responses at one per cycle from probes and RDC
+                                   misses. Prints the figures below.
+``test=sector``                    Back-to-back requests to one line and to one set. A   DR-1, DR-2, DR-5,
+                                   request to the victim line 1 to 10 cycles behind the  DR-11, DR-14
+                                   miss, with the history repeated after a core reset
+                                   so the victim is known. A flush of a sector held by
+                                   two boards, then a request to each line. A
+                                   completion swept over 13 cycles around the lookup of
+                                   a request to its line. Eight busy RDC ways and a
+                                   ninth miss, whose forward must leave within 8
+                                   cycles. The three pipeline cases below, and the
+                                   pseudo-LRU and wait-target cases.
+``test=protocol``                  Every row of the directory, memory-probe and RDC      DR-3, R2-1, R2-2,
+                                   tables. A remote fetch in which the home probes the   R2-4
+                                   requesting board. A memory-controller probe that
+                                   meets a directory eviction. A local write's probe
+                                   that meets a pending remote read, with a later probe
+                                   to check the kept presence bit. Requests that wait
+                                   behind an eviction. A waiting request whose line is
+                                   evicted before its replay, swept over 13 arrival
+                                   times. A change of ``BOARD_ID`` and ``HOME_SHIFT``.
+                                   Two probes of one sector while the first waits for
+                                   its answers, and two probes that waited on one read,
+                                   which must both be looked up within 100 cycles of
+                                   its acknowledgement, on both sides of the slice.
+                                   The eight protocol cases below.                       M-1, M-2, M-4 to M-8
+``test=full``                      The local and home classes filled with held           DR-4, DR-12, R2-3
+                                   requests, then probes from a remote home, which must
+                                   complete. All classes full and ``STATUS`` read. The
+                                   request channel of the forward output without
+                                   credits while probes flow on the other two, a
+                                   message beyond the credits held, one credit at a
+                                   time, and the response output without credits. Ten
+                                   RDC misses completed in a shuffled order while the
+                                   response output has no credit, then with one and
+                                   with plenty. A nearly full table with evicting
+                                   misses. The case ``memory_probe_class_full`` and
+                                   the forward round-robin case.                         M-3
+``test=errors``                    Register map, ``VERSION`` 0x0001_0300 among it, and a DR-10
+                                   read held behind a pending write response (below).
+                                   Every kind of message that breaks the
+                                   accepted-message table, one at a time, back to back
+                                   and three in one cycle. Responses to a free entry, to
+                                   a tag beyond the table and from a unit that is not
+                                   owed, an acknowledgement from another board and a
+                                   second one from the reader. Corrected and
+                                   uncorrectable errors in the directory, the RDC tags
+                                   and the replacement words, with counts, log, address
+                                   and interrupt. A full directory set with a lost way,
+                                   found by memory probes, then misses in that set,
+                                   which probe every other board and wait until a probe
+                                   frees a way.
+``test=resets``                    Random traffic with a control reset, a TAP reset and  DR-8
+                                   a core reset, each alone. An access in the first
+                                   cycle after each one ends. Late responses after the
+                                   core reset, which must be dropped and logged. A core
+                                   reset in the middle of each kind of transaction (a
+                                   read waiting for memory data, for probe responses
+                                   and for its acknowledgement, a write back, an RDC
+                                   miss waiting for the home and for its
+                                   acknowledgement, an RDC hit, a home probe, a memory
+                                   probe waiting for boards and on a read, an eviction
+                                   waiting for its flush and for ``MEM_WR``, an install
+                                   waiting for a way, and full output queues), each
+                                   followed by a request and a probe of each side.
+``test=late_response``             Release 1.2 only (``eco/tb.patch``). A core reset     E-1, E-2, E-5,
+                                   alone in mid-traffic while the memory controller's    E-6, E-9, E-10
+                                   ``RSP_DATA`` of a read is held, then a new read on
+                                   the same entry, and the held response delivered
+                                   ahead of the new one: it must be dropped, counted
+                                   and logged as ``RESP``, and the new read must
+                                   complete on its own data. Responses to that entry
+                                   in the other epochs. The same with a board's
+                                   ``RSP_ACK`` to a memory-controller probe. A control
+                                   reset alone at a nonzero epoch with a read held
+                                   across it, back-to-back core resets until the epoch
+                                   wraps, both resets together, and a response in the
+                                   first cycle after a core reset ends (``PROTO``).
+``test=bist``                      IDCODE, IR capture and BYPASS, and scans that pause   DR-9, R3-1
+                                   in Pause-IR and Pause-DR, leave Exit2-DR to Update-DR
+                                   and go from Select-IR to Test-Logic-Reset. A BIST run
+                                   from the TAP with its cycle count. A run started with
+                                   transactions in flight: probes sent while it waits
+                                   for the drain are answered, both request queues fill
+                                   during the wait and both probe queues once the march
+                                   has begun, no credit returns during the run, and one
+                                   message more on each without a credit must be dropped
+                                   as ``PROTO``. A TAP reset during a run, then a full
+                                   run.
+``test=core_reset_ports``          A core reset alone with four transactions open, once  E-14, R3-2, R3-4,
+                                   with the third edge after the release on a control    R3-12
+                                   edge and once between two. A message at the last edge
+                                   before the reset stage acts, then messages, unknown
+                                   values and credit pulses on every input to the end of
+                                   the window, with the outputs low from the second
+                                   edge. A message without a credit at the first edge
+                                   after the reset (``PROTO``) and an output credit
+                                   pulse there, which counts. The AXI readies rise at
+                                   the first control edge after the third edge, where a
+                                   ``CONFIG`` write held up during the reset is taken
+                                   and then read back. Counters unchanged across the
+                                   reset, exactly 4, 4, 4, 4 and 8 input credits,
+                                   exactly 3, 2, 1 and 6 output credits with as many
+                                   sends, a request queue filled to its depth and one
+                                   message more (``PROTO``), and the responses held
+                                   across the reset delivered with the old epoch
+                                   (``RESP``).
+``test=bist_tap_reset``            A TAP reset while a run waits for the drain behind a  E-14, R3-1, R3-3, R3-7
+                                   held read, with requests queued and a home probe
+                                   answered during the wait. The requests complete, the
+                                   read completes on its own data, and reads of lines
+                                   held in M still probe their owners. A TAP reset in
+                                   the march and in the zeroing, after which the
+                                   directory is empty. A TAP reset just before and just
+                                   after the first core edge after the TCK edge that
+                                   leaves the Update-DR of ``BIST_CTRL``, and just
+                                   before the fourth: no run starts and the directory is
+                                   kept. Each TAP reset is followed by a ``BIST_STATUS``
+                                   scan from the first TCK cycle after it.
+``test=bist_core_reset``           A core reset while a run waits for the drain, in the  E-14, R3-3, R3-5, R3-6
+                                   march, in the zeroing, with a start taken during it,
+                                   after ``done``, with a TAP reset inside it, and of
+                                   both ports in the march. ``STATUS`` is read at
+                                   the first control edge at which the AXI port is
+                                   ready, and ``BIST_STATUS`` is captured at the first
+                                   TCK edge after the reset: BIST running with ``done``
+                                   0 where a run starts again, the result kept after
+                                   ``done``, and no run after a TAP reset or a reset of
+                                   both ports. Requests sent with the first credits, and
+                                   probes once the march has begun, stay queued until
+                                   the new run has passed with no failure recorded, then
+                                   complete.
+``test=bist_drain_probe``          BIST started while a board's ``RD_EX`` waits for the  R3-1
+                                   memory controller's data, which the controller sends
+                                   only once its own ``PRB_INV`` of the line has been
+                                   answered. The probe is answered during the drain
+                                   wait, the read completes, the run passes, and
+                                   requests queued during the wait complete after it.
+``test=bist_fault``                Bit 1 of word 0x24 read inverted in every 256-word    R3-3
+                                   macro for 11 reads. A run with every read of the
+                                   word failing: ``done`` 1, ``pass`` 0, macros 0 to 8
+                                   flagged, each first at 0x24. Then a core reset in
+                                   the march of a second run after its one faulty
+                                   read, after which the restarted run passes with
+                                   nothing recorded, and lookups in set 0x24 with no
+                                   error (section Failing memory).
+``test=probe_passes_write_back``   At a remote slice, socket 8's ``WB`` of a line it
+                                   holds E, forwarded to the home, whose ``RSP_DONE`` is
+                                   held. A home ``PRB_INV``, ``PRB_SH`` and
+                                   ``PRB_FLUSH`` of the line (one each, after a
+                                   power-on) must reach both sockets and be answered
+                                   with ``RSP_ACK`` dirty within 300 cycles, before
+                                   the ``WB`` completes.
+``test=memory_probe_read_dirty``   At the home, board 4's ``RD_SH`` of a line M at board
+                                   2 waits for memory data. A memory ``PRB_INV`` or
+                                   ``PRB_SH`` arrives with board 2's dirty answer to the
+                                   read delivered before the probe's lookup, after it,
+                                   or after the probe's own boards answered (six cases).
+                                   The ``RSP_ACK`` must have ``dirty`` set and must not
+                                   leave before board 2's answer, and board 4's
+                                   ``RSP_DATA`` must be clean.
+``test=directory_grant``           ``RD_SH`` and ``RD_EX`` of uncached home lines with
+                                   the memory controller's ``RSP_DATA`` at each of the
+                                   four values of ``shared`` and ``excl``. The final
+                                   ``RSP_DATA`` must have shared 1 excl 0 for ``RD_SH``
+                                   and shared 0 excl 1 for ``RD_EX``.
+``test=squash_free_wake``          Board 3's ``RD_SH`` of line 1 of a sector waits for
+                                   its acknowledgement, with board 1's ``WB`` of line 0,
+                                   which writes nothing, and board 2's ``RD_EX`` of line
+                                   1 behind it. A memory ``PRB_SH`` of line 1 arrives 0
+                                   to 14 cycles after the acknowledgement, while board
+                                   2's memory data is held. The probe must be answered
+                                   within 300 cycles, and the ``RD_EX`` must then
+                                   complete.
+``test=eviction_other_line``       Line 0 of eight sectors of one set is M at board 1,
+                                   and a ninth read evicts one. Board 1's flush answer
+                                   is dirty, and a memory ``PRB_INV`` or ``PRB_SH`` of
+                                   the victim's line 1 arrives from 8 cycles before it
+                                   to 4 after (26 cases). ``MEM_WR`` must be sent, the
+                                   probe must wait for its ``RSP_DONE``, and its
+                                   ``RSP_ACK`` must be clean.
+``test=axi_ready_edges``           A write and a read of ``IRQ_ENABLE`` presented by the
+                                   master, with ``core_rst_n`` falling 0.05 to 1.66 ns
+                                   after the valid, before the control edge that takes
+                                   the access (eight points each). An access that the
+                                   master saw taken must be answered after the reset,
+                                   the write must reach the register and the read must
+                                   return it. The same with both reset ports falling,
+                                   where the master is reset too and the port must work
+                                   afterwards. The readies must move only at control
+                                   edges.
+``test=random +seed=1`` to         5,000 random requests, probes and unexpected          all
+``+seed=3``                        responses on three home sets with more sectors than
+                                   ways and four RDC sets, random output credits and
+                                   response delays, and a different ``BOARD_ID`` and
+                                   ``HOME_SHIFT`` per seed. Counters checked at the end.
+================================== ===================================================== ======================
 
 Directed cases
 ~~~~~~~~~~~~~~
@@ -458,8 +507,8 @@ Case                                           Run       Expected outcome checke
                                                          The read's ``RSP_DATA`` waits for its install.
 ``eviction_flush_data_lost``                   protocol  A dirty flush with no memory probe waiting sends
                                                          ``MEM_WR``. Memory probes of both lines sent before its
-                                                         ``RSP_DONE`` wait on the eviction and return ``dirty``,
-                                                         and one sent afterwards misses clean.
+                                                         ``RSP_DONE`` wait on the eviction and then miss clean,
+                                                         and so does one sent afterwards.
 ``write_back_after_probe``                     protocol  A ``WB`` from board 2 after a ``PRB_INV`` from memory has
                                                          taken its data finds X in I, sends no ``MEM_WR`` and is
                                                          answered with ``RSP_DONE``. A ``WB`` sent while board 2's
@@ -539,10 +588,15 @@ waits for its memory data, and the bench follows the table there too.
 Checks that hold in every run: no output message without a credit, no input
 credit granted twice or during reset and array initialization, no message,
 credit or unknown value on the crossbar control outputs from the second core
-edge of a core reset, AXI ready low while either reset port is low and up to
-the third core edge after ``core_rst_n`` rises, AXI outputs and ``irq``
-changing only at control clock edges, and no unknown value on any control
-output after reset.
+edge of a core reset, AXI readies that move only in the time step of a control
+edge, AXI readies low after the control edge at which either register group
+takes its reset (the first control edge from the second core edge after
+``core_rst_n`` falls, and the second control edge after ``ctrl_rst_n`` falls)
+and up to the third core edge after ``core_rst_n`` rises, AXI outputs and
+``irq`` changing only at control clock edges, and no unknown value on any
+control output after reset. The ready check runs on every change of a ready,
+not once a cycle, because a fall between control edges reaches a master
+behind its output delay as a taken transfer.
 
 Figures
 -------
