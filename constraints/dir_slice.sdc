@@ -123,7 +123,7 @@ if {$mode in {shift capture}} {
     # The synchronizer flops are still cleared from the ports, but test_mode deselects their outputs, so
     # their removal is not checked, as in functional use. Recovery stays timed.
     set synchronizers [get_cells -filter "ref_name =~ DFFASR*" \
-        {u_core_reset_sync.* u_ctrl_reset_sync.* u_ctrl_reset_core_sync.* u_axi_reset_sync.*}]
+        {u_core_reset_sync.* u_ctrl_reset_sync.* u_ctrl_reset_core_sync.*}]
     set_false_path -hold -from $bypassed_resets -to $synchronizers
 
     if {$mode eq "capture"} {

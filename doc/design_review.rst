@@ -88,7 +88,8 @@ Protocol model
 --------------
 
 The message model (``model/protocol.m``) failed on the interface rules as
-first written in the eight ways below. Each fix is in the interface document,
+first written in the eight ways M-1 to M-8 below, and on the rules of release
+1.3 in the four ways M-9 to M-12. Each fix is in the interface document,
 and each counterexample is kept as a directed case in ``tests/cases/``.
 
 ===== ======== =================================================== ============================================= =====================================
@@ -118,6 +119,21 @@ M-7   serious  Dirty data returned by a flush had no way back to   An eviction t
 M-8   serious  A ``WB`` from a board no longer held as owner sent  Such a ``WB`` writes nothing, and its         ``write_back_after_probe`` in
                ``MEM_WR`` and overwrote a newer value in memory.   response waits for memory-controller probes    ``test=protocol``
                                                                    still owed by that board.
+M-9   serious  A probe at a remote slice waited on a forwarded    A probe passes a request that waits for the   ``probe_passes_forwarded_write_back``
+               ``WB``, which the home served only after its own    home's ``RSP_DATA`` or ``RSP_DONE``, a        in ``test=probe_passes_write_back``
+               earlier transaction of the sector: deadlock.        forwarded ``WB`` included.
+M-10  serious  A memory-controller probe that passed a read        The probe answers only after the read has     ``memory_probe_waits_for_read_boards``
+               waiting for ``MEM_RDX`` answered before the read's  every board response that it waits for.      in ``test=memory_probe_read_dirty``
+               ``PRB_INV`` reached a sharer, so the local socket
+               took the line exclusive beside a shared copy.
+M-11  serious  With that wait alone, the owner's dirty response    Every dirty board response of the read goes   ``memory_probe_takes_read_dirty``
+               reached the read after the probe's lookup, the      to the probe, and the read completes with     in ``test=memory_probe_read_dirty``
+               probe answered clean and the read handed the old    the memory controller's data.
+               data on.
+M-12  serious  A dirty flush of one line of a sector, with a       An eviction with dirty data always sends      ``eviction_dirty_other_line`` in
+               memory-controller probe of the other line waiting,  ``MEM_WR``, and a waiting probe takes none    ``test=eviction_other_line``
+               sent no ``MEM_WR``, and the probe's dirty answer    of its data.
+               named only its own line.
 ===== ======== =================================================== ============================================= =====================================
 
 R2-3 changes the plan's port list: ``xb_fwd_credit`` is three bits wide. The

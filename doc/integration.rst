@@ -93,7 +93,8 @@ its own and the registers leave reset at the third edge of their clock. Each may
   zeroed again, so a TAP reset then loses the directory, like a core reset.
 * ``ctrl_rst_n`` alone resets the AXI4-Lite interface, the counters, error
   logs and interrupt state. Transactions go on. The AXI4-Lite ready outputs
-  are low while it is in effect.
+  are low while it is in effect, and the AXI4-Lite master must be reset with
+  it.
 * ``core_rst_n`` alone is a recovery action, and the boards may keep running
   through it. The system stops new traffic to the slice, flushes the boards'
   copies of its lines, and resets the crossbar end of every link of the slice

@@ -71,9 +71,7 @@ Port                     Dir   Width  Function
 ======================== ===== ====== ==============================================
 
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held low, and
-``scan_out`` has no meaning. While ``test_mode`` is high, ``axi_awready``,
-``axi_wready`` and ``axi_arready`` also follow ``core_rst_n`` and
-``ctrl_rst_n`` without a register.
+``scan_out`` has no meaning.
 
 The forward output carries three virtual channels: requests, probes to the
 local sockets and probes to other boards. Probes to other boards have their own
@@ -275,15 +273,19 @@ and the order between a probe held for want of output space and later requests
 is free.
 
 A probe waits for the transaction of a request of its sector that has been
-looked up before it and is still pending, unless that request still waits
-for data from the probe's own sender: at the home the memory controller's
-``RSP_DATA``, at a remote slice the home's ``RSP_DATA``. The memory
-controller and the home serve a request only after their own probe has been
-answered, so waiting on such a request would deadlock (review case DR-3). A
-probe that passes such a request takes any dirty data that the request has
-already collected from boards (its response has ``dirty`` set), and the
-request then completes with the memory controller's data. A probe that waits
-on nothing is looked up at once. A probe also waits behind an earlier probe of
+looked up before it and is still pending, unless that request still waits for
+the probe's own sender to serve it: at the home a read that waits for the
+memory controller's ``RSP_DATA``, at a remote slice any request that waits for
+the home's ``RSP_DATA`` or ``RSP_DONE``, a forwarded ``WB`` included. The
+memory controller and the home serve a request only after their own probe has
+been answered, so waiting on such a request would deadlock (review case
+DR-3). At the home a ``WB`` whose ``MEM_WR`` waits for its ``RSP_DONE`` is
+waited on, since the memory controller takes ``MEM_WR`` at any time. A probe
+that passes a forwarded ``WB`` is sent to both sockets, and the socket that
+sent the ``WB`` answers from its victim buffer. The home then serves the
+``WB`` as its directory stands at that lookup. A memory-controller probe that
+passes a read takes that read's dirty board responses (section Directory). A
+probe that waits on nothing is looked up at once. A probe also waits behind an earlier probe of
 its sector that has not been looked up yet, so probes of one sector are
 looked up in arrival order.
 
@@ -364,6 +366,15 @@ state that those requests' lookups wrote, and ``PRB_INV`` keeps exactly their
 boards in ``P``. Those boards have no copy yet and answer clean, and their data
 is still on the way to them (review case R2-2).
 
+At most one read of a line is looked up and pending at a time, so a
+memory-controller probe passes at most one read, the one that gives ``K``. The
+probe's ``RSP_ACK`` waits until that read has every board response that it
+waits for, and never for the memory controller's data. Every dirty board
+response that the read has received, or receives before the probe answers, is
+handed to the probe: the probe's ``RSP_ACK`` has ``dirty`` set, and the read's
+own ``dirty`` flag is cleared, so its final response carries only the
+``dirty`` flag of the memory controller's ``RSP_DATA``.
+
 A memory-controller probe that misses in the array while a read of its sector
 waits to install (below) and still waits for the memory controller's data
 takes that entry's new contents as the array's: it
@@ -379,18 +390,15 @@ any kind, install writes included, is an access to that way for the pseudo-LRU.
 A way is busy from the lookup that finds or takes it until that entry is freed.
 Evicting a way with a valid sector sends one ``PRB_FLUSH`` per valid sector to
 that sector's ``P``, in one message to the union of both, and the eviction
-stays pending until every board named has answered. A request or
+stays pending until every board named has answered. An eviction whose flush
+returned dirty data sends ``MEM_WR`` to the memory controller (request
+channel, the eviction's tag in ``tid``) and completes on its ``RSP_DONE``. The
+``MEM_WR`` carries the sector address as the ``PRB_FLUSH`` does and writes
+both lines of the sector with the data that the flush returned. A request or
 memory-controller probe to a sector that is being evicted waits for the
-eviction to complete. A memory-controller probe that waited for an eviction
-returns ``dirty`` if any flush response was dirty (review case R2-1). An
-eviction whose flush returned dirty data, and on which no memory-controller
-probe waits when its last flush response arrives, sends ``MEM_WR`` to the
-memory controller (request channel, the eviction's tag in ``tid``) and
-completes on its ``RSP_DONE``. A memory-controller probe that arrives in that
-time waits on the eviction and returns ``dirty``. The ``MEM_WR`` carries the
-sector address as the ``PRB_FLUSH`` does, and one ``MEM_WR`` serves both lines
-of the sector. The choice is made within two cycles of the last flush response,
-and a probe stopped in S2 behind the eviction counts as waiting.
+eviction to complete, so a memory-controller probe is looked up after memory
+has taken the evicted data (review case R2-1). It takes none of that data,
+and its ``RSP_ACK`` carries only what its own lookup and probes collect.
 
 When every way of the set is busy or unusable, the read still sends its
 messages at once and the entry keeps the new way's contents. It writes them to
@@ -403,8 +411,9 @@ no flush.
 A ``PRB_FLUSH`` carries the evicted sector's address with bit 8 clear and
 bits [7:6] of the request that caused the eviction.
 
-The final response of a directory request carries ``shared`` or ``excl`` as
-the table gives. That of an RDC miss carries the grant of the home's
+The final response of a directory request carries ``shared`` or ``excl``
+exactly as the table gives, whatever the flags of the memory controller's
+``RSP_DATA``. That of an RDC miss carries the grant of the home's
 ``RSP_DATA``, and that of an RDC hit has ``hit`` set with the grant that the
 RDC state gives.
 
@@ -448,8 +457,10 @@ The response input absorbs one message per cycle. The low ``I`` bits of its
 the responder. A response of another epoch, to an index of ``PENDING_ENTRIES``
 or more, to a free entry, or from a unit that the entry does not expect, is
 dropped, counted and logged as ``RESP``.
-Otherwise the responder is crossed off, its ``dirty`` bit merged, and the
-``shared`` and ``excl`` bits of a data response kept for the final response.
+Otherwise the responder is crossed off and its ``dirty`` bit merged, except
+where a memory-controller probe takes it (section Directory). For an RDC miss
+the ``shared`` and ``excl`` bits of the home's data response are kept for the
+final response.
 
 Ordering
 ~~~~~~~~
@@ -507,7 +518,7 @@ strobes select the bytes written. One transaction is served at a time.
 ======= ============== ====== =================================================
 Offset  Name           Access Contents
 ======= ============== ====== =================================================
-0x000   ``VERSION``    RO     release, 0x0001_0300 (table below)
+0x000   ``VERSION``    RO     release, 0x0001_0400 (table below)
 0x004   ``CONFIG``     RW     [2:0] ``BOARD_ID``, [13:8] ``HOME_SHIFT``
                               (reset 40)
 0x008   ``STATUS``     RO     [0] initialized, [1] BIST running (section TAP
@@ -531,14 +542,14 @@ to      ``COUNT15``
 ======= ============== ====== =================================================
 
 ======= ====================================================== ===========
-Bits    ``VERSION`` field                                      Release 1.3
+Bits    ``VERSION`` field                                      Release 1.4
 ======= ====================================================== ===========
 [31:16] major release                                          1
-[15:8]  minor release                                          3
+[15:8]  minor release                                          4
 [7:0]   revision, raised by a change of the metal layers alone 0
 ======= ====================================================== ===========
 
-Releases 1.0 to 1.2 read 0x0001_0000.
+Releases 1.0 to 1.2 read 0x0001_0000, and release 1.3 reads 0x0001_0300.
 
 ``CONFIG`` is held in core-domain registers, so a control reset alone keeps it.
 It may be written only while the slice is idle. ``HOME_SHIFT`` is 6 or more.
@@ -627,9 +638,13 @@ protocol model assumes.
 * A socket takes the line modified when the ``RSP_DATA`` of its ``RD_EX`` has
   ``dirty`` set, and otherwise exclusive.
 * The memory controller takes ``MEM_WR`` at any time, and serves ``MEM_RD`` and
-  ``MEM_RDX`` only when no local transaction holds the line. It probes the
-  slice once per local transaction and holds the line until the slice's
-  ``RSP_DONE``.
+  ``MEM_RDX`` only when no local transaction holds the line. It has one local
+  transaction of a line open at a time, probes the slice once per local
+  transaction and holds the line until the slice's ``RSP_DONE``.
+* The memory controller takes the data of a dirty ``RSP_ACK`` before it
+  carries out the local transaction that sent the probe. Its later
+  ``RSP_DATA`` for a read that the probe passed carries memory's data then,
+  with ``dirty`` clear.
 * A socket that receives ``PRB_FLUSH`` gives up both lines of the sector that
   it names.
 * The two sockets of one board keep coherence between themselves through the
@@ -680,18 +695,28 @@ outputs are low after the second edge, and credit pulses on ``xb_fwd_credit``
 and ``xb_rsp_credit`` are not counted until the reset has ended. The arrays are
 then initialized, and no input credit is granted before that is done.
 
-``axi_awready``, ``axi_wready`` and ``axi_arready`` fall as soon as
-``core_rst_n`` or ``ctrl_rst_n`` falls. They rise at the first control edge at
-which neither the core nor the control registers take their reset, so an access
-taken at the first control edge at which they are high, a write of ``CONFIG``
-among them, reaches registers that have left reset.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are registers and change
+only at control edges. They fall at the first control edge after
+``core_rst_n`` or ``ctrl_rst_n`` falls, so the last transfer taken before a
+reset is taken at that edge. It is no later than the first edge at which the
+registers behind the port take the reset, and may be that edge. A write or read
+taken before a core reset alone is carried out once the core registers have
+left the reset, and its ``axi_bvalid`` or ``axi_rvalid`` waits until then, so
+no write reaches a register in reset and no read returns one. A control reset
+resets the AXI4-Lite interface itself, and a transfer taken at the first
+control edge after ``ctrl_rst_n`` falls is dropped with the interface's state,
+so the master must be reset with ``ctrl_rst_n``. The readies rise at the first control edge at which
+neither the core nor the control registers take their reset, so the first
+transfer after a reset is taken at the next control edge, and a write of
+``CONFIG`` taken there reaches registers that have left reset.
 
 While ``test_mode`` is high, ``core_rst_n`` and ``ctrl_rst_n`` act without
 their synchronizers: the reset stage takes the port at each edge of its clock,
 so a register takes its reset at the edge after the first one at which the
 port is low, and leaves it at the edge after the first one at which the port
-is high. The AXI ready outputs fall with the port and rise once the core and
-control registers have left reset. The two ports are then synchronous inputs
+is high. The AXI ready registers take the port at each control edge, one edge
+ahead of the other registers, and rise once the core and control registers
+have left reset. The two ports are then synchronous inputs
 on ``core_clk`` and must change at least two core periods (2.222 ns) before the
 capture edge that samples them. ``tap_trst_n`` is synchronized in every mode.
 

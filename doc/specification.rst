@@ -145,11 +145,12 @@ wait                blocked flag and the index of the entry it waits on, the
                     ready-to-replay, install-pending
 memory wait         a home read that still waits for the memory controller's
                     data
-probe blocks        a looked-up request that no longer waits for data from
-                    upstream, on which a probe of its sector waits
-probe waiter        a memory probe waits on this victim
-eviction wait       a memory probe waits on a victim of its sector, either
-                    blocked behind it or queued behind an earlier probe
+probe blocks        a looked-up request that no longer waits for upstream to
+                    serve it, on which a probe of its sector waits
+pass wait           a memory probe waits for the board responses of the read
+                    that it passed
+passed              a read passed by a memory probe, with that probe's index,
+                    to which its dirty board responses go
 answered            the final response has left and the entry waits for its
                     acknowledgement (``owed`` then names the receiver)
 home tag            ``rtag`` of the home's ``RSP_DATA``, for the acknowledgement
@@ -183,9 +184,11 @@ serializes requests to the two lines of one sector, which share one way.
   lookup, and so its ``RSP_DONE``, therefore comes after every such probe has
   had its board's response (model finding M-8).
 * A probe waits on the looked-up request of its sector whose probe-blocks flag
-  is set, that is a request that no longer waits for data from the probe's
-  sender. A memory-controller probe also waits on a matching victim entry.
-  Replayed probes match in the same way.
+  is set, that is a request that no longer waits for the probe's sender to
+  serve it. At the home that flag is clear while a read waits for memory data,
+  and at a remote slice while the home owes any request a response, a
+  forwarded ``WB`` included. A memory-controller probe also waits on a
+  matching victim entry. Replayed probes match in the same way.
 * A new probe also waits on an earlier probe of its sector that has not been
   looked up yet, found by the probe tail flag. Probes woken in the same cycle
   would otherwise replay in entry order rather than in arrival order. The
@@ -201,18 +204,20 @@ probe-blocks and memory-wait flags, install state) is therefore kept for S4
 and two cycles beyond, as for victims. In S2 a probe compares its sector with
 these two records. A record that blocks probes squashes the probe, which is
 then blocked behind that entry, and a record that waits for memory data adds
-its board to the probe's pending-board set ``K``.
+its board to the probe's pending-board set ``K`` and gives the read that the
+probe passes.
+
+A record or victim stage whose entry is freed is cleared, so nothing is
+squashed behind an entry freed before the compare. A free of the squashing
+entry in the operation's S2 or S3 cycle is carried to S4, where the operation
+is made ready to replay instead of blocked, as for a free in the S4 cycle.
 
 A victim entry enters the table in S3. In that cycle the S0 comparators are
 free (S0 is only used in the other phase while the pipeline is busy), so the
 victim's sector is compared against every entry. The victim takes the tail
 flag only if no entry of its sector holds one. An existing chain of that
 sector then stays as it is, and its head blocks behind the victim when it
-replays or reaches S2. The same compare sets the eviction-wait flag of every
-memory probe of the sector that has not been looked up, and the victim's
-probe-waiter flag when there is one. A memory probe in S0 that meets a victim
-of its sector, or the victim entering in that cycle, sets both flags in the
-same way, also when it is written blocked behind an earlier probe.
+replays or reaches S2.
 
 Every entry that is freed wakes every entry that waits on it. By construction
 at most one of them is a request of the same chain, and the others are probes.
@@ -266,12 +271,23 @@ instead. When the probe is ``PRB_INV`` and the install holds every board, the
 probe sets the entry's narrowed flag, and the install then writes the
 requester alone.
 
+A memory-controller probe passes the read that gives ``K``, found by the S0
+match or an S2 record, and carries its index to S4. There the probe takes the
+read's ``dirty`` flag, the read's flag is cleared, the read records the
+probe's index, and the probe's pass-wait flag is set when the read still owes
+a board response. Both use the read's state after that cycle's response. A
+later dirty board response to the read sets the probe's ``dirty`` flag instead
+of the read's, and the read's last board response clears the probe's
+pass-wait flag. A probe with that flag set is not complete.
+
 Responses and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The response path reads the entry named by ``tid``, checks that it is valid
 and that ``src`` is owed, clears that bit and merges the flags. A data
-response also records its ``rtag``. An entry is complete when it has been
+response also records its ``rtag``. Only a local request keeps the
+``shared`` and ``excl`` flags of a data response, since a directory request's
+grant is written at its lookup. An entry is complete when it has been
 looked up, has no install pending and owes nothing. Entries whose lookup sent
 no message that needs an answer are complete from S4.
 
@@ -280,7 +296,7 @@ cycle it finds the entries that became complete in the previous cycle (at most
 two, one from S4 and one from the response path) and pushes their tags into a
 completion FIFO of ``PENDING_ENTRIES`` places, the lower index first. A victim
 is pushed with a write-back flag, which is set when its merged ``dirty`` flag
-is set and no memory probe waits on it.
+is set.
 
 Each cycle the scheduler takes one action:
 
@@ -297,8 +313,8 @@ send the head of the FIFO       the payload is read and the final response
                                 ``rtag``, and a read then waits in the
                                 acknowledgement phase for its requester's
                                 ``RSP_DONE``. Other entries are freed
-finish a victim                 a clean victim, or one with a probe waiting,
-                                is freed. A write-back victim sends
+finish a victim                 a clean victim is freed. A write-back victim
+                                sends
                                 ``MEM_WR`` and waits for the memory
                                 controller's ``RSP_DONE``
 =============================== ===============================================
@@ -306,11 +322,10 @@ finish a victim                 a clean victim, or one with a probe waiting,
 Releases go first. An action that sends a response waits for a free place in
 the response queue. ``MEM_WR`` enters the request queue of the forward output
 in a cycle in which S3 pushes nothing, and it reserves its place only when two
-are free, since stage P may reserve the other in the same cycle. A freed
-victim's merged ``dirty`` flag is passed to the memory probes blocked behind
-it. A probe with the eviction-wait flag that is queued behind an earlier probe
-takes the merged ``dirty`` flag of that probe when it is woken, so every
-memory probe that waited on the eviction returns it (review case R2-1).
+are free, since stage P may reserve the other in the same cycle. A memory
+probe blocked behind a victim is woken when the victim is freed, after its
+``MEM_WR`` has been answered, and takes none of its ``dirty`` flag (review
+case R2-1).
 
 Errors
 ~~~~~~
@@ -436,11 +451,12 @@ rises. In capture, the stage takes the port at one capture edge of its clock
 and resets the registers at the next, and a capture with the port released
 then releases them. The control stages are clocked by ``ctrl_clk``, so in
 capture their edges are the control pulses, every core edge while
-``ctrl_phase`` is held high. The AXI ready outputs are gated by a copy of the
-selection without a stage, so they fall as soon as a reset is asserted. The
-ready registers behind the gating take both the staged core reset and the
-staged control reset, so the outputs rise only after the core and the control
-registers have left reset. The TAP reset keeps its synchronizer, without a
+``ctrl_phase`` is held high. The AXI ready outputs are registers on
+``ctrl_clk``. They take the selections of the core and control resets, one
+clock ahead of the stages, and both staged resets, so they fall at the first
+control edge after either port falls and rise only after the core and the
+control registers have left reset. An access taken while the staged core
+reset is in effect waits for it to end. The TAP reset keeps its synchronizer, without a
 stage, in every mode. In shift and capture the core and control reset ports are
 timed as data on ``core_clk``, in capture over two cycles (Test of dir_slice,
 section Resets in scan test).
@@ -460,10 +476,11 @@ groups below are by unit, with their bits as declared in the RTL.
 ================================================= ===== ==================================
 Fields without reset                              Bits  Qualified by
 ================================================= ===== ==================================
-pending entry ``op``, ``addr``, ``cmd``,          2,336 ``valid``, and ``blocked`` for
-``src``, ``way``, ``home_tag``, ``wait_on``              ``wait_on``, ``looked_up`` for ``way``
+pending entry ``op``, ``addr``, ``cmd``,          2,528 ``valid``, and ``blocked`` for
+``src``, ``way``, ``home_tag``, ``wait_on``,             ``wait_on``, ``looked_up`` for
+``passer``                                              ``way``, ``passed`` for ``passer``
 pending replay contents                           63    ``replay_valid``
-lookup stages ``s1``, ``s2``, ``s3``              306   ``s1_valid``, ``s2_valid``,
+lookup stages ``s1``, ``s2``, ``s3``              327   ``s1_valid``, ``s2_valid``,
                                                         ``s3_valid``
 lookup read results ``s3_codeword``,              540   ``s3_valid``
 ``s3_tag_match``, ``s3_repl``, squash victim             and ``s3_squash``
@@ -480,7 +497,7 @@ completion contents (``free_entry``,              179   ``free_valid``, ``answer
 ``write_addr``, ``onward_tag``, ``onward_data``,        ``build_valid``
 ``build_entry``)
 response register contents                        22    ``response_valid``
-all                                               5,145
+all                                               5,358
 ================================================= ===== ==================================
 
 The tag epoch is the exception among control state (interface, section Tag

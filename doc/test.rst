@@ -137,17 +137,16 @@ Synchronizer                Port              Clock        Registers reset
 ``u_ctrl_reset_sync``       ``ctrl_rst_n``    ``ctrl_clk`` AXI4-Lite interface, ``irq``
 ``u_ctrl_reset_core_sync``  ``ctrl_rst_n``    ``core_clk`` counters, error log, ``IRQ_STATUS``,
                                                            ``IRQ_ENABLE``, ``ERR_INJECT``
-``u_axi_reset_sync``        both              ``ctrl_clk`` none, it gates the AXI ready outputs
-                                                           (no stage)
 ``u_tap_reset_sync``        ``tap_trst_n``    ``tap_tck``  TAP, always through the synchronizer
 =========================== ================= ============ =====================================
 
 The selection is an ``INVx1`` and an ``AO22x1`` of the kit, instantiated in
 ``ds_reset_sync`` and kept by synthesis. Synthesis mapped a plain multiplexer
 to an ``OA222`` with a redundant term, through which timing saw the port reach
-the registers in functional use (``runs/reset_bypass.rst``). In test the AXI
-ready outputs fall and rise with the two ports, and their registers follow
-the control reset's stage.
+the registers in functional use (``runs/reset_bypass.rst``). The AXI ready
+registers take the selections of the core and control resets as well as both
+stages, so in test they take a port at the capture edge at which the stages
+take it, and are released with the registers.
 
 The synchronizer flops are still cleared from their port in test, but their
 outputs are not selected, so scan neither controls nor observes them. They
@@ -156,10 +155,9 @@ are exercised only by the functional resets (testbench ``test=resets`` and
 
 In shift and capture the two ports are data inputs on ``core_clk`` with the
 scan ports' budget, 3,000 ps in shift and 500 ps in capture, and hold is
-checked. The ports now drive only the reset stages and, through the early
-copy, the AXI ready outputs, whose path from the port does not fit one core
-cycle with the input and output budgets, so capture gives a change of either
-port two core cycles (a multicycle path). The tester must
+checked. The ports drive the reset stages and, through the selections, the AXI
+ready registers, and the reset trees behind the stages take about 1 ns, so
+capture gives a change of either port two core cycles (a multicycle path). The tester must
 therefore change ``core_rst_n`` and ``ctrl_rst_n`` at least two core periods
 before the capture edge that samples them (Interface of dir_slice, section
 Resets and initialization). Removal at the synchronizer flops is not checked
@@ -259,7 +257,7 @@ Target                           Pass condition
                                  includes array initialization, an AXI4-Lite
                                  write and two reads, and a TAP reset and
                                  IDCODE selection.
-``check-version``                ``VERSION`` reads 0x0001_0300 through the
+``check-version``                ``VERSION`` reads 0x0001_0400 through the
                                  AXI4-Lite port of ``VERSION_NETLIST``, and
                                  forcing the net of each bit's driving tie
                                  cell to the other value flips that bit
@@ -434,7 +432,7 @@ BIST with a stuck bit in ``u_tag1``       fails, ``u_tag1`` at 0x5A only
 control outputs after reset               none unknown in 901 checked cycles
 control outputs without ``ctrl_rst_n``    fails, 10,358 unknown control
                                           outputs in 2,089 cycles
-``VERSION`` through the AXI4-Lite port    0x0001_0300, each of the 32 bits
+``VERSION`` through the AXI4-Lite port    0x0001_0400, each of the 32 bits
                                           flips alone when its tie net is
                                           forced
 ``VERSION`` with bit 9 left unforced      fails, bit 9 reads unchanged

@@ -4,6 +4,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # a buffer at every port that switches
 buffer_ports -inputs -outputs
+
 detailed_placement
 
 # clock gates in SLVT
@@ -157,6 +158,27 @@ source $env(LAYOUT_HOOKS)/area_price.tcl
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# The design repair can split a port's net into a buffer and a few pins left on the port, passing over
+# the port buffer. Such a port gets a buffer of its own in front of all its loads.
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} continue
+    set net [$port getNet]
+    set buffered 0
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getType] ne "CORE"} continue
+        if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]] || [string match {HB*} [[[$iterm getInst] getMaster] getName]]} {
+            incr buffered
+        } else {
+            incr unbuffered
+        }
+    }
+    if {$buffered > 0 && $unbuffered > 0} {
+        puts "port [$port getName]: $buffered buffers and $unbuffered other loads, buffered in front"
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_SL -net [get_nets [$net getName]] -buffer_name port_split -net_name port_split
+    }
+}
 detailed_placement
 check_placement -verbose
 global_connect

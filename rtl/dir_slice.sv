@@ -58,10 +58,11 @@ module dir_slice #(
   logic                ctrl_phase_q;
   logic                ctrl_clk;
   logic                core_reset_n;
+  logic                core_reset_early_n;
+  logic                ctrl_reset_early_n;
   logic                core_reset;
   logic                ctrl_reset_n;
   logic                ctrl_reset_core_n;
-  logic                axi_enable;
   logic                tap_reset_n;
 
   logic [2:0]          cfg_board_id;
@@ -137,10 +138,11 @@ module dir_slice #(
 
   // reset synchronizers, passed by in scan test, each with a stage behind it
   ds_reset_sync u_core_reset_sync (
-    .clk        (core_clk),
-    .reset_in_n (core_rst_n),
-    .test_mode  (test_mode),
-    .reset_n    (core_reset_n)
+    .clk           (core_clk),
+    .reset_in_n    (core_rst_n),
+    .test_mode     (test_mode),
+    .reset_early_n (core_reset_early_n),
+    .reset_n       (core_reset_n)
   );
 
   assign core_reset = !core_reset_n;
@@ -169,39 +171,30 @@ module dir_slice #(
   assign tag_base = {tag_epoch, TAG_INDEX_BITS'(0)};
 
   ds_reset_sync u_ctrl_reset_sync (
-    .clk        (ctrl_clk),
-    .reset_in_n (ctrl_rst_n),
-    .test_mode  (test_mode),
-    .reset_n    (ctrl_reset_n)
+    .clk           (ctrl_clk),
+    .reset_in_n    (ctrl_rst_n),
+    .test_mode     (test_mode),
+    .reset_early_n (ctrl_reset_early_n),
+    .reset_n       (ctrl_reset_n)
   );
 
   ds_reset_sync u_ctrl_reset_core_sync (
     .clk        (core_clk),
     .reset_in_n (ctrl_rst_n),
     .test_mode  (test_mode),
+    .reset_early_n (),
     .reset_n    (ctrl_reset_core_n)
-  );
-
-  // The axi ready outputs get their own copy, set by either reset, which falls as
-  // soon as a reset is asserted. It has no stage, because the ready registers
-  // behind it take the staged control reset and rise only after it ends.
-  ds_reset_sync #(
-    .RESET_STAGE (1'b0)
-  ) u_axi_reset_sync (
-    .clk        (ctrl_clk),
-    .reset_in_n (core_rst_n && ctrl_rst_n),
-    .test_mode  (test_mode),
-    .reset_n    (axi_enable)
   );
 
   // the TAP is not scanned, so its reset keeps the synchronizer in test
   ds_reset_sync #(
     .TEST_BYPASS (1'b0)
   ) u_tap_reset_sync (
-    .clk        (tap_tck),
-    .reset_in_n (tap_trst_n),
-    .test_mode  (1'b0),
-    .reset_n    (tap_reset_n)
+    .clk           (tap_tck),
+    .reset_in_n    (tap_trst_n),
+    .test_mode     (1'b0),
+    .reset_early_n (),
+    .reset_n       (tap_reset_n)
   );
 
   // protocol core
@@ -267,50 +260,51 @@ module dir_slice #(
 
   // registers
   ds_regs u_regs (
-    .core_clk          (core_clk),
-    .ctrl_clk          (ctrl_clk),
-    .ctrl_edge         (ctrl_phase_q),
-    .core_reset_n      (core_reset_n),
-    .ctrl_reset_n      (ctrl_reset_n),
-    .ctrl_reset_core_n (ctrl_reset_core_n),
-    .axi_enable        (axi_enable),
-    .axi_awvalid       (axi_awvalid),
-    .axi_awready       (axi_awready),
-    .axi_awaddr        (axi_awaddr),
-    .axi_wvalid        (axi_wvalid),
-    .axi_wready        (axi_wready),
-    .axi_wdata         (axi_wdata),
-    .axi_wstrb         (axi_wstrb),
-    .axi_bvalid        (axi_bvalid),
-    .axi_bready        (axi_bready),
-    .axi_bresp         (axi_bresp),
-    .axi_arvalid       (axi_arvalid),
-    .axi_arready       (axi_arready),
-    .axi_araddr        (axi_araddr),
-    .axi_rvalid        (axi_rvalid),
-    .axi_rready        (axi_rready),
-    .axi_rdata         (axi_rdata),
-    .axi_rresp         (axi_rresp),
-    .irq               (irq),
-    .cfg_board_id      (cfg_board_id),
-    .cfg_home_shift    (cfg_home_shift),
-    .inj_arm           (inj_arm),
-    .inj_array         (inj_array),
-    .inj_way           (inj_way),
-    .inj_mask          (inj_mask),
-    .inj_done          (inj_done),
-    .event_pulse       (event_pulse),
-    .err_valid         (err_valid),
-    .err_class         (err_class),
-    .err_set           (err_set),
-    .err_way           (err_way),
-    .err_classes       (err_classes),
-    .err_corrected     (err_corrected),
-    .err_uncorrectable (err_uncorrectable),
-    .err_other         (err_other),
-    .init_done         (init_done),
-    .pending_used      (pending_used),
-    .bist_running      (bist_running)
+    .core_clk           (core_clk),
+    .ctrl_clk           (ctrl_clk),
+    .ctrl_edge          (ctrl_phase_q),
+    .core_reset_n       (core_reset_n),
+    .core_reset_early_n (core_reset_early_n),
+    .ctrl_reset_early_n (ctrl_reset_early_n),
+    .ctrl_reset_n       (ctrl_reset_n),
+    .ctrl_reset_core_n  (ctrl_reset_core_n),
+    .axi_awvalid        (axi_awvalid),
+    .axi_awready        (axi_awready),
+    .axi_awaddr         (axi_awaddr),
+    .axi_wvalid         (axi_wvalid),
+    .axi_wready         (axi_wready),
+    .axi_wdata          (axi_wdata),
+    .axi_wstrb          (axi_wstrb),
+    .axi_bvalid         (axi_bvalid),
+    .axi_bready         (axi_bready),
+    .axi_bresp          (axi_bresp),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_araddr         (axi_araddr),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .irq                (irq),
+    .cfg_board_id       (cfg_board_id),
+    .cfg_home_shift     (cfg_home_shift),
+    .inj_arm            (inj_arm),
+    .inj_array          (inj_array),
+    .inj_way            (inj_way),
+    .inj_mask           (inj_mask),
+    .inj_done           (inj_done),
+    .event_pulse        (event_pulse),
+    .err_valid          (err_valid),
+    .err_class          (err_class),
+    .err_set            (err_set),
+    .err_way            (err_way),
+    .err_classes        (err_classes),
+    .err_corrected      (err_corrected),
+    .err_uncorrectable  (err_uncorrectable),
+    .err_other          (err_other),
+    .init_done          (init_done),
+    .pending_used       (pending_used),
+    .bist_running       (bist_running)
   );
 
   // test access and memory bist

@@ -15,7 +15,6 @@ module ds_complete
   input  logic [ENTRIES-1:0] entry_shared,
   input  logic [ENTRIES-1:0] entry_excl,
   input  logic [ENTRIES-1:0] entry_hit,
-  input  logic [ENTRIES-1:0] entry_probe_waiter,
   input  logic [ENTRIES-1:0] entry_acknowledged,
   input  logic [ENTRIES-1:0] entry_acknowledge,
   input  logic [ENTRIES-1:0] entry_onward,
@@ -101,11 +100,9 @@ module ds_complete
   assign head_valid = (queued != 7'd0);
   assign {head_write_back, head} = order[read_pointer];
 
-  // a dirty victim with no memory probe waiting on it writes memory
-  assign low_write_back = entry_victim[rising_low[POINTER_BITS-1:0]] & entry_dirty[rising_low[POINTER_BITS-1:0]]
-                        & ~entry_probe_waiter[rising_low[POINTER_BITS-1:0]];
-  assign high_write_back = entry_victim[rising_high[POINTER_BITS-1:0]] & entry_dirty[rising_high[POINTER_BITS-1:0]]
-                         & ~entry_probe_waiter[rising_high[POINTER_BITS-1:0]];
+  // a dirty victim writes memory, and a memory probe waiting on it is looked up after the write
+  assign low_write_back = entry_victim[rising_low[POINTER_BITS-1:0]] & entry_dirty[rising_low[POINTER_BITS-1:0]];
+  assign high_write_back = entry_victim[rising_high[POINTER_BITS-1:0]] & entry_dirty[rising_high[POINTER_BITS-1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin

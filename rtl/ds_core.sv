@@ -263,12 +263,13 @@ module ds_core
   logic                       s0_install_wide;
   logic [5:0]                 s0_install_entry;
   logic                       s0_narrowed;
+  logic                       s0_pass_valid;
+  logic [5:0]                 s0_pass_entry;
   logic                       s1_directory;
   logic [7:0]                 s1_set;
   logic [7:0]                 s1_busy;
   logic                       s4_update;
   logic [5:0]                 s4_entry;
-  logic                       s4_memory_probe;
   logic                       s4_memory_wait;
   logic                       s4_probe_blocks;
   logic                       s4_wide;
@@ -276,6 +277,9 @@ module ds_core
   logic [5:0]                 s4_narrow_entry;
   logic                       s4_squash;
   logic [5:0]                 s4_squash_victim;
+  logic                       s4_squash_freed;
+  logic                       s4_pass;
+  logic [5:0]                 s4_pass_entry;
   logic                       s4_install_replay;
   logic [10:0]                s4_owed;
   logic                       s4_shared;
@@ -305,7 +309,6 @@ module ds_core
   logic [PENDING_ENTRIES-1:0] entry_shared;
   logic [PENDING_ENTRIES-1:0] entry_excl;
   logic [PENDING_ENTRIES-1:0] entry_hit;
-  logic [PENDING_ENTRIES-1:0] entry_probe_waiter;
   logic [PENDING_ENTRIES-1:0] entry_acknowledged;
   logic [PENDING_ENTRIES-1:0] entry_acknowledge;
   logic [PENDING_ENTRIES-1:0] entry_onward;
@@ -365,12 +368,13 @@ module ds_core
     .s0_install_wide(s0_install_wide),
     .s0_install_entry(s0_install_entry),
     .s0_narrowed(s0_narrowed),
+    .s0_pass_valid(s0_pass_valid),
+    .s0_pass_entry(s0_pass_entry),
     .s1_directory(s1_directory),
     .s1_set(s1_set),
     .s1_busy(s1_busy),
     .s4_update(s4_update),
     .s4_entry(s4_entry),
-    .s4_memory_probe(s4_memory_probe),
     .s4_memory_wait(s4_memory_wait),
     .s4_probe_blocks(s4_probe_blocks),
     .s4_wide(s4_wide),
@@ -378,6 +382,9 @@ module ds_core
     .s4_narrow_entry(s4_narrow_entry),
     .s4_squash(s4_squash),
     .s4_squash_victim(s4_squash_victim),
+    .s4_squash_freed(s4_squash_freed),
+    .s4_pass(s4_pass),
+    .s4_pass_entry(s4_pass_entry),
     .s4_install_replay(s4_install_replay),
     .s4_owed(s4_owed),
     .s4_shared(s4_shared),
@@ -405,7 +412,6 @@ module ds_core
     .entry_shared(entry_shared),
     .entry_excl(entry_excl),
     .entry_hit(entry_hit),
-    .entry_probe_waiter(entry_probe_waiter),
     .entry_acknowledged(entry_acknowledged),
     .entry_acknowledge(entry_acknowledge),
     .entry_onward(entry_onward),
@@ -462,13 +468,16 @@ module ds_core
     .s0_install_wide(s0_install_wide),
     .s0_install_entry(s0_install_entry),
     .s0_narrowed(s0_narrowed),
+    .s0_pass_valid(s0_pass_valid),
+    .s0_pass_entry(s0_pass_entry),
+    .free_valid(free_valid),
+    .free_entry(free_entry),
     .s1_directory(s1_directory),
     .s1_set(s1_set),
     .s1_busy(s1_busy),
     .s2_valid(s2_valid),
     .s4_update(s4_update),
     .s4_entry(s4_entry),
-    .s4_memory_probe(s4_memory_probe),
     .s4_memory_wait(s4_memory_wait),
     .s4_probe_blocks(s4_probe_blocks),
     .s4_wide(s4_wide),
@@ -476,6 +485,9 @@ module ds_core
     .s4_narrow_entry(s4_narrow_entry),
     .s4_squash(s4_squash),
     .s4_squash_victim(s4_squash_victim),
+    .s4_squash_freed(s4_squash_freed),
+    .s4_pass(s4_pass),
+    .s4_pass_entry(s4_pass_entry),
     .s4_install_replay(s4_install_replay),
     .s4_owed(s4_owed),
     .s4_shared(s4_shared),
@@ -572,7 +584,6 @@ module ds_core
     .entry_shared(entry_shared),
     .entry_excl(entry_excl),
     .entry_hit(entry_hit),
-    .entry_probe_waiter(entry_probe_waiter),
     .entry_acknowledged(entry_acknowledged),
     .entry_acknowledge(entry_acknowledge),
     .entry_onward(entry_onward),

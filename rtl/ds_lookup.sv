@@ -27,6 +27,12 @@ module ds_lookup
   input  logic              s0_install_wide,
   input  logic [5:0]        s0_install_entry,
   input  logic              s0_narrowed,
+  input  logic              s0_pass_valid,
+  input  logic [5:0]        s0_pass_entry,
+
+  // entry freed by the completion unit
+  input  logic              free_valid,
+  input  logic [5:0]        free_entry,
 
   // busy ways from the pending table
   output logic              s1_directory,
@@ -37,7 +43,6 @@ module ds_lookup
   // outcome into the pending table, a cycle after S3
   output logic              s4_update,
   output logic [5:0]        s4_entry,
-  output logic              s4_memory_probe,
   output logic              s4_memory_wait,
   output logic              s4_probe_blocks,
   output logic              s4_wide,
@@ -45,6 +50,9 @@ module ds_lookup
   output logic [5:0]        s4_narrow_entry,
   output logic              s4_squash,
   output logic [5:0]        s4_squash_victim,
+  output logic              s4_squash_freed,
+  output logic              s4_pass,
+  output logic [5:0]        s4_pass_entry,
   output logic              s4_install_replay,
   output logic [10:0]       s4_owed,
   output logic              s4_shared,
@@ -114,6 +122,8 @@ module ds_lookup
     logic        install_wide;
     logic [5:0]  install_entry;
     logic        narrowed;
+    logic        pass_valid;
+    logic [5:0]  pass_entry;
     logic [2:0]  home_board;
   } stage_t;
 
@@ -161,6 +171,8 @@ module ds_lookup
   assign s0.install_wide = s0_install_wide;
   assign s0.install_entry = s0_install_entry;
   assign s0.narrowed = s0_narrowed;
+  assign s0.pass_valid = s0_pass_valid;
+  assign s0.pass_entry = s0_pass_entry;
   assign s0.home_board = 3'(s0_addr >> home_shift);
 
   function automatic logic is_directory(input logic [1:0] op);
@@ -190,6 +202,8 @@ module ds_lookup
   logic [5:0]  s3_squash_victim;
   logic        s3_squash_next;
   logic [5:0]  s3_squash_victim_next;
+  logic        s3_squash_freed;
+  logic        s3_squash_freed_next;
   logic        s3_write;
   logic        s4_write;
   logic        s4_directory;
@@ -224,6 +238,7 @@ module ds_lookup
       s4_directory <= 1'b0;
       s5_victim_valid <= 1'b0;
       s6_victim_valid <= 1'b0;
+      s3_squash_freed <= 1'b0;
     end else begin
       s1_valid <= s0_valid & ~s0_blocked;
       s2_valid <= s1_valid;
@@ -234,7 +249,8 @@ module ds_lookup
       s4_write <= s3_write;
       s4_directory <= s3_directory;
       s5_victim_valid <= s4_victim_insert;
-      s6_victim_valid <= s5_victim_valid;
+      s6_victim_valid <= s5_victim_valid & ~(free_valid & (free_entry == s5_victim_entry));
+      s3_squash_freed <= s3_squash_freed_next;
     end
   end
 
@@ -257,9 +273,11 @@ module ds_lookup
     if (rst) begin
       s4_update <= 1'b0;
       s4_entry <= 6'd0;
-      s4_memory_probe <= 1'b0;
       s4_squash <= 1'b0;
       s4_squash_victim <= 6'd0;
+      s4_squash_freed <= 1'b0;
+      s4_pass <= 1'b0;
+      s4_pass_entry <= 6'd0;
       s4_install_replay <= 1'b0;
       s4_owed <= 11'd0;
       s4_shared <= 1'b0;
@@ -277,9 +295,11 @@ module ds_lookup
     end else begin
       s4_update <= s3_update;
       s4_entry <= s3_entry;
-      s4_memory_probe <= (s3.op == OP_MEMORY_PROBE);
       s4_squash <= s3_squash;
       s4_squash_victim <= s3_squash_victim;
+      s4_squash_freed <= s3_squash_freed | (free_valid & (free_entry == s3_squash_victim));
+      s4_pass <= (s3.op == OP_MEMORY_PROBE) & s3.pass_valid;
+      s4_pass_entry <= s3.pass_entry;
       s4_install_replay <= s3_install_replay;
       s4_owed <= s3_owed;
       s4_shared <= s3_shared;
@@ -394,7 +414,9 @@ module ds_lookup
   assign s3_record = s3_write & ~s3.install & ((s3.op == OP_LOCAL_REQUEST) | (s3.op == OP_REMOTE_REQUEST));
   assign s3_read = (s3.cmd != CMD_WB);
   assign s3_memory_wait = s3_directory & s3_read & s3_owed[10];
-  assign s3_upstream_wait = s3_read & (s3_directory ? s3_owed[10] : (s3_owed[7:0] != 8'd0));
+  // at a remote slice a forwarded WB waits for the home as a read does, and the home serves it only
+  // after its own probe, so that probe must not wait on it
+  assign s3_upstream_wait = s3_directory ? (s3_read & s3_owed[10]) : (s3_owed[7:0] != 8'd0);
   assign s4_memory_wait = s4_record & s4_record_memory_wait;
   assign s4_probe_blocks = s4_record & s4_record_blocks;
 
@@ -405,8 +427,8 @@ module ds_lookup
       s6_record <= 1'b0;
     end else begin
       s4_record <= s3_record;
-      s5_record <= s4_record;
-      s6_record <= s5_record;
+      s5_record <= s4_record & ~(free_valid & (free_entry == s4_record_entry));
+      s6_record <= s5_record & ~(free_valid & (free_entry == s5_record_entry));
     end
   end
 
@@ -445,6 +467,14 @@ module ds_lookup
     end
     s2_forward = s2;
     s2_forward.pending_boards = s2.pending_boards | record_boards;
+    if (record_near & s4_record_memory_wait & (s4_record_line[8] == s2.addr[8])) begin
+      s2_forward.pass_valid = 1'b1;
+      s2_forward.pass_entry = s4_record_entry;
+    end
+    if (record_far & s6_record_memory_wait & (s6_record_line[8] == s2.addr[8])) begin
+      s2_forward.pass_valid = 1'b1;
+      s2_forward.pass_entry = s6_record_entry;
+    end
     if (record_near & s4_record_install[2] & (s4_record_line[8] == s2.addr[8])) begin
       s2_forward.install_hit = 1'b1;
       s2_forward.install_excl = s4_record_install[1];
@@ -483,6 +513,10 @@ module ds_lookup
       s3_squash_victim_next = probe_match_near ? s4_record_entry : s6_record_entry;
     end
   end
+
+  // The records and victim stages outlive a free of their entry by up to two cycles. A free from
+  // the compare on is carried to S4, which then makes the operation ready instead of blocked.
+  assign s3_squash_freed_next = free_valid & (free_entry == s3_squash_victim_next);
 
   logic [7:0][63:0] s3_codeword;
   logic [7:0]       s3_tag_match;

@@ -52,6 +52,8 @@ module ds_pending
   output logic               s0_install_wide,
   output logic [5:0]         s0_install_entry,
   output logic               s0_narrowed,
+  output logic               s0_pass_valid,
+  output logic [5:0]         s0_pass_entry,
 
   // stage S1
   input  logic               s1_directory,
@@ -61,7 +63,6 @@ module ds_pending
   // stage S4, the outcome of the lookup registered after S3
   input  logic               s4_update,
   input  logic [5:0]         s4_entry,
-  input  logic               s4_memory_probe,
   input  logic               s4_memory_wait,
   input  logic               s4_probe_blocks,
   input  logic               s4_wide,
@@ -69,6 +70,9 @@ module ds_pending
   input  logic [5:0]         s4_narrow_entry,
   input  logic               s4_squash,
   input  logic [5:0]         s4_squash_victim,
+  input  logic               s4_squash_freed,
+  input  logic               s4_pass,
+  input  logic [5:0]         s4_pass_entry,
   input  logic               s4_install_replay,
   input  logic [10:0]        s4_owed,
   input  logic               s4_shared,
@@ -100,7 +104,6 @@ module ds_pending
   output logic [ENTRIES-1:0] entry_shared,
   output logic [ENTRIES-1:0] entry_excl,
   output logic [ENTRIES-1:0] entry_hit,
-  output logic [ENTRIES-1:0] entry_probe_waiter,
   output logic [ENTRIES-1:0] entry_acknowledged,
   output logic [ENTRIES-1:0] entry_acknowledge,
   output logic [ENTRIES-1:0] entry_onward,
@@ -134,13 +137,13 @@ module ds_pending
   logic [ENTRIES-1:0] excl;
   logic [ENTRIES-1:0] hit;
   logic [ENTRIES-1:0] answered;
-  logic [ENTRIES-1:0] probe_waiter;
   logic [ENTRIES-1:0] memory_wait;
   logic [ENTRIES-1:0] probe_blocks;
   logic [ENTRIES-1:0] wide;
   logic [ENTRIES-1:0] probe_tail;
   logic [ENTRIES-1:0] narrowed;
-  logic [ENTRIES-1:0] eviction_wait;
+  logic [ENTRIES-1:0] pass_wait;
+  logic [ENTRIES-1:0] passed;
   logic [1:0]         op [ENTRIES];
   logic [51:6]        addr [ENTRIES];
   logic [3:0]         cmd [ENTRIES];
@@ -149,6 +152,7 @@ module ds_pending
   logic [10:0]        owed [ENTRIES];
   logic [5:0]         wait_on [ENTRIES];
   logic [7:0]         home_tag [ENTRIES];
+  logic [5:0]         passer [ENTRIES];
 
   logic [6:0] used_local;
   logic [6:0] used_home;
@@ -170,18 +174,11 @@ module ds_pending
   logic [5:0]         other_index;
   logic [5:0]         wait_index;
   logic               victim_tail_taken;
-  logic               new_memory_probe;
   logic [ENTRIES-1:0] looking_up;
   logic [ENTRIES-1:0] probe_kind;
   logic               probe_looked_up;
-  logic               looked_up_dirty;
-  logic [ENTRIES-1:0] probe_victim;
-  logic               entering_victim_match;
-  logic               s0_eviction_match;
-  logic [ENTRIES-1:0] eviction_mark;
 
   assign new_request = s0_valid & ~s0_replay & ~s0_op[1];
-  assign new_memory_probe = s0_valid & (s0_op == OP_MEMORY_PROBE);
   assign victim_match_only = s0_valid & (s0_replay ? (s0_op != OP_REMOTE_PROBE) : (s0_op == OP_MEMORY_PROBE));
   assign probe_match = s0_valid & s0_op[1];
   assign new_probe = s0_valid & ~s0_replay & s0_op[1];
@@ -199,7 +196,6 @@ module ds_pending
 
   // the probe looked up in S4 releases the probe queued behind it
   assign probe_looked_up = |(looking_up & probe_kind);
-  assign looked_up_dirty = |(looking_up & dirty);
 
   // a new probe queues behind an earlier probe of its sector that has not been looked up, so that
   // probes woken together still look up in arrival order
@@ -253,26 +249,22 @@ module ds_pending
   // a request written in S0 in the same cycle takes the tail first, and S2 later puts it behind the victim
   assign victim_tail_taken = |(victim_same_sector & tail & ~completing) | (new_request & (s0_addr[51:9] == s4_victim_addr[51:9]));
 
-  // memory probes that wait on an eviction, on the victim itself or behind an earlier probe
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      probe_victim[e] = new_memory_probe & same_sector[e] & ~completing[e] & victim[e];
-      eviction_mark[e] = s4_victim_insert & victim_same_sector[e] & (op[e] == OP_MEMORY_PROBE) & ~victim[e] & ~looked_up[e];
-    end
-  end
+  // boards with a request pending for the line of a memory probe, which the probe passes
+  logic [ENTRIES-1:0] pass_match;
 
-  assign entering_victim_match = new_memory_probe & s4_victim_insert & (s0_addr[51:9] == s4_victim_addr[51:9]);
-  assign s0_eviction_match = (probe_victim != '0) | entering_victim_match;
-
-  // boards with a request pending for the line of a memory probe
   always_comb begin
     s0_pending_boards = 8'd0;
+    s0_pass_entry = 6'd0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (same_sector[e] & ~completing[e] & memory_wait[e] & (addr[e][8] == s0_addr[8])) begin
+      pass_match[e] = same_sector[e] & ~completing[e] & memory_wait[e] & (addr[e][8] == s0_addr[8]);
+      if (pass_match[e]) begin
         s0_pending_boards[src[e][2:0]] = 1'b1;
       end
+      s0_pass_entry = s0_pass_entry | (pass_match[e] ? 6'(e) : 6'd0);
     end
   end
+
+  assign s0_pass_valid = |pass_match;
 
   // a read of the line that waits to install and still waits for memory data
   logic [ENTRIES-1:0] install_match;
@@ -314,13 +306,37 @@ module ds_pending
 
   assign response_accepted = |response_hit;
 
+  // A memory probe that passes a read takes every dirty board response of that read until the
+  // read has no board response left, and answers only then (its pass_wait).
+  logic [ENTRIES-1:0] pass_now;
+  logic [ENTRIES-1:0] board_left;
+  logic [ENTRIES-1:0] handed;
+  logic               hand_over;
+  logic               pass_release;
+  logic [5:0]         pass_target;
+  logic               response_board;
+
+  assign response_board = response_unit[7:0] != 8'd0;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pass_now[e] = s4_update & ~s4_squash & s4_pass & (s4_pass_entry == 6'(e));
+      board_left[e] = ((owed[e] & ~(response_hit[e] ? response_unit : 11'd0)) & 11'h0ff) != 11'd0;
+      handed[e] = response_hit[e] & response_board & (passed[e] | pass_now[e]);
+    end
+  end
+
+  assign hand_over = |(handed & ~pass_now) & response_dirty;
+  assign pass_release = |(handed & ~pass_now & ~board_left);
+  assign pass_target = passer[response_entry[$clog2(ENTRIES)-1:0]];
+
   // completion
-  logic freed_victim_dirty;
   logic [1:0] freed_class;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      complete[e] = valid[e] & looked_up[e] & ~install[e] & ~in_flight[e] & ~blocked[e] & ~answered[e] & (owed[e] == 11'd0);
+      complete[e] = valid[e] & looked_up[e] & ~install[e] & ~in_flight[e] & ~blocked[e] & ~answered[e] & ~pass_wait[e]
+                  & (owed[e] == 11'd0);
       entry_acknowledged[e] = valid[e] & answered[e] & (owed[e] == 11'd0);
       // reads are acknowledged, and every read that went upstream passes the acknowledgement on
       entry_acknowledge[e] = ~victim[e] & ~op[e][1] & (cmd[e] != CMD_WB);
@@ -329,7 +345,6 @@ module ds_pending
     end
   end
 
-  assign entry_probe_waiter = probe_waiter;
   assign entry_addr = addr;
   assign entry_src = src;
   assign entry_home_tag = home_tag;
@@ -361,7 +376,6 @@ module ds_pending
     end
   end
 
-  assign freed_victim_dirty = |(completing & victim & dirty);
 
   // entry updates, later statements take precedence
   always_ff @(posedge clk) begin
@@ -382,13 +396,13 @@ module ds_pending
         excl[e] <= 1'b0;
         hit[e] <= 1'b0;
         answered[e] <= 1'b0;
-        probe_waiter[e] <= 1'b0;
         memory_wait[e] <= 1'b0;
         probe_blocks[e] <= 1'b0;
         wide[e] <= 1'b0;
         narrowed[e] <= 1'b0;
         probe_tail[e] <= 1'b0;
-        eviction_wait[e] <= 1'b0;
+        pass_wait[e] <= 1'b0;
+        passed[e] <= 1'b0;
         owed[e] <= 11'd0;
       end else begin
         // claims
@@ -425,16 +439,13 @@ module ds_pending
             excl[e] <= 1'b0;
             hit[e] <= 1'b0;
             answered[e] <= 1'b0;
-            probe_waiter[e] <= 1'b0;
             memory_wait[e] <= 1'b0;
             probe_blocks[e] <= 1'b0;
             wide[e] <= 1'b0;
             narrowed[e] <= 1'b0;
             probe_tail[e] <= new_probe;
-            eviction_wait[e] <= 1'b0;
-          end
-          if (s0_eviction_match) begin
-            eviction_wait[e] <= 1'b1;
+            pass_wait[e] <= 1'b0;
+            passed[e] <= 1'b0;
           end
           blocked[e] <= s0_blocked;
           in_flight[e] <= ~s0_blocked;
@@ -445,42 +456,27 @@ module ds_pending
         if (new_probe & same_sector[e]) begin
           probe_tail[e] <= 1'b0;
         end
-        if (probe_victim[e]) begin
-          probe_waiter[e] <= 1'b1;
-        end
-        if (eviction_mark[e]) begin
-          eviction_wait[e] <= 1'b1;
-        end
-        if (s4_update & s4_squash & s4_memory_probe & (s4_squash_victim == 6'(e))) begin
-          probe_waiter[e] <= 1'b1;
-        end
 
         // wakeup by a completing entry
         if (free_valid & blocked[e] & (wait_on[e] == free_entry)) begin
           blocked[e] <= 1'b0;
           ready[e] <= 1'b1;
-          if (op[e] == OP_MEMORY_PROBE) begin
-            dirty[e] <= dirty[e] | freed_victim_dirty;
-          end
         end
         if (free_valid & install[e]) begin
           ready[e] <= 1'b1;
         end
 
-        // wakeup by the probe ahead, looked up now, which passes on the dirty flag of their eviction
+        // wakeup by the probe ahead, looked up now
         if (probe_looked_up & blocked[e] & (wait_on[e] == s4_entry)) begin
           blocked[e] <= 1'b0;
           ready[e] <= 1'b1;
-          if (eviction_wait[e]) begin
-            dirty[e] <= dirty[e] | looked_up_dirty;
-          end
         end
 
         // lookup outcome
         if (s4_update & (s4_entry == 6'(e))) begin
           in_flight[e] <= 1'b0;
           if (s4_squash) begin
-            if (free_valid & (free_entry == s4_squash_victim)) begin
+            if (s4_squash_freed | (free_valid & (free_entry == s4_squash_victim))) begin
               ready[e] <= 1'b1;
             end else begin
               blocked[e] <= 1'b1;
@@ -500,6 +496,11 @@ module ds_pending
               shared[e] <= s4_shared;
               excl[e] <= s4_excl;
               hit[e] <= s4_hit;
+            end
+            if (s4_pass) begin
+              pass_wait[e] <= board_left[s4_pass_entry[$clog2(ENTRIES)-1:0]];
+              dirty[e] <= dirty[e] | dirty[s4_pass_entry[$clog2(ENTRIES)-1:0]]
+                        | (|(handed & pass_now) & response_dirty);
             end
           end
         end
@@ -522,12 +523,12 @@ module ds_pending
           excl[e] <= 1'b0;
           hit[e] <= 1'b0;
           answered[e] <= 1'b0;
-          probe_waiter[e] <= (eviction_mark != '0) | entering_victim_match;
           memory_wait[e] <= 1'b0;
           probe_blocks[e] <= 1'b0;
           wide[e] <= 1'b0;
           narrowed[e] <= 1'b0;
-          eviction_wait[e] <= 1'b0;
+          pass_wait[e] <= 1'b0;
+          passed[e] <= 1'b0;
         end
 
         // a memory probe took the waiting install's contents and left only the waiting board
@@ -551,11 +552,29 @@ module ds_pending
           if ((op[e] == OP_REMOTE_REQUEST) ? response_unit[10] : ((op[e] == OP_LOCAL_REQUEST) & (response_unit[7:0] != 8'd0))) begin
             probe_blocks[e] <= ~victim[e];
           end
-          dirty[e] <= dirty[e] | response_dirty;
-          if (response_data) begin
+          if (~handed[e]) begin
+            dirty[e] <= dirty[e] | response_dirty;
+          end
+          // a directory request keeps the grant that its lookup wrote
+          if (response_data & (op[e] == OP_LOCAL_REQUEST)) begin
             shared[e] <= shared[e] | response_shared;
             excl[e] <= excl[e] | response_excl;
           end
+        end
+
+        // the read passed by a memory probe hands its dirty flag over
+        if (pass_now[e]) begin
+          dirty[e] <= 1'b0;
+          passed[e] <= board_left[e];
+        end
+        if (hand_over & (pass_target == 6'(e))) begin
+          dirty[e] <= 1'b1;
+        end
+        if (pass_release & (pass_target == 6'(e))) begin
+          pass_wait[e] <= 1'b0;
+        end
+        if (handed[e] & ~pass_now[e] & ~board_left[e]) begin
+          passed[e] <= 1'b0;
         end
 
         // free
@@ -570,12 +589,12 @@ module ds_pending
           in_flight[e] <= 1'b0;
           way_held[e] <= 1'b0;
           answered[e] <= 1'b0;
-          probe_waiter[e] <= 1'b0;
           memory_wait[e] <= 1'b0;
           probe_blocks[e] <= 1'b0;
           wide[e] <= 1'b0;
           narrowed[e] <= 1'b0;
-          eviction_wait[e] <= 1'b0;
+          pass_wait[e] <= 1'b0;
+          passed[e] <= 1'b0;
         end
       end
     end
@@ -598,7 +617,7 @@ module ds_pending
 
       if (s4_update & (s4_entry == 6'(e))) begin
         if (s4_squash) begin
-          if (~(free_valid & (free_entry == s4_squash_victim))) begin
+          if (~s4_squash_freed & ~(free_valid & (free_entry == s4_squash_victim))) begin
             wait_on[e] <= s4_squash_victim;
           end
         end else begin
@@ -615,6 +634,10 @@ module ds_pending
 
       if (response_hit[e] & response_data) begin
         home_tag[e] <= response_rtag;
+      end
+
+      if (pass_now[e]) begin
+        passer[e] <= s4_entry;
       end
     end
   end
@@ -812,6 +835,12 @@ module ds_pending
       replay_addr <= eligible_addr;
     end
   end
+
+  // a memory probe passes at most one read of its line
+  property single_pass;
+    @(posedge clk) disable iff (rst) ((s0_valid & (s0_op == OP_MEMORY_PROBE)) |-> $onehot0(pass_match));
+  endproperty
+  assert property (single_pass);
 
   // a sector never has two tails
   property single_tail;

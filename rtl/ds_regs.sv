@@ -3,9 +3,10 @@ module ds_regs (
   input  logic         ctrl_clk,
   input  logic         ctrl_edge,
   input  logic         core_reset_n,
+  input  logic         core_reset_early_n,
+  input  logic         ctrl_reset_early_n,
   input  logic         ctrl_reset_n,
   input  logic         ctrl_reset_core_n,
-  input  logic         axi_enable,
 
   // axi4-lite
   input  logic         axi_awvalid,
@@ -63,7 +64,7 @@ module ds_regs (
   localparam logic [15:0] ERR_CLEAR_ADDRESS  = 16'h0024;
   localparam logic [15:0] COUNT_CTRL_ADDRESS = 16'h0080;
   localparam logic [9:0]  COUNT_PAGE         = 10'h003;
-  localparam logic [31:0] VERSION            = 32'h0001_0300;
+  localparam logic [31:0] VERSION            = 32'h0001_0400;
 
   logic              ctrl_reset;
   logic              core_reset;
@@ -128,9 +129,9 @@ module ds_regs (
   assign control_reset = !ctrl_reset_core_n;
 
   // axi handshakes, ctrl_clk
-  assign axi_awready = awready_q && axi_enable;
-  assign axi_wready  = wready_q && axi_enable;
-  assign axi_arready = arready_q && axi_enable;
+  assign axi_awready = awready_q;
+  assign axi_wready  = wready_q;
+  assign axi_arready = arready_q;
   assign axi_bresp   = 2'b00;
   assign axi_rresp   = 2'b00;
 
@@ -140,8 +141,10 @@ module ds_regs (
 
   // A read taken in the same cycle as a write address or data waits for the
   // write to finish. It also waits out write_pulse, so it sees the new value.
-  assign write_go      = aw_full && w_full;
-  assign read_go       = ar_full && !aw_full && !w_full && !axi_bvalid && !axi_rvalid && !write_pulse;
+  // An access taken as a core reset begins waits until the core registers
+  // have left it, so that it never writes or reads a register in reset.
+  assign write_go      = aw_full && w_full && !core_reset;
+  assign read_go       = ar_full && !aw_full && !w_full && !axi_bvalid && !axi_rvalid && !write_pulse && !core_reset;
   assign aw_full_next  = (aw_full || aw_take) && !write_go;
   assign w_full_next   = (w_full || w_take) && !write_go;
   assign ar_full_next  = (ar_full || ar_take) && !read_go;
@@ -167,10 +170,12 @@ module ds_regs (
     end
   end
 
-  // The readies also take the core reset, so that no access is taken before the
-  // core registers, CONFIG among them, have left it.
+  // The readies are registers, so they change only at control edges. They take
+  // each reset from its selection, a clock ahead of the registers, so that the
+  // last access before a reset is taken no later than the edge at which the
+  // registers behind it enter the reset.
   always_ff @(posedge ctrl_clk) begin
-    if (ctrl_reset || core_reset) begin
+    if (ctrl_reset || core_reset || !ctrl_reset_early_n || !core_reset_early_n) begin
       awready_q <= 1'b0;
       wready_q  <= 1'b0;
       arready_q <= 1'b0;

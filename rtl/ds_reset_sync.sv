@@ -1,10 +1,10 @@
 module ds_reset_sync #(
-  parameter bit TEST_BYPASS = 1'b1,
-  parameter bit RESET_STAGE = 1'b1
+  parameter bit TEST_BYPASS = 1'b1
 ) (
   input  logic clk,
   input  logic reset_in_n,
   input  logic test_mode,
+  output logic reset_early_n,
   output logic reset_n
 );
 
@@ -46,18 +46,16 @@ module ds_reset_sync #(
     // The registers take their reset from a flop behind the selection. Seen
     // from the port or test_mode, a reset term in a register's enable would be
     // untimed, and synthesis would then leave that enable without a clock gate.
-    if (RESET_STAGE) begin : g_stage
-      logic stage_out_n;
+    logic stage_out_n;
 
-      always_ff @(posedge clk) begin
-        stage_out_n <= selected_n;
-      end
-
-      assign reset_n = stage_out_n;
-    end else begin : g_direct
-      assign reset_n = selected_n;
+    always_ff @(posedge clk) begin
+      stage_out_n <= selected_n;
     end
+
+    assign reset_early_n = selected_n;
+    assign reset_n = stage_out_n;
   end else begin : g_synchronized
+    assign reset_early_n = reset_out_n;
     assign reset_n = reset_out_n;
 
     logic unused_test_mode;

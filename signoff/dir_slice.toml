@@ -157,14 +157,14 @@ reason = "test_mode passes both resets around their synchronizers, and the teste
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["core_rst_n"]
-to = ["u_axi_reset_sync.reset_out_n", "u_axi_reset_sync.stage_n", "u_core_reset_sync.reset_out_n", "u_core_reset_sync.stage_n"]
+to = ["u_core_reset_sync.reset_out_n", "u_core_reset_sync.stage_n"]
 reason = "asserted asynchronously and released through two flops of its clock"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["ctrl_rst_n"]
-to = ["u_axi_reset_sync.reset_out_n", "u_axi_reset_sync.stage_n", "u_ctrl_reset_core_sync.reset_out_n", "u_ctrl_reset_core_sync.stage_n", "u_ctrl_reset_sync.reset_out_n", "u_ctrl_reset_sync.stage_n"]
+to = ["u_ctrl_reset_core_sync.reset_out_n", "u_ctrl_reset_core_sync.stage_n", "u_ctrl_reset_sync.reset_out_n", "u_ctrl_reset_sync.stage_n"]
 reason = "asserted asynchronously and released through two flops of its clock"
 
 [[crossing]]

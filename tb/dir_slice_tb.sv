@@ -2882,7 +2882,7 @@ module dir_slice_tb #(
     dirty_percent = 25;
 
     // registers
-    reg_expect(R_VERSION, 32'hFFFF_FFFF, 32'h0001_0300, "VERSION");
+    reg_expect(R_VERSION, 32'hFFFF_FFFF, 32'h0001_0400, "VERSION");
     for (int i = 0; i < 7; i++) begin
       logic [15:0] unmapped[7] = '{16'h028, 16'h07C, 16'h084, 16'h0BC, 16'h100, 16'h800, 16'hFFFC};
       reg_write(unmapped[i], 32'hFFFF_FFFF);
