@@ -5151,6 +5151,10 @@ module dir_slice_tb #(
       end
   endtask
 
+  // falls of core_rst_n alone after a core edge between control edges and after a control edge, falls of both
+  // ports, and accesses taken at the first control edge after a fall of core_rst_n alone
+  int axi_ready_falls[4];
+
   // fault 6: a reset that falls between the control edge that presents an access and the one that takes it
   task automatic axi_reset_between_edges(bit write, real delay_ns, bit both, logic [7:0] value);
     string name;
@@ -5160,6 +5164,14 @@ module dir_slice_tb #(
     longint start;
     int off_before = ready_off_edge;
     int errors_at = ds_ref_pkg::errors;
+    bit after_control;
+    realtime fall_ns;
+    longint first_edge = -1;
+    realtime first_edge_ns;
+    longint answer_cycle = -1;
+    int answer_edges = -1;
+    bit answer_in_reset;
+    bit taken_at_first;
     name = $sformatf("axi_ready_edges, %s, %s falling %0.2f ns after the valid", choose(write, "write", "read"),
                      choose(both, "core_rst_n and ctrl_rst_n", "core_rst_n"), delay_ns);
     $display("scenario %s", name);
@@ -5173,6 +5185,8 @@ module dir_slice_tb #(
 
     #(delay_ns);
     fall_cycle = cyc;
+    fall_ns = $realtime;
+    after_control = core_edge_time == ctrl_edge_time;
     core_rst_n = 1'b0;
     if (both) begin
       // the master is reset with the control reset and gives the access up
@@ -5184,8 +5198,24 @@ module dir_slice_tb #(
       axi_rready = 1'b0;
       axi_cur = null;
     end
-    repeat (6) @(posedge core_clk);
-    #(0.29);
+
+    // the readies are low from the first control edge after the fall
+    repeat (6) begin
+      @(posedge core_clk);
+      #(0.05);
+      if (first_edge < 0 && core_edge_time == ctrl_edge_time) begin
+        first_edge = cyc;
+        first_edge_ns = core_edge_time - fall_ns;
+        if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
+          fail($sformatf("%s: readies aw %b w %b ar %b after the first control edge after the fall", name,
+                         axi_awready, axi_wready, axi_arready));
+      end
+      if (answer_cycle < 0 && !both && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1)) begin
+        answer_cycle = cyc;
+        answer_in_reset = 1;
+      end
+    end
+    #(0.24);
     core_rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
     hold_all = 0;
@@ -5198,7 +5228,25 @@ module dir_slice_tb #(
     end
 
     start = cyc;
-    if (!both) while (!op.done && cyc - start < 400) @(tick_done);
+    if (!both)
+      while (!op.done && cyc - start < 400) begin
+        @(tick_done);
+        if (answer_cycle < 0 && (axi_bvalid === 1'b1 || axi_rvalid === 1'b1)) begin
+          answer_cycle = cyc;
+          answer_edges = core_edges_high;
+        end
+      end
+
+    // an access taken at that edge waits for the core registers, which leave reset at the third edge after the rise
+    taken_at_first = op.address_taken >= 0 && op.address_taken == first_edge;
+    if (!both && taken_at_first && answer_cycle >= 0 && (answer_in_reset || answer_edges < 4))
+      fail($sformatf("%s: %s while the core registers were in reset", name, choose(write, "axi_bvalid", "axi_rvalid")));
+    if (op.address_taken > first_edge && op.address_taken <= first_edge + 6)
+      fail($sformatf("%s: access taken %0d cycles after the first control edge after the fall", name,
+                     op.address_taken - first_edge));
+    if (both) axi_ready_falls[2]++;
+    else axi_ready_falls[after_control]++;
+    if (!both && taken_at_first) axi_ready_falls[3]++;
     taken = op.address_taken < 0 ? "never" :
             $sformatf("%0d cycles %s the fall", op.address_taken > fall_cycle ? op.address_taken - fall_cycle :
                       fall_cycle - op.address_taken, choose(op.address_taken > fall_cycle, "after", "before"));
@@ -5237,17 +5285,25 @@ module dir_slice_tb #(
     reg_write(R_IRQ_ENABLE, {24'd0, ~value});
     reg_expect(R_IRQ_ENABLE, 32'hFF, {24'd0, ~value}, $sformatf("%s: IRQ_ENABLE after the reset", name));
     reg_write(R_IRQ_ENABLE, 32'h0);
-    $display("%s: address taken %s, %s, readies moved between control edges %0d times, %s", name, taken,
-             choose(both, "given up with the master's reset", choose(op.done, "answered", "not answered")),
+    $display("%s: fall after a %s, readies low after the control edge %0.3f ns after it, address taken %s%s, %s, readies moved between control edges %0d times, %s",
+             name, choose(after_control, "control edge", "core edge between control edges"), first_edge_ns, taken,
+             choose(taken_at_first, " (at that control edge)", ""),
+             choose(both, "given up with the master's reset",
+                    op.done ? $sformatf("answered from the core edge %0d after the rise", answer_edges) : "not answered"),
              ready_off_edge - off_before, verdict(errors_at));
   endtask
 
   task automatic run_axi_ready_edges();
     real delays[8] = '{0.05, 0.3, 0.5, 0.6, 0.9, 1.3, 1.6, 1.66};
+    axi_ready_falls = '{0, 0, 0, 0};
     start_run(3'd0, 40);
     for (int both = 0; both < 2; both++)
       for (int write = 1; write >= 0; write--)
         foreach (delays[i]) axi_reset_between_edges(write, delays[i], both, 8'(8'h11 * (i + 1) + write));
+    $display("axi_ready_edges: core_rst_n alone fell %0d times after a control edge and %0d times after a core edge between control edges, with %0d accesses taken at the first control edge after the fall; both ports fell %0d times",
+             axi_ready_falls[1], axi_ready_falls[0], axi_ready_falls[3], axi_ready_falls[2]);
+    if (axi_ready_falls[0] == 0 || axi_ready_falls[1] == 0 || axi_ready_falls[3] == 0)
+      fail("axi_ready_edges: a fall after each kind of core edge, and an access taken at the first control edge after it, are not all covered");
   endtask
 
   string runs[$];
