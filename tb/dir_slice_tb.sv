@@ -5018,6 +5018,151 @@ module dir_slice_tb #(
                  answered(prb) ? $sformatf("%0d", prb.txn.fin_msg.dirty) : "missing",
                  rd.txn.final_seen ? $sformatf("%0d", rd.txn.fin_msg.dirty) : "missing", verdict(errors_at));
       end
+
+    foreach (probes[p])
+      for (int spacing = -4; spacing <= 12; spacing++) passed_read_spacing(probes[p], 0, spacing);
+    for (int spacing = -4; spacing <= 12; spacing++) passed_read_spacing(PRB_INV, 1, spacing);
+    case_memory_probe_waits_for_read_boards();
+    case_memory_probe_takes_read_dirty();
+  endtask
+
+  // one held board response of a transaction, delivered at the given cycle
+  function automatic void answer_at(txn_c x, int unit, bit dirty, longint at);
+    foreach (pool[i])
+      if (pool[i].txn == x && !pool[i].ack && pool[i].m.src == unit) begin
+        pool[i].m.dirty = dirty;
+        pool[i].released = 1;
+        pool[i].t_ready = at;
+      end
+  endfunction
+
+  // Board 2's answer to the passed read is placed from 4 cycles before the probe's arrival to 12 after it. The
+  // read is board 4's RD_SH of a line M at board 2, whose answer is dirty, or board 1's RD_EX of a line S at board
+  // 2, whose answer is clean and must reach the slice before the local socket is given the line.
+  task automatic passed_read_spacing(logic [3:0] cmd, bit sharer, int spacing);
+    logic [51:0] x = case_line(1);
+    string name;
+    send_item rd;
+    send_item prb;
+    longint arrival;
+    int reader = sharer ? 1 : 4;
+    int errors_at;
+    name = $sformatf("memory_probe_read_dirty, %s passing %s, board 2's answer %0d cycles %s the probe's arrival",
+                     cmd_name(cmd), choose(sharer, "RD_EX with a sharer", "RD_SH of a dirty line"),
+                     spacing < 0 ? -spacing : spacing, choose(spacing < 0, "before", "after"));
+    directed_start(name, 3'd0);
+    errors_at = ds_ref_pkg::errors;
+    step_board(sharer ? RD_SH : RD_EX, 2, x);
+    rd = push(mk(sharer ? RD_EX : RD_SH, reader, x), CH_RREQ, 0, 1);
+    wait_txn_exec(rd, 200, name);
+    if (rd.txn == null || !rd.txn.executed) return;
+    wait_cycles(20);
+
+    arrival = cyc + 10;
+    prb = push(mk(cmd, UNIT_MEMORY, x), CH_LPRB, arrival);
+    answer_at(rd.txn, 2, !sharer, arrival + spacing);
+    wait_answer(prb, 300);
+    expect_that(answered(prb), name, "no RSP_ACK to the memory controller within 300 cycles");
+    if (answered(prb)) begin
+      expect_that(rd.txn.t_answered[2] >= 0 && prb.txn.t_final > rd.txn.t_answered[2], name,
+                  "RSP_ACK to the memory controller before board 2 answered the read that the probe passed");
+      expect_that(prb.txn.fin_msg.dirty == !sharer, name,
+                  $sformatf("RSP_ACK to the memory controller has dirty %0d, board 2's answer to the read has %0d",
+                            prb.txn.fin_msg.dirty, !sharer));
+      expect_that(!rd.txn.final_seen, name, $sformatf("RSP_DATA to board %0d before the memory data", reader));
+    end
+
+    // the memory controller serves the read after the probe's answer, with its data clean
+    release_txn(rd.txn, cyc + 2);
+    wait_quiet(2000, name);
+    expect_that(rd.txn.final_seen && rd.txn.fin_msg.dirty == 1'b0, name,
+                $sformatf("RSP_DATA to board %0d is not clean as the memory data is", reader));
+    $display("%s: answer delivered %0d cycles from the probe's arrival, RSP_ACK %s, RSP_DATA %s, %s", name,
+             prb.t_sent >= 0 && rd.txn.t_answered[2] >= 0 ? rd.txn.t_answered[2] - prb.t_sent : 999,
+             answered(prb) ? $sformatf("dirty %0d %0d cycles after the answer", prb.txn.fin_msg.dirty,
+                                       prb.txn.t_final - rd.txn.t_answered[2]) : "missing",
+             rd.txn.final_seen ? $sformatf("dirty %0d", rd.txn.fin_msg.dirty) : "missing", verdict(errors_at));
+  endtask
+
+  task automatic case_memory_probe_waits_for_read_boards();
+    string name = "memory_probe_waits_for_read_boards";
+    logic [51:0] x = case_line(1);
+    send_item rd;
+    send_item prb;
+    int errors_at;
+    directed_start(name, 3'd0);
+    errors_at = ds_ref_pkg::errors;
+
+    // X in S with P = {2}, then steps 1 to 3 with board 2's answer and the memory data held
+    step_board(RD_SH, 2, x);
+    rd = push(mk_tid(RD_EX, 1, x, 0), CH_RREQ, 0, 1);
+    wait_txn_exec(rd, 200, name);
+    if (rd.txn == null || !rd.txn.executed) return;
+    wait_cycles(20);
+    expect_that(rd.txn.sent_to == 11'h404, name, "RD_EX in S did not send PRB_INV to board 2 and MEM_RDX");
+
+    // steps 4 to 6
+    prb = push(mk_tid(PRB_INV, UNIT_MEMORY, x, 9), CH_LPRB);
+    wait_txn_exec(prb, 200, name);
+    if (prb.txn == null || !prb.txn.executed) return;
+    wait_cycles(40);
+    expect_that(prb.txn.sent_to == 11'h002, name, "the probe did not probe board 1 alone");
+    expect_that(prb.txn.owed == 0, name, "board 1 has not answered the probe");
+    expect_that(!answered(prb), name, "RSP_ACK to the memory controller while board 2 still holds X shared");
+
+    // step 8, then step 7
+    void'(release_unit(rd.txn, 2, 0));
+    wait_answer(prb, 300);
+    expect_that(answered(prb) && prb.txn.t_final > rd.txn.t_answered[2], name,
+                "no RSP_ACK to the memory controller after board 2's answer");
+    expect_that(answered(prb) && !prb.txn.fin_msg.dirty, name, "RSP_ACK dirty with clean board answers");
+    release_txn(rd.txn, cyc + 2);
+    wait_quiet(2000, name);
+    expect_that(rd.txn.final_seen && rd.txn.fin_msg.excl && rd.txn.t_final > prb.txn.t_final, name,
+                "board 1's RSP_DATA is not exclusive after the probe's answer");
+    $display("%s: RSP_ACK %s, %s", name,
+             answered(prb) ? $sformatf("%0d cycles after board 2's answer", prb.txn.t_final - rd.txn.t_answered[2]) :
+                             "missing", verdict(errors_at));
+  endtask
+
+  task automatic case_memory_probe_takes_read_dirty();
+    string name = "memory_probe_takes_read_dirty";
+    logic [51:0] x = case_line(1);
+    send_item rd;
+    send_item prb;
+    int errors_at;
+    directed_start(name, 3'd0);
+    errors_at = ds_ref_pkg::errors;
+
+    // X in M at board 1, then steps 1 to 3 with board 1's answer and the memory data held
+    step_board(RD_EX, 1, x);
+    rd = push(mk_tid(RD_EX, 2, x, 0), CH_RREQ, 0, 1);
+    wait_txn_exec(rd, 200, name);
+    if (rd.txn == null || !rd.txn.executed) return;
+    wait_cycles(20);
+    expect_that(rd.txn.sent_to == 11'h402, name, "RD_EX in M did not send PRB_INV to board 1 and MEM_RDX");
+
+    // steps 4 to 6
+    prb = push(mk_tid(PRB_SH, UNIT_MEMORY, x, 9), CH_LPRB);
+    wait_txn_exec(prb, 200, name);
+    if (prb.txn == null || !prb.txn.executed) return;
+    wait_cycles(40);
+    expect_that(prb.txn.sent_to == 11'h004, name, "the probe did not probe board 2 alone");
+    expect_that(!answered(prb), name, "RSP_ACK to the memory controller before board 1 answered the read");
+
+    // step 7, then step 8 with board 1's data and step 10 with memory's
+    void'(release_unit(rd.txn, 1, 1));
+    wait_answer(prb, 300);
+    expect_that(answered(prb) && prb.txn.t_final > rd.txn.t_answered[1], name,
+                "no RSP_ACK to the memory controller after board 1's answer");
+    expect_that(answered(prb) && prb.txn.fin_msg.dirty, name, "RSP_ACK to the memory controller without board 1's dirty data");
+    release_txn(rd.txn, cyc + 2);
+    wait_quiet(2000, name);
+    expect_that(rd.txn.final_seen && rd.txn.fin_msg.excl && !rd.txn.fin_msg.dirty, name,
+                "board 2's RSP_DATA is not exclusive and clean");
+    $display("%s: RSP_ACK %s, RSP_DATA %s, %s", name,
+             answered(prb) ? $sformatf("dirty %0d", prb.txn.fin_msg.dirty) : "missing",
+             rd.txn.final_seen ? $sformatf("dirty %0d", rd.txn.fin_msg.dirty) : "missing", verdict(errors_at));
   endtask
 
   // fault 3
