@@ -4958,6 +4958,55 @@ module dir_slice_tb #(
                answered(prb) ? $sformatf("%0d cycles after the probe", prb.txn.t_final - sent_at) : "missing",
                verdict(errors_at));
     end
+    case_probe_passes_forwarded_write_back();
+  endtask
+
+  task automatic case_probe_passes_forwarded_write_back();
+    string name = "probe_passes_forwarded_write_back";
+    logic [51:0] x = case_line(1);
+    send_item rd;
+    send_item wb;
+    send_item prb;
+    int errors_at;
+    directed_start(name, 3'd2);
+    errors_at = ds_ref_pkg::errors;
+
+    // steps 1 to 6
+    rd = push(mk_tid(RD_EX, 8, x, 5), CH_LREQ);
+    wait_quiet(2000, name);
+    expect_that(answered(rd) && rd.txn.fin_msg.excl && rd.txn.sent_to == 11'h001, name,
+                "socket 8's RD_EX did not go to home 0 and return exclusive");
+
+    // steps 7 and 8, with the home's RSP_DONE held
+    wb = push(mk_tid(WB, 8, x, 6), CH_LREQ, 0, 1);
+    wait_txn_exec(wb, 200, name);
+    if (wb.txn == null || !wb.txn.executed) return;
+    expect_that(wb.txn.sent_to == 11'h001, name, "the WB was not forwarded to home 0");
+
+    // step 9, then steps 10 to 13 with socket 8 answering from its victim buffer
+    prb = push(mk(PRB_SH, 0, x), CH_RPRB, 0, 1);
+    wait_txn_exec(prb, 300, name);
+    if (prb.txn == null || !prb.txn.executed) begin
+      fail($sformatf("%s: the home's PRB_SH sent nothing while the forwarded WB waits for the home's RSP_DONE", name));
+      release_txn(wb.txn, cyc + 2);
+      wait_quiet(2000, name);
+      return;
+    end
+    expect_that(prb.txn.sent_to == 11'h300, name, "the probe did not go to both sockets");
+    void'(release_unit(prb.txn, 8, 1));
+    void'(release_unit(prb.txn, 9, 0));
+    wait_answer(prb, 300);
+    expect_that(answered(prb) && prb.txn.fin_msg.dirty, name, "no dirty RSP_ACK to the home");
+    expect_that(!wb.txn.final_seen, name, "RSP_DONE to socket 8 before the home's RSP_DONE");
+
+    // steps 14 and 15
+    release_txn(wb.txn, cyc + 2);
+    wait_quiet(2000, name);
+    expect_that(wb.txn.final_seen && wb.txn.fin_msg.tid == 8'd6 && wb.txn.t_final > prb.txn.t_final, name,
+                "no RSP_DONE with tid 6 to socket 8 after the probe's answer");
+    $display("%s: PRB_SH to sockets %s, RSP_ACK %s, WB %s, %s", name, choose(prb.txn.sent_to == 11'h300, "8 and 9", "wrong"),
+             answered(prb) ? $sformatf("dirty %0d", prb.txn.fin_msg.dirty) : "missing",
+             choose(wb.txn.final_seen, "answered after the home's RSP_DONE", "not answered"), verdict(errors_at));
   endtask
 
   // fault 2
@@ -5294,6 +5343,63 @@ module dir_slice_tb #(
         $display("%s: MEM_WR %s, RSP_ACK %s, %s", name, choose(e.sent_to[UNIT_MEMORY], "sent", "missing"),
                  answered(prb) ? $sformatf("dirty %0d", prb.txn.fin_msg.dirty) : "missing", verdict(errors_at));
       end
+    case_eviction_dirty_other_line();
+  endtask
+
+  task automatic case_eviction_dirty_other_line();
+    string name = "eviction_dirty_other_line";
+    logic [51:0] x = case_line(1);
+    send_item rd;
+    send_item prb;
+    txn_c e;
+    logic [42:0] victim;
+    longint flushes_prior;
+    longint start;
+    int errors_at;
+    directed_start(name, 3'd0);
+    errors_at = ds_ref_pkg::errors;
+
+    // X is M at board 1 and seven other sectors fill set 0
+    step_board(RD_EX, 1, x);
+    for (int n = 3; n <= 9; n++) step_board(RD_EX, 3, case_line(n));
+
+    // steps 1 to 3
+    flushes_prior = model.c_flushes;
+    rd = push(mk_tid(RD_SH, 2, case_line(2), 0), CH_RREQ);
+    wait_flush(flushes_prior, 300, name);
+    victim = model.last_flush_sector;
+    e = eviction_of_sector(victim);
+    if (e == null) begin
+      fail($sformatf("%s: no eviction open after the flush", name));
+      wait_quiet(2000, name);
+      return;
+    end
+    e.hold = 1;
+    e.hold_mem = 1;
+    expect_that(victim == x[51:9], name, $sformatf("the flush named sector %011h, not X's", victim));
+
+    // step 4, then board 1's dirty answer of step 5
+    prb = push(mk_tid(PRB_INV, UNIT_MEMORY, sector_line(victim, 1), 9), CH_LPRB);
+    wait_cycles(20);
+    expect_that(!answered(prb), name, "RSP_ACK to the memory controller before the flush was answered");
+    void'(release_unit(e, 1, 1));
+    e.hold = 0;
+    start = cyc;
+    while (!e.sent_to[UNIT_MEMORY] && cyc - start < 100) @(tick_done);
+    expect_that(e.sent_to[UNIT_MEMORY], name, "no MEM_WR after board 1's dirty flush answer");
+    wait_cycles(20);
+    expect_that(!answered(prb), name, "RSP_ACK to the memory controller before the MEM_WR was answered");
+
+    // RSP_DONE from the memory controller, then step 6 without dirty
+    release_memory(e, cyc + 2);
+    wait_answer(prb, 300);
+    expect_that(answered(prb) && prb.txn.t_final > e.t_answered[UNIT_MEMORY] && !prb.txn.fin_msg.dirty, name,
+                "no clean RSP_ACK to the memory controller after the eviction's RSP_DONE");
+    wait_quiet(2000, name);
+    expect_that(answered(rd), name, "board 2's RD_SH of Y did not complete");
+    $display("%s: victim %s, MEM_WR %s, RSP_ACK %s, %s", name, choose(victim == x[51:9], "X's sector", "another sector"),
+             choose(e.sent_to[UNIT_MEMORY], "sent", "missing"),
+             answered(prb) ? $sformatf("dirty %0d", prb.txn.fin_msg.dirty) : "missing", verdict(errors_at));
   endtask
 
   // falls of core_rst_n alone after a core edge between control edges and after a control edge, falls of both
