@@ -5557,13 +5557,133 @@ module dir_slice_tb #(
       fail("axi_ready_edges: a fall after each kind of core edge, and an access taken at the first control edge after it, are not all covered");
   endtask
 
+  // An RDC miss in a set whose eight ways are busy installs only when a way frees, and a home probe of its sector
+  // that arrives after the home's RSP_DATA must wait for the socket's acknowledgement.
+  task automatic run_deferred_install_probe();
+    logic [3:0] probes[2] = '{PRB_INV, PRB_FLUSH};
+    string name;
+    logic [51:0] a;
+    send_item fill[$];
+    send_item rd;
+    send_item prb;
+    send_item again;
+    int errors_at;
+    foreach (probes[p]) begin
+      name = $sformatf("deferred_install_probe, %s", cmd_name(probes[p]));
+      directed_start(name, 3'd5);
+      errors_at = ds_ref_pkg::errors;
+
+      // eight held misses take every way of RDC set 32, and a ninth gets the home's data
+      fill.delete();
+      for (int i = 0; i < 8; i++)
+        fill.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 32, 130 + i, 0)), CH_LREQ, 0, 1));
+      foreach (fill[i]) wait_txn_exec(fill[i], 300, name);
+      wait_cycles(10);
+      a = line_addr(remote_home(3), 32, 140, 0);
+      rd = push(mk(RD_SH, 9, a), CH_LREQ);
+      wait_sent(rd, name);
+      if (rd.txn == null) continue;
+      rd.txn.hold_ack = 1;
+      wait_data(rd.txn, name);
+      wait_cycles(10);
+      expect_that(!answered(rd), name, "RSP_DATA to socket 9 before a way of its set was free");
+
+      // the home's probe of the sector waits while the install waits and then for the acknowledgement
+      prb = push(mk(probes[p], model.home_of(a), a), CH_RPRB);
+      wait_cycles(40);
+      expect_that(prb.txn != null && prb.txn.t_first_out < 0, name, "the probe went out while the install waits for a way");
+      foreach (fill[i]) if (fill[i].txn != null) release_txn(fill[i].txn, cyc + 1 + 3 * i);
+      wait_final(rd, 400, name);
+      wait_cycles(30);
+      expect_that(prb.txn != null && prb.txn.t_first_out < 0, name,
+                  "the probe went out before socket 9 acknowledged its RSP_DATA");
+      release_ack(rd.txn, cyc + 2);
+      wait_answer(prb, 300);
+      expect_that(answered(prb) && rd.txn.t_ack >= 0 && prb.txn.t_first_out > rd.txn.t_ack &&
+                  prb.txn.t_final > rd.txn.t_ack, name, "no RSP_ACK to the home after socket 9's RSP_DONE");
+      expect_that(answered(prb) && prb.txn.sent_to[9], name, "the probe did not reach socket 9");
+      wait_quiet(3000, name);
+
+      // the line is gone from the RDC, so a new read goes to the home
+      again = push(mk(RD_SH, 9, a), CH_LREQ);
+      wait_quiet(3000, name);
+      expect_that(again.txn != null && again.txn.sent_to[model.home_of(a)], name,
+                  "a read after the probe was answered from the RDC");
+      $display("%s: RSP_DATA %0d cycles after the home's data, probe out %0d and RSP_ACK %0d cycles after socket 9's RSP_DONE, next read %s, %s",
+               name, rd.txn.t_final - rd.txn.t_data,
+               prb.txn != null ? prb.txn.t_first_out - rd.txn.t_ack : -1,
+               answered(prb) ? prb.txn.t_final - rd.txn.t_ack : -1,
+               choose(again.txn != null && again.txn.sent_to[model.home_of(a)], "forwarded to the home", "not forwarded"),
+               verdict(errors_at));
+    end
+  endtask
+
+  // BIST started while a request waits in the table behind a home read of its sector whose memory data is held
+  task automatic run_bist_drain_parked();
+    string name = "bist_drain_parked";
+    logic [51:0] x;
+    logic [31:0] st;
+    logic [127:0] bs;
+    send_item rd;
+    send_item parked;
+    longint start;
+    longint done_cycle;
+    start_run(3'd2, 40);
+    tap_idle();
+    resp_delay_min = 2;
+    resp_delay_max = 6;
+    $display("scenario %s", name);
+    x = line_addr(model.board_id, 170, 17, 0);
+    rd = push(mk(RD_EX, other_board(2), x), CH_RREQ);
+    wait_sent(rd, name);
+    if (rd.txn == null) return;
+    rd.txn.hold_mem = 1;
+    wait_txn_exec(rd, 200, name);
+
+    // the second request has issued, so it waits in the table
+    parked = push(mk(RD_SH, other_board(3), {x[51:9], 1'b1, x[7:0]}), CH_RREQ);
+    start = cyc;
+    while ((parked.txn == null || parked.txn.t_issue < 0) && cyc - start < 200) @(tick_done);
+    expect_that(parked.txn != null && parked.txn.t_issue >= 0, name, "the second request did not issue");
+    if (parked.txn == null) return;
+    wait_cycles(20);
+
+    bist_start();
+    wait_bist_running(500, name);
+    wait_cycles(200);
+    reg_read(R_STATUS, st);
+    expect_that(st[1] === 1'b1, name, "BIST not running while the read waits");
+    expect_that(!rd.txn.final_seen && !parked.txn.executed, name, "a request of the sector went on without the memory data");
+
+    // both complete, and the march starts only after them
+    release_memory(rd.txn, cyc + 2);
+    wait_final(rd, 400, name);
+    wait_final(parked, 400, name);
+    wait_cycles(20);
+    model.clear_arrays();
+    bist_wait_done(cyc, done_cycle, 20000);
+    expect_that(parked.txn.final_seen && done_cycle - parked.txn.t_final >= MARCH_CYCLES, name,
+                $sformatf("BIST done %0d cycles after the parked request's RSP_DATA, shorter than the march",
+                          done_cycle - parked.txn.t_final));
+    bist_read(bs);
+    bist_check(bs, 1, 1, '0, name);
+    wait_quiet(3000, name);
+    expect_that(rd.txn.post_seen && parked.txn.post_seen, name, "no RSP_DONE to the memory controller");
+    step_board(RD_SH, other_board(4), x);
+    step_memory(PRB_INV, x);
+    check_counters(name);
+    $display("%s: parked request answered %0d cycles after the read, BIST done %0d cycles after it, %s", name,
+             parked.txn.t_final - rd.txn.t_final, done_cycle - parked.txn.t_final,
+             choose(bs[1] === 1'b1, "passed", "failed"));
+  endtask
+
   string runs[$];
 
   function automatic bit known_run(string name);
     return name inside {"workload", "sector", "protocol", "full", "errors", "resets", "late_response", "bist", "random",
                         "core_reset_ports", "bist_tap_reset", "bist_core_reset", "bist_drain_probe", "bist_fault",
                         "probe_passes_write_back", "memory_probe_read_dirty", "directory_grant", "squash_free_wake",
-                        "eviction_other_line", "axi_ready_edges"};
+                        "eviction_other_line", "axi_ready_edges", "deferred_install_probe", "bist_drain_parked"};
   endfunction
 
   // +test=NAME, or several names joined by commas, which run one after the other from their own power-on
@@ -5843,6 +5963,26 @@ module dir_slice_tb #(
       if (runs[i] == "axi_ready_edges") begin
         take_turn(i);
         run_axi_ready_edges();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "deferred_install_probe") begin
+        take_turn(i);
+        run_deferred_install_probe();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "bist_drain_parked") begin
+        take_turn(i);
+        run_bist_drain_parked();
         end_turn(i);
       end
   end
