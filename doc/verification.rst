@@ -18,7 +18,8 @@ simulation, each from its own power-on, and the bench prints the errors of
 each. Sign-off takes at most twelve runs, so ``design.json`` joins ``full``
 and ``errors`` in one entry, ``resets`` and ``late_response`` in another, four
 of the reset and BIST runs of release 1.3 in a third, and the six runs of
-release 1.4 in a fourth. ``test=bist_fault`` has an entry of its own, which carries the
+release 1.4 with ``deferred_install_probe`` and ``bist_drain_parked`` in a
+fourth. ``test=bist_fault`` has an entry of its own, which carries the
 plusargs of the failing memory. ``+period_ns`` sets the
 ``core_clk`` period (default 1.111 ns). ``ctrl_phase`` toggles every core cycle
 and ``tap_tck`` runs at 20 ns, asynchronous to the core clock. Every run
@@ -426,15 +427,26 @@ Run                                Contents                                     
                                    ``PRB_FLUSH`` of the line (one each, after a
                                    power-on) must reach both sockets and be answered
                                    with ``RSP_ACK`` dirty within 300 cycles, before
-                                   the ``WB`` completes.
-``test=memory_probe_read_dirty``   At the home, board 4's ``RD_SH`` of a line M at board
+                                   the ``WB`` completes. The case
+                                   ``probe_passes_forwarded_write_back`` below.
+``test=memory_probe_read_dirty``   At the home, board 4's ``RD_SH`` of a line M at board  R4-1
                                    2 waits for memory data. A memory ``PRB_INV`` or
                                    ``PRB_SH`` arrives with board 2's dirty answer to the
                                    read delivered before the probe's lookup, after it,
                                    or after the probe's own boards answered (six cases).
                                    The ``RSP_ACK`` must have ``dirty`` set and must not
                                    leave before board 2's answer, and board 4's
-                                   ``RSP_DATA`` must be clean.
+                                   ``RSP_DATA`` must be clean. Board 2's answer is then
+                                   placed at each cycle from 4 before the probe's
+                                   arrival to 12 after it, under ``PRB_INV`` and
+                                   ``PRB_SH`` (34 cases), with the same checks. The same
+                                   sweep under ``PRB_INV`` for board 1's ``RD_EX`` of a
+                                   line S at board 2 (17 cases), where the
+                                   ``RSP_ACK`` must follow board 2's clean answer and
+                                   come before board 1's ``RSP_DATA``, so the local
+                                   socket never holds the line beside another board.
+                                   The cases ``memory_probe_waits_for_read_boards``
+                                   and ``memory_probe_takes_read_dirty`` below.
 ``test=directory_grant``           ``RD_SH`` and ``RD_EX`` of uncached home lines with
                                    the memory controller's ``RSP_DATA`` at each of the
                                    four values of ``shared`` and ``excl``. The final
@@ -454,17 +466,45 @@ Run                                Contents                                     
                                    the victim's line 1 arrives from 8 cycles before it
                                    to 4 after (26 cases). ``MEM_WR`` must be sent, the
                                    probe must wait for its ``RSP_DONE``, and its
-                                   ``RSP_ACK`` must be clean.
-``test=axi_ready_edges``           A write and a read of ``IRQ_ENABLE`` presented by the
+                                   ``RSP_ACK`` must be clean. The case
+                                   ``eviction_dirty_other_line`` below.
+``test=axi_ready_edges``           A write and a read of ``IRQ_ENABLE`` presented by the R4-4
                                    master, with ``core_rst_n`` falling 0.05 to 1.66 ns
                                    after the valid, before the control edge that takes
-                                   the access (eight points each). An access that the
-                                   master saw taken must be answered after the reset,
-                                   the write must reach the register and the read must
-                                   return it. The same with both reset ports falling,
-                                   where the master is reset too and the port must work
-                                   afterwards. The readies must move only at control
-                                   edges.
+                                   the access (eight points each). Three of the falls
+                                   follow a control edge and five follow a core edge
+                                   between control edges. The run prints which, and
+                                   fails unless both kinds and an access taken at the
+                                   first control edge after the fall occur. The
+                                   readies must be low after that edge, and no access
+                                   may be taken at a later edge of the reset. An
+                                   access that the master saw taken must be answered
+                                   after the reset, and one taken at that edge no
+                                   earlier than the fourth core edge after
+                                   ``core_rst_n`` rises. The write must reach the
+                                   register and the read must return it. The same
+                                   with both reset ports falling, where the master is
+                                   reset too and the port must work afterwards. The
+                                   readies must move only at control edges.
+``test=deferred_install_probe``    At a remote slice, eight held RDC misses take every
+                                   way of one set, and a ninth miss gets the home's
+                                   ``RSP_DATA`` while its install waits for a way. A
+                                   home ``PRB_INV`` or ``PRB_FLUSH`` of its sector
+                                   (one each, after a power-on) must send nothing while
+                                   the install waits and while socket 9's
+                                   acknowledgement is held. It must then reach socket
+                                   9 and be answered after that ``RSP_DONE``, and a new
+                                   read of the line must go to the home.
+``test=bist_drain_parked``         BIST started from the TAP while a board's ``RD_EX``
+                                   waits for the memory controller's data and another
+                                   board's ``RD_SH`` of the sector's other line has
+                                   issued and waits in the table behind it. For 200
+                                   cycles ``STATUS`` must show the run, the read must
+                                   not complete and the second request must send
+                                   nothing. Once the data is released both must
+                                   complete, the run must end at least 5,120 cycles
+                                   (the march) after the second one's ``RSP_DATA``
+                                   and pass, and the counters must match.
 ``test=random +seed=1`` to         5,000 random requests, probes and unexpected          all
 ``+seed=3``                        responses on three home sets with more sectors than
                                    ways and four RDC sets, random output credits and
@@ -526,6 +566,49 @@ Case                                           Run       Expected outcome checke
                                                          evicts it sends nothing until the flush is answered, then
                                                          misses. The victim is learnt from the same history first.
 ============================================== ========= ==========================================================
+
+Cases of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+The four counterexamples that the protocol model found with a rule of release
+1.4 switched off are replayed at the end of the run of their fault, each after
+a power-on, on board 0 (board 2 for ``probe_passes_forwarded_write_back``)
+with ``HOME_SHIFT`` 40 and the case's addresses. The responses that the case
+orders are held and released in its order, and the checks follow the outcome
+that the case expects with the rule.
+
+======================================= ======================= ==============================================
+Case                                    Run                     Expected outcome checked
+======================================= ======================= ==============================================
+``probe_passes_forwarded_write_back``   probe_passes_write_back Socket 8's ``RD_EX`` and ``WB`` (tids 5 and 6)
+                                                                go to home 0, whose ``RSP_DONE`` of the ``WB``
+                                                                is held. The home's ``PRB_SH`` must reach both
+                                                                sockets. Socket 8 answers dirty and socket 9
+                                                                clean, and the ``RSP_ACK`` to the home must be
+                                                                dirty and come before the ``RSP_DONE`` with
+                                                                tid 6 to socket 8, which follows the home's.
+``memory_probe_waits_for_read_boards``  memory_probe_read_dirty X in S at board 2, then board 1's ``RD_EX``
+                                                                with board 2's answer and the memory data
+                                                                held. The memory ``PRB_INV`` must probe board
+                                                                1 alone and send no ``RSP_ACK`` for 40 cycles.
+                                                                The ``RSP_ACK`` must be clean and follow board
+                                                                2's answer, and board 1's ``RSP_DATA`` must be
+                                                                exclusive and come after it.
+``memory_probe_takes_read_dirty``       memory_probe_read_dirty X in M at board 1, then board 2's ``RD_EX``
+                                                                with board 1's answer and the memory data
+                                                                held. The memory ``PRB_SH`` must probe board 2
+                                                                alone and wait for board 1's dirty answer. Its
+                                                                ``RSP_ACK`` must be dirty, and board 2's
+                                                                ``RSP_DATA`` must be exclusive and clean.
+``eviction_dirty_other_line``           eviction_other_line     X is M at board 1 and seven sectors of board 3
+                                                                fill set 0, then board 2's ``RD_SH`` of Y
+                                                                evicts X's sector, which the flush must name.
+                                                                A memory ``PRB_INV`` of X1 sent while the
+                                                                flush answer is held must wait for it,
+                                                                ``MEM_WR`` must follow the dirty answer, and
+                                                                the ``RSP_ACK`` must be clean and wait for the
+                                                                ``MEM_WR``'s ``RSP_DONE``.
+======================================= ======================= ==============================================
 
 Further directed cases
 ~~~~~~~~~~~~~~~~~~~~~~
