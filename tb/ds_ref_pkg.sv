@@ -340,6 +340,11 @@ package ds_ref_pkg;
     int dir_occ[256];
     int dir_cap[256];
 
+    // Departure times of the messages on each forward channel. A message enters its output queue of four
+    // only after the message four places ahead of it has left, so its lookup is no earlier than that.
+    longint fwd_departed[4][$];
+    longint fwd_queued_after;
+
     // rdc tags
     bit rdc_res[logic [42:0]];
     int rdc_st0[logic [42:0]];
@@ -1158,6 +1163,9 @@ package ds_ref_pkg;
       if (tag >= pending_entries) fail($sformatf("tag %0d out of range: %s", tag, msg_text(o)));
       if (o.vc != vc_of(o.cmd, o.dst))
         fail($sformatf("wrong channel: %s", msg_text(o)));
+      fwd_queued_after = fwd_departed[o.vc].size() >= 4 ? fwd_departed[o.vc][fwd_departed[o.vc].size() - 4] : 0;
+      fwd_departed[o.vc].push_back(now);
+      if (fwd_departed[o.vc].size() > 4) void'(fwd_departed[o.vc].pop_front());
       if (tagmap.exists(tag)) begin
         x = tagmap[tag];
         // an eviction's optional MEM_WR never sent leaves its tag free for another transaction
@@ -1250,14 +1258,15 @@ package ds_ref_pkg;
             txns[i].m.cmd != WB) unexec++;
       // an invalid way still held by a transaction in flight may be passed over, also when a later
       // request has given its sector a new way. The entry is held until its final response leaves,
-      // which can wait for response credits.
+      // which can wait for response credits, and the flush itself may have waited in its queue since
+      // the lookup.
       begin
         bit seen[logic [42:0]];
         foreach (txns[i]) begin
           txn_c t = txns[i];
           if (!t.executed || !t.is_dir || t.set != set || t.kind == K_EVICT) continue;
           if ((dir_res.exists(t.sector) && !t.emptied) || seen.exists(t.sector)) continue;
-          if (t.t_release(now) < now - 8) continue;
+          if (t.t_release(now) < (fwd_queued_after < now ? fwd_queued_after : now) - 8) continue;
           seen[t.sector] = 1;
           unexec++;
         end
@@ -1504,8 +1513,10 @@ package ds_ref_pkg;
         txn_c t = txns[i];
         bit done;
         if (t.kind == K_EVICT) done = t.complete() && (now - t.t_complete() > 64) && !probe_behind(t);
+        // a directory transaction is kept longer, for the flush check of a lookup that may have held its
+        // way while the flush then waited in its output queue
         else done = t.final_seen && t.freed() && (!t.post_needed || t.post_seen) &&
-                    (now - t.t_final > 64) && (now - t.t_ack > 64) && (now - t.t_post > 64) &&
+                    (now - t.t_final > (t.is_dir ? 512 : 64)) && (now - t.t_ack > 64) && (now - t.t_post > 64) &&
                     !probe_behind_request(t);
         if (!done) keep.push_back(t);
       end
