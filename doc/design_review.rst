@@ -82,6 +82,11 @@ R2-3  serious  Memory-controller probes on two boards filled both  Memory-contro
 R2-4  serious  A replayed request either blocked on its own        A replay matches only victim entries and      pipeline model; ``test=protocol``
                waiters (deadlock) or missed an eviction of its     blocks again behind a matching one, keeping   (replay meets an eviction)
                line that started while it waited.                  its place in its chain.
+R2-5  none     An RDC install deferred for want of a way while the No failure: every ``RSP_DATA`` is             ``test=deferred_install_probe``
+               home sends an invalidating probe of its sector.     acknowledged (M-1), so the probe waits for    (``PRB_INV`` and ``PRB_FLUSH``)
+                                                                   the read's acknowledgement.
+R2-6  serious  BIST started while a request waits in the table     The drain rule of R3-1: only the request      ``test=bist_drain_parked``
+               behind an open transaction of its sector.           channels are held, and replays keep issuing.
 ===== ======== =================================================== ============================================= =====================================
 
 Protocol model
@@ -119,21 +124,22 @@ M-7   serious  Dirty data returned by a flush had no way back to   An eviction t
 M-8   serious  A ``WB`` from a board no longer held as owner sent  Such a ``WB`` writes nothing, and its         ``write_back_after_probe`` in
                ``MEM_WR`` and overwrote a newer value in memory.   response waits for memory-controller probes    ``test=protocol``
                                                                    still owed by that board.
-M-9   serious  A probe at a remote slice waited on a forwarded    A probe passes a request that waits for the   ``probe_passes_forwarded_write_back``
+M-9   serious  A probe at a remote slice waited on a forwarded     A probe passes a request that waits for the   ``probe_passes_forwarded_write_back``
                ``WB``, which the home served only after its own    home's ``RSP_DATA`` or ``RSP_DONE``, a        in ``test=probe_passes_write_back``
                earlier transaction of the sector: deadlock.        forwarded ``WB`` included.
 M-10  serious  A memory-controller probe that passed a read        The probe answers only after the read has     ``memory_probe_waits_for_read_boards``
-               waiting for ``MEM_RDX`` answered before the read's  every board response that it waits for.      in ``test=memory_probe_read_dirty``
-               ``PRB_INV`` reached a sharer, so the local socket
-               took the line exclusive beside a shared copy.
-M-11  serious  With that wait alone, the owner's dirty response    Every dirty board response of the read goes   ``memory_probe_takes_read_dirty``
-               reached the read after the probe's lookup, the      to the probe, and the read completes with     in ``test=memory_probe_read_dirty``
+               waiting for ``MEM_RDX`` answered before the         every board response that it waits for.       in ``test=memory_probe_read_dirty``
+               read's ``PRB_INV`` reached a sharer, so the local
+               socket took the line exclusive beside a shared
+               copy.
+M-11  serious  With that wait alone, the owner's dirty response    Every dirty board response of the read goes   ``memory_probe_takes_read_dirty`` in
+               reached the read after the probe's lookup, the      to the probe, and the read completes with     ``test=memory_probe_read_dirty``
                probe answered clean and the read handed the old    the memory controller's data.
                data on.
 M-12  serious  A dirty flush of one line of a sector, with a       An eviction with dirty data always sends      ``eviction_dirty_other_line`` in
-               memory-controller probe of the other line waiting,  ``MEM_WR``, and a waiting probe takes none    ``test=eviction_other_line``
-               sent no ``MEM_WR``, and the probe's dirty answer    of its data.
-               named only its own line.
+               memory-controller probe of the other line           ``MEM_WR``, and a waiting probe takes none    ``test=eviction_other_line``
+               waiting, sent no ``MEM_WR``, and the probe's        of its data.
+               dirty answer named only its own line.
 ===== ======== =================================================== ============================================= =====================================
 
 R2-3 changes the plan's port list: ``xb_fwd_credit`` is three bits wide. The
@@ -417,26 +423,26 @@ core reset pulse against the ready registers.
 ===== ======== =================================================== ============================================= =====================================
 Case  Severity Failing case                                        Fix                                           Covered by
 ===== ======== =================================================== ============================================= =====================================
-R4-1  serious  A board response to a passed read in the probe's   The probe's S4 takes the read's dirty flag    ``test=memory_probe_read_dirty``
-               S4 cycle set the read's dirty flag and left the     and owed mask as they stand after that        (owner's answer at every spacing
-               probe's wait flag set with nothing to clear it.     cycle's response.                             around the probe's lookup)
+R4-1  serious  A board response to a passed read in the probe's    The probe's S4 takes the read's dirty flag    ``test=memory_probe_read_dirty``
+               S4 cycle set the read's dirty flag and left the     and owed mask as they stand after that        (owner's answer from 4 cycles before
+               probe's wait flag set with nothing to clear it.     cycle's response.                             the probe to 12 after)
 R4-2  serious  A ``PRB_FLUSH`` that passes a forwarded ``WB``      Open. The home's ``RSP_DONE`` of a ``WB``     none
                whose ``RSP_DONE`` is still on its way takes the    must travel in order with its later probes,
                socket's victim-buffer copy, which the home has     which changes the channels.
                already written and another board has since
                overwritten, and the eviction's ``MEM_WR`` writes
                the stale copy over the newer value.
-R4-3  moderate Two memory-controller probes of one line could     The memory controller has one local           protocol model (memory controller
+R4-3  moderate Two memory-controller probes of one line could      The memory controller has one local           protocol model (memory controller
                pass the same read, and the first would never be    transaction of a line open at a time          with one open transaction per line)
                released.                                           (interface, Units around the slice).
-R4-4  moderate With the readies registered behind the reset       The ready registers take each reset from its  ``test=axi_ready_edges`` (the core
+R4-4  moderate With the readies registered behind the reset        The ready registers take each reset from its  ``test=axi_ready_edges`` (the core
                stage, a transfer could be taken a control edge     synchronizer's selection, a clock ahead of    reset falling after an odd and an
                after the core registers had entered the reset.     the stage, and an access taken at that edge   even core edge)
                                                                    waits until the core registers leave reset.
-R4-5  moderate ``MEM_WR``, ``MEM_RD`` and forwards to remote homes Open, and older than release 1.4. Memory      none
-               share the forward request channel, so two homes     traffic needs a forward channel of its own.
-               whose home-side classes are full of each other's
-               reads stop each other's memory traffic.
+R4-5  moderate ``MEM_WR``, ``MEM_RD`` and the forwards to remote   Open, and older than release 1.4. Memory      none
+               homes share the forward request channel, so two     traffic needs a forward channel of its own.
+               homes whose home-side classes are full of each
+               other's reads stop each other's memory traffic.
 R4-6  minor    The plan said that a ``WB`` passed by a probe       The plan and the interface say that the       ``test=probe_passes_write_back``
                writes nothing, which is wrong after ``PRB_SH``.    ``WB`` is served as the directory stands.
 R4-7  minor    The interface left open the memory controller's     Each is stated in the interface.              none (text)
