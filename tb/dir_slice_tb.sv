@@ -5073,6 +5073,7 @@ module dir_slice_tb #(
     for (int spacing = -4; spacing <= 12; spacing++) passed_read_spacing(PRB_INV, 1, spacing);
     case_memory_probe_waits_for_read_boards();
     case_memory_probe_takes_read_dirty();
+    passed_read_entries();
   endtask
 
   // one held board response of a transaction, delivered at the given cycle
@@ -5131,6 +5132,74 @@ module dir_slice_tb #(
              answered(prb) ? $sformatf("dirty %0d %0d cycles after the answer", prb.txn.fin_msg.dirty,
                                        prb.txn.t_final - rd.txn.t_answered[2]) : "missing",
              rd.txn.final_seen ? $sformatf("dirty %0d", rd.txn.fin_msg.dirty) : "missing", verdict(errors_at));
+  endtask
+
+  // The passed read is placed in each entry that a home request can reach, with the entries below it held open by
+  // memory-controller probes, home requests, home probes and local requests, in that order, so that every class
+  // keeps room for the read and its probe. With all but two entries held the read no longer issues, because a home
+  // request also claims an entry for a possible eviction.
+  task automatic passed_read_entries();
+    string name;
+    logic [51:0] owned[3];
+    send_item held[$];
+    send_item rd;
+    send_item prb;
+    logic [51:0] x;
+    logic [51:0] a;
+    int index;
+    int errors_at;
+    string reached = "";
+    directed_start("memory_probe_read_dirty, passed read in each entry", 3'd0);
+
+    // lines M at board 2 for the cases, and at board 3 for the held probes, each in a set of its own
+    for (int k = 0; k < PENDING_ENTRIES - 2; k++) step_board(RD_EX, 2, line_addr(model.board_id, 100 + k, 60, 0));
+    foreach (owned[j]) begin
+      owned[j] = line_addr(model.board_id, 170 + j, 60, 0);
+      step_board(RD_EX, 3, owned[j]);
+    end
+
+    for (int k = 0; k < PENDING_ENTRIES - 2; k++) begin
+      name = $sformatf("memory_probe_read_dirty, passed read behind %0d held entries", k);
+      errors_at = ds_ref_pkg::errors;
+      x = line_addr(model.board_id, 100 + k, 60, 0);
+      rd = push(mk(RD_SH, 4, x), CH_RREQ, 0, 1);
+      wait_txn_exec(rd, 200, name);
+      if (rd.txn == null || !rd.txn.executed) break;
+      index = rd.txn.tag % PENDING_ENTRIES;
+      prb = push(mk(PRB_INV, UNIT_MEMORY, x), CH_LPRB);
+      wait_txn_exec(prb, 200, name);
+      if (prb.txn == null || !prb.txn.executed) break;
+      wait_cycles(10);
+      void'(release_unit(rd.txn, 2, 1));
+      wait_answer(prb, 300);
+      expect_that(answered(prb) && rd.txn.t_answered[2] >= 0 && prb.txn.t_final > rd.txn.t_answered[2], name,
+                  "no RSP_ACK to the memory controller after board 2 answered the read that the probe passed");
+      expect_that(answered(prb) && prb.txn.fin_msg.dirty, name,
+                  "RSP_ACK to the memory controller without board 2's dirty answer to the read");
+      release_txn(rd.txn, cyc + 2);
+      wait_closed(rd, 400, name);
+      expect_that(rd.txn.final_seen && !rd.txn.fin_msg.dirty, name, "RSP_DATA to board 4 is not clean as the memory data is");
+      wait_cycles(10);
+      reached = {reached, $sformatf(" %0d", index)};
+      $display("%s: read in entry %0d, RSP_ACK %s, RSP_DATA %s, %s", name, index,
+               answered(prb) ? $sformatf("dirty %0d", prb.txn.fin_msg.dirty) : "missing",
+               rd.txn.final_seen ? $sformatf("dirty %0d", rd.txn.fin_msg.dirty) : "missing", verdict(errors_at));
+      if (k < 3) begin
+        held.push_back(push(mk(PRB_INV, UNIT_MEMORY, owned[k]), CH_LPRB, 0, 1));
+      end else if (k < 6) begin
+        held.push_back(push(mk(RD_SH, other_board(k + 3), line_addr(model.board_id, 190 + k, 60, 0)), CH_RREQ, 0, 1));
+      end else if (k < 10) begin
+        a = line_addr(remote_home(k), 180 + k, 60, 0);
+        held.push_back(push(mk(PRB_SH, model.home_of(a), a), CH_RPRB, 0, 1));
+      end else begin
+        held.push_back(push(mk(RD_SH, 8 + k % 2, line_addr(remote_home(k), 10 + k, 60, 0)), CH_LREQ, 0, 1));
+      end
+      wait_txn_exec(held[$], 200, name);
+    end
+    $display("memory_probe_read_dirty: passed read placed in entries%s", reached);
+
+    foreach (held[i]) if (held[i].txn != null) release_txn(held[i].txn, cyc + 2 + i % 5);
+    wait_quiet(3000, "memory_probe_read_dirty, held entries");
   endtask
 
   task automatic case_memory_probe_waits_for_read_boards();
