@@ -23,6 +23,13 @@ read_sdc $env(SDC)
 source $env(LAYOUT_HOOKS)/route_check.tcl
 puts "final: [llength [regexp -all -inline {violation type} [read [open $env(STAGE_OUT)/drc.rpt]]]] router violations"
 
+# the via keep-outs of the route stage go with the routing
+foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq [[$db getTech] findLayer V1]} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+
 write_def $env(STAGE_OUT)/$env(DESIGN_TOP).def
 write_verilog $env(STAGE_OUT)/$env(DESIGN_TOP).v
 

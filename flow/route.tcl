@@ -31,6 +31,20 @@ if {[check_antennas -report_file $env(STAGE_OUT)/antenna.rpt] > 0} {
     repair_antennas -jumper_only
 }
 
+# via keep-outs, each checked to lie on its pin so that a moved placement cannot leave it elsewhere
+set dbu [$block getDbUnitsPerMicron]
+foreach keepout $via12_keepouts {
+    lassign $keepout inst_name pin_name box
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    set pin_box [$pin getBBox]
+    lassign [lmap value $box {expr {int(round($value * $dbu))}}] x0 y0 x1 y1
+    if {[expr {($x0 + $x1) / 2}] < [$pin_box xMin] || [expr {($x0 + $x1) / 2}] > [$pin_box xMax]
+        || [expr {($y0 + $y1) / 2}] < [$pin_box yMin] || [expr {($y0 + $y1) / 2}] > [$pin_box yMax]} {
+        error "via keep-out $box does not lie on $inst_name/$pin_name"
+    }
+    odb::dbObstruction_create $block [[$db getTech] findLayer V1] $x0 $y0 $x1 $y1
+}
+
 # detailed route
 source $env(LAYOUT_HOOKS)/detailed_route.tcl
 check_antennas -report_file $env(STAGE_OUT)/antenna_routed.rpt
