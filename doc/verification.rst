@@ -854,33 +854,36 @@ Mutants
 
 The sign-off mutation check plants 30 mutants over all modules and 20 more in
 control logic. In the run of ``signoff run signoff/dir_slice.toml --only
-coverage,mutants`` on the RTL of release 1.3, the benches catch 29 of the 30
-and 19 of the 20, and the check proves one more equivalent (mutant 12, bit 101
-of the output queue's head stuck at zero). The main bench alone catches the
-same, which is what binds at a release. ``test=bist_fault`` catches mutant 4
-(bit 1 of the first failing address that ``ds_bist`` records for directory
-macro 3, stuck at one) and mutant 14 (the BIST compare of the replacement
-macro's wrapper stuck at zero). In release 1.2, whose draw numbered them 5 and
-15, only the failing-memory bench caught them, and the main bench alone caught
-27 of the 30. The run covers
-98.7% of lines and 97.3% of branches, with the main bench alone as with both.
-With the RTL of release 1.1 the main bench covered 98.5% of lines and 97.1% of
-branches (``runs/release_1.1.rst``). These survive:
+lock,design,bench,coverage,mutants`` on the RTL and testbench of release 1.4,
+the main bench catches 28 of the 30 and 18 of the 20, the check proves one
+more equivalent (mutant 12, bit 101 of the output queue's head stuck at zero),
+and mutant 20 (the core reset stage stuck in reset) hangs ``test=full,errors``,
+which counts as caught. The release runs of release 1.4 gave the same
+survivors. Mutant 28 (the pass of a read by a memory-controller probe lost for
+one pending entry) is caught since ``memory_probe_read_dirty`` places the
+passed read in every entry that a home request reaches. The main bench covers
+99.0% of lines and 97.8% of branches. These survive:
 
 ======== ================================================ =====================================
 Mutant   Change                                           Why it survives
 ======== ================================================ =====================================
-29       bit 2 of a replayed command stuck at 0           Equivalent: the table holds only
+30       bit 2 of a replayed command stuck at 0           Equivalent: the table holds only
                                                           ``RD_SH``, ``RD_EX``, ``WB``,
                                                           ``PRB_SH``, ``PRB_INV`` and
                                                           ``PRB_FLUSH`` (codes 0, 1, 2, 8, 9,
                                                           10), so bit 2 is always 0.
-97       the replay flag stuck at 0 where S0 writes an    Equivalent: a replay writes back the
+94       the flag that carries a free of the squashing    Not caught. Inverted, it makes a
+         entry from S2 to S4 inverted                     squashed operation replay once more
+                                                          (which the interface allows), and
+                                                          hangs it only when the entry is
+                                                          freed exactly in its S2 cycle, which
+                                                          no run reaches.
+98       the replay flag stuck at 0 where S0 writes an    Equivalent: a replay writes back the
          entry's operation                                operation it read from the same
                                                           entry, which cannot change while the
                                                           entry is ready or in flight.
 ======== ================================================ =====================================
 
-The equivalence of 29 and 97 rests on invariants of the reachable states,
+The equivalence of 30 and 98 rests on invariants of the reachable states,
 argued from the RTL, which the check's bounded proof from reset does not
-establish.
+establish. Release 1.3 numbered them 29 and 97.

@@ -74,3 +74,6 @@ release_1.3,detail_place,30.8,0,-7.6,,,
 release_1.3,cts,4.6,0,0.4,,,
 release_1.3,final,2.8,0,5.3,,0,9518
 release_1.3,signoff_slack,8.9,0,5.2,,,9518
+release_1.4_first,final,9.5,0,6.8,,1,9891
+release_1.4,final,9.5,0,6.8,,0,9891
+release_1.4,signoff_slack,37.7,0,5.9,,,9891

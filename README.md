@@ -17,8 +17,9 @@ full scan and memory BIST.
 | 1.1 | `f0c9c9c` | `ee87c5a` | `git checkout ee87c5a`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.2 | `c918c6d` | `af936e0` | `git checkout af936e0`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.3 | `v1.3` | `d5344f2` | `git checkout d5344f2`, then `bash scripts/install_deps.sh` and `make signoff` |
+| 1.4 | `v1.4` | `c0cbc52` | `git checkout c0cbc52`, then `bash scripts/install_deps.sh` and `make signoff` |
 
-Releases 1.0 to 1.3 are tagged (`v1.0` to `v1.3`) on the commit that adds
+Releases 1.0 to 1.4 are tagged (`v1.0` to `v1.4`) on the commit that adds
 the records of its release runs (for 1.0 to 1.2, the commit in the second
 column). The commits
 between the two columns change no layout input and no step of `make
@@ -29,179 +30,164 @@ an ECO on the release 1.1 layout: its patches (`eco/rtl.patch`,
 and its `eco/design.json` are kept at its commit `af936e0`, whose `make
 signoff` builds release 1.1 and then the ECO. Release 1.3 takes the tag epoch
 into `rtl/` and `tb/`, and from it on `make signoff` builds one base layout
-from `rtl/`.
+from `rtl/`. Release 1.4 is such a layout of the corrected RTL.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is a new base layout built from `rtl/`, which now holds the tag
-epoch of release 1.2, on the same outline, pins and pin order, bump map, macro
-places and clock entry, so a top needs only new views. The abstract's 652
-signal pins have the shapes, layers and order of release 1.2's
-(`make check-pins`).
+Release 1.4 corrects six faults of release 1.3 in a new base layout on the
+same outline, pins and pin order, bump map, macro places and clock entry, so a
+top needs only new views. Three of the faults came from interface rules, which
+changed with the RTL after the protocol model had shown each case
+([doc/plan_1.4.rst](doc/plan_1.4.rst), [doc/models.rst](doc/models.rst)).
 
-- The three reset cases that release 1.2 left open (case E-14) are specified
-  in [doc/interface.rst](doc/interface.rst) and tested in mid-traffic with an
-  access in the first cycle after each reset: a message that arrives while
-  the core is in reset is ignored, and credits restart as the interface
-  states (`test=core_reset_ports`); a TAP reset while BIST waits for the
-  table to drain cancels the run without touching the arrays
-  (`test=bist_tap_reset`); a core reset during BIST starts the run again
-  after the array initialization, with the results of a finished run kept
-  (`test=bist_core_reset`). While BIST drains, only the request channels are
-  held, so a memory controller's probe is still answered
-  (`test=bist_drain_probe`).
-- `VERSION` reads 0x0001_0300 (major 1, minor 3, metal revision 0). Each of
-  its bits comes from a tie-high and tie-low pair of its own, kept through
-  synthesis and layout and placed side by side, so that a metal change can
-  set any bit (`make check-version`).
-- Every bench run exits 0 in the four-state simulator with no assertion
-  failure, and the testbench passes at 48 and 64 pending entries
-  (`make bench-sizes`).
-- The main bench catches the BIST mutants 4 and 14, through a read fault of
-  the macro models that a run selects by plusargs.
-- The pipeline model has a core reset and the tag epoch.
-- 867 spare cells in 51 groups (1.37% of the placed cells) are fixed in the
-  floorplan, denser over the register block, the pending table, the
-  response path and the output queues ([doc/specification.rst](doc/specification.rst),
-  Spare cells).
+- A probe at a remote slice passes a forwarded `WB`, which the home serves only
+  after its own earlier transaction of the sector (a deadlock in 1.3,
+  `test=probe_passes_write_back`).
+- A memory-controller probe that passes a read of its line waits for the
+  read's board responses and takes their dirty data, and the read completes
+  with the memory controller's data (1.3 lost a modified line,
+  `test=memory_probe_read_dirty`).
+- A directory read's final response carries the table's grant, whatever the
+  memory controller's flags (`test=directory_grant`).
+- An operation squashed in S2 wakes on any later free of the entry that
+  squashed it (a hang in 1.3, `test=squash_free_wake`).
+- A dirty eviction always sends `MEM_WR`, and a memory-controller probe behind
+  it takes none of its data (1.3 lost a modified line,
+  `test=eviction_other_line`).
+- `axi_awready`, `axi_wready` and `axi_arready` are registers that change only
+  at control edges, and an access taken as a core reset begins waits for it to
+  end (`test=axi_ready_edges`).
+- `VERSION` reads 0x0001_0400.
 
-The plan of the RTL changes was reviewed before the RTL and testbench were
-written (cases R3-1 to R3-12 in [doc/design_review.rst](doc/design_review.rst)),
-and `runs/release_1.3.rst` records the roll-in proof, the testbench's changes
-against release 1.2 with their reasons and the runs below.
+Each directed run fails on the RTL of `v1.3` and passes on release 1.4. The
+plan was reviewed before the RTL was committed (cases R4-1 to R4-7 in
+[doc/design_review.rst](doc/design_review.rst)), the interface gaps of a
+reading against the specification were filled, and the design review table
+has cases R2-5 and R2-6 with the runs that cover them.
+`runs/release_1.4.rst` records the model, the review, the tests, the layout
+and its release runs.
 
-| Figure | Release 1.2 | Release 1.3 | By |
+| Figure | Release 1.3 | Release 1.4 | By |
 |---|---|---|---|
-| standard cells at synthesis | 55,004 (the release 1.1 netlist, laid out) | 56,020 | `make cell-growth` |
-| placed standard cells, spares aside | 64,327 | 63,418 | `make check-floorplan` |
-| spare cells | none | 867 in 51 groups, 68.4 um2 | `make check-floorplan`, `make cell-area` |
-| standard-cell area, routed, spares aside | 9,553.9 um2 | 9,517.6 um2 | `make cell-area` |
-| utilization of the frozen core | 53.73% | 53.95% (54.12% with the spares) | `make check-floorplan` |
-| SLVT share | 10.1% | 10.0% | `make check-floorplan` |
-| worst setup at SS, 4 modes and 3 corners | +18.6 ps | +8.9 ps | sign-off `slack` |
-| worst hold at FF | +6.9 ps | +5.2 ps | sign-off `slack` |
-| power, memory test (window) | 95.15 mW | 94.93 mW | sign-off `power` |
-| static IR drop, VDD and VSS | 1.70% and 1.07% | 1.66% and 1.07% | sign-off `ir` |
-| core clock insertion and skew at SS | 296.2 and 78.2 ps | 288.7 and 72.5 ps | `make check-clock` |
-| core clock insertion and skew at FF | 199.7 and 56.5 ps | 194.8 and 51.0 ps | `make check-clock` |
-| scan chains | 16 of 733 to 736 flops, 2 lockup latches | 16 of 734 and 735 flops, 3 lockup latches | `make check-floorplan` |
-| BIST on the final netlist | 12 macros in 5,522 cycles | 12 macros in 5,522 cycles | `make check-bist-netlist` |
-| coverage, main bench | 98.5% of lines, 97.1% of branches | 98.7% of lines, 97.3% of branches | sign-off `coverage` |
-| mutants, main bench | 27 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| bench runs (entries) | 11 | 12, with 5 new runs | sign-off `bench` |
+| standard cells at synthesis | 56,020 | 56,954 | sign-off `size` |
+| placed standard cells, spares aside | 63,418 | 65,976 | `make check-floorplan` |
+| cell area with the spares | 9,586.1 um2 | 9,890.7 um2 | sign-off `placement` |
+| utilization of the frozen core, spares aside | 53.95% | 54.24% | `make check-floorplan` |
+| SLVT share | 10.0% | 21.3% | `make check-floorplan` |
+| worst setup at SS, 4 modes and 3 corners | +8.9 ps | +37.7 ps | sign-off `slack` |
+| worst hold at FF | +5.2 ps | +5.9 ps | sign-off `slack` |
+| power, memory test (window) | 94.93 mW | 95.67 mW | sign-off `power` |
+| static IR drop, VDD and VSS | 1.66% and 1.07% | 1.70% and 1.08% | sign-off `ir` |
+| core clock insertion and skew at SS | 288.7 and 72.5 ps | 296.0 and 66.1 ps | `make check-clock` |
+| core clock insertion and skew at FF | 194.8 and 51.0 ps | 204.2 and 51.2 ps | `make check-clock CLOCK_CORNER=FF` |
+| scan chains | 16 of 734 and 735 flops | 16 of 748 and 749 flops, 3 lockup latches | `make check-floorplan` |
+| coverage, main bench | 98.7% of lines, 97.3% of branches | 99.0% of lines, 97.8% of branches | sign-off `coverage` |
+| mutants, main bench | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 
-The release 1.3 column comes from the working build of commit `4960636`
-(`runs/release_1.3.rst`), whose layout, sign-off figures and project checks
-the release run of `d5344f2` repeated; the release 1.2 column from
-`runs/release_1.2.rst`.
+The release 1.4 column comes from the release runs of `e9426af` and `c0cbc52`
+and from runs on the same layout (`runs/release_1.4.rst`); the release 1.3
+column from `runs/release_1.3.rst`.
 
 ## Targets
 
-Measured on the release 1.3 layout (figures from `runs/release_1.3.rst`;
+Measured on the release 1.4 layout (figures from `runs/release_1.4.rst`;
 timing, power and IR rest on typical-only SRAM views, so they are
 estimates):
 
 | Target | Limit | Measured | By |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners, worst +8.9 ps | sign-off `slack` |
-| hold at FF | met | met in every mode, worst +5.2 ps | sign-off `slack` |
-| core clock insertion | at most 350 ps | 288.7 ps at SS, 194.8 ps at FF | `make check-clock` |
-| core clock skew | at most 80 ps | 72.5 ps at SS, 51.0 ps at FF | `make check-clock` |
-| SLVT share | at most 25% of cells | 10.0% (6,327 of 63,418), no spare in SLVT | `make check-floorplan` |
-| scan chains | 16, longest within 2% of shortest | 16 chains of 734 and 735 flops, 3 lockup latches | `make check-floorplan` |
-| scan shift on the final netlist | every chain | 16 of 16 chains pass in 831 shift cycles | `make check-scan-shift` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners, worst +37.7 ps | sign-off `slack` |
+| hold at FF | met | met in every mode, worst +5.9 ps | sign-off `slack` |
+| core clock insertion | at most 350 ps | 296.0 ps at SS, 204.2 ps at FF | `make check-clock` |
+| core clock skew | at most 80 ps | 66.1 ps at SS, 51.2 ps at FF | `make check-clock` |
+| SLVT share | at most 25% of cells | 21.3% (14,028 of 65,976), no spare in SLVT | `make check-floorplan` |
+| scan chains | 16, longest within 2% of shortest | 16 chains of 748 and 749 flops, 3 lockup latches | `make check-floorplan` |
+| scan shift on the final netlist | every chain | 16 of 16 chains pass in 845 shift cycles | `make check-scan-shift` |
 | reset from the ports in scan capture | every synchronized reset but the TAP's | 144 flops of 26 registers and the AXI4-Lite ready outputs reset and released | `make check-scan-reset` |
 | BIST on the final netlist | every macro, 40,000 cycles | 12 of 12 pass in 5,522 cycles | `make check-bist-netlist` |
 | unknown control outputs after reset | none | none over 901 cycles | `make check-xprop` |
-| starting utilization | 54% | 53.95% of the frozen core, spares aside | `make check-floorplan` |
+| starting utilization | 54% | 54.24% of the frozen core, spares aside | `make check-floorplan` |
 | outline, pins, macros | the frozen die, 41,710 to 41,750 um2, and release 1.2's pins | 286.74 x 145.53 um; 652 signal pins with the shapes, layers and order of release 1.2 | sign-off `goals`, `make check-pins`, `make check-floorplan` |
 | signal layers | M1 to M7 | no signal wire above M7 | `make check-floorplan` |
 | router violations | none | 0 | sign-off `routing` |
-| DRC | no class beyond a stock block's | none in any draw: the release run and eleven draws of the same layout passed, covering 264 of the die's 435 windows | sign-off `drc`, `make drc-windows` |
-| static IR drop, fed from the 18 bumps | 2.4% per rail at the heavier workload | 1.66% VDD (11.6 mV at `u_pay2`), 1.07% VSS, at the memory test's 94.93 mW | sign-off `ir` |
+| DRC | no class beyond a stock block's | none in sign-off's default draw of 87 of the die's 435 windows, in each release run that reached it after the route fix | sign-off `drc`, `make drc-windows` |
+| static IR drop, fed from the 18 bumps | 2.4% per rail at the heavier workload | 1.70% VDD (11.9 mV at `u_pay2`), 1.08% VSS, at the memory test's 95.67 mW | sign-off `ir` |
 | issue and response rates, miss latency | 2,000 and 1,000 cycles per 1,000, 8 cycles | 2,000, 1,000 and 6 | bench |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.3% of branches by the main bench | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 by the main bench | sign-off `mutants` |
-| hand-off models against the block | at most 2 ps optimistic, 20 ps pessimistic | +0.2 / -1.2 ps at SS and FF, both modes | `make check-abstract` |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches by the main bench | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 by the main bench | sign-off `mutants` |
+| hand-off models against the block | at most 2 ps optimistic, 20 ps pessimistic | +0.2 / -1.0 ps at SS and FF, both modes | `make check-abstract` |
 
 ## Status
 
-Release 1.3 is signed off. A clean checkout of `d5344f2` (layout inputs and
-steps of `make signoff` as at `4960636`), with an empty build folder and an
-empty `HOME`, rebuilt the layout to the final DEF, netlist and chain
-description of the working build (same SHA-256) and ran `make signoff
-SIGNOFF_RELEASE=1` in 131 minutes: all 27 project steps and the sign-off
-step passed (`28 passed, 0 failed`), and the release run ended in `SIGNOFF
-PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults` (`runs/release_1.3.rst`, Release runs). Release 1.3 is tagged `v1.3`
-on the commit that adds that record.
+Release 1.4 is signed off. A clean clone of `e9426af` with an empty build
+folder and an empty `HOME` built the layout and passed all 27 project steps
+of `make signoff SIGNOFF_RELEASE=1`, and its sign-off run failed only
+`record`, because `runs/signoff.csv` still held release 1.3's figures. Commit
+`c0cbc52` records the release 1.4 figures, and the same clone at `c0cbc52`
+(its layout stages unchanged) ran `make signoff SIGNOFF_RELEASE=1` again in 32
+minutes: all 27 project steps and the sign-off step passed (`28 passed, 0
+failed`), ending in `SIGNOFF PASS dir_slice: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` (`runs/release_1.4.rst`, Release
+runs). An earlier release run of `b242789` failed sign-off's `drc` on one
+marker, which the route stage now avoids. Release 1.4 is tagged `v1.4` on the
+commit that adds the record.
 
-CI (`.ci/run`) passed all 10 of its steps on commit `008b2d1` in 5 minutes,
-and later commits change no step of it.
+CI (`.ci/run`) passed all 10 of its steps on commit `b242789` in 6 minutes.
 
 `signoff/pending` holds one row of the project's own, `drc_windows` (Open,
 below).
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- the roll-in: `rtl/` and `tb/` equal the release 1.2 patched copy, and its
-  synthesized netlist equals the ECO's (same SHA-256), in a commit of its own;
-- the plan of the RTL changes, reviewed before the RTL and testbench (cases
-  R3-1 to R3-12), and the three reset cases of E-14 in the interface, the
-  specification and the integration notes, each tested in mid-traffic with
-  an access in the first cycle after the reset;
-- `VERSION` 0x0001_0300 from a tie pair for each bit, kept through synthesis
-  and layout, placed side by side and fixed, and seen to reach the read data
-  on the synthesized and final netlists;
-- no assertion failure in the four-state simulator, with a reset stage
-  assertion that keeps every unit assertion as strong after reset as before;
-- the zero clock latency of synthesis in the synthesis constraints, with the
-  same netlist;
-- the main bench catches the BIST mutants 4 and 14, the bench passes at 48
-  and 64 pending entries (`make bench-sizes`, in CI), and coverage and
-  mutants meet their bars;
-- the pipeline model carries a core reset and the tag epoch, with a
-  negative run;
-- 867 spare cells in the floorplan, counted apart and drawn in the picture;
-- the base layout on release 1.2's outline, pins and pin order, bump map,
-  macro places and clock entry, with every target of release 1.2 met and the
-  hand-off views rebuilt.
+- the six faults of release 1.3, each mended at its cause with a directed run
+  that fails on `v1.3` and passes now, and the protocol model's four
+  counterexamples of the release 1.3 rules kept as cases and replayed at the
+  ports;
+- the plan of the changes, reviewed before the RTL was committed, with the
+  review's cases R4-1, R4-3, R4-4, R4-6 and R4-7 taken into the plan and the
+  interface;
+- the interface's two wrong rules, the rule stated twice and the gaps that a
+  reader had to guess at, and review cases R2-5 and R2-6 with their runs;
+- mutant 28 of the new pass logic, caught since the passed read is placed in
+  every entry that a home request reaches;
+- the new base layout on release 1.3's outline, pins, bump map, macro places
+  and clock entry, with every target met, the hand-off views rebuilt and the
+  pins and models checked against the block.
 
 Open:
 
-- The tag epoch repeats after eight core resets alone at 32 entries (four at
-  48 and 64), and a reset of both ports clears it, so a response older than
-  that, or one from before a power-up reset, is still counted. The interface
-  states both as integration rules. Software cannot read the epoch (case
-  E-11); the spare cells are sized for the metal change that would put it
-  into `STATUS`, which has not been made.
-- The DRC deck ran on the windows that sign-off draws. Twelve draws of the
-  release 1.3 layout (the release run, a recorded run and seeds 1 to 10)
-  covered 264 of the die's 435 windows (60.7%), short of the 90% that `make
-  drc-windows` asks, and every draw passed; the last seeds added 5 to 8
-  windows each. The figure
-  stands in `signoff/pending` under `drc_windows`.
+- A `PRB_FLUSH` that passes a forwarded `WB` whose `RSP_DONE` is still on its
+  way can take a stale copy from the socket's victim buffer and write it over
+  a newer value (review case R4-2). The fix needs the home's `RSP_DONE` of a
+  `WB` to travel in order with its later probes, a change of the channels.
+- `MEM_WR`, `MEM_RD` and the forwards to remote homes share the forward
+  request channel, so two homes whose home-side classes are full of each
+  other's reads can stop each other's memory traffic (R4-5, older than
+  release 1.4).
+- The DRC deck ran on sign-off's default draw of the release 1.4 layout, 87 of
+  the die's 435 windows (20.0%), short of the 90% that `make drc-windows`
+  asks; every run of it passed after the route fix. The figure stands in
+  `signoff/pending` under `drc_windows`. Release 1.3's twelve draws covered
+  264 windows of its own layout.
+- The route stage keeps VIA12 off one pin of a named cell
+  (`flow/settings.tcl`), found by the DRC deck on the first layout. The stage
+  fails if the placement moves that pin away from the box.
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
   that the limits give each macro, so they are estimates.
-- Mutants 29 and 97 survive and are equivalent by an argument from the RTL
-  (`doc/verification.rst`).
+- Mutant 94 (the flag that carries a free from S2 to S4, inverted) survives:
+  it costs one replay, which the interface allows, and hangs only on a free
+  exactly in the operation's S2 cycle, which no run reaches. Mutants 30 and 98
+  are equivalent by an argument from the RTL (`doc/verification.rst`).
 - The protocol model is cut down to stay under five minutes and has no reset
-  or epoch. The pipeline model has them at one epoch bit and two core resets;
-  two bits and four resets passed in 307 s, past the five-minute limit, and
-  is not the default (`doc/models.rst`).
+  or epoch; its sector-pair setting leaves out a flush of both lines and board
+  requests to the second line. The pipeline model holds neither the S2
+  records nor their frees, so it does not show the squash fault of release
+  1.3 (`doc/models.rst`).
 - The ECO flow ran from the release 1.3 layout on a test change
-  (`tests/cases/eco_status_epoch.patch`, the tag epoch in `STATUS`): it
-  closed with no router violation, setup +9.8 ps and hold +5.2 ps at
-  sign-off's `slack`, an equivalence proof against the patched RTL, and the
-  scan, BIST and `VERSION` checks passing, and sign-off's `drc` (its default
-  draw of 87 windows) and `lvs` passing on the ECO layout
-  (`runs/eco_release_1.3.rst`). With
-  the other wires fixed, as for release 1.2, the router added M1 patches to
-  4,555 held nets and stopped with 5,135 violations, for a cause inside the
-  router that was not found; the flow now lets it move other wires by
-  default (`ECO_HOLD_WIRES`), and 3,809 untouched nets then changed, so the
-  flow's ECOs are not limited to the changed nets' wiring. It makes no
-  metal-only change: the spare cells are not used by any script yet.
+  (`tests/cases/eco_status_epoch.patch`, the tag epoch in `STATUS`) at commit
+  `7709857` (`runs/eco_release_1.3.rst`). Its patch does not apply to the
+  release 1.4 RTL, and the flow was not run on the release 1.4 layout. No
+  script makes a metal-only change with the spare cells.
 - Spare flip-flops were left out, for the reason that the specification
   gives, and the denser spare regions are boxes in `flow/settings.tcl`
   taken from a placed layout, which must be redrawn if the placement moves.
@@ -210,13 +196,20 @@ Open:
   stitched netlist and sign-off's `equiv` and `rtl` checks pass.
 - 2,203 register bits with an enable stay ungated (`runs/clock_gating.rst`,
   measured on release 1.1).
-- 32 pending entries give 63,418 placed standard cells against the planned
-  50,000.
+- 32 pending entries give 65,976 placed standard cells against the planned
+  50,000, and the timing repair raised the SLVT share to 21.3%.
 - The TT models were not compared with the block, and no top was routed
   against the abstract.
+- The epoch still repeats after eight core resets alone at 32 entries (four at
+  48 and 64), and a reset of both ports clears it; the interface states both
+  as integration rules, and software cannot read the epoch (case E-11).
 
 ## Earlier releases
 
+Release 1.3 was a new base layout that took the tag epoch into the RTL, closed
+the reset cases of E-14, made `VERSION` tell the releases apart and held 867
+spare cells, and was signed off in a release run of `d5344f2`
+(`runs/release_1.3.rst`).
 Release 1.2 added the tag epoch as an ECO on the release 1.1 layout, with 97
 cells added, 43 removed and 594 nets rerouted, and kept every target of
 release 1.1 (`runs/release_1.2.rst`, `runs/eco_late_response.rst`). Release
@@ -252,6 +245,7 @@ report of the whole sign-off run. Nothing built is committed.
 | [doc/interface.rst](doc/interface.rst) | ports, messages, transactions, credits, registers, resets, TAP and BIST |
 | [doc/integration.rst](doc/integration.rst) | clocks, resets, configuration, test and power at the top |
 | [doc/plan_1.3.rst](doc/plan_1.3.rst) | the plan of the release 1.3 RTL changes, with the changes its review made |
+| [doc/plan_1.4.rst](doc/plan_1.4.rst) | the plan of the release 1.4 RTL changes, with the changes its review made |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and model findings, with their fixes and tests |
 | [doc/models.rst](doc/models.rst) | protocol and pipeline models |
 | [doc/verification.rst](doc/verification.rst) | testbench, reference model and runs |
