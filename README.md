@@ -132,7 +132,7 @@ runs). An earlier release run of `b242789` failed sign-off's `drc` on one
 marker, which the route stage now avoids. Release 1.4 is tagged `v1.4` on the
 commit that adds the record.
 
-CI (`.ci/run`) passed all 10 of its steps on commit `b242789` in 6 minutes.
+CI (`.ci/run`) passed all 10 of its steps on commit `589f297`, the release record, in 7 minutes, and later commits change no step of it.
 
 `signoff/pending` holds one row of the project's own, `drc_windows` (Open,
 below).
