@@ -110,8 +110,9 @@ Bits      Field        Meaning
 [12:11]   ``vc``       output channel: 0 request, 1 socket probe,
                        2 board probe, 3 response (outputs only)
 [10:8]    reserved     zero
-[7:0]     ``rtag``     in ``RSP_DATA``, the sender's own tag, to which the
-                       receiver returns ``RSP_DONE``; zero otherwise
+[7:0]     ``rtag``     in ``RSP_DATA`` and in the ``RSP_DONE`` of a ``WB``,
+                       the sender's own tag, to which the receiver
+                       returns ``RSP_DONE``; zero otherwise
 ========= ============ ===================================================
 
 ===== ============== ========= ================================================
@@ -216,7 +217,7 @@ bits above them (see Tag epoch). It is carried in the ``tid`` field of every
 message that the slice sends for the transaction (forwards of ``RD_SH``,
 ``RD_EX`` and ``WB``, ``MEM_RD``, ``MEM_RDX``, ``MEM_WR``, probes and
 ``PRB_FLUSH``, and the home's ``RSP_DONE`` to the memory controller) and in the
-``rtag`` of every ``RSP_DATA``. All eight bits are expected back in the ``tid``
+``rtag`` of every ``RSP_DATA`` and of every ``RSP_DONE`` of a ``WB``. All eight bits are expected back in the ``tid``
 of every response to it. The entry records which units still owe a response.
 The final response to the sender carries the sender's own ``tid``, its ``src``
 as the destination, and the ``dirty`` flag merged (ORed) from every response
@@ -283,7 +284,11 @@ DR-3). At the home a ``WB`` whose ``MEM_WR`` waits for its ``RSP_DONE`` is
 waited on, since the memory controller takes ``MEM_WR`` at any time. A probe
 that passes a forwarded ``WB`` is sent to both sockets, and the socket that
 sent the ``WB`` answers from its victim buffer. The home then serves the
-``WB`` as its directory stands at that lookup. A memory-controller probe that
+``WB`` as its directory stands at that lookup. Such a probe was always sent
+before the home served the ``WB``, because the home sends no probe of the
+sector from serving a ``WB`` until its acknowledgement (section Completion
+acknowledgement), so the victim buffer then holds the newest data. Once the
+home's ``RSP_DONE`` has arrived, a probe of the sector waits on the ``WB``. A memory-controller probe that
 passes a read takes that read's dirty board responses (section Directory). A
 probe that waits on nothing is looked up at once. A probe also waits behind an earlier probe of
 its sector that has not been looked up yet, so probes of one sector are
@@ -293,24 +298,39 @@ Completion acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A data response can overtake a later probe of the same line, because the two
-travel on different channels. Every ``RSP_DATA`` is therefore acknowledged.
-The slice sends ``RSP_DATA`` with its own tag in ``rtag``, and the receiver
-returns ``RSP_DONE`` with that tag in ``tid`` once the data is installed. The
+travel on different channels, and so can the ``RSP_DONE`` that completes a
+``WB``. Every ``RSP_DATA``, and every ``RSP_DONE`` of a ``WB``, is therefore
+acknowledged. The slice sends it with its own tag in ``rtag``, and the
+receiver returns ``RSP_DONE`` with that tag in ``tid`` once the data is
+installed or, after a ``WB``, once its victim buffer is dropped. The
 transaction stays pending until then, so a probe of its sector waits.
 
 * At a remote slice, an ``RSP_DATA`` to a socket (RDC hit or miss) waits for
   the socket's ``RSP_DONE``. For an RDC miss the slice then sends
   ``RSP_DONE`` to the home, with the home's ``rtag`` of its ``RSP_DATA`` in
   ``tid``, and completes.
+* At a remote slice, the home's ``RSP_DONE`` of a forwarded ``WB`` is answered
+  with ``RSP_DONE`` to the socket, which waits for the socket's ``RSP_DONE``.
+  The slice then sends ``RSP_DONE`` to the home, with the home's ``rtag`` of
+  its ``RSP_DONE`` in ``tid``, and completes.
 * At the home, the ``RSP_DATA`` to board ``b`` waits for ``b``'s ``RSP_DONE``.
   When the transaction sent ``MEM_RD`` or ``MEM_RDX``, the slice then sends
   ``RSP_DONE`` to the memory controller with the slice's own tag in ``tid``,
   as in its ``MEM_RD``, since the memory controller holds the line until
   then, and completes.
+* At the home, the ``RSP_DONE`` of board ``b``'s ``WB`` waits for ``b``'s
+  ``RSP_DONE``, and the ``WB`` then completes.
 
 These ``RSP_DONE`` messages leave on the response output, with the address
-of the request and no flags set. ``WB`` and probes
-are not acknowledged.
+of the request and no flags set. Probes, the memory controller's responses
+and the acknowledgements themselves are not acknowledged.
+
+While a home ``WB`` waits for its acknowledgement, later requests of its sector
+wait behind it, memory-controller probes of the sector wait on it and its way
+stays busy, so the home sends no probe of the sector to any board. The
+acknowledgement leaves the remote slice only after the socket has dropped its
+victim buffer, so a probe that the home sends afterwards finds no copy of the
+``WB``'s data.
 
 Directory (home lines)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -518,7 +538,7 @@ strobes select the bytes written. One transaction is served at a time.
 ======= ============== ====== =================================================
 Offset  Name           Access Contents
 ======= ============== ====== =================================================
-0x000   ``VERSION``    RO     release, 0x0001_0400 (table below)
+0x000   ``VERSION``    RO     release, 0x0001_0500 (table below)
 0x004   ``CONFIG``     RW     [2:0] ``BOARD_ID``, [13:8] ``HOME_SHIFT``
                               (reset 40)
 0x008   ``STATUS``     RO     [0] initialized, [1] BIST running (section TAP
@@ -542,14 +562,15 @@ to      ``COUNT15``
 ======= ============== ====== =================================================
 
 ======= ====================================================== ===========
-Bits    ``VERSION`` field                                      Release 1.4
+Bits    ``VERSION`` field                                      Release 1.5
 ======= ====================================================== ===========
 [31:16] major release                                          1
-[15:8]  minor release                                          4
+[15:8]  minor release                                          5
 [7:0]   revision, raised by a change of the metal layers alone 0
 ======= ====================================================== ===========
 
-Releases 1.0 to 1.2 read 0x0001_0000, and release 1.3 reads 0x0001_0300.
+Releases 1.0 to 1.2 read 0x0001_0000, release 1.3 reads 0x0001_0300 and
+release 1.4 reads 0x0001_0400.
 
 ``CONFIG`` is held in core-domain registers, so a control reset alone keeps it.
 It may be written only while the slice is idle. ``HOME_SHIFT`` is 6 or more.
@@ -634,7 +655,8 @@ The protocol holds only if the other units behave as follows, as the
 protocol model assumes.
 
 * A socket that has sent ``WB`` answers probes from its victim buffer, with
-  ``dirty`` set, until its ``RSP_DONE`` arrives.
+  ``dirty`` set, until its ``RSP_DONE`` arrives. It then drops the buffer and
+  returns ``RSP_DONE`` with the received ``rtag`` in ``tid``.
 * A socket takes the line modified when the ``RSP_DATA`` of its ``RD_EX`` has
   ``dirty`` set, and otherwise exclusive.
 * The memory controller takes ``MEM_WR`` at any time, and serves ``MEM_RD`` and
