@@ -6,8 +6,9 @@ model-checked in Murphi with rumur. ``model/protocol.m`` is a message model of
 the coherence protocol as the interface document defines it, and
 ``model/pipeline.m`` is a cycle-by-cycle model of one slice's lookup pipeline
 and pending table as the specification defines them. ``make model`` builds
-the protocol model, its sector-pair setting (``protocol_sector``) and the
-pipeline model into ``build/model/``, runs each with four checker threads,
+the protocol model, its sector-pair and write-back settings
+(``protocol_sector``, ``protocol_write_back``) and the pipeline model into
+``build/model/``, runs each with four checker threads,
 prints the states explored and fails when a model fails or runs past five
 minutes. ``make model-negative`` builds broken variants of both models, each
 with one switch off, and passes only when rumur finds the expected violation
@@ -56,13 +57,22 @@ use line 0, and line 1 serves to evict line 0 and to make its install pending.
 
 With ``SECTOR_PAIR`` set, the model has a third line. Line 2 is the second line
 of line 0's sector, so a request, victim or memory-controller probe of either
-line matches the sector, and the eviction of line 0 flushes the sector. Only
-the home sockets use line 2, so its directory state stays I and the way keeps
-the state and presence of line 0 alone. The home sockets read, write and write
+line matches the sector. The directory way holds one sector, with the state
+and presence of each of its lines, and evicting it sends one ``PRB_FLUSH`` of
+the sector to the union of both presence vectors. A socket that receives the
+flush gives up both lines, and a dirty answer names the line whose data it
+carries, which ``MEM_WR`` then writes. The home sockets read, write and write
 back lines 0 and 2, board 1 reads line 0 exclusive and board 2 only reads line
 1 shared, which leaves the sector with a single remote owner. ``make model``
 runs this setting as ``protocol_sector`` (``model/protocol.m`` with the
 constant changed), with every switch on.
+
+With ``SECTOR_WRITE_BACK`` set as well, the roles of the boards change so that
+one board holds both lines of the sector. Board 2 reads line 0 exclusive,
+writes it and writes it back, and reads line 2 shared. Board 1 reads line 1
+shared, which evicts the sector, and the home sockets only read line 0
+exclusive, write it and write it back. ``make model`` runs this setting as
+``protocol_write_back``, with every switch on.
 
 Every channel of the interface is present. The request and probe inputs of
 each slice are queues of depth 1, and each response input holds one message
@@ -94,7 +104,9 @@ model takes the following, and the specification should state each of them.
 
 * A socket that has sent ``WB`` keeps the data in its victim buffer until
   ``RSP_DONE``, and answers a probe in that time with ``dirty`` set and the
-  data. It drops the buffer on ``PRB_INV`` or ``PRB_FLUSH``.
+  data. It drops the buffer on ``PRB_INV`` or ``PRB_FLUSH``. With
+  ``WRITE_BACK_ACK`` it acknowledges the ``RSP_DONE`` once the buffer is
+  dropped.
 * A probe ``PRB_SH`` turns M into O and E into S at a socket, as in MOESI.
 * A socket takes M when the final ``RSP_DATA`` of its ``RD_EX`` has ``dirty``
   set, since memory does not hold that data.
@@ -190,8 +202,8 @@ victim wait of requests and memory probes. The dirty flag passed from a victim
 to a waiting memory probe (review case R2-1) is safe only while a sector has
 one line (``FLUSH_ALWAYS_WRITES`` below).
 
-The interface rules of release 1.3 fail in three more ways, which the
-switches below correct. With each switch off the model follows release 1.3,
+The interface rules of release 1.3 fail in three more ways, and those of
+release 1.4 in one, which the switches below correct. With each switch off the model follows release 1.3,
 and ``make model-negative`` checks that rumur finds the violation listed.
 With every switch on, both settings of the model pass.
 
@@ -232,18 +244,36 @@ With every switch on, both settings of the model pass.
   one-line model cannot show this, since there the probe's line is the
   evicted line.
 
+``WRITE_BACK_ACK`` (case ``flush_takes_served_write_back``, data value, write-back setting)
+  The home's ``RSP_DONE`` of a ``WB`` travels on the response channel and its
+  later probes on the board probe channel. After the home has served board
+  2's ``WB`` of line 0, the memory controller's ``PRB_INV`` for a local write
+  is answered at once and the local socket writes the line. Board 1's read of
+  line 1 then evicts the sector, and its flush reaches board 2 (present for
+  line 2) before the ``RSP_DONE``. The flush passes the ``WB``, which still
+  waits for the home, the socket answers from its victim buffer, and the
+  eviction's ``MEM_WR`` writes the old copy over the local write. The fix
+  acknowledges the ``RSP_DONE`` of a ``WB``: the home's carries its tag, the
+  remote slice answers the socket with ``RSP_DONE``, waits for the socket's
+  acknowledgement and passes it on to the home, and the home's ``WB`` entry
+  stays pending until then. The same race between the remote slice's
+  ``RSP_DONE`` and its later probe to the socket is closed by the socket's
+  acknowledgement. The sector-pair setting cannot show the fault, since its
+  remote board never writes back.
+
 Left out
 ~~~~~~~~
 
 The model has one socket per remote board, because an RDC hit sends no probe
 to the other socket of the board. Coherence between the two sockets of one
 board is therefore outside what the slice guarantees, and the specification
-should say who keeps it. The sector pair has one remote owner and a second
-line that no board caches, so a flush that returns data of both lines, a
-request of a board to the second line and the other line's state and presence
-in the way (review case DR-2) are not modelled. A sector-pair setting with
-board 2 on line 0 as in the one-line model and the home sockets on line 2
-alone passed at 28,942,944 states in 384 s, over five minutes. Besides the
+should say who keeps it. In the sector-pair setting the sector has one
+remote owner and a second line that no board caches. In the write-back setting
+one board holds both lines, but only line 0 modified, so a flush never returns
+modified data of both lines (the socket's flush answer asserts this), and the
+home sockets do not use line 2. The write-back setting with the home sockets
+also reading line 0 shared and using line 2 was stopped at 66 million states
+after 300 s with eight checker threads, without having ended. Besides the
 restrictions of the agents above, errors and resets are left out,
 and the RDC never evicts (it is clean, so an eviction sends no message). The
 liveness property was dropped from this model to stay within five minutes, so
@@ -477,28 +507,34 @@ Results
 ======================================= ============ ========== ================================
 Model                                   States       Run time   Result
 ======================================= ============ ========== ================================
-protocol                                16,709,168   173 s      pass, with every correction on
-protocol_sector                         7,736,680    112 s      pass, with every correction on
-pipeline                                17,747,216   129 s      pass, with the core reset and
+protocol                                18,085,750   109 s      pass, with every correction on
+protocol_sector                         7,736,680    64 s       pass, with every correction on
+protocol_write_back                     1,336,582    9 s        pass, with every correction on
+pipeline                                17,747,216   77 s       pass, with the core reset and
                                                                 the tag epoch; both covers hit
-pipeline_no_epoch_advance               143          0 s        fails as expected: the epoch
-                                                                invariant, trace of 10 steps
-pipeline_no_epoch_compare               188          0 s        fails as expected: the epoch
+pipeline_no_epoch_advance               107          0 s        fails as expected: the epoch
                                                                 invariant, trace of 9 steps
-protocol_no_write_back_pass             83,160       1 s        fails as expected: deadlock,
+pipeline_no_epoch_compare               106          0 s        fails as expected: the epoch
+                                                                invariant, trace of 8 steps
+protocol_no_write_back_pass             75,727       0 s        fails as expected: deadlock,
                                                                 trace of 22 steps
-protocol_no_pass_waits_for_boards       235,989      2 s        fails as expected: single
+protocol_no_pass_waits_for_boards       137,244      1 s        fails as expected: single
                                                                 writer, trace of 32 steps
-protocol_no_pass_takes_dirty            567,035      4 s        fails as expected: data value,
+protocol_no_pass_takes_dirty            355,829      2 s        fails as expected: data value,
                                                                 trace of 33 steps
-protocol_sector_no_flush_always_writes  261,608      3 s        fails as expected: data value,
-                                                                trace of 31 steps
+protocol_sector_no_flush_always_writes  258,997      1 s        fails as expected: data value,
+                                                                trace of 35 steps
+protocol_write_back_no_write_back_ack   900,621      6 s        fails as expected: data value,
+                                                                trace of 116 steps
 ======================================= ============ ========== ================================
 
-The rows come from ``make model-negative MODEL_THREADS=4`` (1 min 44 s, almost
-all of it compiling) and then ``time make model MODEL_THREADS=4`` (7 min 43 s
-in all, compiling included), both on an empty ``build/model/``. The machine
-was otherwise idle. On the loaded machine of earlier runs (a load of about 8
-on its 15 processors) the pipeline model, unchanged, ran in 195 s, and without
-the epoch it had 8,873,608 states and ran in 117 s. Compiling the generated C
-adds about 20 s per model.
+The rows come from ``make model`` and then ``make model-negative``, both with
+the default four checker threads on an empty ``build/model/``, while the
+machine ran testbench simulations beside them. The state counts do not depend
+on the thread count or the load, and the run times do. Compiling the
+generated C adds about 20 s per model. The acknowledgement of a ``WB`` added
+1.4 million states to the one-line setting, and the way's second line left
+the sector-pair setting's count unchanged, since no board caches that line
+there. With several checker threads a counterexample need not be the
+shortest: a run of ``protocol_write_back_no_write_back_ack`` with six threads
+gave a trace of 60 steps.

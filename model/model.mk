@@ -1,7 +1,7 @@
 # protocol and pipeline models (rumur, from the Debian package of that name)
 
 RUMUR_DIR := build/model
-MODEL_NAMES := protocol protocol_sector pipeline
+MODEL_NAMES := protocol protocol_sector protocol_write_back pipeline
 MODEL_BINS := $(addprefix $(RUMUR_DIR)/,$(MODEL_NAMES))
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
@@ -25,11 +25,17 @@ model: $(MODEL_BINS)
 	done; \
 	exit $$status
 
-# protocol_sector is model/protocol.m with SECTOR_PAIR true
+# protocol_sector is model/protocol.m with SECTOR_PAIR true, and protocol_write_back that with the
+# write-back roles (SECTOR_WRITE_BACK true)
 $(RUMUR_DIR)/protocol_sector.m: model/protocol.m
 	@mkdir -p $(RUMUR_DIR)
 	sed 's/^  SECTOR_PAIR: false;$$/  SECTOR_PAIR: true;/' $< > $@.tmp
 	grep -q '^  SECTOR_PAIR: true;$$' $@.tmp
+	mv $@.tmp $@
+
+$(RUMUR_DIR)/protocol_write_back.m: $(RUMUR_DIR)/protocol_sector.m
+	sed 's/^  SECTOR_WRITE_BACK: false;$$/  SECTOR_WRITE_BACK: true;/' $< > $@.tmp
+	grep -q '^  SECTOR_WRITE_BACK: true;$$' $@.tmp
 	mv $@.tmp $@
 
 $(RUMUR_DIR)/%.c: model/%.m
@@ -49,7 +55,8 @@ PIPELINE_NEGATIVE := pipeline_no_epoch_advance pipeline_no_epoch_compare
 PROTOCOL_NEGATIVE := protocol_no_write_back_pass protocol_no_pass_waits_for_boards \
                      protocol_no_pass_takes_dirty
 SECTOR_NEGATIVE := protocol_sector_no_flush_always_writes
-NEGATIVE_NAMES := $(PIPELINE_NEGATIVE) $(PROTOCOL_NEGATIVE) $(SECTOR_NEGATIVE)
+WRITE_BACK_NEGATIVE := protocol_write_back_no_write_back_ack
+NEGATIVE_NAMES := $(PIPELINE_NEGATIVE) $(PROTOCOL_NEGATIVE) $(SECTOR_NEGATIVE) $(WRITE_BACK_NEGATIVE)
 NEGATIVE_BINS := $(addprefix $(RUMUR_DIR)/,$(NEGATIVE_NAMES))
 
 EPOCH_ERROR := invariant "no late response counted within the alias bound" failed
@@ -59,6 +66,7 @@ EXPECTED_protocol_no_write_back_pass := deadlock
 EXPECTED_protocol_no_pass_waits_for_boards := invariant "single writer" failed
 EXPECTED_protocol_no_pass_takes_dirty := invariant "data value" failed
 EXPECTED_protocol_sector_no_flush_always_writes := invariant "data value" failed
+EXPECTED_protocol_write_back_no_write_back_ack := invariant "data value" failed
 
 # $(call switch-off,source,switch)
 define switch-off
@@ -79,6 +87,9 @@ $(addsuffix .m,$(addprefix $(RUMUR_DIR)/,$(PROTOCOL_NEGATIVE))): $(RUMUR_DIR)/pr
 	$(call switch-off,$<,$*)
 
 $(addsuffix .m,$(addprefix $(RUMUR_DIR)/,$(SECTOR_NEGATIVE))): $(RUMUR_DIR)/protocol_sector_no_%.m: $(RUMUR_DIR)/protocol_sector.m
+	$(call switch-off,$<,$*)
+
+$(addsuffix .m,$(addprefix $(RUMUR_DIR)/,$(WRITE_BACK_NEGATIVE))): $(RUMUR_DIR)/protocol_write_back_no_%.m: $(RUMUR_DIR)/protocol_write_back.m
 	$(call switch-off,$<,$*)
 
 $(NEGATIVE_BINS): %: %.c

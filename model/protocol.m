@@ -19,11 +19,15 @@ const
   PASS_WAITS_FOR_BOARDS: true;
   PASS_TAKES_DIRTY: true;
   FLUSH_ALWAYS_WRITES: true;
+  WRITE_BACK_ACK: true;
 
-  -- line 2 is the second line of line 0's sector, used by the home sockets alone
+  -- line 2 is the second line of line 0's sector; with the write-back
+  -- roles the board that writes line 0 back also reads line 2
   SECTOR_PAIR: false;
+  SECTOR_WRITE_BACK: false;
   LINES: SECTOR_PAIR ? 3 : 2;
   HOME_LINE: SECTOR_PAIR ? 2 : 0;
+  HALVES: SECTOR_PAIR ? 2 : 1;
 
   HOME_SLOTS: HOME_ENTRIES + 1;
   SOCKET: REMOTES + 1;
@@ -34,6 +38,7 @@ type
   Remote: 1..REMOTES;
   Unit: 0..REMOTES + 1;
   Line: 0..LINES - 1;
+  Half: 0..HALVES - 1;
   Value: 0..VALUES - 1;
   HomeTag: 0..HOME_SLOTS - 1;
   Tag: 0..HOME_SLOTS - 1;
@@ -48,7 +53,8 @@ type
   EntryKind: enum { KIND_REQUEST, KIND_VICTIM, KIND_MPROBE };
 
   -- src is 0 for the home board (its slice or memory controller), a board
-  -- number, or SOCKET; reply carries the home tag for the completion ack
+  -- number, or SOCKET; reply carries the home tag for the completion ack;
+  -- dataLine names the line of the data that a dirty answer to a flush carries
   Message: record
     cmd: Command;
     src: Unit;
@@ -56,6 +62,7 @@ type
     reply: Tag;
     line: Line;
     value: Value;
+    dataLine: Line;
     dirty: boolean;
     excl: boolean;
   end;
@@ -109,6 +116,7 @@ type
     responded: boolean;
     fill: boolean;
     value: Value;
+    dataLine: Line;
     dirty: boolean;
     excl: boolean;
   end;
@@ -128,6 +136,7 @@ type
     responded: boolean;
     hasData: boolean;
     value: Value;
+    dataLine: Line;
     dirty: boolean;
     install: boolean;
     newState: DirState;
@@ -139,11 +148,12 @@ type
     readTag: HomeTag;
   end;
 
+  -- one way, holding one sector with the state and presence of each line
   DirWay: record
     valid: boolean;
-    line: Line;
-    state: DirState;
-    presence: Presence;
+    sector: Line;
+    state: array [Half] of DirState;
+    presence: array [Half] of Presence;
   end;
 
 var
@@ -238,6 +248,39 @@ function Sector(x: Line): Line;
 begin
   if SECTOR_PAIR & x = HOME_LINE then return 0; end;
   return x;
+end;
+
+function HalfOf(x: Line): Half;
+begin
+  if SECTOR_PAIR & x = HOME_LINE then return 1; end;
+  return 0;
+end;
+
+-- the line of half h of x's sector; only sector 0 has a second line
+function LineOf(x: Line; h: Half): Line;
+begin
+  if h = 1 then return HOME_LINE; end;
+  return Sector(x);
+end;
+
+function HasHalf(x: Line; h: Half): boolean;
+begin
+  return h = 0 | Sector(x) = 0;
+end;
+
+function SectorHeld(x: Line): boolean;
+begin
+  return way.valid & way.sector = Sector(x);
+end;
+
+-- a way whose lines are all invalid
+function WayEmpty(): boolean;
+begin
+  if !way.valid then return true; end;
+  for h: Half do
+    if way.state[h] != DIR_I then return false; end;
+  end;
+  return true;
 end;
 
 -- home table accounting
@@ -380,7 +423,10 @@ procedure AskMemory(t: HomeTag; cmd: Command);
 var m: Message;
 begin
   m := NewMessage(cmd, 0, t, home[t].line);
-  if cmd = MEM_WR then m.value := home[t].value; end;
+  if cmd = MEM_WR then
+    m.value := home[t].value;
+    if home[t].kind = KIND_VICTIM then m.line := home[t].dataLine; end;
+  end;
   Send(memoryRequests, m);
   home[t].owes[0] := true;
 end;
@@ -401,35 +447,55 @@ begin
   return false;
 end;
 
--- directory eviction of the sector in the way
+-- directory eviction of the sector in the way: one flush of both lines to the
+-- union of their presence vectors
 procedure Evict(t: HomeTag);
 var v: HomeTag;
     tailTaken: boolean;
+    flush: Presence;
 begin
-  if way.valid & way.state != DIR_I & AnyPresent(way.presence) then
+  for b: Remote do flush[b] := false; end;
+  if way.valid then
+    for h: Half do
+      if way.state[h] != DIR_I then
+        for b: Remote do
+          if way.presence[h][b] then flush[b] := true; end;
+        end;
+      end;
+    end;
+  end;
+  if AnyPresent(flush) then
     assert home[t].claim "eviction without a claimed entry";
     v := FreeHomeEntry();
     home[t].claim := false;
     claims := claims - 1;
-    NewEntry(v, KIND_VICTIM, way.line);
+    NewEntry(v, KIND_VICTIM, way.sector);
     home[v].looked := true;
     tailTaken := false;
     for u: HomeTag do
-      if u != v & home[u].valid & home[u].line = way.line & home[u].tail then
+      if u != v & home[u].valid & Sector(home[u].line) = way.sector & home[u].tail then
         tailTaken := true;
       end;
     end;
     home[v].tail := !tailTaken;
-    ProbeBoards(v, PRB_FLUSH, way.presence);
+    ProbeBoards(v, PRB_FLUSH, flush);
   end;
 end;
 
 procedure WriteWay(t: HomeTag);
+var x: Line;
 begin
-  way.valid := true;
-  way.line := home[t].line;
-  way.state := home[t].newState;
-  way.presence := home[t].newPresence;
+  x := home[t].line;
+  if !SectorHeld(x) then
+    way.valid := true;
+    way.sector := Sector(x);
+    for h: Half do
+      way.state[h] := DIR_I;
+      for b: Remote do way.presence[h][b] := false; end;
+    end;
+  end;
+  way.state[HalfOf(x)] := home[t].newState;
+  way.presence[HalfOf(x)] := home[t].newPresence;
   home[t].holdsWay := true;
 end;
 
@@ -460,7 +526,7 @@ begin
   -- collects the data from the socket's victim buffer
   if v = HOME_SLOTS & WRITE_BACK_DROP & home[t].cmd = WB then
     for u: HomeTag do
-      if home[u].valid & home[u].kind = KIND_MPROBE & home[u].line = x & home[u].owes[b] then
+      if home[u].valid & home[u].kind = KIND_MPROBE & Sector(home[u].line) = Sector(x) & home[u].owes[b] then
         v := u;
       end;
     end;
@@ -474,10 +540,10 @@ begin
   end;
 
   home[t].looked := true;
-  hit := way.valid & way.line = x;
+  hit := SectorHeld(x);
   if hit then
-    state := way.state;
-    p := way.presence;
+    state := way.state[HalfOf(x)];
+    p := way.presence[HalfOf(x)];
   else
     state := DIR_I;
     for c: Remote do p[c] := false; end;
@@ -521,7 +587,7 @@ begin
   if hit then
     WriteWay(t);
   elsif home[t].cmd != WB then
-    if !way.valid | way.state = DIR_I then
+    if WayEmpty() then
       WriteWay(t);
     elsif WayBusy() then
       home[t].install := true;
@@ -556,9 +622,11 @@ begin
           home[t].dirty := true;
           home[t].hasData := true;
           home[t].value := home[u].value;
+          home[t].dataLine := home[u].dataLine;
           home[u].dirty := false;
           home[u].hasData := false;
           undefine home[u].value;
+          undefine home[u].dataLine;
         end;
       end;
     end;
@@ -576,7 +644,7 @@ begin
     end;
   end;
 
-  hit := way.valid & way.line = x;
+  hit := SectorHeld(x);
   staged := HOME_SLOTS;
   if !hit & INSTALL_VISIBLE then
     for u: HomeTag do
@@ -587,8 +655,8 @@ begin
     state := home[staged].newState;
     p := home[staged].newPresence;
   elsif hit then
-    state := way.state;
-    p := way.presence;
+    state := way.state[HalfOf(x)];
+    p := way.presence[HalfOf(x)];
   else
     return;
   end;
@@ -637,8 +705,8 @@ begin
     home[staged].newState := home[t].newState;
     home[staged].newPresence := home[t].newPresence;
   else
-    way.state := home[t].newState;
-    way.presence := home[t].newPresence;
+    way.state[HalfOf(x)] := home[t].newState;
+    way.presence[HalfOf(x)] := home[t].newPresence;
   end;
 end;
 
@@ -654,6 +722,7 @@ begin
         home[u].dirty := true;
         home[u].hasData := true;
         home[u].value := home[t].value;
+        home[u].dataLine := home[t].dataLine;
       end;
     end;
   end;
@@ -687,16 +756,51 @@ begin
   ClearEntry(t);
 end;
 
--- to keep the state space small, board 1 only reads line 0 exclusive and
+-- To keep the state space small, board 1 only reads line 0 exclusive and
 -- never writes it back, board 2 reads line 1 shared and keeps it until it is
 -- flushed, and the home sockets use line 0. With the sector pair, board 2
--- leaves line 0 to board 1, and the home sockets also use line 2.
-function Uses(b: Remote; x: Line): boolean;
+-- leaves line 0 to board 1, and the home sockets also use line 2. With the
+-- write-back roles, board 1 reads line 1 shared, board 2 reads line 0
+-- exclusive, writes it back and reads line 2 shared, and the home sockets
+-- only read line 0 exclusive.
+function ReadsShared(b: Remote; x: Line): boolean;
 begin
-  if SECTOR_PAIR then
-    return (b = 1 & x = 0) | (b = REMOTES & x = 1);
+  if SECTOR_WRITE_BACK then
+    return (b = 1 & x = 1) | (b = REMOTES & x = HOME_LINE);
+  elsif SECTOR_PAIR then
+    return b = REMOTES & x = 1;
   end;
-  return b = REMOTES | x = 0;
+  return b = REMOTES;
+end;
+
+function ReadsExclusive(b: Remote; x: Line): boolean;
+begin
+  if SECTOR_WRITE_BACK then
+    return b = REMOTES & x = 0;
+  elsif SECTOR_PAIR then
+    return b = 1 & x = 0;
+  end;
+  return x = 0;
+end;
+
+function DropsClean(b: Remote; x: Line): boolean;
+begin
+  return !SECTOR_PAIR & b = REMOTES & x = 0;
+end;
+
+function WritesBack(b: Remote; x: Line): boolean;
+begin
+  return b = REMOTES & x = 0;
+end;
+
+function LocalReads(x: Line): boolean;
+begin
+  return !SECTOR_WRITE_BACK & (x = 0 | x = HOME_LINE);
+end;
+
+function LocalReadsExclusive(x: Line): boolean;
+begin
+  return x = 0 | (!SECTOR_WRITE_BACK & x = HOME_LINE);
 end;
 
 function PasserOf(t: HomeTag): 0..HOME_SLOTS;
@@ -721,22 +825,31 @@ begin
   return s = CACHE_E | s = CACHE_M;
 end;
 
+-- a flush names the first line of its sector and covers both
+function Names(cmd: Command; y: Line; x: Line): boolean;
+begin
+  return y = x | (cmd = PRB_FLUSH & Sector(y) = Sector(x));
+end;
+
 function Covered(b: Remote; x: Line): boolean;
 begin
   if socket[b][x].wait != WAIT_NONE then return true; end;
-  if way.valid & way.line = x & way.state != DIR_I & way.presence[b] then return true; end;
+  if SectorHeld(x) & way.state[HalfOf(x)] != DIR_I & way.presence[HalfOf(x)][b] then return true; end;
   for t: HomeTag do
-    if home[t].valid & home[t].line = x then
+    if home[t].valid & (home[t].line = x | (home[t].kind = KIND_VICTIM & Sector(home[t].line) = Sector(x))) then
       if home[t].owes[b] then return true; end;
       if home[t].kind = KIND_REQUEST & home[t].install & home[t].newPresence[b] then return true; end;
     end;
   end;
   for e := LOCAL_TAG to PROBE_TAG do
-    if remote[b][e].valid & remote[b][e].line = x then return true; end;
+    if remote[b][e].valid & Names(remote[b][e].cmd, remote[b][e].line, x) then return true; end;
   end;
   if remoteProbeQueue[b].count > 0 then
     for i := 0 to QUEUE_DEPTH - 1 do
-      if i < remoteProbeQueue[b].count & remoteProbeQueue[b].slot[i].line = x then return true; end;
+      if i < remoteProbeQueue[b].count
+         & Names(remoteProbeQueue[b].slot[i].cmd, remoteProbeQueue[b].slot[i].line, x) then
+        return true;
+      end;
     end;
   end;
   return false;
@@ -801,7 +914,7 @@ endstartstate;
 ruleset b: Remote; x: Line do
 
   rule "socket read"
-    Uses(b, x) & b = REMOTES & socket[b][x].state = CACHE_I & socket[b][x].wait = WAIT_NONE & Room(remoteRequestQueue[b])
+    ReadsShared(b, x) & socket[b][x].state = CACHE_I & socket[b][x].wait = WAIT_NONE & Room(remoteRequestQueue[b])
   ==>
   begin
     Push(remoteRequestQueue[b], NewMessage(RD_SH, SOCKET, LOCAL_TAG, x));
@@ -809,7 +922,7 @@ ruleset b: Remote; x: Line do
   endrule;
 
   rule "socket read exclusive"
-    Uses(b, x) & x = 0 & (socket[b][x].state = CACHE_I | socket[b][x].state = CACHE_S)
+    ReadsExclusive(b, x) & (socket[b][x].state = CACHE_I | socket[b][x].state = CACHE_S)
     & socket[b][x].wait = WAIT_NONE & Room(remoteRequestQueue[b])
   ==>
   begin
@@ -828,7 +941,7 @@ ruleset b: Remote; x: Line do
   endrule;
 
   rule "socket drop clean line"
-    Uses(b, x) & b = REMOTES & x = 0 & (socket[b][x].state = CACHE_S | socket[b][x].state = CACHE_E)
+    DropsClean(b, x) & (socket[b][x].state = CACHE_S | socket[b][x].state = CACHE_E)
     & socket[b][x].wait = WAIT_NONE
   ==>
   begin
@@ -838,7 +951,7 @@ ruleset b: Remote; x: Line do
 
   -- the socket keeps the data in its victim buffer until the write back completes
   rule "socket write back"
-    b = REMOTES & (socket[b][x].state = CACHE_O | socket[b][x].state = CACHE_M)
+    WritesBack(b, x) & (socket[b][x].state = CACHE_O | socket[b][x].state = CACHE_M)
     & socket[b][x].wait = WAIT_NONE & Room(remoteRequestQueue[b])
   ==>
   var m: Message;
@@ -863,36 +976,46 @@ ruleset b: Remote do
   var m: Message;
       r: Message;
       x: Line;
+      y: Line;
   begin
     m := socketProbeQueue[b].slot[0];
     Pop(socketProbeQueue[b]);
     x := m.line;
     r := NewMessage(RSP_ACK, SOCKET, m.tag, x);
 
-    alias s: socket[b][x] do
-      if s.state = CACHE_M | s.state = CACHE_O then
-        r.dirty := true;
-        r.value := s.value;
-      elsif s.victim then
-        r.dirty := true;
-        r.value := s.victimValue;
-      end;
+    -- a flush gives up both lines of its sector
+    for h: Half do
+      y := LineOf(x, h);
+      if HasHalf(x, h) & (y = x | m.cmd = PRB_FLUSH) then
+        alias s: socket[b][y] do
+          if s.state = CACHE_M | s.state = CACHE_O | s.victim then
+            assert !r.dirty "flush answer with the data of two lines";
+            r.dirty := true;
+            r.dataLine := y;
+            if s.victim & !(s.state = CACHE_M | s.state = CACHE_O) then
+              r.value := s.victimValue;
+            else
+              r.value := s.value;
+            end;
+          end;
 
-      switch m.cmd
-      case PRB_SH:
-        if s.state = CACHE_M then
-          s.state := CACHE_O;
-        elsif s.state = CACHE_E then
-          s.state := CACHE_S;
+          switch m.cmd
+          case PRB_SH:
+            if s.state = CACHE_M then
+              s.state := CACHE_O;
+            elsif s.state = CACHE_E then
+              s.state := CACHE_S;
+            end;
+          case PRB_INV, PRB_FLUSH:
+            s.state := CACHE_I;
+            undefine s.value;
+            s.victim := false;
+            undefine s.victimValue;
+          else
+            error "unexpected socket probe";
+          endswitch;
         end;
-      case PRB_INV, PRB_FLUSH:
-        s.state := CACHE_I;
-        undefine s.value;
-        s.victim := false;
-        undefine s.victimValue;
-      else
-        error "unexpected socket probe";
-      endswitch;
+      end;
     end;
 
     Send(remoteResponses[b], r);
@@ -929,6 +1052,9 @@ ruleset b: Remote do
           s.wait := WAIT_NONE;
           s.victim := false;
           undefine s.victimValue;
+          if WRITE_BACK_ACK then
+            Send(remoteResponses[b], NewMessage(RSP_DONE, SOCKET, LOCAL_TAG, x));
+          end;
         else
           error "unexpected socket response";
         endswitch;
@@ -1009,7 +1135,7 @@ ruleset b: Remote do
     remoteProbeQueue[b].count > 0 & !remote[b][PROBE_TAG].valid
     & Room(socketProbeQueue[b])
     & !(PROBE_ORDER & remote[b][LOCAL_TAG].valid
-        & remote[b][LOCAL_TAG].line = remoteProbeQueue[b].slot[0].line
+        & Sector(remote[b][LOCAL_TAG].line) = Sector(remoteProbeQueue[b].slot[0].line)
         & (!remote[b][LOCAL_TAG].owesHome
            | (!WRITE_BACK_PASS & remote[b][LOCAL_TAG].cmd = WB)))
   ==>
@@ -1023,9 +1149,16 @@ ruleset b: Remote do
     switch m.cmd
     case PRB_SH:
       if rdc[b][x].state = RDC_E then rdc[b][x].state := RDC_S; end;
-    case PRB_INV, PRB_FLUSH:
+    case PRB_INV:
       rdc[b][x].state := RDC_I;
       undefine rdc[b][x].value;
+    case PRB_FLUSH:
+      for h: Half do
+        if HasHalf(x, h) then
+          rdc[b][LineOf(x, h)].state := RDC_I;
+          undefine rdc[b][LineOf(x, h)].value;
+        end;
+      end;
     else
       error "unexpected probe at a remote board";
     endswitch;
@@ -1063,7 +1196,10 @@ ruleset b: Remote do
           e.owesSocket := false;
           if m.cmd = RSP_ACK then
             e.dirty := m.dirty;
-            if m.dirty then e.value := m.value; end;
+            if m.dirty then
+              e.value := m.value;
+              e.dataLine := m.dataLine;
+            end;
           else
             assert m.cmd = RSP_DONE & e.responded "unexpected socket completion";
           end;
@@ -1079,6 +1215,7 @@ ruleset b: Remote do
             e.homeTag := m.reply;
           case RSP_DONE:
             assert e.cmd = WB "write-back completion for a read";
+            if WRITE_BACK_ACK then e.homeTag := m.reply; end;
           else
             error "unexpected home response";
           endswitch;
@@ -1099,11 +1236,15 @@ ruleset b: Remote do
       x := e.line;
       if e.responded then
         -- completion ack from the socket: pass it on to the home
-        if e.fill then
+        if e.fill | e.cmd = WB then
           Send(homeResponses, NewMessage(RSP_DONE, b, e.homeTag, x));
         end;
       elsif e.cmd = WB then
         Send(socketResponses[b], NewMessage(RSP_DONE, b, LOCAL_TAG, x));
+        if WRITE_BACK_ACK then
+          e.responded := true;
+          e.owesSocket := true;
+        end;
       else
         r := NewMessage(RSP_DATA, b, LOCAL_TAG, x);
         r.value := e.value;
@@ -1134,7 +1275,10 @@ ruleset b: Remote do
     alias e: remote[b][PROBE_TAG] do
       r := NewMessage(RSP_ACK, b, e.homeTag, e.line);
       r.dirty := e.dirty;
-      if e.dirty then r.value := e.value; end;
+      if e.dirty then
+        r.value := e.value;
+        r.dataLine := e.dataLine;
+      end;
       Send(homeResponses, r);
       undefine e;
       e.valid := false;
@@ -1148,7 +1292,7 @@ endruleset;
 ruleset x: Line do
 
   rule "local read"
-    (x = 0 | x = HOME_LINE) & local[x].state = CACHE_I & memory[x].phase = MEM_IDLE & Room(homeProbeQueue)
+    LocalReads(x) & local[x].state = CACHE_I & memory[x].phase = MEM_IDLE & Room(homeProbeQueue)
   ==>
   begin
     Push(homeProbeQueue, NewMessage(PRB_SH, 0, 0, x));
@@ -1157,7 +1301,7 @@ ruleset x: Line do
   endrule;
 
   rule "local read exclusive"
-    (x = 0 | x = HOME_LINE) & (local[x].state = CACHE_I | local[x].state = CACHE_S)
+    LocalReadsExclusive(x) & (local[x].state = CACHE_I | local[x].state = CACHE_S)
     & memory[x].phase = MEM_IDLE & Room(homeProbeQueue)
   ==>
   begin
@@ -1322,7 +1466,7 @@ ruleset t: HomeTag do
   ==>
   begin
     home[t].install := false;
-    if !way.valid | way.state = DIR_I then
+    if WayEmpty() then
       WriteWay(t);
     else
       Evict(t);
@@ -1358,7 +1502,12 @@ ruleset t: HomeTag do
     case KIND_REQUEST:
       if !home[t].responded then
         if home[t].cmd = WB then
-          Send(remoteResponses[home[t].board], NewMessage(RSP_DONE, 0, LOCAL_TAG, home[t].line));
+          r := NewMessage(RSP_DONE, 0, LOCAL_TAG, home[t].line);
+          if WRITE_BACK_ACK then
+            r.reply := t;
+            home[t].owesDone := true;
+          end;
+          Send(remoteResponses[home[t].board], r);
         else
           assert home[t].hasData "read completes without data";
           r := NewMessage(RSP_DATA, 0, LOCAL_TAG, home[t].line);
@@ -1426,7 +1575,8 @@ ruleset i: Slot do
     Take(homeResponses, i);
     alias e: home[m.tag] do
       assert e.valid "response to a free home entry";
-      assert e.line = m.line "response for another line";
+      assert e.line = m.line | (e.kind = KIND_VICTIM & Sector(e.line) = Sector(m.line))
+        "response for another line";
       if m.src != 0 & m.cmd = RSP_DONE then
         assert e.owesDone & m.src = e.board "unexpected completion ack";
         e.owesDone := false;
@@ -1444,10 +1594,12 @@ ruleset i: Slot do
             home[u].dirty := true;
             home[u].hasData := true;
             home[u].value := m.value;
+            home[u].dataLine := m.dataLine;
           elsif m.dirty then
             e.dirty := true;
             e.hasData := true;
             e.value := m.value;
+            e.dataLine := m.dataLine;
           end;
           if u != HOME_SLOTS & !BoardsOwed(m.tag) then
             home[u].passing := false;
