@@ -426,11 +426,11 @@ Case  Severity Failing case                                        Fix          
 R4-1  serious  A board response to a passed read in the probe's    The probe's S4 takes the read's dirty flag    ``test=memory_probe_read_dirty``
                S4 cycle set the read's dirty flag and left the     and owed mask as they stand after that        (owner's answer from 4 cycles before
                probe's wait flag set with nothing to clear it.     cycle's response.                             the probe to 12 after)
-R4-2  serious  A ``PRB_FLUSH`` that passes a forwarded ``WB``      Open. The home's ``RSP_DONE`` of a ``WB``     none
-               whose ``RSP_DONE`` is still on its way takes the    must travel in order with its later probes,
-               socket's victim-buffer copy, which the home has     which changes the channels.
-               already written and another board has since
-               overwritten, and the eviction's ``MEM_WR`` writes
+R4-2  serious  A ``PRB_FLUSH`` that passes a forwarded ``WB``      Release 1.5 acknowledges the ``RSP_DONE`` of  ``test=served_write_back_flush``;
+               whose ``RSP_DONE`` is still on its way takes the    a ``WB`` at the home and at the remote slice, protocol model, write-back setting
+               socket's victim-buffer copy, which the home has     so the home sends no probe of the sector
+               already written and another board has since         until the socket has dropped its victim
+               overwritten, and the eviction's ``MEM_WR`` writes   buffer (plan of release 1.5).
                the stale copy over the newer value.
 R4-3  moderate Two memory-controller probes of one line could      The memory controller has one local           protocol model (memory controller
                pass the same read, and the first would never be    transaction of a line open at a time          with one open transaction per line)
@@ -450,4 +450,52 @@ R4-7  minor    The interface left open the memory controller's     Each is state
                a passed read, a write taken as the control reset
                falls, and the lines that a sector's ``MEM_WR``
                writes.
+===== ======== =================================================== ============================================= =====================================
+
+Release 1.5
+-----------
+
+The first draft of the release 1.5 plan (``doc/plan_1.5.rst``) was reviewed
+from the requirements, the draft and the release 1.4 interface and
+specification alone. Cases that held: the release 1.3 hang with the home's
+probe passing the forwarded ``WB``, a ``WB`` with ``MEM_WR`` followed by a
+memory-controller ``PRB_INV``, a ``WB`` that writes nothing, a
+memory-controller probe ahead of the ``WB`` and owed a response by its board,
+a memory-controller probe one or two slots behind the ``WB``, an eviction of
+the sector in flight when the ``WB`` arrives, ``WB`` of both lines of one
+sector from the two sockets of one board, a ``WB`` followed by a new read of
+the line from the same socket, the probe at the socket after its
+acknowledgement, a core reset of the home with an acknowledgement in flight,
+entry classes full of ``WB`` in the acknowledgement phase, the RDC state of a
+``WB``, a BIST drain of one slice with ``WB`` in flight, and the response rate.
+
+===== ======== =================================================== ============================================= =====================================
+Case  Severity Failing case                                        Fix                                           Covered by
+===== ======== =================================================== ============================================= =====================================
+R5-1  serious  A home whose home-side class is full of one         A write-back victim with no place for its     ``test=parked_victim``
+               board's ``WB`` entries, each waiting for that       ``MEM_WR`` leaves the FIFO and is parked, and
+               board's acknowledgement, stops taking its forwards. writes when the request queue has a place.
+               That board's completion FIFO is headed by a
+               write-back victim waiting for the forward request
+               queue, so the final ``RSP_DONE`` behind it, and
+               the acknowledgements, never leave. Reads had the
+               same loop before.
+R5-2  moderate A core reset alone of a remote slice drops the      A core reset alone is taken with the pending  none (text)
+               acknowledgement that a home waits for, and the      table empty, or with the homes that wait
+               home's entry and sector then wait for good, as a    (interface, Resets; integration notes).
+               read's did before.
+R5-3  moderate Two slices that drain for BIST at once hold each    BIST runs on one slice of a system at a time, none (text)
+               other's requests in their request queues, and       or with request traffic stopped (interface,
+               neither drains.                                     TAP and memory BIST; integration notes).
+R5-4  minor    The specification held a way busy and woke an       The specification says freed, as the          ``test=deferred_install_probe``
+               install-pending entry at completion, while the      interface and the RTL do.
+               interface and the RTL use the free, which now
+               comes an acknowledgement later for a ``WB``.
+R5-5  minor    The capture of the home tag was unstated. Taken     The home tag is taken only from the response  ``test=served_write_back_flush``
+               from the socket's acknowledgement (``rtag`` zero),  that the entry waits for before its final     (tid of the onward ``RSP_DONE``)
+               the onward ``RSP_DONE`` would name the wrong home   response.
+               entry.
+R5-6  minor    A release 1.4 slice never acknowledges the          Every slice of a system is of the same        none (text)
+               ``RSP_DONE`` of a ``WB``, so a release 1.5 home     release from 1.5 on (integration notes).
+               waits for good.
 ===== ======== =================================================== ============================================= =====================================

@@ -101,7 +101,10 @@ its own and the registers leave reset at the third edge of their clock. Each may
   together with it, so that no credit from before the reset is still held.
   The reset drops every open transaction of the slice without an answer:
   their requesters and probers, and a memory controller that holds a line for
-  the slice, must give them up or retry them. Responses to the dropped
+  the slice, must give them up or retry them. A home does not give up an entry
+  that waits for this slice's acknowledgement of its ``RSP_DATA`` or of the
+  ``RSP_DONE`` of a ``WB``, so the reset is taken only once ``STATUS`` bits
+  [15:8] read zero, or the homes that wait are reset as well. Responses to the dropped
   transactions may still arrive after the release. From release 1.2 they carry
   the tag epoch of before the reset and are dropped, counted and logged as
   ``RESP`` (interface, section Tag epoch), so the links need not be quiet.
@@ -132,6 +135,13 @@ Configuration
 ``CONFIG`` sets the board number and the position of the home-board field in
 the address. It must be written before traffic starts and only while the
 slice is idle. The same value must be written to all four slices.
+
+Every slice of every board in a system must be of the same release from 1.5
+on. A release 1.5 home waits for the acknowledgement of the ``RSP_DONE`` of
+each ``WB``, which a release 1.4 slice never sends, and a release 1.5 slice
+sends acknowledgements that a release 1.4 home drops as ``RESP``. The sockets
+must acknowledge the ``RSP_DONE`` of their ``WB`` (interface, section Units
+around the slice).
 
 Test
 ----
@@ -166,7 +176,9 @@ the final netlist (``make check-bist-netlist``). A good run reads done and pass
 set and a zero fail mask. A failing macro sets its bit in the fail mask and
 records its first failing address. BIST must be run at
 boot or with the boards' caches flushed, because it ends by zeroing the
-directory. The IDCODE has a zero manufacturer field, since no code has been
+directory. A draining slice holds its request inputs, so two slices that wait
+for each other's requests never drain. BIST therefore runs on one slice of a
+system at a time, or with request traffic stopped on every board. The IDCODE has a zero manufacturer field, since no code has been
 assigned.
 
 Estimates

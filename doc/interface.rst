@@ -751,7 +751,10 @@ stops new traffic to the slice and flushes the boards' copies of its lines
 first. The reset drops every open transaction of the slice without an answer,
 so the requesters and probers of those transactions, and a memory controller
 that holds a line for the slice, must give them up or retry them; the slice
-sends nothing more for them. A response that arrives afterwards for a dropped
+sends nothing more for them. A home never gives up an entry that waits for
+this slice's acknowledgement, so a core reset alone is taken only once
+``STATUS`` bits [15:8] read zero, or together with a reset of every home that
+waits. A response that arrives afterwards for a dropped
 transaction carries the old epoch and is dropped, counted and logged as
 ``RESP``, whether or not a new transaction holds its entry, so the links need
 not be quiet when the reset ends. Each such drop counts in ``ERR_COUNT`` and
@@ -792,7 +795,9 @@ drain. During this wait only the request channels of ``xb_lreq`` and
 not returned until they issue after the run. Probes on both probe channels,
 responses, replays and install writes keep issuing, so every open transaction
 can complete, also a home read whose data the memory controller sends only once
-its probe has been answered. When the slice is found empty with its arrays
+its probe has been answered. Open transactions that wait for a request held at another
+draining slice do not complete, so BIST runs on one slice of a system at a
+time, or with request traffic stopped on every board. When the slice is found empty with its arrays
 initialized, issue stops altogether, and the march begins once the slice is
 found empty again, at least one cycle later. On an idle slice the march begins
 at the third core edge after the start is taken. From then on nothing issues

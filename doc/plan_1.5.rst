@@ -83,10 +83,23 @@ no new channel, queue or command, and it closes both races.
 Deadlock and cost
 ~~~~~~~~~~~~~~~~~
 
-Each acknowledgement depends only on the socket that sent the ``WB`` and on the
-response channels, which always drain. The socket answers probes while it
-waits for the slice's ``RSP_DONE``, as before, so a probe that passes the
-``WB`` still completes, and the release 1.3 hang stays closed.
+The home's acknowledgement depends on the remote slice's final ``RSP_DONE`` to
+the socket, the socket's answer and the remote slice's onward ``RSP_DONE``.
+The socket and the response channels always drain. The final response leaves
+through the completion FIFO, whose head could so far be a write-back victim
+waiting for a place in the forward request queue, which also carries forwards
+to other homes. A home whose home-side class is full of this board's ``WB``
+entries, each waiting for an acknowledgement, then stops taking this board's
+forwards, the victim's ``MEM_WR`` never gets its place, and the
+acknowledgements never leave (review case R5-1). A write-back victim at the
+head of the FIFO that finds no place for its ``MEM_WR`` is therefore parked
+and issues its ``MEM_WR`` later, so final responses never wait for the forward
+request channel. Reads that wait for their acknowledgement had the same
+dependency before this release, and it is closed for them too.
+
+The socket answers probes while it waits for the slice's ``RSP_DONE``, as
+before, so a probe that passes the ``WB`` still completes, and the release 1.3
+hang stays closed.
 
 A ``WB`` now costs two more responses: the socket's acknowledgement to the
 remote slice and the remote slice's to the home. The home's entry is held for
@@ -108,6 +121,13 @@ The change is in the pending table and the completion scheduler.
   its ``RSP_DATA``.
 * A final ``RSP_DONE`` carries the slice's tag in ``rtag``, as a final
   ``RSP_DATA`` does.
+* The home tag is recorded only from the response that the entry waits for
+  before its final response, never from the socket's acknowledgement, which
+  has ``rtag`` zero.
+* A write-back victim at the head of the completion FIFO with no place for its
+  ``MEM_WR`` leaves the FIFO and is parked. A parked victim sends its
+  ``MEM_WR`` when the request queue has a place, after acknowledged entries
+  and before the head of the FIFO.
 
 ``VERSION`` reads 0x0001_0500.
 
@@ -134,3 +154,29 @@ a later eviction of the sector. It fails on release 1.4 and passes on
 release 1.5. The reference model and the responders of the testbench follow
 the rules above, and the release 1.4 run of the hang
 (``test=probe_passes_write_back``) must still pass.
+
+Changes after review
+--------------------
+
+The first draft of this plan was reviewed from the requirements, the draft
+and the release 1.4 interface and specification alone, before the RTL was
+committed. Cases R5-1 to R5-6 of the design review table came from that
+review.
+
+* The home's entries now wait for the remote slice's final responses, which
+  could wait behind a write-back victim for the forward request channel
+  (R5-1). Such a victim is now parked, as written above.
+* A core reset alone of a remote slice drops the acknowledgement that a home
+  waits for, and the home's entry then waits for good, as it already did for
+  a read (R5-2). The interface now says that a core reset alone is taken only
+  once the slice's pending table is empty.
+* Two slices that drain for BIST at once can hold each other's requests
+  (R5-3). The integration notes now say that BIST runs on one slice of a
+  system at a time, or with request traffic stopped.
+* The specification said that a way is busy until its entry completes and
+  that an install is woken by completions, while the RTL and the interface use
+  the free (R5-4). The specification now says free.
+* The capture of the home tag is stated (R5-5), and the sentences of the
+  release 1.4 documents that state the old rule are changed. Every board of a
+  system must run release 1.5, since a release 1.4 slice never acknowledges
+  the ``RSP_DONE`` of a ``WB`` (R5-6).

@@ -153,8 +153,10 @@ passed              a read passed by a memory probe, with that probe's index,
                     to which its dirty board responses go
 answered            the final response has left and the entry waits for its
                     acknowledgement (``owed`` then names the receiver)
-home tag            ``rtag`` of the home's ``RSP_DATA``, for the acknowledgement
-                    that a remote slice passes on
+home tag            ``rtag`` of the home's ``RSP_DATA``, or of its ``RSP_DONE``
+                    of a ``WB``, for the acknowledgement that a remote slice
+                    passes on. It is taken only from the response that the
+                    entry waits for before its final response
 wide, narrowed      the waiting install holds every board, and a memory probe
                     has since cut its presence down to the requester
 =================== ===========================================================
@@ -255,11 +257,11 @@ The wakeup at completion uses the waiters as they were before the S0 write of
 the same cycle, which is why the completion mask is needed.
 
 An entry that reaches S3 with a way of the array records the set and way and
-holds them busy until it completes. In S2 the busy-way mask for the set is the
+holds them busy until it is freed, acknowledgement phase included. In S2 the busy-way mask for the set is the
 OR of every entry that holds a way of the same array and set. It matters only
 when a new way is needed. A miss in a set whose every way is busy or unusable
 still sends its messages at once and sets install-pending. Such an entry is
-made ready to replay each time any entry completes, and its replay repeats
+made ready to replay each time any entry is freed, and its replay repeats
 only the array write (review case DR-11).
 
 A memory-controller probe that misses in the array looks for an
@@ -304,25 +306,33 @@ Each cycle the scheduler takes one action:
 Action                          Effect
 =============================== ===============================================
 release an acknowledged entry   an answered entry that owes nothing is freed.
-                                A read that went upstream first sends
-                                ``RSP_DONE``, to the memory controller with the
-                                slice's tag at the home, to the home with the
-                                recorded home tag at a remote slice
+                                A request of a remote slice first sends
+                                ``RSP_DONE`` to the home with the recorded home
+                                tag, and a home read that sent ``MEM_RD`` or
+                                ``MEM_RDX`` sends it to the memory controller
+                                with the slice's tag
+write a parked victim           a parked write-back victim sends ``MEM_WR`` and
+                                waits for the memory controller's ``RSP_DONE``
 send the head of the FIFO       the payload is read and the final response
-                                sent. ``RSP_DATA`` carries the slice's tag in
-                                ``rtag``, and a read then waits in the
-                                acknowledgement phase for its requester's
-                                ``RSP_DONE``. Other entries are freed
-finish a victim                 a clean victim is freed. A write-back victim
-                                sends
-                                ``MEM_WR`` and waits for the memory
-                                controller's ``RSP_DONE``
+                                sent. ``RSP_DATA`` and ``RSP_DONE`` carry the
+                                slice's tag in ``rtag``, and a request then
+                                waits in the acknowledgement phase for its
+                                requester's ``RSP_DONE``. Other entries are
+                                freed
+finish a victim                 a clean victim at the head is freed. A
+                                write-back victim at the head sends ``MEM_WR``
+                                and waits for the memory controller's
+                                ``RSP_DONE``, or is parked when the request
+                                queue has no place for it
 =============================== ===============================================
 
-Releases go first. An action that sends a response waits for a free place in
-the response queue. ``MEM_WR`` enters the request queue of the forward output
-in a cycle in which S3 pushes nothing, and it reserves its place only when two
-are free, since stage P may reserve the other in the same cycle. A memory
+Releases go first, then parked victims. An action that sends a response waits
+for a free place in the response queue. ``MEM_WR`` enters the request queue of
+the forward output in a cycle in which S3 pushes nothing, and it reserves its
+place only when two are free, since stage P may reserve the other in the same
+cycle. A parked victim leaves the FIFO, so the final responses behind it never
+wait for the forward request channel, which a home's acknowledgements depend
+on through the final responses of this slice (review case R5-1). A memory
 probe blocked behind a victim is woken when the victim is freed, after its
 ``MEM_WR`` has been answered, and takes none of its ``dirty`` flag (review
 case R2-1).
