@@ -399,7 +399,12 @@ module dir_slice_tb #(
             r.m.rtag = home_rtag(u);
             if (x != null) x.home_rtag = r.m.rtag;
           end
-          MEM_WR, WB: r.m.cmd = RSP_DONE;
+          MEM_WR: r.m.cmd = RSP_DONE;
+          WB: begin
+            r.m.cmd = RSP_DONE;
+            r.m.rtag = home_rtag(u);
+            if (x != null) x.home_rtag = r.m.rtag;
+          end
           default: begin
             r.m.cmd = RSP_ACK;
             r.m.dirty = rnd_range(0, 99) < dirty_percent;
@@ -444,7 +449,7 @@ module dir_slice_tb #(
     return t;
   endfunction
 
-  // acknowledgement of a data response
+  // acknowledgement of a data response, or of the RSP_DONE of a WB once the victim buffer is dropped
   function automatic void acknowledge(msg_t o, txn_c x);
     resp_item r = new();
     int unit = 0;
@@ -572,7 +577,7 @@ module dir_slice_tb #(
         out_sent[3]++;
         model.c_responses++;
         x = model.on_response(o);
-        if (x != null && o.cmd == RSP_DATA) acknowledge(o, x);
+        if (x != null && (o.cmd == RSP_DATA || o.cmd == RSP_DONE)) acknowledge(o, x);
       end
     end
 
@@ -2882,7 +2887,7 @@ module dir_slice_tb #(
     dirty_percent = 25;
 
     // registers
-    reg_expect(R_VERSION, 32'hFFFF_FFFF, 32'h0001_0400, "VERSION");
+    reg_expect(R_VERSION, 32'hFFFF_FFFF, 32'h0001_0500, "VERSION");
     for (int i = 0; i < 7; i++) begin
       logic [15:0] unmapped[7] = '{16'h028, 16'h07C, 16'h084, 16'h0BC, 16'h100, 16'h800, 16'hFFFC};
       reg_write(unmapped[i], 32'hFFFF_FFFF);

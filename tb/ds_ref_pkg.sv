@@ -260,16 +260,6 @@ package ds_ref_pkg;
       return t_complete();
     endfunction
 
-    // the earliest the entry can have been freed. A WB that writes nothing sends nothing before its RSP_DONE,
-    // which may wait for response credits, so its lookup is known only to follow its issue.
-    function longint t_free_early();
-      longint t;
-      if (!writes_nothing) return t_free();
-      t = t_issue > t_in ? t_issue : t_in;
-      if (t_probes_answered() > t) t = t_probes_answered();
-      return t;
-    endfunction
-
     // the latest the entry may stay in use, until its final response and any passed-on RSP_DONE have left
     function longint t_release(longint at);
       longint last;
@@ -660,6 +650,7 @@ package ds_ref_pkg;
           end
           default: begin
             x.fin_cmd = RSP_DONE;
+            x.needs_ack = 1;
             if ((st == D_O || st == D_M) && p[b]) begin
               exp_add(x, MEM_WR, 11'(1) << UNIT_MEMORY, 0, 0);
               x.upd_valid = 1;
@@ -742,6 +733,9 @@ package ds_ref_pkg;
           end
           default: begin
             x.fin_cmd = RSP_DONE;
+            x.needs_ack = 1;
+            x.post_needed = 1;
+            x.post_unit = home_of(x.m.addr);
             exp_add(x, WB, home_bit, 0, 0);
             x.upd_valid = res;
             x.upd_state = R_I;
@@ -1054,7 +1048,7 @@ package ds_ref_pkg;
         if (!t.freed() || t.t_free() >= now) begin
           fail($sformatf("%s txn %0d for %013h went ahead of %s txn %0d on its sector, which had its data and was still pending",
                          cmd_name(x.m.cmd), x.id, x.m.addr, cmd_name(t.m.cmd), t.id));
-        end else if (t.t_free_early() > t_issue + 2) begin
+        end else if (t.t_free() > t_issue + 2) begin
           waited_min = 1;
         end
       end
@@ -1085,7 +1079,7 @@ package ds_ref_pkg;
         end else if (x.t_issue < 0) begin
           if (t.t_release(now) > x.t_in - 6) c_waited_max++;
         end else begin
-          if (t.t_free_early() > x.t_issue + 2) waited_min = 1;
+          if (t.t_free() > x.t_issue + 2) waited_min = 1;
           if (t.t_release(now) > x.t_issue - 6) c_waited_max++;
         end
       end
@@ -1309,11 +1303,12 @@ package ds_ref_pkg;
       for (int i = 0; i < 11; i++) if (o.dst[i]) unit = i;
       if (ones(o.dst) != 1) fail($sformatf("response not to one unit: %s", msg_text(o)));
       if (o.vc != 2'd3) fail($sformatf("response on channel %0d: %s", o.vc, msg_text(o)));
-      if (o.cmd != RSP_DATA && o.rtag != 0) fail($sformatf("rtag set outside RSP_DATA: %s", msg_text(o)));
+      if (o.cmd == RSP_ACK && o.rtag != 0) fail($sformatf("rtag set in a probe response: %s", msg_text(o)));
       if (o.cmd == RSP_DONE) begin
         if (unit == UNIT_MEMORY) check_epoch(o.tid, "tid", o);
         x = post_done_of(unit, o.tid);
         if (x != null) begin
+          if (o.rtag != 0) fail($sformatf("rtag set in a passed-on RSP_DONE: %s", msg_text(o)));
           x.post_seen = 1;
           x.t_post = now;
           return null;
@@ -1344,7 +1339,8 @@ package ds_ref_pkg;
         if (x.t_first_out < 0) x.t_first_out = now;
       end
       check_final(x, o);
-      if (o.cmd == RSP_DATA) check_rtag(x, o);
+      if (x.needs_ack) check_rtag(x, o);
+      else if (o.rtag != 0) fail($sformatf("rtag set in a final response that is not acknowledged: %s", msg_text(o)));
       return x;
     endfunction
 
@@ -1366,7 +1362,7 @@ package ds_ref_pkg;
       return null;
     endfunction
 
-    // rtag of a data response
+    // rtag of an acknowledged response
     function void check_rtag(txn_c x, msg_t o);
       int tag = tag_index(o.rtag);
       check_epoch(o.rtag, "rtag", o);
