@@ -990,8 +990,9 @@ package ds_ref_pkg;
         txn_c t = txns[i];
         if (t == x || t.kind == K_EVICT || t.id > x.id || t.executed) continue;
         if (t.chan != x.chan) continue;
-        // a probe that waits on a request of its sector is looked up later, and later probes may pass it
-        if ((t.chan == CH_LPRB || t.chan == CH_RPRB) && probe_may_wait(t)) continue;
+        // a probe that waits on a request of its sector is looked up later, and later probes of other sectors
+        // may pass it
+        if ((t.chan == CH_LPRB || t.chan == CH_RPRB) && t.sector != x.sector && probe_may_wait(t)) continue;
         if (t.chan == CH_LPRB || t.chan == CH_RPRB || t.sector == x.sector) begin
           lookup(t, 1);
           if (is_maybe(t))
@@ -1330,6 +1331,16 @@ package ds_ref_pkg;
         return null;
       end
       if (!x.executed) begin
+        // probes of one sector are looked up in arrival order, and an older one may still have its probes queued
+        // behind forward credits
+        foreach (txns[i]) begin
+          txn_c t = txns[i];
+          if (t != x && !t.executed && t.kind == x.kind && t.chan == x.chan && t.sector == x.sector && t.id < x.id &&
+              (t.chan == CH_LPRB || t.chan == CH_RPRB)) begin
+            lookup(t, 1);
+            execute(t);
+          end
+        end
         if (!try_lookup(x, o, 1) && !(o.cmd == RSP_ACK && fits_before(x))) begin
           fail($sformatf("response where txn %0d (%s) expects forwards first: %s",
                          x.id, msg_text(x.m), msg_text(o)));
