@@ -408,7 +408,7 @@ module dir_slice_tb #(
           default: begin
             r.m.cmd = RSP_ACK;
             r.m.dirty = rnd_range(0, 99) < dirty_percent;
-            if (force_dirty > 0) r.m.dirty = 1;
+            if (force_dirty > 0 || holds_victim(u, o)) r.m.dirty = 1;
           end
         endcase
         r.t_ready = cyc + rnd_range(resp_delay_min, resp_delay_max);
@@ -416,6 +416,23 @@ module dir_slice_tb #(
         pool.push_back(r);
       end
     end
+  endfunction
+
+  // A socket or board that has sent a WB answers probes of the line from its victim buffer until its
+  // acknowledgement of the slice's RSP_DONE has gone, and a flush of the sector finds either line there.
+  function automatic bit holds_victim(int unit, msg_t o);
+    foreach (model.txns[i]) begin
+      txn_c t = model.txns[i];
+      if (t.m.cmd != WB || int'(t.m.src) != unit || t.ack_seen) continue;
+      if (o.cmd == PRB_FLUSH ? t.sector == o.addr[51:9] : t.m.addr[51:6] == o.addr[51:6]) return 1;
+    end
+    for (int c = 0; c < 4; c++)
+      foreach (sendq[c].q[i]) begin
+        msg_t m = sendq[c].q[i].m;
+        if (m.cmd != WB || int'(m.src) != unit) continue;
+        if (o.cmd == PRB_FLUSH ? m.addr[51:9] == o.addr[51:9] : m.addr[51:6] == o.addr[51:6]) return 1;
+      end
+    return 0;
   endfunction
 
   // the memory controller's own rtag, which the slice ignores
