@@ -5768,13 +5768,195 @@ module dir_slice_tb #(
              choose(bs[1] === 1'b1, "passed", "failed"));
   endtask
 
+  // runs of the release 1.5 rules
+
+  // At remote slice 5, socket 8's WB of X is served by home 7, and the home's PRB_FLUSH of the sector of X and Y
+  // comes after the slice has passed socket 8's acknowledgement on, or, from a home that does not wait, while
+  // that acknowledgement is held.
+  task automatic served_write_back_remote(bit early);
+    string name;
+    logic [51:0] x = (52'd7 << 40) | case_line(1, 0);
+    logic [51:0] y = (52'd7 << 40) | case_line(1, 1);
+    send_item rd;
+    send_item wb;
+    send_item prb;
+    longint start;
+    int errors_at;
+    name = $sformatf("served_write_back_flush, remote slice, PRB_FLUSH %s",
+                     choose(early, "while socket 8's RSP_DONE is held", "after the RSP_DONE to the home"));
+    directed_start(name, 3'd5);
+    errors_at = ds_ref_pkg::errors;
+
+    // a core reset alone moves the tag epoch to 1, so that no tag of the slice reads as zero
+    fresh(3'd5, 40);
+
+    // X exclusive at socket 8, Y shared at socket 9
+    rd = push(mk(RD_EX, 8, x), CH_LREQ);
+    wait_quiet(2000, name);
+    expect_that(answered(rd) && rd.txn.sent_to == 11'h080 && rd.txn.fin_msg.excl && rd.txn.post_seen, name,
+                "socket 8's RD_EX of X did not go to home 7, return exclusive and pass its RSP_DONE on");
+    rd = push(mk(RD_SH, 9, y), CH_LREQ);
+    wait_quiet(2000, name);
+    expect_that(answered(rd) && rd.txn.sent_to == 11'h080 && rd.txn.post_seen, name,
+                "socket 9's RD_SH of Y did not go to home 7 and pass its RSP_DONE on");
+
+    // the home serves the WB at once, and socket 8 holds its acknowledgement
+    wb = push(mk(WB, 8, x), CH_LREQ);
+    wait_sent(wb, name);
+    if (wb.txn == null) return;
+    wb.txn.hold_ack = 1;
+    wait_final(wb, 300, name);
+    if (!answered(wb)) begin
+      release_ack(wb.txn, cyc + 2);
+      wait_quiet(2000, name);
+      return;
+    end
+    expect_that(wb.txn.sent_to == 11'h080, name, "the WB was not forwarded to home 7");
+    expect_that(wb.txn.fin_msg.rtag == model.full_tag(wb.txn.tag), name,
+                $sformatf("RSP_DONE to socket 8 has rtag %0d, not the slice's tag %0d", wb.txn.fin_msg.rtag,
+                          model.full_tag(wb.txn.tag)));
+    if (early) prb = push(mk(PRB_FLUSH, 7, x), CH_RPRB);
+    wait_cycles(40);
+    expect_that(!wb.txn.post_seen, name, "RSP_DONE to home 7 before socket 8's acknowledgement");
+    if (early)
+      expect_that(prb.txn != null && prb.txn.t_first_out < 0, name,
+                  "PRB_FLUSH went out while the WB waited for socket 8's acknowledgement");
+
+    // the acknowledgement goes on to the home with the home's tag
+    release_ack(wb.txn, cyc + 2);
+    start = cyc;
+    while (!wb.txn.post_seen && cyc - start < 100) @(tick_done);
+    expect_that(wb.txn.post_seen && wb.txn.t_post > wb.txn.t_ack && wb.txn.post_msg.tid == wb.txn.home_rtag, name,
+                "no RSP_DONE to home 7 with the home's rtag after socket 8's acknowledgement");
+
+    // socket 8 has dropped its victim buffer, so the flush finds no dirty copy
+    if (!early) prb = push(mk(PRB_FLUSH, 7, x), CH_RPRB);
+    wait_answer(prb, 300);
+    expect_that(answered(prb) && prb.txn.sent_to == 11'h300, name, "PRB_FLUSH did not reach both sockets");
+    expect_that(answered(prb) && prb.txn.t_first_out > wb.txn.t_ack, name, "PRB_FLUSH sent before socket 8's RSP_DONE");
+    expect_that(answered(prb) && !prb.txn.fin_msg.dirty, name,
+                "RSP_ACK to home 7 is dirty, so the old copy of X from socket 8's victim buffer went back to the home");
+    wait_quiet(2000, name);
+    $display("%s: RSP_DONE to socket 8 rtag %0d, to home 7 %s, PRB_FLUSH out %0d cycles after socket 8's RSP_DONE, RSP_ACK %s, %s",
+             name, wb.txn.fin_msg.rtag,
+             wb.txn.post_seen ? $sformatf("%0d cycles after socket 8's", wb.txn.t_post - wb.txn.t_ack) : "missing",
+             prb.txn != null && prb.txn.t_first_out >= 0 ? prb.txn.t_first_out - wb.txn.t_ack : -1,
+             answered(prb) ? $sformatf("dirty %0d", prb.txn.fin_msg.dirty) : "missing", verdict(errors_at));
+  endtask
+
+  // At home 5, board 7's WB of X' writes memory, and its RSP_DONE waits for board 7's acknowledgement. The
+  // memory controller's PRB_INV of X' and the eviction of the sector of X' and Y' come after it. When the set is
+  // filled while the acknowledgement is held, the busy way must not be the victim.
+  task automatic served_write_back_home(bit fill_held);
+    string name;
+    logic [51:0] x = (52'd5 << 40) | case_line(1, 0);
+    logic [51:0] y = (52'd5 << 40) | case_line(1, 1);
+    send_item rd;
+    send_item wb;
+    send_item prb;
+    txn_c e;
+    logic [42:0] victim;
+    longint flushes_prior;
+    int errors_at;
+    name = $sformatf("served_write_back_flush, home, %s",
+                     choose(fill_held, "set filled while board 7's RSP_DONE is held", "memory PRB_INV and eviction"));
+    directed_start(name, 3'd5);
+    errors_at = ds_ref_pkg::errors;
+    fresh(3'd5, 40);
+
+    // X' M {7}, Y' S {7}
+    rd = push(mk(RD_EX, 7, x), CH_RREQ);
+    wait_quiet(2000, name);
+    expect_that(answered(rd) && rd.txn.sent_to == 11'h400 && rd.txn.post_seen, name, "board 7's RD_EX of X' did not complete");
+    rd = push(mk(RD_SH, 7, y), CH_RREQ);
+    wait_quiet(2000, name);
+    expect_that(answered(rd) && rd.txn.sent_to == 11'h400 && rd.txn.post_seen, name, "board 7's RD_SH of Y' did not complete");
+
+    // the WB's MEM_WR and RSP_DONE, with board 7's acknowledgement held
+    wb = push(mk(WB, 7, x), CH_RREQ);
+    wait_sent(wb, name);
+    if (wb.txn == null) return;
+    wb.txn.hold_ack = 1;
+    wait_final(wb, 300, name);
+    if (!answered(wb)) begin
+      release_ack(wb.txn, cyc + 2);
+      wait_quiet(2000, name);
+      return;
+    end
+    expect_that(wb.txn.sent_to == 11'h400, name, "the WB sent no MEM_WR");
+    expect_that(wb.txn.fin_msg.rtag == model.full_tag(wb.txn.tag), name,
+                $sformatf("RSP_DONE to board 7 has rtag %0d, not the slice's tag %0d", wb.txn.fin_msg.rtag,
+                          model.full_tag(wb.txn.tag)));
+
+    if (fill_held) begin
+      // board 6 fills the set, and the eighth sector takes a way other than the busy one
+      for (int n = 2; n <= 8; n++) begin
+        rd = push(mk(RD_SH, 6, (52'd5 << 40) | case_line(n)), CH_RREQ);
+        wait_closed(rd, 2000, name);
+      end
+      flushes_prior = model.c_flushes;
+      rd = push(mk(RD_SH, 6, (52'd5 << 40) | case_line(9)), CH_RREQ);
+      wait_flush(flushes_prior, 300, name);
+      victim = model.last_flush_sector;
+      e = eviction_of_sector(victim);
+      expect_that(victim != x[51:9], name, "the eviction named the sector of X' while the WB waited for board 7's acknowledgement");
+      wait_closed(rd, 2000, name);
+      wait_cycles(20);
+      release_ack(wb.txn, cyc + 2);
+      wait_quiet(2000, name);
+      expect_that(e == null || !(e.sector == x[51:9] && e.sent_to[UNIT_MEMORY]), name,
+                  "MEM_WR wrote the old copy of X' from board 7's victim buffer");
+      $display("%s: victim %s, MEM_WR %s, %s", name, choose(victim == x[51:9], "the sector of X'", "another sector"),
+               choose(e != null && e.sent_to[UNIT_MEMORY], "sent", "none"), verdict(errors_at));
+      return;
+    end
+
+    // the memory controller's PRB_INV of X' for a local write waits for board 7's acknowledgement
+    prb = push(mk(PRB_INV, UNIT_MEMORY, x), CH_LPRB);
+    wait_cycles(40);
+    expect_that(prb.txn != null && !answered(prb) && prb.txn.t_first_out < 0, name,
+                "the memory controller's PRB_INV was answered before board 7's acknowledgement");
+    release_ack(wb.txn, cyc + 2);
+    wait_answer(prb, 300);
+    expect_that(answered(prb) && prb.txn.sent_to == 0 && prb.txn.t_final > wb.txn.t_ack &&
+                prb.txn.t_final <= wb.txn.t_ack + 20, name,
+                "the PRB_INV was not answered at once after board 7's acknowledgement, with no probe");
+    wait_quiet(2000, name);
+
+    // board 6 reads eight other sectors of the set, and the last one evicts the sector of X' and Y'
+    for (int n = 2; n <= 8; n++) step_board(RD_SH, 6, (52'd5 << 40) | case_line(n));
+    flushes_prior = model.c_flushes;
+    rd = push(mk(RD_SH, 6, (52'd5 << 40) | case_line(9)), CH_RREQ);
+    wait_flush(flushes_prior, 300, name);
+    victim = model.last_flush_sector;
+    e = eviction_of_sector(victim);
+    wait_quiet(2000, name);
+    expect_that(victim == x[51:9], name, $sformatf("the flush named sector %011h, not that of X' and Y'", victim));
+    expect_that(e != null && e.sent_to == 11'h080 && e.t_first_out > wb.txn.t_ack, name,
+                "the flush did not go to board 7 alone after its acknowledgement");
+    expect_that(e != null && e.complete() && !e.sent_to[UNIT_MEMORY], name, "MEM_WR after board 7's clean flush answer");
+    expect_that(answered(rd), name, "board 6's eighth read did not complete");
+    $display("%s: RSP_DONE to board 7 rtag %0d, RSP_ACK %0d cycles after board 7's RSP_DONE, victim %s, flush to %03h, MEM_WR %s, %s",
+             name, wb.txn.fin_msg.rtag, answered(prb) ? prb.txn.t_final - wb.txn.t_ack : -1,
+             choose(victim == x[51:9], "the sector of X' and Y'", "another sector"), e != null ? e.sent_to : 11'h0,
+             choose(e != null && e.sent_to[UNIT_MEMORY], "sent", "none"), verdict(errors_at));
+  endtask
+
+  task automatic run_served_write_back_flush();
+    served_write_back_remote(0);
+    served_write_back_remote(1);
+    served_write_back_home(0);
+    served_write_back_home(1);
+  endtask
+
   string runs[$];
 
   function automatic bit known_run(string name);
     return name inside {"workload", "sector", "protocol", "full", "errors", "resets", "late_response", "bist", "random",
                         "core_reset_ports", "bist_tap_reset", "bist_core_reset", "bist_drain_probe", "bist_fault",
                         "probe_passes_write_back", "memory_probe_read_dirty", "directory_grant", "squash_free_wake",
-                        "eviction_other_line", "axi_ready_edges", "deferred_install_probe", "bist_drain_parked"};
+                        "eviction_other_line", "axi_ready_edges", "deferred_install_probe", "bist_drain_parked",
+                        "served_write_back_flush"};
   endfunction
 
   // +test=NAME, or several names joined by commas, which run one after the other from their own power-on
@@ -6074,6 +6256,16 @@ module dir_slice_tb #(
       if (runs[i] == "bist_drain_parked") begin
         take_turn(i);
         run_bist_drain_parked();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "served_write_back_flush") begin
+        take_turn(i);
+        run_served_write_back_flush();
         end_turn(i);
       end
   end

@@ -180,6 +180,7 @@ package ds_ref_pkg;
     int post_unit;
     bit post_seen;
     longint t_post = -1;
+    msg_t post_msg;
     int home_rtag = -1;
     int mem_rtag = -1;
     longint t_data = -1;
@@ -1312,6 +1313,7 @@ package ds_ref_pkg;
           if (o.rtag != 0) fail($sformatf("rtag set in a passed-on RSP_DONE: %s", msg_text(o)));
           x.post_seen = 1;
           x.t_post = now;
+          x.post_msg = o;
           return null;
         end
       end
