@@ -5341,41 +5341,53 @@ module dir_slice_tb #(
     send_item wb;
     send_item later;
     send_item prb;
+    txn_c freed;
     int errors_at;
     longint t;
-    for (int gap = 0; gap <= 14; gap++) begin
-      name = $sformatf("squash_free_wake, PRB_SH %0d cycles after board 3's RSP_DONE", gap);
-      directed_start(name, 3'd0);
-      errors_at = ds_ref_pkg::errors;
+    for (int whose = 0; whose < 2; whose++)
+      for (int gap = 0; gap <= 14; gap++) begin
+        name = $sformatf("squash_free_wake, PRB_SH %0d cycles after board %0d's RSP_DONE", gap, whose ? 1 : 3);
+        directed_start(name, 3'd0);
+        errors_at = ds_ref_pkg::errors;
 
-      // board 3's read has its data and waits for its acknowledgement, with a WB of board 1 and a read of board 2
-      // behind it
-      first = push(mk(RD_SH, 3, line1), CH_RREQ);
-      wait_sent(first, name);
-      if (first.txn == null) continue;
-      first.txn.hold_ack = 1;
-      wait_final(first, 300, name);
-      wb = push(mk(WB, 1, line0), CH_RREQ);
-      later = push(mk(RD_EX, 2, line1), CH_RREQ);
-      wait_sent(later, name);
-      if (later.txn == null) continue;
-      later.txn.hold_mem = 1;
-      wait_cycles(20);
+        // board 3's read has its data and waits for its acknowledgement, with a WB of board 1 and a read of board 2
+        // behind it
+        first = push(mk(RD_SH, 3, line1), CH_RREQ);
+        wait_sent(first, name);
+        if (first.txn == null) continue;
+        first.txn.hold_ack = 1;
+        wait_final(first, 300, name);
+        wb = push(mk(WB, 1, line0), CH_RREQ);
+        later = push(mk(RD_EX, 2, line1), CH_RREQ);
+        wait_sent(later, name);
+        if (later.txn == null || wb.txn == null) continue;
+        later.txn.hold_mem = 1;
+        if (whose) wb.txn.hold_ack = 1;
+        wait_cycles(20);
 
-      // the memory controller serves board 2's read only once its own probe has been answered
-      t = cyc + 2;
-      release_ack(first.txn, t);
-      prb = push(mk(PRB_SH, UNIT_MEMORY, line1), CH_LPRB, t + gap + 1);
-      wait_answer(prb, 300);
-      expect_that(answered(prb), name, "the memory controller's PRB_SH got no RSP_ACK within 300 cycles");
-      release_memory(later.txn, cyc + 2);
-      wait_answer(later, 300);
-      expect_that(answered(later), name, "board 2's RD_EX got no RSP_DATA");
-      wait_quiet(2000, name);
-      $display("%s: probe sent %0d cycles after the acknowledgement, RSP_ACK %s, RD_EX %s, %s", name,
-               prb.txn != null && first.txn.t_ack >= 0 ? prb.txn.t_in - 1 - first.txn.t_ack : -1,
-               choose(answered(prb), "sent", "missing"), choose(answered(later), "completed", "not completed"), verdict(errors_at));
-    end
+        // The memory controller serves board 2's read only once its own probe has been answered. The WB, which
+        // writes nothing, is freed at board 1's acknowledgement, so that free is placed around the probe as well.
+        t = cyc + 2;
+        release_ack(first.txn, t);
+        freed = first.txn;
+        if (whose) begin
+          wait_final(wb, 300, name);
+          t = cyc + 2;
+          release_ack(wb.txn, t);
+          freed = wb.txn;
+        end
+        prb = push(mk(PRB_SH, UNIT_MEMORY, line1), CH_LPRB, t + gap + 1);
+        wait_answer(prb, 300);
+        expect_that(answered(prb), name, "the memory controller's PRB_SH got no RSP_ACK within 300 cycles");
+        release_memory(later.txn, cyc + 2);
+        wait_answer(later, 300);
+        expect_that(answered(later), name, "board 2's RD_EX got no RSP_DATA");
+        wait_quiet(2000, name);
+        $display("%s: probe sent %0d cycles after the acknowledgement, RSP_ACK %s, RD_EX %s, %s", name,
+                 prb.txn != null && freed.t_ack >= 0 ? prb.txn.t_in - 1 - freed.t_ack : -1,
+                 choose(answered(prb), "sent", "missing"), choose(answered(later), "completed", "not completed"),
+                 verdict(errors_at));
+      end
   endtask
 
   // fault 5
