@@ -18,9 +18,10 @@ simulation, each from its own power-on, and the bench prints the errors of
 each. Sign-off takes at most twelve runs, so ``design.json`` joins ``full``
 and ``errors`` in one entry, ``resets`` and ``late_response`` in another, four
 of the reset and BIST runs of release 1.3 in a third, and the six runs of
-release 1.4 with ``deferred_install_probe`` and ``bist_drain_parked`` in a
-fourth. ``test=bist_fault`` has an entry of its own, which carries the
-plusargs of the failing memory. ``+period_ns`` sets the
+release 1.4 with ``deferred_install_probe``, ``bist_drain_parked`` and the
+release 1.5 run ``served_write_back_flush`` in a fourth. ``test=bist_fault``
+has an entry of its own, which carries the plusargs of the failing memory.
+``+period_ns`` sets the
 ``core_clk`` period (default 1.111 ns). ``ctrl_phase`` toggles every core cycle
 and ``tap_tck`` runs at 20 ns, asynchronous to the core clock. Every run
 applies all three resets at its start, keeps ``scan_en``, ``test_mode`` and
@@ -54,13 +55,18 @@ responder           Every forward or probe is answered by every unit in its
                     per run. A response can be held per transaction, or all
                     responses at once, to build up pending work. Only the
                     memory controller's responses of a transaction, or only
-                    the acknowledgement of its data, can also be held.
-acknowledgements    Every socket and board that receives ``RSP_DATA`` returns
-                    ``RSP_DONE`` with the received ``rtag`` as ``tid``, after
-                    the same random delay as other responses. The remote homes
-                    put a tag of their own in the ``rtag`` of their
-                    ``RSP_DATA``. The memory controller uses tags from 64 up,
-                    which no slice tag can equal.
+                    its acknowledgement, can also be held. A socket or board
+                    that has sent a ``WB`` answers probes of the line, and
+                    flushes of the sector, with ``dirty`` set until its
+                    acknowledgement of the ``WB`` has been delivered, as its
+                    victim buffer would.
+acknowledgements    Every socket and board that receives ``RSP_DATA``, or the
+                    ``RSP_DONE`` of its ``WB``, returns ``RSP_DONE`` with the
+                    received ``rtag`` as ``tid``, after the same random delay
+                    as other responses. The remote homes put a tag of their
+                    own in the ``rtag`` of their ``RSP_DATA`` and of their
+                    ``RSP_DONE`` of a forwarded ``WB``. The memory controller
+                    uses tags from 64 up, which no slice tag can equal.
 AXI4-Lite master    Runs on the control clock edges, whose parity it learns
                     from the first output that changes. One access at a time.
 TAP driver          Drives TMS and TDI on the falling edge of ``tap_tck`` and
@@ -89,10 +95,10 @@ final response. Input messages are matched to lookups as follows.
 * A message with a ``tid`` that belongs to an open transaction is checked
   against that transaction's remaining expected messages.
 * An ``RSP_DONE`` to a home or to the memory controller is matched to the
-  transaction whose requester has acknowledged its data, by the home's
-  ``rtag`` or, for the memory controller, by the slice's tag or the memory
-  controller's ``rtag``. The specification can be read either way for the
-  memory controller.
+  transaction whose requester has acknowledged its data or its ``WB``'s
+  ``RSP_DONE``, by the home's ``rtag`` or, for the memory controller, by the
+  slice's tag or the memory controller's ``rtag``. The specification can be
+  read either way for the memory controller.
 * A flush to boards with a new ``tid`` opens an eviction.
 * Any other message must fit the oldest unexecuted input message on its line.
   A lookup that was answered at once may still have its response queued behind
@@ -102,9 +108,12 @@ final response. Input messages are matched to lookups as follows.
   input, and every older request to the same sector on the same request input,
   because those were looked up earlier. An older probe that may be waiting on
   a request of its sector is left alone, because it is looked up only when
-  that request completes and later probes may pass it. Its head may also wait
-  much longer for space in its output queues, so the model keeps the request
-  until the probe has been looked up.
+  that request completes and later probes of other sectors may pass it. Its
+  head may also wait much longer for space in its output queues, so the model
+  keeps the request until the probe has been looked up.
+* A probe of the same sector on the same input is looked up after every older
+  one, so a probe's answer at once executes the older probes of its sector
+  first. The older probe's own probes may still wait for forward credits.
 
 The specification leaves the order free between a request and a probe to the
 same line on different inputs when both are queued. Random traffic therefore
@@ -136,14 +145,16 @@ specification. The model checks, for every message that the slice sends:
   grant for an RDC miss, and never from the memory controller's), and that
   every owed response had been delivered before it.
 
-For every ``RSP_DATA`` the model also checks that ``rtag`` holds the
-transaction's tag (for an RDC hit, a tag below 64 that no open transaction
-holds), and that every other message has ``rtag`` zero. After the requester's
-acknowledgement it expects exactly one ``RSP_DONE``: to the home with the
-home's ``rtag`` for an RDC miss, and to the memory controller for every
-directory read, since every read sends ``MEM_RD`` or ``MEM_RDX``. Neither may
-leave before the acknowledgement. A read's entry, and its tag, stay in use
-until the acknowledgement has arrived.
+For every ``RSP_DATA`` and every final ``RSP_DONE`` of a ``WB`` the model
+also checks that ``rtag`` holds the transaction's tag (for an RDC hit or a
+``WB`` that writes nothing, a tag below 64 that no open transaction holds),
+and that every other message, the passed-on ``RSP_DONE`` included, has
+``rtag`` zero. After the requester's acknowledgement it expects exactly one
+``RSP_DONE``: to the home with the home's ``rtag`` for an RDC miss and for a
+forwarded ``WB``, and to the memory controller for every directory read, since
+every read sends ``MEM_RD`` or ``MEM_RDX``. None may leave before the
+acknowledgement, and a home ``WB`` passes nothing on. The entry of a read or
+``WB``, and its tag, stay in use until the acknowledgement has arrived.
 
 An eviction whose flush responses include a dirty one must send one
 ``MEM_WR`` to the memory controller with the eviction's tag and the victim's
@@ -162,19 +173,21 @@ Ordering
 The following orders are fixed by the specification and checked:
 
 * A request may produce no message while an older request to its sector, or
-  an eviction of its sector, is still pending. A read is pending until the
-  acknowledgement of its data has arrived, and an eviction until its
+  an eviction of its sector, is still pending. A read or ``WB`` is pending
+  until its acknowledgement has arrived, and an eviction until its
   ``MEM_WR`` has been answered. A request answered at once shows its lookup
   only by its final response, which can wait for response credits, so it is
   not checked against an eviction whose flush appeared after it issued.
 * A probe may produce no message while a request of its sector that was looked
   up before the probe arrived, and had its data by then, is still pending. For
   a memory-controller probe the data is the memory controller's, and a ``WB``
-  counts as having it. For a probe from a remote home it is the home's
-  ``RSP_DATA`` or ``RSP_DONE``, so a forwarded ``WB`` still owed its
-  ``RSP_DONE`` is passed. A probe must not wait on a read
-  that still waits for its sender's data: in random traffic that data is held
-  until the probe's lookup, so such a wait never ends and the run times out.
+  counts as having it, so the probe waits for the board's acknowledgement. For
+  a probe from a remote home it is the home's ``RSP_DATA`` or ``RSP_DONE``, so
+  a forwarded ``WB`` still owed its ``RSP_DONE`` is passed, and one that has it
+  is waited on until the socket's acknowledgement. A probe must not wait on a
+  read that still waits for its sender's data: in random traffic that data is
+  held until the probe's lookup, so such a wait never ends and the run times
+  out.
 * Final responses leave in the order in which their transactions collected
   their last response, acknowledgements not counted. Two final responses
   whose transactions completed in the same or adjacent cycles may leave in
@@ -253,10 +266,8 @@ Counter                 Check
                         replay. A request that issued ahead of a probe of
                         its sector counts toward the probe's upper bound even
                         when its first output follows the probe's arrival. A
-                        ``WB`` that writes nothing sends no message
-                        before its ``RSP_DONE``, so for the lower bound it is
-                        taken as free at its issue or at the last probe
-                        answer that it waited for.
+                        ``WB`` is taken as free at its acknowledgement, as a
+                        read is.
 0, 3, 5, 10             no lower than the model's lookups, served RDC hits,
                         flushes and certain waits
 15                      nonzero with a class of the table full
@@ -313,7 +324,7 @@ Run                                Contents                                     
                                    with plenty. A nearly full table with evicting
                                    misses. The case ``memory_probe_class_full`` and
                                    the forward round-robin case.                         M-3
-``test=errors``                    Register map, ``VERSION`` 0x0001_0300 among it, and a DR-10
+``test=errors``                    Register map, ``VERSION`` 0x0001_0500 among it, and a DR-10
                                    read held behind a pending write response (below).
                                    Every kind of message that breaks the
                                    accepted-message table, one at a time, back to back
@@ -459,7 +470,9 @@ Run                                Contents                                     
                                    to 14 cycles after the acknowledgement, while board
                                    2's memory data is held. The probe must be answered
                                    within 300 cycles, and the ``RD_EX`` must then
-                                   complete.
+                                   complete. The same with board 1's acknowledgement
+                                   of the ``WB`` held and the probe placed 0 to 14
+                                   cycles after it, since the ``WB`` is freed there.
 ``test=eviction_other_line``       Line 0 of eight sectors of one set is M at board 1,
                                    and a ninth read evicts one. Board 1's flush answer
                                    is dirty, and a memory ``PRB_INV`` or ``PRB_SH`` of
@@ -505,6 +518,18 @@ Run                                Contents                                     
                                    complete, the run must end at least 5,120 cycles
                                    (the march) after the second one's ``RSP_DATA``
                                    and pass, and the counters must match.
+``test=served_write_back_flush``   The two histories of the release 1.5 fault, each
+                                   after a power-on and a core reset alone, so that
+                                   every tag of the slice is nonzero. At a remote
+                                   slice, a ``WB`` served by the home while the
+                                   socket's acknowledgement is held, and the home's
+                                   ``PRB_FLUSH`` of the sector sent after the
+                                   ``RSP_DONE`` to the home or during the hold. At the
+                                   home, a ``WB`` with ``MEM_WR`` whose board holds its
+                                   acknowledgement, then a memory ``PRB_INV`` of the
+                                   line and the eviction of the sector, or the set
+                                   filled during the hold (section Cases of release
+                                   1.5).
 ``test=random +seed=1`` to         5,000 random requests, probes and unexpected          all
 ``+seed=3``                        responses on three home sets with more sectors than
                                    ways and four RDC sets, random output credits and
@@ -609,6 +634,60 @@ Case                                    Run                     Expected outcome
                                                                 the ``RSP_ACK`` must be clean and wait for the
                                                                 ``MEM_WR``'s ``RSP_DONE``.
 ======================================= ======================= ==============================================
+
+Cases of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+``test=served_write_back_flush`` replays the two histories of the plan of
+release 1.5 at the ports, with this board 5 and ``HOME_SHIFT`` 40. X and Y are
+the two lines of one sector homed at board 7, and X' and Y' those of one sector
+homed here. Each acknowledgement that the case holds is held for 40 cycles.
+
+=========================================== ==========================================================
+Case                                        Expected outcome checked
+=========================================== ==========================================================
+remote slice, ``PRB_FLUSH`` after the       Socket 8's ``RD_EX`` of X and socket 9's ``RD_SH`` of Y go
+``RSP_DONE`` to the home                    to home 7 and complete. Socket 8's ``WB`` of X is
+                                            forwarded, and the home's ``RSP_DONE`` must reach socket 8
+                                            with the slice's tag in ``rtag``. No ``RSP_DONE`` may go
+                                            to home 7 while socket 8's acknowledgement is held, and
+                                            after it one must go with the home's ``rtag`` in ``tid``.
+                                            The home's ``PRB_FLUSH`` of the sector must then reach
+                                            both sockets, and its ``RSP_ACK`` must be clean.
+remote slice, ``PRB_FLUSH`` while socket    The same, with the ``PRB_FLUSH`` sent while socket 8's
+8's ``RSP_DONE`` is held                    acknowledgement is held. It must send nothing until that
+                                            acknowledgement, and then be answered clean, since socket
+                                            8 has dropped its victim buffer.
+home, memory ``PRB_INV`` and eviction       Board 7's ``RD_EX`` of X' and ``RD_SH`` of Y' complete, and
+                                            its ``WB`` of X' sends ``MEM_WR``. The ``RSP_DONE`` to
+                                            board 7 must carry the slice's tag in ``rtag``. A memory
+                                            ``PRB_INV`` of X' must not be answered while board 7's
+                                            acknowledgement is held, and afterwards within 20 cycles
+                                            with no probe. Board 6 then reads eight other sectors of
+                                            the set, and the last read must flush the sector of X' and
+                                            Y' to board 7 alone, after its acknowledgement, with no
+                                            ``MEM_WR``.
+home, set filled while board 7's            The same ``WB``, then board 6's eight reads while board 7's
+``RSP_DONE`` is held                        acknowledgement is held. The eighth read must evict
+                                            another sector, and no ``MEM_WR`` of the sector of X' may
+                                            follow.
+=========================================== ==========================================================
+
+On the release 1.4 RTL every case fails. The ``RSP_DONE`` of a ``WB`` has
+``rtag`` zero, no ``RSP_DONE`` goes on to home 7, and the ``PRB_FLUSH`` sent
+during the hold reaches socket 8, which answers dirty from its victim buffer.
+At the home the memory ``PRB_INV`` is answered before board 7's
+acknowledgement, and the set filled during the hold evicts the sector of X'
+and Y', whose dirty flush answer from board 7's victim buffer is written to
+memory with ``MEM_WR``.
+
+On the release 1.5 RTL every case passes, and so do the twelve entries of
+``design.json`` in the four-state simulator and in the sign-off bench check,
+the 24 runs of ``make bench-sizes`` and 120 further random seeds (12 to 107
+and 110 to 133). On the release 1.4 RTL, ``test=sector``, ``test=protocol``,
+``test=resets`` and the three random seeds fail on the same rules, and so do
+``probe_passes_write_back`` and ``squash_free_wake`` in the last entry.
+``test=errors`` fails on ``VERSION`` alone.
 
 Further directed cases
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -854,36 +933,38 @@ Mutants
 
 The sign-off mutation check plants 30 mutants over all modules and 20 more in
 control logic. In the run of ``signoff run signoff/dir_slice.toml --only
-lock,design,bench,coverage,mutants`` on the RTL and testbench of release 1.4,
-the main bench catches 28 of the 30 and 18 of the 20, the check proves one
-more equivalent (mutant 12, bit 101 of the output queue's head stuck at zero),
-and mutant 20 (the core reset stage stuck in reset) hangs ``test=full,errors``,
-which counts as caught. The release runs of release 1.4 gave the same
-survivors. Mutant 28 (the pass of a read by a memory-controller probe lost for
-one pending entry) is caught since ``memory_probe_read_dirty`` places the
-passed read in every entry that a home request reaches. The main bench covers
-99.0% of lines and 97.8% of branches. These survive:
+mutants,coverage`` on the RTL and testbench of release 1.5, the main bench
+catches 18 of the 20 in control logic and every one of the 30 that the check
+does not prove equivalent. The check proves mutant 12 (bit 101 of the output
+queue's head stuck at zero) and mutant 30 equivalent, and mutant 20 (the core
+reset stage stuck in reset) is caught by ``test=full,errors``, whose first
+power-on gets no input credit. Release 1.4 gave the same survivors, with
+mutant 30 among them. The main bench covers 98.9% of lines and 97.5% of
+branches, against 99.0% and 97.8% on release 1.4. The difference is the wake
+of an operation squashed behind an entry freed in its S2 or S3 cycle
+(``rtl/ds_pending.sv``, the squash branches of the S4 update and of the wait
+index). An operation is squashed behind a request or an eviction looked up
+in the last two cycles. An eviction waits for its flush answers, and a request
+is now freed no earlier than its acknowledgement, which follows its final
+response, so neither free can fall inside that window. These survive:
 
 ======== ================================================ =====================================
 Mutant   Change                                           Why it survives
 ======== ================================================ =====================================
-30       bit 2 of a replayed command stuck at 0           Equivalent: the table holds only
-                                                          ``RD_SH``, ``RD_EX``, ``WB``,
-                                                          ``PRB_SH``, ``PRB_INV`` and
-                                                          ``PRB_FLUSH`` (codes 0, 1, 2, 8, 9,
-                                                          10), so bit 2 is always 0.
 94       the flag that carries a free of the squashing    Not caught. Inverted, it makes a
          entry from S2 to S4 inverted                     squashed operation replay once more
                                                           (which the interface allows), and
                                                           hangs it only when the entry is
                                                           freed exactly in its S2 cycle, which
-                                                          no run reaches.
+                                                          no run reaches, and which the
+                                                          acknowledged ``WB`` of release 1.5
+                                                          leaves out of reach.
 98       the replay flag stuck at 0 where S0 writes an    Equivalent: a replay writes back the
          entry's operation                                operation it read from the same
                                                           entry, which cannot change while the
                                                           entry is ready or in flight.
 ======== ================================================ =====================================
 
-The equivalence of 30 and 98 rests on invariants of the reachable states,
-argued from the RTL, which the check's bounded proof from reset does not
-establish. Release 1.3 numbered them 29 and 97.
+The equivalence of 98 rests on an invariant of the reachable states, argued
+from the RTL, which the check's bounded proof from reset does not establish.
+Release 1.3 numbered it 97.
