@@ -131,12 +131,22 @@ module ds_complete
     end
   end
 
-  // an acknowledged entry is released first, else the head leaves when its queue has a place
+  // An acknowledged entry is released first, then a parked write-back victim whose MEM_WR has a
+  // place, else the head leaves when its queue has a place. A write-back victim at the head with no
+  // place for its MEM_WR is parked, so that the final responses behind it do not wait for the
+  // forward request channel, which a home's acknowledgements can depend on.
   logic [ENTRIES-1:0] release_candidates;
   logic               release_found;
   logic [5:0]         release_index;
   logic               release_onward;
   logic               release_go;
+  logic [ENTRIES-1:0] parked;
+  logic [ENTRIES-1:0] park_candidates;
+  logic               park_found;
+  logic [5:0]         park_index;
+  logic               write_go;
+  logic               head_park;
+  logic               head_write;
   logic               silent;
   logic               head_acknowledge;
   logic               head_go;
@@ -166,15 +176,30 @@ module ds_complete
     end
   end
 
+  always_comb begin
+    park_candidates = parked & ~picked;
+    park_found = 1'b0;
+    park_index = 6'd0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (park_candidates[e]) begin
+        park_found = 1'b1;
+        park_index = 6'(e);
+      end
+    end
+  end
+
   assign silent = entry_victim[head[POINTER_BITS-1:0]];
   assign head_acknowledge = entry_acknowledge[head[POINTER_BITS-1:0]];
   assign release_onward = entry_onward[release_index[POINTER_BITS-1:0]];
   assign release_go = release_found & (~release_onward | response_space);
-  assign head_go = ~release_go & head_valid & (silent ? (~head_write_back | request_space) : response_space);
+  assign write_go = ~release_go & park_found & request_space;
+  assign head_go = ~release_go & ~write_go & head_valid & (silent | response_space);
+  assign head_write = head_go & head_write_back & request_space;
+  assign head_park = head_go & head_write_back & ~request_space;
   assign pop = head_go;
-  assign chosen = release_go ? release_index : head;
+  assign chosen = release_go ? release_index : (write_go ? park_index : head);
   assign response_reserve = (head_go & ~silent) | (release_go & release_onward);
-  assign request_reserve = head_go & head_write_back;
+  assign request_reserve = head_write | write_go;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -192,12 +217,12 @@ module ds_complete
       flags <= 4'd0;
     end else begin
       free_valid <= release_go | (head_go & ~head_write_back & ~head_acknowledge);
-      answer_valid <= head_go & (head_write_back | head_acknowledge);
-      request_push <= head_go & head_write_back;
+      answer_valid <= head_write | write_go | (head_go & head_acknowledge);
+      request_push <= head_write | write_go;
       onward <= release_go & release_onward;
       onward_home_side <= entry_home_side[release_index[POINTER_BITS-1:0]];
       onward_push <= onward;
-      picked <= (release_go | head_go) ? (ENTRIES'(1) << chosen) : '0;
+      picked <= (release_go | write_go | head_go) ? (ENTRIES'(1) << chosen) : '0;
       respond <= head_go & ~silent;
       pay_ren <= head_go & ~silent;
       pay_raddr <= head;
@@ -207,10 +232,23 @@ module ds_complete
   end
 
   // contents, qualified by free_valid, answer_valid, request_push, onward_push and build_valid
+  // parked write-back victims
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rst) begin
+        parked[e] <= 1'b0;
+      end else if (head_park & (head == 6'(e))) begin
+        parked[e] <= 1'b1;
+      end else if (write_go & (park_index == 6'(e))) begin
+        parked[e] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     free_entry <= chosen;
-    answer_entry <= head;
-    answer_owed <= head_write_back ? MASK_MEMORY : 11'(11'd1 << entry_src[head[POINTER_BITS-1:0]]);
+    answer_entry <= write_go ? park_index : head;
+    answer_owed <= (write_go | head_write_back) ? MASK_MEMORY : 11'(11'd1 << entry_src[head[POINTER_BITS-1:0]]);
     write_addr <= entry_addr[chosen[POINTER_BITS-1:0]];
     onward_tag <= entry_home_side[release_index[POINTER_BITS-1:0]] ? (tag_base | {2'd0, release_index})
                                                                    : entry_home_tag[release_index[POINTER_BITS-1:0]];
@@ -262,14 +300,14 @@ module ds_complete
     response.excl = flags[1];
     response.hit = flags[0];
     response.vc = 2'(VC_RESPONSE);
-    if (response.cmd == CMD_RSP_DATA) begin
+    if ((response.cmd == CMD_RSP_DATA) | (response.cmd == CMD_RSP_DONE)) begin
       response.rtag = tag_base | {2'd0, build_entry};
     end
   end
 
   assign response_push = build_valid | onward_push;
   assign response_data = onward_push ? onward_data : response;
-  assign busy = free_valid | build_valid | head_valid | request_push | onward | onward_push;
+  assign busy = free_valid | build_valid | head_valid | (|parked) | request_push | onward | onward_push;
 
   logic unused_payload;
   assign unused_payload = ^{pay_rdata[1][63:32], pay_rdata[2][63:15], request.cmd, request.src, request.dst, request.dirty,

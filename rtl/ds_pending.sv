@@ -338,9 +338,10 @@ module ds_pending
       complete[e] = valid[e] & looked_up[e] & ~install[e] & ~in_flight[e] & ~blocked[e] & ~answered[e] & ~pass_wait[e]
                   & (owed[e] == 11'd0);
       entry_acknowledged[e] = valid[e] & answered[e] & (owed[e] == 11'd0);
-      // reads are acknowledged, and every read that went upstream passes the acknowledgement on
-      entry_acknowledge[e] = ~victim[e] & ~op[e][1] & (cmd[e] != CMD_WB);
-      entry_onward[e] = entry_acknowledge[e] & ((op[e] == OP_REMOTE_REQUEST) | ~hit[e]);
+      // every request is acknowledged. A remote slice passes the acknowledgement on to the home for
+      // each request that went there, and the home to memory for each read.
+      entry_acknowledge[e] = ~victim[e] & ~op[e][1];
+      entry_onward[e] = entry_acknowledge[e] & ((op[e] == OP_REMOTE_REQUEST) ? (cmd[e] != CMD_WB) : ~hit[e]);
       entry_home_side[e] = (op[e] == OP_REMOTE_REQUEST);
     end
   end
@@ -632,7 +633,7 @@ module ds_pending
         src[e] <= 4'd0;
       end
 
-      if (response_hit[e] & response_data) begin
+      if (response_hit[e] & (response_data | ((cmd[e] == CMD_WB) & ~answered[e]))) begin
         home_tag[e] <= response_rtag;
       end
 

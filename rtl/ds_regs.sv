@@ -64,7 +64,7 @@ module ds_regs (
   localparam logic [15:0] ERR_CLEAR_ADDRESS  = 16'h0024;
   localparam logic [15:0] COUNT_CTRL_ADDRESS = 16'h0080;
   localparam logic [9:0]  COUNT_PAGE         = 10'h003;
-  localparam logic [31:0] VERSION            = 32'h0001_0400;
+  localparam logic [31:0] VERSION            = 32'h0001_0500;
 
   logic              ctrl_reset;
   logic              core_reset;

@@ -7,7 +7,7 @@ module version_tb;
 
   localparam real         CORE_PERIOD = 1.111;
   localparam int          TIMEOUT = 200;
-  localparam logic [31:0] VERSION = 32'h0001_0400;
+  localparam logic [31:0] VERSION = 32'h0001_0500;
 
   // net of each wrapper's driving tie cell, by its name in the flat netlist
   `define VERSION_NET(k, net) \
