@@ -5961,6 +5961,123 @@ module dir_slice_tb #(
     served_write_back_home(1);
   endtask
 
+  // At slice 0, a dirty eviction of a home sector completes while the forward request queue is full and gets no
+  // credits, and socket 8's WB of a line homed at board 7 completes behind it in the completion FIFO.
+  task automatic run_parked_victim();
+    string name = "parked_victim";
+    string to_socket;
+    string to_home;
+    logic [51:0] x = (52'd7 << 40) | (52'd4 << 9) | case_line(1);
+    send_item rd;
+    send_item wb;
+    send_item spend[$];
+    send_item queued[$];
+    txn_c e;
+    logic [42:0] victim;
+    longint flushes_prior;
+    longint home_done_at;
+    longint granted_at;
+    longint write_at = -1;
+    longint start;
+    int held;
+    int errors_at;
+    bit waiting;
+    directed_start(name, 3'd0);
+    errors_at = ds_ref_pkg::errors;
+    fresh(3'd0, 40);
+
+    // set 0 full of sectors in M at board 1
+    step_board(RD_EX, 1, case_line(1));
+    for (int n = 3; n <= 9; n++) step_board(RD_EX, 1, case_line(n));
+
+    // X exclusive at socket 8, then its WB with the home's RSP_DONE held
+    rd = push(mk(RD_EX, 8, x), CH_LREQ);
+    wait_quiet(2000, name);
+    expect_that(answered(rd) && rd.txn.sent_to == 11'h080 && rd.txn.post_seen, name,
+                "socket 8's RD_EX of X did not go to home 7 and complete");
+    wb = push(mk(WB, 8, x), CH_LREQ, 0, 1);
+    wait_txn_exec(wb, 200, name);
+    if (wb.txn == null || !wb.txn.executed) return;
+    expect_that(wb.txn.sent_to == 11'h080, name, "the WB was not forwarded to home 7");
+
+    // board 2's read of a ninth sector evicts one, and board 1's flush answer is held
+    flushes_prior = model.c_flushes;
+    rd = push(mk(RD_SH, 2, case_line(2)), CH_RREQ);
+    wait_flush(flushes_prior, 300, name);
+    victim = model.last_flush_sector;
+    e = eviction_of_sector(victim);
+    if (e == null) begin
+      fail($sformatf("%s: no eviction open after the flush", name));
+      release_txn(wb.txn, cyc + 2);
+      wait_quiet(2000, name);
+      return;
+    end
+    e.hold = 1;
+    wait_closed(rd, 500, name);
+
+    // request credits withheld, the slice's own spent, and four RDC misses left in the request queue
+    out_target[0] = 0;
+    wait_cycles(2);
+    held = out_credit[0] + out_pending[0];
+    for (int i = 0; i < held; i++)
+      spend.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 40 + i, 160 + i, 0)), CH_LREQ));
+    foreach (spend[i]) wait_closed(spend[i], 500, name);
+    for (int i = 0; i < 4; i++)
+      queued.push_back(push(mk(RD_SH, 8 + i % 2, line_addr(remote_home(i), 60 + i, 170 + i, 0)), CH_LREQ));
+    wait_cycles(40);
+    waiting = out_credit[0] == 0;
+    foreach (queued[i]) waiting &= queued[i].txn != null && queued[i].txn.t_first_out < 0;
+    expect_that(waiting, name, "the four RDC misses did not wait in the request queue");
+
+    // board 1's dirty answer completes the eviction, whose MEM_WR finds no place
+    void'(release_unit(e, 1, 1));
+    e.hold = 0;
+    wait_delivered(e, 1, name);
+    wait_cycles(20);
+
+    // the home's RSP_DONE, then the RSP_DONE to socket 8 and the one passed on to the home
+    home_done_at = cyc + 2;
+    release_txn(wb.txn, home_done_at);
+    wait_answer(wb, 200);
+    expect_that(answered(wb), name,
+                "no RSP_DONE to socket 8 within 200 cycles of the home's while the request credits were withheld");
+    start = cyc;
+    while (!wb.txn.post_seen && cyc - start < 100) @(tick_done);
+    expect_that(wb.txn.post_seen && wb.txn.t_post > wb.txn.t_ack && wb.txn.post_msg.tid == wb.txn.home_rtag, name,
+                "no RSP_DONE to home 7 with the home's rtag after socket 8's acknowledgement with the credits withheld");
+    wait_cycles(20);
+    expect_that(!e.sent_to[UNIT_MEMORY], name, "MEM_WR of the victim before the request credits returned");
+
+    // credits again: the four misses leave, then the MEM_WR
+    granted_at = cyc;
+    out_target[0] = 15;
+    start = cyc;
+    while (!e.sent_to[UNIT_MEMORY] && cyc - start < 200) @(tick_done);
+    if (e.sent_to[UNIT_MEMORY]) write_at = cyc;
+    expect_that(e.sent_to[UNIT_MEMORY], name, "no MEM_WR of the victim after the request credits returned");
+    wait_quiet(3000, name);
+    if (answered(wb))
+      expect_that(wb.txn.fin_msg.rtag == model.full_tag(wb.txn.tag), name,
+                  $sformatf("RSP_DONE to socket 8 has rtag %0d, not the slice's tag %0d", wb.txn.fin_msg.rtag,
+                            model.full_tag(wb.txn.tag)));
+    expect_that(e.complete() && e.t_answered[UNIT_MEMORY] > write_at, name,
+                "the eviction was not completed by the memory controller's RSP_DONE");
+    foreach (queued[i])
+      expect_that(answered(queued[i]), name, $sformatf("RDC miss %0d of the request queue did not complete", i));
+    if (!answered(wb)) to_socket = "missing";
+    else if (wb.txn.t_final < granted_at)
+      to_socket = $sformatf("%0d cycles after the home's with rtag %0d", wb.txn.t_final - home_done_at,
+                            wb.txn.fin_msg.rtag);
+    else to_socket = $sformatf("%0d cycles after the credits returned", wb.txn.t_final - granted_at);
+    if (!wb.txn.post_seen) to_home = "missing";
+    else if (wb.txn.t_post < granted_at)
+      to_home = $sformatf("%0d cycles after socket 8's acknowledgement", wb.txn.t_post - wb.txn.t_ack);
+    else to_home = $sformatf("%0d cycles after the credits returned", wb.txn.t_post - granted_at);
+    $display("%s: RSP_DONE to socket 8 %s, to home 7 %s, MEM_WR %s, %s", name, to_socket, to_home,
+             write_at < 0 ? "missing" : $sformatf("%0d cycles after the credits returned", write_at - granted_at),
+             verdict(errors_at));
+  endtask
+
   string runs[$];
 
   function automatic bit known_run(string name);
@@ -5968,7 +6085,7 @@ module dir_slice_tb #(
                         "core_reset_ports", "bist_tap_reset", "bist_core_reset", "bist_drain_probe", "bist_fault",
                         "probe_passes_write_back", "memory_probe_read_dirty", "directory_grant", "squash_free_wake",
                         "eviction_other_line", "axi_ready_edges", "deferred_install_probe", "bist_drain_parked",
-                        "served_write_back_flush"};
+                        "served_write_back_flush", "parked_victim"};
   endfunction
 
   // +test=NAME, or several names joined by commas, which run one after the other from their own power-on
@@ -6278,6 +6395,16 @@ module dir_slice_tb #(
       if (runs[i] == "served_write_back_flush") begin
         take_turn(i);
         run_served_write_back_flush();
+        end_turn(i);
+      end
+  end
+
+  initial begin
+    #(0.02);
+    foreach (runs[i])
+      if (runs[i] == "parked_victim") begin
+        take_turn(i);
+        run_parked_victim();
         end_turn(i);
       end
   end
