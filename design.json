@@ -82,7 +82,7 @@
       "+test=random +seed=3",
       "+test=core_reset_ports,bist_tap_reset,bist_core_reset,bist_drain_probe",
       "+test=bist_fault +read_fault_address=24 +read_fault_bit=1 +read_fault_reads=11",
-      "+test=probe_passes_write_back,memory_probe_read_dirty,directory_grant,squash_free_wake,eviction_other_line,axi_ready_edges,deferred_install_probe,bist_drain_parked,served_write_back_flush"
+      "+test=probe_passes_write_back,memory_probe_read_dirty,directory_grant,squash_free_wake,eviction_other_line,axi_ready_edges,deferred_install_probe,bist_drain_parked,served_write_back_flush,parked_victim"
     ]
   },
   "spec": "doc/interface.rst",
