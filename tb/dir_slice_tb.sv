@@ -6062,8 +6062,11 @@ module dir_slice_tb #(
                             model.full_tag(wb.txn.tag)));
     expect_that(e.complete() && e.t_answered[UNIT_MEMORY] > write_at, name,
                 "the eviction was not completed by the memory controller's RSP_DONE");
-    foreach (queued[i])
+    foreach (queued[i]) begin
       expect_that(answered(queued[i]), name, $sformatf("RDC miss %0d of the request queue did not complete", i));
+      expect_that(queued[i].txn.t_first_out >= 0 && queued[i].txn.t_first_out < write_at, name,
+                  $sformatf("MEM_WR of the victim left ahead of RDC miss %0d of the request queue", i));
+    end
     if (!answered(wb)) to_socket = "missing";
     else if (wb.txn.t_final < granted_at)
       to_socket = $sformatf("%0d cycles after the home's with rtag %0d", wb.txn.t_final - home_done_at,
