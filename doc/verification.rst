@@ -19,7 +19,8 @@ each. Sign-off takes at most twelve runs, so ``design.json`` joins ``full``
 and ``errors`` in one entry, ``resets`` and ``late_response`` in another, four
 of the reset and BIST runs of release 1.3 in a third, and the six runs of
 release 1.4 with ``deferred_install_probe``, ``bist_drain_parked`` and the
-release 1.5 run ``served_write_back_flush`` in a fourth. ``test=bist_fault``
+release 1.5 runs ``served_write_back_flush`` and ``parked_victim`` in a
+fourth. ``test=bist_fault``
 has an entry of its own, which carries the plusargs of the failing memory.
 ``+period_ns`` sets the
 ``core_clk`` period (default 1.111 ns). ``ctrl_phase`` toggles every core cycle
@@ -530,6 +531,11 @@ Run                                Contents                                     
                                    line and the eviction of the sector, or the set
                                    filled during the hold (section Cases of release
                                    1.5).
+``test=parked_victim``             At board 0, a dirty eviction of a home sector         R5-1
+                                   completes while the forward request queue is full
+                                   and gets no request credit, and socket 8's ``WB``
+                                   of a line homed at board 7 completes behind it
+                                   (section Cases of release 1.5).
 ``test=random +seed=1`` to         5,000 random requests, probes and unexpected          all
 ``+seed=3``                        responses on three home sets with more sectors than
                                    ways and four RDC sets, random output credits and
@@ -680,6 +686,30 @@ At the home the memory ``PRB_INV`` is answered before board 7's
 acknowledgement, and the set filled during the hold evicts the sector of X'
 and Y', whose dirty flush answer from board 7's victim buffer is written to
 memory with ``MEM_WR``.
+
+``test=parked_victim`` covers the parked write-back victim (review case R5-1)
+at board 0 with ``HOME_SHIFT`` 40, after a power-on and a core reset alone.
+Board 1 holds all eight sectors of directory set 0 in M, and socket 8 holds
+a line X of home 7 exclusive and writes it back, with the home's ``RSP_DONE``
+held. Board 2's ``RD_SH`` of a ninth sector of the set then evicts one of
+board 1's sectors, whose flush answer is held as well. The request credits
+are withheld, the credits that the slice still holds are spent on RDC misses,
+and four more misses are left in the request queue. Board 1 then answers the
+flush dirty, and 20 cycles later the home's ``RSP_DONE`` is delivered. While
+the credits are still withheld, the ``RSP_DONE`` to socket 8 must leave
+within 200 cycles with the slice's tag in ``rtag``, and after socket 8's
+acknowledgement the ``RSP_DONE`` to home 7 must follow with the home's
+``rtag``. No ``MEM_WR`` may leave before the credits return. Once they are
+granted again, the victim's ``MEM_WR`` must leave behind the four misses, and
+its ``RSP_DONE`` must complete the eviction.
+
+On the release 1.5 RTL the run passes. The ``RSP_DONE`` to socket 8 leaves 5
+cycles after the home's, the one to home 7 4 cycles after socket 8's
+acknowledgement, and ``MEM_WR`` 7 cycles after the credits return. With the
+completion scheduler of release 1.4 in the release 1.5 RTL (the ``rtag`` of a
+final ``RSP_DONE`` kept), a write-back victim holds the head of the completion
+FIFO until ``MEM_WR`` has a place. Both ``RSP_DONE`` messages then leave only
+after the credits return, and the run fails with two errors.
 
 On the release 1.5 RTL every case passes, and so do the twelve entries of
 ``design.json`` in the four-state simulator and in the sign-off bench check,
