@@ -73,8 +73,9 @@ set macro_neighbourhood 30.0
 
 # routing and fill
 set route_time_limit 2400
-# Places where the router may put no VIA12, as an instance, its pin and a box in um. Release 1.4's first
-# route landed two VIA12s and an M1 jog on pin A1 of _085881_ across the V0 inside the cell, so that the
-# M1 around that V0 became wider than the V0 (rule V0.M1.AUX.3 of the sign-off deck).
-set via12_keepouts {{_085881_ A1 {36.99 76.78 37.045 76.85}}}
+# Places where the router may put no VIA12, as an instance, its pin and a box in um. The first release
+# 1.5 route landed two VIA12s and an M1 jog on pin A1 of _090396_ across the V0 inside the cell, so that
+# the M1 around that V0 became wider than the V0 (rule V0.M1.AUX.3 of the sign-off deck). Release 1.4
+# had the same on another cell.
+set via12_keepouts {{_090396_ A1 {139.59 116.20 139.645 116.27}}}
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
