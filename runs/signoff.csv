@@ -7,20 +7,20 @@ dir_slice,bench_lookup_start_ns,1604.87
 dir_slice,bench_march_end_ns,16650.2
 dir_slice,bench_march_start_ns,10681
 dir_slice,bench_miss_latency_max,6
-dir_slice,cell_area_um2,9890.66
+dir_slice,cell_area_um2,9903.54
 dir_slice,core_area_um2,39880.5
 dir_slice,die_area_um2,41729.3
 dir_slice,excepted_endpoints,944
 dir_slice,exceptions,15
-dir_slice,hold_slack_ns,0.005923
+dir_slice,hold_slack_ns,0.005586
 dir_slice,max_delays_ns,25.333
 dir_slice,multicycles,3
 dir_slice,period_ns,1.111
-dir_slice,power_mw,94.9312
-dir_slice,setup_slack_ns,0.037725
-dir_slice,synth_cells,56954
-dir_slice,timed_endpoints,104124
-dir_slice,wire_length_um,803438
+dir_slice,power_mw,95.872
+dir_slice,setup_slack_ns,0.032206
+dir_slice,synth_cells,58017
+dir_slice,timed_endpoints,106234
+dir_slice,wire_length_um,794293
 dir_slice-eco,bench_bist_cycles,5409
 dir_slice-eco,bench_cycles_per_kreq,2000
 dir_slice-eco,bench_cycles_per_kresp,1000
