@@ -257,7 +257,7 @@ Target                           Pass condition
                                  includes array initialization, an AXI4-Lite
                                  write and two reads, and a TAP reset and
                                  IDCODE selection.
-``check-version``                ``VERSION`` reads 0x0001_0400 through the
+``check-version``                ``VERSION`` reads 0x0001_0500 through the
                                  AXI4-Lite port of ``VERSION_NETLIST``, and
                                  forcing the net of each bit's driving tie
                                  cell to the other value flips that bit

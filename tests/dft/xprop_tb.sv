@@ -150,7 +150,7 @@ module xprop_tb;
 
     axi_write(16'h010, 32'h0000_00FF);
     axi_read(16'h000, read_data);
-    if (read_data !== 32'h0001_0400)
+    if (read_data !== 32'h0001_0500)
       $error("VERSION reads %h", read_data);
     axi_read(16'h008, read_data);
     if (read_data[0] !== 1'b1)
