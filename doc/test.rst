@@ -438,15 +438,15 @@ control outputs without ``ctrl_rst_n``    fails, 10,358 unknown control
 ``VERSION`` with bit 9 left unforced      fails, bit 9 reads unchanged
 ========================================= =====================================
 
-Release 1.4 is a new base layout of the RTL changes of ``doc/plan_1.4.rst``,
-whose AXI ready outputs are registers in every mode. Every check below ran on
-its final netlist in the release runs of commits ``e9426af`` and ``c0cbc52``,
-which built the same layout (``runs/release_1.4.rst``).
+Release 1.5 is a new base layout of the RTL change of ``doc/plan_1.5.rst``,
+which adds a parked flag to each pending entry. Every check below ran on its
+final netlist in the release runs of commits ``2f333f6`` and ``9bf6267``,
+which read the same layout (``runs/release_1.5.rst``).
 
 ========================================= =====================================
 Figure                                    Result
 ========================================= =====================================
-chains                                    16 of 748 and 749 flops, with 3
+chains                                    16 of 750 and 751 flops, with 3
                                           lockup latches
 scan reset, 26 registers (144 flops)      pass, every register reset by the
                                           capture after the stages took the
@@ -454,15 +454,15 @@ scan reset, 26 registers (144 flops)      pass, every register reset by the
                                           ready outputs high
 scan reset with ``test_mode`` held low    fails, 7 registers (21 flops) still
                                           in reset, AXI ready outputs low
-scan shift, 16 chains, 845 cycles         pass, 96 bits compared per chain
-scan shift with chain 5 broken            fails, 33 wrong bits on chain 5 only
+scan shift, 16 chains, 847 cycles         pass, 96 bits compared per chain
+scan shift with chain 5 broken            fails, 63 wrong bits on chain 5 only
 BIST                                      pass on 12 macros in 5,522 core
                                           cycles
 BIST with a stuck bit in ``u_tag1``       fails, ``u_tag1`` at 0x5A only
 control outputs after reset               none unknown in 901 checked cycles
 control outputs without ``ctrl_rst_n``    fails, 10,358 unknown control
                                           outputs in 2,089 cycles
-``VERSION`` through the AXI4-Lite port    0x0001_0400, each of the 32 bits
+``VERSION`` through the AXI4-Lite port    0x0001_0500, each of the 32 bits
                                           flips alone when its tie net is
                                           forced
 ``VERSION`` with bit 9 left unforced      fails, bit 9 reads unchanged

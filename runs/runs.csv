@@ -77,3 +77,6 @@ release_1.3,signoff_slack,8.9,0,5.2,,,9518
 release_1.4_first,final,9.5,0,6.8,,1,9891
 release_1.4,final,9.5,0,6.8,,0,9891
 release_1.4,signoff_slack,37.7,0,5.9,,,9891
+release_1.5_first,final,10.1,0,5.7,,1,9904
+release_1.5,final,10.7,0,5.7,,0,9904
+release_1.5,signoff_slack,32.2,0,5.6,,,9904

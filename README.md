@@ -18,8 +18,9 @@ full scan and memory BIST.
 | 1.2 | `c918c6d` | `af936e0` | `git checkout af936e0`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.3 | `v1.3` | `d5344f2` | `git checkout d5344f2`, then `bash scripts/install_deps.sh` and `make signoff` |
 | 1.4 | `v1.4` | `c0cbc52` | `git checkout c0cbc52`, then `bash scripts/install_deps.sh` and `make signoff` |
+| 1.5 | `v1.5` | `9bf6267` | `git checkout 9bf6267`, then `bash scripts/install_deps.sh` and `make signoff` |
 
-Releases 1.0 to 1.4 are tagged (`v1.0` to `v1.4`) on the commit that adds
+Releases 1.0 to 1.5 are tagged (`v1.0` to `v1.5`) on the commit that adds
 the records of its release runs (for 1.0 to 1.2, the commit in the second
 column). The commits
 between the two columns change no layout input and no step of `make
@@ -30,163 +31,170 @@ an ECO on the release 1.1 layout: its patches (`eco/rtl.patch`,
 and its `eco/design.json` are kept at its commit `af936e0`, whose `make
 signoff` builds release 1.1 and then the ECO. Release 1.3 takes the tag epoch
 into `rtl/` and `tb/`, and from it on `make signoff` builds one base layout
-from `rtl/`. Release 1.4 is such a layout of the corrected RTL.
+from `rtl/`. Releases 1.4 and 1.5 are such layouts of the corrected RTL. The
+route stage's VIA12 keep-out of release 1.4 (pin A1 of `_085881_`) lies in
+`flow/settings.tcl` at `c0cbc52`, and release 1.5 has its own.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 corrects six faults of release 1.3 in a new base layout on the
-same outline, pins and pin order, bump map, macro places and clock entry, so a
-top needs only new views. Three of the faults came from interface rules, which
-changed with the RTL after the protocol model had shown each case
-([doc/plan_1.4.rst](doc/plan_1.4.rst), [doc/models.rst](doc/models.rst)).
+Release 1.5 corrects one fault of release 1.4 in a new base layout on the same
+outline, pins and pin order, bump map, macro places and clock entry, so a top
+needs only new views. A probe that reached a remote slice after its home had
+served a forwarded `WB`, while the home's `RSP_DONE` was still on its way,
+passed the `WB` and took the socket's victim-buffer copy, and the home then
+wrote that old copy over a newer value (review case R4-2). The rule of the
+interface was unsafe as written, so the protocol changed, after the protocol
+model had shown the case ([doc/plan_1.5.rst](doc/plan_1.5.rst),
+[doc/models.rst](doc/models.rst)).
 
-- A probe at a remote slice passes a forwarded `WB`, which the home serves only
-  after its own earlier transaction of the sector (a deadlock in 1.3,
-  `test=probe_passes_write_back`).
-- A memory-controller probe that passes a read of its line waits for the
-  read's board responses and takes their dirty data, and the read completes
-  with the memory controller's data (1.3 lost a modified line,
-  `test=memory_probe_read_dirty`).
-- A directory read's final response carries the table's grant, whatever the
-  memory controller's flags (`test=directory_grant`).
-- An operation squashed in S2 wakes on any later free of the entry that
-  squashed it (a hang in 1.3, `test=squash_free_wake`).
-- A dirty eviction always sends `MEM_WR`, and a memory-controller probe behind
-  it takes none of its data (1.3 lost a modified line,
-  `test=eviction_other_line`).
-- `axi_awready`, `axi_wready` and `axi_arready` are registers that change only
-  at control edges, and an access taken as a core reset begins waits for it to
-  end (`test=axi_ready_edges`).
-- `VERSION` reads 0x0001_0400.
+- The `RSP_DONE` that completes a `WB` is acknowledged, as an `RSP_DATA` is. The
+  home's carries its tag in `rtag` and its `WB` stays pending until the board
+  answers; the remote slice answers the socket with `RSP_DONE`, waits for the
+  socket's acknowledgement and passes it on to the home. The home therefore
+  sends no probe of the sector until the socket has dropped its victim
+  buffer, and a probe that passes a forwarded `WB` was always sent before the
+  home served it (`test=served_write_back_flush`).
+- A write-back victim that finds no place for its `MEM_WR` is parked outside
+  the completion FIFO, so final responses, on which a home's acknowledgements
+  now depend, never wait for the forward request channel (review case R5-1,
+  `test=parked_victim`).
+- `VERSION` reads 0x0001_0500.
 
-Each directed run fails on the RTL of `v1.3` and passes on release 1.4. The
-plan was reviewed before the RTL was committed (cases R4-1 to R4-7 in
-[doc/design_review.rst](doc/design_review.rst)), the interface gaps of a
-reading against the specification were filled, and the design review table
-has cases R2-5 and R2-6 with the runs that cover them.
-`runs/release_1.4.rst` records the model, the review, the tests, the layout
-and its release runs.
+`served_write_back_flush` fails on the RTL of `v1.4` and passes on release
+1.5. The change was reviewed as a change of the architecture before the RTL
+was committed (cases R5-1 to R5-6 in
+[doc/design_review.rst](doc/design_review.rst)), and the integration rules
+that it needs are in the interface and
+[doc/integration.rst](doc/integration.rst): every board of a system runs the
+same release, the sockets acknowledge the `RSP_DONE` of their `WB`, a core
+reset alone is taken with the pending table empty, and BIST runs on one slice
+at a time. `runs/release_1.5.rst` records the model, the review, the tests,
+the layout and its release runs.
 
-| Figure | Release 1.3 | Release 1.4 | By |
+| Figure | Release 1.4 | Release 1.5 | By |
 |---|---|---|---|
-| standard cells at synthesis | 56,020 | 56,954 | sign-off `size` |
-| placed standard cells, spares aside | 63,418 | 65,976 | `make check-floorplan` |
-| cell area with the spares | 9,586.1 um2 | 9,890.7 um2 | sign-off `placement` |
-| utilization of the frozen core, spares aside | 53.95% | 54.24% | `make check-floorplan` |
-| SLVT share | 10.0% | 21.3% | `make check-floorplan` |
-| worst setup at SS, 4 modes and 3 corners | +8.9 ps | +37.7 ps | sign-off `slack` |
-| worst hold at FF | +5.2 ps | +5.9 ps | sign-off `slack` |
-| power, memory test (window) | 94.93 mW | 95.67 mW | sign-off `power` |
-| static IR drop, VDD and VSS | 1.66% and 1.07% | 1.70% and 1.08% | sign-off `ir` |
-| core clock insertion and skew at SS | 288.7 and 72.5 ps | 296.0 and 66.1 ps | `make check-clock` |
-| core clock insertion and skew at FF | 194.8 and 51.0 ps | 204.2 and 51.2 ps | `make check-clock CLOCK_CORNER=FF` |
-| scan chains | 16 of 734 and 735 flops | 16 of 748 and 749 flops, 3 lockup latches | `make check-floorplan` |
-| coverage, main bench | 98.7% of lines, 97.3% of branches | 99.0% of lines, 97.8% of branches | sign-off `coverage` |
-| mutants, main bench | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| standard cells at synthesis | 56,954 | 58,017 | sign-off `size` |
+| placed standard cells, spares aside | 65,976 | 66,602 | `make check-floorplan` |
+| cell area with the spares | 9,890.7 um2 | 9,903.5 um2 | sign-off `placement` |
+| utilization of the frozen core, spares aside | 54.24% | 54.49% | `make check-floorplan` |
+| SLVT share | 21.3% | 8.5% | `make check-floorplan` |
+| worst setup at SS, 4 modes and 3 corners | +37.7 ps | +32.2 ps | sign-off `slack` |
+| worst hold at FF | +5.9 ps | +5.6 ps | sign-off `slack` |
+| power, memory test (window) | 95.67 mW | 95.87 mW | sign-off `power` |
+| static IR drop, VDD and VSS | 1.70% and 1.08% | 1.68% and 1.08% | sign-off `ir` |
+| core clock insertion and skew at SS | 296.0 and 66.1 ps | 281.1 and 69.1 ps | `make check-clock` |
+| core clock insertion and skew at FF | 204.2 and 51.2 ps | 188.4 and 46.3 ps | `make check-clock CLOCK_CORNER=FF` |
+| scan chains | 16 of 748 and 749 flops, 3 lockup latches | 16 of 750 and 751 flops, 3 lockup latches | `make check-floorplan` |
+| wire length | 803,438 um | 794,293 um | sign-off `routing` |
+| coverage, main bench | 99.0% of lines, 97.8% of branches | 98.9% of lines, 97.5% of branches | sign-off `coverage` |
+| mutants, main bench | 28 of 30, 18 of 20 | 30 of 30 (2 more proved equivalent), 18 of 20 | sign-off `mutants` |
 
-The release 1.4 column comes from the release runs of `e9426af` and `c0cbc52`
-and from runs on the same layout (`runs/release_1.4.rst`); the release 1.3
-column from `runs/release_1.3.rst`.
+The release 1.5 column comes from the release run of `9bf6267` and from runs
+on the same layout (`runs/release_1.5.rst`); the release 1.4 column from
+`runs/release_1.4.rst`.
 
 ## Targets
 
-Measured on the release 1.4 layout (figures from `runs/release_1.4.rst`;
+Measured on the release 1.5 layout (figures from `runs/release_1.5.rst`;
 timing, power and IR rest on typical-only SRAM views, so they are
 estimates):
 
 | Target | Limit | Measured | By |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners, worst +37.7 ps | sign-off `slack` |
-| hold at FF | met | met in every mode, worst +5.9 ps | sign-off `slack` |
-| core clock insertion | at most 350 ps | 296.0 ps at SS, 204.2 ps at FF | `make check-clock` |
-| core clock skew | at most 80 ps | 66.1 ps at SS, 51.2 ps at FF | `make check-clock` |
-| SLVT share | at most 25% of cells | 21.3% (14,028 of 65,976), no spare in SLVT | `make check-floorplan` |
-| scan chains | 16, longest within 2% of shortest | 16 chains of 748 and 749 flops, 3 lockup latches | `make check-floorplan` |
-| scan shift on the final netlist | every chain | 16 of 16 chains pass in 845 shift cycles | `make check-scan-shift` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns | setup met in all 4 modes and 3 corners, worst +32.2 ps | sign-off `slack` |
+| hold at FF | met | met in every mode, worst +5.6 ps | sign-off `slack` |
+| core clock insertion | at most 350 ps | 281.1 ps at SS, 188.4 ps at FF | `make check-clock` |
+| core clock skew | at most 80 ps | 69.1 ps at SS, 46.3 ps at FF | `make check-clock` |
+| SLVT share | at most 25% of cells | 8.5% (5,635 of 66,602), no spare in SLVT | `make check-floorplan` |
+| scan chains | 16, longest within 2% of shortest | 16 chains of 750 and 751 flops, 3 lockup latches | `make check-floorplan` |
+| scan shift on the final netlist | every chain | 16 of 16 chains pass in 847 shift cycles | `make check-scan-shift` |
 | reset from the ports in scan capture | every synchronized reset but the TAP's | 144 flops of 26 registers and the AXI4-Lite ready outputs reset and released | `make check-scan-reset` |
 | BIST on the final netlist | every macro, 40,000 cycles | 12 of 12 pass in 5,522 cycles | `make check-bist-netlist` |
 | unknown control outputs after reset | none | none over 901 cycles | `make check-xprop` |
-| starting utilization | 54% | 54.24% of the frozen core, spares aside | `make check-floorplan` |
+| starting utilization | 54% | 54.49% of the frozen core, spares aside | `make check-floorplan` |
 | outline, pins, macros | the frozen die, 41,710 to 41,750 um2, and release 1.2's pins | 286.74 x 145.53 um; 652 signal pins with the shapes, layers and order of release 1.2 | sign-off `goals`, `make check-pins`, `make check-floorplan` |
 | signal layers | M1 to M7 | no signal wire above M7 | `make check-floorplan` |
 | router violations | none | 0 | sign-off `routing` |
-| DRC | no class beyond a stock block's | none in sign-off's default draw of 87 of the die's 435 windows, in each release run that reached it after the route fix | sign-off `drc`, `make drc-windows` |
-| static IR drop, fed from the 18 bumps | 2.4% per rail at the heavier workload | 1.70% VDD (11.9 mV at `u_pay2`), 1.08% VSS, at the memory test's 95.67 mW | sign-off `ir` |
+| DRC | no class beyond a stock block's | none in sign-off's default draw of 87 of the die's 435 windows, after the route fix | sign-off `drc`, `make drc-windows` |
+| static IR drop, fed from the 18 bumps | 2.4% per rail at the heavier workload | 1.68% VDD (11.8 mV at `u_pay2`), 1.08% VSS, at the memory test's 95.87 mW | sign-off `ir` |
 | issue and response rates, miss latency | 2,000 and 1,000 cycles per 1,000, 8 cycles | 2,000, 1,000 and 6 | bench |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches by the main bench | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 18 of 20 by the main bench | sign-off `mutants` |
-| hand-off models against the block | at most 2 ps optimistic, 20 ps pessimistic | +0.2 / -1.0 ps at SS and FF, both modes | `make check-abstract` |
+| coverage | 90% of lines and branches | 98.9% of lines, 97.5% of branches by the main bench | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 18 of 20 by the main bench | sign-off `mutants` |
+| hand-off models against the block | at most 2 ps optimistic, 20 ps pessimistic | +1.4 / -1.0 ps at SS, +0.1 / -0.7 ps at FF, both modes | `make check-abstract` |
 
 ## Status
 
-Release 1.4 is signed off. A clean clone of `e9426af` with an empty build
-folder and an empty `HOME` built the layout and passed all 27 project steps
-of `make signoff SIGNOFF_RELEASE=1`, and its sign-off run failed only
-`record`, because `runs/signoff.csv` still held release 1.3's figures. Commit
-`c0cbc52` records the release 1.4 figures, and the same clone at `c0cbc52`
-(its layout stages unchanged) ran `make signoff SIGNOFF_RELEASE=1` again in 32
-minutes: all 27 project steps and the sign-off step passed (`28 passed, 0
+Release 1.5 is signed off. A clean clone of `2f333f6` with an empty build
+folder and an empty `HOME` built the layout, and `make signoff
+SIGNOFF_RELEASE=1` ended in `SIGNOFF PASS` with 27 of its 28 project steps
+passed: the unknown-output check still expected the release 1.4 `VERSION`.
+Commit `9bf6267` corrects that check, and the same clone at `9bf6267` (its
+layout stages unchanged) ran `make signoff SIGNOFF_RELEASE=1` again in 17
+minutes: all 28 project steps and the sign-off step passed (`28 passed, 0
 failed`), ending in `SIGNOFF PASS dir_slice: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults` (`runs/release_1.4.rst`, Release
-runs). An earlier release run of `b242789` failed sign-off's `drc` on one
-marker, which the route stage now avoids. Release 1.4 is tagged `v1.4` on the
-commit that adds the record.
+frozen, antenna, rebuilt, levels, faults` (`runs/release_1.5.rst`, Release
+runs). Release 1.5 is tagged `v1.5` on the commit that adds the record.
 
-CI (`.ci/run`) passed all 10 of its steps on commit `589f297`, the release record, in 7 minutes, and later commits change no step of it.
+CI (`.ci/run`) passed all 10 of its steps on commit `2f333f6` in 4 minutes; the
+commits after it change the unknown-output check, which CI does not run, and
+documents.
 
 `signoff/pending` holds one row of the project's own, `drc_windows` (Open,
 below).
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- the six faults of release 1.3, each mended at its cause with a directed run
-  that fails on `v1.3` and passes now, and the protocol model's four
-  counterexamples of the release 1.3 rules kept as cases and replayed at the
-  ports;
-- the plan of the changes, reviewed before the RTL was committed, with the
-  review's cases R4-1, R4-3, R4-4, R4-6 and R4-7 taken into the plan and the
-  interface;
-- the interface's two wrong rules, the rule stated twice and the gaps that a
-  reader had to guess at, and review cases R2-5 and R2-6 with their runs;
-- mutant 28 of the new pass logic, caught since the passed read is placed in
-  every entry that a home request reaches;
-- the new base layout on release 1.3's outline, pins, bump map, macro places
+- the fault of review case R4-2, mended at its cause with the acknowledged
+  `WB`, with a directed run that fails on `v1.4` and passes now, and the
+  protocol model's counterexample kept as a case and replayed at the ports;
+- the plan of the change, reviewed before the RTL was committed, with cases
+  R5-1 to R5-6 taken into the plan, the interface and the integration notes;
+- the completion FIFO's wait for the forward request channel behind a
+  write-back victim (R5-1), which reads had before this release;
+- the protocol model's sector-pair gap: its way holds both lines of the
+  sector, a flush gives up both, and a write-back setting has a board request
+  both lines;
+- the new base layout on release 1.4's outline, pins, bump map, macro places
   and clock entry, with every target met, the hand-off views rebuilt and the
   pins and models checked against the block.
 
 Open:
 
-- A `PRB_FLUSH` that passes a forwarded `WB` whose `RSP_DONE` is still on its
-  way can take a stale copy from the socket's victim buffer and write it over
-  a newer value (review case R4-2). The fix needs the home's `RSP_DONE` of a
-  `WB` to travel in order with its later probes, a change of the channels.
 - `MEM_WR`, `MEM_RD` and the forwards to remote homes share the forward
   request channel, so two homes whose home-side classes are full of each
   other's reads can stop each other's memory traffic (R4-5, older than
-  release 1.4).
-- The DRC deck ran on sign-off's default draw of the release 1.4 layout, 87 of
+  release 1.4). Release 1.5 takes final responses off that channel's path
+  (R5-1), but not memory reads.
+- A home never gives up an entry that waits for an acknowledgement, so a core
+  reset alone of a remote slice with its transactions open, or two slices
+  draining for BIST at once, stop a home or both slices; the interface and
+  the integration notes make both integration rules (R5-2, R5-3).
+- The DRC deck ran on sign-off's default draw of the release 1.5 layout, 87 of
   the die's 435 windows (20.0%), short of the 90% that `make drc-windows`
-  asks; every run of it passed after the route fix. The figure stands in
-  `signoff/pending` under `drc_windows`. Release 1.3's twelve draws covered
-  264 windows of its own layout.
+  asks. The figure stands in `signoff/pending` under `drc_windows`.
 - The route stage keeps VIA12 off one pin of a named cell
-  (`flow/settings.tcl`), found by the DRC deck on the first layout. The stage
-  fails if the placement moves that pin away from the box.
+  (`flow/settings.tcl`), found by the DRC deck on the first layout, as in
+  release 1.4. The stage fails if the placement moves that pin away from the
+  box, and other windows of the die may hold the same marker.
 - Timing, power and IR drop rest on typical-only SRAM views and on the power
   that the limits give each macro, so they are estimates.
-- Mutant 94 (the flag that carries a free from S2 to S4, inverted) survives:
-  it costs one replay, which the interface allows, and hangs only on a free
-  exactly in the operation's S2 cycle, which no run reaches. Mutants 30 and 98
-  are equivalent by an argument from the RTL (`doc/verification.rst`).
+- Mutant 94 (the flag that carries a free from S2 to S4, inverted) survives,
+  and mutant 98 is equivalent by an argument from the RTL
+  (`doc/verification.rst`). Since every request is acknowledged, no entry
+  that squashes an operation is freed within two cycles of its lookup, so by
+  the same kind of argument the branch of mutant 94 is no longer reached at
+  all; branch coverage fell from 97.8% to 97.5% with it.
+- `parked_victim` parks one victim against a full request queue; several
+  parked victims, their order and a queue with one place left are not run.
 - The protocol model is cut down to stay under five minutes and has no reset
-  or epoch; its sector-pair setting leaves out a flush of both lines and board
-  requests to the second line. The pipeline model holds neither the S2
-  records nor their frees, so it does not show the squash fault of release
-  1.3 (`doc/models.rst`).
+  or epoch. Its settings never have a board hold both lines of a sector
+  modified, and in the write-back setting the home sockets use one line. The
+  pipeline model holds neither the S2 records nor their frees
+  (`doc/models.rst`).
 - The ECO flow ran from the release 1.3 layout on a test change
   (`tests/cases/eco_status_epoch.patch`, the tag epoch in `STATUS`) at commit
   `7709857` (`runs/eco_release_1.3.rst`). Its patch does not apply to the
-  release 1.4 RTL, and the flow was not run on the release 1.4 layout. No
+  release 1.5 RTL, and the flow was not run on the release 1.5 layout. No
   script makes a metal-only change with the spare cells.
 - Spare flip-flops were left out, for the reason that the specification
   gives, and the denser spare regions are boxes in `flow/settings.tcl`
@@ -196,8 +204,8 @@ Open:
   stitched netlist and sign-off's `equiv` and `rtl` checks pass.
 - 2,203 register bits with an enable stay ungated (`runs/clock_gating.rst`,
   measured on release 1.1).
-- 32 pending entries give 65,976 placed standard cells against the planned
-  50,000, and the timing repair raised the SLVT share to 21.3%.
+- 32 pending entries give 66,602 placed standard cells against the planned
+  50,000.
 - The TT models were not compared with the block, and no top was routed
   against the abstract.
 - The epoch still repeats after eight core resets alone at 32 entries (four at
@@ -206,6 +214,12 @@ Open:
 
 ## Earlier releases
 
+Release 1.4 was a new base layout that corrected six faults of release 1.3
+(a home probe held behind a forwarded `WB`, a memory-controller probe that
+passed a read without its dirty data, the grant of a directory read, a
+squashed operation never woken, a dirty eviction that wrote nothing, and
+AXI4-Lite readies between control edges), and was signed off in a release run
+of `c0cbc52` (`runs/release_1.4.rst`).
 Release 1.3 was a new base layout that took the tag epoch into the RTL, closed
 the reset cases of E-14, made `VERSION` tell the releases apart and held 867
 spare cells, and was signed off in a release run of `d5344f2`
@@ -246,6 +260,7 @@ report of the whole sign-off run. Nothing built is committed.
 | [doc/integration.rst](doc/integration.rst) | clocks, resets, configuration, test and power at the top |
 | [doc/plan_1.3.rst](doc/plan_1.3.rst) | the plan of the release 1.3 RTL changes, with the changes its review made |
 | [doc/plan_1.4.rst](doc/plan_1.4.rst) | the plan of the release 1.4 RTL changes, with the changes its review made |
+| [doc/plan_1.5.rst](doc/plan_1.5.rst) | the plan of the release 1.5 RTL change, with the changes its review made |
 | [doc/design_review.rst](doc/design_review.rst) | review cases and model findings, with their fixes and tests |
 | [doc/models.rst](doc/models.rst) | protocol and pipeline models |
 | [doc/verification.rst](doc/verification.rst) | testbench, reference model and runs |
@@ -267,7 +282,7 @@ tcllib and patch (Debian) and matplotlib (PyPI). `make model` also needs `rumur`
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutant checks, the testbench at 48 and 64 pending entries, the flow through global placement and scan stitching with its checks and the equivalence proof, the floorplan and scan targets, the `VERSION` check on the synthesized netlist, and the early sign-off run |
-| `make model`, `make model-negative` | builds and runs the protocol model, its sector-pair setting and the pipeline model (about eight minutes), and broken variants of them (the tag epoch broken in two ways, four rules of release 1.3), which must fail |
+| `make model`, `make model-negative` | builds and runs the protocol model, its sector-pair and write-back settings and the pipeline model (about six minutes), and broken variants of them (the tag epoch broken in two ways, four rules of release 1.3 and one of release 1.4), which must fail |
 | `make bench-sizes` | every run of the testbench at 48 and 64 pending entries in RTL simulation |
 | `make place` | synthesis through detailed placement |
 | `make final gds` | every stage to the routed, filled layout and its GDS |
