@@ -135,9 +135,8 @@ failed`), ending in `SIGNOFF PASS dir_slice: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults` (`runs/release_1.5.rst`, Release
 runs). Release 1.5 is tagged `v1.5` on the commit that adds the record.
 
-CI (`.ci/run`) passed all 10 of its steps on commit `2f333f6` in 4 minutes; the
-commits after it change the unknown-output check, which CI does not run, and
-documents.
+CI (`.ci/run`) passed all 10 of its steps on commit `f5a952c`, the release
+record, in 4 minutes, and later commits change no step of it.
 
 `signoff/pending` holds one row of the project's own, `drc_windows` (Open,
 below).
