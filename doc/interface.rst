@@ -270,8 +270,19 @@ power-on reset, with the links quiet.
 Requests to the same sector (address bits [51:9]) are served one at a time in
 arrival order. A later request to a sector waits, without any output, until the
 entry of the transaction ahead of it is freed. Requests never wait on probes,
-and the order between a probe held for want of output space and later requests
-is free.
+except a board's ``WB`` at the home. When it issues, and again each time it is
+replayed, the ``WB`` waits on a memory-controller probe of its sector that has
+issued or been replayed and is neither looked up nor waiting again, and on one
+that is looked up and still owed a response by that board. It is woken when
+that probe is looked up or freed. Its lookup, and so its ``RSP_DONE``,
+therefore come after that board has answered every such probe, and probes that
+issue while it waits may be looked up before it. The wait ends on the board's
+own responses, which it gives from its victim buffer while the ``WB`` is
+pending (section Units around the slice), so it cannot deadlock. A
+memory-controller probe of the sector that is waiting, or woken and not yet
+replayed, when the ``WB`` issues or is replayed is not waited on, and the order
+between the two is free. The order between a probe held for want of output
+space and later requests is free too.
 
 A probe waits for the transaction of a request of its sector that has been
 looked up before it and is still pending, unless that request still waits for
@@ -355,9 +366,9 @@ A remote request only ever adds its own board to ``P`` (review case R2-2).
 
 A ``WB`` from a board that the directory does not hold as a possible owner
 carries data that a probe has already taken or that memory already holds, so
-it writes nothing, since a late ``MEM_WR`` could overwrite a newer value. Its
-``RSP_DONE`` waits until every memory-controller probe of the sector that is
-still owed a response by that board has received it.
+it writes nothing, since a late ``MEM_WR`` could overwrite a newer value.
+Section Tag epoch gives the memory-controller probes of its sector that a
+``WB`` waits on before its lookup.
 
 The final response is sent when every unit named at lookup has responded. A
 dirty ``RSP_ACK`` supplies the data in place of the memory controller's.
