@@ -135,8 +135,8 @@ failed`), ending in `SIGNOFF PASS dir_slice: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults` (`runs/release_1.5.rst`, Release
 runs). Release 1.5 is tagged `v1.5` on the commit that adds the record.
 
-CI (`.ci/run`) passed all 10 of its steps on commit `f5a952c`, the release
-record, in 4 minutes, and later commits change no step of it.
+CI (`.ci/run`) passed all 10 of its steps on commit `1b4a21a` in 4 minutes,
+as on `f5a952c`, the release record, and later commits change no step of it.
 
 `signoff/pending` holds one row of the project's own, `drc_windows` (Open,
 below).
