@@ -298,7 +298,8 @@ Run                                Contents                                     
                                    a request to its line. Eight busy RDC ways and a
                                    ninth miss, whose forward must leave within 8
                                    cycles. The three pipeline cases below, and the
-                                   pseudo-LRU and wait-target cases.
+                                   pseudo-LRU, replacement-bypass and wait-target
+                                   cases.
 ``test=protocol``                  Every row of the directory, memory-probe and RDC      DR-3, R2-1, R2-2,
                                    tables. A remote fetch in which the home probes the   R2-4
                                    requesting board. A memory-controller probe that
@@ -740,6 +741,15 @@ Case                                           Run       Expected outcome checke
                                                          no allowed way, at the root, the middle and the leaf
                                                          level on both sides of the tree (six cases). The flush
                                                          must name the predicted sector.
+``pipeline_bypass_replacement``                sector    A read of the line at tree position 0 in a full, idle
+                                                         set, and 2 to 5 cycles behind it a read of position 4,
+                                                         or an RDC read of the same set (eight cases). Both
+                                                         lookups must count for the pseudo-LRU, whichever array
+                                                         the second reads, so the flush of the next miss must
+                                                         name position 2, or position 4 after the RDC read. A
+                                                         second lookup that read the replacement word from the
+                                                         macro, without the S4 write of the first, would leave
+                                                         position 0.
 ``wait_target_kept``                           sector    A read that waits behind a held read of its sector, while
                                                          a memory ``PRB_SH`` arrives 1 to 4 cycles behind a held
                                                          ``WB`` of another sector. Held home probes, 0 to 24 of
@@ -757,8 +767,8 @@ Case                                           Run       Expected outcome checke
                                                          each once in every three.
 ============================================== ========= ==========================================================
 
-The pseudo-LRU case cannot know which way each line took when the set was
-filled, because the order among invalid ways is free. It therefore follows
+The two pseudo-LRU cases cannot know which way each line took when the set
+was filled, because the order among invalid ways is free. They therefore follow
 the fill with eight misses on an idle, full set. Such a run of misses takes
 every way once, and the victim of the k-th miss sits at the tree position of
 k with its three bits reversed, so the tree then points at the line of the
@@ -998,3 +1008,14 @@ Mutant   Change                                           Why it survives
 The equivalence of 98 rests on an invariant of the reachable states, argued
 from the RTL, which the check's bounded proof from reset does not establish.
 Release 1.3 numbered it 97.
+
+Beyond the check's draw, a fault that never sets the replacement word's
+bypass register (``repl_bypass`` in ``rtl/ds_lookup.sv``, which then stays at
+its reset value) is caught by ``pipeline_bypass_replacement`` alone. With that
+one line removed from the RTL, the sign-off bench check (``--only
+design,bench``) passes 15 of its 16 items and fails ``test=sector``, where the
+case fails in five of its eight cases: the directory read offered 2 to 4
+cycles behind the first read, and the RDC read offered 3 and 4 cycles behind
+it, each flushing position 0. ``test=sector`` in the four-state simulator
+fails with the same five errors; the other entries were not run there. On the
+unchanged RTL both pass.

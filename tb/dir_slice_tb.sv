@@ -1952,6 +1952,41 @@ module dir_slice_tb #(
     end
   endtask
 
+  // The replacement word is bypassed from S4 to S2 as the ways are, and it holds both arrays' trees. Two
+  // lookups in one set, the second in S2 while the first writes its word in S4, must both count for the
+  // pseudo-LRU, whichever array the second reads. The set is filled as in plru_skip_busy_half, so its tree
+  // points at position 0. A read of position 0, then a read of position 4 leaves the victim at position 2;
+  // a read of position 0, then an RDC read of the same set leaves it at position 4. Losing the first
+  // lookup's tree leaves it at position 0 either way. The second read is offered 2 to 5 cycles after the
+  // first, as in pipeline_bypass.
+  task automatic case_pipeline_bypass_replacement();
+    string name;
+    int expected;
+    longint flushes_prior;
+    for (int kind = 0; kind < 2; kind++)
+      for (int gap = 0; gap < 4; gap++) begin
+        expected = kind == 0 ? 2 : 4;
+        name = $sformatf("pipeline_bypass_replacement, %s %0d cycles behind, victim %0d",
+                         kind == 0 ? "directory read" : "RDC read", gap, expected);
+        scenario(name, 3'd0);
+        for (int n = 1; n <= 8; n++) step_board(RD_SH, n % 7 + 1, case_line(n));
+        for (int k = 0; k < 8; k++) step_board(RD_SH, k % 7 + 1, case_line(11 + k));
+
+        void'(push(mk(RD_SH, 3, plru_line(0)), CH_RREQ));
+        if (kind == 0) void'(push(mk(RD_SH, 5, plru_line(4)), CH_RREQ, cyc + 2 + gap));
+        else void'(push(mk(RD_SH, 8, line_addr(3'd1, 0, 40, 0)), CH_LREQ, cyc + 2 + gap));
+        wait_quiet(3000, name);
+
+        // the miss
+        flushes_prior = model.c_flushes;
+        void'(push(mk(RD_SH, 1, case_line(30)), CH_RREQ));
+        wait_flush(flushes_prior, 400, name);
+        expect_that(model.last_flush_sector == plru_line(expected) >> 9, name,
+                    $sformatf("flush of sector %h, expected %h", model.last_flush_sector, plru_line(expected) >> 9));
+        wait_quiet(3000, name);
+      end
+  endtask
+
   // workload and figures
 
   task automatic run_workload();
@@ -2079,6 +2114,7 @@ module dir_slice_tb #(
     case_pipeline_completion_mask();
     case_pipeline_victim_compare();
     case_plru_skip();
+    case_pipeline_bypass_replacement();
     case_wait_target_kept();
     scenarios_done();
     fresh(3'd5, 36);
