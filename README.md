@@ -135,8 +135,18 @@ failed`), ending in `SIGNOFF PASS dir_slice: 29 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults` (`runs/release_1.5.rst`, Release
 runs). Release 1.5 is tagged `v1.5` on the commit that adds the record.
 
-CI (`.ci/run`) passed all 10 of its steps on commit `1b4a21a` in 4 minutes,
-as on `f5a952c`, the release record, and later commits change no step of it.
+After the release, `d4a9cbb` adds the directed case
+`pipeline_bypass_replacement` to `test=sector` (`doc/verification.rst`):
+two lookups in one set, the second reading the replacement word while the
+first writes it, then a miss whose victim must reflect both. It catches a
+fault that passed every run before, the replacement word's bypass register
+never set, in the simulator and in the sign-off bench check. It changes no
+RTL or layout input, so the figures of release 1.5 stand; CI's sign-off run
+on it gives the same coverage (98.9% of lines, 97.5% of branches) and
+mutants (30 of 30, 18 of 20).
+
+CI (`.ci/run`) passed all 10 of its steps on commit `d4a9cbb` in 7 minutes,
+and later commits change no step of it.
 
 `signoff/pending` holds one row of the project's own, `drc_windows` (Open,
 below).
